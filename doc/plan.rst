@@ -1,0 +1,723 @@
+==========
+Andong-UHC
+==========
+
+Andong-UHC is a single-port USB 2.0 EHCI host controller chip in IHP SG13G2. It replaces an
+older host controller on industrial control boards. A microcontroller writes queue heads (QH),
+transfer descriptors (qTD), the periodic frame list and payload into the chip's own 16 KB buffer
+memory over a 16-bit synchronous bus, and programs the EHCI registers. Each microframe the
+controller walks that schedule, issues the transactions and split transactions through an
+external ULPI PHY to one root port, and writes the results back into the descriptors. The root
+port fans out through high-speed hubs whose transaction translators serve full- and low-speed
+devices.
+
+The core runs at 137 MHz (7.299 ns). The chip is one flat layout level, ``andong_uhc``, with 77
+pads, the seal ring and fill. The core logic is ``uhc_core``. Everything the microcontroller and
+the PHY see at the pins is specified in `Interface <interface.rst>`_, and the schedule engine's
+rules (walker, cache, issue and write-back) are in `Schedule engine <schedule.rst>`_.
+
+Operation
+=========
+
+Software builds its schedule in buffer memory exactly as EHCI describes it for system memory,
+with descriptor pointers that are byte addresses below 0x4000. The periodic frame list has 256
+entries and lives in a memory of its own, which software writes at 0x4000. Once USBCMD.RS is
+set, the controller starts a microframe every 17,125 core cycles (125 us). In each microframe
+the walker reads the frame-list entry of the next microframe, walks its isochronous and
+interrupt entries and then the asynchronous ring, and loads queue heads with their current qTDs
+into the qTD cache. The issue unit picks cached slots, builds tokens and sends one transaction
+at a time to the packet DMA, which moves the payload between buffer memory and the ULPI FIFOs.
+The link runs the bus transaction and reports its outcome, and the write-back unit updates the
+qTD token in buffer memory and in the cache, advances the queue and raises the EHCI interrupts.
+
+A typical bulk OUT runs as follows. Software writes 512 bytes of payload at 0x1000, a qTD at
+0x0200 that points to it, and links a QH at 0x0100 into the asynchronous ring. The walker reaches
+the QH, finds its overlay inactive, reads the qTD that its next-qTD pointer names and fills a
+slot. The issue unit picks the slot and hands
+an OUT token with ``buf_addr`` 0x1000 and ``length`` 512 to the DMA. The DMA streams the payload
+into the TX FIFO, the link sends token and data and receives the ACK, and the write-back unit
+clears Active and sets the remaining byte count to 0 in the qTD at 0x0200.
+
+Throughput and latency targets
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - target
+     - value
+     - measured as
+   * - QH fetch with its current qTD, over the workload's ring walk with bank conflicts
+     - at most 8 core cycles
+     - bench figure ``qh_fetch_cycles``
+   * - cache hit to the issue queue
+     - at most 5 core cycles
+     - bench figure ``hit_latency_cycles``, and a concurrent assertion in the RTL
+   * - budget check and debit of a split
+     - 1 core cycle
+     - back-to-back splits to one translator see each other's debit
+   * - memory BIST march, both backgrounds, all 13 memories
+     - under 20,000 core cycles
+     - bench figure ``mbist_cycles`` on the final netlist
+
+The performance registers at 0x6084 to 0x6090 count QH fetches, the core cycles spent on them and
+the worst hit latency seen. They let the first two figures be read the same way on the RTL, on
+the netlist and on the chip.
+
+Units and data flow
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 16 52
+
+   * - unit
+     - module
+     - clocks
+     - function
+   * - reset control
+     - ``reset_ctrl``
+     - all
+     - reset synchronizers, reset of each crossing as one unit, PHY reset stretch
+   * - host bus unit
+     - ``hbu``
+     - hb_clk, core_clk
+     - bus protocol at the pins, request and response FIFOs, half-dword staging, EHCI and chip
+       registers, microframe timer and FRINDEX, interrupt, snoop of host memory writes
+   * - buffer memory
+     - ``bufmem``
+     - core_clk
+     - eight banks interleaved by 64-bit word, a fixed-priority arbiter per bank (walker, then
+       DMA, then host), three 64-bit requestor ports
+   * - schedule walker
+     - ``walker``
+     - core_clk
+     - frame-list memory, periodic walk (iTD, siTD, interrupt QH), asynchronous ring, cache fill
+   * - qTD cache
+     - ``qcache``
+     - core_clk
+     - ``QH_SLOTS`` slots of one QH and up to two qTDs, tags and state in flops, bodies in two
+       SRAMs with a write buffer each
+   * - issue unit
+     - ``issue``
+     - core_clk
+     - slot picker, token builder, split scheduler with the translator budget table, periodic and
+       asynchronous issue queues
+   * - packet DMA
+     - ``pdma``
+     - core_clk
+     - payload between buffer memory and the FIFOs, arbitration of the DMA port with write-back
+   * - write-back unit
+     - ``wback``
+     - core_clk
+     - token update (bytes left, C_ERR, status, toggle), queue advance, interrupts
+   * - ULPI FIFOs
+     - ``ulpi_fifo``
+     - core_clk, ulpi_clk
+     - ``u_tx_fifo`` and ``u_rx_fifo``, 256 x 32 each, Gray-coded pointers
+   * - ULPI link
+     - ``ulpi_link``
+     - ulpi_clk
+     - ULPI bus, TX and RX commands, PHY register access, transaction sequencer with bus
+       timeouts, CRC16, SOF transmission
+   * - root port
+     - ``port_ctrl``
+     - core_clk
+     - PORTSC, connect, reset and chirp, enable, suspend and resume, port power and
+       over-current, wake detection while ulpi_clk is stopped
+   * - test access port
+     - ``tap``
+     - tck
+     - IEEE 1149.1 TAP with BYPASS, IDCODE and the memory BIST register
+   * - memory BIST
+     - ``mbist``
+     - core_clk
+     - March C- with two data backgrounds on all 13 SRAMs through their BIST ports
+
+Data moves from west to east. The host bus unit sits by the host pads on the west and south
+edges. The buffer memory sits in the middle of the core, because all three of its requestors use
+it: the host port from the west, the walker port from the centre, and the DMA port from the
+east. The walker, cache and issue unit are placed in the centre and north. The DMA, the FIFOs and
+the link are placed east, beside the ULPI pads.
+
+The walker has a bank port of its own and reads one 64-bit word a cycle from consecutive banks.
+A QH with an active overlay takes six words, which leaves two cycles of every eight for the qTD
+prefetch. How a QH with an inactive overlay stays within the same eight cycles is given with the
+walker. The write-back
+unit shares the DMA port with the DMA, because payload at the full high-speed rate uses only about
+6% of that port. The ownership rules, the snoop of host writes, the doorbell sequence, the cache
+write buffers, the issue pipeline and the frame boundary are specified with the engine in
+`Schedule engine <schedule.rst>`_, together with what the Murphi models of these protocols check
+and leave out.
+
+``QH_SLOTS`` is a parameter of ``uhc_core`` between 24 and 36. A slot holds 14 words (six for the
+QH and four for each qTD), so 36 slots fill the 512 words of the two cache SRAMs. It is planned at
+32 and set after the first synthesis to come nearest 31,000 cells. The number of periodic queue
+heads served per microframe follows from it.
+
+Microframe timer
+----------------
+
+The microframe timer and FRINDEX are kept on core_clk in the core side of the host bus unit,
+because core_clk always runs while the PHY may stop ulpi_clk in suspend and during its reset. At
+each microframe start the host bus unit pulses ``uf_start`` to the engine and, while the port is
+enabled and not suspended, queues an SOF with FRINDEX[13:3] of the new microframe to the DMA. The
+link only sends the SOF that the core queued, so the link has no timer of its own.
+
+Address space
+-------------
+
+The host bus reaches 32 KB. The buffer memory takes the low 16 KB, the frame list 1 KB at
+0x4000 and the registers start at 0x6000. The map is in `Interface <interface.rst>`_.
+PERIODICLISTBASE is fixed at 0x0000_4000, because the frame list is an on-chip memory that the
+walker reads without taking a bank cycle. The controller's descriptor address space is the
+buffer memory itself, so a pointer at or above 0x4000 that it must follow is a Host System
+Error.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 20 24
+
+   * - instance
+     - macro
+     - clocks
+     - users
+   * - ``u_bufmem.u_bank[0..7].u_sram``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - core_clk
+     - host, walker, DMA and write-back, bank = word address [2:0]
+   * - ``u_qcache.u_cache[0..1].u_sram``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - core_clk
+     - walker fill, issue read, write-back update
+   * - ``u_walker.u_frame_list``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - core_clk
+     - host write, walker read, entry = FRINDEX[10:3]
+   * - ``u_tx_fifo.u_sram``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - B core_clk, A ulpi_clk
+     - DMA writes, link reads
+   * - ``u_rx_fifo.u_sram``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - A ulpi_clk, B core_clk
+     - link writes, DMA reads
+
+Every SRAM is instantiated through a wrapper (``sram_1p_256x64``, ``sram_1p_256x32`` or
+``sram_2p_256x32``) whose macro instance is ``u_macro``. The wrapper registers the read data in a
+flop beside the macro, so read data is valid from the end of the cycle after the request. Its
+``*_DLY`` pins are tied to 1. Byte and half-word writes use the bit masks, so host writes need no
+read-modify-write. The wrapper also holds the BIST compare of its memory. Each macro has its
+pins on one long edge in Metal2.
+
+.. list-table:: Macro area
+   :header-rows: 1
+   :widths: 40 25 10 25
+
+   * - macro
+     - size (um)
+     - count
+     - area (um2)
+   * - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 784.48 x 118.78
+     - 10
+     - 931,805
+   * - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 416.64 x 118.78
+     - 1
+     - 49,488
+   * - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 702.83 x 136.97
+     - 2
+     - 192,533
+   * - total
+     -
+     - 13
+     - 1,173,827 (1.174 mm2)
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 20 20 20
+
+   * - clock
+     - source and pad
+     - func and mbist
+     - shift and capture
+     - uncertainty (setup, hold)
+   * - core_clk
+     - board oscillator, north centre
+     - 7.299 ns (137 MHz)
+     - 40 ns
+     - 0.219 ns, 0.05 ns
+   * - ulpi_clk
+     - PHY clock output, north east end
+     - 16.667 ns (60 MHz)
+     - 40 ns
+     - 0.5 ns, 0.05 ns
+   * - hb_clk
+     - microcontroller bus clock, north west end
+     - 20 ns (50 MHz)
+     - 40 ns
+     - 0.6 ns, 0.05 ns
+   * - tck
+     - tester or board JTAG, north
+     - 50 ns (20 MHz)
+     - 50 ns
+     - 1.5 ns, 0.05 ns
+
+Setup uncertainty is 3% of each period. All four clocks are mutually asynchronous in func and
+mbist. Setup is met at the slow corner (1.08 V, 125 C) with 5% OCV, and hold at the slow and
+fast corners.
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 12 12 12 64
+
+   * - mode
+     - test_mode
+     - scan_en
+     - clocks and use
+   * - func
+     - 0
+     - 0
+     - all four clocks free-running and asynchronous
+   * - shift
+     - 1
+     - 1
+     - core_clk, ulpi_clk and hb_clk driven in phase at 25 MHz, the eight chains load and unload
+   * - capture
+     - 1
+     - 0
+     - exactly one of core_clk, ulpi_clk and hb_clk pulses in each capture cycle at 25 MHz, and
+       the other two are held low
+   * - mbist
+     - 0
+     - 0
+     - BIST enable set from the TAP, march at 137 MHz on core_clk
+
+In capture we pulse one functional clock at a time so that no capture depends on the skew
+between two clock pads on the tester. Paths from one of these clocks to another are not
+captured, and the capture constraints treat the three clocks as exclusive.
+
+Clock crossings
+---------------
+
+Every crossing goes through a wrapper: ``sync_bit`` (two flops) for levels and toggles, and Gray
+pointers through ``sync_bit`` in the two ULPI FIFOs and the host bus FIFOs. The crossings are:
+
+* hb_clk and core_clk, in the host bus unit (request and response FIFOs).
+* core_clk and ulpi_clk, in the TX and RX FIFOs and in the link's status and SOF handshake.
+* tck and core_clk, in the memory BIST register (start, done, refused and results).
+* core_clk into the ulpi_clk domain of ``reset_ctrl`` and back (``link_ready``).
+
+Clock gates are ``clock_gate`` wrappers around sg13g2_slgcp_1 with scan_en on the test pin.
+
+Resets
+======
+
+``rst_n`` resets every domain except the TAP. Each domain has its own ``sync_reset``, which
+asserts asynchronously and releases after two edges of that domain's clock. ``trst_n`` resets the
+TAP alone. USBCMD.HCRESET resets the operational registers, the engine (walker, cache, issue,
+write-back), the DMA, the root port state and the ULPI link, but not the host bus pins or the
+host bus FIFOs, so the access that sets HCRESET completes normally. CHIPCTL.PHY_RESET drives
+``phy_rst_n`` low, and the ULPI domain is held in reset while ``phy_rst_n`` is low. During a BIST
+march the core and ULPI logic are held in reset, and ``rst_n`` aborts the march. In test mode the
+synchronizers are bypassed, so the tester drives every reset straight from ``rst_n``.
+
+Each crossing is reset as one unit. A reset of either side also resets the other side's pointers
+and edge detectors, and the core side of the ULPI crossing stays held until ``link_ready`` says
+that the ULPI side is out of reset and its clock runs. No host access and no HCRESET completion
+waits on the ULPI domain.
+
+.. list-table:: Reset control outputs
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - reset
+     - domain
+     - asserted by
+   * - ``hb_rst_n``
+     - hb_clk
+     - ``rst_n``
+   * - ``core_rst_n``
+     - core_clk
+     - ``rst_n`` (host bus FIFOs, buffer memory, memory BIST)
+   * - ``engine_rst_n``
+     - core_clk
+     - ``rst_n``, HCRESET, BIST hold, or the ULPI side not ready (walker, cache, issue,
+       write-back, DMA)
+   * - ``port_rst_n``
+     - core_clk
+     - ``rst_n``, HCRESET or BIST hold (root port, which must run while ulpi_clk is stopped)
+   * - ``ulpi_rst_n``
+     - ulpi_clk
+     - ``rst_n``, HCRESET, PHY reset or BIST hold, asserted asynchronously
+   * - ``phy_rst_n``
+     - pin
+     - ``rst_n`` or CHIPCTL.PHY_RESET, stretched to a minimum width
+
+What each reset clears, its minimum length and what every port does during it are given in
+`Interface <interface.rst>`_.
+
+Ports and pads
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 12 26 22
+
+   * - port
+     - direction
+     - side
+     - pad cell
+     - budget (func and mbist)
+   * - core_clk, ulpi_clk, hb_clk
+     - in
+     - north
+     - sg13g2_IOPadIn
+     - clock
+   * - rst_n, test_mode, scan_en
+     - in
+     - north
+     - sg13g2_IOPadIn
+     - asynchronous
+   * - tck, tms, tdi, trst_n
+     - in
+     - north
+     - sg13g2_IOPadIn
+     - 45% of the TCK period
+   * - tdo
+     - out, tri-state
+     - north
+     - sg13g2_IOPadTriOut16mA
+     - 45% of the TCK period
+   * - ulpi_data[7:0]
+     - inout
+     - east
+     - sg13g2_IOPadInOut30mA
+     - 10.8 ns in and out
+   * - ulpi_dir, ulpi_nxt
+     - in
+     - east
+     - sg13g2_IOPadIn
+     - 10.8 ns
+   * - ulpi_stp
+     - out
+     - east
+     - sg13g2_IOPadOut30mA
+     - 10.8 ns
+   * - phy_rst_n, port_pwr
+     - out
+     - east
+     - sg13g2_IOPadOut16mA
+     - asynchronous
+   * - port_ovc_n
+     - in
+     - east
+     - sg13g2_IOPadIn
+     - asynchronous
+   * - hb_addr[13:0], hb_cs_n, hb_we_n, hb_be_n[1:0]
+     - in
+     - west
+     - sg13g2_IOPadIn
+     - 9 ns, hold 2 ns
+   * - hb_data[15:0]
+     - inout
+     - south
+     - sg13g2_IOPadInOut30mA
+     - 9 ns in (hold 2 ns), 8 ns out
+   * - hb_ready, hb_irq_n
+     - out
+     - south
+     - sg13g2_IOPadOut16mA
+     - 8 ns
+
+The JTAG budget holds in every mode. The port budgets count from the clock at its pad, so the
+clock pad and the clock tree are inside them.
+
+There are 77 pads: 61 signal pads, five core VDD (sg13g2_IOPadVdd), five core VSS
+(sg13g2_IOPadVss), three IOVDD (sg13g2_IOPadIOVdd) and three IOVSS (sg13g2_IOPadIOVss). Pad
+instances are named ``u_pad_<port>``, or ``u_pad_<port>_<bit>`` for a bus bit, and supply pads
+``u_pad_vdd_<side><n>``, ``u_pad_vss_<side><n>``, ``u_pad_iovdd_<side>`` and
+``u_pad_iovss_<side>``. North and south are listed from west to east, east and west from north
+to south. Each pad has a bondpad_70x70
+outside it, and the flow adds the corner and filler cells.
+
+.. list-table:: Pad order
+   :header-rows: 1
+   :widths: 12 10 78
+
+   * - side
+     - pads
+     - order
+   * - north
+     - 14
+     - hb_clk, rst_n, test_mode, scan_en, iovdd_n, vdd_n1, core_clk, vss_n1, trst_n, tck, tms,
+       tdi, tdo, ulpi_clk (west to east)
+   * - east
+     - 17
+     - ulpi_dir, ulpi_nxt, ulpi_stp, ulpi_data_0 to ulpi_data_3, iovss_e, ulpi_data_4 to
+       ulpi_data_7, vdd_e1, vss_e1, phy_rst_n, port_pwr, port_ovc_n (north to south)
+   * - south
+     - 23
+     - hb_ready, hb_irq_n, hb_data_0 to hb_data_3, iovss_s, hb_data_4 to hb_data_7, vss_s1,
+       vdd_s1, vss_s2, hb_data_8 to hb_data_11, iovdd_s, hb_data_12 to hb_data_15 (west to east)
+   * - west
+     - 23
+     - hb_addr_13, hb_addr_12, vdd_w1, hb_addr_11 to hb_addr_9, iovdd_w, hb_addr_8 to hb_addr_6,
+       vss_w1, hb_addr_5 to hb_addr_3, iovss_w, hb_addr_2 to hb_addr_0, vdd_w2, hb_be_n_1,
+       hb_be_n_0, hb_we_n, hb_cs_n (north to south)
+
+The ulpi_clk pad sits at the east end of the north edge and the ULPI pads start at the north end
+of the east edge, so the ULPI port flops and their clock branch stay in the north-east corner.
+core_clk enters at the centre of the north edge between a VDD and a VSS pad. On the east and
+south edges an IO supply pad sits among every four to eight of the 30 mA drivers. The
+host control inputs sit at the south end of the west edge, next to the data pads, and the scan
+inputs (hb_data[7:0]) lie west of the scan outputs (hb_data[15:8]).
+
+In test mode, hb_data[7:0] are the scan inputs and hb_data[15:8] the scan outputs. Their pad
+output enables depend on ``test_mode`` alone.
+
+Test
+====
+
+Scan
+----
+
+Full scan covers every flop except those of the TAP. Flops are replaced by scan flops after the
+floorplan and stitched by placement into eight chains whose lengths agree within 2%. Chain *i*
+starts at the input pad net of hb_data[*i*] and ends at the output pad of hb_data[8 + *i*]. Where
+a chain crosses from one clock domain to another it gets a lockup latch (sg13g2_dllrq_1). In RTL
+the scan outputs of ``uhc_core`` are tied to 0, and the stitching drives those nets from the chain
+tails. The chain description, with each chain's cells in shift order, is written with the
+netlist and handed over with it.
+
+The ULPI port flops sit beside their pads in the north-east corner and must share chains with
+core flops across the die, so hold in shift is one of the hardest paths. Shift runs at 25 MHz
+with the three functional clocks in phase, and the lockup latches take the skew between their
+trees.
+
+TAP and memory BIST
+-------------------
+
+The TAP has a 4-bit instruction register, BYPASS, IDCODE and a memory BIST data register. There
+is no boundary-scan register. The instructions, opcodes, IDCODE fields and the register's bits
+are listed in `TAP register map <tap.rst>`_. TDO changes on the falling edge of TCK and is driven
+only in Shift-DR and Shift-IR.
+
+A BIST start is accepted only while USBSTS.HCHalted is 1 and the port is disabled. Otherwise the
+register reports the start as refused, so a tester can tell a refused start from a run that never
+finished. During the march the core and ULPI logic are held in reset, and ``rst_n`` aborts the
+march. The wrappers switch a macro's BIST enable only while its clocks are gated off, because the
+macro switches its clock pin with that enable. Memory contents are undefined after BIST. The
+register also returns the march length in core cycles, which is how the simulation on the final
+netlist measures ``mbist_cycles``.
+
+March C- has 10 operations per word. On 256 words with two data backgrounds that is
+10 x 256 x 2 = 5,120 cycles for one port. The eleven single-port memories run in parallel. Each
+two-port memory runs port A and then port B, 10,240 cycles, alongside them. With the start
+handshake, the background change and the clock gating around each BIST enable change, the whole
+march takes about 10,300 core cycles, about half of the 20,000-cycle bound.
+
+Power
+=====
+
+The core supply is 1.2 V (1.08 V at the slow corner) and the pad supply 3.3 V. Five VDD and five
+VSS core pads feed a core ring on TopMetal1 and TopMetal2. TopMetal1 straps run north to south
+and TopMetal2 straps east to west across the core, Metal1 rails follow the rows, and Metal5
+straps cross the SRAMs to reach their Metal4 supply pins (VDD, VDDARRAY and VSS). Signals route on
+Metal1 to Metal5. Wherever two TopMetal2 lines run side by side for more than 50 um and at least
+one of them is wider than 5 um, they are kept 5 um apart, in straps and in the ring (the kit's
+rule TM2.bR). We check that rule with our own script on the final GDS.
+
+Static IR drop must stay within 2% per rail at 1.25 times the higher of two loads: the sustained
+bulk-streaming workload and scan shift. The chip is one level, so the whole 2% belongs to its
+grid. Since drop scales with current, 2% at 1.25 times the load is 2 / 1.25 = 1.6% at the load
+itself, and sign-off holds the workload's drop to 1.6% (19 mV on 1.2 V). Scan-shift power is
+compared with the workload's from the same activity flow. If shift draws more, the 1.6% is scaled
+down by the ratio of the two.
+
+Floorplan
+=========
+
+::
+
+    N  hb_clk  rst_n test_mode scan_en  core_clk  trst_n tck tms tdi tdo  ulpi_clk
+      +-------------------------------------------------------------------------+
+      |        | frame list (R0)   cache0 (R0)                 | ULPI link,     |
+      |        |                   cache channel               | root port      |
+    W | host   | walker            cache1 (MX)                 +----------------+ E
+      | bus    |                                               | tx_fifo (R0)   | ULPI
+      | unit   |    issue, write-back, issue queues    TAP     | FIFO channel,  |
+    h |        |                                       MBIST   | DMA            |
+    o | strip  |                                               | rx_fifo (MX)   | PHY,
+    s |        |   bank6 (R0)                  bank7 (R0)                       | port
+    t |        |   bank channel: ports of banks 4 to 7, requestor paths         | power
+      |        |   bank4 (MX)                  bank5 (MX)                       |
+    a |        |   bank2 (R0)                  bank3 (R0)                       |
+    d |        |   bank channel: ports of banks 0 to 3, requestor paths         |
+    d |        |   bank0 (MX)                  bank1 (MX)                       |
+    r +-------------------------------------------------------------------------+
+    S  hb_ready hb_irq_n  hb_data[7:0] (scan in)   hb_data[15:8] (scan out)
+
+Macros stay in R0 or MX. In R0 a macro's pins are on its south edge, so an R0 macro above a
+channel and an MX macro below it face each other across the channel. Each pair of bank rows shares
+one channel, which holds the bank port registers (address, write data, mask and control in, read
+data out) and carries the three requestor paths along its length. The SRAMs block Metal1 to
+Metal4, so wires running north to south pass only between macros and through the west strip. A
+strip about 200 um wide along the west edge stays free of macros for the host bus unit and its
+wires to the south pads. Wide 64-bit paths are registered at both ends, at the bank channel and
+at the requestor, with a repeater stage on any route longer than about 1 mm.
+
+The floorplan, the pin and pad placement and the macro placement are scripts that find their
+objects by query, using the instance names in the memory table.
+
+Sizes and margins
+=================
+
+Core and die
+------------
+
+The core area follows from 52% utilization over the core, counting standard cells with scan flops
+and the macros. We estimate 0.65 mm2 of standard cells (about 31,000 cells, scan flops of
+63.5 um2 included) before the first synthesis. The core is then (0.65 + 1.174) / 0.52 = 3.51 mm2,
+and the square root of that gives a core 1,873 um square. Each side of the die adds a gap of about 35 um for the core ring,
+180 um of pad, a 70 um bond pad outside the pad and 70 um of seal ring, 355 um in all, so the die
+is 1,873 + 2 x 355 = 2,583 um. We take a 2,600 um square die, and the extra 8.5 um on each side
+widens the ring gap to 43.5 um. The die outline is derived again from the synthesized cell area
+at RTL freeze and reported then.
+
+Pad rows
+--------
+
+Between the 180 um corner cells a pad row is 2,600 - 2 x (70 + 70 + 180) = 1,960 um long. The
+west and south rows hold 23 pads of 80 um, 1,840 um, which leaves 120 um of filler and a pad
+pitch of about 85 um. The north row (14 pads) and east row (17 pads) are spread evenly over the
+same length.
+
+Halos and bank rows
+-------------------
+
+Halos are 10 um on the pin edges, 20 um on the short edges and 40 um between bank columns. The
+long pinless edges also keep 10 um, so two banks back to back are 20 um apart. A bank row then
+needs 200 (west strip) + 20 + 784.48 + 40 + 784.48 + 20 = 1,849 um of the 1,873 um core width,
+which leaves 24 um.
+
+Channels
+--------
+
+A bank channel serves four banks. Each bank has 147 port flops (64 read data, 64 write data,
+8 address, 8 byte strobes that fan out to the 64 mask pins, 3 control), 588 in the channel, or
+588 x 63.5 = 37,340 um2 of scan flops. At about 60% density they need 62,200 um2 of rows. Along a
+channel 1,609 um long (two banks and the 40 um between them) that is 39 um of rows.
+
+The three requestor paths run along the channel. Each carries about 150 wires (64 write data,
+64 read data, 11 address, 8 strobes, tag and handshake), 450 in all. The horizontal layers
+Metal3 and Metal5 have a 0.42 um pitch, so 450 tracks take 450 x 0.42 / 2 = 95 um over both
+layers. With about 70% of the tracks free for through routes after local wiring, the channel needs
+95 / 0.7 = 135 um. The tracks, not the registers, set the width. A bank channel is 135 um of rows
+between its halos and 155 um between macro edges.
+
+The cache channel between cache0 and cache1 holds 294 port flops (about 31,000 um2 of rows at
+60%, 40 um over 784 um) and about 200 wires of the fill, issue and write-back paths, which take
+200 x 0.42 / 2 / 0.7 = 60 um. It is 60 um of rows and 80 um between the two macros. The FIFO
+channel between tx_fifo and rx_fifo is sized the same way at 60 um of rows.
+
+From south to north the bank rows use 10 + 4 x 118.78 + 2 x 155 + 20 = 815 um and the cache rows
+with their channel 10 + 2 x 118.78 + 80 = 328 um. That leaves about 710 um, after halos, for the
+band that holds the issue unit, the write-back unit, the TAP, the memory BIST and the FIFO column
+(2 x 136.97 + 80 = 354 um high). Two 784 um banks side by side leave little room in a 1.87 mm
+core, so the exact rows and channels are settled by placement trials and checked by the
+floorplan script.
+
+ULPI output path
+----------------
+
+The ULPI output path is the tightest port path. The PHY takes 10.8 ns of the 16.667 ns period,
+which leaves 5.867 ns, and setup uncertainty takes 0.5 ns of that.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - step, slow corner
+     - 5 pF
+     - 10 pF
+   * - ulpi_clk pad (sg13g2_IOPadIn)
+     - 0.3 ns
+     - 0.3 ns
+   * - clock branch to the port flops
+     - 0.3 ns
+     - 0.3 ns
+   * - clock to output of the port flop
+     - 0.5 ns
+     - 0.5 ns
+   * - sg13g2_IOPadInOut30mA into the board load
+     - 3.6 ns
+     - 4.2 ns
+   * - sum
+     - 4.7 ns
+     - 5.3 ns
+   * - with 5% OCV
+     - 4.94 ns
+     - 5.57 ns
+   * - available (5.867 - 0.5)
+     - 5.37 ns
+     - 5.37 ns
+   * - margin
+     - 0.43 ns
+     - -0.20 ns
+
+The board load on the ULPI outputs is therefore 5 pF, one PHY pin on a short point-to-point
+trace, and every other output is planned for 10 pF. Both loads are inside the pads' delay tables
+but above their Liberty capacitance limit, so those pad pins are listed as macro pins in the
+electrical checks. Every ULPI output comes straight from a flop on ulpi_clk beside its pad, and
+the output enable of ulpi_data is registered the same way. The port flops hang on a short branch
+of their own from the ulpi_clk pad.
+
+The ULPI inputs have plenty of setup margin (about 5 ns) but no hold margin, since the PHY's data
+may change at the clock edge at the pin while the flops see that edge about 0.6 ns later. The
+router adds delay cells to those ten inputs, and their setup margin leaves room for them.
+
+Host bus and JTAG paths
+-----------------------
+
+The host bus outputs have 20 - 8 - 0.6 = 11.4 ns. The hb_clk pad, a tree of about 0.8 ns to the
+south pads, 0.5 ns clock to output and 4.2 ns of pad at 10 pF come to 5.8 ns, 6.1 ns with OCV.
+The inputs have 20 - 9 - 0.6 = 10.4 ns for pad and setup. The 2 ns input hold covers a clock tree
+of up to about 1.5 ns, so the host inputs need no delay cells.
+
+TMS and TDI are sampled on the rising edge of TCK and have 50 - 22.5 - 1.5 = 26 ns. TDO changes
+on the falling edge, as IEEE 1149.1 requires, and the tester samples it on the next falling edge,
+so the output delay of 22.5 ns is set against that edge and TDO also has 26 ns. Sampled on the
+next rising edge it would have 25 - 22.5 = 2.5 ns, less than the output pad's own delay. The
+constraints state that edge with this reason.
+
+SRAM read path
+--------------
+
+The read path runs from the macro's clock pin through DOUT to the read data flop. At the slow
+corner the 256 x 64 macro's access time is 5.15 to 5.35 ns over its slew and load range of the
+7.299 ns period (the two-port macro is about 0.1 ns slower). With 5% OCV, 0.05 ns of wire to a
+flop within 100 um, its setup and 0.219 ns of uncertainty, the path uses about 6.1 ns and keeps
+about 1.2 ns, too little for logic. So the address is registered at the macro and DOUT goes
+straight into a flop.
+
+The data and mask pins need about 1 ns of hold at the slow corner. The SRAM clock pins are
+therefore planned to arrive about 0.5 ns ahead of their registers, which halves that hold and
+gives the DOUT path another 0.5 ns.
+
+Hold buffers
+------------
+
+Hold buffers must stay under 10% of the cell area, about 65,000 um2 at 0.65 mm2. The SRAM inputs
+are the largest share. About 1,590 data, mask and address pins at one delay cell (16.3 um2) each
+take about 26,000 um2, 4%, once the SRAM clocks run early. The rest covers the ten ULPI inputs
+and hold in scan shift. The figure is measured after the clock tree and after routing.
