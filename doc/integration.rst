@@ -1,0 +1,186 @@
+======================
+Integration on a board
+======================
+
+Andong-UHC sits on a board between a microcontroller, which reaches it over a 16-bit synchronous
+bus, and a ULPI PHY that drives one USB 2.0 root port. The board supplies four clocks, a reset,
+the JTAG port, the core and pad supplies and a port power switch. This page lists what the board
+must provide and what is handed over with the design. Pin functions, registers and resets are
+specified in `Interface <interface.rst>`_, and the pad order is in `the plan <plan.rst>`_.
+
+Pads and supplies
+=================
+
+The die is a 2.6 mm square with 77 pads, each with a 70 um bond pad outside it. The outline is
+derived again at RTL freeze, and the figure in the plan is the one to use.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 14 56
+
+   * - supply
+     - pads
+     - voltage
+     - sides
+   * - VDD (core)
+     - 5
+     - 1.2 V
+     - north, east, south, two on the west
+   * - VSS (core)
+     - 5
+     - 0 V
+     - north, east, west, two on the south
+   * - IOVDD (pads)
+     - 3
+     - 3.3 V
+     - north, west, south
+   * - IOVSS (pads)
+     - 3
+     - 0 V
+     - east, west, south
+
+Every supply pad must be bonded. The pad supply rails run through every pad and corner cell, so
+the east edge, which has no IOVDD pad, and the north edge, which has no IOVSS pad, take that
+supply from their neighbours.
+
+Signal pads by side:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - side
+     - signals
+   * - north
+     - core_clk, ulpi_clk, hb_clk, rst_n, test_mode, scan_en, tck, tms, tdi, tdo, trst_n
+   * - east
+     - ulpi_data[7:0], ulpi_dir, ulpi_nxt, ulpi_stp (north end), phy_rst_n, port_pwr,
+       port_ovc_n
+   * - south
+     - hb_data[15:0], hb_ready, hb_irq_n
+   * - west
+     - hb_addr[13:0], hb_cs_n, hb_we_n, hb_be_n[1:0]
+
+Board loads
+===========
+
+The chip's timing is constrained for these loads at its pins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - outputs
+     - load
+     - note
+   * - ulpi_data[7:0], ulpi_stp
+     - 5 pF
+     - one PHY pin on a short point-to-point trace, no stub or test load
+   * - hb_data[15:0], hb_ready, hb_irq_n, tdo, phy_rst_n, port_pwr
+     - 10 pF
+     -
+
+The ULPI outputs have about 0.4 ns to spare at 5 pF and miss the PHY's setup at 10 pF, so the PHY
+must sit close to the east edge with nothing else on those nets.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - clock
+     - frequency
+     - source
+   * - core_clk
+     - 137 MHz
+     - an oscillator on the board
+   * - ulpi_clk
+     - 60 MHz
+     - the PHY in clock-output mode
+   * - hb_clk
+     - 50 MHz
+     - the microcontroller's bus clock, also used by the microcontroller to launch and sample
+       the bus
+   * - tck
+     - up to 20 MHz
+     - the JTAG header or tester
+
+The four clocks need no frequency or phase relation. core_clk must run whenever the chip is out of
+reset, because the microframe timer, the root port and every host register access run on it.
+ulpi_clk may stop while the PHY is in low-power mode or in reset.
+
+Interface timing at the chip's pins, counted from the clock edge at the chip's clock pin:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - interface
+     - what the board and its parts may use
+   * - ULPI
+     - 10.8 ns of the 16.667 ns period in each direction: the PHY's clock to output plus flight,
+       and the PHY's setup plus flight
+   * - host bus inputs
+     - valid at most 9 ns after the rising edge of hb_clk and held at least 2 ns after it
+   * - host bus outputs
+     - the microcontroller's setup plus flight within 8 ns before the next rising edge
+   * - JTAG
+     - 45% of the TCK period each way, with TDO sampled on the falling edge of TCK that follows
+       the one that launched it
+
+Reset sequence
+==============
+
+#. Hold rst_n low while the supplies ramp and until core_clk and hb_clk run, and then for at least
+   the minimum length given in the reset table of `Interface <interface.rst>`_. phy_rst_n is low
+   throughout.
+#. Release rst_n. The chip keeps phy_rst_n low for the stretch given in the same table and then
+   releases the PHY. The PHY starts ulpi_clk, and the ULPI side leaves reset on its own.
+#. The microcontroller may access the chip from the first hb_clk cycle after the host bus domain
+   leaves reset. USBSTS.HCHalted reads 1 until software sets USBCMD.RS.
+
+trst_n resets the TAP alone. It may be tied low on a board without JTAG access, or pulled up where
+the TAP is reset by five TCK cycles with TMS high.
+
+Scan and BIST access
+====================
+
+On a board, test_mode and scan_en are tied low. Scan is for the tester. With test_mode at 1,
+hb_data[7:0] are the inputs and hb_data[15:8] the outputs of the eight scan chains, and the tester
+drives core_clk, ulpi_clk and hb_clk at 25 MHz. During shift the three clocks run in phase.
+During capture exactly one of them pulses in each capture cycle while the other two are held low.
+The chain description lists the cells of each chain in shift order.
+
+Memory BIST runs over JTAG on the board or on the tester. It needs core_clk at speed,
+USBSTS.HCHalted at 1 and the port disabled, or the start is refused. During the march the core
+and ULPI logic are held in reset and host accesses to memory are not served. Memory contents are
+undefined afterwards, so software rebuilds its schedule. The instructions and the BIST register
+are in `TAP register map <tap.rst>`_.
+
+Hand-off views
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - view
+     - contents
+   * - GDS
+     - the sealed and filled layout of ``andong_uhc``
+   * - LEF
+     - the abstract of the die with its pads and bond pads
+   * - Liberty
+     - timing of the chip at its pins, one file per corner
+   * - netlist
+     - the routed Verilog netlist with scan chains and pads
+   * - SPEF
+     - parasitics of the routed layout, one file per corner
+   * - SDC
+     - the constraints of each mode: func, shift, capture and mbist
+   * - chain description
+     - the scan chains, their pins and their cells in shift order
+   * - TAP register map
+     - `TAP register map <tap.rst>`_
