@@ -32,13 +32,13 @@ A run marked "not built yet" is planned but does not exist in the repository at 
      - A 2.4 mm die. Pad (180 um) and bond pad (70 um) use all 250 um of each side, leaving
        nothing for seal ring or core ring, and a 1,760 um pad row cannot hold 23 pads (1,840 um).
      - serious
-     - The die is 2.6 mm: core, 35 um gap, 180 um pad, 70 um bond pad and 70 um seal ring on
-       each side.
+     - The die is 2,580 um: core, 35 um gap, 180 um pad, 70 um bond pad and 70 um seal ring on
+       each side, and a pad row is 1,940 um.
      - Floorplan check script on the placed design, and the outline reported at RTL freeze
        (not built yet).
    * - DR-03
      - A bank row of the 200 um west strip and two banks with 40 um halos all round is 1,929 um
-       in a 1,873 um core.
+       in a core of about 1,870 um.
      - serious
      - Halos are 20 um on the pinless short edges and 40 um between bank columns, so the row is
        1,849 um.

@@ -11,7 +11,7 @@ specified in `Interface <interface.rst>`_, and the pad order is in `the plan <pl
 Pads and supplies
 =================
 
-The die is a 2.6 mm square with 77 pads, each with a 70 um bond pad outside it. The outline is
+The die is a 2.58 mm square with 77 pads, each with a 70 um bond pad outside it. The outline is
 derived again at RTL freeze, and the figure in the plan is the one to use.
 
 .. list-table::

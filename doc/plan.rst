@@ -588,27 +588,29 @@ Core and die
 The core area follows from 52% utilization over the core, counting standard cells with scan flops
 and the macros. We estimate 0.65 mm2 of standard cells (about 31,000 cells, scan flops of
 63.5 um2 included) before the first synthesis. The core is then (0.65 + 1.174) / 0.52 = 3.51 mm2,
-and the square root of that gives a core 1,873 um square. Each side of the die adds a gap of about 35 um for the core ring,
-180 um of pad, a 70 um bond pad outside the pad and 70 um of seal ring, 355 um in all, so the die
-is 1,873 + 2 x 355 = 2,583 um. We take a 2,600 um square die, and the extra 8.5 um on each side
-widens the ring gap to 43.5 um. The die outline is derived again from the synthesized cell area
-at RTL freeze and reported then.
+and its square root is 1,873 um. We round the side down to 1,870 um, which puts utilization at
+52.2%.
+
+Each side of the die adds 35 um between core and pads for the core ring, 180 um of pad, a 70 um
+bond pad outside the pad and 70 um of seal ring, 355 um in all. The die is therefore
+1,870 + 2 x 355 = 2,580 um square. The outline is derived again from the synthesized cell area at
+RTL freeze and reported then.
 
 Pad rows
 --------
 
-Between the 180 um corner cells a pad row is 2,600 - 2 x (70 + 70 + 180) = 1,960 um long. The
-west and south rows hold 23 pads of 80 um, 1,840 um, which leaves 120 um of filler and a pad
-pitch of about 85 um. The north row (14 pads) and east row (17 pads) are spread evenly over the
-same length.
+Between the 180 um corner cells a pad row is 2,580 - 2 x (70 + 70 + 180) = 1,940 um long. The
+west and south rows hold 23 pads of 80 um, 1,840 um, which leaves 100 um of filler and a pad
+pitch of about 84 um. The north row (14 pads) and the east row (17 pads) are spread evenly over
+the same length.
 
 Halos and bank rows
 -------------------
 
 Halos are 10 um on the pin edges, 20 um on the short edges and 40 um between bank columns. The
 long pinless edges also keep 10 um, so two banks back to back are 20 um apart. A bank row then
-needs 200 (west strip) + 20 + 784.48 + 40 + 784.48 + 20 = 1,849 um of the 1,873 um core width,
-which leaves 24 um.
+needs 200 (west strip) + 20 + 784.48 + 40 + 784.48 + 20 = 1,849 um of the 1,870 um core width,
+which leaves 21 um.
 
 Channels
 --------
