@@ -1,0 +1,302 @@
+# Scan chain stitching by placement, after global placement
+source [file join [file dirname [info script]] scan_util.tcl]
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set chain_count 8
+set domain_order {hb_clk core_clk ulpi_clk}
+
+# Chain members with their place, domain and synchronizer role
+proc scan_is_register {inst} {
+  set master [$inst getMaster]
+  expr {[$master getType] eq "CORE" && [$master findMTerm CLK] ne "NULL" && ![string match *lgcp* [$master getName]]}
+}
+
+proc scan_first_stage {inst domain} {
+  set net [scan_pin_net $inst D]
+  for {set depth 0} {$net ne "NULL" && $depth < 4} {incr depth} {
+    set driver [scan_driver $net]
+    if {$driver eq "NULL"} {
+      return 1
+    }
+    set source [$driver getInst]
+    set master [$source getMaster]
+    if {[string match PAD* [$master getType]] || [string match *tie* [$master getName]]} {
+      return 1
+    }
+    if {[scan_is_register $source]} {
+      return [expr {[scan_domain $source] ne $domain}]
+    }
+    if {![regexp {_(buf|inv|dlygate)} [$master getName]]} {
+      return 0
+    }
+    set net [scan_pin_net $source A]
+  }
+  return 0
+}
+
+set members {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SCD] eq "NULL" || ![scan_is_register $inst]} {
+    continue
+  }
+  set domain [scan_domain $inst]
+  if {$domain eq "tck"} {
+    continue
+  }
+  if {[lsearch -exact $domain_order $domain] < 0} {
+    error "scan_stitch: [$inst getName] is on $domain, which no chain takes"
+  }
+  set box [$inst getBBox]
+  lappend members [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+    $domain [scan_first_stage $inst $domain]]
+}
+set total [llength $members]
+if {$total < $chain_count} {
+  error "scan_stitch: only $total scan registers"
+}
+
+# Serpentine through bands of 20 um, upward or downward
+proc scan_serpentine {items band up} {
+  set rows [dict create]
+  foreach item $items {
+    dict lappend rows [expr {[lindex $item 2] / $band}] $item
+  }
+  set order {}
+  set forward 1
+  foreach row [lsort -integer -[expr {$up ? "increasing" : "decreasing"}] [dict keys $rows]] {
+    lappend order {*}[lsort -integer -index 1 -[expr {$forward ? "increasing" : "decreasing"}] [dict get $rows $row]]
+    set forward [expr {!$forward}]
+  }
+  return $order
+}
+
+# Heads and tails: chain i runs from hb_data[i] to hb_data[8 + i]
+set heads {}
+for {set i 0} {$i < $chain_count} {incr i} {
+  set pad [scan_pad_of_port $block "hb_data\[$i\]"]
+  lappend heads [list $i [lindex [$pad getLocation] 0]]
+}
+set test_mode [scan_pad_net $block test_mode p2c]
+
+# Vertical stripes of equal count, west to east, given to the heads in
+# the same order. Each domain runs up the west half of its stripe and
+# down the east half, so that both ends of a chain face the south pads.
+set members [lsort -integer -index 1 $members]
+set band [expr {20 * $dbu}]
+set chains [dict create]
+set stripe_index 0
+foreach head [lsort -integer -index 1 $heads] {
+  set chain [lindex $head 0]
+  set start [expr {$stripe_index * $total / $chain_count}]
+  incr stripe_index
+  set stripe [lrange $members $start [expr {$stripe_index * $total / $chain_count - 1}]]
+  set order {}
+  foreach domain $domain_order {
+    set group [lsearch -all -inline -index 3 -exact $stripe $domain]
+    if {[llength $group] == 0} {
+      continue
+    }
+    set half [expr {[llength $group] / 2}]
+    lappend order {*}[scan_serpentine [lrange $group 0 [expr {$half - 1}]] $band 1]
+    lappend order {*}[scan_serpentine [lrange $group $half end] $band 0]
+  }
+
+  # A synchronizer's first stage never ends a chain
+  set last [expr {[llength $order] - 1}]
+  for {set k $last} {$k >= 0 && [lindex $order $k 4]} {incr k -1} {}
+  if {$k < 0} {
+    error "scan_stitch: chain $chain holds only synchronizer first stages"
+  }
+  if {$k != $last} {
+    set item [lindex $order $k]
+    set order [linsert [lreplace $order $k $k] end $item]
+  }
+  dict set chains $chain $order
+}
+
+# New nets and cells get names that the netlist does not hold
+proc scan_new_net {block name} {
+  set net [odb::dbNet_create $block $name]
+  if {$net eq "NULL"} {
+    error "scan_stitch: net $name exists"
+  }
+  return $net
+}
+
+proc scan_new_inst {block master name x y} {
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  if {$inst eq "NULL"} {
+    error "scan_stitch: instance $name exists"
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc scan_q_net {block inst} {
+  set iterm [$inst findITerm Q]
+  if {[$iterm getNet] eq "NULL"} {
+    $iterm connect [scan_new_net $block "scan_q_[scan_clean [$inst getName]]"]
+  }
+  return [$iterm getNet]
+}
+
+# Stitch: SCD of each register from the Q before it, through a lockup
+# latch where the clock domain changes. The latch is open while the
+# launching clock is low, so the bit moves half a cycle after launch.
+set report {}
+dict for {chain order} $chains {
+  set previous ""
+  set lockups {}
+  set source [scan_pad_net $block "hb_data\[$chain\]" p2c]
+  set position 0
+  foreach item $order {
+    lassign $item inst x y domain
+    set scd [$inst findITerm SCD]
+    if {$previous ne "" && [lindex $previous 3] ne $domain} {
+      set launch [lindex $previous 0]
+      set name "scan_lockup_${chain}_[llength $lockups]"
+      set latch [scan_new_inst $block sg13g2_dllrq_1 $name {*}[$launch getLocation]]
+      set tie [scan_new_inst $block sg13g2_tiehi "${name}_tie" {*}[$launch getLocation]]
+      [$tie findITerm L_HI] connect [scan_new_net $block "${name}_reset_b"]
+      [$latch findITerm RESET_B] connect [[$tie findITerm L_HI] getNet]
+      [$latch findITerm D] connect $source
+      [$latch findITerm GATE_N] connect [scan_pin_net $launch CLK]
+      [$latch findITerm Q] connect [scan_new_net $block "${name}_q"]
+      set source [[$latch findITerm Q] getNet]
+      lappend lockups [list $name $position [lindex $previous 3] $domain]
+    }
+    $scd disconnect
+    $scd connect $source
+    set source [scan_q_net $block $inst]
+    set previous $item
+    incr position
+  }
+
+  # Tail to scan_out, which the RTL ties low. Where synthesis has folded
+  # that tie into the pad's output logic, a mux takes the pad in test mode.
+  set tail [lindex $previous 0]
+  set out_port "hb_data\[[expr {$chain + 8}]\]"
+  set suffix "scan_out\[$chain\]"
+  set scan_out NULL
+  foreach net [$block getNets] {
+    if {[string match "*.$suffix" [scan_clean [$net getName]]] || [scan_clean [$net getName]] eq $suffix} {
+      set scan_out $net
+    }
+  }
+  if {$scan_out ne "NULL"} {
+    foreach iterm [$scan_out getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $source
+      }
+    }
+    set tail_method net
+  } else {
+    set pad [scan_pad_of_port $block $out_port]
+    set c2p [$pad findITerm c2p]
+    set name "scan_out_mux_$chain"
+    set mux [scan_new_inst $block sg13g2_mux2_1 $name {*}[$tail getLocation]]
+    [$mux findITerm A0] connect [$c2p getNet]
+    [$mux findITerm A1] connect $source
+    [$mux findITerm S] connect $test_mode
+    $c2p disconnect
+    [$mux findITerm X] connect [scan_new_net $block "${name}_x"]
+    $c2p connect [[$mux findITerm X] getNet]
+    set tail_method mux
+  }
+  dict set report $chain [list $order $lockups $tail_method]
+}
+
+# Buffer tree on scan_en: its loads are halved by place until each group
+# fits the fanout limit of 8, with one buffer at the centre of each group.
+proc scan_groups {sinks} {
+  set count [expr {([llength $sinks] + 7) / 8}]
+  if {$count <= 1} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                  >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set split [expr {[llength $sorted] * ($count / 2) / $count}]
+  concat [scan_groups [lrange $sorted 0 [expr {$split - 1}]]] [scan_groups [lrange $sorted $split end]]
+}
+
+set scan_en [scan_pad_net $block scan_en p2c]
+set sinks {}
+foreach iterm [$scan_en getITerms] {
+  if {[$iterm isInputSignal]} {
+    set box [[$iterm getInst] getBBox]
+    lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+set level 0
+set buffers 0
+while {[llength $sinks] > 8} {
+  set inputs {}
+  set index 0
+  foreach group [scan_groups $sinks] {
+    set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
+    set name "scan_en_buf_${level}_$index"
+    set buffer [scan_new_inst $block sg13g2_buf_4 $name $x $y]
+    set net [scan_new_net $block "scan_en_${level}_$index"]
+    [$buffer findITerm X] connect $net
+    foreach sink $group {
+      [lindex $sink 0] disconnect
+      [lindex $sink 0] connect $net
+    }
+    [$buffer findITerm A] connect $scan_en
+    lappend inputs [list [$buffer findITerm A] $x $y]
+    incr index
+    incr buffers
+  }
+  set sinks $inputs
+  incr level
+}
+global_connect
+
+# Chain description for the scan testbench and the tester
+if {[info exists ::env(SCAN_CHAINS)]} {
+  set path $::env(SCAN_CHAINS)
+} elseif {[info exists ::env(RESULTS_DIR)]} {
+  set path [file join $::env(RESULTS_DIR) chains.json]
+} else {
+  error "scan_stitch: SCAN_CHAINS or RESULTS_DIR must name where the chain description goes"
+}
+file mkdir [file dirname $path]
+set file [open $path w]
+puts $file "{\n  \"design\": \"[$block getName]\",\n  \"shift_period_ns\": 40,\n  \"chains\": \["
+set entries {}
+set lengths {}
+foreach chain [lsort -integer [dict keys $report]] {
+  lassign [dict get $report $chain] order lockups tail_method
+  set tail [lindex $order end 0]
+  lappend lengths [llength $order]
+  set counts {}
+  foreach domain $domain_order {
+    lappend counts "\"$domain\": [llength [lsearch -all -index 3 -exact $order $domain]]"
+  }
+  set text "    {\n      \"index\": $chain,\n      \"length\": [llength $order],\n"
+  append text "      \"scan_in\": {\"port\": \"hb_data\[$chain\]\", \"pin\": \"[scan_clean [[scan_pad_of_port $block "hb_data\[$chain\]"] getName]]/p2c\"},\n"
+  append text "      \"scan_out\": {\"port\": \"hb_data\[[expr {$chain + 8}]\]\", \"pin\": \"[scan_clean [$tail getName]]/Q\", \"joined_by\": \"$tail_method\"},\n"
+  append text "      \"domains\": {[join $counts {, }]},\n      \"lockups\": \["
+  append text [join [lmap lockup $lockups {
+    lassign $lockup name after from to
+    format "{\"name\": \"%s\", \"after\": %d, \"from\": \"%s\", \"to\": \"%s\"}" $name [expr {$after - 1}] $from $to
+  }] ", "]
+  append text "\],\n      \"cells\": \[\n        "
+  append text [join [lmap item $order {format "\"%s\"" [string map {\" \\\"} [scan_clean [[lindex $item 0] getName]]]}] ",\n        "]
+  append text "\n      \]\n    }"
+  lappend entries $text
+}
+puts $file "[join $entries ",\n"]\n  \]\n}"
+close $file
+
+set lengths [lsort -integer $lengths]
+puts "scan_stitch: $total registers in $chain_count chains of [lindex $lengths 0] to [lindex $lengths end],\
+  [tcl::mathop::+ {*}[lmap {chain entry} $report {llength [lindex $entry 1]}]] lockup latches, $buffers scan_en buffers, written to $path"
