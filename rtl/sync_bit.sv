@@ -8,15 +8,15 @@ module sync_bit #(
   output logic q
 );
 
-  logic meta;
+  logic first_stage;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      meta <= RESET_VALUE;
-      q    <= RESET_VALUE;
+      first_stage <= RESET_VALUE;
+      q           <= RESET_VALUE;
     end else begin
-      meta <= d;
-      q    <= meta;
+      first_stage <= d;
+      q           <= first_stage;
     end
   end
 
