@@ -7,31 +7,51 @@ set dbu [$block getDbUnitsPerMicron]
 set chain_count 8
 set domain_order {hb_clk core_clk ulpi_clk}
 
-# Chain members with their place, domain and synchronizer role
+# Chain members with their place and domain
 proc scan_is_register {inst} {
   set master [$inst getMaster]
   expr {[$master getType] eq "CORE" && [$master findMTerm CLK] ne "NULL" && ![string match *lgcp* [$master getName]]}
 }
 
+# A register whose D cone reaches another clock domain, an input pad or
+# nothing, or whose D is tied, counts as a synchronizer's first stage.
 proc scan_first_stage {inst domain} {
-  set net [scan_pin_net $inst D]
-  for {set depth 0} {$net ne "NULL" && $depth < 4} {incr depth} {
-    set driver [scan_driver $net]
-    if {$driver eq "NULL"} {
+  if {[string match *first_stage* [$inst getName]]} {
+    return 1
+  }
+  set pending [list [scan_pin_net $inst D]]
+  set seen [dict create]
+  set direct 1
+  while {[llength $pending] > 0 && [dict size $seen] < 200} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL" || [scan_driver $net] eq "NULL"} {
       return 1
     }
-    set source [$driver getInst]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    set source [[scan_driver $net] getInst]
     set master [$source getMaster]
-    if {[string match PAD* [$master getType]] || [string match *tie* [$master getName]]} {
+    if {[string match PAD* [$master getType]] || ($direct && [string match *tie* [$master getName]])} {
       return 1
     }
-    if {[scan_is_register $source]} {
-      return [expr {[scan_domain $source] ne $domain}]
+    set direct 0
+    if {[$master getType] ne "CORE"} {
+      continue
     }
-    if {![regexp {_(buf|inv|dlygate)} [$master getName]]} {
-      return 0
+    if {[$master findMTerm CLK] ne "NULL" || [$master findMTerm GATE] ne "NULL" || [$master findMTerm GATE_N] ne "NULL"} {
+      if {![string match *lgcp* [$master getName]] && [scan_domain $source] ne $domain} {
+        return 1
+      }
+      continue
     }
-    set net [scan_pin_net $source A]
+    foreach iterm [$source getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend pending [$iterm getNet]
+      }
+    }
   }
   return 0
 }
@@ -49,8 +69,7 @@ foreach inst [$block getInsts] {
     error "scan_stitch: [$inst getName] is on $domain, which no chain takes"
   }
   set box [$inst getBBox]
-  lappend members [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
-    $domain [scan_first_stage $inst $domain]]
+  lappend members [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $domain]
 }
 set total [llength $members]
 if {$total < $chain_count} {
@@ -105,7 +124,7 @@ foreach head [lsort -integer -index 1 $heads] {
 
   # A synchronizer's first stage never ends a chain
   set last [expr {[llength $order] - 1}]
-  for {set k $last} {$k >= 0 && [lindex $order $k 4]} {incr k -1} {}
+  for {set k $last} {$k >= 0 && [scan_first_stage [lindex $order $k 0] [lindex $order $k 3]]} {incr k -1} {}
   if {$k < 0} {
     error "scan_stitch: chain $chain holds only synchronizer first stages"
   }
@@ -258,15 +277,14 @@ while {[llength $sinks] > 8} {
   set sinks $inputs
   incr level
 }
-global_connect
 
 # Chain description for the scan testbench and the tester
 if {[info exists ::env(SCAN_CHAINS)]} {
   set path $::env(SCAN_CHAINS)
-} elseif {[info exists ::env(RESULTS_DIR)]} {
-  set path [file join $::env(RESULTS_DIR) chains.json]
+} elseif {[info exists ::env(OUT_DB)]} {
+  set path [file join [file dirname $::env(OUT_DB)] chains.json]
 } else {
-  error "scan_stitch: SCAN_CHAINS or RESULTS_DIR must name where the chain description goes"
+  error "scan_stitch: SCAN_CHAINS or OUT_DB must name where the chain description goes"
 }
 file mkdir [file dirname $path]
 set file [open $path w]
