@@ -14,12 +14,13 @@ module sram_1p_256x64 (
 );
 
   logic        macro_clk;
+  logic        rdata_clk;
   logic        bist_men;
   logic [63:0] dout;
   logic        read_pending;
 
   // Macro clock, stopped while BIST enable changes
-  clock_gate u_clock_gate (
+  clock_gate u_macro_clock_gate (
     .clk     (clk),
     .enable  (!bist.clk_off),
     .scan_en (scan_en),
@@ -58,8 +59,17 @@ module sram_1p_256x64 (
     else                  read_pending <= en & !we;
   end
 
-  always_ff @(posedge clk) begin
-    if (read_pending) rdata <= dout;
+  // A clock gate rather than a load mux holds rdata, so that nothing sits
+  // between DOUT and the capture flops
+  clock_gate u_rdata_clock_gate (
+    .clk     (clk),
+    .enable  (read_pending),
+    .scan_en (scan_en),
+    .gclk    (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    rdata <= dout;
   end
 
   // BIST compare

@@ -42,6 +42,9 @@ module sram_2p_256x32 (
   logic        b_read_pending;
   logic        bist_read_pending;
   logic [31:0] bist_rdata;
+  logic        a_rdata_clk;
+  logic        b_rdata_clk;
+  logic        bist_rdata_clk;
 
   // Clock enables
   sync_bit u_a_clock_sync (
@@ -59,14 +62,14 @@ module sram_2p_256x32 (
   );
 
   // Macro clocks
-  clock_gate u_a_clock_gate (
+  clock_gate u_a_macro_clock_gate (
     .clk     (a_clk),
     .enable  (a_clock_on),
     .scan_en (scan_en),
     .gclk    (a_macro_clk)
   );
 
-  clock_gate u_b_clock_gate (
+  clock_gate u_b_macro_clock_gate (
     .clk     (b_clk),
     .enable  (b_clock_on),
     .scan_en (scan_en),
@@ -129,8 +132,17 @@ module sram_2p_256x32 (
     else          a_read_pending <= a_en & !a_we;
   end
 
-  always_ff @(posedge a_clk) begin
-    if (a_read_pending) a_rdata <= a_dout;
+  // Clock gates rather than load muxes hold the read data, so that nothing
+  // sits between DOUT and the capture flops
+  clock_gate u_a_rdata_clock_gate (
+    .clk     (a_clk),
+    .enable  (a_read_pending),
+    .scan_en (scan_en),
+    .gclk    (a_rdata_clk)
+  );
+
+  always_ff @(posedge a_rdata_clk) begin
+    a_rdata <= a_dout;
   end
 
   // Port B read data
@@ -139,8 +151,15 @@ module sram_2p_256x32 (
     else          b_read_pending <= b_en & !b_we;
   end
 
-  always_ff @(posedge b_clk) begin
-    if (b_read_pending) b_rdata <= b_dout;
+  clock_gate u_b_rdata_clock_gate (
+    .clk     (b_clk),
+    .enable  (b_read_pending),
+    .scan_en (scan_en),
+    .gclk    (b_rdata_clk)
+  );
+
+  always_ff @(posedge b_rdata_clk) begin
+    b_rdata <= b_dout;
   end
 
   // BIST read data, on core_clk for either port
@@ -149,8 +168,15 @@ module sram_2p_256x32 (
     else             bist_read_pending <= bist.enable & bist.men & bist.ren & !bist.wen;
   end
 
-  always_ff @(posedge core_clk) begin
-    if (bist_read_pending) bist_rdata <= bist.port_b ? b_dout : a_dout;
+  clock_gate u_bist_rdata_clock_gate (
+    .clk     (core_clk),
+    .enable  (bist_read_pending),
+    .scan_en (scan_en),
+    .gclk    (bist_rdata_clk)
+  );
+
+  always_ff @(posedge bist_rdata_clk) begin
+    bist_rdata <= bist.port_b ? b_dout : a_dout;
   end
 
   // BIST compare
