@@ -435,6 +435,20 @@ module mbist_tb;
       bank_addr = 8'(i * 37);
     end
 
+    // rdata holds through idle cycles and writes
+    @(posedge core_clk);
+    #1;
+    bank_en    = 1'b1;
+    bank_we    = 1'b1;
+    bank_addr  = 8'd1;
+    bank_wdata = ~expected[7];
+    @(posedge core_clk);
+    #1;
+    bank_en = 1'b0;
+    repeat (3) @(posedge core_clk);
+    #1;
+    if (bank_rdata !== expected[7]) error("bank rdata not held");
+
     // TX FIFO, written on core_clk and read on ulpi_clk
     for (int i = 0; i < 4; i++) begin
       tx_expected[i] = $urandom;
