@@ -1,0 +1,120 @@
+# Flow from RTL to detailed placement, one database per stage
+#
+# A stage runs again only when the content of its inputs changes: each stage keeps a sum of its
+# scripts, constraints, settings and input database under $(FLOW_DIR)/sums, and the sum file is
+# rewritten only when it differs.
+
+FLOW_DIR ?= $(BUILD)/flow
+DB := $(FLOW_DIR)/db
+SUMS := $(FLOW_DIR)/sums
+LOGS := $(FLOW_DIR)/logs
+REPORTS := $(FLOW_DIR)/reports
+
+# Kit views, read in place
+KIT_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+TECH_LEF := $(KIT_DIR)/lef/sg13g2_tech.lef
+STD_LEF := $(KIT_DIR)/lef/sg13g2_stdcell.lef
+IO_LEF := $(KIT_DIR)/lef/sg13g2_io.lef
+BONDPAD_LEF := $(KIT_DIR)/lef/bondpad_70x70.lef
+SRAM_LEFS := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+STD_LIB_SLOW := $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+IO_LIB_SLOW := $(KIT_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+SRAM_LIBS_SLOW := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export KIT_DIR TECH_LEF STD_LEF IO_LEF BONDPAD_LEF SRAM_LEFS STD_LIB_SLOW IO_LIB_SLOW SRAM_LIBS_SLOW
+
+# RTL in the order of design.json, else the package first
+RTL_FILES := $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),rtl/uhc_pkg.sv $(filter-out rtl/uhc_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
+export SYNTH_SDC := constraints/func.sdc
+MODES := func shift capture mbist
+
+# Stage scripts that every layout stage reads
+COMMON_SCRIPTS := flow/open.tcl flow/timing_views.tcl flow/save.tcl flow/supplies.tcl
+
+# The scan scripts are optional in trials; the full flow fails without them
+SCAN_OPTIONAL ?= 0
+
+.PHONY: synth floorplan macros scan_swap grid global_place scan_chains detail_place timing picture place flow-clean FORCE
+FORCE:
+
+# Sum of the named inputs: $(call inputs_sum,NAME,FILES)
+define inputs_sum
+@mkdir -p $(SUMS)
+@{ sha256sum $(2) $(wildcard $(3)); echo "$(SETTINGS)"; } | sha256sum > $(SUMS)/$(1).new
+@if cmp -s $(SUMS)/$(1).new $(SUMS)/$(1); then rm $(SUMS)/$(1).new; \
+  else mv $(SUMS)/$(1).new $(SUMS)/$(1); echo "$(1): inputs changed"; fi
+endef
+SETTINGS = $(TOOL_VERSIONS) $(SYNTH_EFFORT) $(TECH_LEF) $(STD_LIB_SLOW) $(SRAM_LIBS_SLOW)
+
+# Synthesis
+$(SUMS)/synth: FORCE
+	$(call inputs_sum,synth,$(RTL_FILES) tools/synth.tcl $(CONSTRAINTS),design.json)
+
+$(DB)/1_synth.v: $(SUMS)/synth
+	@mkdir -p $(DB) $(LOGS) $(FLOW_DIR)/synth
+	@echo "== synthesis"
+	@$(call synthesize,$(FLOW_DIR)/synth,$(LOGS)/1_synth.log) || { tail -20 $(LOGS)/1_synth.log; exit 1; }
+	@cp $(FLOW_DIR)/synth/andong_uhc.v $@
+	@mkdir -p $(REPORTS) && python3 scripts/cell_count.py $@ | tee $(REPORTS)/1_synth_cells.txt
+
+synth: $(DB)/1_synth.v
+
+# Layout stages: $(call layout_stage,NAME,SCRIPT,INPUT,OUTPUT,EXTRA INPUTS)
+define layout_stage
+$(SUMS)/$(1): $(3) FORCE
+	$$(call inputs_sum,$(1),$(3) $(2) $(COMMON_SCRIPTS) $(CONSTRAINTS) $(5))
+
+$(4): $(SUMS)/$(1)
+	@mkdir -p $(DB) $(LOGS) $(REPORTS)
+	@echo "== $(1)"
+	@rm -f $(DB)/$(1).skipped
+	@NETLIST=$(3) IN_DB=$(3) OUT_DB=$(4) SKIP_MARK=$(DB)/$(1).skipped \
+	  $$(call layout,$(2),$(LOGS)/$(1).log) || { tail -20 $(LOGS)/$(1).log; exit 1; }
+
+$(1): $(4)
+endef
+
+$(eval $(call layout_stage,floorplan,flow/floorplan.tcl,$(DB)/1_synth.v,$(DB)/2_floorplan.odb,flow/pad_ring.tcl))
+$(eval $(call layout_stage,macros,flow/macros.tcl,$(DB)/2_floorplan.odb,$(DB)/3_macros.odb))
+$(eval $(call layout_stage,scan_swap,flow/scan_swap.tcl,$(DB)/3_macros.odb,$(DB)/4_scan_swap.odb,$(wildcard flow/scan_replace.tcl flow/scan_util.tcl)))
+$(eval $(call layout_stage,grid,flow/grid.tcl,$(DB)/4_scan_swap.odb,$(DB)/5_grid.odb))
+$(eval $(call layout_stage,global_place,flow/global_place.tcl,$(DB)/5_grid.odb,$(DB)/6_global_place.odb))
+$(eval $(call layout_stage,scan_chains,flow/scan_chains.tcl,$(DB)/6_global_place.odb,$(DB)/7_scan_chains.odb,$(wildcard flow/scan_stitch.tcl flow/scan_util.tcl)))
+$(eval $(call layout_stage,detail_place,flow/detail_place.tcl,$(DB)/7_scan_chains.odb,$(DB)/8_detail_place.odb))
+
+# Timing at the slow corner in each mode
+$(SUMS)/timing: $(DB)/8_detail_place.odb FORCE
+	$(call inputs_sum,timing,$(DB)/8_detail_place.odb flow/report_timing.tcl $(COMMON_SCRIPTS) $(CONSTRAINTS))
+
+$(REPORTS)/timing.txt: $(SUMS)/timing
+	@mkdir -p $(REPORTS)
+	@echo "== timing"
+	@for mode in $(MODES); do \
+	  MODE=$$mode IN_DB=$(DB)/8_detail_place.odb REPORT=$(REPORTS)/timing_$$mode.rpt \
+	    $(call layout,flow/report_timing.tcl,$(LOGS)/timing_$$mode.log) || { tail -20 $(LOGS)/timing_$$mode.log; exit 1; }; \
+	done
+	@cat $(foreach mode,$(MODES),$(REPORTS)/timing_$(mode).rpt) | grep -E '^(mode|clock|worst|total|ports|unconstrained)' | tee $@
+
+timing: $(REPORTS)/timing.txt
+
+# Layout picture, drawn from the DEF
+PICTURE_RESOLUTION ?= 2
+$(REPORTS)/layout.png: $(DB)/8_detail_place.odb flow/picture.tcl
+	@echo "== picture"
+	@IN_DEF=$(DB)/8_detail_place.def PICTURE=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
+	  $(PIN) openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail $(LOGS)/picture.log; exit 1; }
+
+picture: $(REPORTS)/layout.png
+
+# The whole flow to detailed placement
+place: $(REPORTS)/timing.txt $(REPORTS)/layout.png
+	@skipped=$$(cat $(DB)/*.skipped 2>/dev/null); \
+	if [ -n "$$skipped" ]; then \
+	  echo "FAIL: stages skipped for missing scripts: $$skipped"; \
+	  [ "$(SCAN_OPTIONAL)" = 1 ] || exit 1; \
+	fi
+
+flow-clean:
+	rm -rf $(FLOW_DIR)
