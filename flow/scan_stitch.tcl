@@ -8,54 +8,6 @@ set chain_count 8
 set domain_order {hb_clk core_clk ulpi_clk}
 
 # Chain members with their place and domain
-proc scan_is_register {inst} {
-  set master [$inst getMaster]
-  expr {[$master getType] eq "CORE" && [$master findMTerm CLK] ne "NULL" && ![string match *lgcp* [$master getName]]}
-}
-
-# A register whose D cone reaches another clock domain, an input pad or
-# nothing, or whose D is tied, counts as a synchronizer's first stage.
-proc scan_first_stage {inst domain} {
-  if {[string match *first_stage* [$inst getName]]} {
-    return 1
-  }
-  set pending [list [scan_pin_net $inst D]]
-  set seen [dict create]
-  set direct 1
-  while {[llength $pending] > 0 && [dict size $seen] < 200} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    if {$net eq "NULL" || [scan_driver $net] eq "NULL"} {
-      return 1
-    }
-    if {[dict exists $seen $net]} {
-      continue
-    }
-    dict set seen $net 1
-    set source [[scan_driver $net] getInst]
-    set master [$source getMaster]
-    if {[string match PAD* [$master getType]] || ($direct && [string match *tie* [$master getName]])} {
-      return 1
-    }
-    set direct 0
-    if {[$master getType] ne "CORE"} {
-      continue
-    }
-    if {[$master findMTerm CLK] ne "NULL" || [$master findMTerm GATE] ne "NULL" || [$master findMTerm GATE_N] ne "NULL"} {
-      if {![string match *lgcp* [$master getName]] && [scan_domain $source] ne $domain} {
-        return 1
-      }
-      continue
-    }
-    foreach iterm [$source getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend pending [$iterm getNet]
-      }
-    }
-  }
-  return 0
-}
-
 set members {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] findMTerm SCD] eq "NULL" || ![scan_is_register $inst]} {
@@ -151,6 +103,7 @@ proc scan_new_inst {block master name x y} {
   }
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
+  $inst setSourceType TEST
   return $inst
 }
 
@@ -229,8 +182,34 @@ dict for {chain order} $chains {
   dict set report $chain [list $order $lockups $tail_method]
 }
 
-# Buffer tree on scan_en: its loads are halved by place until each group
-# fits the fanout limit of 8, with one buffer at the centre of each group.
+# Buffer tree on scan_en. Buffers and inverters that repair may already
+# have put on it are taken out first, and each load keeps its polarity.
+proc scan_tree_sinks {net inverted} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {[regexp {_(buf|inv)_} $master -> kind]} {
+      set output [scan_pin_net $inst [expr {$kind eq "buf" ? "X" : "Y"}]]
+      if {$output ne "NULL"} {
+        lappend sinks {*}[scan_tree_sinks $output [expr {$inverted ^ ($kind eq "inv")}]]
+        odb::dbNet_destroy $output
+      }
+      odb::dbInst_destroy $inst
+    } else {
+      set box [$inst getBBox]
+      lappend sinks [list $inst [[$iterm getMTerm] getName] [expr {([$box xMin] + [$box xMax]) / 2}] \
+        [expr {([$box yMin] + [$box yMax]) / 2}] $inverted]
+    }
+  }
+  return $sinks
+}
+
+# Loads are halved by place until each group fits the fanout limit of 8,
+# with one buffer at the centre of each group, small ones at the leaves.
 proc scan_groups {sinks} {
   set count [expr {([llength $sinks] + 7) / 8}]
   if {$count <= 1} {
@@ -245,37 +224,56 @@ proc scan_groups {sinks} {
   concat [scan_groups [lrange $sorted 0 [expr {$split - 1}]]] [scan_groups [lrange $sorted $split end]]
 }
 
-set scan_en [scan_pad_net $block scan_en p2c]
-set sinks {}
-foreach iterm [$scan_en getITerms] {
-  if {[$iterm isInputSignal]} {
-    set box [[$iterm getInst] getBBox]
-    lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  }
-}
-set level 0
-set buffers 0
-while {[llength $sinks] > 8} {
-  set inputs {}
-  set index 0
-  foreach group [scan_groups $sinks] {
-    set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
-    set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
-    set name "scan_en_buf_${level}_$index"
-    set buffer [scan_new_inst $block sg13g2_buf_4 $name $x $y]
-    set net [scan_new_net $block "scan_en_${level}_$index"]
-    [$buffer findITerm X] connect $net
-    foreach sink $group {
-      [lindex $sink 0] disconnect
-      [lindex $sink 0] connect $net
+proc scan_buffer_tree {block root sinks prefix} {
+  set level 0
+  set buffers 0
+  while {[llength $sinks] > 8} {
+    set inputs {}
+    set index 0
+    foreach group [scan_groups $sinks] {
+      set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
+      set buffer [scan_new_inst $block [expr {$level == 0 ? "sg13g2_buf_2" : "sg13g2_buf_4"}] \
+        "${prefix}_buf_${level}_$index" $x $y]
+      set net [scan_new_net $block "${prefix}_${level}_$index"]
+      [$buffer findITerm X] connect $net
+      foreach sink $group {
+        [lindex $sink 0] disconnect
+        [lindex $sink 0] connect $net
+      }
+      [$buffer findITerm A] connect $root
+      lappend inputs [list [$buffer findITerm A] $x $y]
+      incr index
+      incr buffers
     }
-    [$buffer findITerm A] connect $scan_en
-    lappend inputs [list [$buffer findITerm A] $x $y]
-    incr index
-    incr buffers
+    set sinks $inputs
+    incr level
   }
-  set sinks $inputs
-  incr level
+  return $buffers
+}
+
+set scan_en [scan_pad_net $block scan_en p2c]
+set scan_en_n NULL
+set sinks(0) {}
+set sinks(1) {}
+foreach sink [scan_tree_sinks $scan_en 0] {
+  lassign $sink inst pin x y inverted
+  if {$inverted && $scan_en_n eq "NULL"} {
+    set inverter [scan_new_inst $block sg13g2_inv_4 scan_en_inv {*}[[scan_pad_of_port $block scan_en] getLocation]]
+    [$inverter findITerm A] connect $scan_en
+    set scan_en_n [scan_new_net $block scan_en_n]
+    [$inverter findITerm Y] connect $scan_en_n
+  }
+  set iterm [$inst findITerm $pin]
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect [expr {$inverted ? $scan_en_n : $scan_en}]
+  lappend sinks($inverted) [list $iterm $x $y]
+}
+set buffers [scan_buffer_tree $block $scan_en $sinks(0) scan_en]
+if {$scan_en_n ne "NULL"} {
+  incr buffers [scan_buffer_tree $block $scan_en_n $sinks(1) scan_en_n]
 }
 
 # Chain description for the scan testbench and the tester

@@ -115,3 +115,51 @@ proc scan_domain {inst} {
   }
   return [lindex $roots 0]
 }
+
+proc scan_is_register {inst} {
+  set master [$inst getMaster]
+  expr {[$master getType] eq "CORE" && [$master findMTerm CLK] ne "NULL" && ![string match *lgcp* [$master getName]]}
+}
+
+# A register whose D cone reaches another clock domain, an input pad or
+# nothing, or whose D is tied, counts as a synchronizer's first stage.
+proc scan_first_stage {inst domain} {
+  if {[string match *first_stage* [$inst getName]]} {
+    return 1
+  }
+  set pending [list [scan_pin_net $inst D]]
+  set seen [dict create]
+  set direct 1
+  while {[llength $pending] > 0 && [dict size $seen] < 200} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL" || [scan_driver $net] eq "NULL"} {
+      return 1
+    }
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    set source [[scan_driver $net] getInst]
+    set master [$source getMaster]
+    if {[string match PAD* [$master getType]] || ($direct && [string match *tie* [$master getName]])} {
+      return 1
+    }
+    set direct 0
+    if {[$master getType] ne "CORE"} {
+      continue
+    }
+    if {[$master findMTerm CLK] ne "NULL" || [$master findMTerm GATE] ne "NULL" || [$master findMTerm GATE_N] ne "NULL"} {
+      if {![string match *lgcp* [$master getName]] && [scan_domain $source] ne $domain} {
+        return 1
+      }
+      continue
+    }
+    foreach iterm [$source getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend pending [$iterm getNet]
+      }
+    }
+  }
+  return 0
+}
