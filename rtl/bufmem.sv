@@ -1,0 +1,244 @@
+// Buffer memory: eight 256x64 banks interleaved by 64-bit word, three requestor ports
+//
+// Each port offers its head request to the bank it addresses, and a fixed priority picks one
+// per bank each cycle (walker, then DMA, then host). A read waits while another port still
+// holds an older write to the same word. The winner is registered in the bank channel, straight
+// into the macro, and the read data comes back after a fixed four cycles to the port that asked,
+// so every port gets its responses in order. With no conflict a read accepted in cycle t gives
+// rsp_valid in cycle t+5.
+module bufmem (
+  input  logic                clk,
+  input  logic                rst_n,
+
+  input  logic                walker_req_valid,
+  output logic                walker_req_ready,
+  input  uhc_pkg::mem_req_t   walker_req,
+  output logic                walker_rsp_valid,
+  output uhc_pkg::mem_rsp_t   walker_rsp,
+
+  input  logic                dma_req_valid,
+  output logic                dma_req_ready,
+  input  uhc_pkg::mem_req_t   dma_req,
+  output logic                dma_rsp_valid,
+  output uhc_pkg::mem_rsp_t   dma_rsp,
+
+  input  logic                host_req_valid,
+  output logic                host_req_ready,
+  input  uhc_pkg::mem_req_t   host_req,
+  output logic                host_rsp_valid,
+  output uhc_pkg::mem_rsp_t   host_rsp,
+
+  input  uhc_pkg::mbist_bus_t bist,
+  output logic [7:0]          bist_fail,
+  input  logic                scan_en
+);
+
+  localparam int unsigned PORTS = 3;
+  localparam int unsigned BANKS = 8;
+
+  // Port 0 is the walker, 1 the DMA and 2 the host, in order of priority
+  logic              [PORTS-1:0]      req_valid;
+  logic              [PORTS-1:0]      req_ready;
+  uhc_pkg::mem_req_t [PORTS-1:0]      req;
+  logic              [PORTS-1:0]      rsp_valid;
+  uhc_pkg::mem_rsp_t [PORTS-1:0]      rsp;
+
+  logic              [PORTS-1:0]      head_valid;
+  uhc_pkg::mem_req_t [PORTS-1:0]      head;
+  logic              [PORTS-1:0][1:0][1:0] head_older;
+  logic              [PORTS-1:0]      skid_valid;
+  logic              [PORTS-1:0]      skid_write;
+  logic              [PORTS-1:0][10:0] skid_addr;
+  logic              [PORTS-1:0][1:0] other_pop;
+  logic              [PORTS-1:0][1:0][1:0] other_remaining;
+  logic              [PORTS-1:0][1:0] remaining;
+  logic              [PORTS-1:0]      blocked;
+  logic              [PORTS-1:0]      issue;
+  logic              [PORTS-1:0]      grant;
+  logic              [PORTS-1:0][2:0] head_bank;
+  logic              [PORTS-1:0]      rsp_load;
+  uhc_pkg::mem_rsp_t [PORTS-1:0]      rsp_next;
+
+  // Per-bank pipeline
+  logic              [BANKS-1:0]      bank_en;
+  logic              [BANKS-1:0]      bank_we;
+  logic              [BANKS-1:0][7:0] bank_row;
+  logic              [BANKS-1:0][63:0] bank_wdata;
+  logic              [BANKS-1:0][7:0] bank_wstrb;
+  logic              [BANKS-1:0][PORTS-1:0] bank_port;
+  logic              [BANKS-1:0][3:0] bank_tag;
+  logic              [BANKS-1:0]      read_c;
+  logic              [BANKS-1:0][PORTS-1:0] port_c;
+  logic              [BANKS-1:0][3:0] tag_c;
+  logic              [BANKS-1:0]      read_d;
+  logic              [BANKS-1:0][PORTS-1:0] port_d;
+  logic              [BANKS-1:0][3:0] tag_d;
+  logic              [BANKS-1:0][63:0] bank_rdata;
+
+  assign req_valid = {host_req_valid, dma_req_valid, walker_req_valid};
+  assign req       = {host_req, dma_req, walker_req};
+
+  assign walker_req_ready = req_ready[0];
+  assign dma_req_ready    = req_ready[1];
+  assign host_req_ready   = req_ready[2];
+  assign walker_rsp_valid = rsp_valid[0];
+  assign dma_rsp_valid    = rsp_valid[1];
+  assign host_rsp_valid   = rsp_valid[2];
+  assign walker_rsp       = rsp[0];
+  assign dma_rsp          = rsp[1];
+  assign host_rsp         = rsp[2];
+
+  // Requestor-side stages
+  for (genvar p = 0; p < PORTS; p++) begin : g_port
+    bufmem_port u_port (
+      .clk             (clk),
+      .rst_n           (rst_n),
+      .req_valid       (req_valid[p]),
+      .req_ready       (req_ready[p]),
+      .req             (req[p]),
+      .rsp_valid       (rsp_valid[p]),
+      .rsp             (rsp[p]),
+      .head_valid      (head_valid[p]),
+      .head            (head[p]),
+      .head_older      (head_older[p]),
+      .skid_valid      (skid_valid[p]),
+      .skid_write      (skid_write[p]),
+      .skid_addr       (skid_addr[p]),
+      .pop             (grant[p]),
+      .other_pop       (other_pop[p]),
+      .other_remaining (other_remaining[p]),
+      .rsp_load        (rsp_load[p]),
+      .rsp_next        (rsp_next[p])
+    );
+
+    assign head_bank[p] = head[p].addr[2:0];
+    assign remaining[p] = {1'b0, head_valid[p]} + {1'b0, skid_valid[p]} - {1'b0, grant[p]};
+
+    // Other ports, k = 0 is the next port and k = 1 the one after
+    for (genvar k = 0; k < 2; k++) begin : g_other
+      assign other_pop[p][k]       = grant[(p + k + 1) % PORTS];
+      assign other_remaining[p][k] = remaining[(p + k + 1) % PORTS];
+    end
+  end
+
+  // Read after an older write of another port
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      logic conflict;
+      conflict = 1'b0;
+      for (int k = 0; k < 2; k++) begin
+        int q;
+        q = (p + k + 1) % PORTS;
+        if (head_older[p][k] != 2'd0 && head_valid[q] && head[q].write &&
+            head[q].addr == head[p].addr) begin
+          conflict = 1'b1;
+        end
+        if (head_older[p][k] == 2'd2 && skid_valid[q] && skid_write[q] &&
+            skid_addr[q] == head[p].addr) begin
+          conflict = 1'b1;
+        end
+      end
+      blocked[p] = !head[p].write && conflict;
+    end
+  end
+
+  assign issue = head_valid & ~blocked;
+
+  // Fixed priority per bank
+  assign grant[0] = issue[0];
+  assign grant[1] = issue[1] && !(issue[0] && head_bank[0] == head_bank[1]);
+  assign grant[2] = issue[2] && !(issue[0] && head_bank[0] == head_bank[2])
+                             && !(issue[1] && head_bank[1] == head_bank[2]);
+
+  // Banks
+  for (genvar b = 0; b < BANKS; b++) begin : u_bank
+    logic [PORTS-1:0] select;
+    logic [63:0]      wmask;
+
+    for (genvar p = 0; p < PORTS; p++) begin : g_select
+      assign select[p] = grant[p] && head_bank[p] == b;
+    end
+
+    // Bank channel register, straight into the macro
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) bank_en[b] <= 1'b0;
+      else        bank_en[b] <= |select;
+    end
+
+    always_ff @(posedge clk) begin
+      if (|select) begin
+        bank_port[b] <= select;
+        for (int p = 0; p < PORTS; p++) begin
+          if (select[p]) begin
+            bank_we[b]    <= head[p].write;
+            bank_row[b]   <= head[p].addr[10:3];
+            bank_wdata[b] <= head[p].wdata;
+            bank_wstrb[b] <= head[p].wstrb;
+            bank_tag[b]   <= head[p].tag;
+          end
+        end
+      end
+    end
+
+    // Byte strobes fan out to the bit mask without logic
+    for (genvar i = 0; i < 64; i++) begin : g_mask
+      assign wmask[i] = bank_wstrb[b][i / 8];
+    end
+
+    sram_1p_256x64 u_sram (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .en        (bank_en[b]),
+      .we        (bank_we[b]),
+      .addr      (bank_row[b]),
+      .wdata     (bank_wdata[b]),
+      .wmask     (wmask),
+      .rdata     (bank_rdata[b]),
+      .bist      (bist),
+      .bist_fail (bist_fail[b]),
+      .scan_en   (scan_en)
+    );
+
+    // Read tags, in step with the wrapper's read data
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_c[b] <= 1'b0;
+        read_d[b] <= 1'b0;
+      end else begin
+        read_c[b] <= bank_en[b] && !bank_we[b];
+        read_d[b] <= read_c[b];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      port_c[b] <= bank_port[b];
+      tag_c[b]  <= bank_tag[b];
+      port_d[b] <= port_c[b];
+      tag_d[b]  <= tag_c[b];
+    end
+  end
+
+  // Return path to the requestor-side response registers
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      rsp_load[p] = 1'b0;
+      rsp_next[p] = '0;
+      for (int b = 0; b < BANKS; b++) begin
+        if (read_d[b] && port_d[b][p]) begin
+          rsp_load[p] = 1'b1;
+          rsp_next[p] = rsp_next[p] | {bank_rdata[b], tag_d[b]};
+        end
+      end
+    end
+  end
+
+  // Grants go to distinct banks, so a port sees at most one bank answer a cycle
+  for (genvar p = 0; p < PORTS; p++) begin : g_check
+    logic [BANKS-1:0] answering;
+    for (genvar b = 0; b < BANKS; b++) begin : g_answer
+      assign answering[b] = read_d[b] && port_d[b][p];
+    end
+    assert property (@(posedge clk) disable iff (!rst_n) (answering & (answering - 1'b1)) == '0);
+  end
+
+endmodule
