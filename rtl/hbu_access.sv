@@ -1,0 +1,260 @@
+// Host access sequencer on core_clk
+//
+// Bus requests are taken from the request FIFO one at a time and in order. A write to the low
+// half of a dword is held in the staging register, and the high half of the same dword commits
+// both halves in one write. Any write to another dword, and any read of the held dword, first
+// commits the held half on its own. A low-half read keeps a copy of its dword, which answers a
+// high-half read of the same dword that comes next. Every memory write is accepted by the buffer
+// memory before the next request starts, which orders the doorbell behind earlier writes.
+module hbu_access (
+  input  logic              clk,
+  input  logic              rst_n,
+
+  input  logic              req_empty,
+  input  logic [32:0]       req_data,
+  output logic              req_pop,
+  output logic              rsp_push,
+  output logic [15:0]       rsp_data,
+
+  output logic              mem_req_valid,
+  input  logic              mem_req_ready,
+  output uhc_pkg::mem_req_t mem_req,
+  input  logic              mem_rsp_valid,
+  input  logic [63:0]       mem_rsp_rdata,
+
+  output logic              fl_req_valid,
+  input  logic              fl_req_ready,
+  output logic              fl_req_write,
+  output logic [7:0]        fl_req_addr,
+  output logic [31:0]       fl_req_wdata,
+  output logic [3:0]        fl_req_wstrb,
+  input  logic              fl_rsp_valid,
+  input  logic [31:0]       fl_rsp_rdata,
+
+  output logic              reg_write,
+  output logic              reg_read,
+  output logic [5:0]        reg_addr,
+  output logic [31:0]       reg_wdata,
+  output logic [3:0]        reg_wstrb,
+  input  logic [31:0]       reg_rdata
+);
+
+  typedef enum logic [2:0] {
+    ACCESS_IDLE,
+    ACCESS_DECIDE,
+    ACCESS_WRITE,
+    ACCESS_READ,
+    ACCESS_RESPOND
+  } access_state_t;
+
+  typedef enum logic [1:0] {
+    SPACE_NONE,
+    SPACE_MEMORY,
+    SPACE_FRAME_LIST,
+    SPACE_REGISTER
+  } space_t;
+
+  access_state_t state;
+
+  // Current request
+  logic          cur_write;
+  logic [1:0]    cur_strobe;
+  logic [12:0]   cur_dword;
+  logic          cur_high;
+  logic [15:0]   cur_data;
+
+  // Staged low half
+  logic          held_valid;
+  logic [12:0]   held_dword;
+  logic [1:0]    held_strobe;
+  logic [15:0]   held_data;
+
+  // Copy of the dword of the last low-half read
+  logic          copy_valid;
+  logic [12:0]   copy_dword;
+  logic [15:0]   copy_high;
+
+  // Operation in progress
+  space_t        op_space;
+  logic          op_again;
+  logic          reg_pending;
+
+  logic          same;
+  logic          flush;
+  logic [12:0]   commit_dword;
+  logic [31:0]   commit_data;
+  logic [3:0]    commit_strobe;
+  space_t        space;
+  logic          write_done;
+  logic          read_done;
+  logic [31:0]   read_value;
+
+  // Address space from dword address bits 12:6
+  function automatic space_t decode(input logic [12:6] dword);
+    if (!dword[12])                             return SPACE_MEMORY;
+    else if (dword[11:8] == 4'b0000)            return SPACE_FRAME_LIST;
+    else if (dword[11] && dword[10:6] == 5'b0)  return SPACE_REGISTER;
+    else                                        return SPACE_NONE;
+  endfunction
+
+  // Decision on the current request
+  assign same  = held_valid && held_dword == cur_dword;
+  assign flush = held_valid && (cur_write ? !same : same);
+
+  always_comb begin
+    if (flush) begin
+      commit_dword  = held_dword;
+      commit_data   = {16'h0000, held_data};
+      commit_strobe = {2'b00, held_strobe};
+    end else if (same) begin
+      commit_dword  = cur_dword;
+      commit_data   = {cur_data, held_data};
+      commit_strobe = {cur_strobe, held_strobe};
+    end else begin
+      commit_dword  = cur_dword;
+      commit_data   = {cur_data, 16'h0000};
+      commit_strobe = {cur_strobe, 2'b00};
+    end
+  end
+
+  assign space = decode(commit_dword[12:6]);
+
+  assign write_done = (!mem_req_valid || mem_req_ready) && (!fl_req_valid || fl_req_ready);
+
+  always_comb begin
+    read_done  = 1'b0;
+    read_value = 32'h0000_0000;
+    case (op_space)
+      SPACE_MEMORY: begin
+        read_done  = mem_rsp_valid;
+        read_value = cur_dword[0] ? mem_rsp_rdata[63:32] : mem_rsp_rdata[31:0];
+      end
+      SPACE_FRAME_LIST: begin
+        read_done  = fl_rsp_valid;
+        read_value = fl_rsp_rdata;
+      end
+      SPACE_REGISTER: begin
+        read_done  = reg_pending;
+        read_value = reg_rdata;
+      end
+      default: begin
+        read_done  = 1'b1;
+      end
+    endcase
+  end
+
+  assign req_pop = state == ACCESS_IDLE && !req_empty;
+
+  // Sequencer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state         <= ACCESS_IDLE;
+      held_valid    <= 1'b0;
+      copy_valid    <= 1'b0;
+      mem_req_valid <= 1'b0;
+      fl_req_valid  <= 1'b0;
+      reg_write     <= 1'b0;
+      reg_read      <= 1'b0;
+      reg_pending   <= 1'b0;
+      rsp_push      <= 1'b0;
+      op_space      <= SPACE_NONE;
+      op_again      <= 1'b0;
+    end else begin
+      reg_write   <= 1'b0;
+      reg_read    <= 1'b0;
+      reg_pending <= reg_read;
+      rsp_push    <= 1'b0;
+      if (mem_req_ready) mem_req_valid <= 1'b0;
+      if (fl_req_ready)  fl_req_valid  <= 1'b0;
+
+      case (state)
+        ACCESS_IDLE: begin
+          if (!req_empty) state <= ACCESS_DECIDE;
+        end
+
+        ACCESS_DECIDE: begin
+          copy_valid <= 1'b0;
+          op_space   <= space;
+          op_again   <= flush;
+          if (!flush && cur_write && !cur_high) begin
+            held_valid <= 1'b1;
+            state      <= ACCESS_IDLE;
+          end else if (!flush && !cur_write && cur_high && copy_valid &&
+                       copy_dword == cur_dword) begin
+            rsp_push <= 1'b1;
+            state    <= ACCESS_IDLE;
+          end else if (flush || cur_write) begin
+            held_valid    <= 1'b0;
+            mem_req_valid <= space == SPACE_MEMORY;
+            fl_req_valid  <= space == SPACE_FRAME_LIST;
+            reg_write     <= space == SPACE_REGISTER;
+            state         <= ACCESS_WRITE;
+          end else begin
+            mem_req_valid <= space == SPACE_MEMORY;
+            fl_req_valid  <= space == SPACE_FRAME_LIST;
+            reg_read      <= space == SPACE_REGISTER;
+            state         <= ACCESS_READ;
+          end
+        end
+
+        ACCESS_WRITE: begin
+          if (write_done) state <= op_again ? ACCESS_DECIDE : ACCESS_IDLE;
+        end
+
+        ACCESS_READ: begin
+          if (read_done) begin
+            copy_valid <= !cur_high;
+            state      <= ACCESS_RESPOND;
+          end
+        end
+
+        default: begin
+          rsp_push <= 1'b1;
+          state    <= ACCESS_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Request, staging and response data
+  always_ff @(posedge clk) begin
+    if (req_pop) begin
+      {cur_write, cur_strobe, cur_dword, cur_high, cur_data} <= req_data;
+    end
+
+    if (state == ACCESS_DECIDE) begin
+      if (!flush && cur_write && !cur_high) begin
+        held_dword <= cur_dword;
+        for (int i = 0; i < 2; i++) begin
+          if (cur_strobe[i])      held_data[8*i +: 8] <= cur_data[8*i +: 8];
+          else if (!held_valid)   held_data[8*i +: 8] <= 8'h00;
+        end
+        held_strobe <= cur_strobe | (held_valid ? held_strobe : 2'b00);
+      end
+
+      if (!flush && !cur_write && cur_high) rsp_data <= copy_high;
+
+      mem_req.write <= flush || cur_write;
+      mem_req.addr  <= commit_dword[11:1];
+      mem_req.wdata <= {commit_data, commit_data};
+      mem_req.wstrb <= commit_dword[0] ? {commit_strobe, 4'h0} : {4'h0, commit_strobe};
+      mem_req.tag   <= 4'h0;
+
+      fl_req_write <= flush || cur_write;
+      fl_req_addr  <= commit_dword[7:0];
+      fl_req_wdata <= commit_data;
+      fl_req_wstrb <= commit_strobe;
+
+      reg_addr  <= commit_dword[5:0];
+      reg_wdata <= commit_data;
+      reg_wstrb <= commit_strobe;
+    end
+
+    if (state == ACCESS_READ && read_done) begin
+      rsp_data   <= cur_high ? read_value[31:16] : read_value[15:0];
+      copy_dword <= cur_dword;
+      copy_high  <= read_value[31:16];
+    end
+  end
+
+endmodule

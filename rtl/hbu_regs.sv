@@ -1,0 +1,311 @@
+// EHCI capability and operational registers, CHIPCTL and the performance counters
+//
+// Writes arrive as whole dwords with byte strobes from the access sequencer, reads return the
+// dword one cycle after reg_read. USBCMD.HCRESET holds the operational registers, the engine and
+// the port in reset for a fixed 32 core cycles and then clears itself, with no handshake to the
+// ULPI domain. USBINT and USBERRINT wait for the interrupt threshold, the other status bits are
+// set at once, and hb_irq_n follows (USBSTS & USBINTR) over bits 5:0.
+module hbu_regs (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        reg_write,
+  input  logic        reg_read,
+  input  logic [5:0]  reg_addr,
+  input  logic [31:0] reg_wdata,
+  input  logic [3:0]  reg_wstrb,
+  output logic [31:0] reg_rdata,
+
+  output logic        cmd_run,
+  output logic        cmd_async_en,
+  output logic        cmd_periodic_en,
+  output logic        doorbell,
+  output logic [31:5] async_list_addr,
+  output logic [7:0]  irq_threshold,
+  output logic        perf_clear,
+  output logic        hc_halted,
+  output logic        hc_reset,
+  output logic        phy_reset,
+  output logic        irq,
+
+  input  logic        sched_idle,
+  input  logic        async_active,
+  input  logic        periodic_active,
+  input  logic        sts_usbint,
+  input  logic        sts_usberrint,
+  input  logic        sts_iaa,
+  input  logic        sts_hse,
+  input  logic [31:0] perf_qh_fetches,
+  input  logic [31:0] perf_walk_cycles,
+  input  logic [3:0]  perf_hit_latency,
+
+  input  logic [13:0] frindex,
+  input  logic        uf_start,
+  input  logic        rollover,
+  output logic        frindex_write,
+  output logic [13:0] frindex_wdata,
+
+  output logic        portsc_write,
+  output logic [31:0] portsc_wdata,
+  output logic [3:0]  portsc_wstrb,
+  input  logic [31:0] portsc_rdata,
+  output logic        configflag,
+  input  logic        sts_port_change
+);
+
+  // Dword index from 0x6000
+  localparam logic [5:0] ADDR_CAPLENGTH    = 6'h00;
+  localparam logic [5:0] ADDR_HCSPARAMS    = 6'h01;
+  localparam logic [5:0] ADDR_HCCPARAMS    = 6'h02;
+  localparam logic [5:0] ADDR_USBCMD       = 6'h08;
+  localparam logic [5:0] ADDR_USBSTS       = 6'h09;
+  localparam logic [5:0] ADDR_USBINTR      = 6'h0a;
+  localparam logic [5:0] ADDR_FRINDEX      = 6'h0b;
+  localparam logic [5:0] ADDR_PERIODICBASE = 6'h0d;
+  localparam logic [5:0] ADDR_ASYNCLIST    = 6'h0e;
+  localparam logic [5:0] ADDR_CONFIGFLAG   = 6'h18;
+  localparam logic [5:0] ADDR_PORTSC       = 6'h19;
+  localparam logic [5:0] ADDR_CHIPCTL      = 6'h20;
+  localparam logic [5:0] ADDR_PERFCTL      = 6'h21;
+  localparam logic [5:0] ADDR_PERF_FETCHES = 6'h22;
+  localparam logic [5:0] ADDR_PERF_CYCLES  = 6'h23;
+  localparam logic [5:0] ADDR_PERF_LATENCY = 6'h24;
+
+  // HCIVERSION 1.00, CAPLENGTH 0x20
+  localparam logic [31:0] VALUE_CAPLENGTH = 32'h0100_0020;
+  // one port, port power control
+  localparam logic [31:0] VALUE_HCSPARAMS = 32'h0000_0011;
+  // isochronous scheduling threshold 2 microframes, programmable frame list flag
+  localparam logic [31:0] VALUE_HCCPARAMS = 32'h0000_0022;
+
+  localparam logic [7:0] ITC_DEFAULT     = 8'h08;
+  localparam int unsigned HCRESET_CYCLES = 32;
+
+  logic [4:0] reset_count;
+  logic       op_clear;
+  logic       write_enable;
+  logic       write_cmd;
+  logic       write_sts;
+  logic       write_intr;
+  logic       write_async;
+  logic       write_config;
+
+  logic       iaa_request;
+  logic       ring;
+  logic [7:0] itc;
+  logic [5:0] usbintr;
+  logic       sts_int;
+  logic       sts_err;
+  logic       sts_pcd;
+  logic       sts_flr;
+  logic       sts_hse_bit;
+  logic       sts_iaa_bit;
+  logic       pend_int;
+  logic       pend_err;
+  logic [7:0] threshold_count;
+  logic       post;
+  logic [5:0] sts_clear;
+  logic [31:0] usbcmd_value;
+  logic [31:0] usbsts_value;
+
+  // HCRESET sequence
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hc_reset    <= 1'b0;
+      reset_count <= '0;
+    end else if (hc_reset) begin
+      reset_count <= reset_count + 1'b1;
+      if (reset_count == 5'(HCRESET_CYCLES - 1)) hc_reset <= 1'b0;
+    end else if (write_cmd && reg_wstrb[0] && reg_wdata[1]) begin
+      hc_reset    <= 1'b1;
+      reset_count <= '0;
+    end
+  end
+
+  assign op_clear     = hc_reset;
+  assign write_enable = reg_write && !hc_reset;
+  assign write_cmd    = write_enable && reg_addr == ADDR_USBCMD;
+  assign write_sts    = write_enable && reg_addr == ADDR_USBSTS;
+  assign write_intr   = write_enable && reg_addr == ADDR_USBINTR;
+  assign write_async  = write_enable && reg_addr == ADDR_ASYNCLIST;
+  assign write_config = write_enable && reg_addr == ADDR_CONFIGFLAG;
+
+  // Doorbell, not while a reset is asked for in the same write
+  assign ring = write_cmd && reg_wstrb[0] && reg_wdata[6] && !reg_wdata[1] && !iaa_request;
+
+  // USBCMD
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cmd_run         <= 1'b0;
+      cmd_periodic_en <= 1'b0;
+      cmd_async_en    <= 1'b0;
+      iaa_request     <= 1'b0;
+      itc             <= ITC_DEFAULT;
+      doorbell        <= 1'b0;
+    end else if (op_clear) begin
+      cmd_run         <= 1'b0;
+      cmd_periodic_en <= 1'b0;
+      cmd_async_en    <= 1'b0;
+      iaa_request     <= 1'b0;
+      itc             <= ITC_DEFAULT;
+      doorbell        <= 1'b0;
+    end else begin
+      doorbell <= ring;
+
+      if (write_cmd && reg_wstrb[0]) begin
+        cmd_run         <= reg_wdata[0];
+        cmd_periodic_en <= reg_wdata[4];
+        cmd_async_en    <= reg_wdata[5];
+      end
+      if (write_cmd && reg_wstrb[2]) itc <= reg_wdata[23:16];
+
+      // A system error stops the schedule
+      if (sts_hse) cmd_run <= 1'b0;
+
+      if (sts_iaa)      iaa_request <= 1'b0;
+      else if (ring)    iaa_request <= 1'b1;
+    end
+  end
+
+  assign irq_threshold = itc;
+
+  // HCHalted
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)          hc_halted <= 1'b1;
+    else if (op_clear)   hc_halted <= 1'b1;
+    else if (cmd_run)    hc_halted <= 1'b0;
+    else if (sched_idle) hc_halted <= 1'b1;
+  end
+
+  // Interrupt threshold: USBINT and USBERRINT post at every ITC-th microframe start, or at
+  // once while the schedule is stopped
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      threshold_count <= '0;
+    end else if (op_clear || !cmd_run) begin
+      threshold_count <= '0;
+    end else if (uf_start) begin
+      if (post) threshold_count <= '0;
+      else      threshold_count <= threshold_count + 1'b1;
+    end
+  end
+
+  assign post = !cmd_run || (uf_start && threshold_count + 8'd1 >= itc);
+
+  // USBSTS
+  assign sts_clear = write_sts && reg_wstrb[0] ? reg_wdata[5:0] : 6'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pend_int    <= 1'b0;
+      pend_err    <= 1'b0;
+      sts_int     <= 1'b0;
+      sts_err     <= 1'b0;
+      sts_pcd     <= 1'b0;
+      sts_flr     <= 1'b0;
+      sts_hse_bit <= 1'b0;
+      sts_iaa_bit <= 1'b0;
+    end else if (op_clear) begin
+      pend_int    <= 1'b0;
+      pend_err    <= 1'b0;
+      sts_int     <= 1'b0;
+      sts_err     <= 1'b0;
+      sts_pcd     <= 1'b0;
+      sts_flr     <= 1'b0;
+      sts_hse_bit <= 1'b0;
+      sts_iaa_bit <= 1'b0;
+    end else begin
+      pend_int    <= (pend_int && !post) || sts_usbint;
+      pend_err    <= (pend_err && !post) || sts_usberrint;
+      sts_int     <= (sts_int && !sts_clear[0]) || (post && pend_int);
+      sts_err     <= (sts_err && !sts_clear[1]) || (post && pend_err);
+      sts_pcd     <= (sts_pcd && !sts_clear[2]) || sts_port_change;
+      sts_flr     <= (sts_flr && !sts_clear[3]) || rollover;
+      sts_hse_bit <= (sts_hse_bit && !sts_clear[4]) || sts_hse;
+      sts_iaa_bit <= (sts_iaa_bit && !sts_clear[5]) || sts_iaa;
+    end
+  end
+
+  // USBINTR, ASYNCLISTADDR, CONFIGFLAG
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      usbintr         <= '0;
+      async_list_addr <= '0;
+      configflag      <= 1'b0;
+    end else if (op_clear) begin
+      usbintr         <= '0;
+      async_list_addr <= '0;
+      configflag      <= 1'b0;
+    end else begin
+      if (write_intr && reg_wstrb[0]) usbintr <= reg_wdata[5:0];
+      if (write_async) begin
+        if (reg_wstrb[0]) async_list_addr[7:5]   <= reg_wdata[7:5];
+        if (reg_wstrb[1]) async_list_addr[15:8]  <= reg_wdata[15:8];
+        if (reg_wstrb[2]) async_list_addr[23:16] <= reg_wdata[23:16];
+        if (reg_wstrb[3]) async_list_addr[31:24] <= reg_wdata[31:24];
+      end
+      if (write_config && reg_wstrb[0]) configflag <= reg_wdata[0];
+    end
+  end
+
+  // FRINDEX is written only while halted
+  assign frindex_write = write_enable && reg_addr == ADDR_FRINDEX && hc_halted &&
+                         reg_wstrb[1:0] != 2'b00;
+  assign frindex_wdata = {reg_wstrb[1] ? reg_wdata[13:8] : frindex[13:8],
+                          reg_wstrb[0] ? reg_wdata[7:0]  : frindex[7:0]};
+
+  // PORTSC goes to the port controller, CHIPCTL and PERFCTL
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      portsc_write <= 1'b0;
+      portsc_wdata <= '0;
+      portsc_wstrb <= '0;
+      phy_reset    <= 1'b0;
+      perf_clear   <= 1'b0;
+    end else begin
+      portsc_write <= write_enable && reg_addr == ADDR_PORTSC;
+      if (write_enable && reg_addr == ADDR_PORTSC) begin
+        portsc_wdata <= reg_wdata;
+        portsc_wstrb <= reg_wstrb;
+      end
+      if (reg_write && reg_addr == ADDR_CHIPCTL && reg_wstrb[0]) phy_reset <= reg_wdata[0];
+      perf_clear <= reg_write && reg_addr == ADDR_PERFCTL && reg_wstrb[0] && reg_wdata[0];
+    end
+  end
+
+  // Interrupt level
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) irq <= 1'b0;
+    else        irq <= |({sts_iaa_bit, sts_hse_bit, sts_flr, sts_pcd, sts_err, sts_int} & usbintr);
+  end
+
+  // Read data
+  assign usbcmd_value = {8'h00, itc, 8'h00, 1'b0, iaa_request, cmd_async_en, cmd_periodic_en,
+                         2'b10, hc_reset, cmd_run};
+  assign usbsts_value = {16'h0000, async_active, periodic_active, 1'b0, hc_halted, 6'h00,
+                         sts_iaa_bit, sts_hse_bit, sts_flr, sts_pcd, sts_err, sts_int};
+
+  always_ff @(posedge clk) begin
+    if (reg_read) begin
+      case (reg_addr)
+        ADDR_CAPLENGTH:    reg_rdata <= VALUE_CAPLENGTH;
+        ADDR_HCSPARAMS:    reg_rdata <= VALUE_HCSPARAMS;
+        ADDR_HCCPARAMS:    reg_rdata <= VALUE_HCCPARAMS;
+        ADDR_USBCMD:       reg_rdata <= usbcmd_value;
+        ADDR_USBSTS:       reg_rdata <= usbsts_value;
+        ADDR_USBINTR:      reg_rdata <= {26'h0, usbintr};
+        ADDR_FRINDEX:      reg_rdata <= {18'h0, frindex};
+        ADDR_PERIODICBASE: reg_rdata <= 32'h0000_4000;
+        ADDR_ASYNCLIST:    reg_rdata <= {async_list_addr, 5'h00};
+        ADDR_CONFIGFLAG:   reg_rdata <= {31'h0, configflag};
+        ADDR_PORTSC:       reg_rdata <= portsc_rdata;
+        ADDR_CHIPCTL:      reg_rdata <= {31'h0, phy_reset};
+        ADDR_PERF_FETCHES: reg_rdata <= perf_qh_fetches;
+        ADDR_PERF_CYCLES:  reg_rdata <= perf_walk_cycles;
+        ADDR_PERF_LATENCY: reg_rdata <= {28'h0, perf_hit_latency};
+        default:           reg_rdata <= 32'h0000_0000;
+      endcase
+    end
+  end
+
+endmodule
