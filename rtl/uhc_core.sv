@@ -1,0 +1,347 @@
+// Andong-UHC core: every unit and the wiring between them
+module uhc_core #(
+  parameter int unsigned QH_SLOTS = 32
+) (
+  input  logic        core_clk,
+  input  logic        ulpi_clk,
+  input  logic        hb_clk,
+  input  logic        rst_n,
+  input  logic        test_mode,
+  input  logic        scan_en,
+
+  input  logic        tck,
+  input  logic        tms,
+  input  logic        tdi,
+  input  logic        trst_n,
+  output logic        tdo,
+  output logic        tdo_en,
+
+  input  logic [7:0]  ulpi_data_in,
+  output logic [7:0]  ulpi_data_out,
+  output logic [7:0]  ulpi_data_oe,
+  input  logic        ulpi_dir,
+  input  logic        ulpi_nxt,
+  output logic        ulpi_stp,
+  output logic        phy_rst_n,
+  output logic        port_pwr,
+  input  logic        port_ovc_n,
+
+  input  logic [13:0] hb_addr,
+  input  logic        hb_cs_n,
+  input  logic        hb_we_n,
+  input  logic [1:0]  hb_be_n,
+  input  logic [15:0] hb_data_in,
+  output logic [15:0] hb_data_out,
+  output logic [15:0] hb_data_oe,
+  output logic        hb_ready,
+  output logic        hb_irq_n,
+
+  output logic [7:0]  scan_out
+);
+
+  // Resets
+  logic                hb_rst_n;
+  logic                core_rst_n;
+  logic                engine_rst_n;
+  logic                port_rst_n;
+  logic                ulpi_rst_n;
+  logic                link_ready;
+  logic                hc_reset;
+  logic                phy_reset;
+  logic                mbist_hold;
+
+  // Buffer memory ports
+  logic                host_req_valid;
+  logic                host_req_ready;
+  uhc_pkg::mem_req_t   host_req;
+  logic                host_rsp_valid;
+  uhc_pkg::mem_rsp_t   host_rsp;
+  logic                walker_req_valid;
+  logic                walker_req_ready;
+  uhc_pkg::mem_req_t   walker_req;
+  logic                walker_rsp_valid;
+  uhc_pkg::mem_rsp_t   walker_rsp;
+  logic                dma_req_valid;
+  logic                dma_req_ready;
+  uhc_pkg::mem_req_t   dma_req;
+  logic                dma_rsp_valid;
+  uhc_pkg::mem_rsp_t   dma_rsp;
+
+  // Host bus unit to the engine
+  logic                cmd_run;
+  logic                cmd_async_en;
+  logic                cmd_periodic_en;
+  logic                doorbell;
+  logic [31:5]         async_list_addr;
+  logic [13:0]         frindex;
+  logic                uf_start;
+  logic [14:0]         uf_cycle;
+  logic [7:0]          irq_threshold;
+  logic                snoop_valid;
+  logic [10:0]         snoop_addr;
+  logic                perf_clear;
+
+  // Engine to the host bus unit
+  logic                sched_idle;
+  logic                async_active;
+  logic                periodic_active;
+  logic                sts_usbint;
+  logic                sts_usberrint;
+  logic                sts_iaa;
+  logic                sts_hse;
+  logic [31:0]         perf_qh_fetches;
+  logic [31:0]         perf_walk_cycles;
+  logic [3:0]          perf_hit_latency;
+
+  // Frame list port
+  logic                fl_req_valid;
+  logic                fl_req_ready;
+  logic                fl_req_write;
+  logic [7:0]          fl_req_addr;
+  logic [31:0]         fl_req_wdata;
+  logic [3:0]          fl_req_wstrb;
+  logic                fl_rsp_valid;
+  logic [31:0]         fl_rsp_rdata;
+
+  // Root port
+  logic                portsc_write;
+  logic [31:0]         portsc_wdata;
+  logic [3:0]          portsc_wstrb;
+  logic [31:0]         portsc_rdata;
+  logic                configflag;
+  logic                sts_port_change;
+  logic                port_enabled;
+  logic                port_suspended;
+
+  // Start of frame
+  logic                sof_req;
+  logic [10:0]         sof_frame;
+
+  // Engine and link side
+  logic                txn_valid;
+  logic                txn_ready;
+  uhc_pkg::txn_t       txn;
+  logic                res_valid;
+  logic                res_ready;
+  uhc_pkg::result_t    res;
+  logic                wb_req_valid;
+  logic                wb_req_ready;
+  uhc_pkg::mem_req_t   wb_req;
+  logic                wb_rsp_valid;
+  uhc_pkg::mem_rsp_t   wb_rsp;
+
+  // Test
+  logic                hc_halted;
+  uhc_pkg::mbist_bus_t bist;
+  logic [12:0]         bist_fail;
+  logic [7:0]          bist_fail_bank;
+  logic [1:0]          bist_fail_cache;
+  logic                bist_fail_frame_list;
+  logic                bist_fail_tx_fifo;
+  logic                bist_fail_rx_fifo;
+  logic                start_toggle;
+  logic                tap_active;
+  logic                status_ack;
+  logic                status_toggle;
+  logic                status_running;
+  logic                status_done;
+  logic                status_refused;
+  logic [12:0]         status_fail;
+  logic [15:0]         status_cycles;
+
+  // The scan stitcher drives these from the chain tails
+  assign scan_out = 8'h00;
+
+  reset_ctrl u_reset (
+    .core_clk     (core_clk),
+    .ulpi_clk     (ulpi_clk),
+    .hb_clk       (hb_clk),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .hc_reset     (hc_reset),
+    .phy_reset    (phy_reset),
+    .mbist_hold   (mbist_hold),
+    .hb_rst_n     (hb_rst_n),
+    .core_rst_n   (core_rst_n),
+    .engine_rst_n (engine_rst_n),
+    .port_rst_n   (port_rst_n),
+    .ulpi_rst_n   (ulpi_rst_n),
+    .link_ready   (link_ready),
+    .phy_rst_n    (phy_rst_n)
+  );
+
+  hbu u_hbu (
+    .hb_clk           (hb_clk),
+    .hb_rst_n         (hb_rst_n),
+    .core_clk         (core_clk),
+    .core_rst_n       (core_rst_n),
+    .hb_addr          (hb_addr),
+    .hb_cs_n          (hb_cs_n),
+    .hb_we_n          (hb_we_n),
+    .hb_be_n          (hb_be_n),
+    .hb_data_in       (hb_data_in),
+    .hb_data_out      (hb_data_out),
+    .hb_data_oe       (hb_data_oe),
+    .hb_ready         (hb_ready),
+    .hb_irq_n         (hb_irq_n),
+    .mem_req_valid    (host_req_valid),
+    .mem_req_ready    (host_req_ready),
+    .mem_req          (host_req),
+    .mem_rsp_valid    (host_rsp_valid),
+    .mem_rsp          (host_rsp),
+    .cmd_run          (cmd_run),
+    .cmd_async_en     (cmd_async_en),
+    .cmd_periodic_en  (cmd_periodic_en),
+    .doorbell         (doorbell),
+    .async_list_addr  (async_list_addr),
+    .frindex          (frindex),
+    .uf_start         (uf_start),
+    .uf_cycle         (uf_cycle),
+    .irq_threshold    (irq_threshold),
+    .snoop_valid      (snoop_valid),
+    .snoop_addr       (snoop_addr),
+    .perf_clear       (perf_clear),
+    .sched_idle       (sched_idle),
+    .async_active     (async_active),
+    .periodic_active  (periodic_active),
+    .sts_usbint       (sts_usbint),
+    .sts_usberrint    (sts_usberrint),
+    .sts_iaa          (sts_iaa),
+    .sts_hse          (sts_hse),
+    .perf_qh_fetches  (perf_qh_fetches),
+    .perf_walk_cycles (perf_walk_cycles),
+    .perf_hit_latency (perf_hit_latency),
+    .fl_req_valid     (fl_req_valid),
+    .fl_req_ready     (fl_req_ready),
+    .fl_req_write     (fl_req_write),
+    .fl_req_addr      (fl_req_addr),
+    .fl_req_wdata     (fl_req_wdata),
+    .fl_req_wstrb     (fl_req_wstrb),
+    .fl_rsp_valid     (fl_rsp_valid),
+    .fl_rsp_rdata     (fl_rsp_rdata),
+    .portsc_write     (portsc_write),
+    .portsc_wdata     (portsc_wdata),
+    .portsc_wstrb     (portsc_wstrb),
+    .portsc_rdata     (portsc_rdata),
+    .configflag       (configflag),
+    .sts_port_change  (sts_port_change),
+    .port_enabled     (port_enabled),
+    .port_suspended   (port_suspended),
+    .sof_req          (sof_req),
+    .sof_frame        (sof_frame),
+    .hc_reset         (hc_reset),
+    .phy_reset        (phy_reset),
+    .hc_halted        (hc_halted)
+  );
+
+  bufmem u_bufmem (
+    .clk              (core_clk),
+    .rst_n            (core_rst_n),
+    .walker_req_valid (walker_req_valid),
+    .walker_req_ready (walker_req_ready),
+    .walker_req       (walker_req),
+    .walker_rsp_valid (walker_rsp_valid),
+    .walker_rsp       (walker_rsp),
+    .dma_req_valid    (dma_req_valid),
+    .dma_req_ready    (dma_req_ready),
+    .dma_req          (dma_req),
+    .dma_rsp_valid    (dma_rsp_valid),
+    .dma_rsp          (dma_rsp),
+    .host_req_valid   (host_req_valid),
+    .host_req_ready   (host_req_ready),
+    .host_req         (host_req),
+    .host_rsp_valid   (host_rsp_valid),
+    .host_rsp         (host_rsp),
+    .bist             (bist),
+    .bist_fail        (bist_fail_bank),
+    .scan_en          (scan_en)
+  );
+
+  // engine units
+  assign walker_req_valid     = 1'b0;
+  assign walker_req           = '0;
+  assign sched_idle           = 1'b1;
+  assign async_active         = 1'b0;
+  assign periodic_active      = 1'b0;
+  assign sts_usbint           = 1'b0;
+  assign sts_usberrint        = 1'b0;
+  assign sts_iaa              = 1'b0;
+  assign sts_hse              = 1'b0;
+  assign perf_qh_fetches      = 32'h0;
+  assign perf_walk_cycles     = 32'h0;
+  assign perf_hit_latency     = 4'h0;
+  assign fl_req_ready         = 1'b1;
+  assign fl_rsp_valid         = fl_req_valid && !fl_req_write;
+  assign fl_rsp_rdata         = 32'h0;
+  assign txn_valid            = 1'b0;
+  assign txn                  = '0;
+  assign res_ready            = 1'b1;
+  assign wb_req_valid         = 1'b0;
+  assign wb_req               = '0;
+  assign bist_fail_cache      = 2'b00;
+  assign bist_fail_frame_list = 1'b0;
+  // end of engine units
+
+  // link-side units
+  assign dma_req_valid        = 1'b0;
+  assign dma_req              = '0;
+  assign txn_ready            = 1'b0;
+  assign res_valid            = 1'b0;
+  assign res                  = '0;
+  assign wb_req_ready         = 1'b0;
+  assign wb_rsp_valid         = 1'b0;
+  assign wb_rsp               = '0;
+  assign portsc_rdata         = 32'h0;
+  assign sts_port_change      = 1'b0;
+  assign port_enabled         = 1'b0;
+  assign port_suspended       = 1'b0;
+  assign ulpi_data_out        = 8'h00;
+  assign ulpi_data_oe         = 8'h00;
+  assign ulpi_stp             = 1'b0;
+  assign port_pwr             = 1'b0;
+  assign bist_fail_tx_fifo    = 1'b0;
+  assign bist_fail_rx_fifo    = 1'b0;
+  // end of link-side units
+
+  // Fail bits: banks 0 to 7, cache 0 and 1, frame list, TX FIFO, RX FIFO
+  assign bist_fail = {bist_fail_rx_fifo, bist_fail_tx_fifo, bist_fail_frame_list,
+                      bist_fail_cache, bist_fail_bank};
+
+  tap u_tap (
+    .tck            (tck),
+    .trst_n         (trst_n),
+    .tms            (tms),
+    .tdi            (tdi),
+    .tdo            (tdo),
+    .tdo_en         (tdo_en),
+    .start_toggle   (start_toggle),
+    .tap_active     (tap_active),
+    .status_ack     (status_ack),
+    .status_toggle  (status_toggle),
+    .status_running (status_running),
+    .status_done    (status_done),
+    .status_refused (status_refused),
+    .status_fail    (status_fail),
+    .status_cycles  (status_cycles)
+  );
+
+  mbist u_mbist (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .hc_halted      (hc_halted),
+    .port_enabled   (port_enabled),
+    .start_toggle   (start_toggle),
+    .tap_active     (tap_active),
+    .status_ack     (status_ack),
+    .status_toggle  (status_toggle),
+    .status_running (status_running),
+    .status_done    (status_done),
+    .status_refused (status_refused),
+    .status_fail    (status_fail),
+    .status_cycles  (status_cycles),
+    .mbist_hold     (mbist_hold),
+    .bist           (bist),
+    .bist_fail      (bist_fail)
+  );
+
+endmodule
