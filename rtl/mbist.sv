@@ -5,8 +5,7 @@
 // of the two-port memories, then on port B, while mbist_hold keeps the core
 // and ULPI logic in reset. We accept a start only while the controller is
 // halted and the port disabled. Around the march the memory clocks are
-// stopped while the macros' BIST enable changes. The result goes back to the
-// TAP through a toggle handshake.
+// stopped while the macros' BIST enable changes.
 module mbist (
   input  logic                core_clk,
   input  logic                core_rst_n,
@@ -16,8 +15,7 @@ module mbist (
 
   input  logic                start_toggle,
   input  logic                tap_active,
-  input  logic                status_ack,
-  output logic                status_toggle,
+  input  logic                status_hold,
   output logic                status_running,
   output logic                status_done,
   output logic                status_refused,
@@ -58,9 +56,7 @@ module mbist (
   logic        start_request;
   logic        accept;
 
-  logic        ack_sync;
-  logic        dirty;
-  logic        publish;
+  logic        hold_sync;
   logic        result_done;
   logic        result_refused;
   logic [12:0] result_fail;
@@ -121,7 +117,7 @@ module mbist (
     end else begin
       start_delay <= start_sync;
       start_last  <= start_delay;
-      if (!active_sync)       active_age <= 3'd0;
+      if (!active_sync)        active_age <= 3'd0;
       else if (!active_age[2]) active_age <= active_age + 3'd1;
     end
   end
@@ -328,40 +324,27 @@ module mbist (
     end
   end
 
-  // Status to the TAP. A new status is published once the TAP has taken the
-  // last one. While the TAP is in reset we mark the status as changed, so it
-  // is sent again when the TAP comes back.
-  sync_bit u_ack_sync (
+  // Status to the TAP, held still while the TAP captures it
+  sync_bit u_hold_sync (
     .clk   (core_clk),
     .rst_n (core_rst_n),
-    .d     (status_ack),
-    .q     (ack_sync)
+    .d     (status_hold),
+    .q     (hold_sync)
   );
-
-  assign publish = dirty && ack_sync == status_toggle;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      dirty          <= 1'b1;
-      status_toggle  <= 1'b0;
       status_running <= 1'b0;
       status_done    <= 1'b0;
       status_refused <= 1'b0;
       status_fail    <= 13'd0;
       status_cycles  <= 16'd0;
-    end else begin
-      if (start_request || (state == RESUME && wait_done) || !active_sync)
-        dirty <= 1'b1;
-      else if (publish)
-        dirty <= 1'b0;
-      if (publish) begin
-        status_toggle  <= !status_toggle;
-        status_running <= state != IDLE;
-        status_done    <= result_done;
-        status_refused <= result_refused;
-        status_fail    <= result_fail;
-        status_cycles  <= result_cycles;
-      end
+    end else if (!hold_sync) begin
+      status_running <= state != IDLE;
+      status_done    <= result_done;
+      status_refused <= result_refused;
+      status_fail    <= result_fail;
+      status_cycles  <= result_cycles;
     end
   end
 

@@ -2,8 +2,8 @@
 //
 // An IEEE 1149.1 controller with a 4-bit instruction register and three data
 // registers: BYPASS, IDCODE and MBIST. The MBIST register starts a memory
-// BIST run on Update-DR and captures the last status that the BIST
-// controller published, so a read never sees a status that is half updated.
+// BIST run on Update-DR and captures the BIST controller's status, which the
+// controller holds still while the TAP passes Select-DR and Capture-DR.
 // TDO changes on the falling edge of TCK and is driven in Shift-IR and
 // Shift-DR only. The TAP has its own reset (trst_n) and is not scanned.
 module tap (
@@ -16,8 +16,7 @@ module tap (
 
   output logic        start_toggle,
   output logic        tap_active,
-  output logic        status_ack,
-  input  logic        status_toggle,
+  output logic        status_hold,
   input  logic        status_running,
   input  logic        status_done,
   input  logic        status_refused,
@@ -58,8 +57,6 @@ module tap (
   logic [3:0]  ir_shift;
   logic [31:0] dr_shift;
   logic        bypass;
-  logic        status_sync;
-  logic [31:0] status;
 
   // Controller
   always_comb begin
@@ -104,7 +101,13 @@ module tap (
     end
   end
 
-  // Data registers
+  // Data registers. The MBIST register, shifted least significant bit first:
+  //   bit 0       start on update, running on capture
+  //   bit 1       done
+  //   bit 2       refused
+  //   bits 15:3   fail, one bit per memory (0 to 7 banks, 8 and 9 cache,
+  //               10 frame list, 11 TX FIFO, 12 RX FIFO)
+  //   bits 31:16  core cycles of the last run
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       dr_shift     <= 32'd0;
@@ -115,7 +118,8 @@ module tap (
         CAPTURE_DR: begin
           bypass <= 1'b0;
           if (instruction == IDCODE)     dr_shift <= IDCODE_VALUE;
-          else if (instruction == MBIST) dr_shift <= status;
+          else if (instruction == MBIST) dr_shift <= {status_cycles, status_fail, status_refused,
+                                                      status_done, status_running};
         end
         SHIFT_DR: begin
           bypass   <= tdi;
@@ -145,31 +149,13 @@ module tap (
     end
   end
 
-  // Status from the BIST controller, copied once its toggle has been
-  // synchronized. The controller holds it until status_ack follows.
-  //
-  // MBIST register, shifted least significant bit first:
-  //   bit 0       start on update, running on capture
-  //   bit 1       done
-  //   bit 2       refused
-  //   bits 15:3   fail, one bit per memory (0 to 7 banks, 8 and 9 cache,
-  //               10 frame list, 11 TX FIFO, 12 RX FIFO)
-  //   bits 31:16  core cycles of the last run
-  sync_bit u_status_sync (
-    .clk   (tck),
-    .rst_n (trst_n),
-    .d     (status_toggle),
-    .q     (status_sync)
-  );
-
+  // Status hold for the BIST controller, from Select-DR to the capture two
+  // TCK cycles later. The controller stops changing its status within three
+  // core cycles of the hold, so the status is still when it is captured and a
+  // read shows it as it was when the scan began, even after TCK was stopped.
   always_ff @(posedge tck or negedge trst_n) begin
-    if (!trst_n) begin
-      status_ack <= 1'b0;
-      status     <= 32'd0;
-    end else if (status_sync != status_ack) begin
-      status_ack <= status_sync;
-      status     <= {status_cycles, status_fail, status_refused, status_done, status_running};
-    end
+    if (!trst_n) status_hold <= 1'b0;
+    else         status_hold <= next_state == SELECT_DR || next_state == CAPTURE_DR;
   end
 
   // Tells the BIST controller that the TAP is out of reset
