@@ -4,7 +4,7 @@
 //
 // Runs the march over the 13 wrappers on the library's SRAM models, driven
 // through the TAP. The run is chosen with +test=NAME: basic, stuck, refuse,
-// abort or trst. The stuck run needs a model with a stuck cell (see run.sh)
+// abort, trst or stopped (each status read after a wait with TCK stopped). The stuck run needs a model with a stuck cell (see run.sh)
 // and +expect_fail=N, the memory that must fail.
 module mbist_tb;
 
@@ -23,8 +23,8 @@ module mbist_tb;
   logic core_clk     = 1'b0;
   logic ulpi_clk     = 1'b0;
   logic tck          = 1'b0;
-  logic rst_n        = 1'b0;
-  logic trst_n       = 1'b0;
+  logic rst_n        = 1'b1;
+  logic trst_n       = 1'b1;
   logic tms          = 1'b1;
   logic tdi          = 1'b0;
   logic hc_halted    = 1'b1;
@@ -34,7 +34,6 @@ module mbist_tb;
 
   always #(CORE_PERIOD / 2) core_clk = !core_clk;
   always #(ULPI_PERIOD / 2) ulpi_clk = !ulpi_clk;
-  always #(TCK_PERIOD / 2)  tck      = !tck;
 
   // Resets as the reset controller makes them
   logic core_rst_n;
@@ -66,8 +65,7 @@ module mbist_tb;
   // TAP and BIST controller
   logic        start_toggle;
   logic        tap_active;
-  logic        status_ack;
-  logic        status_toggle;
+  logic        status_hold;
   logic        status_running;
   logic        status_done;
   logic        status_refused;
@@ -85,8 +83,7 @@ module mbist_tb;
     .tdo_en         (tdo_en),
     .start_toggle   (start_toggle),
     .tap_active     (tap_active),
-    .status_ack     (status_ack),
-    .status_toggle  (status_toggle),
+    .status_hold    (status_hold),
     .status_running (status_running),
     .status_done    (status_done),
     .status_refused (status_refused),
@@ -101,8 +98,7 @@ module mbist_tb;
     .port_enabled   (port_enabled),
     .start_toggle   (start_toggle),
     .tap_active     (tap_active),
-    .status_ack     (status_ack),
-    .status_toggle  (status_toggle),
+    .status_hold    (status_hold),
     .status_running (status_running),
     .status_done    (status_done),
     .status_refused (status_refused),
@@ -245,15 +241,13 @@ module mbist_tb;
     errors++;
   endfunction
 
-  // TDO may change only on a falling edge of TCK, or when trst_n resets it
+  // TDO may change only on a falling edge of TCK, or while trst_n resets it
   realtime last_tck_fall = 0;
-  realtime last_trst     = 0;
 
   always @(negedge tck) last_tck_fall = $realtime;
-  always @(trst_n) last_trst = $realtime;
 
   always @(tdo or tdo_en) begin
-    if ($realtime != last_tck_fall && $realtime != last_trst && $realtime > 0)
+    if (trst_n === 1'b1 && $realtime != last_tck_fall && $realtime > 0)
       error("TDO changed away from a falling TCK edge");
   end
 
@@ -307,49 +301,46 @@ module mbist_tb;
     hold_cycles = 0;
   end
 
-  // JTAG access
+  // JTAG access. TCK runs only for the edges a task needs and rests low, so
+  // the TAP sees no spare edges between scans.
+  task automatic jtag_clock(input logic tms_value, input logic tdi_value, output logic tdo_value);
+    tms = tms_value;
+    tdi = tdi_value;
+    #(TCK_PERIOD / 2);
+    tdo_value = tdo;
+    tck = 1'b1;
+    #(TCK_PERIOD / 2);
+    tck = 1'b0;
+  endtask
+
   task automatic jtag_reset;
-    repeat (6) begin
-      @(negedge tck);
-      tms = 1'b1;
-    end
-    @(negedge tck);
-    tms = 1'b0;
+    logic unused;
+    repeat (6) jtag_clock(1'b1, 1'b0, unused);
+    jtag_clock(1'b0, 1'b0, unused);
   endtask
 
   task automatic jtag_shift(input bit ir, input int bits, input logic [31:0] data_in,
                             output logic [31:0] data_out);
-    @(negedge tck);
-    tms = 1'b1;
-    if (ir) begin
-      @(negedge tck);
-      tms = 1'b1;
-    end
-    @(negedge tck);
-    tms = 1'b0;
-    @(negedge tck);
-    tms = 1'b0;
+    logic unused;
+    jtag_clock(1'b1, 1'b0, unused);
+    if (ir) jtag_clock(1'b1, 1'b0, unused);
+    jtag_clock(1'b0, 1'b0, unused);
+    jtag_clock(1'b0, 1'b0, unused);
     data_out = '0;
     for (int i = 0; i < bits; i++) begin
-      @(negedge tck);
-      tdi = data_in[i];
-      tms = i == bits - 1;
-      @(posedge tck);
+      #(TCK_PERIOD / 4);
       if (!tdo_en) error("TDO not driven in a shift state");
-      data_out[i] = tdo;
+      jtag_clock(i == bits - 1, data_in[i], data_out[i]);
     end
-    @(negedge tck);
-    tms = 1'b1;
-    @(negedge tck);
-    tms = 1'b0;
-    @(posedge tck);
+    jtag_clock(1'b1, 1'b0, unused);
+    jtag_clock(1'b0, 1'b0, unused);
     if (tdo_en) error("TDO driven outside the shift states");
   endtask
 
   task automatic set_instruction(input logic [3:0] opcode);
     logic [31:0] captured;
     jtag_shift(1'b1, 4, {28'd0, opcode}, captured);
-    if (captured[3:0] != 4'b0001) error($sformatf("IR capture %b", captured[3:0]));
+    if (captured[3:0] !== 4'b0001) error($sformatf("IR capture %b", captured[3:0]));
   endtask
 
   task automatic read_status(output logic [31:0] status);
@@ -369,7 +360,7 @@ module mbist_tb;
         error("march did not finish");
         return;
       end
-    end while (!status[1]);
+    end while (status[1] !== 1'b1);
   endtask
 
   function automatic string show(input logic [31:0] status);
@@ -380,7 +371,7 @@ module mbist_tb;
   task automatic expect_status(input logic [31:0] status, input bit running, input bit done,
                                input bit refused, input logic [12:0] fail);
     $display("%t status: %s", $realtime, show(status));
-    if (status[0] != running || status[1] != done || status[2] != refused || status[15:3] != fail)
+    if (status[0] !== running || status[1] !== done || status[2] !== refused || status[15:3] !== fail)
       error($sformatf("expected running %0d done %0d refused %0d fail %013b",
                       running, done, refused, fail));
   endtask
@@ -393,7 +384,7 @@ module mbist_tb;
     wait_done(status);
     expect_status(status, 1'b0, 1'b1, 1'b0, fail);
     if (hold_starts != starts + 1) error("march did not start exactly once");
-    if (status[31:16] != 16'(hold_cycles))
+    if (status[31:16] !== 16'(hold_cycles))
       error($sformatf("cycle count %0d, mbist_hold was high for %0d", status[31:16], hold_cycles));
     if (status[31:16] >= 20000) error("march longer than 20,000 cycles");
     $display("FIGURE mbist_cycles %0d", status[31:16]);
@@ -482,6 +473,10 @@ module mbist_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "basic";
     $display("test %s", test_name);
 
+    // Both resets fall once, so asynchronous resets see an edge
+    #1;
+    rst_n  = 1'b0;
+    trst_n = 1'b0;
     #(3 * TCK_PERIOD);
     trst_n = 1'b1;
     #(2 * CORE_PERIOD);
@@ -494,16 +489,16 @@ module mbist_tb;
       "basic": begin
         // IDCODE is selected after reset
         jtag_shift(1'b0, 32, 32'd0, value);
-        if (value != IDCODE_VALUE) error($sformatf("IDCODE %h", value));
+        if (value !== IDCODE_VALUE) error($sformatf("IDCODE %h", value));
 
         // BYPASS delays TDI by one bit and captures 0
         set_instruction(IR_BYPASS);
         jtag_shift(1'b0, 8, 32'h0000_00b5, value);
-        if (value[7:0] != 8'h6a) error($sformatf("BYPASS %h", value[7:0]));
+        if (value[7:0] !== 8'h6a) error($sformatf("BYPASS %h", value[7:0]));
 
         set_instruction(IR_IDCODE);
         jtag_shift(1'b0, 32, 32'd0, value);
-        if (value != IDCODE_VALUE) error($sformatf("IDCODE %h", value));
+        if (value !== IDCODE_VALUE) error($sformatf("IDCODE %h", value));
 
         functional_check();
         set_instruction(IR_MBIST);
@@ -524,13 +519,13 @@ module mbist_tb;
 
         port_enabled = 1'b1;
         request_start();
-        repeat (2) read_status(status);
+        read_status(status);
         expect_status(status, 1'b0, 1'b0, 1'b1, 13'd0);
 
         port_enabled = 1'b0;
         hc_halted    = 1'b0;
         request_start();
-        repeat (2) read_status(status);
+        read_status(status);
         expect_status(status, 1'b0, 1'b0, 1'b1, 13'd0);
         if (hold_starts != 0) error("refused start held the core");
 
@@ -538,10 +533,9 @@ module mbist_tb;
         hc_halted = 1'b1;
         request_start();
         read_status(status);
-        repeat (2) read_status(status);
         expect_status(status, 1'b1, 1'b0, 1'b0, 13'd0);
         request_start();
-        repeat (2) read_status(status);
+        read_status(status);
         expect_status(status, 1'b1, 1'b0, 1'b1, 13'd0);
         wait_done(status);
         expect_status(status, 1'b0, 1'b1, 1'b1, 13'd0);
@@ -561,7 +555,7 @@ module mbist_tb;
         rst_n = 1'b1;
         #100ns;
         abort_switch = 1'b0;
-        repeat (2) read_status(status);
+        read_status(status);
         expect_status(status, 1'b0, 1'b0, 1'b0, 13'd0);
         if (mbist_hold) error("march resumed after the reset");
 
@@ -581,12 +575,11 @@ module mbist_tb;
         if (hold_starts != 1) error("TAP reset started a march");
         jtag_reset();
         set_instruction(IR_MBIST);
-        repeat (2) read_status(status);
+        read_status(status);
         expect_status(status, 1'b0, 1'b1, 1'b0, 13'd0);
 
         // TAP reset just after a start request
         request_start();
-        @(negedge tck);
         trst_n = 1'b0;
         #(2 * TCK_PERIOD);
         trst_n = 1'b1;
@@ -595,6 +588,27 @@ module mbist_tb;
         wait_done(status);
         expect_status(status, 1'b0, 1'b1, 1'b0, 13'd0);
         if (hold_starts != 2) error($sformatf("%0d marches instead of 2", hold_starts));
+      end
+
+      "stopped": begin
+        // Each read must show the status as it was when the scan began
+        set_instruction(IR_MBIST);
+        port_enabled = 1'b1;
+        request_start();
+        #1us;
+        read_status(status);
+        expect_status(status, 1'b0, 1'b0, 1'b1, 13'd0);
+
+        port_enabled = 1'b0;
+        request_start();
+        #200ns;
+        read_status(status);
+        expect_status(status, 1'b1, 1'b0, 1'b0, 13'd0);
+        #100us;
+        read_status(status);
+        expect_status(status, 1'b0, 1'b1, 1'b0, 13'd0);
+        if (status[31:16] !== 16'(hold_cycles))
+          error($sformatf("cycle count %0d, mbist_hold was high for %0d", status[31:16], hold_cycles));
       end
 
       default: error($sformatf("unknown test %s", test_name));

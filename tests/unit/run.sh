@@ -40,6 +40,7 @@ runs=(
   "+test=refuse"
   "+test=abort"
   "+test=trst"
+  "+test=stopped"
   "+test=stuck +expect_fail=3 +stuck_path=mbist_tb.u_bank[3].u_sram.u_macro.$core +stuck_address=66 +stuck_bit=17 +stuck_value=0"
   "+test=stuck +expect_fail=9 +stuck_path=mbist_tb.u_cache[1].u_sram.u_macro.$core +stuck_address=255 +stuck_bit=63 +stuck_value=1"
   "+test=stuck +expect_fail=10 +stuck_path=mbist_tb.u_frame_list.u_macro.$core +stuck_address=0 +stuck_bit=0 +stuck_value=1"
