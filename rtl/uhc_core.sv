@@ -141,8 +141,7 @@ module uhc_core #(
   logic                bist_fail_rx_fifo;
   logic                start_toggle;
   logic                tap_active;
-  logic                status_ack;
-  logic                status_toggle;
+  logic                status_hold;
   logic                status_running;
   logic                status_done;
   logic                status_refused;
@@ -316,8 +315,7 @@ module uhc_core #(
     .tdo_en         (tdo_en),
     .start_toggle   (start_toggle),
     .tap_active     (tap_active),
-    .status_ack     (status_ack),
-    .status_toggle  (status_toggle),
+    .status_hold    (status_hold),
     .status_running (status_running),
     .status_done    (status_done),
     .status_refused (status_refused),
@@ -332,8 +330,7 @@ module uhc_core #(
     .port_enabled   (port_enabled),
     .start_toggle   (start_toggle),
     .tap_active     (tap_active),
-    .status_ack     (status_ack),
-    .status_toggle  (status_toggle),
+    .status_hold    (status_hold),
     .status_running (status_running),
     .status_done    (status_done),
     .status_refused (status_refused),
