@@ -45,19 +45,17 @@ module bufmem (
 
   logic              [PORTS-1:0]      head_valid;
   uhc_pkg::mem_req_t [PORTS-1:0]      head;
-  logic              [PORTS-1:0][1:0][1:0] head_older;
+  logic              [PORTS-1:0][7:0] head_bank;
+  logic              [PORTS-1:0]      head_blocked;
   logic              [PORTS-1:0]      skid_valid;
   logic              [PORTS-1:0]      skid_write;
   logic              [PORTS-1:0][10:0] skid_addr;
-  logic              [PORTS-1:0][1:0] other_pop;
-  logic              [PORTS-1:0][1:0][1:0] other_remaining;
-  logic              [PORTS-1:0][1:0] remaining;
-  logic              [PORTS-1:0]      blocked;
   logic              [PORTS-1:0]      issue;
   logic              [PORTS-1:0]      grant;
-  logic              [PORTS-1:0][2:0] head_bank;
   logic              [PORTS-1:0]      rsp_load;
   uhc_pkg::mem_rsp_t [PORTS-1:0]      rsp_next;
+  logic              [2:0]            same_bank;
+  logic              [BANKS-1:0][PORTS-1:0] select;
 
   // Per-bank pipeline
   logic              [BANKS-1:0]      bank_en;
@@ -90,93 +88,96 @@ module bufmem (
 
   // Requestor-side stages
   for (genvar p = 0; p < PORTS; p++) begin : g_port
-    bufmem_port u_port (
-      .clk             (clk),
-      .rst_n           (rst_n),
-      .req_valid       (req_valid[p]),
-      .req_ready       (req_ready[p]),
-      .req             (req[p]),
-      .rsp_valid       (rsp_valid[p]),
-      .rsp             (rsp[p]),
-      .head_valid      (head_valid[p]),
-      .head            (head[p]),
-      .head_older      (head_older[p]),
-      .skid_valid      (skid_valid[p]),
-      .skid_write      (skid_write[p]),
-      .skid_addr       (skid_addr[p]),
-      .pop             (grant[p]),
-      .other_pop       (other_pop[p]),
-      .other_remaining (other_remaining[p]),
-      .rsp_load        (rsp_load[p]),
-      .rsp_next        (rsp_next[p])
-    );
-
-    assign head_bank[p] = head[p].addr[2:0];
-    assign remaining[p] = {1'b0, head_valid[p]} + {1'b0, skid_valid[p]} - {1'b0, grant[p]};
+    logic [1:0]       other_pop;
+    logic [1:0]       other_head_valid;
+    logic [1:0]       other_head_write;
+    logic [1:0][10:0] other_head_addr;
+    logic [1:0]       other_skid_valid;
+    logic [1:0]       other_skid_write;
+    logic [1:0][10:0] other_skid_addr;
 
     // Other ports, k = 0 is the next port and k = 1 the one after
     for (genvar k = 0; k < 2; k++) begin : g_other
-      assign other_pop[p][k]       = grant[(p + k + 1) % PORTS];
-      assign other_remaining[p][k] = remaining[(p + k + 1) % PORTS];
+      assign other_pop[k]        = grant[(p + k + 1) % PORTS];
+      assign other_head_valid[k] = head_valid[(p + k + 1) % PORTS];
+      assign other_head_write[k] = head[(p + k + 1) % PORTS].write;
+      assign other_head_addr[k]  = head[(p + k + 1) % PORTS].addr;
+      assign other_skid_valid[k] = skid_valid[(p + k + 1) % PORTS];
+      assign other_skid_write[k] = skid_write[(p + k + 1) % PORTS];
+      assign other_skid_addr[k]  = skid_addr[(p + k + 1) % PORTS];
     end
+
+    bufmem_port u_port (
+      .clk              (clk),
+      .rst_n            (rst_n),
+      .req_valid        (req_valid[p]),
+      .req_ready        (req_ready[p]),
+      .req              (req[p]),
+      .rsp_valid        (rsp_valid[p]),
+      .rsp              (rsp[p]),
+      .head_valid       (head_valid[p]),
+      .head             (head[p]),
+      .head_bank        (head_bank[p]),
+      .head_blocked     (head_blocked[p]),
+      .skid_valid       (skid_valid[p]),
+      .skid_write       (skid_write[p]),
+      .skid_addr        (skid_addr[p]),
+      .pop              (grant[p]),
+      .other_pop        (other_pop),
+      .other_head_valid (other_head_valid),
+      .other_head_write (other_head_write),
+      .other_head_addr  (other_head_addr),
+      .other_skid_valid (other_skid_valid),
+      .other_skid_write (other_skid_write),
+      .other_skid_addr  (other_skid_addr),
+      .rsp_load         (rsp_load[p]),
+      .rsp_next         (rsp_next[p])
+    );
   end
 
-  // Read after an older write of another port
-  always_comb begin
-    for (int p = 0; p < PORTS; p++) begin
-      logic conflict;
-      conflict = 1'b0;
-      for (int k = 0; k < 2; k++) begin
-        int q;
-        q = (p + k + 1) % PORTS;
-        if (head_older[p][k] != 2'd0 && head_valid[q] && head[q].write &&
-            head[q].addr == head[p].addr) begin
-          conflict = 1'b1;
-        end
-        if (head_older[p][k] == 2'd2 && skid_valid[q] && skid_write[q] &&
-            skid_addr[q] == head[p].addr) begin
-          conflict = 1'b1;
-        end
-      end
-      blocked[p] = !head[p].write && conflict;
-    end
-  end
+  // Fixed priority per bank, on requests whose bank is decoded in the port
+  assign issue = head_valid & ~head_blocked;
 
-  assign issue = head_valid & ~blocked;
+  assign same_bank[0] = |(head_bank[0] & head_bank[1]);
+  assign same_bank[1] = |(head_bank[0] & head_bank[2]);
+  assign same_bank[2] = |(head_bank[1] & head_bank[2]);
 
-  // Fixed priority per bank
   assign grant[0] = issue[0];
-  assign grant[1] = issue[1] && !(issue[0] && head_bank[0] == head_bank[1]);
-  assign grant[2] = issue[2] && !(issue[0] && head_bank[0] == head_bank[2])
-                             && !(issue[1] && head_bank[1] == head_bank[2]);
+  assign grant[1] = issue[1] && !(issue[0] && same_bank[0]);
+  assign grant[2] = issue[2] && !(issue[0] && same_bank[1]) && !(issue[1] && same_bank[2]);
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      for (int p = 0; p < PORTS; p++) select[b][p] = grant[p] && head_bank[p][b];
+    end
+  end
 
   // Banks
   for (genvar b = 0; b < BANKS; b++) begin : u_bank
-    logic [PORTS-1:0] select;
-    logic [63:0]      wmask;
-
-    for (genvar p = 0; p < PORTS; p++) begin : g_select
-      assign select[p] = grant[p] && head_bank[p] == b;
-    end
+    logic [63:0] wmask;
 
     // Bank channel register, straight into the macro
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) bank_en[b] <= 1'b0;
-      else        bank_en[b] <= |select;
+      else        bank_en[b] <= |select[b];
     end
 
     always_ff @(posedge clk) begin
-      if (|select) begin
-        bank_port[b] <= select;
-        for (int p = 0; p < PORTS; p++) begin
-          if (select[p]) begin
-            bank_we[b]    <= head[p].write;
-            bank_row[b]   <= head[p].addr[10:3];
-            bank_wdata[b] <= head[p].wdata;
-            bank_wstrb[b] <= head[p].wstrb;
-            bank_tag[b]   <= head[p].tag;
-          end
-        end
+      if (|select[b]) begin
+        bank_port[b]  <= select[b];
+        bank_we[b]    <= |(select[b] & {head[2].write, head[1].write, head[0].write});
+        bank_row[b]   <= ({8{select[b][0]}} & head[0].addr[10:3]) |
+                         ({8{select[b][1]}} & head[1].addr[10:3]) |
+                         ({8{select[b][2]}} & head[2].addr[10:3]);
+        bank_wdata[b] <= ({64{select[b][0]}} & head[0].wdata) |
+                         ({64{select[b][1]}} & head[1].wdata) |
+                         ({64{select[b][2]}} & head[2].wdata);
+        bank_wstrb[b] <= ({8{select[b][0]}} & head[0].wstrb) |
+                         ({8{select[b][1]}} & head[1].wstrb) |
+                         ({8{select[b][2]}} & head[2].wstrb);
+        bank_tag[b]   <= ({4{select[b][0]}} & head[0].tag) |
+                         ({4{select[b][1]}} & head[1].tag) |
+                         ({4{select[b][2]}} & head[2].tag);
       end
     end
 

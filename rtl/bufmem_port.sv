@@ -2,38 +2,51 @@
 //
 // A pair of registers (head and skid) holds up to two accepted requests, so req_ready comes
 // from a flop and the port still takes one request a cycle. The head is offered to the bank
-// arbiters. Each entry also counts the entries of the two other ports that were accepted before
-// it and have not yet left, which lets a read wait for an older write of another port to the
-// same word. The response register sits here as well, at the requestor end of the return path.
+// arbiters with its bank already decoded. When a read is accepted we note which entries of the
+// two other ports are older writes to the same word, and the read is held back until those have
+// left, so the arbiters see a ready-made flag instead of comparing addresses themselves.
 module bufmem_port (
-  input  logic              clk,
-  input  logic              rst_n,
+  input  logic                   clk,
+  input  logic                   rst_n,
 
-  input  logic              req_valid,
-  output logic              req_ready,
-  input  uhc_pkg::mem_req_t req,
-  output logic              rsp_valid,
-  output uhc_pkg::mem_rsp_t rsp,
+  input  logic                   req_valid,
+  output logic                   req_ready,
+  input  uhc_pkg::mem_req_t      req,
+  output logic                   rsp_valid,
+  output uhc_pkg::mem_rsp_t      rsp,
 
-  output logic              head_valid,
-  output uhc_pkg::mem_req_t head,
-  output logic [1:0][1:0]   head_older,
-  output logic              skid_valid,
-  output logic              skid_write,
-  output logic [10:0]       skid_addr,
-  input  logic              pop,
-  input  logic [1:0]        other_pop,
-  input  logic [1:0][1:0]   other_remaining,
+  output logic                   head_valid,
+  output uhc_pkg::mem_req_t      head,
+  output logic [7:0]             head_bank,
+  output logic                   head_blocked,
+  output logic                   skid_valid,
+  output logic                   skid_write,
+  output logic [10:0]            skid_addr,
+  input  logic                   pop,
 
-  input  logic              rsp_load,
-  input  uhc_pkg::mem_rsp_t rsp_next
+  input  logic [1:0]             other_pop,
+  input  logic [1:0]             other_head_valid,
+  input  logic [1:0]             other_head_write,
+  input  logic [1:0][10:0]       other_head_addr,
+  input  logic [1:0]             other_skid_valid,
+  input  logic [1:0]             other_skid_write,
+  input  logic [1:0][10:0]       other_skid_addr,
+
+  input  logic                   rsp_load,
+  input  uhc_pkg::mem_rsp_t      rsp_next
 );
 
   uhc_pkg::mem_req_t skid;
-  logic [1:0][1:0]   skid_older;
+  logic [7:0]        skid_bank;
+  logic [7:0]        req_bank;
+
+  // Older writes of the other ports to the same word: bit 0 is that port's head, bit 1 its skid
+  logic [1:0][1:0]   head_match;
+  logic [1:0][1:0]   skid_match;
+  logic [1:0][1:0]   req_match;
+  logic [1:0][1:0]   head_match_left;
+  logic [1:0][1:0]   skid_match_left;
   logic              accept;
-  logic [1:0][1:0]   head_older_left;
-  logic [1:0][1:0]   skid_older_left;
 
   assign req_ready = !skid_valid;
   assign accept    = req_valid && !skid_valid;
@@ -41,33 +54,53 @@ module bufmem_port (
   assign skid_write = skid.write;
   assign skid_addr  = skid.addr;
 
-  // Older entries of the other ports left after this cycle
+  always_comb begin
+    for (int b = 0; b < 8; b++) req_bank[b] = req.addr[2:0] == 3'(b);
+  end
+
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      head_older_left[k] = head_older[k] - {1'b0, other_pop[k] && head_older[k] != 2'd0};
-      skid_older_left[k] = skid_older[k] - {1'b0, other_pop[k] && skid_older[k] != 2'd0};
+      logic on_head;
+      logic on_skid;
+      on_head = other_head_valid[k] && other_head_write[k] && other_head_addr[k] == req.addr;
+      on_skid = other_skid_valid[k] && other_skid_write[k] && other_skid_addr[k] == req.addr;
+      req_match[k]       = other_pop[k] ? {1'b0, on_skid} : {on_skid, on_head};
+      head_match_left[k] = other_pop[k] ? {1'b0, head_match[k][1]} : head_match[k];
+      skid_match_left[k] = other_pop[k] ? {1'b0, skid_match[k][1]} : skid_match[k];
     end
   end
+
+  assign head_blocked = !head.write && (|head_match);
 
   // Head and skid registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
       skid_valid <= 1'b0;
+      head_match <= '0;
+      skid_match <= '0;
     end else begin
       if (skid_valid) begin
         if (pop) begin
           head_valid <= 1'b1;
           skid_valid <= 1'b0;
+          head_match <= skid_match_left;
+        end else begin
+          head_match <= head_match_left;
+          skid_match <= skid_match_left;
         end
       end else if (accept) begin
         if (head_valid && !pop) begin
           skid_valid <= 1'b1;
+          skid_match <= req.write ? '0 : req_match;
+          head_match <= head_match_left;
         end else begin
           head_valid <= 1'b1;
+          head_match <= req.write ? '0 : req_match;
         end
-      end else if (pop) begin
-        head_valid <= 1'b0;
+      end else begin
+        if (pop) head_valid <= 1'b0;
+        head_match <= head_match_left;
       end
     end
   end
@@ -75,23 +108,17 @@ module bufmem_port (
   always_ff @(posedge clk) begin
     if (skid_valid) begin
       if (pop) begin
-        head       <= skid;
-        head_older <= skid_older_left;
-      end else begin
-        head_older <= head_older_left;
-        skid_older <= skid_older_left;
+        head      <= skid;
+        head_bank <= skid_bank;
       end
     end else if (accept) begin
       if (head_valid && !pop) begin
-        skid       <= req;
-        skid_older <= other_remaining;
-        head_older <= head_older_left;
+        skid      <= req;
+        skid_bank <= req_bank;
       end else begin
-        head       <= req;
-        head_older <= other_remaining;
+        head      <= req;
+        head_bank <= req_bank;
       end
-    end else begin
-      head_older <= head_older_left;
     end
   end
 
