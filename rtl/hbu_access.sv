@@ -80,6 +80,8 @@ module hbu_access (
   logic          reg_pending;
 
   logic          same;
+  logic          same_held;
+  logic          same_copy;
   logic          flush;
   logic [12:0]   commit_dword;
   logic [31:0]   commit_data;
@@ -98,7 +100,7 @@ module hbu_access (
   endfunction
 
   // Decision on the current request
-  assign same  = held_valid && held_dword == cur_dword;
+  assign same  = held_valid && same_held;
   assign flush = held_valid && (cur_write ? !same : same);
 
   always_comb begin
@@ -179,8 +181,7 @@ module hbu_access (
           if (!flush && cur_write && !cur_high) begin
             held_valid <= 1'b1;
             state      <= ACCESS_IDLE;
-          end else if (!flush && !cur_write && cur_high && copy_valid &&
-                       copy_dword == cur_dword) begin
+          end else if (!flush && !cur_write && cur_high && copy_valid && same_copy) begin
             rsp_push <= 1'b1;
             state    <= ACCESS_IDLE;
           end else if (flush || cur_write) begin
@@ -218,8 +219,12 @@ module hbu_access (
 
   // Request, staging and response data
   always_ff @(posedge clk) begin
+    // Address matches are taken at the pop, since the staging and copy registers only change
+    // in the decision that ends a request
     if (req_pop) begin
       {cur_write, cur_strobe, cur_dword, cur_high, cur_data} <= req_data;
+      same_held <= req_data[29:17] == held_dword;
+      same_copy <= req_data[29:17] == copy_dword;
     end
 
     if (state == ACCESS_DECIDE) begin
