@@ -45,7 +45,10 @@ module pdma (
   // RX FIFO read side
   input  logic                rx_valid,
   output logic                rx_ready,
-  input  logic [31:0]         rx_data
+  input  logic [31:0]         rx_data,
+
+  // Root port
+  output logic                idle
 );
 
   import uhc_pkg::*;
@@ -332,6 +335,7 @@ module pdma (
   end
 
   assign res_valid = state == REPORT;
+  assign idle      = state == IDLE && !sof_pending;
   assign res       = result;
 
   // Own memory requests: payload reads, then IN data writes

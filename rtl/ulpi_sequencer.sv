@@ -10,7 +10,7 @@
 module ulpi_sequencer #(
   parameter int unsigned RESPONSE_TIMEOUT = 106,
   parameter int unsigned GAP_AFTER_TX     = 16,
-  parameter int unsigned GAP_AFTER_RX     = 10,
+  parameter int unsigned GAP_AFTER_RX     = 6,
   parameter int unsigned CHIRP_BYTES      = 3000,
   parameter int unsigned START_WORDS      = 128
 ) (
