@@ -303,8 +303,9 @@ fast corners.
      - BIST enable set from the TAP, march at 137 MHz on core_clk
 
 In capture we pulse one functional clock at a time so that no capture depends on the skew
-between two clock pads on the tester. Paths from one of these clocks to another are not
-captured, and the capture constraints treat the three clocks as exclusive.
+between two clock pads on the tester. A path from one of these clocks to another therefore never
+launches and captures on the same edge. The capture constraints bound such paths to one test
+period and drop their hold check.
 
 Clock crossings
 ---------------
@@ -520,9 +521,10 @@ macro switches its clock pin with that enable. Memory contents are undefined aft
 register also returns the march length in core cycles, which is how the simulation on the final
 netlist measures ``mbist_cycles``.
 
-March C- has 10 operations per word. On 256 words with two data backgrounds that is
-10 x 256 x 2 = 5,120 cycles for one port. The eleven single-port memories run in parallel. Each
-two-port memory runs port A and then port B, 10,240 cycles, alongside them. With the start
+March C- has 10 operations per word. On 256 words with two data backgrounds (solid and
+checkerboard) that is 10 x 256 x 2 = 5,120 cycles for one port. The eleven single-port memories
+run in parallel with port A of the two FIFOs, and port B of the FIFOs follows, 10,240 cycles in
+all. With the start
 handshake, the background change and the clock gating around each BIST enable change, the whole
 march takes about 10,300 core cycles, about half of the 20,000-cycle bound.
 
