@@ -282,24 +282,191 @@ module uhc_core #(
   // end of engine units
 
   // link-side units
-  assign dma_req_valid        = 1'b0;
-  assign dma_req              = '0;
-  assign txn_ready            = 1'b0;
-  assign res_valid            = 1'b0;
-  assign res                  = '0;
-  assign wb_req_ready         = 1'b0;
-  assign wb_rsp_valid         = 1'b0;
-  assign wb_rsp               = '0;
-  assign portsc_rdata         = 32'h0;
-  assign sts_port_change      = 1'b0;
-  assign port_enabled         = 1'b0;
-  assign port_suspended       = 1'b0;
-  assign ulpi_data_out        = 8'h00;
-  assign ulpi_data_oe         = 8'h00;
-  assign ulpi_stp             = 1'b0;
-  assign port_pwr             = 1'b0;
-  assign bist_fail_tx_fifo    = 1'b0;
-  assign bist_fail_rx_fifo    = 1'b0;
+  logic                tx_write_valid;
+  logic                tx_write_ready;
+  logic [31:0]         tx_write_data;
+  logic                tx_read_valid;
+  logic                tx_read_ready;
+  logic [31:0]         tx_read_data;
+  logic [8:0]          tx_read_level;
+  logic                rx_write_valid;
+  logic                rx_write_ready;
+  logic [31:0]         rx_write_data;
+  logic                rx_write_reserve;
+  logic                rx_write_close;
+  logic [31:0]         rx_write_close_data;
+  logic                rx_read_valid;
+  logic                rx_read_ready;
+  logic [31:0]         rx_read_data;
+  logic [8:0]          rx_read_level;
+  logic                dma_idle;
+  logic                link_up;
+  logic                phy_req;
+  logic                phy_read;
+  logic [5:0]          phy_addr;
+  logic [7:0]          phy_wdata;
+  logic                phy_busy;
+  logic                phy_done;
+  logic [7:0]          phy_rdata;
+  logic                chirp_run;
+  logic                resume_run;
+  logic                stp_wake;
+  logic [1:0]          line_state;
+  logic                host_disconnect;
+  logic                link_busy;
+  logic                line_busy;
+  logic                unused_rx_level;
+
+  pdma u_pdma (
+    .clk           (core_clk),
+    .rst_n         (engine_rst_n),
+    .txn_valid     (txn_valid),
+    .txn_ready     (txn_ready),
+    .txn           (txn),
+    .sof_req       (sof_req),
+    .sof_frame     (sof_frame),
+    .res_valid     (res_valid),
+    .res_ready     (res_ready),
+    .res           (res),
+    .wb_req_valid  (wb_req_valid),
+    .wb_req_ready  (wb_req_ready),
+    .wb_req        (wb_req),
+    .wb_rsp_valid  (wb_rsp_valid),
+    .wb_rsp        (wb_rsp),
+    .dma_req_valid (dma_req_valid),
+    .dma_req_ready (dma_req_ready),
+    .dma_req       (dma_req),
+    .dma_rsp_valid (dma_rsp_valid),
+    .dma_rsp       (dma_rsp),
+    .tx_valid      (tx_write_valid),
+    .tx_ready      (tx_write_ready),
+    .tx_data       (tx_write_data),
+    .rx_valid      (rx_read_valid),
+    .rx_ready      (rx_read_ready),
+    .rx_data       (rx_read_data),
+    .idle          (dma_idle)
+  );
+
+  ulpi_fifo #(.WRITE_PORT_A(1'b0)) u_tx_fifo (
+    .test_mode     (test_mode),
+    .wr_clk        (core_clk),
+    .wr_rst_n      (engine_rst_n),
+    .wr_valid      (tx_write_valid),
+    .wr_ready      (tx_write_ready),
+    .wr_data       (tx_write_data),
+    .wr_reserve    (1'b0),
+    .wr_close      (1'b0),
+    .wr_close_data (32'h0),
+    .rd_clk        (ulpi_clk),
+    .rd_rst_n      (ulpi_rst_n),
+    .rd_valid      (tx_read_valid),
+    .rd_ready      (tx_read_ready),
+    .rd_data       (tx_read_data),
+    .rd_level      (tx_read_level),
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .bist          (bist),
+    .bist_fail     (bist_fail_tx_fifo),
+    .scan_en       (scan_en)
+  );
+
+  ulpi_fifo #(.WRITE_PORT_A(1'b1)) u_rx_fifo (
+    .test_mode     (test_mode),
+    .wr_clk        (ulpi_clk),
+    .wr_rst_n      (ulpi_rst_n),
+    .wr_valid      (rx_write_valid),
+    .wr_ready      (rx_write_ready),
+    .wr_data       (rx_write_data),
+    .wr_reserve    (rx_write_reserve),
+    .wr_close      (rx_write_close),
+    .wr_close_data (rx_write_close_data),
+    .rd_clk        (core_clk),
+    .rd_rst_n      (engine_rst_n),
+    .rd_valid      (rx_read_valid),
+    .rd_ready      (rx_read_ready),
+    .rd_data       (rx_read_data),
+    .rd_level      (rx_read_level),
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .bist          (bist),
+    .bist_fail     (bist_fail_rx_fifo),
+    .scan_en       (scan_en)
+  );
+
+  // The packet DMA reads the RX FIFO by its words, not by its level
+  assign unused_rx_level = ^rx_read_level;
+
+  ulpi_link u_link (
+    .ulpi_clk        (ulpi_clk),
+    .ulpi_rst_n      (ulpi_rst_n),
+    .core_clk        (core_clk),
+    .core_rst_n      (port_rst_n),
+    .test_mode       (test_mode),
+    .ulpi_data_in    (ulpi_data_in),
+    .ulpi_data_out   (ulpi_data_out),
+    .ulpi_data_oe    (ulpi_data_oe),
+    .ulpi_dir        (ulpi_dir),
+    .ulpi_nxt        (ulpi_nxt),
+    .ulpi_stp        (ulpi_stp),
+    .tx_valid        (tx_read_valid),
+    .tx_ready        (tx_read_ready),
+    .tx_data         (tx_read_data),
+    .tx_level        (tx_read_level),
+    .rx_valid        (rx_write_valid),
+    .rx_ready        (rx_write_ready),
+    .rx_data         (rx_write_data),
+    .rx_reserve      (rx_write_reserve),
+    .rx_close        (rx_write_close),
+    .rx_close_data   (rx_write_close_data),
+    .link_up         (link_up),
+    .phy_req         (phy_req),
+    .phy_read        (phy_read),
+    .phy_addr        (phy_addr),
+    .phy_wdata       (phy_wdata),
+    .phy_busy        (phy_busy),
+    .phy_done        (phy_done),
+    .phy_rdata       (phy_rdata),
+    .chirp_run       (chirp_run),
+    .resume_run      (resume_run),
+    .stp_wake        (stp_wake),
+    .line_state      (line_state),
+    .host_disconnect (host_disconnect),
+    .link_busy       (link_busy),
+    .line_busy       (line_busy)
+  );
+
+  port_ctrl u_port (
+    .clk             (core_clk),
+    .rst_n           (port_rst_n),
+    .portsc_write    (portsc_write),
+    .portsc_wdata    (portsc_wdata),
+    .portsc_wstrb    (portsc_wstrb),
+    .portsc_rdata    (portsc_rdata),
+    .configflag      (configflag),
+    .sts_port_change (sts_port_change),
+    .port_enabled    (port_enabled),
+    .port_suspended  (port_suspended),
+    .port_pwr        (port_pwr),
+    .port_ovc_n      (port_ovc_n),
+    .pin_line_state  (ulpi_data_in[1:0]),
+    .pin_dir         (ulpi_dir),
+    .dma_idle        (dma_idle),
+    .link_up         (link_up),
+    .phy_req         (phy_req),
+    .phy_read        (phy_read),
+    .phy_addr        (phy_addr),
+    .phy_wdata       (phy_wdata),
+    .phy_busy        (phy_busy),
+    .phy_done        (phy_done),
+    .phy_rdata       (phy_rdata),
+    .chirp_run       (chirp_run),
+    .resume_run      (resume_run),
+    .stp_wake        (stp_wake),
+    .line_state      (line_state),
+    .host_disconnect (host_disconnect),
+    .link_busy       (link_busy),
+    .line_busy       (line_busy)
+  );
   // end of link-side units
 
   // Fail bits: banks 0 to 7, cache 0 and 1, frame list, TX FIFO, RX FIFO
