@@ -47,9 +47,16 @@ module bufmem_port (
   logic [1:0][1:0]   head_match_left;
   logic [1:0][1:0]   skid_match_left;
   logic              accept;
+  logic              alive;
 
-  assign req_ready = !skid_valid;
-  assign accept    = req_valid && !skid_valid;
+  // No request is taken while the port is in reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) alive <= 1'b0;
+    else        alive <= 1'b1;
+  end
+
+  assign req_ready = alive && !skid_valid;
+  assign accept    = req_valid && req_ready;
 
   assign skid_write = skid.write;
   assign skid_addr  = skid.addr;
