@@ -44,7 +44,7 @@ set_dont_touch [get_cells u_pad_*]
 set gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
 if {[llength $gates]} { set_dont_touch $gates }
 
-synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
+synthesize -effort $::env(SYNTH_EFFORT)
 
 report_results > $out_dir/results.txt
 report_cell_usage -flat > $out_dir/cells.txt

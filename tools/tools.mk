@@ -28,38 +28,42 @@ define simulate
 $(PIN) $(SIM_TOOL) sim --threads $(THREADS) -f $(1) --top $(2) --seed $(3) > $(4) 2>&1
 endef
 
-# Equivalence of a layout netlist against the RTL: $(call check_equivalence,DIR,NETLIST,SYNTH_DIR)
+# Equivalence of a layout netlist against the RTL: $(call check_equivalence,DIR,NETLIST)
 # The checker refuses inputs behind a link or in its own folder, so DIR is resolved and the
-# inputs lie one folder below it. Scan is held off (scan_en 0) and test_mode 0 keeps the scan
-# outputs away from hb_data, since the RTL ties them to 0.
+# inputs lie one folder below it. The pads take their logic from pad_models.v in the reference
+# and from pad_cells.py in the netlist.
+# Scan is held off (scan_en 0), and test_mode 0 keeps the scan outputs away from hb_data,
+# since the RTL ties them to 0 while the stitched netlist drives them from the chain tails.
+EQUIV_LIBS = $(STD_LIB_SLOW) $(SRAM_LIBS_SLOW)
+EQUIV_WALL ?= 1800
 define check_equivalence
-rm -rf $(1) && mkdir -p $(1)/in
+rm -rf $(1) && mkdir -p $(1)/in && \
 real=$$(realpath $(1)) && \
-cp $(2) $$real/in/netlist.v && \
-cp -r $(3)/stages $$real/in/stages && \
-$(PIN) $(SYNTH_TOOL) ref --top andong_uhc --three-state --threads $(THREADS) \
-  $(foreach lib,$(STD_LIB_SLOW) $(IO_LIB_SLOW) $(SRAM_LIBS_SLOW),--lib $(lib)) \
-  --findings $$real/in/findings.txt -o $$real/in/ref.v $(RTL_FILES) > $$real/ref.log 2>&1 && \
+python3 tools/pad_cells.py $(2) $$real/in/netlist.v && \
+$(PIN) $(SYNTH_TOOL) ref --top andong_uhc --three-state --all-boxes --threads $(THREADS) \
+  $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
+  --findings $$real/in/findings.txt -o $$real/in/ref.v tools/pad_models.v $(RTL_FILES) > $$real/ref.log 2>&1 && \
 { echo "input_paths:"; \
   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
   echo "  - ['in/netlist.v', 'in/ref.v.boxes']"; \
   echo "verilog_design1_top: 'andong_uhc'"; \
   echo "verilog_design2_top: 'andong_uhc'"; \
-  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(STD_LIB_SLOW) $(IO_LIB_SLOW) $(SRAM_LIBS_SLOW)))]"; \
+  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))]"; \
   echo "mode: replace"; \
   echo "golden_x: free"; \
   echo "coarse_cells: true"; \
   echo "three_state: logic"; \
   echo "clock: [core_clk, ulpi_clk, hb_clk, tck]"; \
+  echo "reset: {rst_n: 0, trst_n: 0}"; \
+  echo "reset_cycles: 4"; \
   echo "control_rule: off"; \
   echo "constants: {scan_en: 0, test_mode: 0}"; \
-  echo "hints: ['in/stages']"; \
   echo "threads: $(THREADS)"; \
-  echo "budget_wall_s: 1800"; \
+  echo "budget_wall_s: $(EQUIV_WALL)"; \
   echo "report_json: report.json"; \
   echo "log_file: eqcheck.log"; } > $$real/job.yaml && \
 cd $$real && $(PIN) $(EQUIV_TOOL) --config job.yaml > result.txt 2>&1; \
-status=$$?; tail -5 $$real/result.txt; exit $$status
+status=$$?; grep -v suspect $$real/result.txt | tail -4; exit $$status
 endef
 
 empty :=
