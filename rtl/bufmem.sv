@@ -3,9 +3,9 @@
 // Each port offers its head request to the bank it addresses, and a fixed priority picks one
 // per bank each cycle (walker, then DMA, then host). A read waits while another port still
 // holds an older write to the same word. The winner is registered in the bank channel, straight
-// into the macro, and the read data comes back after a fixed four cycles to the port that asked,
-// so every port gets its responses in order. With no conflict a read accepted in cycle t gives
-// rsp_valid in cycle t+5.
+// into the macro, and its read data reaches the port's response register a fixed three cycles
+// later, so every port gets its responses in order. With no wait a read accepted in cycle t
+// gives rsp_valid in cycle t+5.
 module bufmem (
   input  logic                clk,
   input  logic                rst_n,
