@@ -113,6 +113,7 @@ module pdma (
   logic [63:0] window [2];
   logic [2:0]  out_position;
   logic [10:0] out_left;
+  logic [11:0] out_span;
   logic        out_emit;
   logic        out_pop;
   logic [127:0] window_pair;
@@ -120,8 +121,8 @@ module pdma (
 
   // IN payload
   logic [6:0]  group_left;
-  logic [127:0] stage_data;
-  logic [15:0] stage_strobe;
+  logic [95:0] stage_data;
+  logic [11:0] stage_strobe;
   logic [3:0]  in_position;
   logic [10:0] in_word;
   logic        flush_pending;
@@ -129,8 +130,8 @@ module pdma (
   logic        in_insert;
   logic [2:0]  in_bytes;
   logic [3:0]  in_mask;
-  logic [127:0] in_shifted;
-  logic [15:0] in_strobe;
+  logic [95:0] in_shifted;
+  logic [11:0] in_strobe;
   logic        in_write;
   logic        status_seen;
   result_t     result;
@@ -199,15 +200,17 @@ module pdma (
     end
   end
 
+  // Transaction fields load in every idle cycle, which keeps the handshake off their enables
   always_ff @(posedge clk) begin
-    if (txn_valid && txn_ready) current <= txn;
+    if (state == IDLE) current <= txn;
   end
 
   // OUT payload: read memory words ahead into a window of two and cut 32-bit words from it
   assign window_pair = {window[1], window[0]};
+  // out_span is out_left + out_position, so the last bytes fit the first window word when it is
+  // at most 8
   assign out_emit    = state == PAYLOAD && window_count != 2'd0
-                       && (out_position <= 3'd4 || window_count == 2'd2
-                           || out_left <= 11'd8 - {8'd0, out_position});
+                       && (out_position <= 3'd4 || window_count == 2'd2 || out_span <= 12'd8);
   assign out_pop     = out_emit && tx_ready
                        && ({1'b0, out_position} + 4'd4 >= 4'd8 || out_left <= 11'd4);
   assign out_read    = state == PAYLOAD && read_left != '0
@@ -221,12 +224,14 @@ module pdma (
       window_count <= '0;
       out_position <= '0;
       out_left     <= '0;
+      out_span     <= '0;
     end else begin
-      if (state == IDLE && txn_valid && txn_ready) begin
+      if (state == IDLE) begin
         read_word    <= txn.buf_addr[13:3];
         read_left    <= 10'(({9'd0, txn.buf_addr[2:0]} + {1'b0, txn.length} + 12'd7) >> 3);
         out_position <= txn.buf_addr[2:0];
         out_left     <= txn.length;
+        out_span     <= {1'b0, txn.length} + {9'd0, txn.buf_addr[2:0]};
       end else begin
         if (own_take && !own_req.write) begin
           read_word <= next_word(read_word, current.next_page);
@@ -238,6 +243,7 @@ module pdma (
         if (out_emit && tx_ready) begin
           out_position <= out_position + 3'd4;
           out_left     <= out_left <= 11'd4 ? 11'd0 : out_left - 11'd4;
+          if (out_position[2]) out_span <= out_span - 12'd8;
         end
       end
     end
@@ -267,8 +273,9 @@ module pdma (
     endcase
   end
 
-  assign in_shifted = {96'd0, rx_data} << (in_position[2:0] * 8);
-  assign in_strobe  = {12'd0, in_mask} << in_position[2:0];
+  // A word lands at most seven bytes into the stage, so twelve bytes hold any write
+  assign in_shifted = {64'd0, rx_data} << (in_position[2:0] * 8);
+  assign in_strobe  = {8'd0, in_mask} << in_position[2:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -279,7 +286,7 @@ module pdma (
       flush_pending <= 1'b0;
       flush_final   <= 1'b0;
     end else begin
-      if (state == IDLE && txn_valid && txn_ready) begin
+      if (state == IDLE) begin
         in_position  <= {1'b0, txn.buf_addr[2:0]};
         in_word      <= txn.buf_addr[13:3];
         stage_strobe <= '0;
@@ -303,11 +310,11 @@ module pdma (
       end
 
       if (in_write && own_take) begin
-        stage_strobe  <= {8'd0, stage_strobe[15:8]};
+        stage_strobe  <= {8'd0, stage_strobe[11:8]};
         in_position   <= in_position - 4'd8;
         in_word       <= next_word(in_word, current.next_page);
-        flush_pending <= flush_final && stage_strobe[15:8] != '0;
-        if (stage_strobe[15:8] == '0) flush_final <= 1'b0;
+        flush_pending <= flush_final && stage_strobe[11:8] != '0;
+        if (stage_strobe[11:8] == '0) flush_final <= 1'b0;
       end
     end
   end
@@ -315,11 +322,11 @@ module pdma (
   always_ff @(posedge clk) begin
     if (state == IDLE) stage_data <= '0;
     if (in_insert) begin
-      for (int i = 0; i < 16; i++) begin
+      for (int i = 0; i < 12; i++) begin
         if (in_strobe[i]) stage_data[i*8 +: 8] <= in_shifted[i*8 +: 8];
       end
     end
-    if (in_write && own_take) stage_data <= {64'd0, stage_data[127:64]};
+    if (in_write && own_take) stage_data <= {64'd0, stage_data[95:64]};
   end
 
   // Result
@@ -374,9 +381,9 @@ module pdma (
     end
   end
 
+  // The data flops load whenever the register is free; dma_req_valid says whether they count
   always_ff @(posedge clk) begin
-    if (own_take)     dma_req <= own_req;
-    else if (wb_take) dma_req <= wb_req;
+    if (port_load) dma_req <= own_req_valid ? own_req : wb_req;
   end
 
   // Owner of each outstanding read, oldest in bit 0

@@ -193,7 +193,7 @@ module ulpi_link #(
   assign abort    = sending && started && dir_q;
   assign underrun = accept && out_end == END_NONE && queue_empty;
   assign pop      = load || (accept && out_end == END_NONE && !queue_empty);
-  assign push     = push_valid && push_ready && !abort && !underrun;
+  assign push     = push_valid && push_ready && !abort;
   assign stp_next = accept && (out_end == END_STP || (out_end == END_NONE && queue_empty));
 
   always_ff @(posedge ulpi_clk or negedge link_rst_n) begin
