@@ -55,7 +55,7 @@ module bufmem (
   logic              [PORTS-1:0]      rsp_load;
   uhc_pkg::mem_rsp_t [PORTS-1:0]      rsp_next;
   logic              [2:0]            same_bank;
-  logic              [BANKS-1:0][PORTS-1:0] select;
+  logic              [BANKS-1:0][PORTS-1:0] request;
 
   // Per-bank pipeline
   logic              [BANKS-1:0]      bank_en;
@@ -146,9 +146,11 @@ module bufmem (
   assign grant[1] = issue[1] && !(issue[0] && same_bank[0]);
   assign grant[2] = issue[2] && !(issue[0] && same_bank[1]) && !(issue[1] && same_bank[2]);
 
+  // Each bank repeats the priority on its own request lines, which keeps the select of its
+  // 85-bit register short
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      for (int p = 0; p < PORTS; p++) select[b][p] = grant[p] && head_bank[p][b];
+      for (int p = 0; p < PORTS; p++) request[b][p] = issue[p] && head_bank[p][b];
     end
   end
 
@@ -159,25 +161,31 @@ module bufmem (
     // Bank channel register, straight into the macro
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) bank_en[b] <= 1'b0;
-      else        bank_en[b] <= |select[b];
+      else        bank_en[b] <= |request[b];
     end
 
     always_ff @(posedge clk) begin
-      if (|select[b]) begin
-        bank_port[b]  <= select[b];
-        bank_we[b]    <= |(select[b] & {head[2].write, head[1].write, head[0].write});
-        bank_row[b]   <= ({8{select[b][0]}} & head[0].addr[10:3]) |
-                         ({8{select[b][1]}} & head[1].addr[10:3]) |
-                         ({8{select[b][2]}} & head[2].addr[10:3]);
-        bank_wdata[b] <= ({64{select[b][0]}} & head[0].wdata) |
-                         ({64{select[b][1]}} & head[1].wdata) |
-                         ({64{select[b][2]}} & head[2].wdata);
-        bank_wstrb[b] <= ({8{select[b][0]}} & head[0].wstrb) |
-                         ({8{select[b][1]}} & head[1].wstrb) |
-                         ({8{select[b][2]}} & head[2].wstrb);
-        bank_tag[b]   <= ({4{select[b][0]}} & head[0].tag) |
-                         ({4{select[b][1]}} & head[1].tag) |
-                         ({4{select[b][2]}} & head[2].tag);
+      if (request[b][0]) begin
+        bank_port[b]  <= 3'b001;
+        bank_we[b]    <= head[0].write;
+        bank_row[b]   <= head[0].addr[10:3];
+        bank_wdata[b] <= head[0].wdata;
+        bank_wstrb[b] <= head[0].wstrb;
+        bank_tag[b]   <= head[0].tag;
+      end else if (request[b][1]) begin
+        bank_port[b]  <= 3'b010;
+        bank_we[b]    <= head[1].write;
+        bank_row[b]   <= head[1].addr[10:3];
+        bank_wdata[b] <= head[1].wdata;
+        bank_wstrb[b] <= head[1].wstrb;
+        bank_tag[b]   <= head[1].tag;
+      end else if (request[b][2]) begin
+        bank_port[b]  <= 3'b100;
+        bank_we[b]    <= head[2].write;
+        bank_row[b]   <= head[2].addr[10:3];
+        bank_wdata[b] <= head[2].wdata;
+        bank_wstrb[b] <= head[2].wstrb;
+        bank_tag[b]   <= head[2].tag;
       end
     end
 
