@@ -22,3 +22,12 @@ set_false_path -hold -from [get_clocks hb_clk] -to [get_clocks core_clk]
 set_max_delay 7.299 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hb_clk]
 # Hold is not checked across an asynchronous crossing
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hb_clk]
+
+# ULPI pins into core_clk synchronizers
+# While the PHY is in low-power mode it stops ulpi_clk and drives the line state on ulpi_data
+# and ulpi_dir without a clock, and the root port samples them through synchronizers on core_clk.
+# These paths are bounded to the ULPI input budget plus one core period.
+set_max_delay [expr {10.8 + 7.299}] -ignore_clock_latency -from [get_ports {ulpi_data[*] ulpi_dir}] \
+  -to [get_clocks core_clk]
+# Hold is not checked into the synchronizers of the line state
+set_false_path -hold -from [get_ports {ulpi_data[*] ulpi_dir}] -to [get_clocks core_clk]
