@@ -118,3 +118,33 @@ place: $(REPORTS)/timing.txt $(REPORTS)/layout.png
 
 flow-clean:
 	rm -rf $(FLOW_DIR)
+
+# Checks for CI on the placed and stitched design
+CHECK_DB := $(DB)/7_scan_chains.odb
+.PHONY: ci-place early-def equiv
+
+ci-place: $(CHECK_DB)
+	@echo "== checks"
+	@for mode in $(MODES); do \
+	  MODE=$$mode IN_DB=$(CHECK_DB) REPORT=$(REPORTS)/check_$$mode.txt \
+	    $(call layout,flow/check_constraints.tcl,$(LOGS)/check_$$mode.log) || { tail -20 $(LOGS)/check_$$mode.log; exit 1; }; \
+	done
+	@IN_DB=$(CHECK_DB) REPORT=$(REPORTS)/check_layout.txt \
+	  $(call layout,flow/check_layout.tcl,$(LOGS)/check_layout.log) || { tail -20 $(LOGS)/check_layout.log; exit 1; }
+	@python3 scripts/ci_checks.py $(REPORTS)/check_layout.txt $(foreach mode,$(MODES),$(REPORTS)/check_$(mode).txt)
+
+# Placed DEF for the sign-off command's early run
+EARLY_DEF := $(FLOW_DIR)/early/andong_uhc.def
+early-def: $(EARLY_DEF)
+$(EARLY_DEF): $(CHECK_DB)
+	@mkdir -p $(@D)
+	@cp $(basename $(CHECK_DB)).def $@
+	@echo "placed DEF for the early sign-off run: $@"
+
+# Equivalence of the stitched netlist with the RTL
+$(DB)/7_scan_chains.v: $(CHECK_DB) flow/write_netlist.tcl
+	@IN_DB=$(CHECK_DB) NETLIST=$@ $(call layout,flow/write_netlist.tcl,$(LOGS)/write_netlist.log) || { tail $(LOGS)/write_netlist.log; exit 1; }
+
+equiv: $(DB)/7_scan_chains.v
+	@echo "== equivalence"
+	@$(call check_equivalence,$(FLOW_DIR)/equiv,$(DB)/7_scan_chains.v)
