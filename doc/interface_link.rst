@@ -33,8 +33,8 @@ bus and has nothing to send, it drives 00h (NOOP).
      - behaviour
    * - ulpi_data[7:0]
      - inout
-     - TX CMD, packet and register bytes from the link; RX CMD, receive data and register data
-       from the PHY; linestate on [1:0] in low-power mode
+     - TX CMD, packet and register bytes from the link. RX CMD, receive data and register data
+       from the PHY. Linestate on [1:0] in low-power mode
    * - ulpi_dir
      - in
      - PHY owns the bus while high
@@ -43,8 +43,8 @@ bus and has nothing to send, it drives 00h (NOOP).
      - PHY takes the byte on the bus at this edge (link owns the bus), or receive data (PHY owns it)
    * - ulpi_stp
      - out
-     - one cycle high after the last byte of a transmit or register write; held high to wake the
-       PHY from low-power mode and while the link is in reset
+     - one cycle high after the last byte of a transmit or register write, and held high to wake
+       the PHY from low-power mode and while the link is in reset
    * - port_pwr
      - out
      - PORTSC.PP, high switches port power on
@@ -153,8 +153,8 @@ Bus timing
        the same transaction (split token to token, token to data), or of the next command
      - 20, at least 20 before the next command
      - GAP_AFTER_TX = 16
-   * - from the end of a received data packet to the first edge that samples the ACK's TX CMD;
-       the end is the edge that samples the RX CMD clearing RxActive, or the first edge that
+   * - from the end of a received data packet to the first edge that samples the ACK's TX CMD.
+       The end is the edge that samples the RX CMD clearing RxActive, or the first edge that
        samples ulpi_dir low, whichever is earlier
      - 12
      - GAP_AFTER_RX = 6
@@ -194,7 +194,7 @@ always ends with exactly one status word in the RX FIFO.
      - handshake
    * - IN
      - token
-     - DATA or handshake; ACK from the host after good data
+     - DATA or handshake, and ACK from the host after good data
    * - PING
      - token
      - handshake
@@ -238,13 +238,13 @@ always ends with exactly one status word in the RX FIFO.
        more than one byte, a data packet where a handshake was due, the ERR handshake, or the PHY
        raised ulpi_dir during a packet of the host
    * - BABBLE
-     - a data packet with more payload bytes than length; no ACK is sent
+     - a data packet with more payload bytes than length (no ACK is sent)
    * - BUFFER
      - TX FIFO underrun during an OUT data packet, or the RX FIFO full during an IN data packet
    * - ISO
      - isochronous data received (high speed or complete-split), or an isochronous OUT sent
    * - DATA
-     - data with a good CRC16 received; for a non-split, non-isochronous IN the link has sent ACK
+     - data with a good CRC16 received, and for a non-split, non-isochronous IN the ACK sent
 
 The bytes field is the OUT length after ACK, after NYET of a transaction that is not a
 complete-split and after an OUT that has no handshake, and 0 after any other OUT outcome. For an
@@ -340,7 +340,7 @@ PORTSC
      - PE
      - RW
      - 0
-     - port enabled; writing 0 disables it, writing 1 has no effect
+     - port enabled. Writing 0 disables the port, writing 1 has no effect
    * - 3
      - PEDC
      - RWC
@@ -360,20 +360,20 @@ PORTSC
      - FPR
      - RW
      - 0
-     - force port resume; set by software while the port is enabled and suspended, or by a
-       remote wake; reads 1 until the port is back in high-speed operation
+     - force port resume, set by software while the port is enabled and suspended, or by a
+       remote wake. Reads 1 until the port is back in high-speed operation
    * - 7
      - SUSP
      - RW
      - 0
-     - writing 1 suspends an enabled port; reads 1 until a resume has finished; writing 0 has no
-       effect
+     - writing 1 suspends an enabled port, writing 0 has no effect. Reads 1 until a resume has
+       finished
    * - 8
      - PR
      - RW
      - 0
-     - port reset; writing 1 while PP = 1 starts a bus reset (PE is cleared), writing 0 ends it;
-       reads 1 until the reset has finished
+     - port reset. Writing 1 while PP = 1 starts a bus reset and clears PE, writing 0 ends it.
+       Reads 1 until the reset has finished
    * - 9
      - reserved
      - RO
@@ -389,12 +389,12 @@ PORTSC
      - PP
      - RW
      - 0
-     - port power, drives port_pwr; cleared by over-current, and cannot be set during it
+     - port power, drives port_pwr. Cleared by over-current, and cannot be set during it
    * - 13
      - PO
      - RO
      - 0
-     - port owner; no companion controller
+     - port owner (no companion controller)
    * - 19:14
      - PIC, PTC
      - RO
@@ -404,7 +404,7 @@ PORTSC
      - WKCNNT_E, WKDSCNNT_E, WKOC_E
      - RW
      - 0
-     - stored and read back; with no wake signal on the chip they have no other effect
+     - stored and read back. The chip has no wake signal, so they have no other effect
    * - 31:23
      - reserved
      - RO
@@ -427,13 +427,13 @@ Port states
      - behaviour
    * - powered off
      - PP = 0
-     - port_pwr low; a write of PP = 1 sets up the PHY (see PHY settings), then detached
+     - port_pwr low. A write of PP = 1 sets up the PHY (see PHY settings), then detached
    * - detached
      - CCS = 0
      - the line state away from SE0 for FILTER_CYCLES sets CCS and CSC
    * - attached
      - CCS = 1, PE = 0
-     - SE0 for FILTER_CYCLES clears CCS and sets CSC; PR = 1 starts a bus reset
+     - SE0 for FILTER_CYCLES clears CCS and sets CSC. PR = 1 starts a bus reset
    * - reset
      - PR = 1
      - Function Control 50h. Chirp K from the device for FILTER_CYCLES, then the end of that K,
@@ -443,20 +443,20 @@ Port states
        port stays attached but disabled, which is what a full- or low-speed device gets
    * - enabled
      - PE = 1
-     - SOFs and transactions run; a HostDisconnect RX CMD clears PE and CCS and sets CSC
+     - SOFs and transactions run. A HostDisconnect RX CMD clears PE and CCS and sets CSC
    * - suspending
      - SUSP = 1
      - after the packet DMA and the link have been idle for QUIET_CYCLES, Function Control 45h,
-       then REVERT_CYCLES for the device to show its full-speed J; SE0 then counts as a detach
+       then REVERT_CYCLES for the device to show its full-speed J. SE0 then counts as a detach
    * - suspended
      - SUSP = 1
-     - Function Control 05h, PHY in low-power mode; K on the line for FILTER_CYCLES is a remote
-       wake (FPR set), SE0 for FILTER_CYCLES a detach; FPR, PR, PE = 0, PP = 0 and over-current
-       also wake the PHY
+     - Function Control 05h, PHY in low-power mode. K on the line for FILTER_CYCLES is a remote
+       wake (FPR set), and SE0 for FILTER_CYCLES a detach. FPR, PR, PE = 0, PP = 0 and
+       over-current also wake the PHY
    * - resuming
      - SUSP = 1, FPR = 1
      - Function Control 55h and a NOPID transmit of 00h (K) for at least RESUME_CYCLES and until
-       software writes FPR = 0, then Function Control 40h; SUSP and FPR clear and the port is
+       software writes FPR = 0, then Function Control 40h. SUSP and FPR clear and the port is
        enabled again
 
 Writing PE = 0 to an enabled port sets Function Control 45h, waits REVERT_CYCLES and leaves the
@@ -630,7 +630,7 @@ Resets
        holds ulpi_stp high and does not drive ulpi_data
    * - HCRESET
      - as rst_n for the packet DMA, both FIFOs, the link and the root port, so the port is powered
-       off; a PHY left in low-power mode sees ulpi_stp high and wakes
+       off. A PHY left in low-power mode sees ulpi_stp high and wakes
    * - PHY reset
      - the link and both FIFOs are held in reset while phy_rst_n is low and until ulpi_clk runs
        again, and the engine and the packet DMA with them. A transaction in progress is dropped
