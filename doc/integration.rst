@@ -130,6 +130,15 @@ Interface timing at the chip's pins, counted from the clock edge at the chip's c
      - 45% of the TCK period each way, with TDO sampled on the falling edge of TCK that follows
        the one that launched it
 
+PHY and port power
+==================
+
+The PHY runs in ULPI clock-output mode and must come out of reset with Function Control at 41h.
+phy_rst_n drives its reset input. port_pwr switches the port's power switch on when high, and
+port_ovc_n takes the switch's over-current output, active low. The chip has no companion
+controller, so a full- or low-speed device attached straight to the root port stays disabled.
+Such devices are served behind a high-speed hub with a transaction translator.
+
 Reset sequence
 ==============
 

@@ -688,7 +688,9 @@ of their own from the ulpi_clk pad.
 
 The ULPI inputs have plenty of setup margin (about 5 ns) but no hold margin, since the PHY's data
 may change at the clock edge at the pin while the flops see that edge about 0.6 ns later. The
-router adds delay cells to those ten inputs, and their setup margin leaves room for them.
+router adds delay cells to those ten inputs, and their setup margin leaves room for them. The same
+margin covers the one multiplexer level through which ulpi_dir and ulpi_nxt also reach the
+ulpi_data and ulpi_stp output flops, since ULPI wants the next byte in the cycle after nxt.
 
 Host bus and JTAG paths
 -----------------------
