@@ -8,7 +8,8 @@ clocks, power, and the hazards of the schedule engine. Each fault that could be 
 below with the case that fails, its severity, the fix now in the plan and the run that covers it.
 Later changes to the architecture were reviewed the same way and are listed from DR-18 on.
 
-A run marked "not built yet" is planned but does not exist in the repository at this time.
+Testbench runs are named by their ``+test`` argument. A run or check marked "not built yet" is
+planned but not yet in the repository, and one marked "not run yet" exists but has not been run.
 
 .. list-table::
    :header-rows: 1
@@ -26,39 +27,38 @@ A run marked "not built yet" is planned but does not exist in the repository at 
      - The ULPI outputs are specified for 5 pF (a PHY pin on a short trace). Their flops sit
        beside the pads on a short branch from the ulpi_clk pad, and the budgets count from the
        clock pad.
-     - Slow-corner timing of every ULPI output in func and mbist, in the placement flow and at
-       sign-off (not built yet).
+     - Slow-corner timing of every ULPI output in func and mbist, in the placement flow
+       (``make place``) and at sign-off (``make signoff``, not run yet).
    * - DR-02
      - A 2.4 mm die. Pad (180 um) and bond pad (70 um) use all 250 um of each side, leaving
        nothing for seal ring or core ring, and a 1,760 um pad row cannot hold 23 pads (1,840 um).
      - serious
      - The die is 2,580 um: core, 35 um gap, 180 um pad, 70 um bond pad and 70 um seal ring on
        each side, and a pad row is 1,940 um.
-     - Floorplan check script on the placed design, and the outline reported at RTL freeze
-       (not built yet).
+     - Floorplan check (``make check-floorplan``), and the outline reported at RTL freeze.
    * - DR-03
      - A bank row of the 200 um west strip and two banks with 40 um halos all round is 1,929 um
        in a core of about 1,870 um.
      - serious
      - Halos are 20 um on the pinless short edges and 40 um between bank columns, so the row is
        1,849 um.
-     - Floorplan check script: macros inside the core and not overlapping (not built yet).
+     - Floorplan check (``make check-floorplan``): macros inside the core, halos kept, no overlap.
    * - DR-04
      - A 100 um bank channel less two 40 um halos leaves 20 um of rows for 588 scan flops
        (37,300 um2) and about 450 tracks of three requestor paths.
      - serious
      - Halos are 10 um on pin edges, and each channel is sized for its registers at about 60%
        density and for its tracks (135 um of rows).
-     - Channel density and global-route congestion in the first placement run record (not built
-       yet).
+     - Density and global-route congestion of each channel in the first placement run record (not
+       built yet).
    * - DR-05
      - The picker chooses a slot at cycle t-1 and reads cache0 at t while a fill word or a
        write-back token also writes cache0 at t. The hit takes six cycles or a word is lost.
      - serious
      - The issue read has fixed priority on both cache SRAMs. Fill and write-back words wait in a
        write buffer per SRAM, and a read that hits a buffered word is served from it.
-     - Assertion of at most 5 cycles on every hit in the workload run, a directed collision run,
-       and the figure ``hit_latency_cycles`` (not built yet).
+     - Assertion of at most 5 cycles on every hit, testbench run ``workload`` with its figure
+       ``hit_latency_cycles``, and a directed collision in run ``coherence`` (not built yet).
    * - DR-06
      - Ring H, A, B. Software unlinks B and rings the doorbell while the walker holds A.link = B,
        or while B's fill, transaction or write-back is in flight. IAA is set after the slot flush
@@ -67,8 +67,8 @@ A run marked "not built yet" is planned but does not exist in the repository at 
      - The doorbell acts after every earlier host write has landed. It stops asynchronous fetches
        and picks, lets fills, transactions and write-backs finish, drops the walker's
        asynchronous position and flushes the slots before IAA is set.
-     - Murphi coherence model, and a testbench run that reuses B's memory right after IAA (not
-       built yet).
+     - Murphi coherence model (``make model``), and testbench run ``coherence``, which reuses B's
+       memory right after IAA (not built yet).
    * - DR-07
      - A full-speed interrupt IN split with S-mask uF0 and C-mask uF2 to uF4. The uF3 copy of the
        QH is read before the uF2 complete-split result is written back, so it repeats a finished
@@ -77,8 +77,8 @@ A run marked "not built yet" is planned but does not exist in the repository at 
      - The periodic walk looks each QH address up in the slot tags first. A resident slot is
        marked for the next microframe instead of refilled, and its pick waits for the current
        microframe's write-back.
-     - Murphi pipeline model, and a split interrupt run that checks toggle, C_ERR and overlay
-       (not built yet).
+     - Murphi pipeline model (``make model``), and testbench run ``periodic`` with a split interrupt
+       endpoint that checks toggle, C_ERR and overlay (not built yet).
    * - DR-08
      - A start-split is checked against microframe N in N's last cycle and debited one cycle
        later against N+1's table, which wraps or over-commits the translator.
@@ -87,8 +87,8 @@ A run marked "not built yet" is planned but does not exist in the repository at 
        pick's microframe tag, with bypass on translator and table and saturation at zero.
        Unstarted entries of the old microframe are credited back at the boundary, and periodic
        entries go ahead of asynchronous ones.
-     - Boundary cycle in the Murphi pipeline model, and directed runs of splits in the last
-       cycles of a microframe and back to back to one translator (not built yet).
+     - Boundary cycle in the Murphi pipeline model (``make model``), and splits in the last cycles
+       of a microframe and back to back to one translator in run ``periodic`` (not built yet).
    * - DR-09
      - A PHY reset in mid-packet resets only the ULPI side of the TX FIFO. Its Gray pointer jumps
        by four bits, stale words go out with a good CRC, and the RX FIFO reads an occupancy of
@@ -96,8 +96,9 @@ A run marked "not built yet" is planned but does not exist in the repository at 
      - serious
      - Each crossing is reset as one unit, and the core side stays held until ``link_ready``
        says the ULPI side is out of reset with its clock running.
-     - Reset runs that assert PHY reset at each pointer phase, and ``trst_n`` during the BIST
-       handshake (not built yet).
+     - Testbench run ``resets`` (rst_n swept across a crossing, PHY reset alone and with rst_n) and
+       run ``mbist`` (trst_n during a march). PHY reset at each pointer phase of a FIFO transfer is
+       not built yet.
    * - DR-10
      - The port is suspended and the PHY has stopped ulpi_clk. A remote wake, a Force Port Resume
        or an over-current is lost, and a host access that waits on the ULPI domain never gets
@@ -106,8 +107,8 @@ A run marked "not built yet" is planned but does not exist in the repository at 
      - Root port state, power, over-current and low-power entry and exit run on core_clk, as do
        the microframe timer and FRINDEX. No host access or HCRESET completion waits on the ULPI
        domain.
-     - Port run with ulpi_clk stopped in suspend: remote wake, forced resume, over-current (not
-       built yet).
+     - Testbench run ``port`` with ulpi_clk stopped in suspend: remote wake, forced resume, over-
+       current (not built yet).
    * - DR-11
      - A BIST start over JTAG during a bulk OUT. BIST enable switches the macro clock between
        unrelated clocks, host writes during the march are lost, and the walker then follows
@@ -117,15 +118,15 @@ A run marked "not built yet" is planned but does not exist in the repository at 
        refused otherwise. Core and ULPI logic are held in reset during the march, ``rst_n``
        aborts it, BIST enable changes only with the macro clocks gated, and contents are
        undefined afterwards.
-     - BIST run: refused start while running, start after halt, ``rst_n`` abort, pass and fail
-       per memory (not built yet).
+     - Testbench run ``mbist``: refused start while running, start after halt, rst_n abort, pass and
+       fail per memory.
    * - DR-12
      - Walker and write-back share one bank port. Six QH words and two write-back words fill
        every eight cycles, so a QH that needs a new qTD takes ten.
      - serious
      - Write-back moves to the DMA port. The walker's port carries six QH words and two qTD
        prefetch words in every eight cycles.
-     - Figure ``qh_fetch_cycles`` of the workload run, at most 8 (not built yet).
+     - Figure ``qh_fetch_cycles`` of testbench run ``workload``, at most 8 (not built yet).
    * - DR-13
      - Software unlinks a QH, or writes the frame-list entry of the next microframe, after the
        walker has prefetched that microframe, and the stale set is issued.
@@ -133,14 +134,14 @@ A run marked "not built yet" is planned but does not exist in the repository at 
      - A write to that frame-list entry or a snoop hit in the set drops the set, and the walker
        walks it again. HCCPARAMS advertises an isochronous scheduling threshold of two
        microframes, which covers the prefetch.
-     - Directed run that writes the frame list and a link inside the prefetch window (not built
-       yet).
+     - Testbench run ``periodic`` writing the frame list and a link inside the prefetch window (not
+       built yet).
    * - DR-14
      - HCRESET leaves the operational registers alone, so USBINTR, the list addresses and
        CONFIGFLAG survive it.
      - minor
      - HCRESET resets the operational registers, but not the bus interface or its FIFOs.
-     - Reset run that reads every register default after HCRESET (not built yet).
+     - Testbench run ``resets``, which reads every register default after rst_n and after HCRESET.
    * - DR-15
      - A 2.2 um TopMetal2 strap running 1.9 mm beside a 10 um ring at 3 um meets a loose wording
        of the spacing rule but breaks TM2.bR.
@@ -160,8 +161,8 @@ A run marked "not built yet" is planned but does not exist in the repository at 
      - serious
      - TDO changes on the falling edge and the tester samples it on the next falling edge. The
        constraints state that edge and the reason.
-     - JTAG run that checks TDO changes only on falling edges, and sign-off timing of tdo (not
-       built yet).
+     - Testbench run ``jtag``, which counts TDO changes away from a falling edge, and sign-off
+       timing of tdo (``make signoff``, not run yet).
    * - DR-18
      - Software writes a qTD token as two 16-bit halves, low half first. Between the two writes
        the bank holds Active set with the old byte count, and the walker can fetch and run the
@@ -170,30 +171,31 @@ A run marked "not built yet" is planned but does not exist in the repository at 
      - The host bus unit holds a low half and commits both halves of the dword in one bank write
        when the high half arrives. A write to another dword first commits a held low half alone,
        and reads see the held half.
-     - Testbench run that writes descriptors in halves while the walker runs (not built yet).
+     - Testbench run ``resets`` (staging rules and byte enables), and descriptors written in halves
+       while the walker runs in run ``coherence`` (not built yet).
    * - DR-19
      - A host write invalidates a slot while its write-back is still in flight. The walker
        refetches the QH, still with the old token, fills it again and reissues the transaction.
      - serious
      - The invalidated slot keeps its tag busy until its write-back has landed, so the walker
        cannot fill that QH again before then.
-     - Murphi coherence model with a snoop during write-back, and a directed testbench run (not
-       built yet).
+     - Murphi coherence model (``make model``) with a snoop during write-back, and a directed case
+       in testbench run ``coherence`` (not built yet).
    * - DR-20
      - After the asynchronous doorbell the walker resumes from the QH it last held, which
        software has just removed, and follows its stale link.
      - serious
      - Before IAA is set the walker finds a resume position on the ring that is still linked.
-     - Murphi coherence model, and the testbench run that reuses removed QHs right after IAA
-       (not built yet).
+     - Murphi coherence model (``make model``), and testbench run ``coherence``, which reuses
+       removed QHs right after IAA (not built yet).
    * - DR-21
      - A QH whose overlay is inactive needs its six words and the four words of the next qTD,
        ten reads, so the walk misses 8 cycles per QH.
      - serious
      - The walker fetches such a QH in six reads and skips the buffer-pointer words that the
        transfer does not use.
-     - Figure ``qh_fetch_cycles`` of a workload run whose QHs start with inactive overlays (not
-       built yet).
+     - Figure ``qh_fetch_cycles`` of testbench run ``workload``, whose QHs start with inactive
+       overlays (not built yet).
    * - DR-22
      - The three functional clocks pulse together in capture, so every path between domains
        relies on the tester's skew between three clock pads.
@@ -201,5 +203,5 @@ A run marked "not built yet" is planned but does not exist in the repository at 
      - Exactly one of core_clk, ulpi_clk and hb_clk pulses in each capture cycle and the other
        two are held, as stated in the mode table, the capture constraints and the chain
        description.
-     - Capture-mode timing at sign-off with the three clocks exclusive, and a scan capture
-       simulation on the netlist (not built yet).
+     - Capture-mode timing at sign-off (``make signoff``, not run yet), and a capture simulation on
+       the netlist (not built yet).
