@@ -107,8 +107,8 @@ planned but not yet in the repository, and one marked "not run yet" exists but h
      - Root port state, power, over-current and low-power entry and exit run on core_clk, as do
        the microframe timer and FRINDEX. No host access or HCRESET completion waits on the ULPI
        domain.
-     - Testbench run ``port`` with ulpi_clk stopped in suspend: remote wake, forced resume, over-
-       current (not built yet).
+     - Testbench run ``port`` with ulpi_clk stopped in suspend: remote wake, forced resume,
+       over-current (not built yet).
    * - DR-11
      - A BIST start over JTAG during a bulk OUT. BIST enable switches the macro clock between
        unrelated clocks, host writes during the march are lost, and the walker then follows
