@@ -29,11 +29,3 @@ set_false_path -hold -from [get_ports rst_n]
 
 source constraints/crossings.tcl
 source constraints/tap_crossings.tcl
-
-# Scan data pins, once the flops are swapped
-set scan_data [get_pins -quiet -hierarchical */SCD]
-if {[llength $scan_data]} {
-  # Scan data pins are read only in shift. The scan flops' setup and hold checks on SCD do not
-  # follow scan_en, which is held low here, so those pins are not timed in this mode.
-  set_false_path -to $scan_data
-}
