@@ -49,12 +49,15 @@ set side_halo 20.0
 # channel holds the port registers of four banks and carries the three requestor paths. The
 # tracks of those paths set a channel at 135 um of rows between the pin halos. The bottom row
 # keeps 40 um of rows below it for the host data wires and registers along the south pads.
+# Wires from the channels to the north cross the bank block only beside the banks, so the
+# columns are pushed to the west strip and to the east halo, which leaves about 80 um between
+# them instead of 40.
 set west_strip 200.0
 set column_gap [expr {2 * $side_halo}]
 set channel [expr {135.0 + 2 * $pin_halo}]
 set south_gap 40.0
-set column(0) [expr {$core_left + $west_strip + $side_halo}]
-set column(1) [expr {$column(0) + $bank_width + $column_gap}]
+set column(0) [expr {$core_left + $west_strip}]
+set column(1) [expr {$core_right - $side_halo - $bank_width}]
 set row(0) [expr {$core_bottom + $south_gap}]
 set row(1) [expr {$row(0) + $bank_height + $channel}]
 set row(2) [expr {$row(1) + $bank_height + 2 * $pin_halo}]
@@ -95,5 +98,14 @@ foreach key [array names sram] {
 
 # Rows stop at the halos
 cut_rows -halo_width_x $side_halo -halo_width_y $pin_halo
+
+# The gap between the bank columns is the only way north through the bank block besides its two
+# edges, so the placer is kept out of it (a soft blockage: legalization may still use it).
+set gap_left [ord::microns_to_dbu [expr {$column(0) + $bank_width}]]
+set gap_right [ord::microns_to_dbu $column(1)]
+set gap_bottom [ord::microns_to_dbu $row(0)]
+set gap_top [ord::microns_to_dbu [expr {$row(3) + $bank_height}]]
+set gap [odb::dbBlockage_create $block $gap_left $gap_bottom $gap_right $gap_top]
+$gap setSoft
 
 source flow/save.tcl

@@ -36,7 +36,7 @@ COMMON_SCRIPTS := flow/open.tcl flow/timing_views.tcl flow/save.tcl flow/supplie
 # The scan scripts are optional in trials; the full flow fails without them
 SCAN_OPTIONAL ?= 0
 
-.PHONY: synth floorplan macros scan_swap grid global_place scan_chains detail_place timing picture place flow-clean FORCE
+.PHONY: synth floorplan macros scan_swap grid global_place scan_chains detail_place timing congestion picture place flow-clean FORCE
 FORCE:
 
 # Sum of the named inputs: $(call inputs_sum,NAME,FILES)
@@ -99,6 +99,19 @@ $(REPORTS)/timing.txt: $(SUMS)/timing
 
 timing: $(REPORTS)/timing.txt
 
+# Global routing for congestion, with a map of the overflow
+$(SUMS)/congestion: $(DB)/8_detail_place.odb FORCE
+	$(call inputs_sum,congestion,$(DB)/8_detail_place.odb flow/congestion.tcl scripts/congestion_map.py $(COMMON_SCRIPTS) $(CONSTRAINTS))
+
+$(REPORTS)/congestion.png: $(SUMS)/congestion
+	@mkdir -p $(REPORTS)
+	@echo "== congestion"
+	@IN_DB=$(DB)/8_detail_place.odb REPORT=$(REPORTS)/congestion \
+	  $(call layout,flow/congestion.tcl,$(LOGS)/congestion.log) || { tail -20 $(LOGS)/congestion.log; exit 1; }
+	@python3 scripts/congestion_map.py $(REPORTS)/congestion.drc.rpt $(DB)/8_detail_place.def $@
+
+congestion: $(REPORTS)/congestion.png
+
 # Layout picture, drawn from the DEF
 PICTURE_RESOLUTION ?= 2
 $(REPORTS)/layout.png: $(DB)/8_detail_place.odb flow/picture.tcl
@@ -109,7 +122,7 @@ $(REPORTS)/layout.png: $(DB)/8_detail_place.odb flow/picture.tcl
 picture: $(REPORTS)/layout.png
 
 # The whole flow to detailed placement
-place: $(REPORTS)/timing.txt $(REPORTS)/layout.png
+place: $(REPORTS)/timing.txt $(REPORTS)/congestion.png $(REPORTS)/layout.png
 	@skipped=$$(cat $(DB)/*.skipped 2>/dev/null); \
 	if [ -n "$$skipped" ]; then \
 	  echo "FAIL: stages skipped for missing scripts: $$skipped"; \
