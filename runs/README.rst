@@ -1,0 +1,49 @@
+Runs
+====
+
+Each run below decided something about the floorplan, the constraints or the flow. Slacks are
+in ns at the slow corner (1.08 V, 125 C) with 5% OCV, the SDC's uncertainties and ideal clocks,
+in the functional mode unless the record says otherwise. Overflow is the global router's count of
+tracks over the adjusted capacity; there is no detailed routing yet, so no DRC count. Area is the
+utilization of the core by cells and SRAMs after global placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 26 12 9 9 9 10 8 9
+
+   * - run
+     - design
+     - stage
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - `01 <01_floorplan.rst>`_
+     - partial RTL, 8 banks
+     - grid
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `02 <02_first_placement.rst>`_
+     - partial RTL, 10 SRAMs, 21,351 cells
+     - detailed placement
+     - -3.694
+     - -7.346
+     - -0.645
+     - 18,870
+     - n/a
+     - 41%
+   * - `03 <03_checks.rst>`_
+     - partial RTL, 10 SRAMs
+     - scan chains
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
