@@ -5,7 +5,9 @@ Each run below decided something about the floorplan, the constraints or the flo
 in ns at the slow corner (1.08 V, 125 C) with 5% OCV, the SDC's uncertainties and ideal clocks,
 in the functional mode unless the record says otherwise. Overflow is the global router's count of
 tracks over the adjusted capacity; there is no detailed routing yet, so no DRC count. Area is the
-utilization of the core by cells and SRAMs after global placement.
+utilization of the core by cells and SRAMs after global placement. Layout pictures are drawn
+from the DEF by OpenROAD's ``save_image`` (``flow/picture.tcl``) and congestion maps by
+``scripts/congestion_map.py`` from the global router's report.
 
 .. list-table::
    :header-rows: 1
