@@ -1,0 +1,30 @@
+# Continuous integration: sign-off of the function, the flow through placement, equivalence,
+# the early sign-off run on the placed design and the floorplan and scan targets
+
+SIGNOFF_CONFIG := signoff/andong_uhc.toml
+CI_DIR := $(BUILD)/ci
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: ci ci-function ci-early
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci-function
+
+ci-early: early-def
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DEF) --out $(BUILD)/signoff/ci-early
+
+# Each step runs even when an earlier one failed, so one CI run shows every failure.
+CI_STEPS := ci-function ci-place equiv ci-early check-floorplan
+ci:
+	@mkdir -p $(CI_DIR); passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	  echo "== ci step $$step"; \
+	  if $(MAKE) --no-print-directory $$step 2>&1 | tee $(CI_DIR)/$$step.log; test $${PIPESTATUS[0]} -eq 0; then \
+	    passed=$$((passed + 1)); echo "== ci step $$step: pass"; \
+	  else \
+	    failed=$$((failed + 1)); failures="$$failures $$step"; echo "== ci step $$step: FAIL"; \
+	  fi; \
+	done; \
+	echo "ci failures:$${failures:- none}"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
