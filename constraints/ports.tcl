@@ -7,12 +7,10 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 set_max_fanout 8 [current_design]
 
-# Board drivers and loads
-# A driving cell would also have to charge the board load of a bidirectional pin, which the
-# input delay already covers, so those pins get an input slew instead.
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {core_clk ulpi_clk hb_clk tck rst_n trst_n
-  test_mode scan_en tms tdi ulpi_dir ulpi_nxt port_ovc_n hb_addr[*] hb_cs_n hb_we_n hb_be_n[*]}]
-set_input_transition 1.0 [get_ports {ulpi_data[*] hb_data[*]}]
+# Board edges and loads
+# Every input is a pad, so the board's driver is given as the edge at the pad rather than as a
+# driving cell, which would also have to charge the board load of a bidirectional pin.
+set_input_transition 1.0 [all_inputs]
 set_load 5.0 [get_ports {ulpi_data[*] ulpi_stp}]
 set_load 10.0 [get_ports {phy_rst_n port_pwr hb_data[*] hb_ready hb_irq_n tdo}]
 
