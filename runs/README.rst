@@ -49,3 +49,12 @@ from the DEF by OpenROAD's ``save_image`` (``flow/picture.tcl``) and congestion 
      - n/a
      - n/a
      - n/a
+   * - `04 <04_early_signoff.rst>`_
+     - partial RTL, 10 SRAMs
+     - scan chains
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
