@@ -1,8 +1,9 @@
-# Slow-corner timing of one mode on the placed design, clocks ideal
+# Slow-corner timing of one mode on the placed design, clocks ideal with their planned latency
 
 source flow/timing_views.tcl
 read_db $::env(IN_DB)
 read_sdc constraints/$::env(MODE).sdc
+source flow/clock_estimate.tcl
 source $::env(KIT_DIR)/setRC.tcl
 estimate_parasitics -placement
 

@@ -31,7 +31,7 @@ export SYNTH_SDC := constraints/func.sdc
 MODES := func shift capture mbist
 
 # Stage scripts that every layout stage reads
-COMMON_SCRIPTS := flow/open.tcl flow/timing_views.tcl flow/save.tcl flow/supplies.tcl
+COMMON_SCRIPTS := flow/open.tcl flow/timing_views.tcl flow/save.tcl flow/supplies.tcl flow/clock_estimate.tcl
 
 # The scan scripts are optional in trials; the full flow fails without them
 SCAN_OPTIONAL ?= 0
@@ -80,7 +80,7 @@ $(eval $(call layout_stage,floorplan,flow/floorplan.tcl,$(DB)/1_synth.v,$(DB)/2_
 $(eval $(call layout_stage,macros,flow/macros.tcl,$(DB)/2_floorplan.odb,$(DB)/3_macros.odb))
 $(eval $(call layout_stage,scan_swap,flow/scan_swap.tcl,$(DB)/3_macros.odb,$(DB)/4_scan_swap.odb,$(wildcard flow/scan_replace.tcl flow/scan_util.tcl)))
 $(eval $(call layout_stage,grid,flow/grid.tcl,$(DB)/4_scan_swap.odb,$(DB)/5_grid.odb))
-$(eval $(call layout_stage,global_place,flow/global_place.tcl,$(DB)/5_grid.odb,$(DB)/6_global_place.odb))
+$(eval $(call layout_stage,global_place,flow/global_place.tcl,$(DB)/5_grid.odb,$(DB)/6_global_place.odb,flow/port_registers.tcl))
 $(eval $(call layout_stage,scan_chains,flow/scan_chains.tcl,$(DB)/6_global_place.odb,$(DB)/7_scan_chains.odb,$(wildcard flow/scan_stitch.tcl flow/scan_util.tcl)))
 $(eval $(call layout_stage,detail_place,flow/detail_place.tcl,$(DB)/7_scan_chains.odb,$(DB)/8_detail_place.odb))
 
