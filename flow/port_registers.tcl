@@ -1,9 +1,11 @@
-# Port registers beside their pads
+# ULPI port registers beside their pads
 #
-# The ULPI and host bus budgets leave little beyond the pad's own delay, and every such port is
-# registered straight at its pad. After global placement each register that drives a pad, or
-# takes a pad's input, is moved to the core edge in front of the pads it serves; detailed
-# placement then finds it a legal site there.
+# The ULPI output budget leaves little beyond the pad's own delay into 5 pF, and every ULPI pin is
+# registered straight at its pad. After global placement each register that drives a ULPI pad,
+# or takes its input, is moved to the core edge in front of the pads it serves; detailed
+# placement then finds it a legal site there. The host bus registers have several ns to spare and
+# stay where the placer puts them: moved to the pads they lengthened their other paths more than
+# they saved.
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
