@@ -57,7 +57,9 @@ set column_gap [expr {2 * $side_halo}]
 set channel [expr {135.0 + 2 * $pin_halo}]
 set south_gap 40.0
 set column(0) [expr {$core_left + $west_strip}]
-set column(1) [expr {$core_right - $side_halo - $bank_width}]
+# place_macro moves a macro by up to one track to line its pins up, so the east column keeps
+# half a micron in hand to stay clear of its halo
+set column(1) [expr {$core_right - $side_halo - $bank_width - 0.5}]
 set row(0) [expr {$core_bottom + $south_gap}]
 set row(1) [expr {$row(0) + $bank_height + $channel}]
 set row(2) [expr {$row(1) + $bank_height + 2 * $pin_halo}]
