@@ -8,8 +8,9 @@ clocks, power, and the hazards of the schedule engine. Each fault that could be 
 below with the case that fails, its severity, the fix now in the plan and the run that covers it.
 Later changes to the architecture were reviewed the same way and are listed from DR-18 on.
 
-Testbench runs are named by their ``+test`` argument. A run or check marked "not built yet" is
-planned but not yet in the repository, and one marked "not run yet" exists but has not been run.
+Testbench runs are named by their ``+test`` argument, and the schedule scenarios are numbered as
+in `Schedule engine <schedule.rst>`_. A run or check marked "not built yet" is planned but not yet
+in the repository, and one marked "not run yet" exists but has not been run.
 
 .. list-table::
    :header-rows: 1
@@ -57,8 +58,8 @@ planned but not yet in the repository, and one marked "not run yet" exists but h
      - serious
      - The issue read has fixed priority on both cache SRAMs. Fill and write-back words wait in a
        write buffer per SRAM, and a read that hits a buffered word is served from it.
-     - Assertion of at most 5 cycles on every hit, testbench run ``workload`` with its figure
-       ``hit_latency_cycles``, and a directed collision in run ``coherence`` (not built yet).
+     - Assertion of at most 5 cycles on every pick, testbench run ``workload`` with its figure
+       ``hit_latency_cycles``, and schedule scenario 9 in run ``coherence`` (not built yet).
    * - DR-06
      - Ring H, A, B. Software unlinks B and rings the doorbell while the walker holds A.link = B,
        or while B's fill, transaction or write-back is in flight. IAA is set after the slot flush
@@ -67,8 +68,8 @@ planned but not yet in the repository, and one marked "not run yet" exists but h
      - The doorbell acts after every earlier host write has landed. It stops asynchronous fetches
        and picks, lets fills, transactions and write-backs finish, drops the walker's
        asynchronous position and flushes the slots before IAA is set.
-     - Murphi coherence model (``make model``), and testbench run ``coherence``, which reuses B's
-       memory right after IAA (not built yet).
+     - Murphi coherence model and its SKIP_DRAIN variant (``make model``), and schedule scenario 4
+       in testbench run ``coherence`` (not built yet).
    * - DR-07
      - A full-speed interrupt IN split with S-mask uF0 and C-mask uF2 to uF4. The uF3 copy of the
        QH is read before the uF2 complete-split result is written back, so it repeats a finished
@@ -77,8 +78,8 @@ planned but not yet in the repository, and one marked "not run yet" exists but h
      - The periodic walk looks each QH address up in the slot tags first. A resident slot is
        marked for the next microframe instead of refilled, and its pick waits for the current
        microframe's write-back.
-     - Murphi pipeline model (``make model``), and testbench run ``periodic`` with a split interrupt
-       endpoint that checks toggle, C_ERR and overlay (not built yet).
+     - Murphi pipeline model and its REFILL_ON_HIT variant (``make model``), and schedule scenarios
+       7 and 8 in testbench run ``periodic`` (not built yet).
    * - DR-08
      - A start-split is checked against microframe N in N's last cycle and debited one cycle
        later against N+1's table, which wraps or over-commits the translator.
@@ -87,8 +88,9 @@ planned but not yet in the repository, and one marked "not run yet" exists but h
        pick's microframe tag, with bypass on translator and table and saturation at zero.
        Unstarted entries of the old microframe are credited back at the boundary, and periodic
        entries go ahead of asynchronous ones.
-     - Boundary cycle in the Murphi pipeline model (``make model``), and splits in the last cycles
-       of a microframe and back to back to one translator in run ``periodic`` (not built yet).
+     - Murphi pipeline model with boundaries at any cycle and its NO_BUDGET_BYPASS and
+       RELATIVE_TABLE variants (``make model``), and schedule scenarios 5 and 6 in testbench run
+       ``periodic`` (not built yet).
    * - DR-09
      - A PHY reset in mid-packet resets only the ULPI side of the TX FIFO. Its Gray pointer jumps
        by four bits, stale words go out with a good CRC, and the RX FIFO reads an occupancy of
@@ -126,7 +128,7 @@ planned but not yet in the repository, and one marked "not run yet" exists but h
      - serious
      - Write-back moves to the DMA port. The walker's port carries six QH words and two qTD
        prefetch words in every eight cycles.
-     - Figure ``qh_fetch_cycles`` of testbench run ``workload``, at most 8 (not built yet).
+     - Figure ``qh_fetch_cycles`` of testbench run ``workload``, at most 8.
    * - DR-13
      - Software unlinks a QH, or writes the frame-list entry of the next microframe, after the
        walker has prefetched that microframe, and the stale set is issued.
@@ -134,8 +136,7 @@ planned but not yet in the repository, and one marked "not run yet" exists but h
      - A write to that frame-list entry or a snoop hit in the set drops the set, and the walker
        walks it again. HCCPARAMS advertises an isochronous scheduling threshold of two
        microframes, which covers the prefetch.
-     - Testbench run ``periodic`` writing the frame list and a link inside the prefetch window (not
-       built yet).
+     - Schedule scenario 12 in testbench run ``periodic`` (not built yet).
    * - DR-14
      - HCRESET leaves the operational registers alone, so USBINTR, the list addresses and
        CONFIGFLAG survive it.
@@ -179,23 +180,24 @@ planned but not yet in the repository, and one marked "not run yet" exists but h
      - serious
      - The invalidated slot keeps its tag busy until its write-back has landed, so the walker
        cannot fill that QH again before then.
-     - Murphi coherence model (``make model``) with a snoop during write-back, and a directed case
-       in testbench run ``coherence`` (not built yet).
+     - Murphi coherence model and its STALE_RELEASE variant (``make model``), and schedule scenarios
+       1 and 14 in testbench run ``coherence`` (not built yet).
    * - DR-20
      - After the asynchronous doorbell the walker resumes from the QH it last held, which
        software has just removed, and follows its stale link.
      - serious
      - Before IAA is set the walker finds a resume position on the ring that is still linked.
-     - Murphi coherence model (``make model``), and testbench run ``coherence``, which reuses
-       removed QHs right after IAA (not built yet).
+     - Murphi coherence model and its RESUME_RULE variants (``make model``), and schedule scenarios
+       2 and 3 in testbench run ``coherence`` (not built yet).
    * - DR-21
      - A QH whose overlay is inactive needs its six words and the four words of the next qTD,
        ten reads, so the walk misses 8 cycles per QH.
      - serious
-     - The walker fetches such a QH in six reads and skips the buffer-pointer words that the
-       transfer does not use.
-     - Figure ``qh_fetch_cycles`` of testbench run ``workload``, whose QHs start with inactive
-       overlays (not built yet).
+     - The walker reads the QH's six words and only the two qTD words that hold the pointers,
+       the token and buffer pointer 0, in the same eight cycles. The qTD's other buffer pointers
+       are fetched when the transfer reaches their pages.
+     - Figure ``qh_fetch_cycles`` of testbench run ``workload``, and schedule scenario 10 (a ring of
+       fresh QHs with inactive overlays).
    * - DR-22
      - The three functional clocks pulse together in capture, so every path between domains
        relies on the tester's skew between three clock pads.
