@@ -563,6 +563,9 @@ Chip registers
      - 0
      - worst cache-hit-to-issue-queue latency seen, in core cycles
 
+The engine's counters behind the three performance registers, and what they count exactly, are
+given in `Schedule engine <schedule.rst>`_.
+
 Microframe timer
 ================
 
