@@ -614,13 +614,19 @@ long pinless edges also keep 10 um, so two banks back to back are 20 um apart. A
 needs 200 (west strip) + 20 + 784.48 + 40 + 784.48 + 20 = 1,849 um of the 1,870 um core width,
 which leaves 21 um.
 
+The first placement showed that wires between the two bank channels and the north cross the bank
+block only beside the banks and between the two columns. The columns are therefore pushed
+against the west strip (which is free of macros, so the west side halo falls inside it) and
+against the 20 um halo at the east edge of the core. That opens the gap between the columns to
+1,870 - 200 - 2 x 784.48 - 20 = 81 um, and a soft placement blockage keeps it for wires.
+
 Channels
 --------
 
 A bank channel serves four banks. Each bank has 147 port flops (64 read data, 64 write data,
 8 address, 8 byte strobes that fan out to the 64 mask pins, 3 control), 588 in the channel, or
 588 x 63.5 = 37,340 um2 of scan flops. At about 60% density they need 62,200 um2 of rows. Along a
-channel 1,609 um long (two banks and the 40 um between them) that is 39 um of rows.
+channel about 1,600 um long (two banks and the gap between them) that is 39 um of rows.
 
 The three requestor paths run along the channel. Each carries about 150 wires (64 write data,
 64 read data, 11 address, 8 strobes, tag and handshake), 450 in all. The horizontal layers
@@ -634,12 +640,15 @@ The cache channel between cache0 and cache1 holds 294 port flops (about 31,000 u
 200 x 0.42 / 2 / 0.7 = 60 um. It is 60 um of rows and 80 um between the two macros. The FIFO
 channel between tx_fifo and rx_fifo is sized the same way at 60 um of rows.
 
-From south to north the bank rows use 10 + 4 x 118.78 + 2 x 155 + 20 = 815 um and the cache rows
-with their channel 10 + 2 x 118.78 + 80 = 328 um. That leaves about 710 um, after halos, for the
-band that holds the issue unit, the write-back unit, the TAP, the memory BIST and the FIFO column
-(2 x 136.97 + 80 = 354 um high). Two 784 um banks side by side leave little room in a 1.87 mm
-core, so the exact rows and channels are settled by placement trials and checked by the
-floorplan script.
+The lowest bank row sits 40 um above the south edge of the core, which keeps rows there for the
+host data wires and registers along the south pads. From south to north the bank rows then use
+40 + 4 x 118.78 + 2 x 155 + 20 = 845 um and the cache rows with their channel
+10 + 2 x 118.78 + 80 = 328 um. That leaves about 680 um, after halos, for the band that holds the
+issue unit, the write-back unit, the TAP, the memory BIST and the FIFO column
+(2 x 136.97 + 80 = 354 um high). The FIFO column keeps a 100 um strip along the east edge of the
+core for the ULPI port registers beside their pads. Two 784 um banks side by side leave little
+room in a 1.87 mm core, so the rows and channels are checked by the floorplan script on every
+placement.
 
 ULPI output path
 ----------------
