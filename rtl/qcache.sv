@@ -1,0 +1,581 @@
+// qTD cache: slot tags and scheduling state in flops, slot bodies in two SRAMs
+//
+// Each slot has four body words: endpoint and address words in cache0, transfer and next
+// transfer words in cache1, at rows {slot, word}. The issue read has fixed priority on both
+// SRAMs, the write-back read comes next, and fill and write-back updates wait in a two-entry
+// write buffer per SRAM that drains in the remaining cycles. A read that finds its row in a
+// buffer takes the buffered bytes over the SRAM bytes. Host writes are snooped one cycle after
+// bufmem accepts them and invalidate the slots they touch.
+module qcache #(
+  parameter int unsigned QH_SLOTS = 32
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+
+  // Host write snoop and microframe tables
+  input  logic                snoop_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [10:0]         snoop_addr,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                table_current,
+  input  logic                boundary,
+  input  logic                rewalk,
+  output logic                next_set_hit,
+
+  // Walker: look-up, allocation, fill and marks
+  input  logic [8:0]          lookup_tag,
+  output logic                lookup_hit,
+  output logic [5:0]          lookup_slot,
+  output logic                alloc_valid,
+  output logic [5:0]          alloc_slot,
+  input  logic                evict_request,
+  input  logic                fill_start,
+  input  logic                fill_end,
+  input  logic                fill_abort,
+  input  logic [5:0]          fill_slot,
+  input  logic [8:0]          fill_tag,
+  input  logic [1:0]          fill_kind,
+  input  logic                fill_ready,
+  input  logic                fill_split,
+  input  logic                fill_complete,
+  input  logic                fill_mark_start,
+  input  logic                fill_mark_complete,
+  input  logic                fill_next_valid,
+  input  logic [8:0]          fill_next_tag,
+  input  logic                mark_valid,
+  input  logic [5:0]          mark_slot,
+  input  logic                mark_start,
+  input  logic                mark_complete,
+  input  logic                page_valid,
+  input  logic [5:0]          page_slot,
+  input  logic                flush_async,
+  input  logic                walker_write_valid,
+  output logic                walker_write_ready,
+  input  logic                walker_write_sram,
+  input  logic [6:0]          walker_write_row,
+  input  logic [63:0]         walker_write_data,
+  input  logic [7:0]          walker_write_strobe,
+
+  // Issue
+  output logic [QH_SLOTS-1:0] ready_current,
+  output logic [QH_SLOTS-1:0] ready_next,
+  output logic [QH_SLOTS-1:0] ready_async,
+  input  logic                pick_valid,
+  input  logic [5:0]          pick_slot,
+  input  logic                pick_periodic,
+  input  logic                pick_table,
+  input  logic [QH_SLOTS-1:0] release_slots,
+  output logic [63:0]         read_endpoint,
+  output logic [63:0]         read_transfer,
+
+  // Write-back
+  input  logic                wb_read_valid,
+  output logic                wb_read_ready,
+  input  logic [5:0]          wb_read_slot,
+  input  logic                wb_read_word,
+  output logic                wb_read_data_valid,
+  output logic [63:0]         wb_read_data0,
+  output logic [63:0]         wb_read_data1,
+  input  logic                wb_write_valid,
+  output logic                wb_write_ready,
+  input  logic                wb_write_sram,
+  input  logic [6:0]          wb_write_row,
+  input  logic [63:0]         wb_write_data,
+  input  logic [7:0]          wb_write_strobe,
+  input  logic                done_valid,
+  input  logic [5:0]          done_slot,
+  input  logic                done_free,
+  input  logic                done_ready,
+  input  logic                done_complete,
+  input  logic                done_next_valid,
+  input  logic [8:0]          done_next_tag,
+  output logic                async_resident,
+
+  // Memory BIST
+  input  uhc_pkg::mbist_bus_t bist,
+  output logic [1:0]          bist_fail,
+  input  logic                scan_en
+);
+
+  localparam logic [1:0] FREE = 2'd0;
+  localparam logic [1:0] FILL = 2'd1;
+  localparam logic [1:0] IDLE = 2'd2;
+  localparam logic [1:0] BUSY = 2'd3;
+
+  localparam logic [1:0] KIND_ASYNC = 2'b00;
+  localparam logic [1:0] KIND_ITD = 2'b10;
+
+  // Slot flops
+
+  logic [1:0] state [QH_SLOTS];
+  logic       stale [QH_SLOTS];
+  logic [8:0] tag [QH_SLOTS];
+  logic [1:0] kind [QH_SLOTS];
+  logic       ready [QH_SLOTS];
+  logic       split [QH_SLOTS];
+  logic       complete [QH_SLOTS];
+  logic [1:0] marked_start [QH_SLOTS];
+  logic [1:0] marked_complete [QH_SLOTS];
+  logic       next_valid [QH_SLOTS];
+  logic [8:0] next_tag [QH_SLOTS];
+
+  // Snoop, compared one cycle after the write was accepted
+
+  logic       snoop_q;
+  logic [8:0] snoop_block;
+  logic [8:0] snoop_block_below;
+  logic       snoop_low_half;
+  logic [QH_SLOTS-1:0] snoop_hit;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snoop_q <= 1'b0;
+      snoop_block <= '0;
+      snoop_block_below <= '0;
+      snoop_low_half <= 1'b0;
+    end else begin
+      snoop_q <= snoop_valid;
+      snoop_block <= snoop_addr[10:2];
+      snoop_block_below <= snoop_addr[10:2] - 9'd1;
+      snoop_low_half <= !snoop_addr[1];
+    end
+  end
+
+  // A QH covers its own 32-byte block and the first half of the next one, an iTD both blocks
+  always_comb begin
+    for (int s = 0; s < QH_SLOTS; s++) begin
+      snoop_hit[s] = snoop_q && state[s] != FREE
+                     && (tag[s] == snoop_block
+                         || (tag[s] == snoop_block_below && (snoop_low_half || kind[s] == KIND_ITD))
+                         || (next_valid[s] && next_tag[s] == snoop_block));
+    end
+  end
+
+  always_comb begin
+    next_set_hit = 1'b0;
+    for (int s = 0; s < QH_SLOTS; s++) begin
+      if (snoop_hit[s] && (marked_start[s][!table_current] || marked_complete[s][!table_current])) begin
+        next_set_hit = 1'b1;
+      end
+    end
+  end
+
+  // Look-up and allocation for the walker. iTD slots are never found, since each
+  // microframe of an iTD gets a slot of its own.
+
+  always_comb begin
+    lookup_hit = 1'b0;
+    lookup_slot = '0;
+    alloc_valid = 1'b0;
+    alloc_slot = '0;
+    for (int s = QH_SLOTS - 1; s >= 0; s--) begin
+      if (state[s] != FREE && kind[s] != KIND_ITD && tag[s] == lookup_tag) begin
+        lookup_hit = 1'b1;
+        lookup_slot = 6'(s);
+      end
+      if (state[s] == FREE) begin
+        alloc_valid = 1'b1;
+        alloc_slot = 6'(s);
+      end
+    end
+  end
+
+  // An eviction takes the lowest idle asynchronous slot that is not picked in the same cycle
+  logic [QH_SLOTS-1:0] evictable;
+  logic [QH_SLOTS-1:0] evict_one;
+
+  always_comb begin
+    for (int s = 0; s < QH_SLOTS; s++) begin
+      evictable[s] = state[s] == IDLE && kind[s] == KIND_ASYNC && !(pick_valid && pick_slot == 6'(s));
+    end
+    evict_one = evictable & (~evictable + 1'b1);
+  end
+
+  // Issue eligibility
+
+  always_comb begin
+    async_resident = 1'b0;
+    for (int s = 0; s < QH_SLOTS; s++) begin
+      logic can_go;
+      logic start_state;
+      can_go = state[s] == IDLE && ready[s];
+      start_state = !(split[s] && complete[s]);
+      ready_async[s] = can_go && kind[s] == KIND_ASYNC;
+      ready_current[s] = can_go && kind[s] != KIND_ASYNC
+                         && ((marked_start[s][table_current] && start_state)
+                             || (marked_complete[s][table_current] && !start_state));
+      ready_next[s] = can_go && kind[s] != KIND_ASYNC
+                      && ((marked_start[s][!table_current] && start_state)
+                          || (marked_complete[s][!table_current] && !start_state));
+      if (state[s] != FREE && kind[s] == KIND_ASYNC) begin
+        async_resident = 1'b1;
+      end
+    end
+  end
+
+  // Slot state
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = 0; s < QH_SLOTS; s++) begin
+        state[s] <= FREE;
+        stale[s] <= 1'b0;
+        tag[s] <= '0;
+        kind[s] <= '0;
+        ready[s] <= 1'b0;
+        split[s] <= 1'b0;
+        complete[s] <= 1'b0;
+        marked_start[s] <= '0;
+        marked_complete[s] <= '0;
+        next_valid[s] <= 1'b0;
+        next_tag[s] <= '0;
+      end
+    end else begin
+      for (int s = 0; s < QH_SLOTS; s++) begin
+        // Fill
+        if (fill_start && fill_slot == 6'(s)) begin
+          state[s] <= FILL;
+          stale[s] <= 1'b0;
+          tag[s] <= fill_tag;
+          kind[s] <= fill_kind;
+          ready[s] <= 1'b0;
+          marked_start[s] <= '0;
+          marked_complete[s] <= '0;
+          next_valid[s] <= 1'b0;
+        end
+        if (fill_abort && fill_slot == 6'(s)) begin
+          state[s] <= FREE;
+          stale[s] <= 1'b0;
+        end
+        if (fill_end && fill_slot == 6'(s)) begin
+          if (stale[s] || snoop_hit[s]) begin
+            state[s] <= FREE;
+            stale[s] <= 1'b0;
+          end else begin
+            state[s] <= IDLE;
+            ready[s] <= fill_ready;
+            split[s] <= fill_split;
+            complete[s] <= fill_complete;
+            next_valid[s] <= fill_next_valid;
+            next_tag[s] <= fill_next_tag;
+            marked_start[s][!table_current] <= fill_mark_start;
+            marked_complete[s][!table_current] <= fill_mark_complete;
+          end
+        end
+
+        // Periodic walk hit on a resident slot
+        if (mark_valid && mark_slot == 6'(s)) begin
+          if (mark_start) marked_start[s][!table_current] <= 1'b1;
+          if (mark_complete) marked_complete[s][!table_current] <= 1'b1;
+        end
+
+        // Page numbers arrived
+        if (page_valid && page_slot == 6'(s) && state[s] == IDLE) begin
+          ready[s] <= 1'b1;
+        end
+
+        // Pick, release and write-back
+        if (pick_valid && pick_slot == 6'(s)) begin
+          state[s] <= BUSY;
+          if (pick_periodic) begin
+            marked_start[s][pick_table] <= 1'b0;
+            marked_complete[s][pick_table] <= 1'b0;
+          end
+        end
+        if (release_slots[s] && state[s] == BUSY) begin
+          state[s] <= stale[s] ? FREE : IDLE;
+          stale[s] <= 1'b0;
+        end
+        if (done_valid && done_slot == 6'(s)) begin
+          if (stale[s] || done_free) begin
+            state[s] <= FREE;
+            stale[s] <= 1'b0;
+          end else begin
+            state[s] <= IDLE;
+          end
+          ready[s] <= done_ready;
+          complete[s] <= done_complete;
+          next_valid[s] <= done_next_valid;
+          next_tag[s] <= done_next_tag;
+        end
+
+        // Snoop: an idle slot goes at once, a busy or filling one keeps its tag
+        if (snoop_hit[s]) begin
+          if (state[s] == IDLE && !(pick_valid && pick_slot == 6'(s))) begin
+            state[s] <= FREE;
+          end else begin
+            stale[s] <= 1'b1;
+          end
+        end
+        if (snoop_hit[s] && done_valid && done_slot == 6'(s)) begin
+          state[s] <= FREE;
+          stale[s] <= 1'b0;
+        end
+        if (snoop_hit[s] && release_slots[s] && state[s] == BUSY) begin
+          state[s] <= FREE;
+          stale[s] <= 1'b0;
+        end
+
+        // Doorbell flush and eviction
+        if (flush_async && state[s] == IDLE && kind[s] == KIND_ASYNC && !(pick_valid && pick_slot == 6'(s))) begin
+          state[s] <= FREE;
+        end
+        if (evict_request && evict_one[s]) begin
+          state[s] <= FREE;
+        end
+
+        // Table clears
+        if (boundary) begin
+          marked_start[s][table_current] <= 1'b0;
+          marked_complete[s][table_current] <= 1'b0;
+        end
+        if (rewalk) begin
+          marked_start[s][!table_current] <= 1'b0;
+          marked_complete[s][!table_current] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Write buffers and SRAM ports
+
+  typedef struct packed {
+    logic       valid;
+    logic [7:0] row;
+    logic [63:0] data;
+    logic [7:0] strobe;
+  } buffer_entry_t;
+
+  buffer_entry_t buffer [2][2];
+
+  logic       read_issue;
+  logic       read_wb;
+  logic [7:0] read_row;
+  logic       port_en_q [2];
+  logic       port_we_q [2];
+  logic [7:0] port_addr_q [2];
+  logic [63:0] port_wdata_q [2];
+  logic [63:0] port_wmask_q [2];
+  logic [63:0] sram_rdata [2];
+  logic [1:0] drain_entry [2];
+  logic       drain [2];
+
+  assign read_issue = pick_valid;
+  assign read_wb = !pick_valid && wb_read_valid;
+  assign wb_read_ready = read_wb;
+  assign read_row = read_issue ? {1'b0, pick_slot, 1'b0} : {1'b0, wb_read_slot, wb_read_word};
+
+  // Inserts: write-back first, then the walker. A row already in the buffer is merged into
+  // its entry, except while that entry drains, so that no merged byte is lost.
+  logic       wb_to [2];
+  logic       walker_to [2];
+  logic       wb_accept [2];
+  logic       walker_accept [2];
+
+  function automatic logic [63:0] strobe_mask(input logic [7:0] strobe);
+    for (int b = 0; b < 8; b++) begin
+      strobe_mask[b*8 +: 8] = {8{strobe[b]}};
+    end
+  endfunction
+
+  function automatic logic can_insert(input buffer_entry_t entries [2], input logic [7:0] row,
+                                      input logic draining, input logic [1:0] drained);
+    logic match_found;
+    logic free_found;
+    match_found = 1'b0;
+    free_found = 1'b0;
+    for (int e = 0; e < 2; e++) begin
+      if (entries[e].valid && entries[e].row == row) begin
+        match_found = 1'b1;
+        if (!(draining && drained[e])) free_found = 1'b1;
+      end
+    end
+    if (!match_found) begin
+      for (int e = 0; e < 2; e++) begin
+        if (!entries[e].valid) free_found = 1'b1;
+      end
+    end
+    can_insert = free_found;
+  endfunction
+
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      drain[m] = !read_issue && !read_wb && (buffer[m][0].valid || buffer[m][1].valid);
+      drain_entry[m] = buffer[m][0].valid ? 2'b01 : 2'b10;
+      wb_to[m] = wb_write_valid && wb_write_sram == 1'(m);
+      walker_to[m] = walker_write_valid && walker_write_sram == 1'(m);
+      wb_accept[m] = wb_to[m] && can_insert(buffer[m], {1'b0, wb_write_row}, drain[m], drain_entry[m]);
+      walker_accept[m] = walker_to[m] && !wb_to[m]
+                         && can_insert(buffer[m], {1'b0, walker_write_row}, drain[m], drain_entry[m]);
+    end
+  end
+
+  assign wb_write_ready = wb_accept[wb_write_sram];
+  assign walker_write_ready = walker_accept[walker_write_sram];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int m = 0; m < 2; m++) begin
+        for (int e = 0; e < 2; e++) begin
+          buffer[m][e] <= '0;
+        end
+        port_en_q[m] <= 1'b0;
+        port_we_q[m] <= 1'b0;
+        port_addr_q[m] <= '0;
+        port_wdata_q[m] <= '0;
+        port_wmask_q[m] <= '0;
+      end
+    end else begin
+      for (int m = 0; m < 2; m++) begin
+        logic       insert;
+        logic [7:0] row;
+        logic [63:0] data;
+        logic [7:0] strobe;
+        logic       merged;
+
+        // Port for the next cycle: read, or drain one entry
+        port_en_q[m] <= read_issue || read_wb || drain[m];
+        port_we_q[m] <= drain[m];
+        if (read_issue || read_wb) begin
+          port_addr_q[m] <= read_row;
+        end else if (drain[m]) begin
+          port_addr_q[m] <= drain_entry[m][0] ? buffer[m][0].row : buffer[m][1].row;
+          port_wdata_q[m] <= drain_entry[m][0] ? buffer[m][0].data : buffer[m][1].data;
+          port_wmask_q[m] <= strobe_mask(drain_entry[m][0] ? buffer[m][0].strobe : buffer[m][1].strobe);
+        end
+        if (drain[m]) begin
+          if (drain_entry[m][0]) begin
+            buffer[m][0].valid <= 1'b0;
+          end else begin
+            buffer[m][1].valid <= 1'b0;
+          end
+        end
+
+        insert = wb_accept[m] || walker_accept[m];
+        row = wb_accept[m] ? {1'b0, wb_write_row} : {1'b0, walker_write_row};
+        data = wb_accept[m] ? wb_write_data : walker_write_data;
+        strobe = wb_accept[m] ? wb_write_strobe : walker_write_strobe;
+        merged = 1'b0;
+        if (insert) begin
+          for (int e = 0; e < 2; e++) begin
+            if (buffer[m][e].valid && buffer[m][e].row == row) begin
+              merged = 1'b1;
+              for (int b = 0; b < 8; b++) begin
+                if (strobe[b]) buffer[m][e].data[b*8 +: 8] <= data[b*8 +: 8];
+              end
+              buffer[m][e].strobe <= buffer[m][e].strobe | strobe;
+            end
+          end
+          if (!merged) begin
+            if (!buffer[m][0].valid) begin
+              buffer[m][0] <= '{valid: 1'b1, row: row, data: data, strobe: strobe};
+            end else begin
+              buffer[m][1] <= '{valid: 1'b1, row: row, data: data, strobe: strobe};
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // Read stages: 1 is the macro cycle, where the buffers are searched, 3 merges
+
+  logic        read1_valid;
+  logic        read1_wb;
+  logic [7:0]  read1_row;
+  logic        read2_wb_valid;
+  logic        read3_wb_valid;
+  logic [63:0] bypass_data [2];
+  logic [7:0]  bypass_strobe [2];
+  logic [63:0] bypass2_data [2];
+  logic [63:0] bypass2_mask [2];
+  logic [63:0] merged_data [2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read1_valid <= 1'b0;
+      read1_wb <= 1'b0;
+      read1_row <= '0;
+      read2_wb_valid <= 1'b0;
+      read3_wb_valid <= 1'b0;
+      for (int m = 0; m < 2; m++) begin
+        bypass2_data[m] <= '0;
+        bypass2_mask[m] <= '0;
+      end
+    end else begin
+      read1_valid <= read_issue || read_wb;
+      read1_wb <= read_wb;
+      read1_row <= read_row;
+      read2_wb_valid <= read1_valid && read1_wb;
+      read3_wb_valid <= read2_wb_valid;
+      for (int m = 0; m < 2; m++) begin
+        bypass2_data[m] <= bypass_data[m];
+        bypass2_mask[m] <= read1_valid ? strobe_mask(bypass_strobe[m]) : '0;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      bypass_data[m] = '0;
+      bypass_strobe[m] = '0;
+      for (int e = 0; e < 2; e++) begin
+        if (buffer[m][e].valid && buffer[m][e].row == read1_row) begin
+          bypass_data[m] = buffer[m][e].data;
+          bypass_strobe[m] = buffer[m][e].strobe;
+        end
+      end
+    end
+  end
+
+  // Buffered bytes wait two cycles for the SRAM data of the same read
+  logic [63:0] bypass3_data [2];
+  logic [63:0] bypass3_mask [2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int m = 0; m < 2; m++) begin
+        bypass3_data[m] <= '0;
+        bypass3_mask[m] <= '0;
+      end
+    end else begin
+      for (int m = 0; m < 2; m++) begin
+        bypass3_data[m] <= bypass2_data[m];
+        bypass3_mask[m] <= bypass2_mask[m];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      merged_data[m] = (sram_rdata[m] & ~bypass3_mask[m]) | (bypass3_data[m] & bypass3_mask[m]);
+    end
+  end
+
+  assign read_endpoint = merged_data[0];
+  assign read_transfer = merged_data[1];
+  assign wb_read_data_valid = read3_wb_valid;
+  assign wb_read_data0 = merged_data[0];
+  assign wb_read_data1 = merged_data[1];
+
+  // Cache SRAMs
+
+  generate
+    for (genvar m = 0; m < 2; m++) begin : u_cache
+      sram_1p_256x64 u_sram (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .en        (port_en_q[m]),
+        .we        (port_we_q[m]),
+        .addr      (port_addr_q[m]),
+        .wdata     (port_wdata_q[m]),
+        .wmask     (port_wmask_q[m]),
+        .rdata     (sram_rdata[m]),
+        .bist      (bist),
+        .bist_fail (bist_fail[m]),
+        .scan_en   (scan_en)
+      );
+    end
+  endgenerate
+
+endmodule
