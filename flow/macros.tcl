@@ -13,9 +13,9 @@ set core_top [ord::dbu_to_microns [$core yMax]]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set name [$inst getName]
-  if {[regexp {u_bank\\?\[(\d)} $name -> index]} {
+  if {[regexp {u_bank\D*(\d)} $name -> index]} {
     set sram(bank$index) $name
-  } elseif {[regexp {u_cache\\?\[?(\d)} $name -> index]} {
+  } elseif {[regexp {u_cache\D*(\d)} $name -> index]} {
     set sram(cache$index) $name
   } elseif {[string match *u_frame_list* $name]} {
     set sram(frame_list) $name
