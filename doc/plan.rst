@@ -33,10 +33,10 @@ qTD token in buffer memory and in the cache, advances the queue and raises the E
 A typical bulk OUT runs as follows. Software writes 512 bytes of payload at 0x1000, a qTD at
 0x0200 that points to it, and links a QH at 0x0100 into the asynchronous ring. The walker reaches
 the QH, finds its overlay inactive, reads the qTD that its next-qTD pointer names and fills a
-slot. The issue unit picks the slot and hands
-an OUT token with ``buf_addr`` 0x1000 and ``length`` 512 to the DMA. The DMA streams the payload
-into the TX FIFO, the link sends token and data and receives the ACK, and the write-back unit
-clears Active and sets the remaining byte count to 0 in the qTD at 0x0200.
+slot. The issue unit picks the slot and hands an OUT token with ``buf_addr`` 0x1000 and
+``length`` 512 to the DMA. The DMA streams the payload into the TX FIFO, the link sends token and
+data and receives the ACK, and the write-back unit clears Active and sets the remaining byte
+count to 0 in the qTD at 0x0200.
 
 Throughput and latency targets
 ------------------------------
@@ -97,8 +97,8 @@ Units and data flow
    * - qTD cache
      - ``qcache``
      - core_clk
-     - ``QH_SLOTS`` slots of one QH and up to two qTDs, tags and state in flops, bodies in two
-       SRAMs with a write buffer each
+     - ``QH_SLOTS`` slots, each one schedule element with its current and next transfer, tags
+       and state in flops, bodies in two SRAMs with a write buffer each
    * - issue unit
      - ``issue``
      - core_clk
@@ -141,20 +141,20 @@ it: the host port from the west, the walker port from the centre, and the DMA po
 east. The walker, cache and issue unit are placed in the centre and north. The DMA, the FIFOs and
 the link are placed east, beside the ULPI pads.
 
-The walker has a bank port of its own and reads one 64-bit word a cycle from consecutive banks.
-A QH with an active overlay takes six words, which leaves two cycles of every eight for the qTD
-prefetch. How a QH with an inactive overlay stays within the same eight cycles is given with the
-walker. The write-back
-unit shares the DMA port with the DMA, because payload at the full high-speed rate uses only about
-6% of that port. The ownership rules, the snoop of host writes, the doorbell sequence, the cache
-write buffers, the issue pipeline and the frame boundary are specified with the engine in
-`Schedule engine <schedule.rst>`_, together with what the Murphi models of these protocols check
-and leave out.
+The walker has a bank port of its own and reads one 64-bit word a cycle from consecutive banks. A QH
+with an active overlay takes six words, which leaves two cycles of every eight for the qTD prefetch.
+How a QH with an inactive overlay stays within the same eight cycles is given with the walker. The
+write-back unit shares the DMA port with the DMA, because payload at the full high-speed rate uses
+only about 6% of that port. The ownership rules, the snoop of host writes, the doorbell sequence,
+the cache write buffers, the issue pipeline and the frame boundary are specified with the engine in
+`Schedule engine <schedule.rst>`_, together with what the Murphi models of these protocols check and
+leave out.
 
-``QH_SLOTS`` is a parameter of ``uhc_core`` between 24 and 36. A slot holds 14 words (six for the
-QH and four for each qTD), so 36 slots fill the 512 words of the two cache SRAMs. It is planned at
-32 and set after the first synthesis to come nearest 31,000 cells. The number of periodic queue
-heads served per microframe follows from it.
+``QH_SLOTS`` is a parameter of ``uhc_core`` between 24 and 36. The walker packs what the issue
+and write-back units need of an element into four 64-bit words, two rows in each cache SRAM, so
+the SRAMs hold far more slots than the range allows, and the slot count is set by the tags and
+state kept in flops. It is planned at 32 and set after the first synthesis to come nearest
+31,000 cells. The number of periodic queue heads served per microframe follows from it.
 
 Microframe timer
 ----------------
@@ -313,9 +313,13 @@ Clock crossings
 Every crossing goes through a wrapper: ``sync_bit`` (two flops) for levels and toggles, and Gray
 pointers through ``sync_bit`` in the two ULPI FIFOs and the host bus FIFOs. The crossings are:
 
-* hb_clk and core_clk, in the host bus unit (request and response FIFOs).
-* core_clk and ulpi_clk, in the TX and RX FIFOs and in the link's status and SOF handshake.
-* tck and core_clk, in the memory BIST register (start, done, refused and results).
+* hb_clk and core_clk, in the host bus unit (request and response FIFOs, the core-ready flag and
+  the interrupt level).
+* core_clk and ulpi_clk, in the TX and RX FIFOs, in the PHY register requests and acknowledges
+  between the root port and the link, and in the line state that the root port samples from the
+  ULPI pins while ulpi_clk may be stopped.
+* tck and core_clk, in the memory BIST controller (start request, TAP active flag, and the status
+  that is held still while the TAP captures it).
 * core_clk into the ulpi_clk domain of ``reset_ctrl`` and back (``link_ready``).
 
 Clock gates are ``clock_gate`` wrappers around sg13g2_slgcp_1 with scan_en on the test pin.
@@ -379,17 +383,17 @@ Ports and pads
      - side
      - pad cell
      - budget (func and mbist)
-   * - core_clk, ulpi_clk, hb_clk
+   * - core_clk, ulpi_clk, hb_clk, tck
      - in
      - north
      - sg13g2_IOPadIn
      - clock
-   * - rst_n, test_mode, scan_en
+   * - rst_n, test_mode, scan_en, trst_n
      - in
      - north
      - sg13g2_IOPadIn
-     - asynchronous
-   * - tck, tms, tdi, trst_n
+     - asynchronous or static
+   * - tms, tdi
      - in
      - north
      - sg13g2_IOPadIn
@@ -448,8 +452,8 @@ There are 77 pads: 61 signal pads, five core VDD (sg13g2_IOPadVdd), five core VS
 instances are named ``u_pad_<port>``, or ``u_pad_<port>_<bit>`` for a bus bit, and supply pads
 ``u_pad_vdd_<side><n>``, ``u_pad_vss_<side><n>``, ``u_pad_iovdd_<side>`` and
 ``u_pad_iovss_<side>``. North and south are listed from west to east, east and west from north
-to south. Each pad has a bondpad_70x70
-outside it, and the flow adds the corner and filler cells.
+to south. Each pad has a bondpad_70x70 outside it, and the flow adds the corner and filler
+cells.
 
 .. list-table:: Pad order
    :header-rows: 1
@@ -476,12 +480,12 @@ outside it, and the flow adds the corner and filler cells.
        vss_w1, hb_addr_5 to hb_addr_3, iovss_w, hb_addr_2 to hb_addr_0, vdd_w2, hb_be_n_1,
        hb_be_n_0, hb_we_n, hb_cs_n (north to south)
 
-The ulpi_clk pad sits at the east end of the north edge and the ULPI pads start at the north end
-of the east edge, so the ULPI port flops and their clock branch stay in the north-east corner.
-core_clk enters at the centre of the north edge between a VDD and a VSS pad. On the east and
-south edges an IO supply pad sits among every four to eight of the 30 mA drivers. The
-host control inputs sit at the south end of the west edge, next to the data pads, and the scan
-inputs (hb_data[7:0]) lie west of the scan outputs (hb_data[15:8]).
+The ulpi_clk pad sits at the east end of the north edge and the ULPI pads start at the north end of
+the east edge, so the ULPI port flops and their clock branch stay in the north-east corner. core_clk
+enters at the centre of the north edge between a VDD and a VSS pad. On the east and south edges an
+IO supply pad sits among every four to eight of the 30 mA drivers. The host control inputs sit at
+the south end of the west edge, next to the data pads, and the scan inputs (hb_data[7:0]) lie west
+of the scan outputs (hb_data[15:8]).
 
 In test mode, hb_data[7:0] are the scan inputs and hb_data[15:8] the scan outputs. Their pad
 output enables depend on ``test_mode`` alone.
@@ -521,10 +525,9 @@ macro switches its clock pin with that enable. Memory contents are undefined aft
 register also returns the march length in core cycles, which is how the simulation on the final
 netlist measures ``mbist_cycles``.
 
-March C- has 10 operations per word. On 256 words with two data backgrounds (solid and
-checkerboard) that is 10 x 256 x 2 = 5,120 cycles for one port. The eleven single-port memories
-run in parallel with port A of the two FIFOs, and port B of the FIFOs follows, 10,240 cycles in
-all. With the start
+March C- has 10 operations per word. On 256 words with two data backgrounds (solid and checkerboard)
+that is 10 x 256 x 2 = 5,120 cycles for one port. The eleven single-port memories run in parallel
+with port A of the two FIFOs, and port B of the FIFOs follows, 10,240 cycles in all. With the start
 handshake, the background change and the clock gating around each BIST enable change, the whole
 march takes about 10,300 core cycles, about half of the 20,000-cycle bound.
 

@@ -116,9 +116,10 @@ and leaves a running march alone, so a register with both done and refused set t
 march and a later start that was refused.
 
 During the march the core and ULPI logic are held in reset. Software must not access the buffer
-memory or the frame list until the march has finished. The march is March C- over 256 words with a solid and a checkerboard background.
-It runs the single-port memories and port A of the two FIFOs first, then port B of the FIFOs, and
-takes about 10,300 core cycles (75 us at 137 MHz). Memory contents are undefined afterwards.
+memory or the frame list until the march has finished. The march is March C- over 256 words with a
+solid and a checkerboard background. It runs the single-port memories and port A of the two FIFOs
+first, then port B of the FIFOs, and takes about 10,300 core cycles (75 us at 137 MHz). Memory
+contents are undefined afterwards.
 
 rst_n aborts a march and clears the whole register to 0, while trst_n leaves a running march
 alone. The status is held still from Select-DR to Capture-DR, so a capture never shows a result
