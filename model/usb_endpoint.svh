@@ -45,6 +45,8 @@ class usb_endpoint;
   int packets;
   int toggle_mismatches;
   int setups;
+  int tokens;
+  int token_uframes[$];
   byte unsigned setup_data[$];
 
   function new(bit [6:0] address, bit [3:0] number, bit is_in, usb_ep_type_e kind,
