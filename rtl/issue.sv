@@ -40,7 +40,8 @@ module issue #(
   output logic                async_quiet,
   output logic                issue_idle,
 
-  // Packet DMA
+  // Packet DMA, while the root port can carry transactions
+  input  logic                port_usable,
   output logic                txn_valid,
   input  logic                txn_ready,
   output uhc_pkg::txn_t       txn,
@@ -471,7 +472,7 @@ module issue #(
 
   assign current_count = periodic_count[table_q];
   assign take_periodic = current_count != 2'd0;
-  assign txn_valid = cmd_run && (take_periodic || async_full);
+  assign txn_valid = cmd_run && port_usable && (take_periodic || async_full);
   assign txn = take_periodic ? periodic_entry[table_q][0] : async_entry;
   assign take = txn_valid && txn_ready;
 

@@ -40,14 +40,20 @@ module qcache #(
   input  logic                fill_complete,
   input  logic                fill_mark_start,
   input  logic                fill_mark_complete,
+  input  logic                fill_table,
   input  logic                fill_next_valid,
   input  logic [8:0]          fill_next_tag,
   input  logic                mark_valid,
   input  logic [5:0]          mark_slot,
+  input  logic [8:0]          mark_tag,
   input  logic                mark_start,
   input  logic                mark_complete,
+  input  logic                mark_table,
+  output logic                mark_lost,
   input  logic                page_valid,
   input  logic [5:0]          page_slot,
+  input  logic [8:0]          page_tag,
+  output logic                page_slot_ok,
   input  logic                flush_async,
   input  logic                walker_write_valid,
   output logic                walker_write_ready,
@@ -89,7 +95,6 @@ module qcache #(
   input  logic                done_complete,
   input  logic                done_next_valid,
   input  logic [8:0]          done_next_tag,
-  output logic                async_resident,
 
   // Memory BIST
   input  uhc_pkg::mbist_bus_t bist,
@@ -154,11 +159,31 @@ module qcache #(
   always_comb begin
     next_set_hit = 1'b0;
     for (int s = 0; s < QH_SLOTS; s++) begin
-      if (snoop_hit[s] && (marked_start[s][!table_current] || marked_complete[s][!table_current])) begin
+      if (snoop_hit[s] && (marked_start[s][!table_current] || marked_complete[s][!table_current]
+                           || (state[s] == FILL && kind[s] != KIND_ASYNC))) begin
         next_set_hit = 1'b1;
       end
     end
   end
+
+  // A mark or a page update only applies to the slot that still holds the element. A mark that
+  // finds its slot gone or reused makes the walker walk the set again.
+  logic mark_applies;
+
+  always_comb begin
+    mark_applies = 1'b0;
+    page_slot_ok = 1'b0;
+    for (int s = 0; s < QH_SLOTS; s++) begin
+      if (mark_slot == 6'(s)) begin
+        mark_applies = state[s] != FREE && tag[s] == mark_tag && !snoop_hit[s];
+      end
+      if (page_slot == 6'(s)) begin
+        page_slot_ok = state[s] == IDLE && tag[s] == page_tag && !ready[s] && !snoop_hit[s];
+      end
+    end
+  end
+
+  assign mark_lost = mark_valid && !mark_applies;
 
   // Look-up and allocation for the walker. iTD slots are never found, since each
   // microframe of an iTD gets a slot of its own.
@@ -194,7 +219,6 @@ module qcache #(
   // Issue eligibility
 
   always_comb begin
-    async_resident = 1'b0;
     for (int s = 0; s < QH_SLOTS; s++) begin
       logic can_go;
       logic start_state;
@@ -207,9 +231,6 @@ module qcache #(
       ready_next[s] = can_go && kind[s] != KIND_ASYNC
                       && ((marked_start[s][!table_current] && start_state)
                           || (marked_complete[s][!table_current] && !start_state));
-      if (state[s] != FREE && kind[s] == KIND_ASYNC) begin
-        async_resident = 1'b1;
-      end
     end
   end
 
@@ -258,19 +279,19 @@ module qcache #(
             complete[s] <= fill_complete;
             next_valid[s] <= fill_next_valid;
             next_tag[s] <= fill_next_tag;
-            marked_start[s][!table_current] <= fill_mark_start;
-            marked_complete[s][!table_current] <= fill_mark_complete;
+            marked_start[s][fill_table] <= fill_mark_start;
+            marked_complete[s][fill_table] <= fill_mark_complete;
           end
         end
 
         // Periodic walk hit on a resident slot
-        if (mark_valid && mark_slot == 6'(s)) begin
-          if (mark_start) marked_start[s][!table_current] <= 1'b1;
-          if (mark_complete) marked_complete[s][!table_current] <= 1'b1;
+        if (mark_valid && mark_slot == 6'(s) && mark_applies) begin
+          if (mark_start) marked_start[s][mark_table] <= 1'b1;
+          if (mark_complete) marked_complete[s][mark_table] <= 1'b1;
         end
 
         // Page numbers arrived
-        if (page_valid && page_slot == 6'(s) && state[s] == IDLE) begin
+        if (page_valid && page_slot == 6'(s) && page_slot_ok) begin
           ready[s] <= 1'b1;
         end
 

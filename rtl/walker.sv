@@ -1,0 +1,1224 @@
+// Schedule walker: frame list, periodic walk, asynchronous ring and cache fill
+//
+// At each microframe start we read the frame-list entry of the next microframe and walk its
+// iTDs, siTDs and interrupt QHs, then we walk the asynchronous ring until the next start. Each
+// element is read by one of three contexts, so that the six words of one QH, the two qTD words
+// of the QH before it and the words in flight of a third all overlap: a QH takes eight reads and
+// eight cycles. A context looks its element up in the cache tags, fills a slot or marks a
+// resident one, and writes the packed slot words into the cache. We also fetch page numbers on
+// demand, run the asynchronous advance doorbell and report pointers at or above 0x4000.
+/* verilator lint_off UNUSEDPARAM */
+module walker #(
+  parameter int unsigned QH_SLOTS = 32
+) (
+/* verilator lint_on UNUSEDPARAM */
+  input  logic                clk,
+  input  logic                rst_n,
+
+  // Operational registers
+  input  logic                cmd_run,
+  input  logic                cmd_async_en,
+  input  logic                cmd_periodic_en,
+  input  logic                doorbell,
+  input  logic [31:5]         async_list_addr,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [13:0]         frindex,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                uf_start,
+  input  logic                snoop_valid,
+  input  logic                perf_clear,
+  output logic                sched_idle,
+  output logic                async_active,
+  output logic                periodic_active,
+  output logic                sts_iaa,
+  output logic                sts_hse,
+  output logic [31:0]         perf_qh_fetches,
+  output logic [31:0]         perf_walk_cycles,
+
+  // Frame-list port of the host bus unit
+  input  logic                fl_req_valid,
+  output logic                fl_req_ready,
+  input  logic                fl_req_write,
+  input  logic [7:0]          fl_req_addr,
+  input  logic [31:0]         fl_req_wdata,
+  input  logic [3:0]          fl_req_wstrb,
+  output logic                fl_rsp_valid,
+  output logic [31:0]         fl_rsp_rdata,
+
+  // Walker port of the buffer memory
+  output logic                mem_req_valid,
+  input  logic                mem_req_ready,
+  output uhc_pkg::mem_req_t   mem_req,
+  input  logic                mem_rsp_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  uhc_pkg::mem_rsp_t   mem_rsp,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Cache
+  output logic [8:0]          lookup_tag,
+  input  logic                lookup_hit,
+  input  logic [5:0]          lookup_slot,
+  input  logic                alloc_valid,
+  input  logic [5:0]          alloc_slot,
+  output logic                evict_request,
+  output logic                fill_start,
+  output logic                fill_end,
+  output logic                fill_abort,
+  output logic [5:0]          fill_slot,
+  output logic [8:0]          fill_tag,
+  output logic [1:0]          fill_kind,
+  output logic                fill_ready,
+  output logic                fill_split,
+  output logic                fill_complete,
+  output logic                fill_mark_start,
+  output logic                fill_mark_complete,
+  output logic                fill_table,
+  output logic                fill_next_valid,
+  output logic [8:0]          fill_next_tag,
+  output logic                mark_valid,
+  output logic [5:0]          mark_slot,
+  output logic [8:0]          mark_tag,
+  output logic                mark_start,
+  output logic                mark_complete,
+  output logic                mark_table,
+  input  logic                mark_lost,
+  output logic                page_valid,
+  output logic [5:0]          page_slot,
+  output logic [8:0]          page_tag,
+  input  logic                page_slot_ok,
+  output logic                flush_async,
+  input  logic                next_set_hit,
+  output logic                cache_write_valid,
+  input  logic                cache_write_ready,
+  output logic                cache_write_sram,
+  output logic [6:0]          cache_write_row,
+  output logic [63:0]         cache_write_data,
+  output logic [7:0]          cache_write_strobe,
+
+  // Issue unit and write-back
+  input  logic                table_current,
+  input  logic                boundary,
+  output logic                rewalk,
+  output logic                async_hold,
+  input  logic                async_quiet,
+  input  logic                issue_idle,
+  input  logic                wback_idle,
+  input  logic                wback_async_idle,
+  input  logic                wake,
+  input  logic                page_req_valid,
+  output logic                page_req_ready,
+  input  logic [5:0]          page_req_slot,
+  input  logic [8:0]          page_req_tag,
+  input  logic [8:0]          page_req_qtd,
+  input  logic                page_req_word2,
+  input  logic                page_req_word3,
+
+  // Memory BIST
+  input  uhc_pkg::mbist_bus_t bist,
+  output logic                bist_fail,
+  input  logic                scan_en
+);
+
+  import uhc_pkg::*;
+
+  localparam logic [1:0] KIND_ASYNC = 2'b00;
+  localparam logic [1:0] KIND_INTERRUPT = 2'b01;
+  localparam logic [1:0] KIND_ITD = 2'b10;
+  localparam logic [1:0] KIND_SITD = 2'b11;
+
+  localparam int unsigned CONTEXTS = 3;
+
+  // Context actions once the element is understood
+  localparam logic [1:0] ACT_NONE = 2'd0;
+  localparam logic [1:0] ACT_FILL = 2'd1;
+  localparam logic [1:0] ACT_MARK = 2'd2;
+  localparam logic [1:0] ACT_DROP = 2'd3;
+
+  // Read sources, kept in order of issue since responses come back in that order
+  localparam logic [1:0] SRC_ELEMENT = 2'd0;
+  localparam logic [1:0] SRC_QTD = 2'd1;
+  localparam logic [1:0] SRC_PAGE = 2'd2;
+  localparam logic [1:0] SRC_FOLLOW = 2'd3;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic beyond(input logic [31:0] pointer);
+    beyond = pointer[31:14] != 18'd0;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Frame list
+
+  logic        fl_en_q;
+  logic        fl_we_q;
+  logic [7:0]  fl_addr_q;
+  logic [31:0] fl_wdata_q;
+  logic [31:0] fl_wmask_q;
+  logic [31:0] fl_rdata;
+  logic [1:0]  fl_host_read;
+  logic [1:0]  fl_walker_read;
+  logic        fl_walker_want;
+  logic [10:0] walk_frame;
+  logic [2:0]  walk_uframe;
+
+  assign walk_frame = frindex[10:0] + 11'd1;
+  assign walk_uframe = walk_frame[2:0];
+  assign fl_req_ready = 1'b1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fl_en_q <= 1'b0;
+      fl_we_q <= 1'b0;
+      fl_addr_q <= '0;
+      fl_wdata_q <= '0;
+      fl_wmask_q <= '0;
+      fl_host_read <= '0;
+      fl_walker_read <= '0;
+    end else begin
+      fl_en_q <= fl_req_valid || fl_walker_want;
+      fl_we_q <= fl_req_valid && fl_req_write;
+      fl_addr_q <= fl_req_valid ? fl_req_addr : walk_frame[10:3];
+      fl_wdata_q <= fl_req_wdata;
+      fl_wmask_q <= {{8{fl_req_wstrb[3]}}, {8{fl_req_wstrb[2]}}, {8{fl_req_wstrb[1]}}, {8{fl_req_wstrb[0]}}};
+      fl_host_read <= {fl_host_read[0], fl_req_valid && !fl_req_write};
+      fl_walker_read <= {fl_walker_read[0], !fl_req_valid && fl_walker_want};
+    end
+  end
+
+  assign fl_rsp_valid = fl_host_read[1];
+  assign fl_rsp_rdata = fl_rdata;
+
+  sram_1p_256x32 u_frame_list (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .en        (fl_en_q),
+    .we        (fl_we_q),
+    .addr      (fl_addr_q),
+    .wdata     (fl_wdata_q),
+    .wmask     (fl_wmask_q),
+    .rdata     (fl_rdata),
+    .bist      (bist),
+    .bist_fail (bist_fail),
+    .scan_en   (scan_en)
+  );
+
+  // Walk state
+
+  logic       hse_stop;
+  logic       periodic_walking;
+  logic       entry_pending;
+  logic       entry_waiting;
+  logic       next_valid;
+  logic [8:0] next_addr;
+  logic [1:0] next_type;
+  logic       next_periodic;
+  logic       async_valid;
+  logic       async_paused;
+  logic       head_seen;
+  logic       loaded_since_head;
+  logic       rewalk_pending;
+  logic       iaa_pending;
+  logic       async_enabled_q;
+  logic       walk_table;
+  logic       following;
+  logic [8:0] follow_start;
+  logic [8:0] follow_addr;
+  logic [9:0] follow_count;
+  logic       follow_wait;
+  logic       follow_issue;
+  logic       hse_event;
+  logic [8:0] async_position;
+  logic [4:1] page_wanted;
+  logic       async_start_bad;
+
+  // Contexts
+
+  logic        ctx_busy [CONTEXTS];
+  logic        ctx_periodic [CONTEXTS];
+  logic [1:0]  ctx_kind [CONTEXTS];
+  logic [8:0]  ctx_addr [CONTEXTS];
+  logic        ctx_table [CONTEXTS];
+  logic        ctx_hit [CONTEXTS];
+  logic [5:0]  ctx_hit_slot [CONTEXTS];
+  logic        ctx_has_slot [CONTEXTS];
+  logic [5:0]  ctx_slot [CONTEXTS];
+  logic [3:0]  ctx_words [CONTEXTS];
+  logic [3:0]  ctx_issued [CONTEXTS];
+  logic [3:0]  ctx_received [CONTEXTS];
+  logic        ctx_decided [CONTEXTS];
+  logic [1:0]  ctx_action [CONTEXTS];
+  logic        ctx_want_qtd [CONTEXTS];
+  logic        ctx_load [CONTEXTS];
+  logic [8:0]  ctx_qtd [CONTEXTS];
+  logic [1:0]  ctx_qtd_issued [CONTEXTS];
+  logic [1:0]  ctx_qtd_received [CONTEXTS];
+  logic        ctx_done_reading [CONTEXTS];
+  logic [2:0]  ctx_written [CONTEXTS];
+  logic [63:0] ctx_e [CONTEXTS];
+  logic [63:0] ctx_a [CONTEXTS];
+  logic [63:0] ctx_t [CONTEXTS];
+  logic [63:0] ctx_n [CONTEXTS];
+  logic [31:0] ctx_item [CONTEXTS];
+  logic [13:0] ctx_pages [CONTEXTS];
+  logic        ctx_mark_start [CONTEXTS];
+  logic        ctx_mark_complete [CONTEXTS];
+  logic        ctx_evict [CONTEXTS];
+  logic [2:0]  ctx_uframe [CONTEXTS];
+
+  logic [1:0]  launch_ctx;
+  logic [1:0]  retire_ctx;
+  logic [1:0]  reading_ctx;
+
+  // Outstanding reads in order
+
+  localparam int unsigned ORDER_DEPTH = 8;
+
+  logic [1:0]  order_source [ORDER_DEPTH];
+  logic [1:0]  order_ctx [ORDER_DEPTH];
+  logic [2:0]  order_index [ORDER_DEPTH];
+  logic [2:0]  order_head;
+  logic [2:0]  order_tail;
+  logic [3:0]  order_count;
+
+  // Page requests
+
+  logic        page_busy;
+  logic [5:0]  page_slot_q;
+  logic [8:0]  page_tag_q;
+  logic [8:0]  page_qtd_q;
+  logic        page_need2;
+  logic        page_need3;
+  logic        page_issued2;
+  logic        page_issued3;
+  logic        page_got2;
+  logic        page_got3;
+  logic [7:0]  page_byte6;
+  logic [7:0]  page_byte7;
+  logic        page_wrote6;
+  logic        page_wrote7;
+
+  // Launch of the next element
+
+  logic        launch;
+  logic        launch_periodic;
+  logic [8:0]  launch_addr;
+  logic [1:0]  launch_kind;
+  logic        launch_async;
+  logic        async_allowed;
+
+  assign async_allowed = cmd_run && !hse_stop && async_enabled_q && cmd_async_en && !iaa_pending
+                         && !async_paused && !periodic_walking && !entry_pending && !entry_waiting;
+  assign launch_async = async_allowed && async_valid && !next_valid;
+  assign launch_periodic = cmd_run && !hse_stop && next_valid && next_periodic && !rewalk_pending;
+  assign launch_addr = launch_periodic ? next_addr : async_position;
+  assign launch_kind = launch_periodic ? (next_type == 2'b00 ? KIND_ITD : (next_type == 2'b10 ? KIND_SITD : KIND_INTERRUPT))
+                                       : KIND_ASYNC;
+  assign launch = (launch_periodic || launch_async) && !ctx_busy[launch_ctx] && !following
+                  && !(ctx_busy[reading_ctx] && ctx_issued[reading_ctx] != ctx_words[reading_ctx]);
+  assign lookup_tag = launch_addr;
+
+  // Read arbitration: page words, then qTD words, then element words, then the follow search
+
+  logic        issue_valid;
+  logic [1:0]  issue_source;
+  logic [1:0]  issue_ctx;
+  logic [2:0]  issue_index;
+  logic [10:0] issue_addr;
+  logic        order_room;
+  logic        issue_fire;
+
+  assign order_room = order_count < 4'(ORDER_DEPTH);
+
+  always_comb begin
+    issue_valid = 1'b0;
+    issue_source = SRC_ELEMENT;
+    issue_ctx = '0;
+    issue_index = '0;
+    issue_addr = '0;
+    if (page_busy && page_need2 && !page_issued2) begin
+      issue_valid = 1'b1;
+      issue_source = SRC_PAGE;
+      issue_index = 3'd2;
+      issue_addr = {page_qtd_q, 2'd2};
+    end else if (page_busy && page_need3 && !page_issued3) begin
+      issue_valid = 1'b1;
+      issue_source = SRC_PAGE;
+      issue_index = 3'd3;
+      issue_addr = {page_qtd_q, 2'd3};
+    end else begin
+      for (int c = CONTEXTS - 1; c >= 0; c--) begin
+        if (ctx_busy[c] && ctx_decided[c] && ctx_want_qtd[c] && ctx_qtd_issued[c] != 2'd2) begin
+          issue_valid = 1'b1;
+          issue_source = SRC_QTD;
+          issue_ctx = 2'(c);
+          issue_index = {2'b0, ctx_qtd_issued[c][0]};
+          issue_addr = {ctx_qtd[c], 1'b0, ctx_qtd_issued[c][0]};
+        end
+      end
+      if (!issue_valid && ctx_busy[reading_ctx] && ctx_issued[reading_ctx] != ctx_words[reading_ctx]) begin
+        issue_valid = 1'b1;
+        issue_source = SRC_ELEMENT;
+        issue_ctx = reading_ctx;
+        issue_index = ctx_issued[reading_ctx][2:0];
+        issue_addr = {ctx_addr[reading_ctx], 2'b00} + {8'd0, ctx_issued[reading_ctx][2:0]};
+      end
+      if (!issue_valid && follow_issue) begin
+        issue_valid = 1'b1;
+        issue_source = SRC_FOLLOW;
+        issue_addr = {follow_addr, 2'b00};
+      end
+    end
+  end
+
+  assign mem_req_valid = issue_valid && order_room;
+  assign mem_req = '{write: 1'b0, addr: issue_addr, wdata: 64'd0, wstrb: 8'd0, tag: 4'd0};
+  assign issue_fire = mem_req_valid && mem_req_ready;
+
+  // Response routing
+
+  logic [1:0]  rsp_source;
+  logic [1:0]  rsp_ctx;
+  logic [2:0]  rsp_index;
+  logic [63:0] rsp_data;
+
+  assign rsp_source = order_source[order_head];
+  assign rsp_ctx = order_ctx[order_head];
+  assign rsp_index = order_index[order_head];
+  assign rsp_data = mem_rsp.rdata;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      order_head <= '0;
+      order_tail <= '0;
+      order_count <= '0;
+      for (int i = 0; i < ORDER_DEPTH; i++) begin
+        order_source[i] <= '0;
+        order_ctx[i] <= '0;
+        order_index[i] <= '0;
+      end
+    end else begin
+      if (issue_fire) begin
+        order_source[order_tail] <= issue_source;
+        order_ctx[order_tail] <= issue_ctx;
+        order_index[order_tail] <= issue_index;
+        order_tail <= order_tail + 3'd1;
+      end
+      if (mem_rsp_valid) begin
+        order_head <= order_head + 3'd1;
+      end
+      order_count <= order_count + {3'd0, issue_fire} - {3'd0, mem_rsp_valid};
+    end
+  end
+
+  // Element decoding of the word that just arrived
+
+  logic [31:0] low;
+  logic [31:0] high;
+
+  assign low = rsp_data[31:0];
+  assign high = rsp_data[63:32];
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  // Packed words of the slot (see the cache for the layout)
+  function automatic logic [63:0] endpoint_word(input logic [31:0] characteristics, input logic [31:0] capabilities,
+                                                input logic [1:0] kind);
+    endpoint_word = '0;
+    endpoint_word[6:0] = characteristics[6:0];
+    endpoint_word[10:7] = characteristics[11:8];
+    endpoint_word[21:11] = characteristics[26:16];
+    endpoint_word[23:22] = characteristics[13:12];
+    endpoint_word[24] = characteristics[14];
+    endpoint_word[25] = characteristics[27];
+    endpoint_word[32:26] = capabilities[22:16];
+    endpoint_word[39:33] = capabilities[29:23];
+    endpoint_word[47:40] = capabilities[7:0];
+    endpoint_word[55:48] = capabilities[15:8];
+    endpoint_word[57:56] = kind;
+    endpoint_word[61:59] = capabilities[18:16];
+    endpoint_word[63:62] = capabilities[31:30];
+  endfunction
+
+  // The page of the next packet is known, and also the following page if the packet crosses
+  function automatic logic [1:0] pages_missing(input logic [63:0] transfer, input logic [10:0] max_packet);
+    logic [14:0] bytes;
+    logic [2:0]  page;
+    logic [12:0] packet_end;
+    logic [4:0]  known;
+    logic [2:0]  after;
+    logic        need2;
+    logic        need3;
+    bytes = transfer[30:16];
+    page = transfer[14:12];
+    packet_end = {1'b0, transfer[43:32]} + ((bytes < 15'(max_packet)) ? bytes[12:0] : {2'b0, max_packet});
+    known = {transfer[61], transfer[60], transfer[53], transfer[52], 1'b1};
+    after = page + 3'd1;
+    need2 = 1'b0;
+    need3 = 1'b0;
+    if (page < 3'd5 && !known[page]) begin
+      if (page <= 3'd2) need2 = 1'b1;
+      else need3 = 1'b1;
+    end
+    if (packet_end > 13'd4096 && after < 3'd5 && !known[after]) begin
+      if (after <= 3'd2) need2 = 1'b1;
+      else need3 = 1'b1;
+    end
+    pages_missing = {need3, need2};
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Retire: the oldest context with everything received writes its words or marks, in order
+
+  logic        retire_ready;
+  logic        retire_fill;
+  logic [1:0]  retire_missing;
+  logic        retire_active;
+  logic        retire_needs_page;
+
+  assign retire_ready = ctx_busy[retire_ctx] && ctx_decided[retire_ctx] && ctx_done_reading[retire_ctx];
+  assign retire_fill = retire_ready && ctx_action[retire_ctx] == ACT_FILL;
+  assign retire_active = ctx_t[retire_ctx][7] && !ctx_t[retire_ctx][6];
+  assign retire_missing = (ctx_kind[retire_ctx][1] || !retire_active) ? 2'b00
+                          : pages_missing(ctx_t[retire_ctx], ctx_e[retire_ctx][21:11]);
+  assign retire_needs_page = retire_missing != 2'b00;
+
+  always_comb begin
+    cache_write_valid = 1'b0;
+    cache_write_sram = 1'b0;
+    cache_write_row = '0;
+    cache_write_data = '0;
+    cache_write_strobe = 8'hFF;
+    if (page_busy && page_got2 && !page_wrote6 && page_need2) begin
+      cache_write_valid = page_slot_ok;
+      cache_write_sram = 1'b1;
+      cache_write_row = {page_slot_q, 1'b0};
+      cache_write_data = {8'd0, page_byte6, 48'd0};
+      cache_write_strobe = 8'b0100_0000;
+    end else if (page_busy && page_got3 && !page_wrote7 && page_need3) begin
+      cache_write_valid = page_slot_ok;
+      cache_write_sram = 1'b1;
+      cache_write_row = {page_slot_q, 1'b0};
+      cache_write_data = {page_byte7, 56'd0};
+      cache_write_strobe = 8'b1000_0000;
+    end else if (retire_fill && ctx_written[retire_ctx] != 3'd4) begin
+      cache_write_valid = 1'b1;
+      cache_write_sram = ctx_written[retire_ctx][1];
+      cache_write_row = {ctx_slot[retire_ctx], ctx_written[retire_ctx][0]};
+      case (ctx_written[retire_ctx][1:0])
+        2'd0: cache_write_data = ctx_e[retire_ctx];
+        2'd1: cache_write_data = ctx_a[retire_ctx];
+        2'd2: cache_write_data = ctx_t[retire_ctx];
+        default: cache_write_data = ctx_n[retire_ctx];
+      endcase
+    end
+  end
+
+  logic page_write_fire;
+  logic fill_write_fire;
+  logic retire_fire;
+  logic page_done;
+  logic page_request_from_fill;
+
+  assign page_write_fire = cache_write_valid && cache_write_ready && page_busy
+                           && ((page_got2 && !page_wrote6 && page_need2) || (page_got3 && !page_wrote7 && page_need3));
+  assign fill_write_fire = cache_write_valid && cache_write_ready && !page_write_fire;
+  assign page_request_from_fill = retire_fill && ctx_written[retire_ctx] == 3'd4 && retire_needs_page;
+  assign retire_fire = retire_ready && (ctx_action[retire_ctx] != ACT_FILL
+                                        || (ctx_written[retire_ctx] == 3'd4 && (!retire_needs_page || !page_busy)));
+  assign page_done = page_busy && (!page_need2 || page_wrote6 || (page_got2 && !page_slot_ok))
+                                && (!page_need3 || page_wrote7 || (page_got3 && !page_slot_ok));
+  assign page_req_ready = !page_busy && !page_request_from_fill;
+
+  // Cache commands of the retiring context
+  always_comb begin
+    fill_start = launch && (launch_kind == KIND_ITD ? alloc_valid : (!lookup_hit && alloc_valid));
+    fill_end = 1'b0;
+    fill_abort = 1'b0;
+    fill_slot = fill_start ? alloc_slot : ctx_slot[retire_ctx];
+    fill_tag = launch_addr;
+    fill_kind = launch_kind;
+    fill_ready = retire_active && !retire_needs_page;
+    fill_split = ctx_kind[retire_ctx] == KIND_SITD || (!ctx_kind[retire_ctx][1] && ctx_e[retire_ctx][23:22] != 2'b10);
+    fill_complete = ctx_t[retire_ctx][1];
+    fill_mark_start = ctx_mark_start[retire_ctx];
+    fill_mark_complete = ctx_mark_complete[retire_ctx];
+    fill_table = ctx_table[retire_ctx];
+    fill_next_valid = ctx_n[retire_ctx][46];
+    fill_next_tag = ctx_a[retire_ctx][27:19];
+    mark_valid = 1'b0;
+    mark_slot = ctx_hit_slot[retire_ctx];
+    mark_tag = ctx_addr[retire_ctx];
+    mark_start = ctx_mark_start[retire_ctx];
+    mark_complete = ctx_mark_complete[retire_ctx];
+    mark_table = ctx_table[retire_ctx];
+    if (!fill_start && retire_fire && ctx_has_slot[retire_ctx]) begin
+      if (ctx_action[retire_ctx] == ACT_FILL) begin
+        fill_end = 1'b1;
+      end else begin
+        fill_abort = 1'b1;
+      end
+    end
+    if (retire_fire && ctx_action[retire_ctx] == ACT_MARK) begin
+      mark_valid = 1'b1;
+    end
+  end
+
+  // Fill end and fill start share the slot field, so a retiring fill waits one cycle for a launch
+  logic retire_blocked;
+  assign retire_blocked = fill_start && ctx_has_slot[retire_ctx] && ctx_action[retire_ctx] != ACT_MARK;
+
+  assign page_valid = page_busy && page_done && (page_wrote6 || page_wrote7);
+  assign page_slot = page_slot_q;
+  assign page_tag = page_tag_q;
+
+  // Context state
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < CONTEXTS; c++) begin
+        ctx_busy[c] <= 1'b0;
+        ctx_periodic[c] <= 1'b0;
+        ctx_kind[c] <= '0;
+        ctx_addr[c] <= '0;
+        ctx_table[c] <= 1'b0;
+        ctx_hit[c] <= 1'b0;
+        ctx_hit_slot[c] <= '0;
+        ctx_has_slot[c] <= 1'b0;
+        ctx_slot[c] <= '0;
+        ctx_words[c] <= '0;
+        ctx_issued[c] <= '0;
+        ctx_received[c] <= '0;
+        ctx_decided[c] <= 1'b0;
+        ctx_action[c] <= ACT_NONE;
+        ctx_want_qtd[c] <= 1'b0;
+        ctx_load[c] <= 1'b0;
+        ctx_qtd[c] <= '0;
+        ctx_qtd_issued[c] <= '0;
+        ctx_qtd_received[c] <= '0;
+        ctx_done_reading[c] <= 1'b0;
+        ctx_written[c] <= '0;
+        ctx_e[c] <= '0;
+        ctx_a[c] <= '0;
+        ctx_t[c] <= '0;
+        ctx_n[c] <= '0;
+        ctx_item[c] <= '0;
+        ctx_pages[c] <= '0;
+        ctx_mark_start[c] <= 1'b0;
+        ctx_mark_complete[c] <= 1'b0;
+        ctx_evict[c] <= 1'b0;
+        ctx_uframe[c] <= '0;
+      end
+      launch_ctx <= '0;
+      retire_ctx <= '0;
+      reading_ctx <= '0;
+    end else begin
+      // Launch
+      if (launch) begin
+        ctx_busy[launch_ctx] <= 1'b1;
+        ctx_periodic[launch_ctx] <= launch_periodic;
+        ctx_kind[launch_ctx] <= launch_kind;
+        ctx_addr[launch_ctx] <= launch_addr;
+        ctx_table[launch_ctx] <= walk_table;
+        ctx_hit[launch_ctx] <= launch_kind != KIND_ITD && lookup_hit;
+        ctx_hit_slot[launch_ctx] <= lookup_slot;
+        ctx_has_slot[launch_ctx] <= fill_start;
+        ctx_slot[launch_ctx] <= alloc_slot;
+        ctx_words[launch_ctx] <= launch_kind == KIND_ITD ? 4'd8 : (launch_kind == KIND_SITD ? 4'd3 : 4'd6);
+        ctx_issued[launch_ctx] <= '0;
+        ctx_received[launch_ctx] <= '0;
+        ctx_decided[launch_ctx] <= 1'b0;
+        ctx_action[launch_ctx] <= ACT_NONE;
+        ctx_want_qtd[launch_ctx] <= 1'b0;
+        ctx_load[launch_ctx] <= 1'b0;
+        ctx_qtd_issued[launch_ctx] <= '0;
+        ctx_qtd_received[launch_ctx] <= '0;
+        ctx_done_reading[launch_ctx] <= 1'b0;
+        ctx_written[launch_ctx] <= '0;
+        ctx_e[launch_ctx] <= '0;
+        ctx_a[launch_ctx] <= {55'd0, launch_addr};
+        ctx_t[launch_ctx] <= '0;
+        ctx_n[launch_ctx] <= '0;
+        ctx_mark_start[launch_ctx] <= 1'b0;
+        ctx_mark_complete[launch_ctx] <= 1'b0;
+        ctx_evict[launch_ctx] <= 1'b0;
+        ctx_uframe[launch_ctx] <= walk_uframe;
+        launch_ctx <= (launch_ctx == 2'd2) ? 2'd0 : launch_ctx + 2'd1;
+        reading_ctx <= launch_ctx;
+      end
+
+      // Reads issued
+      if (issue_fire && issue_source == SRC_ELEMENT) begin
+        ctx_issued[issue_ctx] <= ctx_issued[issue_ctx] + 4'd1;
+      end
+      if (issue_fire && issue_source == SRC_QTD) begin
+        ctx_qtd_issued[issue_ctx] <= ctx_qtd_issued[issue_ctx] + 2'd1;
+      end
+
+      // Element words
+      if (mem_rsp_valid && rsp_source == SRC_ELEMENT) begin
+        for (int c = 0; c < CONTEXTS; c++) begin
+          if (rsp_ctx == 2'(c)) begin
+            ctx_received[c] <= ctx_received[c] + 4'd1;
+            case (ctx_kind[c])
+              KIND_ITD: begin
+                // Transaction dword of the walked microframe, then the buffer pointers
+                if (rsp_index == 3'(({1'b0, ctx_uframe[c]} + 4'd1) >> 1)) begin
+                  ctx_item[c] <= ctx_uframe[c][0] ? low : high;
+                end
+                case (rsp_index)
+                  3'd4: begin
+                    ctx_e[c][6:0] <= high[6:0];
+                    ctx_e[c][10:7] <= high[11:8];
+                    ctx_pages[c][1:0] <= high[13:12];
+                  end
+                  3'd5: begin
+                    ctx_e[c][21:11] <= low[10:0];
+                    ctx_e[c][58] <= low[11];
+                    ctx_pages[c][3:2] <= low[13:12];
+                    ctx_pages[c][5:4] <= high[13:12];
+                  end
+                  3'd6: begin
+                    ctx_pages[c][7:6] <= low[13:12];
+                    ctx_pages[c][9:8] <= high[13:12];
+                  end
+                  3'd7: begin
+                    ctx_pages[c][11:10] <= low[13:12];
+                    ctx_pages[c][13:12] <= high[13:12];
+                  end
+                  default: ;
+                endcase
+              end
+              KIND_SITD: begin
+                case (rsp_index)
+                  3'd0: begin
+                    ctx_e[c][6:0] <= high[6:0];
+                    ctx_e[c][10:7] <= high[11:8];
+                    ctx_e[c][32:26] <= high[22:16];
+                    ctx_e[c][39:33] <= high[30:24];
+                    ctx_e[c][61:59] <= high[18:16];
+                    ctx_e[c][58] <= high[31];
+                  end
+                  3'd1: begin
+                    ctx_e[c][47:40] <= low[7:0];
+                    ctx_e[c][55:48] <= low[15:8];
+                    ctx_t[c][31:0] <= high;
+                  end
+                  default: begin
+                    ctx_t[c][43:32] <= low[11:0];
+                    ctx_t[c][45:44] <= low[13:12];
+                    ctx_t[c][49:48] <= high[13:12];
+                    ctx_item[c] <= low;
+                    ctx_pages[c][1:0] <= {1'b0, beyond(low) || beyond(high)};
+                  end
+                endcase
+              end
+              default: begin
+                case (rsp_index)
+                  3'd0: ctx_item[c] <= high;
+                  3'd1: begin
+                    ctx_e[c] <= endpoint_word(ctx_item[c], low, ctx_kind[c]);
+                    ctx_a[c][17:9] <= high[13:5];
+                    ctx_pages[c][0] <= beyond(high);
+                  end
+                  3'd2: begin
+                    ctx_a[c][27:19] <= low[13:5];
+                    ctx_a[c][28] <= low[0];
+                    ctx_a[c][37:29] <= high[13:5];
+                    ctx_a[c][38] <= high[0];
+                    ctx_pages[c][1] <= (beyond(low) && !low[0]) || (beyond(high) && !high[0]);
+                  end
+                  3'd3: begin
+                    ctx_t[c][31:0] <= low;
+                    ctx_t[c][43:32] <= high[11:0];
+                    ctx_t[c][45:44] <= high[13:12];
+                    ctx_pages[c][2] <= beyond(high);
+                  end
+                  3'd4: begin
+                    ctx_n[c][54:47] <= low[7:0];
+                    ctx_a[c][63:59] <= high[4:0];
+                  end
+                  default: ;
+                endcase
+              end
+            endcase
+          end
+        end
+      end
+
+      // qTD words: the overlay load or the prefetched next transfer
+      if (mem_rsp_valid && rsp_source == SRC_QTD) begin
+        for (int c = 0; c < CONTEXTS; c++) begin
+          if (rsp_ctx == 2'(c)) begin
+            ctx_qtd_received[c] <= ctx_qtd_received[c] + 2'd1;
+            if (rsp_index == 3'd0) begin
+              if (ctx_load[c]) begin
+                ctx_a[c][17:9] <= ctx_qtd[c];
+                ctx_a[c][27:19] <= low[13:5];
+                ctx_a[c][28] <= low[0];
+                ctx_a[c][37:29] <= high[13:5];
+                ctx_a[c][38] <= high[0];
+              end else begin
+                ctx_a[c][47:39] <= low[13:5];
+                ctx_a[c][48] <= low[0];
+                ctx_a[c][57:49] <= high[13:5];
+                ctx_a[c][58] <= high[0];
+              end
+            end else if (ctx_load[c]) begin
+              // Toggle stays in the QH unless DTC is set, and the ping state is kept
+              ctx_t[c][31] <= ctx_e[c][24] ? low[31] : ctx_t[c][31];
+              ctx_t[c][30:1] <= low[30:1];
+              ctx_t[c][0] <= (ctx_e[c][23:22] == 2'b10) ? ctx_t[c][0] : low[0];
+              ctx_t[c][43:32] <= high[11:0];
+              ctx_t[c][45:44] <= high[13:12];
+              ctx_n[c][54:47] <= 8'd0;
+              ctx_a[c][63:59] <= 5'd0;
+              if (!low[7] || low[6]) begin
+                ctx_action[c] <= ACT_DROP;
+              end
+            end else begin
+              ctx_n[c][31:0] <= low;
+              ctx_n[c][43:32] <= high[11:0];
+              ctx_n[c][45:44] <= high[13:12];
+              ctx_n[c][46] <= low[7] && !low[6] && !beyond(high)
+                              && ({2'b0, high[11:0]} + {1'b0, low[28:16]} <= 14'd4096) && low[30:29] == 2'b00;
+            end
+          end
+        end
+      end
+
+      // Decisions, once the words they need are in
+      for (int c = 0; c < CONTEXTS; c++) begin
+        logic [7:0] smask;
+        logic [7:0] cmask;
+        logic       start_bit;
+        logic       complete_bit;
+        smask = ctx_e[c][47:40];
+        cmask = ctx_e[c][55:48];
+        start_bit = smask[ctx_uframe[c]];
+        complete_bit = cmask[ctx_uframe[c]];
+        if (ctx_busy[c] && !ctx_decided[c] && ctx_received[c] == ctx_words[c]) begin
+          ctx_decided[c] <= 1'b1;
+          case (ctx_kind[c])
+            KIND_ITD: begin
+              ctx_t[c][31:0] <= ctx_item[c];
+              ctx_t[c][43:32] <= ctx_item[c][11:0];
+              ctx_t[c][45:44] <= ctx_pages[c][2 * ctx_item[c][14:12] +: 2];
+              ctx_t[c][49:48] <= (ctx_item[c][14:12] >= 3'd6) ? 2'b00 : ctx_pages[c][2 * (ctx_item[c][14:12] + 3'd1) +: 2];
+              ctx_e[c][23:22] <= 2'b10;
+              ctx_e[c][57:56] <= KIND_ITD;
+              ctx_n[c][57:55] <= ctx_uframe[c];
+              ctx_mark_start[c] <= 1'b1;
+              ctx_action[c] <= (ctx_item[c][31] && ctx_has_slot[c]) ? ACT_FILL : ACT_DROP;
+            end
+            KIND_SITD: begin
+              ctx_e[c][57:56] <= KIND_SITD;
+              ctx_e[c][23:22] <= 2'b00;
+              ctx_mark_start[c] <= start_bit;
+              ctx_mark_complete[c] <= complete_bit;
+              if (!(start_bit || complete_bit) || !ctx_t[c][7]) begin
+                ctx_action[c] <= ACT_DROP;
+              end else if (ctx_hit[c]) begin
+                ctx_action[c] <= ACT_MARK;
+              end else begin
+                ctx_action[c] <= ctx_has_slot[c] ? ACT_FILL : ACT_DROP;
+              end
+            end
+            default: begin
+              ctx_mark_start[c] <= start_bit;
+              ctx_mark_complete[c] <= complete_bit;
+              if (ctx_periodic[c] && !(start_bit || complete_bit)) begin
+                ctx_action[c] <= ACT_DROP;
+              end else if (ctx_hit[c]) begin
+                ctx_action[c] <= ctx_periodic[c] ? ACT_MARK : ACT_DROP;
+              end else if (ctx_t[c][6]) begin
+                ctx_action[c] <= ACT_DROP;
+              end else if (ctx_t[c][7]) begin
+                ctx_action[c] <= ctx_has_slot[c] ? ACT_FILL : ACT_DROP;
+                ctx_want_qtd[c] <= ctx_has_slot[c] && !ctx_a[c][28];
+                ctx_load[c] <= 1'b0;
+                ctx_qtd[c] <= ctx_a[c][27:19];
+              end else if (!ctx_a[c][28]) begin
+                ctx_action[c] <= ctx_has_slot[c] ? ACT_FILL : ACT_DROP;
+                ctx_want_qtd[c] <= ctx_has_slot[c];
+                ctx_load[c] <= 1'b1;
+                ctx_qtd[c] <= ctx_a[c][27:19];
+              end else begin
+                ctx_action[c] <= ACT_DROP;
+              end
+              ctx_evict[c] <= !ctx_periodic[c] && !ctx_hit[c] && !ctx_has_slot[c]
+                              && !ctx_t[c][6] && (ctx_t[c][7] || !ctx_a[c][28]);
+            end
+          endcase
+        end
+        if (ctx_busy[c] && ctx_decided[c] && !ctx_done_reading[c]
+            && (!ctx_want_qtd[c] || ctx_qtd_received[c] == 2'd2)
+            && ctx_received[c] == ctx_words[c]) begin
+          ctx_done_reading[c] <= 1'b1;
+        end
+      end
+
+      // Retire
+      if (fill_write_fire && !page_write_fire) begin
+        ctx_written[retire_ctx] <= ctx_written[retire_ctx] + 3'd1;
+      end
+      if (retire_fire && !retire_blocked) begin
+        ctx_busy[retire_ctx] <= 1'b0;
+        retire_ctx <= (retire_ctx == 2'd2) ? 2'd0 : retire_ctx + 2'd1;
+      end
+    end
+  end
+
+  assign evict_request = retire_fire && !retire_blocked && ctx_evict[retire_ctx];
+
+  // Pointer checks on the words as they arrive
+
+  always_comb begin
+    hse_event = 1'b0;
+    if (mem_rsp_valid && rsp_source == SRC_ELEMENT && rsp_index == 3'd0) begin
+      hse_event = beyond(low) && !low[0];
+    end
+    if (mem_rsp_valid && rsp_source == SRC_FOLLOW) begin
+      hse_event = beyond(low) && !low[0];
+    end
+    for (int c = 0; c < CONTEXTS; c++) begin
+      // Used pointers of a context that fills: current qTD, next or alternate, page 0
+      if (ctx_busy[c] && ctx_decided[c] && ctx_action[c] == ACT_FILL && ctx_done_reading[c] && !ctx_kind[c][1]
+          && retire_ctx == 2'(c) && (ctx_pages[c][1] || (!ctx_load[c] && (ctx_pages[c][0] || ctx_pages[c][2])))) begin
+        hse_event = 1'b1;
+      end
+      if (ctx_busy[c] && ctx_decided[c] && ctx_action[c] == ACT_FILL && ctx_kind[c] == KIND_SITD
+          && ctx_pages[c][0] && retire_ctx == 2'(c)) begin
+        hse_event = 1'b1;
+      end
+    end
+    if (mem_rsp_valid && rsp_source == SRC_QTD && rsp_index == 3'd1 && ctx_load[rsp_ctx] && low[7] && beyond(high)) begin
+      hse_event = 1'b1;
+    end
+    if (mem_rsp_valid && rsp_source == SRC_PAGE) begin
+      if (rsp_index == 3'd2 && ((page_wanted[1] && beyond(low)) || (page_wanted[2] && beyond(high)))) hse_event = 1'b1;
+      if (rsp_index == 3'd3 && ((page_wanted[3] && beyond(low)) || (page_wanted[4] && beyond(high)))) hse_event = 1'b1;
+    end
+    if (async_start_bad) hse_event = 1'b1;
+  end
+
+  assign async_start_bad = cmd_run && cmd_async_en && !async_enabled_q && beyond({async_list_addr, 5'd0});
+
+  // Page fetch
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      page_busy <= 1'b0;
+      page_slot_q <= '0;
+      page_tag_q <= '0;
+      page_qtd_q <= '0;
+      page_need2 <= 1'b0;
+      page_need3 <= 1'b0;
+      page_issued2 <= 1'b0;
+      page_issued3 <= 1'b0;
+      page_got2 <= 1'b0;
+      page_got3 <= 1'b0;
+      page_byte6 <= '0;
+      page_byte7 <= '0;
+      page_wrote6 <= 1'b0;
+      page_wrote7 <= 1'b0;
+      page_wanted <= '0;
+    end else begin
+      if (!page_busy && page_request_from_fill && retire_fire && !retire_blocked) begin
+        page_busy <= 1'b1;
+        page_slot_q <= ctx_slot[retire_ctx];
+        page_tag_q <= ctx_addr[retire_ctx];
+        page_qtd_q <= ctx_a[retire_ctx][17:9];
+        page_need2 <= retire_missing[0];
+        page_need3 <= retire_missing[1];
+        page_wanted <= 4'b1111;
+      end else if (page_req_valid && page_req_ready) begin
+        page_busy <= 1'b1;
+        page_slot_q <= page_req_slot;
+        page_tag_q <= page_req_tag;
+        page_qtd_q <= page_req_qtd;
+        page_need2 <= page_req_word2;
+        page_need3 <= page_req_word3;
+        page_wanted <= {page_req_word3, page_req_word3, page_req_word2, page_req_word2};
+      end
+      if (issue_fire && issue_source == SRC_PAGE) begin
+        if (issue_index == 3'd2) page_issued2 <= 1'b1;
+        else page_issued3 <= 1'b1;
+      end
+      if (mem_rsp_valid && rsp_source == SRC_PAGE) begin
+        if (rsp_index == 3'd2) begin
+          page_got2 <= 1'b1;
+          page_byte6 <= {2'b00, 2'b11, high[13:12], low[13:12]};
+        end else begin
+          page_got3 <= 1'b1;
+          page_byte7 <= {2'b00, 2'b11, high[13:12], low[13:12]};
+        end
+      end
+      if (page_write_fire) begin
+        if (page_got2 && !page_wrote6 && page_need2) page_wrote6 <= 1'b1;
+        else page_wrote7 <= 1'b1;
+      end
+      if (page_done) begin
+        page_busy <= 1'b0;
+        page_issued2 <= 1'b0;
+        page_issued3 <= 1'b0;
+        page_got2 <= 1'b0;
+        page_got3 <= 1'b0;
+        page_wrote6 <= 1'b0;
+        page_wrote7 <= 1'b0;
+      end
+    end
+  end
+
+  // Walk sequence: frame-list entry, periodic elements, asynchronous ring
+
+  logic       periodic_contexts;
+  logic       async_contexts;
+  logic       fl_response;
+
+  always_comb begin
+    periodic_contexts = 1'b0;
+    async_contexts = 1'b0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (ctx_busy[c] && ctx_periodic[c]) periodic_contexts = 1'b1;
+      if (ctx_busy[c] && !ctx_periodic[c]) async_contexts = 1'b1;
+    end
+  end
+
+  assign fl_walker_want = entry_pending;
+  assign fl_response = fl_walker_read[1];
+
+  logic link_arrived;
+  logic [31:0] link_word;
+  logic link_periodic;
+
+  assign link_arrived = mem_rsp_valid && rsp_source == SRC_ELEMENT && rsp_index == 3'd0;
+  assign link_word = low;
+  assign link_periodic = ctx_periodic[rsp_ctx];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hse_stop <= 1'b0;
+      periodic_walking <= 1'b0;
+      entry_pending <= 1'b0;
+      entry_waiting <= 1'b0;
+      next_valid <= 1'b0;
+      next_addr <= '0;
+      next_type <= '0;
+      next_periodic <= 1'b0;
+      async_valid <= 1'b0;
+      async_position <= '0;
+      async_paused <= 1'b0;
+      head_seen <= 1'b0;
+      loaded_since_head <= 1'b0;
+      rewalk_pending <= 1'b0;
+      iaa_pending <= 1'b0;
+      async_enabled_q <= 1'b0;
+      periodic_active <= 1'b0;
+      walk_table <= 1'b0;
+      following <= 1'b0;
+      follow_start <= '0;
+      follow_addr <= '0;
+      follow_count <= '0;
+      follow_wait <= 1'b0;
+      follow_issue <= 1'b0;
+      sts_iaa <= 1'b0;
+      flush_async <= 1'b0;
+      sts_hse <= 1'b0;
+    end else begin
+      sts_iaa <= 1'b0;
+      flush_async <= 1'b0;
+      sts_hse <= hse_event && !hse_stop;
+      if (hse_event) hse_stop <= 1'b1;
+      if (!cmd_run) hse_stop <= 1'b0;
+
+      // Periodic walk of the next microframe starts at each microframe start
+      if (uf_start && cmd_run) begin
+        periodic_active <= cmd_periodic_en;
+        if (cmd_periodic_en) begin
+          entry_pending <= 1'b1;
+          periodic_walking <= 1'b1;
+          walk_table <= !table_current;
+          if (next_periodic) next_valid <= 1'b0;
+        end
+        async_paused <= 1'b0;
+        head_seen <= 1'b0;
+        rewalk_pending <= 1'b0;
+      end
+      if (!cmd_run) begin
+        periodic_active <= 1'b0;
+        periodic_walking <= 1'b0;
+        entry_pending <= 1'b0;
+        if (next_periodic) next_valid <= 1'b0;
+      end
+
+      if (entry_pending && !fl_req_valid) begin
+        entry_pending <= 1'b0;
+        entry_waiting <= 1'b1;
+      end
+      if (fl_response && entry_waiting) begin
+        entry_waiting <= 1'b0;
+        if (!fl_rdata[0] && !beyond(fl_rdata)) begin
+          next_valid <= 1'b1;
+          next_addr <= fl_rdata[13:5];
+          next_type <= fl_rdata[2:1];
+          next_periodic <= 1'b1;
+        end else begin
+          periodic_walking <= 1'b0;
+        end
+      end
+
+      // Links as they arrive
+      if (launch && launch_periodic) begin
+        next_valid <= 1'b0;
+      end
+      if (launch && !launch_periodic) begin
+        async_valid <= 1'b0;
+      end
+      if (link_arrived && link_periodic) begin
+        if (!link_word[0] && !beyond(link_word) && link_word[2:1] != 2'b11 && periodic_walking) begin
+          next_valid <= 1'b1;
+          next_addr <= link_word[13:5];
+          next_type <= link_word[2:1];
+          next_periodic <= 1'b1;
+        end else begin
+          periodic_walking <= 1'b0;
+        end
+      end
+      if (link_arrived && !link_periodic) begin
+        async_position <= link_word[13:5];
+        async_valid <= !link_word[0];
+        if (link_word[0]) begin
+          async_position <= async_list_addr[13:5];
+          async_valid <= 1'b1;
+        end
+        // Empty ring: the head passed twice without a fill
+        if (rsp_data[47]) begin
+          head_seen <= 1'b1;
+          loaded_since_head <= 1'b0;
+          if (head_seen && !loaded_since_head) async_paused <= 1'b1;
+        end
+      end
+      if (fill_end && !ctx_periodic[retire_ctx]) begin
+        loaded_since_head <= 1'b1;
+      end
+      if (wake || snoop_valid) begin
+        async_paused <= 1'b0;
+        head_seen <= 1'b0;
+      end
+      if (!periodic_walking && !periodic_contexts && !next_valid) begin
+        next_periodic <= 1'b0;
+      end
+
+      // Ring enable and disable
+      if (cmd_run && cmd_async_en && !async_enabled_q && !iaa_pending) begin
+        async_enabled_q <= 1'b1;
+        async_position <= async_list_addr[13:5];
+        async_valid <= 1'b1;
+        head_seen <= 1'b0;
+      end
+      if (async_enabled_q && !(cmd_run && cmd_async_en) && !async_contexts && async_quiet && wback_async_idle
+          && !page_busy && !iaa_pending) begin
+        async_enabled_q <= 1'b0;
+        async_valid <= 1'b0;
+        flush_async <= 1'b1;
+      end
+
+      // Re-walk of the next microframe's set
+      if ((next_set_hit || (fl_req_valid && fl_req_write && fl_req_addr == walk_frame[10:3]) || mark_lost)
+          && cmd_run && cmd_periodic_en) begin
+        rewalk_pending <= 1'b1;
+      end
+      if (rewalk) begin
+        rewalk_pending <= 1'b0;
+        entry_pending <= 1'b1;
+        periodic_walking <= 1'b1;
+        next_valid <= 1'b0;
+      end
+
+      // Doorbell: drain, search the resume position, flush, then IAA
+      if (doorbell) begin
+        iaa_pending <= 1'b1;
+      end
+      if (iaa_pending && !following && !follow_wait && !async_contexts && async_quiet && wback_async_idle
+          && !page_busy && !flush_async) begin
+        if (async_enabled_q && async_valid) begin
+          following <= 1'b1;
+          follow_start <= async_position;
+          follow_addr <= async_position;
+          follow_count <= '0;
+          follow_issue <= 1'b1;
+        end else begin
+          flush_async <= 1'b1;
+          sts_iaa <= 1'b1;
+          iaa_pending <= 1'b0;
+        end
+      end
+      if (issue_fire && issue_source == SRC_FOLLOW) begin
+        follow_issue <= 1'b0;
+        follow_wait <= 1'b1;
+      end
+      if (mem_rsp_valid && rsp_source == SRC_FOLLOW) begin
+        follow_wait <= 1'b0;
+        follow_count <= follow_count + 10'd1;
+        if (rsp_data[47] || (follow_count != 10'd0 && follow_addr == follow_start)) begin
+          following <= 1'b0;
+          async_position <= follow_addr;
+          flush_async <= 1'b1;
+          sts_iaa <= 1'b1;
+          iaa_pending <= 1'b0;
+        end else if (low[0]) begin
+          following <= 1'b0;
+          async_position <= async_list_addr[13:5];
+          flush_async <= 1'b1;
+          sts_iaa <= 1'b1;
+          iaa_pending <= 1'b0;
+        end else if (follow_count == 10'd511 || beyond(low)) begin
+          following <= 1'b0;
+          iaa_pending <= 1'b0;
+          hse_stop <= 1'b1;
+          sts_hse <= !hse_stop;
+        end else begin
+          follow_addr <= low[13:5];
+          follow_issue <= 1'b1;
+        end
+      end
+      if (!cmd_run) begin
+        following <= 1'b0;
+        follow_issue <= 1'b0;
+      end
+    end
+  end
+
+  // A re-walk waits until no periodic context is in flight, so no mark of the old walk lands after it
+  assign rewalk = rewalk_pending && !periodic_contexts && !entry_waiting && !boundary && !uf_start;
+  assign async_hold = iaa_pending || !async_enabled_q;
+
+  // Status
+
+  assign async_active = async_enabled_q;
+  assign sched_idle = !cmd_run && !periodic_contexts && !async_contexts && issue_idle && wback_idle
+                      && !page_busy && !following && !follow_wait && order_count == 4'd0;
+
+  // Performance counters of the asynchronous walk
+
+  logic async_reading;
+
+  always_comb begin
+    async_reading = 1'b0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (ctx_busy[c] && !ctx_periodic[c] && !ctx_done_reading[c]) async_reading = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      perf_qh_fetches <= '0;
+      perf_walk_cycles <= '0;
+    end else if (perf_clear) begin
+      perf_qh_fetches <= '0;
+      perf_walk_cycles <= '0;
+    end else begin
+      if (launch && !launch_periodic) perf_qh_fetches <= perf_qh_fetches + 32'd1;
+      if (async_reading) perf_walk_cycles <= perf_walk_cycles + 32'd1;
+    end
+  end
+
+endmodule
