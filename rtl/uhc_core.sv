@@ -257,28 +257,355 @@ module uhc_core #(
   );
 
   // engine units
-  assign walker_req_valid     = 1'b0;
-  assign walker_req           = '0;
-  assign sched_idle           = 1'b1;
-  assign async_active         = 1'b0;
-  assign periodic_active      = 1'b0;
-  assign sts_usbint           = 1'b0;
-  assign sts_usberrint        = 1'b0;
-  assign sts_iaa              = 1'b0;
-  assign sts_hse              = 1'b0;
-  assign perf_qh_fetches      = 32'h0;
-  assign perf_walk_cycles     = 32'h0;
-  assign perf_hit_latency     = 4'h0;
-  assign fl_req_ready         = 1'b1;
-  assign fl_rsp_valid         = fl_req_valid && !fl_req_write;
-  assign fl_rsp_rdata         = 32'h0;
-  assign txn_valid            = 1'b0;
-  assign txn                  = '0;
-  assign res_ready            = 1'b1;
-  assign wb_req_valid         = 1'b0;
-  assign wb_req               = '0;
-  assign bist_fail_cache      = 2'b00;
-  assign bist_fail_frame_list = 1'b0;
+  logic [8:0]          lookup_tag;
+  logic                lookup_hit;
+  logic [5:0]          lookup_slot;
+  logic                alloc_valid;
+  logic [5:0]          alloc_slot;
+  logic                evict_request;
+  logic                fill_start;
+  logic                fill_end;
+  logic                fill_abort;
+  logic [5:0]          fill_slot;
+  logic [8:0]          fill_tag;
+  logic [1:0]          fill_kind;
+  logic                fill_ready;
+  logic                fill_split;
+  logic                fill_complete;
+  logic                fill_mark_start;
+  logic                fill_mark_complete;
+  logic                fill_table;
+  logic                fill_next_valid;
+  logic [8:0]          fill_next_tag;
+  logic                mark_valid;
+  logic [5:0]          mark_slot;
+  logic [8:0]          mark_tag;
+  logic                mark_start;
+  logic                mark_complete;
+  logic                mark_table;
+  logic                mark_lost;
+  logic                page_valid;
+  logic [5:0]          page_slot;
+  logic [8:0]          page_tag;
+  logic                page_slot_ok;
+  logic                flush_async;
+  logic                next_set_hit;
+  logic                walker_write_valid;
+  logic                walker_write_ready;
+  logic                walker_write_sram;
+  logic [6:0]          walker_write_row;
+  logic [63:0]         walker_write_data;
+  logic [7:0]          walker_write_strobe;
+  logic [QH_SLOTS-1:0] ready_current;
+  logic [QH_SLOTS-1:0] ready_next;
+  logic [QH_SLOTS-1:0] ready_async;
+  logic                pick_valid;
+  logic [5:0]          pick_slot;
+  logic                pick_periodic;
+  logic                pick_table;
+  logic [QH_SLOTS-1:0] release_slots;
+  logic [63:0]         read_endpoint;
+  logic [63:0]         read_transfer;
+  logic                table_current;
+  logic                boundary;
+  logic                rewalk;
+  logic                async_hold;
+  logic                async_quiet;
+  logic                issue_idle;
+  logic                result_taken;
+  logic                wback_idle;
+  logic                wback_async_idle;
+  logic                wake;
+  logic                wb_read_valid;
+  logic                wb_read_ready;
+  logic [5:0]          wb_read_slot;
+  logic                wb_read_word;
+  logic                wb_read_data_valid;
+  logic [63:0]         wb_read_data0;
+  logic [63:0]         wb_read_data1;
+  logic                wb_write_valid;
+  logic                wb_write_ready;
+  logic                wb_write_sram;
+  logic [6:0]          wb_write_row;
+  logic [63:0]         wb_write_data;
+  logic [7:0]          wb_write_strobe;
+  logic                done_valid;
+  logic [5:0]          done_slot;
+  logic                done_free;
+  logic                done_ready;
+  logic                done_complete;
+  logic                done_next_valid;
+  logic [8:0]          done_next_tag;
+  logic                page_req_valid;
+  logic                page_req_ready;
+  logic [5:0]          page_req_slot;
+  logic [8:0]          page_req_tag;
+  logic [8:0]          page_req_qtd;
+  logic                page_req_word2;
+  logic                page_req_word3;
+  logic                sts_hse_walker;
+  logic                sts_hse_wback;
+
+  walker #(
+    .QH_SLOTS (QH_SLOTS)
+  ) u_walker (
+    .clk                (core_clk),
+    .rst_n              (engine_rst_n),
+    .cmd_run            (cmd_run),
+    .cmd_async_en       (cmd_async_en),
+    .cmd_periodic_en    (cmd_periodic_en),
+    .doorbell           (doorbell),
+    .async_list_addr    (async_list_addr),
+    .frindex            (frindex),
+    .uf_start           (uf_start),
+    .snoop_valid        (snoop_valid),
+    .perf_clear         (perf_clear),
+    .sched_idle         (sched_idle),
+    .async_active       (async_active),
+    .periodic_active    (periodic_active),
+    .sts_iaa            (sts_iaa),
+    .sts_hse            (sts_hse_walker),
+    .perf_qh_fetches    (perf_qh_fetches),
+    .perf_walk_cycles   (perf_walk_cycles),
+    .fl_req_valid       (fl_req_valid),
+    .fl_req_ready       (fl_req_ready),
+    .fl_req_write       (fl_req_write),
+    .fl_req_addr        (fl_req_addr),
+    .fl_req_wdata       (fl_req_wdata),
+    .fl_req_wstrb       (fl_req_wstrb),
+    .fl_rsp_valid       (fl_rsp_valid),
+    .fl_rsp_rdata       (fl_rsp_rdata),
+    .mem_req_valid      (walker_req_valid),
+    .mem_req_ready      (walker_req_ready),
+    .mem_req            (walker_req),
+    .mem_rsp_valid      (walker_rsp_valid),
+    .mem_rsp            (walker_rsp),
+    .lookup_tag         (lookup_tag),
+    .lookup_hit         (lookup_hit),
+    .lookup_slot        (lookup_slot),
+    .alloc_valid        (alloc_valid),
+    .alloc_slot         (alloc_slot),
+    .evict_request      (evict_request),
+    .fill_start         (fill_start),
+    .fill_end           (fill_end),
+    .fill_abort         (fill_abort),
+    .fill_slot          (fill_slot),
+    .fill_tag           (fill_tag),
+    .fill_kind          (fill_kind),
+    .fill_ready         (fill_ready),
+    .fill_split         (fill_split),
+    .fill_complete      (fill_complete),
+    .fill_mark_start    (fill_mark_start),
+    .fill_mark_complete (fill_mark_complete),
+    .fill_table         (fill_table),
+    .fill_next_valid    (fill_next_valid),
+    .fill_next_tag      (fill_next_tag),
+    .mark_valid         (mark_valid),
+    .mark_slot          (mark_slot),
+    .mark_tag           (mark_tag),
+    .mark_start         (mark_start),
+    .mark_complete      (mark_complete),
+    .mark_table         (mark_table),
+    .mark_lost          (mark_lost),
+    .page_valid         (page_valid),
+    .page_slot          (page_slot),
+    .page_tag           (page_tag),
+    .page_slot_ok       (page_slot_ok),
+    .flush_async        (flush_async),
+    .next_set_hit       (next_set_hit),
+    .cache_write_valid  (walker_write_valid),
+    .cache_write_ready  (walker_write_ready),
+    .cache_write_sram   (walker_write_sram),
+    .cache_write_row    (walker_write_row),
+    .cache_write_data   (walker_write_data),
+    .cache_write_strobe (walker_write_strobe),
+    .table_current      (table_current),
+    .boundary           (boundary),
+    .rewalk             (rewalk),
+    .async_hold         (async_hold),
+    .async_quiet        (async_quiet),
+    .issue_idle         (issue_idle),
+    .wback_idle         (wback_idle),
+    .wback_async_idle   (wback_async_idle),
+    .wake               (wake),
+    .page_req_valid     (page_req_valid),
+    .page_req_ready     (page_req_ready),
+    .page_req_slot      (page_req_slot),
+    .page_req_tag       (page_req_tag),
+    .page_req_qtd       (page_req_qtd),
+    .page_req_word2     (page_req_word2),
+    .page_req_word3     (page_req_word3),
+    .bist               (bist),
+    .bist_fail          (bist_fail_frame_list),
+    .scan_en            (scan_en)
+  );
+
+  qcache #(
+    .QH_SLOTS (QH_SLOTS)
+  ) u_qcache (
+    .clk                 (core_clk),
+    .rst_n               (engine_rst_n),
+    .snoop_valid         (snoop_valid),
+    .snoop_addr          (snoop_addr),
+    .table_current       (table_current),
+    .boundary            (boundary),
+    .rewalk              (rewalk),
+    .next_set_hit        (next_set_hit),
+    .lookup_tag          (lookup_tag),
+    .lookup_hit          (lookup_hit),
+    .lookup_slot         (lookup_slot),
+    .alloc_valid         (alloc_valid),
+    .alloc_slot          (alloc_slot),
+    .evict_request       (evict_request),
+    .fill_start          (fill_start),
+    .fill_end            (fill_end),
+    .fill_abort          (fill_abort),
+    .fill_slot           (fill_slot),
+    .fill_tag            (fill_tag),
+    .fill_kind           (fill_kind),
+    .fill_ready          (fill_ready),
+    .fill_split          (fill_split),
+    .fill_complete       (fill_complete),
+    .fill_mark_start     (fill_mark_start),
+    .fill_mark_complete  (fill_mark_complete),
+    .fill_table          (fill_table),
+    .fill_next_valid     (fill_next_valid),
+    .fill_next_tag       (fill_next_tag),
+    .mark_valid          (mark_valid),
+    .mark_slot           (mark_slot),
+    .mark_tag            (mark_tag),
+    .mark_start          (mark_start),
+    .mark_complete       (mark_complete),
+    .mark_table          (mark_table),
+    .mark_lost           (mark_lost),
+    .page_valid          (page_valid),
+    .page_slot           (page_slot),
+    .page_tag            (page_tag),
+    .page_slot_ok        (page_slot_ok),
+    .flush_async         (flush_async),
+    .walker_write_valid  (walker_write_valid),
+    .walker_write_ready  (walker_write_ready),
+    .walker_write_sram   (walker_write_sram),
+    .walker_write_row    (walker_write_row),
+    .walker_write_data   (walker_write_data),
+    .walker_write_strobe (walker_write_strobe),
+    .ready_current       (ready_current),
+    .ready_next          (ready_next),
+    .ready_async         (ready_async),
+    .pick_valid          (pick_valid),
+    .pick_slot           (pick_slot),
+    .pick_periodic       (pick_periodic),
+    .pick_table          (pick_table),
+    .release_slots       (release_slots),
+    .read_endpoint       (read_endpoint),
+    .read_transfer       (read_transfer),
+    .wb_read_valid       (wb_read_valid),
+    .wb_read_ready       (wb_read_ready),
+    .wb_read_slot        (wb_read_slot),
+    .wb_read_word        (wb_read_word),
+    .wb_read_data_valid  (wb_read_data_valid),
+    .wb_read_data0       (wb_read_data0),
+    .wb_read_data1       (wb_read_data1),
+    .wb_write_valid      (wb_write_valid),
+    .wb_write_ready      (wb_write_ready),
+    .wb_write_sram       (wb_write_sram),
+    .wb_write_row        (wb_write_row),
+    .wb_write_data       (wb_write_data),
+    .wb_write_strobe     (wb_write_strobe),
+    .done_valid          (done_valid),
+    .done_slot           (done_slot),
+    .done_free           (done_free),
+    .done_ready          (done_ready),
+    .done_complete       (done_complete),
+    .done_next_valid     (done_next_valid),
+    .done_next_tag       (done_next_tag),
+    .bist                (bist),
+    .bist_fail           (bist_fail_cache),
+    .scan_en             (scan_en)
+  );
+
+  issue #(
+    .QH_SLOTS (QH_SLOTS)
+  ) u_issue (
+    .clk              (core_clk),
+    .rst_n            (engine_rst_n),
+    .cmd_run          (cmd_run),
+    .uf_cycle         (uf_cycle),
+    .perf_clear       (perf_clear),
+    .perf_hit_latency (perf_hit_latency),
+    .ready_current    (ready_current),
+    .ready_next       (ready_next),
+    .ready_async      (ready_async),
+    .pick_valid       (pick_valid),
+    .pick_slot        (pick_slot),
+    .pick_periodic    (pick_periodic),
+    .pick_table       (pick_table),
+    .release_slots    (release_slots),
+    .read_endpoint    (read_endpoint),
+    .read_transfer    (read_transfer),
+    .table_current    (table_current),
+    .boundary         (boundary),
+    .rewalk           (rewalk),
+    .async_hold       (async_hold),
+    .async_quiet      (async_quiet),
+    .issue_idle       (issue_idle),
+    .port_usable      (port_enabled && !port_suspended),
+    .txn_valid        (txn_valid),
+    .txn_ready        (txn_ready),
+    .txn              (txn),
+    .result_taken     (result_taken)
+  );
+
+  wback u_wback (
+    .clk                   (core_clk),
+    .rst_n                 (engine_rst_n),
+    .cmd_run               (cmd_run),
+    .frindex               (frindex),
+    .uf_start              (uf_start),
+    .irq_threshold         (irq_threshold),
+    .sts_usbint            (sts_usbint),
+    .sts_usberrint         (sts_usberrint),
+    .sts_hse               (sts_hse_wback),
+    .res_valid             (res_valid),
+    .res_ready             (res_ready),
+    .res                   (res),
+    .mem_req_valid         (wb_req_valid),
+    .mem_req_ready         (wb_req_ready),
+    .mem_req               (wb_req),
+    .cache_read_valid      (wb_read_valid),
+    .cache_read_ready      (wb_read_ready),
+    .cache_read_slot       (wb_read_slot),
+    .cache_read_word       (wb_read_word),
+    .cache_read_data_valid (wb_read_data_valid),
+    .cache_read_data0      (wb_read_data0),
+    .cache_read_data1      (wb_read_data1),
+    .cache_write_valid     (wb_write_valid),
+    .cache_write_ready     (wb_write_ready),
+    .cache_write_sram      (wb_write_sram),
+    .cache_write_row       (wb_write_row),
+    .cache_write_data      (wb_write_data),
+    .cache_write_strobe    (wb_write_strobe),
+    .done_valid            (done_valid),
+    .done_slot             (done_slot),
+    .done_free             (done_free),
+    .done_ready            (done_ready),
+    .done_complete         (done_complete),
+    .done_next_valid       (done_next_valid),
+    .done_next_tag         (done_next_tag),
+    .page_req_valid        (page_req_valid),
+    .page_req_ready        (page_req_ready),
+    .page_req_slot         (page_req_slot),
+    .page_req_tag          (page_req_tag),
+    .page_req_qtd          (page_req_qtd),
+    .page_req_word2        (page_req_word2),
+    .page_req_word3        (page_req_word3),
+    .wake                  (wake),
+    .result_taken          (result_taken),
+    .wback_idle            (wback_idle),
+    .wback_async_idle      (wback_async_idle)
+  );
+
+  assign sts_hse = sts_hse_walker || sts_hse_wback;
   // end of engine units
 
   // link-side units
