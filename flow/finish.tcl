@@ -1,0 +1,23 @@
+# Final database, DEF and netlist, then extracted timing of the routed design
+
+set ::clock_tree_built 1
+source flow/scenes.tcl
+source flow/supplies.tcl
+
+check_placement -verbose
+set antennas [check_antennas -report_file $::env(REPORTS)/final_antennas.rpt]
+drt::check_drc -output_file $::env(REPORTS)/final_drc.rpt
+set wiring [check_wiring]
+puts "antenna violations $antennas, wiring faults $wiring"
+
+# The database and DEF are written ahead of extraction, which drops the router's patches
+source flow/save.tcl
+write_verilog -remove_cells {bondpad_70x70 sg13g2_Corner sg13g2_Filler* sg13g2_fill_* sg13g2_decap_*} \
+  [file rootname $::env(OUT_DB)].v
+
+extract_parasitics -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
+write_spef [file rootname $::env(OUT_DB)].spef
+read_spef [file rootname $::env(OUT_DB)].spef
+source flow/stage_report.tcl
+stage_report $::env(REPORTS)/final.txt
+report_wire_length -summary >> $::env(REPORTS)/final.txt

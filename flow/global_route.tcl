@@ -1,0 +1,47 @@
+# Global routing, repair on its wires, antenna diodes and fill cells
+
+set ::clock_tree_built 1
+source flow/scenes.tcl
+source flow/supplies.tcl
+
+# Signals on Metal2 to Metal5: Metal1 serves pin access, the TopMetals carry the grid.
+# Metal2 and Metal3 carry most of the pin access, so they keep more of their tracks in reserve.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+# The stage fails on overflow unless the flow is told to look at a congested route
+set congestion_options {}
+if {$::env(ALLOW_CONGESTION)} { lappend congestion_options -allow_congestion }
+global_route -congestion_report_file $::env(REPORTS)/global_route_congestion.rpt {*}$congestion_options
+estimate_parasitics -global_routing
+source flow/stage_report.tcl
+stage_report $::env(REPORTS)/global_route_before_repair.txt
+
+# Repair on the routed wires
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+global_route -end_incremental {*}$congestion_options
+estimate_parasitics -global_routing
+
+# Antennas
+repair_antennas $::env(ANTENNA_CELL) -ratio_margin 10
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS)/global_route_antennas.rpt
+
+# Fill cells
+# Plain fill only: decap cells break Metal1 spacing (M1.b) in the kit's deck. They go in before
+# detailed routing, so that the router sees every cell.
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+estimate_parasitics -global_routing
+stage_report $::env(REPORTS)/global_route.txt
+report_design_area
+
+source flow/save.tcl
