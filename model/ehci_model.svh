@@ -17,8 +17,9 @@ endclass
 class ehci_model;
   ehci_memory memory;
 
-  // Choices that the specification fixes
-  bit cerr_reload_on_success = 0;
+  // C_ERR reloads to 3 after an acknowledged OUT; an IN with data leaves it alone
+  bit reload_on_out_ack = 1;
+  bit reload_on_in_data = 0;
   int stuck_limit = 4000;
 
   function new(ehci_memory image);
@@ -101,7 +102,8 @@ class ehci_model;
           action = ep.next_action();
           case (action)
             ACT_OK: token.status &= ~ehci_token::PING;
-            ACT_NAK, ACT_NYET: ;
+            ACT_NAK: ;
+            ACT_NYET: ;
             ACT_STALL: halt = 1;
             default: transaction_error(token, halt);
           endcase
@@ -119,12 +121,12 @@ class ehci_model;
               toggle ^= 1;
               if (action == ACT_NYET && high_speed)
                 token.status |= ehci_token::PING;
-              if (cerr_reload_on_success)
-                token.cerr = cerr_start;
+              if (reload_on_out_ack)
+                token.cerr = 3;
               if (length == 0)
                 break;
             end
-            ACT_NAK: if (high_speed) token.status |= ehci_token::PING;
+            ACT_NAK: ;
             ACT_STALL: halt = 1;
             default: transaction_error(token, halt);
           endcase
@@ -154,8 +156,8 @@ class ehci_model;
                 moved += got;
                 remaining -= got;
                 toggle ^= 1;
-                if (cerr_reload_on_success)
-                  token.cerr = cerr_start;
+                if (reload_on_in_data)
+                  token.cerr = 3;
                 if (got < max_packet)
                   short_packet = 1;
                 if (got == 0)
@@ -199,7 +201,8 @@ class ehci_model;
     return result;
   endfunction
 
-  // EHCI 4.15.1.1: C_ERR counts down, and reaching zero halts the qTD
+  // C_ERR counts down and zero halts the qTD; the Transaction Error bit is set on every error
+  // as in EHCI 4.15.1.1
   function void transaction_error(ehci_token token, ref bit halt);
     token.status |= ehci_token::XACT_ERROR;
     if (token.cerr == 0)
