@@ -30,6 +30,7 @@ module qcache #(
   output logic [5:0]          alloc_slot,
   input  logic                evict_request,
   input  logic                fill_start,
+  input  logic [5:0]          fill_start_slot,
   input  logic                fill_end,
   input  logic                fill_abort,
   input  logic [5:0]          fill_slot,
@@ -254,7 +255,7 @@ module qcache #(
     end else begin
       for (int s = 0; s < QH_SLOTS; s++) begin
         // Fill
-        if (fill_start && fill_slot == 6'(s)) begin
+        if (fill_start && fill_start_slot == 6'(s)) begin
           state[s] <= FILL;
           stale[s] <= 1'b0;
           tag[s] <= fill_tag;

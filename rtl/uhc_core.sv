@@ -264,6 +264,7 @@ module uhc_core #(
   logic [5:0]          alloc_slot;
   logic                evict_request;
   logic                fill_start;
+  logic [5:0]          fill_start_slot;
   logic                fill_end;
   logic                fill_abort;
   logic [5:0]          fill_slot;
@@ -387,6 +388,7 @@ module uhc_core #(
     .alloc_slot         (alloc_slot),
     .evict_request      (evict_request),
     .fill_start         (fill_start),
+    .fill_start_slot    (fill_start_slot),
     .fill_end           (fill_end),
     .fill_abort         (fill_abort),
     .fill_slot          (fill_slot),
@@ -458,6 +460,7 @@ module uhc_core #(
     .alloc_slot          (alloc_slot),
     .evict_request       (evict_request),
     .fill_start          (fill_start),
+    .fill_start_slot     (fill_start_slot),
     .fill_end            (fill_end),
     .fill_abort          (fill_abort),
     .fill_slot           (fill_slot),

@@ -62,6 +62,7 @@ module walker #(
   input  logic [5:0]          alloc_slot,
   output logic                evict_request,
   output logic                fill_start,
+  output logic [5:0]          fill_start_slot,
   output logic                fill_end,
   output logic                fill_abort,
   output logic [5:0]          fill_slot,
@@ -354,6 +355,14 @@ module walker #(
           issue_addr = {ctx_qtd[c], 1'b0, ctx_qtd_issued[c][0]};
         end
       end
+      // A launched element reads its first word in the launch cycle, after its tag was looked up
+      if (!issue_valid && launch) begin
+        issue_valid = 1'b1;
+        issue_source = SRC_ELEMENT;
+        issue_ctx = launch_ctx;
+        issue_index = 3'd0;
+        issue_addr = {launch_addr, 2'b00};
+      end
       if (!issue_valid && ctx_busy[reading_ctx] && ctx_issued[reading_ctx] != ctx_words[reading_ctx]) begin
         issue_valid = 1'b1;
         issue_source = SRC_ELEMENT;
@@ -475,6 +484,13 @@ module walker #(
 
   assign retire_ready = ctx_busy[retire_ctx] && ctx_decided[retire_ctx] && ctx_done_reading[retire_ctx];
   assign retire_fill = retire_ready && ctx_action[retire_ctx] == ACT_FILL;
+
+  // The endpoint word is final once the element is understood, so it is written while the qTD
+  // words are still on their way
+  logic retire_writing;
+
+  assign retire_writing = ctx_busy[retire_ctx] && ctx_decided[retire_ctx] && ctx_action[retire_ctx] == ACT_FILL
+                          && (ctx_done_reading[retire_ctx] || ctx_written[retire_ctx] == 3'd0);
   assign retire_active = ctx_t[retire_ctx][7] && !ctx_t[retire_ctx][6];
   assign retire_missing = (ctx_kind[retire_ctx][1] || !retire_active) ? 2'b00
                           : pages_missing(ctx_t[retire_ctx], ctx_e[retire_ctx][21:11]);
@@ -498,7 +514,7 @@ module walker #(
       cache_write_row = {page_slot_q, 1'b0};
       cache_write_data = {page_byte7, 56'd0};
       cache_write_strobe = 8'b1000_0000;
-    end else if (retire_fill && ctx_written[retire_ctx] != 3'd4) begin
+    end else if (retire_writing && ctx_written[retire_ctx] != 3'd4) begin
       cache_write_valid = 1'b1;
       cache_write_sram = ctx_written[retire_ctx][1];
       cache_write_row = {ctx_slot[retire_ctx], ctx_written[retire_ctx][0]};
@@ -532,7 +548,8 @@ module walker #(
     fill_start = launch && (launch_kind == KIND_ITD ? alloc_valid : (!lookup_hit && alloc_valid));
     fill_end = 1'b0;
     fill_abort = 1'b0;
-    fill_slot = fill_start ? alloc_slot : ctx_slot[retire_ctx];
+    fill_start_slot = alloc_slot;
+    fill_slot = ctx_slot[retire_ctx];
     fill_tag = launch_addr;
     fill_kind = launch_kind;
     fill_ready = retire_active && !retire_needs_page;
@@ -549,7 +566,7 @@ module walker #(
     mark_start = ctx_mark_start[retire_ctx];
     mark_complete = ctx_mark_complete[retire_ctx];
     mark_table = ctx_table[retire_ctx];
-    if (!fill_start && retire_fire && ctx_has_slot[retire_ctx]) begin
+    if (retire_fire && ctx_has_slot[retire_ctx]) begin
       if (ctx_action[retire_ctx] == ACT_FILL) begin
         fill_end = 1'b1;
       end else begin
@@ -561,9 +578,6 @@ module walker #(
     end
   end
 
-  // Fill end and fill start share the slot field, so a retiring fill waits one cycle for a launch
-  logic retire_blocked;
-  assign retire_blocked = fill_start && ctx_has_slot[retire_ctx] && ctx_action[retire_ctx] != ACT_MARK;
 
   assign page_valid = page_busy && page_done && (page_wrote6 || page_wrote7);
   assign page_slot = page_slot_q;
@@ -622,7 +636,7 @@ module walker #(
         ctx_has_slot[launch_ctx] <= fill_start;
         ctx_slot[launch_ctx] <= alloc_slot;
         ctx_words[launch_ctx] <= launch_kind == KIND_ITD ? 4'd8 : (launch_kind == KIND_SITD ? 4'd3 : 4'd6);
-        ctx_issued[launch_ctx] <= '0;
+        ctx_issued[launch_ctx] <= (issue_fire && issue_source == SRC_ELEMENT && issue_ctx == launch_ctx) ? 4'd1 : 4'd0;
         ctx_received[launch_ctx] <= '0;
         ctx_decided[launch_ctx] <= 1'b0;
         ctx_action[launch_ctx] <= ACT_NONE;
@@ -645,7 +659,7 @@ module walker #(
       end
 
       // Reads issued
-      if (issue_fire && issue_source == SRC_ELEMENT) begin
+      if (issue_fire && issue_source == SRC_ELEMENT && !(launch && issue_ctx == launch_ctx)) begin
         ctx_issued[issue_ctx] <= ctx_issued[issue_ctx] + 4'd1;
       end
       if (issue_fire && issue_source == SRC_QTD) begin
@@ -794,7 +808,9 @@ module walker #(
         cmask = ctx_e[c][55:48];
         start_bit = smask[ctx_uframe[c]];
         complete_bit = cmask[ctx_uframe[c]];
-        if (ctx_busy[c] && !ctx_decided[c] && ctx_received[c] == ctx_words[c]) begin
+        // A QH is understood from its first four words, so its qTD reads can start early
+        if (ctx_busy[c] && !ctx_decided[c]
+            && (ctx_received[c] == ctx_words[c] || (!ctx_kind[c][1] && ctx_received[c] >= 4'd4))) begin
           ctx_decided[c] <= 1'b1;
           case (ctx_kind[c])
             KIND_ITD: begin
@@ -859,14 +875,14 @@ module walker #(
       if (fill_write_fire && !page_write_fire) begin
         ctx_written[retire_ctx] <= ctx_written[retire_ctx] + 3'd1;
       end
-      if (retire_fire && !retire_blocked) begin
+      if (retire_fire) begin
         ctx_busy[retire_ctx] <= 1'b0;
         retire_ctx <= (retire_ctx == 2'd2) ? 2'd0 : retire_ctx + 2'd1;
       end
     end
   end
 
-  assign evict_request = retire_fire && !retire_blocked && ctx_evict[retire_ctx];
+  assign evict_request = retire_fire && ctx_evict[retire_ctx];
 
   // Pointer checks on the words as they arrive
 
@@ -921,7 +937,7 @@ module walker #(
       page_wrote7 <= 1'b0;
       page_wanted <= '0;
     end else begin
-      if (!page_busy && page_request_from_fill && retire_fire && !retire_blocked) begin
+      if (!page_busy && page_request_from_fill && retire_fire) begin
         page_busy <= 1'b1;
         page_slot_q <= ctx_slot[retire_ctx];
         page_tag_q <= ctx_addr[retire_ctx];
