@@ -1,46 +1,133 @@
 # Own checks of the targets that sign-off does not measure
 #
-# Each check reads the flow's results in place and fails when an input is missing.
-# checks-selftest runs each one on the bad inputs that tests/cases/ makes.
+# Each check reads the flow's results in place, fails when an input is missing, and counts as
+# open where its failing key stands in signoff/pending. checks-selftest runs each one on the bad
+# inputs that tests/cases/ makes, and on a missing input, and passes only where every one fails.
 
 CHECK_DIR ?= $(BUILD)/dft
 CASES_DIR ?= $(CHECK_DIR)/cases
 FLOW_DB_DIR ?= $(BUILD)/flow/db
+FINAL_DIR ?= $(BUILD)/flow/final
 SCAN_SWAP_DB ?= $(FLOW_DB_DIR)/4_scan_swap.odb
 PLACED_DB ?= $(FLOW_DB_DIR)/8_detail_place.odb
-SCAN_DB ?= $(PLACED_DB)
 SCAN_CHAINS ?= $(FLOW_DB_DIR)/chains.json
-SCAN_SEED ?= 1
+FINAL_DB ?= $(FINAL_DIR)/andong_uhc.odb
+FINAL_GDS ?= $(FINAL_DIR)/andong_uhc.gds
+FINAL_SPEF ?= $(FINAL_DIR)/andong_uhc_$(1).spef
+SIGNOFF_REPORT ?= $(BUILD)/signoff/andong_uhc/report.json
 
-.PHONY: checks checks-selftest check-scan-shift check-scan-shift-netlist check-utilization check-floorplan
+# Kit views by corner, read in place
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECK_MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+corner_libs = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib $(KIT_REF)/sg13g2_io/lib/sg13g2_io_$(2).lib \
+  $(foreach macro,$(CHECK_MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_$(3).lib)
+LIBS_slow := $(call corner_libs,slow_1p08V_125C,slow_1p08V_3p0V_125C,slow_1p08V_125C)
+LIBS_typ := $(call corner_libs,typ_1p20V_25C,typ_1p2V_3p3V_25C,typ_1p20V_25C)
+LIBS_fast := $(call corner_libs,fast_1p32V_m40C,fast_1p32V_3p6V_m40C,fast_1p32V_m55C)
+CHECK_CORNERS ?= slow typ fast
+CHECK_MODES ?= func shift capture mbist
+KIT_MODELS := $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(foreach model,RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal $(CHECK_MACROS),\
+    $(KIT_REF)/sg13g2_sram/verilog/$(model).v)
 
-checks: check-scan-shift check-utilization check-floorplan
+CHECKS := check-scan-shift check-xcheck check-ir-share check-tm2 check-hold-area check-utilization \
+  check-floorplan check-clock-slew
+.PHONY: checks checks-selftest $(CHECKS) check-scan-shift-netlist check-xcheck-netlist
+
+# Every check, each one whatever the others gave
+checks:
+	@failed=""; for check in $(CHECKS); do \
+	  echo "== $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; echo "checks failed:$${failed:- none}"; test -z "$$failed"
 
 # $(call need,FILES): stop with a failure when an input is missing
 need = for file in $(1); do test -f $$file || { echo "FAIL: $$file is missing"; exit 1; }; done
 
-# $(call layout_check,SCRIPT,NAME,ENV): run a check in the layout tool and show its verdicts
+# $(call verdict,LOG): the check's lines, and its exit status weighed against signoff/pending
+verdict = status=$$?; python3 scripts/verdict.py $(1) $$status
+
+# $(call layout_check,SCRIPT,NAME,ENV): a check in the layout tool
 define layout_check
 @mkdir -p $(CHECK_DIR)
-@$(3) $(call layout,$(1),$(CHECK_DIR)/$(2).log); status=$$?; \
-  grep -E '^(pass|FAIL|N/A|[a-z ]+:)' $(CHECK_DIR)/$(2).log || tail -5 $(CHECK_DIR)/$(2).log; exit $$status
+@$(3) $(call layout,$(1),$(CHECK_DIR)/$(2).log); $(call verdict,$(CHECK_DIR)/$(2).log)
 endef
 
-# Scan shift through every chain of a netlist, by default one written from the database
+# Scan shift through every chain of a netlist, by default one written from the final database
+SCAN_DB ?= $(FINAL_DB)
 SCAN_NETLIST ?= $(CHECK_DIR)/shift/netlist.v
 SCAN_WORK ?= $(CHECK_DIR)/shift
+SCAN_SEED ?= 1
+SCAN_VCD ?=
 
 check-scan-shift:
 	@$(call need,$(SCAN_DB))
 	@mkdir -p $(CHECK_DIR)/shift
 	@IN_DB=$(SCAN_DB) NETLIST=$(CHECK_DIR)/shift/netlist.v \
 	  $(call layout,scripts/db_netlist.tcl,$(CHECK_DIR)/shift/netlist.log) || { tail -5 $(CHECK_DIR)/shift/netlist.log; exit 1; }
-	@$(MAKE) --no-print-directory check-scan-shift-netlist
+	@$(MAKE) --no-print-directory check-scan-shift-netlist SCAN_NETLIST=$(CHECK_DIR)/shift/netlist.v
 
 check-scan-shift-netlist:
 	@$(call need,$(SCAN_NETLIST) $(SCAN_CHAINS))
-	@$(PIN) python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
-	  --work $(SCAN_WORK) --seed $(SCAN_SEED)
+	@mkdir -p $(SCAN_WORK)
+	@$(PIN) python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --work $(SCAN_WORK) \
+	  --seed $(SCAN_SEED) $(if $(SCAN_VCD),--vcd $(SCAN_VCD)) > $(SCAN_WORK)/check.log 2>&1; \
+	  $(call verdict,$(SCAN_WORK)/check.log)
+
+# Four-state run: no control output unknown after reset, on the RTL or on a netlist
+XCHECK ?= tools/xcheck.sh
+XCHECK_DB ?= $(FINAL_DB)
+XCHECK_PLUSARGS ?=
+
+check-xcheck:
+	@mkdir -p $(CHECK_DIR)/xcheck
+	@printf '%s\n' +define+FUNCTIONAL $(RTL_FILES) $(KIT_MODELS) tb/xcheck_tb.sv > $(CHECK_DIR)/xcheck/rtl.f
+	@$(call need,$(RTL_FILES) $(KIT_MODELS))
+	@$(PIN) $(XCHECK) $(CHECK_DIR)/xcheck/rtl.f xcheck_tb $(CHECK_DIR)/xcheck/rtl.log $(XCHECK_PLUSARGS); \
+	  $(call verdict,$(CHECK_DIR)/xcheck/rtl.log)
+
+check-xcheck-netlist:
+	@$(call need,$(XCHECK_DB) $(KIT_MODELS))
+	@mkdir -p $(CHECK_DIR)/xcheck
+	@IN_DB=$(XCHECK_DB) NETLIST=$(CHECK_DIR)/xcheck/netlist.v \
+	  $(call layout,scripts/db_netlist.tcl,$(CHECK_DIR)/xcheck/netlist_write.log) || { tail -5 $(CHECK_DIR)/xcheck/netlist_write.log; exit 1; }
+	@printf '%s\n' +define+FUNCTIONAL $(CHECK_DIR)/xcheck/netlist.v $(KIT_MODELS) tb/xcheck_tb.sv > $(CHECK_DIR)/xcheck/netlist.f
+	@$(PIN) $(XCHECK) $(CHECK_DIR)/xcheck/netlist.f xcheck_tb $(CHECK_DIR)/xcheck/netlist.log $(XCHECK_PLUSARGS); \
+	  $(call verdict,$(CHECK_DIR)/xcheck/netlist.log)
+
+# Scan-shift power against the workload's, and the drop that sign-off measured
+IR_DB ?= $(FINAL_DB)
+IR_SPEF ?= $(call FINAL_SPEF,typ)
+WORKLOAD_VCD ?=
+WORKLOAD_SCOPE ?= andong_uhc_tb/dut
+IR_DIR := $(CHECK_DIR)/ir
+power_of = IN_DB=$(IR_DB) LIBS="$(LIBS_typ)" SPEF=$(IR_SPEF) KIT_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+  SDC=constraints/$(1).sdc VCD=$(2) SCOPE=$(3) OUT=$(IR_DIR)/$(4).txt \
+  $(call layout,scripts/activity_power.tcl,$(IR_DIR)/$(4).log) || { tail -5 $(IR_DIR)/$(4).log; exit 1; }
+
+check-ir-share:
+	@$(call need,$(IR_DB) $(IR_SPEF) $(SCAN_CHAINS) $(if $(WORKLOAD_VCD),$(WORKLOAD_VCD),$(SIGNOFF_REPORT)))
+	@mkdir -p $(IR_DIR)
+	@$(MAKE) --no-print-directory check-scan-shift SCAN_DB=$(IR_DB) SCAN_WORK=$(IR_DIR)/shift SCAN_VCD=$(IR_DIR)/shift.vcd
+	@$(call power_of,shift,$(IR_DIR)/shift.vcd,scan_shift_tb/dut,shift_power)
+	@$(if $(WORKLOAD_VCD),$(call power_of,func,$(WORKLOAD_VCD),$(WORKLOAD_SCOPE),workload_power))
+	@python3 scripts/ir_share.py --shift $(IR_DIR)/shift_power.txt \
+	  $(if $(WORKLOAD_VCD),--workload $(IR_DIR)/workload_power.txt) \
+	  $(if $(wildcard $(SIGNOFF_REPORT)),--signoff $(SIGNOFF_REPORT)) > $(IR_DIR)/check.log 2>&1; \
+	  $(call verdict,$(IR_DIR)/check.log)
+
+# TopMetal2 spacing of wide lines on the final GDS
+check-tm2:
+	@mkdir -p $(CHECK_DIR)
+	@$$PYTHON_EXE scripts/tm2_spacing.py $(FINAL_GDS) --report $(CHECK_DIR)/tm2_spacing.lyrdb > $(CHECK_DIR)/tm2.log 2>&1; \
+	  $(call verdict,$(CHECK_DIR)/tm2.log)
+
+# Hold buffers under 10% of the cell area, after hold repair
+HOLD_DB ?= $(FINAL_DB)
+
+check-hold-area:
+	@$(call need,$(HOLD_DB))
+	$(call layout_check,scripts/hold_area.tcl,hold_area,IN_DB=$(HOLD_DB))
 
 # Core utilization by the specification: cells with scan flops and macros over the core
 check-utilization:
@@ -52,29 +139,90 @@ check-floorplan:
 	@$(call need,$(PLACED_DB))
 	$(call layout_check,scripts/floorplan_check.tcl,floorplan,IN_DB=$(PLACED_DB))
 
-# Each check must fail on a bad input and on a missing one
+# Slew at every clock tree pin, for each corner and mode, where the constraints limit it
+CLOCK_SLEW_DB ?= $(FINAL_DB)
+CLOCK_SLEW_SDC ?= constraints/$(1).sdc
+
+check-clock-slew:
+	@$(call need,$(CLOCK_SLEW_DB) $(foreach mode,$(CHECK_MODES),$(call CLOCK_SLEW_SDC,$(mode))))
+	@mkdir -p $(CHECK_DIR)/clock_slew
+	@failed=0; \
+	$(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),\
+	  IN_DB=$(CLOCK_SLEW_DB) LIBS="$(LIBS_$(corner))" SDC=$(call CLOCK_SLEW_SDC,$(mode)) SPEF=$(call FINAL_SPEF,$(corner)) \
+	  CORNER=$(corner) MODE=$(mode) $(call layout,scripts/clock_slew.tcl,$(CHECK_DIR)/clock_slew/$(corner)_$(mode).log); \
+	  $(call verdict,$(CHECK_DIR)/clock_slew/$(corner)_$(mode).log) || failed=1;)) \
+	exit $$failed
+
+# Each check must fail on a bad input and on a missing one, with signoff/pending left aside
+SELFTESTS := selftest-scan-shift selftest-xcheck selftest-ir-share selftest-tm2 selftest-hold-area \
+  selftest-utilization selftest-floorplan selftest-clock-slew
+.PHONY: $(SELFTESTS)
+export CHECK_STRICT := $(if $(filter checks-selftest selftest-%,$(MAKECMDGOALS)),1,$(CHECK_STRICT))
+
+checks-selftest:
+	@failed=""; for test in $(SELFTESTS); do \
+	  $(MAKE) --no-print-directory $$test || failed="$$failed $$test"; \
+	done; echo "selftests failed:$${failed:- none}"; test -z "$$failed"
+
 # $(call expect_fail,NAME,MAKE ARGUMENTS)
 define expect_fail
+@mkdir -p $(CASES_DIR)
 @if $(MAKE) --no-print-directory $(2) > $(CASES_DIR)/$(1).log 2>&1; then \
   echo "FAIL selftest $(1): the check passed"; tail -5 $(CASES_DIR)/$(1).log; exit 1; \
 else \
-  echo "pass selftest $(1), which failed on:"; grep -E '^FAIL|FAIL:' $(CASES_DIR)/$(1).log | head -5 | sed 's/^/    /'; \
+  echo "pass selftest $(1), which failed with:"; grep -E '^FAIL' $(CASES_DIR)/$(1).log | head -5 | sed 's/^/    /'; \
 fi
 endef
 
-checks-selftest:
-	@$(call need,$(PLACED_DB) $(SCAN_SWAP_DB) $(SCAN_CHAINS))
+# $(call make_case,SCRIPT,IN_DB,OUT_DB): a bad database from a good one
+define make_case
+@mkdir -p $(CASES_DIR)
+@$(call need,$(2))
+@IN_DB=$(2) OUT_DB=$(3) $(call layout,$(1),$(3).log) || { tail -5 $(3).log; exit 1; }
+endef
+
+selftest-scan-shift:
+	@$(call need,$(SCAN_DB) $(SCAN_CHAINS))
 	@mkdir -p $(CASES_DIR)
-	@IN_DB=$(PLACED_DB) OUT_DB=$(CASES_DIR)/floorplan_bad.odb \
-	  $(call layout,tests/cases/floorplan_bad.tcl,$(CASES_DIR)/floorplan_bad_make.log) || { tail -5 $(CASES_DIR)/floorplan_bad_make.log; exit 1; }
-	$(call expect_fail,floorplan,check-floorplan PLACED_DB=$(CASES_DIR)/floorplan_bad.odb)
-	$(call expect_fail,floorplan_missing,check-floorplan PLACED_DB=$(CASES_DIR)/missing.odb)
-	@IN_DB=$(SCAN_SWAP_DB) OUT_DB=$(CASES_DIR)/utilization_bad.odb \
-	  $(call layout,tests/cases/utilization_bad.tcl,$(CASES_DIR)/utilization_bad_make.log) || { tail -5 $(CASES_DIR)/utilization_bad_make.log; exit 1; }
-	$(call expect_fail,utilization,check-utilization SCAN_SWAP_DB=$(CASES_DIR)/utilization_bad.odb)
-	$(call expect_fail,utilization_missing,check-utilization SCAN_SWAP_DB=$(CASES_DIR)/missing.odb)
 	@IN_DB=$(SCAN_DB) NETLIST=$(CASES_DIR)/shift_good.v \
 	  $(call layout,scripts/db_netlist.tcl,$(CASES_DIR)/shift_good.log) || { tail -5 $(CASES_DIR)/shift_good.log; exit 1; }
 	@python3 tests/cases/scan_break.py $(CASES_DIR)/shift_good.v $(SCAN_CHAINS) $(CASES_DIR)/shift_bad.v
 	$(call expect_fail,scan_shift,check-scan-shift-netlist SCAN_NETLIST=$(CASES_DIR)/shift_bad.v SCAN_WORK=$(CASES_DIR)/shift)
-	$(call expect_fail,scan_shift_missing,check-scan-shift SCAN_CHAINS=$(CASES_DIR)/missing.json)
+	$(call expect_fail,scan_shift_missing,check-scan-shift-netlist SCAN_NETLIST=$(CASES_DIR)/shift_good.v \
+	  SCAN_CHAINS=$(CASES_DIR)/missing.json SCAN_WORK=$(CASES_DIR)/shift)
+
+selftest-xcheck:
+	$(call expect_fail,xcheck,check-xcheck XCHECK_PLUSARGS=+no_reset)
+	$(call expect_fail,xcheck_missing,check-xcheck-netlist XCHECK_DB=$(CASES_DIR)/missing.odb)
+
+selftest-ir-share:
+	$(call expect_fail,ir_share,check-ir-share SIGNOFF_REPORT=$(CURDIR)/tests/cases/ir_share_report.json WORKLOAD_VCD=)
+	$(call expect_fail,ir_share_missing,check-ir-share IR_DB=$(CASES_DIR)/missing.odb)
+
+selftest-tm2:
+	@mkdir -p $(CASES_DIR)
+	@$$PYTHON_EXE tests/cases/tm2_cases.py $(CASES_DIR)
+	@$(MAKE) --no-print-directory check-tm2 FINAL_GDS=$(CASES_DIR)/tm2_good.gds > $(CASES_DIR)/tm2_good.log 2>&1 \
+	  || { echo "FAIL selftest tm2_good: the good case failed"; tail -5 $(CASES_DIR)/tm2_good.log; exit 1; }
+	$(call expect_fail,tm2_gap,check-tm2 FINAL_GDS=$(CASES_DIR)/tm2_bad_gap.gds)
+	$(call expect_fail,tm2_slot,check-tm2 FINAL_GDS=$(CASES_DIR)/tm2_bad_slot.gds)
+	$(call expect_fail,tm2_missing,check-tm2 FINAL_GDS=$(CASES_DIR)/missing.gds)
+
+selftest-hold-area:
+	$(call make_case,tests/cases/hold_bad.tcl,$(HOLD_DB),$(CASES_DIR)/hold_bad.odb)
+	$(call expect_fail,hold_area,check-hold-area HOLD_DB=$(CASES_DIR)/hold_bad.odb)
+	$(call expect_fail,hold_area_missing,check-hold-area HOLD_DB=$(CASES_DIR)/missing.odb)
+
+selftest-utilization:
+	$(call make_case,tests/cases/utilization_bad.tcl,$(SCAN_SWAP_DB),$(CASES_DIR)/utilization_bad.odb)
+	$(call expect_fail,utilization,check-utilization SCAN_SWAP_DB=$(CASES_DIR)/utilization_bad.odb)
+	$(call expect_fail,utilization_missing,check-utilization SCAN_SWAP_DB=$(CASES_DIR)/missing.odb)
+
+selftest-floorplan:
+	$(call make_case,tests/cases/floorplan_bad.tcl,$(PLACED_DB),$(CASES_DIR)/floorplan_bad.odb)
+	$(call expect_fail,floorplan,check-floorplan PLACED_DB=$(CASES_DIR)/floorplan_bad.odb)
+	$(call expect_fail,floorplan_missing,check-floorplan PLACED_DB=$(CASES_DIR)/missing.odb)
+
+selftest-clock-slew:
+	$(call expect_fail,clock_slew,check-clock-slew CLOCK_SLEW_SDC=tests/cases/clock_slew_tight.sdc CHECK_MODES=func)
+	$(call expect_fail,clock_slew_missing,check-clock-slew CLOCK_SLEW_DB=$(CASES_DIR)/missing.odb)

@@ -31,7 +31,7 @@ set core [$block getCoreArea]
 set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 
-puts [format "utilization: %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2); %.0f um2 of repair buffers more give %.1f%%" \
+puts [format "core utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2); %.0f um2 of repair buffers more give %.1f%%" \
   $utilization $cell_area $macro_area $core_area $repair_area [expr {100.0 * ($cell_area + $macro_area + $repair_area) / $core_area}]]
 if {abs($utilization - $target) > $tolerance} {
   puts [format "FAIL utilization: %.1f%% is more than %.1f points from %.1f%%" $utilization $tolerance $target]

@@ -7,11 +7,11 @@ source [file join $root flow scan_util.tcl]
 
 set block [ord::get_db_block]
 set failures [expr {$utilization_failed ? 1 : 0}]
-proc report {ok message} {
+proc report {ok key message} {
   if {$ok} {
-    puts "pass $message"
+    puts "pass $key: $message"
   } else {
-    puts "FAIL $message"
+    puts "FAIL $key: $message"
     incr ::failures
   }
 }
@@ -22,14 +22,14 @@ proc um {value} {
 # Outline: square die, pads clear of the seal ring and bond pads, 35 um for the core ring
 set die [$block getDieArea]
 set core [$block getCoreArea]
-report [expr {[$die dx] == [$die dy]}] "die is square ([um [$die dx]] x [um [$die dy]] um)"
+report [expr {[$die dx] == [$die dy]}] outline "die is square ([um [$die dx]] x [um [$die dy]] um)"
 set pads {}
 foreach inst [$block getInsts] {
   if {[string match PAD* [[$inst getMaster] getType]] && [string match u_pad_* [$inst getName]]} {
     lappend pads $inst
   }
 }
-report [expr {[llength $pads] == 77}] "77 pads ([llength $pads])"
+report [expr {[llength $pads] == 77}] outline "77 pads ([llength $pads])"
 set outer_bad {}
 set inner_bad {}
 foreach pad $pads {
@@ -44,8 +44,8 @@ foreach pad $pads {
     lappend inner_bad [$pad getName]
   }
 }
-report [expr {[llength $outer_bad] == 0}] "pads leave 140 um for bond pads and seal ring ([llength $outer_bad] closer: [lrange $outer_bad 0 3])"
-report [expr {[llength $inner_bad] == 0}] "pads keep 35 um from the core ([llength $inner_bad] closer: [lrange $inner_bad 0 3])"
+report [expr {[llength $outer_bad] == 0}] outline "pads leave 140 um for bond pads and seal ring ([llength $outer_bad] closer: [lrange $outer_bad 0 3])"
+report [expr {[llength $inner_bad] == 0}] outline "pads keep 35 um from the core ([llength $inner_bad] closer: [lrange $inner_bad 0 3])"
 set overlaps 0
 foreach pad $pads {
   foreach other $pads {
@@ -56,7 +56,7 @@ foreach pad $pads {
     }
   }
 }
-report [expr {$overlaps == 0}] "pads do not overlap ([expr {$overlaps / 2}] pairs do)"
+report [expr {$overlaps == 0}] outline "pads do not overlap ([expr {$overlaps / 2}] pairs do)"
 
 # Pads by side
 set sides {
@@ -91,8 +91,8 @@ foreach pad $pads {
     lappend wrong "$name on $side"
   }
 }
-report [expr {[llength $wrong] == 0}] "pads on their sides ([llength $wrong] not: [lrange $wrong 0 3])"
-report [expr {$count eq {north 14 east 17 south 23 west 23}}] "pads per side ($count; 14, 17, 23 and 23 planned)"
+report [expr {[llength $wrong] == 0}] pad-sides "pads on their sides ([llength $wrong] not: [lrange $wrong 0 3])"
+report [expr {$count eq {north 14 east 17 south 23 west 23}}] pad-sides "pads per side ($count; 14, 17, 23 and 23 planned)"
 
 # Macros: R0 or MX, inside the core, clear of the west strip and of each other
 set macros {}
@@ -117,10 +117,10 @@ foreach macro $macros {
     lappend in_strip [scan_clean [$macro getName]]
   }
 }
-report [expr {[llength $macros] == 13}] "13 macros ([llength $macros])"
-report [expr {[llength $bad_orient] == 0}] "macros in R0 or MX ([join $bad_orient {, }])"
-report [expr {[llength $outside] == 0}] "macros inside the core with their halos ([join $outside {, }])"
-report [expr {[llength $in_strip] == 0}] "west strip of 200 um free of macros ([join $in_strip {, }])"
+report [expr {[llength $macros] == 13}] macros "13 macros ([llength $macros])"
+report [expr {[llength $bad_orient] == 0}] macros "macros in R0 or MX ([join $bad_orient {, }])"
+report [expr {[llength $outside] == 0}] macros "macros inside the core with their halos ([join $outside {, }])"
+report [expr {[llength $in_strip] == 0}] macros "west strip of 200 um free of macros ([join $in_strip {, }])"
 
 # Side by side 40 um apart, one above the other 20 um apart
 set close {}
@@ -138,7 +138,7 @@ foreach macro $macros {
     }
   }
 }
-report [expr {[llength $close] == 0}] "macros 40 um apart side by side and 20 um one above the other ([join [lrange $close 0 2] {; }])"
+report [expr {[llength $close] == 0}] macros "macros 40 um apart side by side and 20 um one above the other ([join [lrange $close 0 2] {; }])"
 
 # Standard cells outside the halos: 10 um on long edges, 20 um on short ones
 set intruders {}
@@ -159,7 +159,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-report [expr {[llength $intruders] == 0}] "no cell inside a macro halo ([llength $intruders] are: [lrange $intruders 0 2])"
+report [expr {[llength $intruders] == 0}] halos "no cell inside a macro halo ([llength $intruders] are: [lrange $intruders 0 2])"
 
 # Routing layers of the flow's settings and of any wires
 set settings {}
@@ -175,7 +175,7 @@ foreach file [glob -nocomplain [file join $root flow *.tcl]] {
 set allowed {Metal1 Metal2 Metal3 Metal4 Metal5}
 set bad_settings [lsearch -all -inline -not -regexp $settings {\s(Metal[1-5])-(Metal[1-5])$}]
 report [expr {[llength $settings] > 0 && [llength $bad_settings] == 0}] \
-  "signal routing on Metal1 to Metal5 in the flow ([join $settings {, }])"
+  routing-layers "signal routing on Metal1 to Metal5 in the flow ([join $settings {, }])"
 set wire_layers [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
@@ -189,7 +189,7 @@ foreach net [$block getNets] {
   }
 }
 set high [lsearch -all -inline -not -regexp [dict keys $wire_layers] {^(Metal[1-5]|Via[1-4]|Cont)$}]
-report [expr {[llength $high] == 0}] "signal wires on Metal1 to Metal5 only ([dict size $wire_layers] layers used[expr {[llength $high] ? ", also $high" : ""}])"
+report [expr {[llength $high] == 0}] routing-layers "signal wires on Metal1 to Metal5 only ([dict size $wire_layers] layers used[expr {[llength $high] ? ", also $high" : ""}])"
 
 # Scan chains, traced in the database from hb_data[i] to hb_data[8 + i]
 # Chain pins behind a net, through buffers, delay cells and inverter pairs
@@ -307,9 +307,9 @@ foreach inst [$block getInsts] {
 }
 set longest [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]
-report [expr {[llength $chain_faults] == 0}] "eight chains from hb_data\[7:0\] to hb_data\[15:8\] with lockup latches at each crossing ([join [lrange $chain_faults 0 3] {; }])"
-report [expr {$missed == 0}] "every scan register on a chain ($missed not)"
-report [expr {$shortest > 0 && ($longest - $shortest) <= 0.02 * $longest}] "chain lengths within 2% ($lengths)"
+report [expr {[llength $chain_faults] == 0}] chains "eight chains from hb_data\[7:0\] to hb_data\[15:8\] with lockup latches at each crossing ([join [lrange $chain_faults 0 3] {; }])"
+report [expr {$missed == 0}] chains "every scan register on a chain ($missed not)"
+report [expr {$shortest > 0 && ($longest - $shortest) <= 0.02 * $longest}] chains "chain lengths within 2% ($lengths)"
 
 puts "floorplan check: [expr {$failures ? "FAIL, $failures failed" : "PASS"}]"
 exit [expr {$failures ? 1 : 0}]

@@ -29,12 +29,12 @@ endmodule
 """
 
 
-def run(command, log):
+def run(command, log, key=""):
     with open(log, "w") as out:
         result = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT)
     if result.returncode != 0:
         print("".join(open(log).readlines()[-20:]).rstrip())
-        sys.exit(f"scan shift: FAIL, {os.path.basename(command[0])} ended with {result.returncode} (see {log})")
+        sys.exit(f"FAIL{' ' + key if key else ''}: {os.path.basename(command[0])} ended with {result.returncode} (see {log})")
 
 
 def cell_ports(netlist):
@@ -61,7 +61,7 @@ def models(netlist, work):
     """Cell models for the simulator, made from the kit's Liberty at run time."""
     stdcell = os.path.join(KIT, "sg13g2_stdcell", "lib", "sg13g2_stdcell_typ_1p20V_25C.lib")
     if not os.path.exists(stdcell):
-        sys.exit(f"scan shift: no cell library at {stdcell}")
+        sys.exit(f"FAIL: no cell library at {stdcell}")
     cells = os.path.join(work, "cells.v")
     run(["yosys", "-q", "-p", f"read_liberty -ignore_miss_func {stdcell}; write_verilog -noattr {cells}"],
         os.path.join(work, "cells.log"))
@@ -107,14 +107,15 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--vcd", help="also dump the shift's activity into this file")
     args = parser.parse_args()
 
     for path in (args.netlist, args.chains):
         if not os.path.exists(path):
-            sys.exit(f"scan shift: {path} is missing")
+            sys.exit(f"FAIL: {path} is missing")
     chains = json.load(open(args.chains))["chains"]
     if sorted(chain["index"] for chain in chains) != list(range(8)):
-        sys.exit(f"scan shift: {args.chains} does not describe chains 0 to 7")
+        sys.exit(f"FAIL scan-shift: {args.chains} does not describe chains 0 to 7")
     os.makedirs(args.work, exist_ok=True)
 
     cells = models(args.netlist, args.work)
@@ -122,18 +123,20 @@ def main():
     build = os.path.join(args.work, "obj")
     run(["verilator", "--binary", "--timing", "-j", "4", "--top-module", "scan_shift_tb",
          "-Wno-fatal", "-Wno-lint", "-Wno-style", "--x-initial", "unique", "--x-assign", "unique",
-         "--Mdir", build, "-o", "scan_shift", testbench, args.netlist, cells],
+         "--Mdir", build, "-o", "scan_shift"] + (["--trace"] if args.vcd else []) +
+        [testbench, args.netlist, cells],
         os.path.join(args.work, "build.log"))
 
     plusargs = [f"+length{chain['index']}={chain['length']}" for chain in chains]
     log = os.path.join(args.work, "run.log")
     run([os.path.join(build, "scan_shift"), "+verilator+rand+reset+2", f"+verilator+seed+{args.seed}",
-         f"+seed={args.seed}"] + plusargs, log)
+         f"+seed={args.seed}"] + plusargs + ([f"+vcd={os.path.abspath(args.vcd)}"] if args.vcd else []),
+        log, "scan-shift")
     text = open(log).read()
     print("\n".join(line for line in text.splitlines() if not line.startswith("- ")))
     if "scan shift:" not in text or "mismatch" in text:
-        sys.exit("scan shift: FAIL")
-    print("scan shift: PASS")
+        sys.exit("FAIL scan-shift: mismatches")
+    print("pass scan-shift: every chain shifts what it was given")
 
 
 if __name__ == "__main__":
