@@ -182,13 +182,18 @@ foreach net [$block getNets] {
     continue
   }
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      dict incr wire_layers [[$shape getTechLayer] getName]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  for {set op [$decoder next]} {$op != $::odb::dbWireDecoder_END_DECODE} {set op [$decoder next]} {
+    if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT]} {
+      dict incr wire_layers [[$decoder getLayer] getName]
     }
   }
 }
-set high [lsearch -all -inline -not -regexp [dict keys $wire_layers] {^(Metal[1-5]|Via[1-4]|Cont)$}]
+set high [lsearch -all -inline -not -regexp [dict keys $wire_layers] {^Metal[1-5]$}]
 report [expr {[llength $high] == 0}] routing-layers "signal wires on Metal1 to Metal5 only ([dict size $wire_layers] layers used[expr {[llength $high] ? ", also $high" : ""}])"
 
 # Scan chains, traced in the database from hb_data[i] to hb_data[8 + i]
