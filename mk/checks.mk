@@ -7,14 +7,15 @@
 CHECK_DIR ?= $(BUILD)/dft
 CASES_DIR ?= $(CHECK_DIR)/cases
 FLOW_DB_DIR ?= $(BUILD)/flow/db
-FINAL_DIR ?= $(BUILD)/flow/final
 SCAN_SWAP_DB ?= $(FLOW_DB_DIR)/4_scan_swap.odb
 PLACED_DB ?= $(FLOW_DB_DIR)/8_detail_place.odb
 SCAN_CHAINS ?= $(FLOW_DB_DIR)/chains.json
-FINAL_DB ?= $(FINAL_DIR)/andong_uhc.odb
-FINAL_GDS ?= $(FINAL_DIR)/andong_uhc.gds
-FINAL_SPEF ?= $(FINAL_DIR)/andong_uhc_$(1).spef
+ROUTED_DB ?= $(BUILD)/route/db/12_final.odb
+ROUTED_SPEF ?= $(BUILD)/route/db/12_final.spef
+CHECK_GDS ?= $(BUILD)/route/gds/andong_uhc.gds
 SIGNOFF_REPORT ?= $(BUILD)/signoff/andong_uhc/report.json
+# The flow extracts one set of parasitics; sign-off's own, one for each corner, can stand in
+CORNER_SPEF ?= $(ROUTED_SPEF)
 
 # Kit views by corner, read in place
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -53,8 +54,8 @@ define layout_check
 @$(3) $(call layout,$(1),$(CHECK_DIR)/$(2).log); $(call verdict,$(CHECK_DIR)/$(2).log)
 endef
 
-# Scan shift through every chain of a netlist, by default one written from the final database
-SCAN_DB ?= $(FINAL_DB)
+# Scan shift through every chain of a netlist, by default one written from the routed database
+SCAN_DB ?= $(ROUTED_DB)
 SCAN_NETLIST ?= $(CHECK_DIR)/shift/netlist.v
 SCAN_WORK ?= $(CHECK_DIR)/shift
 SCAN_SEED ?= 1
@@ -76,7 +77,7 @@ check-scan-shift-netlist:
 
 # Four-state run: no control output unknown after reset, on the RTL or on a netlist
 XCHECK ?= tools/xcheck.sh
-XCHECK_DB ?= $(FINAL_DB)
+XCHECK_DB ?= $(ROUTED_DB)
 XCHECK_PLUSARGS ?=
 
 check-xcheck:
@@ -96,8 +97,8 @@ check-xcheck-netlist:
 	  $(call verdict,$(CHECK_DIR)/xcheck/netlist.log)
 
 # Scan-shift power against the workload's, and the drop that sign-off measured
-IR_DB ?= $(FINAL_DB)
-IR_SPEF ?= $(call FINAL_SPEF,typ)
+IR_DB ?= $(ROUTED_DB)
+IR_SPEF ?= $(call CORNER_SPEF,typ)
 WORKLOAD_VCD ?=
 WORKLOAD_SCOPE ?= andong_uhc_tb/dut
 IR_DIR := $(CHECK_DIR)/ir
@@ -119,11 +120,11 @@ check-ir-share:
 # TopMetal2 spacing of wide lines on the final GDS
 check-tm2:
 	@mkdir -p $(CHECK_DIR)
-	@$$PYTHON_EXE scripts/tm2_spacing.py $(FINAL_GDS) --report $(CHECK_DIR)/tm2_spacing.lyrdb > $(CHECK_DIR)/tm2.log 2>&1; \
+	@$$PYTHON_EXE scripts/tm2_spacing.py $(CHECK_GDS) --report $(CHECK_DIR)/tm2_spacing.lyrdb > $(CHECK_DIR)/tm2.log 2>&1; \
 	  $(call verdict,$(CHECK_DIR)/tm2.log)
 
 # Hold buffers under 10% of the cell area, after hold repair
-HOLD_DB ?= $(FINAL_DB)
+HOLD_DB ?= $(ROUTED_DB)
 
 check-hold-area:
 	@$(call need,$(HOLD_DB))
@@ -140,7 +141,7 @@ check-floorplan:
 	$(call layout_check,scripts/floorplan_check.tcl,floorplan,IN_DB=$(PLACED_DB))
 
 # Slew at every clock tree pin, for each corner and mode, where the constraints limit it
-CLOCK_SLEW_DB ?= $(FINAL_DB)
+CLOCK_SLEW_DB ?= $(ROUTED_DB)
 CLOCK_SLEW_SDC ?= constraints/$(1).sdc
 
 check-clock-slew:
@@ -148,7 +149,7 @@ check-clock-slew:
 	@mkdir -p $(CHECK_DIR)/clock_slew
 	@failed=0; \
 	$(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),\
-	  IN_DB=$(CLOCK_SLEW_DB) LIBS="$(LIBS_$(corner))" SDC=$(call CLOCK_SLEW_SDC,$(mode)) SPEF=$(call FINAL_SPEF,$(corner)) \
+	  IN_DB=$(CLOCK_SLEW_DB) LIBS="$(LIBS_$(corner))" SDC=$(call CLOCK_SLEW_SDC,$(mode)) SPEF=$(call CORNER_SPEF,$(corner)) \
 	  CORNER=$(corner) MODE=$(mode) $(call layout,scripts/clock_slew.tcl,$(CHECK_DIR)/clock_slew/$(corner)_$(mode).log); \
 	  $(call verdict,$(CHECK_DIR)/clock_slew/$(corner)_$(mode).log) || failed=1;)) \
 	exit $$failed
@@ -202,11 +203,11 @@ selftest-ir-share:
 selftest-tm2:
 	@mkdir -p $(CASES_DIR)
 	@$$PYTHON_EXE tests/cases/tm2_cases.py $(CASES_DIR)
-	@$(MAKE) --no-print-directory check-tm2 FINAL_GDS=$(CASES_DIR)/tm2_good.gds > $(CASES_DIR)/tm2_good.log 2>&1 \
+	@$(MAKE) --no-print-directory check-tm2 CHECK_GDS=$(CASES_DIR)/tm2_good.gds > $(CASES_DIR)/tm2_good.log 2>&1 \
 	  || { echo "FAIL selftest tm2_good: the good case failed"; tail -5 $(CASES_DIR)/tm2_good.log; exit 1; }
-	$(call expect_fail,tm2_gap,check-tm2 FINAL_GDS=$(CASES_DIR)/tm2_bad_gap.gds)
-	$(call expect_fail,tm2_slot,check-tm2 FINAL_GDS=$(CASES_DIR)/tm2_bad_slot.gds)
-	$(call expect_fail,tm2_missing,check-tm2 FINAL_GDS=$(CASES_DIR)/missing.gds)
+	$(call expect_fail,tm2_gap,check-tm2 CHECK_GDS=$(CASES_DIR)/tm2_bad_gap.gds)
+	$(call expect_fail,tm2_slot,check-tm2 CHECK_GDS=$(CASES_DIR)/tm2_bad_slot.gds)
+	$(call expect_fail,tm2_missing,check-tm2 CHECK_GDS=$(CASES_DIR)/missing.gds)
 
 selftest-hold-area:
 	$(call make_case,tests/cases/hold_bad.tcl,$(HOLD_DB),$(CASES_DIR)/hold_bad.odb)
