@@ -49,6 +49,28 @@ def cell_ports(netlist):
     return ports
 
 
+def unique_names(netlist, work):
+    """A copy of the netlist in which no instance shares its name with a net, which the
+    simulator refuses (the layout tool's buffer insertion can name both alike)."""
+    text = open(netlist).read()
+    nets = set(re.findall(r"^\s*wire\s+(?:\[[^\]]*\]\s*)?(\\\S+|\w+)\s*;", text, re.M))
+    clashes = set()
+
+    def rename(match):
+        if match.group(2) in nets:
+            clashes.add(match.group(2))
+            return f"{match.group(1)}{match.group(2)}_cell{match.group(3)}"
+        return match.group(0)
+
+    text = re.sub(r"^(\s*\w+\s+)(\\\S+|\w+)(\s*\()", rename, text, flags=re.M)
+    if not clashes:
+        return netlist
+    print(f"note: {len(clashes)} instances share a name with a net, such as {sorted(clashes)[0]}; renamed here")
+    path = os.path.join(work, "netlist_unique.v")
+    open(path, "w").write(text)
+    return path
+
+
 def pad_kind(kind):
     return next((pad for pad in PAD_MODELS if kind.startswith("sg13g2_" + pad)), None)
 
@@ -118,13 +140,14 @@ def main():
         sys.exit(f"FAIL scan-shift: {args.chains} does not describe chains 0 to 7")
     os.makedirs(args.work, exist_ok=True)
 
-    cells = models(args.netlist, args.work)
+    netlist = unique_names(args.netlist, args.work)
+    cells = models(netlist, args.work)
     testbench = os.path.join(ROOT, "tb", "scan_shift_tb.sv")
     build = os.path.join(args.work, "obj")
     run(["verilator", "--binary", "--timing", "-j", "4", "--top-module", "scan_shift_tb",
          "-Wno-fatal", "-Wno-lint", "-Wno-style", "--x-initial", "unique", "--x-assign", "unique",
          "--Mdir", build, "-o", "scan_shift"] + (["--trace"] if args.vcd else []) +
-        [testbench, args.netlist, cells],
+        [testbench, netlist, cells],
         os.path.join(args.work, "build.log"))
 
     plusargs = [f"+length{chain['index']}={chain['length']}" for chain in chains]
