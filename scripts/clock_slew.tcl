@@ -28,8 +28,8 @@ if {![file exists $::env(SPEF)]} {
 }
 read_spef $::env(SPEF)
 
-# Pins of a clock tree, from its source through buffers, inverters, gates,
-# muxes and pads to the clock pins of registers and macros
+# Pins of a clock tree, from the clock pad's output through buffers,
+# inverters, gates and muxes to the clock pins of registers and macros
 proc tree_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -38,8 +38,11 @@ proc tree_pins {net} {
     }
     set ::seen($iterm) 1
     set inst [$iterm getInst]
+    if {[[$inst getMaster] getType] eq "COVER"} {
+      continue
+    }
     set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
-    if {[get_property $pin is_register_clock]} {
+    if {[get_property $pin is_register_clock] || [[$inst getMaster] isBlock]} {
       lappend pins $pin
       continue
     }
@@ -47,9 +50,12 @@ proc tree_pins {net} {
     if {[$master findMTerm CLK] ne "NULL" && [[$iterm getMTerm] getName] ne "CLK"} {
       continue
     }
-    lappend pins $pin
+    # The pad's own pin takes the board's edge, which the constraints set
+    if {![string match PAD* [$master getType]]} {
+      lappend pins $pin
+    }
     foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+      if {[$output isOutputSignal] && [$output getIoType] ne "INOUT" && [$output getNet] ne "NULL"} {
         lappend pins [sta::find_pin "[$inst getName]/[[$output getMTerm] getName]"]
         lappend pins {*}[tree_pins [$output getNet]]
       }
@@ -77,6 +83,7 @@ foreach limit $limits {
     set worst 0.0
     set worst_pin ""
     set over 0
+    set overs {}
     foreach pin $pins {
       set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
       if {$slew > $worst} {
@@ -85,6 +92,7 @@ foreach limit $limits {
       }
       if {$slew > $value} {
         incr over
+        lappend overs [list [get_full_name $pin] $slew]
       }
     }
     if {[llength $pins] == 0} {
@@ -93,6 +101,9 @@ foreach limit $limits {
     } elseif {$over > 0} {
       puts [format "FAIL clock-slew: %s %s: %d of %d pins over %.3f ns, worst %.3f ns at %s" \
         $label $clock $over [llength $pins] $value $worst $worst_pin]
+      foreach item [lrange [lsort -real -decreasing -index 1 $overs] 0 4] {
+        puts [format "  %.3f ns at %s" [lindex $item 1] [lindex $item 0]]
+      }
       incr failures
     } else {
       puts [format "pass clock-slew: %s %s: %d pins, worst %.3f ns at %s, limit %.3f ns" \

@@ -12,7 +12,7 @@ import re
 import sys
 
 SHOWN = re.compile(r"^(pass|FAIL|N/A|note|open|Error)\b|^(core utilization|hold buffers|TM2\.bR|ir share|"
-                   r"scan shift|xcheck|chain \d+|  [\d.]+ um apart)")
+                   r"scan shift|xcheck|chain \d+|  [\d.]+ um apart|  [\d.]+ ns at)")
 PENDING = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "signoff", "pending")
 
 
