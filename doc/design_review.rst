@@ -78,8 +78,9 @@ in the repository, and one marked "not run yet" exists but has not been run.
      - The periodic walk looks each QH address up in the slot tags first. A resident slot is
        marked for the next microframe instead of refilled, and its pick waits for the current
        microframe's write-back.
-     - Murphi pipeline model and its REFILL_ON_HIT variant (``make model``), and schedule scenarios
-       7 and 8 in testbench run ``periodic`` (not built yet).
+     - Murphi pipeline model and its REFILL_ON_HIT variant (``make model``), and testbench run
+       ``periodic`` (schedule scenarios 7 and 8, with toggle, C_ERR and overlay checked against the
+       model).
    * - DR-08
      - A start-split is checked against microframe N in N's last cycle and debited one cycle
        later against N+1's table, which wraps or over-commits the translator.
@@ -89,8 +90,8 @@ in the repository, and one marked "not run yet" exists but has not been run.
        Unstarted entries of the old microframe are credited back at the boundary, and periodic
        entries go ahead of asynchronous ones.
      - Murphi pipeline model with boundaries at any cycle and its NO_BUDGET_BYPASS and
-       RELATIVE_TABLE variants (``make model``), and schedule scenarios 5 and 6 in testbench run
-       ``periodic`` (not built yet).
+       RELATIVE_TABLE variants (``make model``), and testbench run ``periodic`` (schedule scenario
+       5). Scenario 6, a pick in the last cycles of a microframe, is not built yet.
    * - DR-09
      - A PHY reset in mid-packet resets only the ULPI side of the TX FIFO. Its Gray pointer jumps
        by four bits, stale words go out with a good CRC, and the RX FIFO reads an occupancy of
@@ -136,7 +137,8 @@ in the repository, and one marked "not run yet" exists but has not been run.
      - A write to that frame-list entry or a snoop hit in the set drops the set, and the walker
        walks it again. HCCPARAMS advertises an isochronous scheduling threshold of two
        microframes, which covers the prefetch.
-     - Schedule scenario 12 in testbench run ``periodic`` (not built yet).
+     - Testbench run ``periodic`` (schedule scenario 12, a frame-list write and a link write inside
+       the prefetch window).
    * - DR-14
      - HCRESET leaves the operational registers alone, so USBINTR, the list addresses and
        CONFIGFLAG survive it.
@@ -149,13 +151,15 @@ in the repository, and one marked "not run yet" exists but has not been run.
      - minor
      - The plan uses the kit's wording: 5 um wherever at least one line is wider than 5 um and
        they run side by side for over 50 um.
-     - Own TM2.bR script on the final GDS, seen to fail once on a bad input (not built yet).
+     - Own TopMetal2 spacing check on the final GDS (``make check-tm2``), seen to fail on bad inputs
+       by ``make checks-selftest``.
    * - DR-16
      - SRAM data and mask pins need about 1 ns of hold at the slow corner. Fixing 1,590 pins with
        delay cells costs about 5% of cell area.
      - minor
      - The SRAM clock pins are planned to arrive about 0.5 ns ahead of their registers.
-     - Hold-buffer area script after the clock tree, under 10% (not built yet).
+     - Hold-buffer area check after the clock tree (``make check-hold-area``), under 10%, seen to
+       fail on a bad input by ``make checks-selftest``.
    * - DR-17
      - TDO launched on the falling edge of TCK and sampled on the next rising edge has 2.5 ns at a
        45% budget, less than the output pad's own delay.
