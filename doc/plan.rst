@@ -538,16 +538,16 @@ The core supply is 1.2 V (1.08 V at the slow corner) and the pad supply 3.3 V. F
 VSS core pads feed a core ring on TopMetal1 and TopMetal2. TopMetal1 straps run north to south
 and TopMetal2 straps east to west across the core, Metal1 rails follow the rows, and Metal5
 straps cross the SRAMs to reach their Metal4 supply pins (VDD, VDDARRAY and VSS). Signals route on
-Metal1 to Metal5. Wherever two TopMetal2 lines run side by side for more than 50 um and at least
-one of them is wider than 5 um, they are kept 5 um apart, in straps and in the ring (the kit's
-rule TM2.bR). We check that rule with our own script on the final GDS.
+Metal1 to Metal5. Wherever two TopMetal2 lines run side by side for more than 50 um and at least one
+of them is wider than 5 um, they are kept 5 um apart, in straps and in the ring (the kit's rule
+TM2.bR). We check that rule with our own script on the final GDS (``make check-tm2``).
 
 Static IR drop must stay within 2% per rail at 1.25 times the higher of two loads: the sustained
 bulk-streaming workload and scan shift. The chip is one level, so the whole 2% belongs to its
 grid. Since drop scales with current, 2% at 1.25 times the load is 2 / 1.25 = 1.6% at the load
 itself, and sign-off holds the workload's drop to 1.6% (19 mV on 1.2 V). Scan-shift power is
-compared with the workload's from the same activity flow. If shift draws more, the 1.6% is scaled
-down by the ratio of the two.
+compared with the workload's from the same activity flow (``make check-ir-share``). If shift
+draws more, the 1.6% is scaled down by the ratio of the two.
 
 Floorplan
 =========
@@ -738,4 +738,5 @@ Hold buffers
 Hold buffers must stay under 10% of the cell area, about 65,000 um2 at 0.65 mm2. The SRAM inputs
 are the largest share. About 1,590 data, mask and address pins at one delay cell (16.3 um2) each
 take about 26,000 um2, 4%, once the SRAM clocks run early. The rest covers the ten ULPI inputs
-and hold in scan shift. The figure is measured after the clock tree and after routing.
+and hold in scan shift. The figure is measured after the clock tree and after routing
+(``make check-hold-area``).
