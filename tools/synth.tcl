@@ -3,9 +3,11 @@
 set out_dir [lindex $argv 0]
 file mkdir $out_dir
 
-# RTL in the order of design.json, else the package first
+# RTL as make lists it, else in the order of design.json, else the package first
 set rtl_files {}
-if {[file exists design.json]} {
+if {[info exists ::env(RTL_FILES)]} {
+  set rtl_files $::env(RTL_FILES)
+} elseif {[file exists design.json]} {
   set text [read [open design.json]]
   if {[regexp {"files"\s*:\s*\[([^\]]*)\]} $text -> listed]} {
     set rtl_files [regexp -all -inline {[^",\s]+} $listed]
