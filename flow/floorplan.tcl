@@ -13,12 +13,12 @@ read_sdc constraints/func.sdc
 
 # Die and core
 # A side of the die is the core plus 35 um to the pads, 180 um of pad, a 70 um bond pad and
-# 70 um of seal ring, on both ends: 1870 + 2 * 355 = 2580 um.
+# 70 um of seal ring, on both ends: 1870 + 2 * 355 = 2580 um for the planned core.
 set seal_ring 70
 set bond_pad 70
 set pad_depth 180
 set pad_gap 35
-set core_side 1870
+set core_side $::env(CORE_SIDE)
 set margin [expr {$seal_ring + $bond_pad + $pad_depth + $pad_gap}]
 set die_side [expr {$core_side + 2 * $margin}]
 initialize_floorplan -site CoreSite \

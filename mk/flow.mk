@@ -24,8 +24,12 @@ IO_LIB_SLOW := $(KIT_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 SRAM_LIBS_SLOW := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
 export KIT_DIR TECH_LEF STD_LEF IO_LEF BONDPAD_LEF SRAM_LEFS STD_LIB_SLOW IO_LIB_SLOW SRAM_LIBS_SLOW
 
+# Side of the square core in um, from 52% utilization in the plan
+export CORE_SIDE ?= 1870
+
 # RTL in the order of design.json, else the package first
-RTL_FILES := $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),rtl/uhc_pkg.sv $(filter-out rtl/uhc_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),rtl/uhc_pkg.sv $(filter-out rtl/uhc_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+export RTL_FILES
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
 export SYNTH_SDC := constraints/func.sdc
 MODES := func shift capture mbist
@@ -46,7 +50,7 @@ define inputs_sum
 @if cmp -s $(SUMS)/$(1).new $(SUMS)/$(1); then rm $(SUMS)/$(1).new; \
   else mv $(SUMS)/$(1).new $(SUMS)/$(1); echo "$(1): inputs changed"; fi
 endef
-SETTINGS = $(TOOL_VERSIONS) $(SYNTH_EFFORT) $(TECH_LEF) $(STD_LIB_SLOW) $(SRAM_LIBS_SLOW)
+SETTINGS = $(TOOL_VERSIONS) $(SYNTH_EFFORT) $(CORE_SIDE) $(TECH_LEF) $(STD_LIB_SLOW) $(SRAM_LIBS_SLOW)
 
 # Synthesis
 $(SUMS)/synth: FORCE
