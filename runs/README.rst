@@ -58,3 +58,21 @@ from the DEF by OpenROAD's ``save_image`` (``flow/picture.tcl``) and congestion 
      - n/a
      - n/a
      - n/a
+   * - `05 <05_full_placement.rst>`_
+     - whole RTL, 13 SRAMs, 50,774 cells, core 1,870 um
+     - detailed placement
+     - -3.546
+     - -6.984
+     - -0.666
+     - 22,670
+     - n/a
+     - 65.5%
+   * - `05 <05_full_placement.rst>`_
+     - the same, core 2,050 um
+     - detailed placement
+     - -3.854
+     - -3.854
+     - -0.656
+     - 16,740
+     - n/a
+     - 54.6%
