@@ -601,6 +601,12 @@ bond pad outside the pad and 70 um of seal ring, 355 um in all. The die is there
 1,870 + 2 x 355 = 2,580 um square. The outline is derived again from the synthesized cell area at
 RTL freeze and reported then.
 
+The first synthesis of the whole design gave about 1.0 mm2 of standard cells with scan flops,
+which puts the 1,870 um core at 65.5% after placement. The same rule then asks for
+(1.0 + 1.174) / 0.52 = 4.18 mm2, a core of about 2,045 um and a die of about 2,755 um. The core
+side is a setting of the floorplan script, so the outline trials rebuild from the same scripts,
+and the extra width goes into the gap between the bank columns.
+
 Pad rows
 --------
 
