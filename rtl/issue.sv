@@ -601,15 +601,17 @@ module issue #(
 
   assign perf_hit_latency = latency_seen;
 
-  hit_to_queue: assert property (@(posedge clk) disable iff (!rst_n)
-    enqueue |-> stage4.age <= 3'd4);
-
   logic drop_any;
 
   assign drop_any = boundary || rewalk || !cmd_run;
 
+  // Every enqueued pick took at most five cycles, and every pick that was not dropped is in the
+  // debit stage exactly four cycles after it was made
+  hit_to_queue: assert property (@(posedge clk) disable iff (!rst_n)
+    !enqueue || stage4.age <= 3'd4);
+
   pick_reaches_stage4: assert property (@(posedge clk) disable iff (!rst_n)
-    $past(pick_valid && !drop_any, 4) && !$past(drop_any, 3) && !$past(drop_any, 2) && !$past(drop_any, 1)
-    |-> stage4.valid && stage4.slot == $past(pick_slot, 4));
+    !($past(pick_valid && !drop_any, 4) && !$past(drop_any, 3) && !$past(drop_any, 2) && !$past(drop_any, 1))
+    || (stage4.valid && stage4.slot == $past(pick_slot, 4)));
 
 endmodule

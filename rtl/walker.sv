@@ -155,8 +155,8 @@ module walker #(
   logic [31:0] fl_wdata_q;
   logic [31:0] fl_wmask_q;
   logic [31:0] fl_rdata;
-  logic [1:0]  fl_host_read;
-  logic [1:0]  fl_walker_read;
+  logic [2:0]  fl_host_read;
+  logic [2:0]  fl_walker_read;
   logic        fl_walker_want;
   logic [10:0] walk_frame;
   logic [2:0]  walk_uframe;
@@ -180,12 +180,12 @@ module walker #(
       fl_addr_q <= fl_req_valid ? fl_req_addr : walk_frame[10:3];
       fl_wdata_q <= fl_req_wdata;
       fl_wmask_q <= {{8{fl_req_wstrb[3]}}, {8{fl_req_wstrb[2]}}, {8{fl_req_wstrb[1]}}, {8{fl_req_wstrb[0]}}};
-      fl_host_read <= {fl_host_read[0], fl_req_valid && !fl_req_write};
-      fl_walker_read <= {fl_walker_read[0], !fl_req_valid && fl_walker_want};
+      fl_host_read <= {fl_host_read[1:0], fl_req_valid && !fl_req_write};
+      fl_walker_read <= {fl_walker_read[1:0], !fl_req_valid && fl_walker_want};
     end
   end
 
-  assign fl_rsp_valid = fl_host_read[1];
+  assign fl_rsp_valid = fl_host_read[2];
   assign fl_rsp_rdata = fl_rdata;
 
   sram_1p_256x32 u_frame_list (
@@ -491,7 +491,8 @@ module walker #(
 
   assign retire_writing = ctx_busy[retire_ctx] && ctx_decided[retire_ctx] && ctx_action[retire_ctx] == ACT_FILL
                           && (ctx_done_reading[retire_ctx] || ctx_written[retire_ctx] == 3'd0);
-  assign retire_active = ctx_t[retire_ctx][7] && !ctx_t[retire_ctx][6];
+  assign retire_active = (ctx_kind[retire_ctx] == KIND_ITD) ? ctx_t[retire_ctx][31]
+                         : (ctx_t[retire_ctx][7] && !ctx_t[retire_ctx][6]);
   assign retire_missing = (ctx_kind[retire_ctx][1] || !retire_active) ? 2'b00
                           : pages_missing(ctx_t[retire_ctx], ctx_e[retire_ctx][21:11]);
   assign retire_needs_page = retire_missing != 2'b00;
@@ -999,7 +1000,7 @@ module walker #(
   end
 
   assign fl_walker_want = entry_pending;
-  assign fl_response = fl_walker_read[1];
+  assign fl_response = fl_walker_read[2];
 
   logic link_arrived;
   logic [31:0] link_word;
