@@ -12,9 +12,11 @@
     "rtl/hbu_pins.sv",
     "rtl/hbu_regs.sv",
     "rtl/hbu_timer.sv",
+    "rtl/issue.sv",
     "rtl/mbist.sv",
     "rtl/pdma.sv",
     "rtl/port_ctrl.sv",
+    "rtl/qcache.sv",
     "rtl/reset_ctrl.sv",
     "rtl/sram_1p_256x32.sv",
     "rtl/sram_1p_256x64.sv",
@@ -27,7 +29,9 @@
     "rtl/ulpi_crc5.sv",
     "rtl/ulpi_fifo.sv",
     "rtl/ulpi_link.sv",
-    "rtl/ulpi_sequencer.sv"
+    "rtl/ulpi_sequencer.sv",
+    "rtl/walker.sv",
+    "rtl/wback.sv"
   ],
   "inc": [],
   "clocks": [

@@ -1,6 +1,6 @@
 // Andong-UHC core: every unit and the wiring between them
 module uhc_core #(
-  parameter int unsigned QH_SLOTS = 32
+  parameter int unsigned QH_SLOTS = 24
 ) (
   input  logic        core_clk,
   input  logic        ulpi_clk,
