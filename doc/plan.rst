@@ -153,8 +153,9 @@ leave out.
 ``QH_SLOTS`` is a parameter of ``uhc_core`` between 24 and 36. The walker packs what the issue
 and write-back units need of an element into four 64-bit words, two rows in each cache SRAM, so
 the SRAMs hold far more slots than the range allows, and the slot count is set by the tags and
-state kept in flops. It is planned at 32 and set after the first synthesis to come nearest
-31,000 cells. The number of periodic queue heads served per microframe follows from it.
+state kept in flops. It was planned at 32 and is set to 24, the count nearest 31,000 cells after
+the first synthesis. Each slot costs about 280 logic cells, so even 24 slots give about 44,900.
+The number of periodic queue heads served per microframe follows from the slot count.
 
 Microframe timer
 ----------------
