@@ -26,3 +26,36 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 [[corner]]
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# Modes, each with its own constraints
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mbist.sdc"]
+
+# Board loads above the output pads' Liberty limits, inside their tables
+[[timing.macro_pin]]
+name = ["u_pad_ulpi_data_*/pad", "u_pad_ulpi_stp/pad", "u_pad_hb_data_*/pad", "u_pad_hb_ready/pad", "u_pad_hb_irq_n/pad", "u_pad_phy_rst_n/pad", "u_pad_port_pwr/pad", "u_pad_tdo/pad"]
+reason = "planned board loads of 5 pF (ULPI) and 10 pF (all other outputs) exceed the pads' Liberty capacitance limit but lie inside their delay tables"
+
+[[allow]]
+what = "latch"
+names = ["*scan_lockup*"]
+reason = "lockup latches where a scan chain crosses between clock domains"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = []
+stage = "layout"
+reason = "scan flops, chains, lockup latches and the scan-out multiplexers are added after synthesis by the layout flow"
