@@ -171,25 +171,37 @@ are in `TAP register map <tap.rst>`_.
 Hand-off views
 ==============
 
+``make views`` builds every view below into ``build/views/`` from the routed, sealed and filled
+layout. The chain description is written by the scan stitching in ``make place``.
+
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 20 36 44
 
    * - view
+     - file
      - contents
    * - GDS
-     - the sealed and filled layout of ``andong_uhc``
+     - ``andong_uhc.gds``
+     - the sealed and filled layout (``make gds`` builds it alone)
    * - LEF
+     - ``andong_uhc.lef``
      - the abstract of the die with its pads and bond pads
    * - Liberty
+     - ``andong_uhc_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - timing of the chip at its pins, one file per corner
    * - netlist
+     - ``andong_uhc.v``
      - the routed Verilog netlist with scan chains and pads
    * - SPEF
-     - parasitics of the routed layout, one file per corner
+     - ``andong_uhc.spef``
+     - parasitics of the routed layout
    * - SDC
-     - the constraints of each mode: func, shift, capture and mbist
+     - ``andong_uhc_func.sdc``, ``_shift.sdc``, ``_capture.sdc``, ``_mbist.sdc``
+     - the constraints of each mode
    * - chain description
-     - the scan chains, their pins and their cells in shift order
+     - ``build/flow/db/chains.json``
+     - the eight chains, their scan pins and their cells in shift order
    * - TAP register map
      - `TAP register map <tap.rst>`_
+     - instructions, IDCODE and the memory BIST register
