@@ -9,7 +9,7 @@
 const
   FULL: 3;
   DEBIT: 2;
-  PQ_DEPTH: 2;
+  PQ_DEPTH: 1;
   WBUF_DEPTH: 2;
 
   -- checked variants (0 is the design)
@@ -212,8 +212,10 @@ begin
         queued[cur] := queued[cur] - 1;
         started[cur] := started[cur] + 1;
       endif;
-      for i: 0..PQ_DEPTH-2 do
-        pq[cur][i] := pq[cur][i+1];
+      for i: 0..PQ_DEPTH-1 do
+        if i + 1 < PQ_DEPTH then
+          pq[cur][i] := pq[cur][i+1];
+        endif;
       end;
       undefine pq[cur][PQ_DEPTH-1];
       pq_count[cur] := pq_count[cur] - 1;

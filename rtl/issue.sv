@@ -114,10 +114,12 @@ module issue #(
   stage_t       stage3;
   debit_stage_t stage4;
 
-  // Queues: two entries for each periodic parity, one asynchronous
+  // Queues: one periodic queue for each parity, one asynchronous entry
 
-  txn_t                 periodic_entry [2][2];
-  logic [SLOT_BITS-1:0] periodic_entry_slot [2][2];
+  localparam int unsigned PERIODIC_DEPTH = 1;
+
+  txn_t                 periodic_entry [2][PERIODIC_DEPTH];
+  logic [SLOT_BITS-1:0] periodic_entry_slot [2][PERIODIC_DEPTH];
   logic [1:0]           periodic_count [2];
   txn_t                 async_entry;
   logic [SLOT_BITS-1:0] async_entry_slot;
@@ -146,8 +148,8 @@ module issue #(
     if (stage4.valid && !stage4.periodic) async_pending = async_pending + 3'd1;
   end
 
-  assign room_current = periodic_pending[table_q] < 3'd2;
-  assign room_next = periodic_pending[next_table] < 3'd2;
+  assign room_current = periodic_pending[table_q] < 3'(PERIODIC_DEPTH);
+  assign room_next = periodic_pending[next_table] < 3'(PERIODIC_DEPTH);
   assign room_async = async_pending == 3'd0;
 
   // Picker: current periodic, next periodic, then asynchronous round robin
@@ -485,7 +487,7 @@ module issue #(
     if (!rst_n) begin
       for (int p = 0; p < 2; p++) begin
         periodic_count[p] <= '0;
-        for (int e = 0; e < 2; e++) begin
+        for (int e = 0; e < PERIODIC_DEPTH; e++) begin
           periodic_entry[p][e] <= '0;
           periodic_entry_slot[p][e] <= '0;
         end
@@ -498,13 +500,19 @@ module issue #(
         logic [1:0] count;
         count = periodic_count[p];
         if (take && take_periodic && table_q == 1'(p)) begin
-          periodic_entry[p][0] <= periodic_entry[p][1];
-          periodic_entry_slot[p][0] <= periodic_entry_slot[p][1];
+          for (int e = 0; e + 1 < PERIODIC_DEPTH; e++) begin
+            periodic_entry[p][e] <= periodic_entry[p][e + 1];
+            periodic_entry_slot[p][e] <= periodic_entry_slot[p][e + 1];
+          end
           count = count - 2'd1;
         end
         if (enqueue && stage4.periodic && stage4.parity == 1'(p)) begin
-          periodic_entry[p][count[0]] <= stage4.txn;
-          periodic_entry_slot[p][count[0]] <= stage4.slot;
+          for (int e = 0; e < PERIODIC_DEPTH; e++) begin
+            if (count == 2'(e)) begin
+              periodic_entry[p][e] <= stage4.txn;
+              periodic_entry_slot[p][e] <= stage4.slot;
+            end
+          end
           count = count + 2'd1;
         end
         if (dropped(1'b1, 1'b1, 1'(p))) begin
@@ -531,7 +539,7 @@ module issue #(
     queue_release = '0;
     for (int p = 0; p < 2; p++) begin
       if (dropped(1'b1, 1'b1, 1'(p))) begin
-        for (int e = 0; e < 2; e++) begin
+        for (int e = 0; e < PERIODIC_DEPTH; e++) begin
           if (2'(e) < periodic_count[p] && !(take && take_periodic && table_q == 1'(p) && e == 0)) begin
             queue_release[periodic_entry_slot[p][e]] = 1'b1;
           end

@@ -42,8 +42,6 @@ module qcache #(
   input  logic                fill_mark_start,
   input  logic                fill_mark_complete,
   input  logic                fill_table,
-  input  logic                fill_next_valid,
-  input  logic [8:0]          fill_next_tag,
   input  logic                mark_valid,
   input  logic [5:0]          mark_slot,
   input  logic [8:0]          mark_tag,
@@ -94,8 +92,6 @@ module qcache #(
   input  logic                done_free,
   input  logic                done_ready,
   input  logic                done_complete,
-  input  logic                done_next_valid,
-  input  logic [8:0]          done_next_tag,
 
   // Memory BIST
   input  uhc_pkg::mbist_bus_t bist,
@@ -122,38 +118,28 @@ module qcache #(
   logic       complete [QH_SLOTS];
   logic [1:0] marked_start [QH_SLOTS];
   logic [1:0] marked_complete [QH_SLOTS];
-  logic       next_valid [QH_SLOTS];
-  logic [8:0] next_tag [QH_SLOTS];
 
   // Snoop, compared one cycle after the write was accepted
 
   logic       snoop_q;
   logic [8:0] snoop_block;
-  logic [8:0] snoop_block_below;
-  logic       snoop_low_half;
   logic [QH_SLOTS-1:0] snoop_hit;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       snoop_q <= 1'b0;
       snoop_block <= '0;
-      snoop_block_below <= '0;
-      snoop_low_half <= 1'b0;
     end else begin
       snoop_q <= snoop_valid;
       snoop_block <= snoop_addr[10:2];
-      snoop_block_below <= snoop_addr[10:2] - 9'd1;
-      snoop_low_half <= !snoop_addr[1];
     end
   end
 
-  // A QH covers its own 32-byte block and the first half of the next one, an iTD both blocks
+  // A slot is snooped on the first 32-byte block of its element, which holds every word that
+  // software may change while the element is cached
   always_comb begin
     for (int s = 0; s < QH_SLOTS; s++) begin
-      snoop_hit[s] = snoop_q && state[s] != FREE
-                     && (tag[s] == snoop_block
-                         || (tag[s] == snoop_block_below && (snoop_low_half || kind[s] == KIND_ITD))
-                         || (next_valid[s] && next_tag[s] == snoop_block));
+      snoop_hit[s] = snoop_q && state[s] != FREE && tag[s] == snoop_block;
     end
   end
 
@@ -249,8 +235,6 @@ module qcache #(
         complete[s] <= 1'b0;
         marked_start[s] <= '0;
         marked_complete[s] <= '0;
-        next_valid[s] <= 1'b0;
-        next_tag[s] <= '0;
       end
     end else begin
       for (int s = 0; s < QH_SLOTS; s++) begin
@@ -263,7 +247,6 @@ module qcache #(
           ready[s] <= 1'b0;
           marked_start[s] <= '0;
           marked_complete[s] <= '0;
-          next_valid[s] <= 1'b0;
         end
         if (fill_abort && fill_slot == 6'(s)) begin
           state[s] <= FREE;
@@ -278,8 +261,6 @@ module qcache #(
             ready[s] <= fill_ready;
             split[s] <= fill_split;
             complete[s] <= fill_complete;
-            next_valid[s] <= fill_next_valid;
-            next_tag[s] <= fill_next_tag;
             marked_start[s][fill_table] <= fill_mark_start;
             marked_complete[s][fill_table] <= fill_mark_complete;
           end
@@ -317,8 +298,6 @@ module qcache #(
           end
           ready[s] <= done_ready;
           complete[s] <= done_complete;
-          next_valid[s] <= done_next_valid;
-          next_tag[s] <= done_next_tag;
         end
 
         // Snoop: an idle slot goes at once, a busy or filling one keeps its tag
@@ -369,6 +348,10 @@ module qcache #(
   } buffer_entry_t;
 
   buffer_entry_t buffer [2][2];
+
+  logic        read1_valid;
+  logic        read1_wb;
+  logic [7:0]  read1_row;
 
   logic       read_issue;
   logic       read_wb;
@@ -422,7 +405,7 @@ module qcache #(
 
   always_comb begin
     for (int m = 0; m < 2; m++) begin
-      drain[m] = !read_issue && !read_wb && (buffer[m][0].valid || buffer[m][1].valid);
+      drain[m] = !read_issue && !read_wb && !read1_valid && (buffer[m][0].valid || buffer[m][1].valid);
       drain_entry[m] = buffer[m][0].valid ? 2'b01 : 2'b10;
       wb_to[m] = wb_write_valid && wb_write_sram == 1'(m);
       walker_to[m] = walker_write_valid && walker_write_sram == 1'(m);
@@ -500,17 +483,16 @@ module qcache #(
     end
   end
 
-  // Read stages: 1 is the macro cycle, where the buffers are searched, 3 merges
-
-  logic        read1_valid;
-  logic        read1_wb;
-  logic [7:0]  read1_row;
-  logic        read2_wb_valid;
+  // Read stages: 1 is the macro cycle, 2 searches the buffers, 3 merges. No entry drains in
+  // stage 1 of a read, so the buffers in stage 2 still hold every byte that the read missed.
+  logic        read2_valid;
+  logic        read2_wb;
+  logic [7:0]  read2_row;
   logic        read3_wb_valid;
   logic [63:0] bypass_data [2];
   logic [7:0]  bypass_strobe [2];
-  logic [63:0] bypass2_data [2];
-  logic [63:0] bypass2_mask [2];
+  logic [63:0] bypass3_data [2];
+  logic [7:0]  bypass3_strobe [2];
   logic [63:0] merged_data [2];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -518,21 +500,25 @@ module qcache #(
       read1_valid <= 1'b0;
       read1_wb <= 1'b0;
       read1_row <= '0;
-      read2_wb_valid <= 1'b0;
+      read2_valid <= 1'b0;
+      read2_wb <= 1'b0;
+      read2_row <= '0;
       read3_wb_valid <= 1'b0;
       for (int m = 0; m < 2; m++) begin
-        bypass2_data[m] <= '0;
-        bypass2_mask[m] <= '0;
+        bypass3_data[m] <= '0;
+        bypass3_strobe[m] <= '0;
       end
     end else begin
       read1_valid <= read_issue || read_wb;
       read1_wb <= read_wb;
       read1_row <= read_row;
-      read2_wb_valid <= read1_valid && read1_wb;
-      read3_wb_valid <= read2_wb_valid;
+      read2_valid <= read1_valid;
+      read2_wb <= read1_valid && read1_wb;
+      read2_row <= read1_row;
+      read3_wb_valid <= read2_wb;
       for (int m = 0; m < 2; m++) begin
-        bypass2_data[m] <= bypass_data[m];
-        bypass2_mask[m] <= read1_valid ? strobe_mask(bypass_strobe[m]) : '0;
+        bypass3_data[m] <= bypass_data[m];
+        bypass3_strobe[m] <= read2_valid ? bypass_strobe[m] : 8'd0;
       end
     end
   end
@@ -542,35 +528,12 @@ module qcache #(
       bypass_data[m] = '0;
       bypass_strobe[m] = '0;
       for (int e = 0; e < 2; e++) begin
-        if (buffer[m][e].valid && buffer[m][e].row == read1_row) begin
+        if (buffer[m][e].valid && buffer[m][e].row == read2_row) begin
           bypass_data[m] = buffer[m][e].data;
           bypass_strobe[m] = buffer[m][e].strobe;
         end
       end
-    end
-  end
-
-  // Buffered bytes wait two cycles for the SRAM data of the same read
-  logic [63:0] bypass3_data [2];
-  logic [63:0] bypass3_mask [2];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int m = 0; m < 2; m++) begin
-        bypass3_data[m] <= '0;
-        bypass3_mask[m] <= '0;
-      end
-    end else begin
-      for (int m = 0; m < 2; m++) begin
-        bypass3_data[m] <= bypass2_data[m];
-        bypass3_mask[m] <= bypass2_mask[m];
-      end
-    end
-  end
-
-  always_comb begin
-    for (int m = 0; m < 2; m++) begin
-      merged_data[m] = (sram_rdata[m] & ~bypass3_mask[m]) | (bypass3_data[m] & bypass3_mask[m]);
+      merged_data[m] = (sram_rdata[m] & ~strobe_mask(bypass3_strobe[m])) | (bypass3_data[m] & strobe_mask(bypass3_strobe[m]));
     end
   end
 

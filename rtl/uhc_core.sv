@@ -276,8 +276,6 @@ module uhc_core #(
   logic                fill_mark_start;
   logic                fill_mark_complete;
   logic                fill_table;
-  logic                fill_next_valid;
-  logic [8:0]          fill_next_tag;
   logic                mark_valid;
   logic [5:0]          mark_slot;
   logic [8:0]          mark_tag;
@@ -335,8 +333,6 @@ module uhc_core #(
   logic                done_free;
   logic                done_ready;
   logic                done_complete;
-  logic                done_next_valid;
-  logic [8:0]          done_next_tag;
   logic                page_req_valid;
   logic                page_req_ready;
   logic [5:0]          page_req_slot;
@@ -400,8 +396,6 @@ module uhc_core #(
     .fill_mark_start    (fill_mark_start),
     .fill_mark_complete (fill_mark_complete),
     .fill_table         (fill_table),
-    .fill_next_valid    (fill_next_valid),
-    .fill_next_tag      (fill_next_tag),
     .mark_valid         (mark_valid),
     .mark_slot          (mark_slot),
     .mark_tag           (mark_tag),
@@ -472,8 +466,6 @@ module uhc_core #(
     .fill_mark_start     (fill_mark_start),
     .fill_mark_complete  (fill_mark_complete),
     .fill_table          (fill_table),
-    .fill_next_valid     (fill_next_valid),
-    .fill_next_tag       (fill_next_tag),
     .mark_valid          (mark_valid),
     .mark_slot           (mark_slot),
     .mark_tag            (mark_tag),
@@ -520,8 +512,6 @@ module uhc_core #(
     .done_free           (done_free),
     .done_ready          (done_ready),
     .done_complete       (done_complete),
-    .done_next_valid     (done_next_valid),
-    .done_next_tag       (done_next_tag),
     .bist                (bist),
     .bist_fail           (bist_fail_cache),
     .scan_en             (scan_en)
@@ -593,8 +583,6 @@ module uhc_core #(
     .done_free             (done_free),
     .done_ready            (done_ready),
     .done_complete         (done_complete),
-    .done_next_valid       (done_next_valid),
-    .done_next_tag         (done_next_tag),
     .page_req_valid        (page_req_valid),
     .page_req_ready        (page_req_ready),
     .page_req_slot         (page_req_slot),

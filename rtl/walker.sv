@@ -74,8 +74,6 @@ module walker #(
   output logic                fill_mark_start,
   output logic                fill_mark_complete,
   output logic                fill_table,
-  output logic                fill_next_valid,
-  output logic [8:0]          fill_next_tag,
   output logic                mark_valid,
   output logic [5:0]          mark_slot,
   output logic [8:0]          mark_tag,
@@ -559,8 +557,6 @@ module walker #(
     fill_mark_start = ctx_mark_start[retire_ctx];
     fill_mark_complete = ctx_mark_complete[retire_ctx];
     fill_table = ctx_table[retire_ctx];
-    fill_next_valid = ctx_n[retire_ctx][46];
-    fill_next_tag = ctx_a[retire_ctx][27:19];
     mark_valid = 1'b0;
     mark_slot = ctx_hit_slot[retire_ctx];
     mark_tag = ctx_addr[retire_ctx];

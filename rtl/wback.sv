@@ -46,8 +46,6 @@ module wback (
   output logic                done_free,
   output logic                done_ready,
   output logic                done_complete,
-  output logic                done_next_valid,
-  output logic [8:0]          done_next_tag,
 
   // Walker
   output logic                page_req_valid,
@@ -152,7 +150,6 @@ module wback (
 
   logic [63:0] new_transfer;
   logic [63:0] new_address;
-  logic        new_next_held;
   logic        qtd_end;
   logic        halt;
   logic        promote;
@@ -214,7 +211,6 @@ module wback (
 
     new_transfer = transfer;
     new_address = address;
-    new_next_held = next_held;
     qtd_end = 1'b0;
     halt = 1'b0;
     promote = 1'b0;
@@ -364,7 +360,6 @@ module wback (
         new_address[28] = address[48];
         new_address[37:29] = address[57:49];
         new_address[38] = address[58];
-        new_next_held = 1'b0;
         write_pointers = 1'b1;
       end else begin
         // The walker loads the next qTD from the overlay's next pointer
@@ -440,7 +435,6 @@ module wback (
 
   logic [63:0] out_transfer;
   logic [63:0] out_address;
-  logic        out_next_held;
   logic        out_free;
   logic        out_ready;
   logic        out_qtd_end;
@@ -523,7 +517,6 @@ module wback (
       result_count <= '0;
       out_transfer <= '0;
       out_address <= '0;
-      out_next_held <= 1'b0;
       out_free <= 1'b0;
       out_ready <= 1'b0;
       out_qtd_end <= 1'b0;
@@ -566,7 +559,6 @@ module wback (
           if (kind[1]) begin
             out_transfer <= {transfer[63:32], new_item};
             out_address <= address;
-            out_next_held <= 1'b0;
             out_free <= item_end;
             out_ready <= !item_end;
             out_qtd_end <= 1'b0;
@@ -578,7 +570,6 @@ module wback (
           end else begin
             out_transfer <= new_transfer;
             out_address <= new_address;
-            out_next_held <= new_next_held;
             out_free <= free_slot;
             out_ready <= !free_slot && new_transfer[7] && !new_transfer[6] && pages_needed == 2'b00;
             out_qtd_end <= qtd_end || halt;
@@ -671,8 +662,6 @@ module wback (
   assign done_free = out_free;
   assign done_ready = out_ready;
   assign done_complete = out_transfer[1];
-  assign done_next_valid = out_next_held;
-  assign done_next_tag = out_address[27:19];
   assign wake = state == DONE && out_free;
 
   assign page_req_valid = state == PAGE;
