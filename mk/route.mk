@@ -36,7 +36,7 @@ ROUTE_SETTINGS = $(SETTINGS) $(CTS_BUFFER_DISTANCE) $(CTS_BUFFERS) $(SRAM_CLOCK_
 
 ROUTE_SCRIPTS := flow/scenes.tcl flow/stage_report.tcl flow/save.tcl flow/supplies.tcl
 
-.PHONY: cts global_route detail_route finish gds views route route-clean
+.PHONY: cts global_route detail_route finish gds gds-density final views route route-picture route-clean
 
 # Sum of the named inputs: $(call route_sum,NAME,FILES)
 define route_sum
@@ -68,6 +68,102 @@ $(eval $(call route_stage,detail_route,flow/detail_route.tcl,$(ROUTE_DB)/10_glob
 $(eval $(call route_stage,finish,flow/finish.tcl,$(ROUTE_DB)/11_detail_route.odb,$(ROUTE_DB)/12_final.odb))
 
 route: $(ROUTE_DB)/12_final.odb
+
+# GDS: the routed DEF with the cells' layouts, the kit's seal ring, then fill of our own on Activ,
+# GatPoly and Metal1 to Metal5 and the kit's TopMetal fill, all in the design's top cell
+GDS_DIR := $(ROUTE_DIR)/gds
+FINAL_GDS := $(GDS_DIR)/andong_uhc.gds
+KLAYOUT_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KIT_SCRIPTS := $(KLAYOUT_KIT)/tech/scripts
+CELL_GDS := $(KIT_DIR)/gds/sg13g2_stdcell.gds $(KIT_DIR)/gds/sg13g2_io.gds $(KIT_DIR)/gds/bondpad_70x70.gds \
+  $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_KIT) $(PIN) klayout -n sg13g2 -zz
+
+$(ROUTE_SUMS)/gds: $(ROUTE_DB)/12_final.odb FORCE
+	$(call route_sum,gds,$(ROUTE_DB)/12_final.def flow/gds_merge.py flow/fill_activ.py flow/fill_metal.py)
+
+$(FINAL_GDS): $(ROUTE_SUMS)/gds
+	@mkdir -p $(GDS_DIR)
+	@echo "== gds"
+	@start=$$(date +%s); \
+	$(PIN) klayout -b -r flow/gds_merge.py -rd lyt=$(KIT_DIR)/sg13g2.lyt -rd layer_map=$(KIT_DIR)/sg13g2.map \
+	  -rd lefs="$(TECH_LEF) $(STD_LEF) $(IO_LEF) $(BONDPAD_LEF) $(SRAM_LEFS)" -rd def_file=$(ROUTE_DB)/12_final.def \
+	  -rd gds_files="$(CELL_GDS)" -rd top=andong_uhc -rd output=$(GDS_DIR)/1_merged.gds \
+	  > $(ROUTE_LOGS)/gds_merge.log 2>&1 || { tail $(ROUTE_LOGS)/gds_merge.log; exit 1; }; \
+	read units width height < <(awk '/^UNITS DISTANCE MICRONS/ {u = $$4} /^DIEAREA/ {print u, $$7, $$8}' $(ROUTE_DB)/12_final.def); \
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$((width / units)) -rd height=$$((height / units)) \
+	  -rd input=$(GDS_DIR)/1_merged.gds -rd output=$(GDS_DIR)/2_sealed.gds \
+	  > $(ROUTE_LOGS)/gds_seal.log 2>&1 || { tail $(ROUTE_LOGS)/gds_seal.log; exit 1; }; \
+	$(PIN) klayout -b -r flow/fill_activ.py -rd input=$(GDS_DIR)/2_sealed.gds -rd output=$(GDS_DIR)/3_activ.gds \
+	  > $(ROUTE_LOGS)/gds_fill_activ.log 2>&1 || { tail $(ROUTE_LOGS)/gds_fill_activ.log; exit 1; }; \
+	$(PIN) klayout -b -r flow/fill_metal.py -rd input=$(GDS_DIR)/3_activ.gds -rd output=$(GDS_DIR)/4_metal.gds \
+	  > $(ROUTE_LOGS)/gds_fill_metal.log 2>&1 || { tail $(ROUTE_LOGS)/gds_fill_metal.log; exit 1; }; \
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$@ -rd no_activ -rd no_metal $(GDS_DIR)/4_metal.gds \
+	  > $(ROUTE_LOGS)/gds_fill_top.log 2>&1 || { tail $(ROUTE_LOGS)/gds_fill_top.log; exit 1; }; \
+	test -s $@ || { echo "FAIL: no GDS written"; exit 1; }; \
+	echo "gds $$(( $$(date +%s) - start )) s" >> $(ROUTE_REPORTS)/stage_times.txt
+
+gds: $(FINAL_GDS)
+
+# The routed DEF and the GDS where the sign-off configuration reads them
+SIGNOFF_FILES := $(BUILD)/flow/final
+final: $(FINAL_GDS)
+	@mkdir -p $(SIGNOFF_FILES)
+	@cp $(ROUTE_DB)/12_final.def $(SIGNOFF_FILES)/andong_uhc.def
+	@cp $(FINAL_GDS) $(SIGNOFF_FILES)/andong_uhc.gds
+	@echo "routed DEF and GDS in $(SIGNOFF_FILES)"
+
+# Density of the final GDS by the kit's own rules
+gds-density: $(FINAL_GDS)
+	@rm -rf $(GDS_DIR)/density
+	@$(PIN) python3 $(KLAYOUT_KIT)/tech/drc/run_drc.py --path=$(FINAL_GDS) --topcell=andong_uhc --density_only \
+	  --density_thr=$(THREADS) --run_dir=$(GDS_DIR)/density > $(ROUTE_LOGS)/gds_density.log 2>&1 || { tail $(ROUTE_LOGS)/gds_density.log; exit 1; }
+	@python3 -c "import sys, xml.etree.ElementTree as tree; \
+	  items = tree.parse(sys.argv[1]).getroot().find('items'); \
+	  rules = sorted({item.findtext('category').strip(\"'\") for item in items}); \
+	  print('density violations:', ', '.join(rules) or 'none'); sys.exit(1 if rules else 0)" $(GDS_DIR)/density/*.lyrdb
+
+# Hand-off views
+VIEW_CORNERS := slow typ fast
+VIEW_FILES := $(VIEWS_DIR)/andong_uhc.gds $(VIEWS_DIR)/andong_uhc.lef $(VIEWS_DIR)/andong_uhc.v \
+  $(VIEWS_DIR)/andong_uhc.spef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/andong_uhc_$(corner).lib)
+
+$(VIEWS_DIR)/andong_uhc.gds: $(FINAL_GDS)
+
+# The routed DEF and the GDS where the sign-off configuration reads them
+SIGNOFF_FILES := $(BUILD)/flow/final
+final: $(FINAL_GDS)
+	@mkdir -p $(SIGNOFF_FILES)
+	@cp $(ROUTE_DB)/12_final.def $(SIGNOFF_FILES)/andong_uhc.def
+	@cp $(FINAL_GDS) $(SIGNOFF_FILES)/andong_uhc.gds
+	@echo "routed DEF and GDS in $(SIGNOFF_FILES)"
+	@mkdir -p $(@D) && cp $< $@
+
+$(VIEWS_DIR)/andong_uhc.spef: $(ROUTE_DB)/12_final.odb
+	@mkdir -p $(@D) && cp $(ROUTE_DB)/12_final.spef $@
+
+VIEW_MODES := func shift capture mbist
+VIEW_FILES += $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/andong_uhc_$(mode).sdc)
+
+$(VIEWS_DIR)/andong_uhc.lef $(VIEWS_DIR)/andong_uhc.v $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/andong_uhc_$(mode).sdc) &: $(ROUTE_DB)/12_final.odb flow/views.tcl $(CONSTRAINTS)
+	@mkdir -p $(@D)
+	@IN_DB=$(ROUTE_DB)/12_final.odb VIEWS=$(VIEWS_DIR) \
+	  $(call layout,flow/views.tcl,$(ROUTE_LOGS)/views.log) || { tail $(ROUTE_LOGS)/views.log; exit 1; }
+
+$(VIEWS_DIR)/andong_uhc_%.lib: $(ROUTE_DB)/12_final.odb flow/view_liberty.tcl $(CONSTRAINTS)
+	@mkdir -p $(@D)
+	@IN_DB=$(ROUTE_DB)/12_final.odb VIEW_CORNER=$* VIEW=$@ \
+	  $(call layout,flow/view_liberty.tcl,$(ROUTE_LOGS)/view_$*.log) || { tail $(ROUTE_LOGS)/view_$*.log; exit 1; }
+
+views: $(VIEW_FILES)
+	@ls -l $(VIEWS_DIR)
+
+# Layout picture of the routed design, drawn from its DEF
+$(ROUTE_REPORTS)/layout.png: $(ROUTE_DB)/12_final.odb flow/picture.tcl
+	@IN_DEF=$(ROUTE_DB)/12_final.def PICTURE=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
+	  $(PIN) openroad -no_init -no_splash -exit flow/picture.tcl > $(ROUTE_LOGS)/picture.log 2>&1 || { tail $(ROUTE_LOGS)/picture.log; exit 1; }
+
+route-picture: $(ROUTE_REPORTS)/layout.png
 
 route-clean:
 	rm -rf $(ROUTE_DIR) $(VIEWS_DIR)
