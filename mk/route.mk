@@ -129,14 +129,6 @@ VIEW_FILES := $(VIEWS_DIR)/andong_uhc.gds $(VIEWS_DIR)/andong_uhc.lef $(VIEWS_DI
   $(VIEWS_DIR)/andong_uhc.spef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/andong_uhc_$(corner).lib)
 
 $(VIEWS_DIR)/andong_uhc.gds: $(FINAL_GDS)
-
-# The routed DEF and the GDS where the sign-off configuration reads them
-SIGNOFF_FILES := $(BUILD)/flow/final
-final: $(FINAL_GDS)
-	@mkdir -p $(SIGNOFF_FILES)
-	@cp $(ROUTE_DB)/12_final.def $(SIGNOFF_FILES)/andong_uhc.def
-	@cp $(FINAL_GDS) $(SIGNOFF_FILES)/andong_uhc.gds
-	@echo "routed DEF and GDS in $(SIGNOFF_FILES)"
 	@mkdir -p $(@D) && cp $< $@
 
 $(VIEWS_DIR)/andong_uhc.spef: $(ROUTE_DB)/12_final.odb
