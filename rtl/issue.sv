@@ -24,6 +24,7 @@ module issue #(
   // Pick, release and cache read
   output logic                pick_valid,
   output logic [5:0]          pick_slot,
+  output logic [QH_SLOTS-1:0] pick_onehot,
   output logic                pick_periodic,
   output logic                pick_table,
   output logic [QH_SLOTS-1:0] release_slots,
@@ -114,7 +115,7 @@ module issue #(
   stage_t       stage3;
   debit_stage_t stage4;
 
-  // Queues: one periodic queue for each parity, one asynchronous entry
+  // Queues: one periodic entry for each parity, one asynchronous entry
 
   localparam int unsigned PERIODIC_DEPTH = 1;
 
@@ -125,115 +126,109 @@ module issue #(
   logic [SLOT_BITS-1:0] async_entry_slot;
   logic                 async_full;
 
-  // Room reserved at pick time
-
-  logic [2:0] periodic_pending [2];
-  logic [2:0] async_pending;
+  // Room reserved at pick time: each queue holds one entry, so a class has room while nothing
+  // of it is in the pipeline or its queue
+  logic [1:0] periodic_busy;
+  logic       async_busy;
   logic       room_current;
   logic       room_next;
   logic       room_async;
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      periodic_pending[p] = 3'(periodic_count[p]);
-      if (stage1.valid && stage1.periodic && stage1.parity == 1'(p)) periodic_pending[p] = periodic_pending[p] + 3'd1;
-      if (stage2.valid && stage2.periodic && stage2.parity == 1'(p)) periodic_pending[p] = periodic_pending[p] + 3'd1;
-      if (stage3.valid && stage3.periodic && stage3.parity == 1'(p)) periodic_pending[p] = periodic_pending[p] + 3'd1;
-      if (stage4.valid && stage4.periodic && stage4.parity == 1'(p)) periodic_pending[p] = periodic_pending[p] + 3'd1;
+      periodic_busy[p] = periodic_count[p] != 2'd0
+                         || (stage1.valid && stage1.periodic && stage1.parity == 1'(p))
+                         || (stage2.valid && stage2.periodic && stage2.parity == 1'(p))
+                         || (stage3.valid && stage3.periodic && stage3.parity == 1'(p))
+                         || (stage4.valid && stage4.periodic && stage4.parity == 1'(p));
     end
-    async_pending = {2'b0, async_full};
-    if (stage1.valid && !stage1.periodic) async_pending = async_pending + 3'd1;
-    if (stage2.valid && !stage2.periodic) async_pending = async_pending + 3'd1;
-    if (stage3.valid && !stage3.periodic) async_pending = async_pending + 3'd1;
-    if (stage4.valid && !stage4.periodic) async_pending = async_pending + 3'd1;
+    async_busy = async_full || (stage1.valid && !stage1.periodic) || (stage2.valid && !stage2.periodic)
+                 || (stage3.valid && !stage3.periodic) || (stage4.valid && !stage4.periodic);
   end
 
-  assign room_current = periodic_pending[table_q] < 3'(PERIODIC_DEPTH);
-  assign room_next = periodic_pending[next_table] < 3'(PERIODIC_DEPTH);
-  assign room_async = async_pending == 3'd0;
+  assign room_current = !periodic_busy[table_q];
+  assign room_next = !periodic_busy[next_table];
+  assign room_async = !async_busy;
 
-  // Picker: current periodic, next periodic, then asynchronous round robin
+  // Picker: current periodic, next periodic, then asynchronous round robin. The class is
+  // chosen from OR trees, the slot is the lowest set bit of the chosen vector, found with a
+  // log-depth prefix, and the cache takes the one-hot pick without a decoder.
 
-  logic [QH_SLOTS-1:0]  async_after;
-  logic [QH_SLOTS-1:0]  async_ready_gated;
-  logic [SLOT_BITS-1:0] async_pointer;
-  logic                 pick_current_found;
-  logic [SLOT_BITS-1:0] pick_current_slot;
-  logic                 pick_next_found;
-  logic [SLOT_BITS-1:0] pick_next_slot;
-  logic                 pick_async_found;
-  logic [SLOT_BITS-1:0] pick_async_slot;
-  logic                 pick_async_wrap_found;
-  logic [SLOT_BITS-1:0] pick_async_wrap_slot;
+  logic [QH_SLOTS-1:0] async_later;
+  logic [QH_SLOTS-1:0] async_ready_gated;
+  logic [QH_SLOTS-1:0] async_ready_later;
+  logic [QH_SLOTS-1:0] chosen;
+  logic [QH_SLOTS-1:0] chosen_below;
+  logic [QH_SLOTS-1:0] pick_prefix;
+  logic                take_current;
+  logic                take_next;
+  logic                take_async_later;
+  logic                take_async;
 
   assign async_ready_gated = async_hold ? '0 : ready_async;
+  assign async_ready_later = async_ready_gated & async_later;
 
-  always_comb begin
-    for (int s = 0; s < QH_SLOTS; s++) begin
-      async_after[s] = ready_async[s] && !async_hold && (SLOT_BITS'(s) > async_pointer);
-    end
-  end
-
-  always_comb begin
-    pick_current_found = 1'b0;
-    pick_current_slot = '0;
-    pick_next_found = 1'b0;
-    pick_next_slot = '0;
-    pick_async_found = 1'b0;
-    pick_async_slot = '0;
-    pick_async_wrap_found = 1'b0;
-    pick_async_wrap_slot = '0;
-    for (int s = QH_SLOTS - 1; s >= 0; s--) begin
-      if (ready_current[s]) begin
-        pick_current_found = 1'b1;
-        pick_current_slot = SLOT_BITS'(s);
-      end
-      if (ready_next[s]) begin
-        pick_next_found = 1'b1;
-        pick_next_slot = SLOT_BITS'(s);
-      end
-      if (async_after[s]) begin
-        pick_async_found = 1'b1;
-        pick_async_slot = SLOT_BITS'(s);
-      end
-      if (async_ready_gated[s]) begin
-        pick_async_wrap_found = 1'b1;
-        pick_async_wrap_slot = SLOT_BITS'(s);
-      end
-    end
-  end
-
-  always_comb begin
-    pick_valid = 1'b0;
-    pick_slot = '0;
-    pick_periodic = 1'b0;
-    pick_table = table_q;
-    // A pick is never made for a table that is dropped in the same cycle
-    if (cmd_run) begin
-      if (pick_current_found && room_current && !boundary) begin
-        pick_valid = 1'b1;
-        pick_slot = pick_current_slot;
-        pick_periodic = 1'b1;
-      end else if (pick_next_found && room_next && !rewalk) begin
-        pick_valid = 1'b1;
-        pick_slot = pick_next_slot;
-        pick_periodic = 1'b1;
-        pick_table = next_table;
-      end else if (pick_async_found && room_async) begin
-        pick_valid = 1'b1;
-        pick_slot = pick_async_slot;
-      end else if (pick_async_wrap_found && room_async) begin
-        pick_valid = 1'b1;
-        pick_slot = pick_async_wrap_slot;
-      end
-    end
-  end
+  // The class is chosen from last cycle's OR of each vector, to keep the OR trees off the pick
+  // path. A class that emptied meanwhile gives no pick for one cycle.
+  logic any_current;
+  logic any_next;
+  logic any_async_later;
+  logic any_async;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      async_pointer <= '1;
+      any_current <= 1'b0;
+      any_next <= 1'b0;
+      any_async_later <= 1'b0;
+      any_async <= 1'b0;
+    end else begin
+      any_current <= |(ready_current);
+      any_next <= |(ready_next);
+      any_async_later <= |(async_ready_later);
+      any_async <= |(async_ready_gated);
+    end
+  end
+
+  assign take_current = cmd_run && room_current && !boundary && any_current;
+  assign take_next = cmd_run && room_next && !rewalk && any_next;
+  assign take_async_later = cmd_run && room_async && any_async_later;
+  assign take_async = cmd_run && room_async && any_async;
+
+  always_comb begin
+    if (take_current) chosen = ready_current;
+    else if (take_next) chosen = ready_next;
+    else if (take_async_later) chosen = async_ready_later;
+    else if (take_async) chosen = async_ready_gated;
+    else chosen = '0;
+  end
+
+  // pick_prefix[s] is set when any chosen bit at or below s is set
+  always_comb begin
+    pick_prefix = chosen;
+    for (int k = 1; k < QH_SLOTS; k = k * 2) begin
+      pick_prefix = pick_prefix | (pick_prefix << k);
+    end
+    chosen_below = pick_prefix << 1;
+    pick_onehot = chosen & ~chosen_below;
+  end
+
+  always_comb begin
+    pick_slot = '0;
+    for (int s = 0; s < QH_SLOTS; s++) begin
+      if (pick_onehot[s]) pick_slot = pick_slot | SLOT_BITS'(s);
+    end
+  end
+
+  assign pick_valid = |chosen;
+  assign pick_periodic = take_current || take_next;
+  assign pick_table = take_current ? table_q : (take_next ? next_table : table_q);
+
+  // Round robin: the slots above the last asynchronous pick go first
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      async_later <= '1;
     end else if (pick_valid && !pick_periodic) begin
-      async_pointer <= pick_slot;
+      async_later <= pick_prefix & ~pick_onehot;
     end
   end
 
@@ -559,7 +554,14 @@ module issue #(
     if (stage4_release) release_all[stage4.slot] = 1'b1;
   end
 
-  assign release_slots = release_all[QH_SLOTS-1:0];
+  // Released a cycle late: the slot only stays busy one cycle longer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_slots <= '0;
+    end else begin
+      release_slots <= release_all[QH_SLOTS-1:0];
+    end
+  end
 
   // Transaction count in context_id, checked by write-back
   always_ff @(posedge clk or negedge rst_n) begin
@@ -588,7 +590,7 @@ module issue #(
     end
   end
 
-  assign async_quiet = (async_pending == 3'd0) && !(bus_busy && bus_async);
+  assign async_quiet = !async_busy && !(bus_busy && bus_async);
   assign issue_idle = !stage1.valid && !stage2.valid && !stage3.valid && !stage4.valid
                       && periodic_count[0] == 2'd0 && periodic_count[1] == 2'd0
                       && !async_full && !bus_busy;

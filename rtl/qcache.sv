@@ -30,7 +30,6 @@ module qcache #(
   output logic [5:0]          alloc_slot,
   input  logic                evict_request,
   input  logic                fill_start,
-  input  logic [5:0]          fill_start_slot,
   input  logic                fill_end,
   input  logic                fill_abort,
   input  logic [5:0]          fill_slot,
@@ -67,6 +66,7 @@ module qcache #(
   output logic [QH_SLOTS-1:0] ready_async,
   input  logic                pick_valid,
   input  logic [5:0]          pick_slot,
+  input  logic [QH_SLOTS-1:0] pick_onehot,
   input  logic                pick_periodic,
   input  logic                pick_table,
   input  logic [QH_SLOTS-1:0] release_slots,
@@ -146,7 +146,7 @@ module qcache #(
   always_comb begin
     next_set_hit = 1'b0;
     for (int s = 0; s < QH_SLOTS; s++) begin
-      if (snoop_hit[s] && (marked_start[s][!table_current] || marked_complete[s][!table_current]
+      if (snoop_hit[s] && (marked_start[s][1] || marked_complete[s][1]
                            || (state[s] == FILL && kind[s] != KIND_ASYNC))) begin
         next_set_hit = 1'b1;
       end
@@ -172,23 +172,50 @@ module qcache #(
 
   assign mark_lost = mark_valid && !mark_applies;
 
-  // Look-up and allocation for the walker. iTD slots are never found, since each
-  // microframe of an iTD gets a slot of its own.
+  // Look-up and allocation for the walker, registered: the walker launches a cycle after it
+  // presents the address, and never in two cycles in a row, so a slot that was free in the
+  // previous cycle is still free. iTD slots are never found, since each microframe of an iTD
+  // gets a slot of its own.
+  function automatic logic [QH_SLOTS-1:0] lowest(input logic [QH_SLOTS-1:0] bits);
+    logic [QH_SLOTS-1:0] prefix;
+    prefix = bits;
+    for (int k = 1; k < QH_SLOTS; k = k * 2) begin
+      prefix = prefix | (prefix << k);
+    end
+    lowest = bits & ~(prefix << 1);
+  endfunction
+
+  function automatic logic [5:0] encode(input logic [QH_SLOTS-1:0] onehot);
+    encode = '0;
+    for (int s = 0; s < QH_SLOTS; s++) begin
+      if (onehot[s]) encode = encode | 6'(s);
+    end
+  endfunction
+
+  logic [QH_SLOTS-1:0] lookup_match;
+  logic [QH_SLOTS-1:0] free_slots;
+  logic [QH_SLOTS-1:0] alloc_onehot;
 
   always_comb begin
-    lookup_hit = 1'b0;
-    lookup_slot = '0;
-    alloc_valid = 1'b0;
-    alloc_slot = '0;
-    for (int s = QH_SLOTS - 1; s >= 0; s--) begin
-      if (state[s] != FREE && kind[s] != KIND_ITD && tag[s] == lookup_tag) begin
-        lookup_hit = 1'b1;
-        lookup_slot = 6'(s);
-      end
-      if (state[s] == FREE) begin
-        alloc_valid = 1'b1;
-        alloc_slot = 6'(s);
-      end
+    for (int s = 0; s < QH_SLOTS; s++) begin
+      lookup_match[s] = state[s] != FREE && kind[s] != KIND_ITD && tag[s] == lookup_tag;
+      free_slots[s] = state[s] == FREE;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lookup_hit <= 1'b0;
+      lookup_slot <= '0;
+      alloc_valid <= 1'b0;
+      alloc_slot <= '0;
+      alloc_onehot <= '0;
+    end else begin
+      lookup_hit <= |lookup_match;
+      lookup_slot <= encode(lowest(lookup_match));
+      alloc_valid <= |free_slots;
+      alloc_slot <= encode(lowest(free_slots));
+      alloc_onehot <= lowest(free_slots);
     end
   end
 
@@ -198,9 +225,9 @@ module qcache #(
 
   always_comb begin
     for (int s = 0; s < QH_SLOTS; s++) begin
-      evictable[s] = state[s] == IDLE && kind[s] == KIND_ASYNC && !(pick_valid && pick_slot == 6'(s));
+      evictable[s] = state[s] == IDLE && kind[s] == KIND_ASYNC && !pick_onehot[s];
     end
-    evict_one = evictable & (~evictable + 1'b1);
+    evict_one = lowest(evictable);
   end
 
   // Issue eligibility
@@ -213,11 +240,9 @@ module qcache #(
       start_state = !(split[s] && complete[s]);
       ready_async[s] = can_go && kind[s] == KIND_ASYNC;
       ready_current[s] = can_go && kind[s] != KIND_ASYNC
-                         && ((marked_start[s][table_current] && start_state)
-                             || (marked_complete[s][table_current] && !start_state));
+                         && ((marked_start[s][0] && start_state) || (marked_complete[s][0] && !start_state));
       ready_next[s] = can_go && kind[s] != KIND_ASYNC
-                      && ((marked_start[s][!table_current] && start_state)
-                          || (marked_complete[s][!table_current] && !start_state));
+                      && ((marked_start[s][1] && start_state) || (marked_complete[s][1] && !start_state));
     end
   end
 
@@ -233,20 +258,16 @@ module qcache #(
         ready[s] <= 1'b0;
         split[s] <= 1'b0;
         complete[s] <= 1'b0;
-        marked_start[s] <= '0;
-        marked_complete[s] <= '0;
       end
     end else begin
       for (int s = 0; s < QH_SLOTS; s++) begin
         // Fill
-        if (fill_start && fill_start_slot == 6'(s)) begin
+        if (fill_start && alloc_onehot[s]) begin
           state[s] <= FILL;
           stale[s] <= 1'b0;
           tag[s] <= fill_tag;
           kind[s] <= fill_kind;
           ready[s] <= 1'b0;
-          marked_start[s] <= '0;
-          marked_complete[s] <= '0;
         end
         if (fill_abort && fill_slot == 6'(s)) begin
           state[s] <= FREE;
@@ -261,15 +282,7 @@ module qcache #(
             ready[s] <= fill_ready;
             split[s] <= fill_split;
             complete[s] <= fill_complete;
-            marked_start[s][fill_table] <= fill_mark_start;
-            marked_complete[s][fill_table] <= fill_mark_complete;
           end
-        end
-
-        // Periodic walk hit on a resident slot
-        if (mark_valid && mark_slot == 6'(s) && mark_applies) begin
-          if (mark_start) marked_start[s][mark_table] <= 1'b1;
-          if (mark_complete) marked_complete[s][mark_table] <= 1'b1;
         end
 
         // Page numbers arrived
@@ -278,12 +291,8 @@ module qcache #(
         end
 
         // Pick, release and write-back
-        if (pick_valid && pick_slot == 6'(s)) begin
+        if (pick_onehot[s]) begin
           state[s] <= BUSY;
-          if (pick_periodic) begin
-            marked_start[s][pick_table] <= 1'b0;
-            marked_complete[s][pick_table] <= 1'b0;
-          end
         end
         if (release_slots[s] && state[s] == BUSY) begin
           state[s] <= stale[s] ? FREE : IDLE;
@@ -302,7 +311,7 @@ module qcache #(
 
         // Snoop: an idle slot goes at once, a busy or filling one keeps its tag
         if (snoop_hit[s]) begin
-          if (state[s] == IDLE && !(pick_valid && pick_slot == 6'(s))) begin
+          if (state[s] == IDLE && !pick_onehot[s]) begin
             state[s] <= FREE;
           end else begin
             stale[s] <= 1'b1;
@@ -318,22 +327,57 @@ module qcache #(
         end
 
         // Doorbell flush and eviction
-        if (flush_async && state[s] == IDLE && kind[s] == KIND_ASYNC && !(pick_valid && pick_slot == 6'(s))) begin
+        if (flush_async && state[s] == IDLE && kind[s] == KIND_ASYNC && !pick_onehot[s]) begin
           state[s] <= FREE;
         end
         if (evict_request && evict_one[s]) begin
           state[s] <= FREE;
         end
+      end
+    end
+  end
 
-        // Table clears
-        if (boundary) begin
-          marked_start[s][table_current] <= 1'b0;
-          marked_complete[s][table_current] <= 1'b0;
+  // Marks, kept as current [0] and next [1] and shifted at the boundary, so that eligibility
+  // needs no table pointer. A mark that arrives with the boundary for the next microframe
+  // is shifted with the others.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = 0; s < QH_SLOTS; s++) begin
+        marked_start[s] <= '0;
+        marked_complete[s] <= '0;
+      end
+    end else begin
+      for (int s = 0; s < QH_SLOTS; s++) begin
+        logic [1:0] starts;
+        logic [1:0] completes;
+        starts = marked_start[s];
+        completes = marked_complete[s];
+        if (fill_start && alloc_onehot[s]) begin
+          starts = '0;
+          completes = '0;
+        end
+        if (fill_end && fill_slot == 6'(s) && !stale[s] && !snoop_hit[s]) begin
+          starts[fill_table != table_current] = fill_mark_start;
+          completes[fill_table != table_current] = fill_mark_complete;
+        end
+        if (mark_valid && mark_slot == 6'(s) && mark_applies) begin
+          if (mark_start) starts[mark_table != table_current] = 1'b1;
+          if (mark_complete) completes[mark_table != table_current] = 1'b1;
+        end
+        if (pick_onehot[s] && pick_periodic) begin
+          starts[pick_table != table_current] = 1'b0;
+          completes[pick_table != table_current] = 1'b0;
         end
         if (rewalk) begin
-          marked_start[s][!table_current] <= 1'b0;
-          marked_complete[s][!table_current] <= 1'b0;
+          starts[1] = 1'b0;
+          completes[1] = 1'b0;
         end
+        if (boundary) begin
+          starts = {1'b0, starts[1]};
+          completes = {1'b0, completes[1]};
+        end
+        marked_start[s] <= starts;
+        marked_complete[s] <= completes;
       end
     end
   end

@@ -264,7 +264,6 @@ module uhc_core #(
   logic [5:0]          alloc_slot;
   logic                evict_request;
   logic                fill_start;
-  logic [5:0]          fill_start_slot;
   logic                fill_end;
   logic                fill_abort;
   logic [5:0]          fill_slot;
@@ -300,6 +299,7 @@ module uhc_core #(
   logic [QH_SLOTS-1:0] ready_async;
   logic                pick_valid;
   logic [5:0]          pick_slot;
+  logic [QH_SLOTS-1:0] pick_onehot;
   logic                pick_periodic;
   logic                pick_table;
   logic [QH_SLOTS-1:0] release_slots;
@@ -384,7 +384,6 @@ module uhc_core #(
     .alloc_slot         (alloc_slot),
     .evict_request      (evict_request),
     .fill_start         (fill_start),
-    .fill_start_slot    (fill_start_slot),
     .fill_end           (fill_end),
     .fill_abort         (fill_abort),
     .fill_slot          (fill_slot),
@@ -454,7 +453,6 @@ module uhc_core #(
     .alloc_slot          (alloc_slot),
     .evict_request       (evict_request),
     .fill_start          (fill_start),
-    .fill_start_slot     (fill_start_slot),
     .fill_end            (fill_end),
     .fill_abort          (fill_abort),
     .fill_slot           (fill_slot),
@@ -489,6 +487,7 @@ module uhc_core #(
     .ready_async         (ready_async),
     .pick_valid          (pick_valid),
     .pick_slot           (pick_slot),
+    .pick_onehot         (pick_onehot),
     .pick_periodic       (pick_periodic),
     .pick_table          (pick_table),
     .release_slots       (release_slots),
@@ -531,6 +530,7 @@ module uhc_core #(
     .ready_async      (ready_async),
     .pick_valid       (pick_valid),
     .pick_slot        (pick_slot),
+    .pick_onehot      (pick_onehot),
     .pick_periodic    (pick_periodic),
     .pick_table       (pick_table),
     .release_slots    (release_slots),

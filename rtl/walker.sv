@@ -62,7 +62,6 @@ module walker #(
   input  logic [5:0]          alloc_slot,
   output logic                evict_request,
   output logic                fill_start,
-  output logic [5:0]          fill_start_slot,
   output logic                fill_end,
   output logic                fill_abort,
   output logic [5:0]          fill_slot,
@@ -226,6 +225,9 @@ module walker #(
   logic       follow_issue;
   logic       hse_event;
   logic [8:0] async_position;
+  logic        link_arrived;
+  logic [31:0] link_word;
+  logic        link_periodic;
   logic [4:1] page_wanted;
   logic       async_start_bad;
 
@@ -274,8 +276,6 @@ module walker #(
   logic [1:0]  order_source [ORDER_DEPTH];
   logic [1:0]  order_ctx [ORDER_DEPTH];
   logic [2:0]  order_index [ORDER_DEPTH];
-  logic [2:0]  order_head;
-  logic [2:0]  order_tail;
   logic [3:0]  order_count;
 
   // Page requests
@@ -308,12 +308,50 @@ module walker #(
                          && !async_paused && !periodic_walking && !entry_pending && !entry_waiting;
   assign launch_async = async_allowed && async_valid && !next_valid;
   assign launch_periodic = cmd_run && !hse_stop && next_valid && next_periodic && !rewalk_pending;
-  assign launch_addr = launch_periodic ? next_addr : async_position;
+  assign launch_addr = (next_valid && next_periodic) ? next_addr : async_position;
   assign launch_kind = launch_periodic ? (next_type == 2'b00 ? KIND_ITD : (next_type == 2'b10 ? KIND_SITD : KIND_INTERRUPT))
                                        : KIND_ASYNC;
-  assign launch = (launch_periodic || launch_async) && !ctx_busy[launch_ctx] && !following
+  // The cache answers the look-up of launch_addr a cycle later
+  logic [8:0] lookup_addr_q;
+  logic       lookup_kind_q;
+  logic       launch_q;
+
+  // The look-up address leaves from a flop that takes a link in the cycle it arrives, and
+  // otherwise follows launch_addr. The cache answers a cycle later, so a launch waits until
+  // the answer belongs to its address.
+  logic [8:0] candidate;
+  logic       candidate_periodic;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      candidate <= '0;
+      candidate_periodic <= 1'b0;
+      lookup_addr_q <= '0;
+      lookup_kind_q <= 1'b0;
+      launch_q <= 1'b0;
+    end else begin
+      if (link_arrived && link_periodic && !(next_valid && next_periodic)) begin
+        candidate <= link_word[13:5];
+        candidate_periodic <= 1'b1;
+      end else if (link_arrived && !link_periodic && !(next_valid && next_periodic) && !link_word[0]) begin
+        candidate <= link_word[13:5];
+        candidate_periodic <= 1'b0;
+      end else begin
+        candidate <= launch_addr;
+        candidate_periodic <= next_valid && next_periodic;
+      end
+      lookup_addr_q <= candidate;
+      lookup_kind_q <= candidate_periodic;
+      launch_q <= launch;
+    end
+  end
+
+  assign lookup_tag = candidate;
+
+  assign launch = (launch_periodic || launch_async) && !ctx_busy[launch_ctx] && !following && !launch_q
+                  && lookup_addr_q == launch_addr && lookup_kind_q == (next_valid && next_periodic)
                   && !(ctx_busy[reading_ctx] && ctx_issued[reading_ctx] != ctx_words[reading_ctx]);
-  assign lookup_tag = launch_addr;
+
 
   // Read arbitration: page words, then qTD words, then element words, then the follow search
 
@@ -387,15 +425,18 @@ module walker #(
   logic [2:0]  rsp_index;
   logic [63:0] rsp_data;
 
-  assign rsp_source = order_source[order_head];
-  assign rsp_ctx = order_ctx[order_head];
-  assign rsp_index = order_index[order_head];
+  // The order queue shifts towards entry 0 on every response, so the routing of a response
+  // comes straight from flops
+  logic rsp_valid;
+
+  assign rsp_valid = mem_rsp_valid;
+  assign rsp_source = order_source[0];
+  assign rsp_ctx = order_ctx[0];
+  assign rsp_index = order_index[0];
   assign rsp_data = mem_rsp.rdata;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      order_head <= '0;
-      order_tail <= '0;
       order_count <= '0;
       for (int i = 0; i < ORDER_DEPTH; i++) begin
         order_source[i] <= '0;
@@ -403,14 +444,19 @@ module walker #(
         order_index[i] <= '0;
       end
     end else begin
-      if (issue_fire) begin
-        order_source[order_tail] <= issue_source;
-        order_ctx[order_tail] <= issue_ctx;
-        order_index[order_tail] <= issue_index;
-        order_tail <= order_tail + 3'd1;
-      end
-      if (mem_rsp_valid) begin
-        order_head <= order_head + 3'd1;
+      for (int i = 0; i < ORDER_DEPTH; i++) begin
+        logic [3:0] position;
+        position = order_count - {3'd0, mem_rsp_valid};
+        if (mem_rsp_valid && i + 1 < ORDER_DEPTH) begin
+          order_source[i] <= order_source[i + 1];
+          order_ctx[i] <= order_ctx[i + 1];
+          order_index[i] <= order_index[i + 1];
+        end
+        if (issue_fire && position == 4'(i)) begin
+          order_source[i] <= issue_source;
+          order_ctx[i] <= issue_ctx;
+          order_index[i] <= issue_index;
+        end
       end
       order_count <= order_count + {3'd0, issue_fire} - {3'd0, mem_rsp_valid};
     end
@@ -491,8 +537,16 @@ module walker #(
                           && (ctx_done_reading[retire_ctx] || ctx_written[retire_ctx] == 3'd0);
   assign retire_active = (ctx_kind[retire_ctx] == KIND_ITD) ? ctx_t[retire_ctx][31]
                          : (ctx_t[retire_ctx][7] && !ctx_t[retire_ctx][6]);
-  assign retire_missing = (ctx_kind[retire_ctx][1] || !retire_active) ? 2'b00
-                          : pages_missing(ctx_t[retire_ctx], ctx_e[retire_ctx][21:11]);
+  // Found a cycle late: a fill retires only after its last three words were written, so the
+  // transfer word has been final for longer than that
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      retire_missing <= 2'b00;
+    end else begin
+      retire_missing <= (ctx_kind[retire_ctx][1] || !retire_active) ? 2'b00
+                        : pages_missing(ctx_t[retire_ctx], ctx_e[retire_ctx][21:11]);
+    end
+  end
   assign retire_needs_page = retire_missing != 2'b00;
 
   always_comb begin
@@ -542,39 +596,47 @@ module walker #(
                                 && (!page_need3 || page_wrote7 || (page_got3 && !page_slot_ok));
   assign page_req_ready = !page_busy && !page_request_from_fill;
 
-  // Cache commands of the retiring context
-  always_comb begin
-    fill_start = launch && (launch_kind == KIND_ITD ? alloc_valid : (!lookup_hit && alloc_valid));
-    fill_end = 1'b0;
-    fill_abort = 1'b0;
-    fill_start_slot = alloc_slot;
-    fill_slot = ctx_slot[retire_ctx];
-    fill_tag = launch_addr;
-    fill_kind = launch_kind;
-    fill_ready = retire_active && !retire_needs_page;
-    fill_split = ctx_kind[retire_ctx] == KIND_SITD || (!ctx_kind[retire_ctx][1] && ctx_e[retire_ctx][23:22] != 2'b10);
-    fill_complete = ctx_t[retire_ctx][1];
-    fill_mark_start = ctx_mark_start[retire_ctx];
-    fill_mark_complete = ctx_mark_complete[retire_ctx];
-    fill_table = ctx_table[retire_ctx];
-    mark_valid = 1'b0;
-    mark_slot = ctx_hit_slot[retire_ctx];
-    mark_tag = ctx_addr[retire_ctx];
-    mark_start = ctx_mark_start[retire_ctx];
-    mark_complete = ctx_mark_complete[retire_ctx];
-    mark_table = ctx_table[retire_ctx];
-    if (retire_fire && ctx_has_slot[retire_ctx]) begin
-      if (ctx_action[retire_ctx] == ACT_FILL) begin
-        fill_end = 1'b1;
-      end else begin
-        fill_abort = 1'b1;
-      end
-    end
-    if (retire_fire && ctx_action[retire_ctx] == ACT_MARK) begin
-      mark_valid = 1'b1;
+  // Cache commands: the fill start goes with the launch, the commands of a retiring context are
+  // registered and reach the cache a cycle after the retire
+  assign fill_start = launch && (launch_kind == KIND_ITD ? alloc_valid : (!lookup_hit && alloc_valid));
+  assign fill_tag = launch_addr;
+  assign fill_kind = launch_kind;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_end <= 1'b0;
+      fill_abort <= 1'b0;
+      fill_slot <= '0;
+      fill_ready <= 1'b0;
+      fill_split <= 1'b0;
+      fill_complete <= 1'b0;
+      fill_mark_start <= 1'b0;
+      fill_mark_complete <= 1'b0;
+      fill_table <= 1'b0;
+      mark_valid <= 1'b0;
+      mark_slot <= '0;
+      mark_tag <= '0;
+      mark_start <= 1'b0;
+      mark_complete <= 1'b0;
+      mark_table <= 1'b0;
+    end else begin
+      fill_end <= retire_fire && ctx_has_slot[retire_ctx] && ctx_action[retire_ctx] == ACT_FILL;
+      fill_abort <= retire_fire && ctx_has_slot[retire_ctx] && ctx_action[retire_ctx] != ACT_FILL;
+      fill_slot <= ctx_slot[retire_ctx];
+      fill_ready <= retire_active && !retire_needs_page;
+      fill_split <= ctx_kind[retire_ctx] == KIND_SITD || (!ctx_kind[retire_ctx][1] && ctx_e[retire_ctx][23:22] != 2'b10);
+      fill_complete <= ctx_t[retire_ctx][1];
+      fill_mark_start <= ctx_mark_start[retire_ctx];
+      fill_mark_complete <= ctx_mark_complete[retire_ctx];
+      fill_table <= ctx_table[retire_ctx];
+      mark_valid <= retire_fire && ctx_action[retire_ctx] == ACT_MARK;
+      mark_slot <= ctx_hit_slot[retire_ctx];
+      mark_tag <= ctx_addr[retire_ctx];
+      mark_start <= ctx_mark_start[retire_ctx];
+      mark_complete <= ctx_mark_complete[retire_ctx];
+      mark_table <= ctx_table[retire_ctx];
     end
   end
-
 
   assign page_valid = page_busy && page_done && (page_wrote6 || page_wrote7);
   assign page_slot = page_slot_q;
@@ -664,7 +726,7 @@ module walker #(
       end
 
       // Element words
-      if (mem_rsp_valid && rsp_source == SRC_ELEMENT) begin
+      if (rsp_valid && rsp_source == SRC_ELEMENT) begin
         for (int c = 0; c < CONTEXTS; c++) begin
           if (rsp_ctx == 2'(c)) begin
             ctx_received[c] <= ctx_received[c] + 4'd1;
@@ -755,7 +817,7 @@ module walker #(
       end
 
       // qTD words: the overlay load or the prefetched next transfer
-      if (mem_rsp_valid && rsp_source == SRC_QTD) begin
+      if (rsp_valid && rsp_source == SRC_QTD) begin
         for (int c = 0; c < CONTEXTS; c++) begin
           if (rsp_ctx == 2'(c)) begin
             ctx_qtd_received[c] <= ctx_qtd_received[c] + 2'd1;
@@ -879,16 +941,22 @@ module walker #(
     end
   end
 
-  assign evict_request = retire_fire && ctx_evict[retire_ctx];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      evict_request <= 1'b0;
+    end else begin
+      evict_request <= retire_fire && ctx_evict[retire_ctx];
+    end
+  end
 
   // Pointer checks on the words as they arrive
 
   always_comb begin
     hse_event = 1'b0;
-    if (mem_rsp_valid && rsp_source == SRC_ELEMENT && rsp_index == 3'd0) begin
+    if (rsp_valid && rsp_source == SRC_ELEMENT && rsp_index == 3'd0) begin
       hse_event = beyond(low) && !low[0];
     end
-    if (mem_rsp_valid && rsp_source == SRC_FOLLOW) begin
+    if (rsp_valid && rsp_source == SRC_FOLLOW) begin
       hse_event = beyond(low) && !low[0];
     end
     for (int c = 0; c < CONTEXTS; c++) begin
@@ -902,10 +970,10 @@ module walker #(
         hse_event = 1'b1;
       end
     end
-    if (mem_rsp_valid && rsp_source == SRC_QTD && rsp_index == 3'd1 && ctx_load[rsp_ctx] && low[7] && beyond(high)) begin
+    if (rsp_valid && rsp_source == SRC_QTD && rsp_index == 3'd1 && ctx_load[rsp_ctx] && low[7] && beyond(high)) begin
       hse_event = 1'b1;
     end
-    if (mem_rsp_valid && rsp_source == SRC_PAGE) begin
+    if (rsp_valid && rsp_source == SRC_PAGE) begin
       if (rsp_index == 3'd2 && ((page_wanted[1] && beyond(low)) || (page_wanted[2] && beyond(high)))) hse_event = 1'b1;
       if (rsp_index == 3'd3 && ((page_wanted[3] && beyond(low)) || (page_wanted[4] && beyond(high)))) hse_event = 1'b1;
     end
@@ -955,7 +1023,7 @@ module walker #(
         if (issue_index == 3'd2) page_issued2 <= 1'b1;
         else page_issued3 <= 1'b1;
       end
-      if (mem_rsp_valid && rsp_source == SRC_PAGE) begin
+      if (rsp_valid && rsp_source == SRC_PAGE) begin
         if (rsp_index == 3'd2) begin
           page_got2 <= 1'b1;
           page_byte6 <= {2'b00, 2'b11, high[13:12], low[13:12]};
@@ -998,11 +1066,8 @@ module walker #(
   assign fl_walker_want = entry_pending;
   assign fl_response = fl_walker_read[2];
 
-  logic link_arrived;
-  logic [31:0] link_word;
-  logic link_periodic;
 
-  assign link_arrived = mem_rsp_valid && rsp_source == SRC_ELEMENT && rsp_index == 3'd0;
+  assign link_arrived = rsp_valid && rsp_source == SRC_ELEMENT && rsp_index == 3'd0;
   assign link_word = low;
   assign link_periodic = ctx_periodic[rsp_ctx];
 
@@ -1109,7 +1174,7 @@ module walker #(
           if (head_seen && !loaded_since_head) async_paused <= 1'b1;
         end
       end
-      if (fill_end && !ctx_periodic[retire_ctx]) begin
+      if (retire_fire && ctx_has_slot[retire_ctx] && ctx_action[retire_ctx] == ACT_FILL && !ctx_periodic[retire_ctx]) begin
         loaded_since_head <= 1'b1;
       end
       if (wake || snoop_valid) begin
@@ -1128,7 +1193,7 @@ module walker #(
         head_seen <= 1'b0;
       end
       if (async_enabled_q && !(cmd_run && cmd_async_en) && !async_contexts && async_quiet && wback_async_idle
-          && !page_busy && !iaa_pending) begin
+          && !page_busy && !iaa_pending && !fill_end && !fill_abort) begin
         async_enabled_q <= 1'b0;
         async_valid <= 1'b0;
         flush_async <= 1'b1;
@@ -1151,7 +1216,7 @@ module walker #(
         iaa_pending <= 1'b1;
       end
       if (iaa_pending && !following && !follow_wait && !async_contexts && async_quiet && wback_async_idle
-          && !page_busy && !flush_async) begin
+          && !page_busy && !flush_async && !fill_end && !fill_abort) begin
         if (async_enabled_q && async_valid) begin
           following <= 1'b1;
           follow_start <= async_position;
@@ -1168,7 +1233,7 @@ module walker #(
         follow_issue <= 1'b0;
         follow_wait <= 1'b1;
       end
-      if (mem_rsp_valid && rsp_source == SRC_FOLLOW) begin
+      if (rsp_valid && rsp_source == SRC_FOLLOW) begin
         follow_wait <= 1'b0;
         follow_count <= follow_count + 10'd1;
         if (rsp_data[47] || (follow_count != 10'd0 && follow_addr == follow_start)) begin
@@ -1201,7 +1266,8 @@ module walker #(
   end
 
   // A re-walk waits until no periodic context is in flight, so no mark of the old walk lands after it
-  assign rewalk = rewalk_pending && !periodic_contexts && !entry_waiting && !boundary && !uf_start;
+  assign rewalk = rewalk_pending && !periodic_contexts && !entry_waiting && !boundary && !uf_start
+                  && !mark_valid && !fill_end;
   assign async_hold = iaa_pending || !async_enabled_q;
 
   // Status
@@ -1212,7 +1278,20 @@ module walker #(
 
   // Performance counters of the asynchronous walk
 
+  // Counted a cycle late from registered events, to keep the counters off the walk's own paths.
+  // The carries are found by a log-depth prefix instead of a ripple.
+  function automatic logic [31:0] plus_one(input logic [31:0] value);
+    logic [31:0] ones;
+    ones = value;
+    for (int k = 1; k < 32; k = k * 2) begin
+      ones = ones & ((ones << k) | ((32'd1 << k) - 32'd1));
+    end
+    plus_one = value ^ {ones[30:0], 1'b1};
+  endfunction
+
   logic async_reading;
+  logic async_launch_q;
+  logic async_reading_q;
 
   always_comb begin
     async_reading = 1'b0;
@@ -1223,14 +1302,20 @@ module walker #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      perf_qh_fetches <= '0;
-      perf_walk_cycles <= '0;
-    end else if (perf_clear) begin
+      async_launch_q <= 1'b0;
+      async_reading_q <= 1'b0;
       perf_qh_fetches <= '0;
       perf_walk_cycles <= '0;
     end else begin
-      if (launch && !launch_periodic) perf_qh_fetches <= perf_qh_fetches + 32'd1;
-      if (async_reading) perf_walk_cycles <= perf_walk_cycles + 32'd1;
+      async_launch_q <= launch && !launch_periodic;
+      async_reading_q <= async_reading;
+      if (perf_clear) begin
+        perf_qh_fetches <= '0;
+        perf_walk_cycles <= '0;
+      end else begin
+        if (async_launch_q) perf_qh_fetches <= plus_one(perf_qh_fetches);
+        if (async_reading_q) perf_walk_cycles <= plus_one(perf_walk_cycles);
+      end
     end
   end
 

@@ -68,11 +68,14 @@ module wback (
   localparam logic [1:0] KIND_ITD = 2'b10;
   localparam logic [1:0] KIND_SITD = 2'b11;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     IDLE,
     READ,
     WAIT,
+    PREPARE,
     COMPUTE,
+    CHECK,
+    CHECK_PAGES,
     MEMORY,
     CACHE,
     PAGE,
@@ -146,6 +149,26 @@ module wback (
   assign split = speed != 2'b10;
   assign length = (bytes_left < 15'(max_packet)) ? bytes_left : 15'(max_packet);
 
+  // Sums and compares of the result, registered a cycle ahead of the update
+  logic        short_q;
+  logic        last_complete_q;
+  logic [14:0] remaining_q;
+  logic [14:0] position_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      short_q <= 1'b0;
+      last_complete_q <= 1'b0;
+      remaining_q <= '0;
+      position_q <= '0;
+    end else if (state == PREPARE) begin
+      short_q <= 15'(result.bytes) < length;
+      last_complete_q <= result.periodic && (c_mask >> (4'd1 + {1'b0, frindex[2:0]})) == 8'd0;
+      remaining_q <= bytes_left - 15'(result.bytes);
+      position_q <= {page_index, offset} + 15'(result.bytes);
+    end
+  end
+
   // New state of a QH transfer
 
   logic [63:0] new_transfer;
@@ -159,22 +182,17 @@ module wback (
   logic        write_split;
   logic        interrupt;
   logic        error_interrupt;
-  logic [1:0]  pages_needed;
   logic [31:0] finished_token;
 
   /* verilator lint_off UNUSEDSIGNAL */
   // The page of the next packet, and the following one if the packet crosses, must be known
-  function automatic logic [1:0] pages_missing(input logic [63:0] word, input logic [10:0] packet);
-    logic [14:0] left;
+  function automatic logic [1:0] pages_missing(input logic [63:0] word, input logic [12:0] packet_end);
     logic [2:0]  page;
-    logic [12:0] packet_end;
     logic [4:0]  known;
     logic [2:0]  after;
     logic        need2;
     logic        need3;
-    left = word[30:16];
     page = word[14:12];
-    packet_end = {1'b0, word[43:32]} + ((left < 15'(packet)) ? left[12:0] : {2'b0, packet});
     known = {word[61], word[60], word[53], word[52], 1'b1};
     after = page + 3'd1;
     need2 = 1'b0;
@@ -192,7 +210,6 @@ module wback (
   /* verilator lint_on UNUSEDSIGNAL */
 
   always_comb begin
-    logic [14:0] moved;
     logic        success;
     logic        error;
     logic        short_packet;
@@ -206,8 +223,7 @@ module wback (
     logic [7:0]  new_status;
     logic [1:0]  new_errors;
     logic        use_alternate;
-    logic        last_complete;
-    logic [7:0]  later_masks;
+    logic        reload;
 
     new_transfer = transfer;
     new_address = address;
@@ -221,7 +237,6 @@ module wback (
     interrupt = 1'b0;
     error_interrupt = 1'b0;
 
-    moved = '0;
     success = 1'b0;
     error = 1'b0;
     short_packet = 1'b0;
@@ -232,34 +247,33 @@ module wback (
     split_state = status[1];
     flip = 1'b0;
     new_errors = error_count;
-    later_masks = c_mask >> (4'd1 + {1'b0, frindex[2:0]});
-    last_complete = result.periodic && later_masks == 8'd0;
+    reload = 1'b0;
 
     case (result.outcome)
       RESULT_ACK: begin
         if (split && !complete_split) begin
           split_state = 1'b1;
-        end else if (pid_code == 2'b00 && !split && ping_state && result.bytes == 11'd0 && length != 15'd0) begin
+        end else if (pid_code == 2'b00 && !split && ping_state && result.bytes == 11'd0 && bytes_left != 15'd0) begin
           // PING answered: data may follow
           ping_state = 1'b0;
         end else begin
           success = 1'b1;
-          moved = 15'(result.bytes);
           flip = 1'b1;
+          reload = 1'b1;
           split_state = 1'b0;
         end
       end
       RESULT_NYET: begin
         if (split && complete_split) begin
-          if (last_complete) begin
+          if (last_complete_q) begin
             missed = 1'b1;
             split_state = 1'b0;
           end
         end else begin
           // OUT accepted, no room for the next packet
           success = 1'b1;
-          moved = 15'(result.bytes);
           flip = 1'b1;
+          reload = 1'b1;
           ping_state = 1'b1;
         end
       end
@@ -267,9 +281,8 @@ module wback (
         split_state = 1'b0;
         if (result.data_pid == (toggle ? DATA_1 : DATA_0)) begin
           success = 1'b1;
-          moved = 15'(result.bytes);
           flip = 1'b1;
-          short_packet = 15'(result.bytes) < length;
+          short_packet = short_q;
         end
       end
       RESULT_NAK: begin
@@ -296,6 +309,9 @@ module wback (
       end
     endcase
 
+    if (reload) begin
+      new_errors = 2'd3;
+    end
     if (error) begin
       if (error_count == 2'd1) begin
         halt = 1'b1;
@@ -305,7 +321,7 @@ module wback (
       end
     end
 
-    position = {page_index, offset} + moved;
+    position = success ? position_q : {page_index, offset};
     new_status = status;
     new_status[0] = ping_state;
     new_status[1] = split_state;
@@ -319,12 +335,12 @@ module wback (
     end
 
     if (success) begin
-      qtd_end = (bytes_left - moved) == 15'd0 || short_packet;
+      qtd_end = remaining_q == 15'd0 || short_packet;
     end
     if (qtd_end) new_status[7] = 1'b0;
 
     new_transfer[31] = flip ? !toggle : toggle;
-    new_transfer[30:16] = bytes_left - moved;
+    new_transfer[30:16] = success ? remaining_q : bytes_left;
     new_transfer[14:12] = position[14:12];
     new_transfer[11:10] = new_errors;
     new_transfer[7:0] = new_status;
@@ -373,7 +389,6 @@ module wback (
     end
 
     new_address[18] = 1'b1;
-    pages_needed = (free_slot || !new_transfer[7] || new_transfer[6]) ? 2'b00 : pages_missing(new_transfer, max_packet);
   end
 
   // New state of an iTD or siTD transaction
@@ -446,6 +461,7 @@ module wback (
   logic        out_item;
   logic [2:0]  write_index;
   logic [31:0] finished_q;
+  logic [12:0] packet_end;
   logic [1:0]  cache_index;
 
   // Memory writes in order: qTD token, current pointer, next and alternate, token, split state
@@ -527,6 +543,7 @@ module wback (
       out_pages <= '0;
       out_item <= 1'b0;
       finished_q <= '0;
+      packet_end <= '0;
       write_index <= '0;
       cache_index <= '0;
       sts_hse <= 1'b0;
@@ -552,7 +569,10 @@ module wback (
           end
         end
         WAIT: begin
-          if (read_received == 2'd2) state <= COMPUTE;
+          if (read_received == 2'd2) state <= PREPARE;
+        end
+        PREPARE: begin
+          state <= COMPUTE;
         end
         COMPUTE: begin
           out_item <= kind[1];
@@ -571,16 +591,29 @@ module wback (
             out_transfer <= new_transfer;
             out_address <= new_address;
             out_free <= free_slot;
-            out_ready <= !free_slot && new_transfer[7] && !new_transfer[6] && pages_needed == 2'b00;
+            out_ready <= !free_slot && new_transfer[7] && !new_transfer[6];
             out_qtd_end <= qtd_end || halt;
             out_overlay <= write_overlay;
             out_pointers <= write_pointers;
             out_split <= write_split;
             out_promote <= promote;
-            out_pages <= pages_needed;
+            out_pages <= '0;
             finished_q <= finished_token;
           end
           write_index <= '0;
+          state <= CHECK;
+        end
+        // The pages of the next packet are checked on the registered transfer, a cycle later
+        CHECK: begin
+          packet_end <= {1'b0, out_transfer[43:32]}
+                        + ((out_transfer[30:16] < 15'(max_packet)) ? out_transfer[28:16] : {2'b0, max_packet});
+          state <= CHECK_PAGES;
+        end
+        CHECK_PAGES: begin
+          if (out_ready) begin
+            out_pages <= pages_missing(out_transfer, packet_end);
+            out_ready <= pages_missing(out_transfer, packet_end) == 2'b00;
+          end
           state <= MEMORY;
         end
         MEMORY: begin
