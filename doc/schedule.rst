@@ -52,9 +52,9 @@ from one read of both cache SRAMs.
      - token, offset and first page of the prefetched next qTD, with a valid bit
 
 Page numbers are two bits, since every buffer pointer must lie below 0x4000. Tags and scheduling
-state stay in flops: the tag (element address [13:5]), the slot state, the address of the
-prefetched next qTD for the snoop, the kind, and for each of the two microframe tables a mark
-with a start bit and a complete bit.
+state stay in flops: the tag (element address [13:5]), the slot state, the kind, a ready bit, the
+split state, and a start mark and a complete mark for the current and for the next microframe.
+The marks shift from next to current at the microframe boundary.
 
 .. list-table::
    :header-rows: 1
@@ -65,8 +65,8 @@ with a start bit and a complete bit.
    * - FREE
      - no tag, no snoop match
    * - FILL
-     - the walker is reading the element. The tag is armed before the first read is presented
-       to buffer memory
+     - the walker is reading the element. The tag is armed in the cycle in which the first read
+       is presented to buffer memory
    * - IDLE
      - resident and up to date. It can be picked when it is ready (Active set, not halted, and
        the pages of its next packet known)
@@ -104,36 +104,31 @@ transaction dword. If no slot can be had, the element is skipped in N+1.
 Read pattern
 ------------
 
-The walker port reads one 64-bit word a cycle. A read accepted in cycle t answers in t+5, so the
-words of a QH arrive well after the walker has to decide its next reads. The walker therefore
-works in windows of eight cycles, overlapped by one QH:
+The walker port reads one 64-bit word a cycle, and a read accepted in cycle t answers in t+5, so
+the words of a QH arrive well after the walker has to choose its next reads. Three contexts
+therefore overlap. When a QH is launched, its six words (link and characteristics, capabilities
+and current qTD pointer, next and alternate pointers, token and buffer pointer 0, buffer
+pointers 1 to 4) are read in consecutive cycles, the first in the launch cycle. As soon as its
+first four words are back, its two qTD words are read ahead of the words of the QH launched
+after it. The next QH is launched when its link is back and the cache has answered the tag
+look-up for it, which is eight cycles after the previous launch. In the steady state every
+window of eight cycles carries the six words of one QH and the two qTD words of the QH before
+it.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 80
-
-   * - window cycle
-     - read
-   * - 0 to 5
-     - words 0 to 5 of QH k (link and characteristics, capabilities and current qTD pointer,
-       next and alternate pointers, token and buffer pointer 0, buffer pointers 1 to 4)
-   * - 6 and 7
-     - two qTD words for QH k-1, whose words 0 to 3 arrived in cycles 5 to 8 of the previous
-       window
-
-The two qTD words are chosen from QH k-1's overlay:
+The two qTD words are chosen from the QH's overlay:
 
 * inactive overlay (Active and Halted clear) with a next qTD: words 0 and 1 of that qTD (next
   and alternate pointers, token and buffer pointer 0). This is the overlay load. Words 4 and 5 of
   the QH were read but are not used, and the qTD's buffer pointers 1 to 4 are fetched only when
   the transfer reaches those pages (below);
 * active overlay with a next pointer: words 0 and 1 of the next qTD, as the prefetched next
-  transfer. It is kept only if it is active and its transfer stays in its first page;
+  transfer. It is kept only if it is active and its transfer stays in its first page. An active
+  overlay is met when a QH is loaded again after an eviction or a snoop, so this is where the
+  second qTD of a slot comes from;
 * otherwise the two cycles go to a pending page fetch, or stay unused.
 
-The next QH's address is word 0 of QH k, back in cycle 5, so window k+1 can start in cycle 8.
 Six QH words and two qTD words every eight cycles is the throughput target for fresh QHs and for
-resident ones alike. Bank conflicts with the DMA and host ports only delay the walker when two
+resident ones alike (a resident QH is read for its link, and its slot is left alone). Bank conflicts with the DMA and host ports only delay the walker when two
 ports meet on a bank, since the walker has the highest bank priority. iTDs take eight reads
 (their whole 64 bytes) and siTDs four.
 
@@ -175,9 +170,10 @@ A cache hit reaches an issue queue exactly five cycles after the pick:
        slot becomes BUSY. The cache read address for row 2s of both SRAMs is registered.
    * - 1
      - Both cache SRAMs see the read (the issue read has fixed priority over the write buffers).
-       The write buffers are searched for row 2s and a hit is registered with its data and mask.
+       No buffer entry is chosen to drain in this cycle.
    * - 2
-     - The SRAM data reach the DOUT flops in the wrappers.
+     - The SRAM data reach the DOUT flops in the wrappers. The write buffers are searched for
+       row 2s and a hit is registered with its data and byte strobes.
    * - 3
      - Buffered bytes replace SRAM bytes by mask. The token builder forms the transaction
        (token, PID, length, buffer address, next page, split fields) and reads the budget of the
@@ -185,7 +181,8 @@ A cache hit reaches an issue queue exactly five cycles after the pick:
    * - 4
      - Budget check and debit, then the entry is written into its queue.
 
-The picker reserves queue room when it picks, so the pipeline never stalls. The RTL asserts the
+The picker reserves queue room when it picks (a counter per queue), so the pipeline never
+stalls. The RTL asserts the
 five cycles on every pick with a concurrent assertion, and PERF_HIT_LATENCY holds the worst value
 seen (always 5).
 
@@ -193,7 +190,9 @@ Picker
 ------
 
 Priority is fixed: periodic slots marked for the current microframe, then periodic slots marked
-for the next microframe, then asynchronous slots in round-robin order. Within the periodic
+for the next microframe, then asynchronous slots in round-robin order. The class is chosen from
+whether each class had an eligible slot in the previous cycle, so a class that has just emptied
+costs one cycle without a pick. Within the periodic
 classes the lowest slot number goes first. A periodic slot is eligible when it is IDLE and ready
 and its mark for that table has the start bit (and the slot is in the do-start split state, or
 the endpoint is high speed) or the complete bit (and the slot is in the do-complete state). A
@@ -282,12 +281,14 @@ Token update for QHs
      - update
    * - ACK (OUT, SETUP)
      - bytes left and offset advance by the length sent, toggle flips, C_ERR reloads to 3.
-       A NYET to an OUT does the same and sets the ping state. ACK to PING clears it
+       A NYET to a high-speed OUT does the same and sets the ping state. ACK to PING clears it
    * - DATA (IN)
-     - bytes advance by the bytes received. If the received PID is not the expected toggle the
-       data is ignored (no advance) but acknowledged. A short packet ends the qTD
+     - bytes advance by the bytes received and the toggle flips, C_ERR is left alone. If the
+       received PID is not the expected toggle the data is ignored (no advance) but
+       acknowledged. A short packet ends the qTD
    * - NAK
-     - nothing changes; the overlay is not written
+     - nothing changes and the overlay is not written, except that a complete-split goes back to
+       the do-start state
    * - STALL
      - Halted set, Active cleared
    * - ERROR, BUFFER
@@ -303,12 +304,16 @@ Token update for QHs
    * - complete-split DATA, ACK
      - as DATA or ACK above, state back to do-start
 
-A qTD ends when bytes left reach zero, on a short packet, or on a halt. On a normal end the
-write-back unit writes the qTD's token (Active cleared) and then advances: if the slot holds a
-valid next transfer, it becomes current (toggle from the qTD when DTC is set) and the overlay in
-memory is rewritten. Otherwise the overlay is written inactive and the slot is freed, so the
-walker loads the next qTD on its next visit. The alternate pointer is taken instead of the next
-pointer after a short packet.
+A qTD ends when bytes left reach zero, on a short packet, or on a halt. The write-back unit then
+writes the qTD's token (Active cleared). After a halt the slot is freed. After a normal end the
+queue advances: if the slot holds a valid next transfer, it becomes current (toggle from the qTD
+when DTC is set) and the overlay in memory is rewritten. Otherwise the overlay is written
+inactive with the qTD to load next in its next-qTD dword, and the slot is freed, so the walker
+loads that qTD on its next visit. After a short packet the alternate pointer is taken when it
+is valid.
+
+The controller never writes buffer pointers 1 to 4 of the overlay. It takes page numbers from
+the current qTD itself (pages on demand), so the overlay's copies are never read.
 
 Memory writes
 -------------
@@ -323,8 +328,8 @@ Memory writes
      - QH word 3 (token and buffer pointer 0 with offset)
    * - split results of an interrupt QH
      - QH word 4, bytes 0 and 4 (C-prog-mask and frame tag)
-   * - first write after an overlay load or advance
-     - QH word 1 bytes 4 to 7 (current qTD pointer), word 2, words 4 and 5
+   * - first write after an overlay load, an advance or a qTD end
+     - QH word 1 bytes 4 to 7 (current qTD pointer), word 2 (next and alternate pointers)
    * - end of a qTD
      - the qTD's word 1 bytes 0 to 3 (token)
    * - iTD
@@ -348,9 +353,14 @@ then. Software may write everything else at any time: links, endpoint fields of 
 and the token of an inactive qTD that it activates (the usual way to append a transfer).
 
 Every host write to buffer memory is snooped in the cycle in which bufmem accepts it and matched
-one cycle later against every slot: the QH's six words (element address [13:5] equal, or one
-higher with word address bit 1 clear), and the four words of the prefetched next qTD. The match
-acts by state:
+one cycle later against every slot tag: a write hits a slot when its word address [10:2] equals
+the tag, that is when it falls in the first 32 bytes of the element. Those bytes hold everything
+that software may change while the element is cached: the link, the endpoint fields, the
+current, next and alternate pointers and the overlay token of a QH, and the link, endpoint and
+state words of an siTD. The second half of a QH holds only controller-owned overlay words. The
+current qTD and a prefetched next qTD are active, so the controller owns them and they are not
+snooped (a prefetch only keeps an active qTD). Software appends to a queue through an inactive
+qTD, which is never prefetched. The match acts by state:
 
 .. list-table::
    :header-rows: 1
@@ -368,8 +378,9 @@ acts by state:
    * - marked for the next microframe
      - as above, and the walker re-walks the next microframe's set
 
-The tag is armed before the first read of a fill, so a host write accepted before a fill read is
-seen by that read, and one accepted after it is snooped. A write-back writes memory before it
+The tag is armed in the cycle in which the first read of a fill is presented, and a snoop is
+compared one cycle after bufmem accepted the write, so a host write accepted before a fill read is
+seen by that read, and one accepted with or after it is snooped. A write-back writes memory before it
 releases the slot, so a refill that follows a snoop always reads the written-back token. A
 STALE slot keeps its tag until then, which is what keeps the walker from loading a second copy
 of the same QH and issuing it with the old toggle.
@@ -435,7 +446,10 @@ Limits
 The engine does not support FSTNs, high-bandwidth iTDs (Mult above 1 is served as Mult 1), siTD
 back pointers and OUT start-splits above 188 bytes (an siTD OUT is sent as one start-split with
 position "all"), the NAK counter reload (every QH behaves as RL 0) or S-bytes. Asynchronous
-park mode is not advertised.
+park mode is not advertised. An iTD whose buffer pointers change while it is cached for a
+microframe is not snooped, since they lie in its second 32 bytes; EHCI's isochronous scheduling
+threshold already forbids that change. A write to the frame-list entry or to the set within the
+last cycles of a microframe, once the set has become the current one, is not walked again.
 
 Models
 ======
@@ -456,7 +470,9 @@ words and pages, several transactions in flight, and timing.
 
 ``pipeline.m`` runs the issue and write-back path one rule per core cycle, with the five pipeline
 stages, both budget tables with the pointer bit, the bypass, the two periodic queue halves and
-the asynchronous queue, one cache SRAM port with a two-entry write buffer, the walker's periodic
+the asynchronous queue, one cache SRAM port with a two-entry write buffer (the model searches the
+buffer in the read cycle; the RTL searches it one cycle later and keeps every entry in the buffer
+for that cycle, which gives the same result), the walker's periodic
 marks and fills (with their latency from memory read to buffer), set re-walks, the bus and the
 write-back, and boundaries at any cycle. Two periodic slots start splits of two units to one
 translator whose budget is three, and one slot is asynchronous. It checks that the issue read
@@ -560,6 +576,7 @@ own device address, and ASYNCLISTADDR = 0x0140 unless stated.
 #. **Pointer at or above 0x4000.** A horizontal link of 0x0000_4002 in the asynchronous ring.
    Expected: USBSTS.HSE set, RS cleared, HCHalted set, no write to buffer memory by the engine
    after the error.
-#. **Snoop of a prefetched next qTD.** Bulk OUT QH with an active qTD and an inactive next qTD
+#. **Append through an inactive qTD.** Bulk OUT QH with an active qTD and an inactive next qTD
    (the dummy). Software fills the dummy and sets its Active bit while the first qTD is on the
-   bus. Expected: the second qTD is sent after the first completes.
+   bus. Expected: the second qTD is sent after the first completes, with the toggle that follows
+   the first qTD's last packet.

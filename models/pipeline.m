@@ -9,7 +9,7 @@
 const
   FULL: 3;
   DEBIT: 2;
-  PQ_DEPTH: 1;
+  PQ_DEPTH: 2;
   WBUF_DEPTH: 2;
 
   -- checked variants (0 is the design)

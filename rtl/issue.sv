@@ -115,9 +115,9 @@ module issue #(
   stage_t       stage3;
   debit_stage_t stage4;
 
-  // Queues: one periodic entry for each parity, one asynchronous entry
+  // Queues: two periodic entries for each parity, one asynchronous entry
 
-  localparam int unsigned PERIODIC_DEPTH = 1;
+  localparam int unsigned PERIODIC_DEPTH = 2;
 
   txn_t                 periodic_entry [2][PERIODIC_DEPTH];
   logic [SLOT_BITS-1:0] periodic_entry_slot [2][PERIODIC_DEPTH];
@@ -126,29 +126,18 @@ module issue #(
   logic [SLOT_BITS-1:0] async_entry_slot;
   logic                 async_full;
 
-  // Room reserved at pick time: each queue holds one entry, so a class has room while nothing
-  // of it is in the pipeline or its queue
-  logic [1:0] periodic_busy;
-  logic       async_busy;
+  // Room reserved at pick time, counted in registers: a pick reserves an entry of its queue,
+  // which is given back when the bus takes it, when its split does not fit, or when its table
+  // is dropped
+  logic [1:0] reserved [2];
+  logic       reserved_async;
   logic       room_current;
   logic       room_next;
   logic       room_async;
 
-  always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      periodic_busy[p] = periodic_count[p] != 2'd0
-                         || (stage1.valid && stage1.periodic && stage1.parity == 1'(p))
-                         || (stage2.valid && stage2.periodic && stage2.parity == 1'(p))
-                         || (stage3.valid && stage3.periodic && stage3.parity == 1'(p))
-                         || (stage4.valid && stage4.periodic && stage4.parity == 1'(p));
-    end
-    async_busy = async_full || (stage1.valid && !stage1.periodic) || (stage2.valid && !stage2.periodic)
-                 || (stage3.valid && !stage3.periodic) || (stage4.valid && !stage4.periodic);
-  end
-
-  assign room_current = !periodic_busy[table_q];
-  assign room_next = !periodic_busy[next_table];
-  assign room_async = !async_busy;
+  assign room_current = reserved[table_q] < 2'(PERIODIC_DEPTH);
+  assign room_next = reserved[next_table] < 2'(PERIODIC_DEPTH);
+  assign room_async = !reserved_async;
 
   // Picker: current periodic, next periodic, then asynchronous round robin. The class is
   // chosen from OR trees, the slot is the lowest set bit of the chosen vector, found with a
@@ -529,6 +518,29 @@ module issue #(
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reserved[0] <= '0;
+      reserved[1] <= '0;
+      reserved_async <= 1'b0;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        logic [1:0] count;
+        count = reserved[p];
+        if (pick_valid && pick_periodic && pick_table == 1'(p)) count = count + 2'd1;
+        if (take && take_periodic && table_q == 1'(p)) count = count - 2'd1;
+        if (stage4.valid && stage4.periodic && stage4.parity == 1'(p) && !fits && !stage4_drop) count = count - 2'd1;
+        if (dropped(1'b1, 1'b1, 1'(p))) count = 2'd0;
+        reserved[p] <= count;
+      end
+      if (pick_valid && !pick_periodic) begin
+        reserved_async <= 1'b1;
+      end else if ((take && !take_periodic) || !cmd_run) begin
+        reserved_async <= 1'b0;
+      end
+    end
+  end
+
   // Slots of dropped entries go back to the cache in one vector
   always_comb begin
     queue_release = '0;
@@ -590,7 +602,7 @@ module issue #(
     end
   end
 
-  assign async_quiet = !async_busy && !(bus_busy && bus_async);
+  assign async_quiet = !reserved_async && !(bus_busy && bus_async);
   assign issue_idle = !stage1.valid && !stage2.valid && !stage3.valid && !stage4.valid
                       && periodic_count[0] == 2'd0 && periodic_count[1] == 2'd0
                       && !async_full && !bus_busy;
@@ -619,6 +631,22 @@ module issue #(
   // debit stage exactly four cycles after it was made
   hit_to_queue: assert property (@(posedge clk) disable iff (!rst_n)
     !enqueue || stage4.age <= 3'd4);
+
+  // The reservations agree with the entries in the pipeline and the queues
+  logic [2:0] pending [2];
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      pending[p] = 3'(periodic_count[p]);
+      if (stage1.valid && stage1.periodic && stage1.parity == 1'(p)) pending[p] = pending[p] + 3'd1;
+      if (stage2.valid && stage2.periodic && stage2.parity == 1'(p)) pending[p] = pending[p] + 3'd1;
+      if (stage3.valid && stage3.periodic && stage3.parity == 1'(p)) pending[p] = pending[p] + 3'd1;
+      if (stage4.valid && stage4.periodic && stage4.parity == 1'(p)) pending[p] = pending[p] + 3'd1;
+    end
+  end
+
+  reservations_match: assert property (@(posedge clk) disable iff (!rst_n)
+    {1'b0, reserved[0]} == pending[0] && {1'b0, reserved[1]} == pending[1]);
 
   pick_reaches_stage4: assert property (@(posedge clk) disable iff (!rst_n)
     !($past(pick_valid && !drop_any, 4) && !$past(drop_any, 3) && !$past(drop_any, 2) && !$past(drop_any, 1))
