@@ -2,10 +2,11 @@
 //
 // Bus requests are taken from the request FIFO one at a time and in order. A write to the low
 // half of a dword is held in the staging register, and the high half of the same dword commits
-// both halves in one write. Any write to another dword, and any read of the held dword, first
-// commits the held half on its own. A low-half read keeps a copy of its dword, which answers a
-// high-half read of the same dword that comes next. Every memory write is accepted by the buffer
-// memory before the next request starts, which orders the doorbell behind earlier writes.
+// both halves in one write. Any write to another dword first commits the held half on its own,
+// while a read of the held dword leaves it held and returns the staged bytes in place of the
+// stored ones. A low-half read keeps a copy of its dword, which answers a high-half read of the
+// same dword that comes next. Every memory write is accepted by the buffer memory before the next
+// request starts, which orders the doorbell behind earlier writes.
 module hbu_access (
   input  logic              clk,
   input  logic              rst_n,
@@ -78,6 +79,7 @@ module hbu_access (
   space_t        op_space;
   logic          op_again;
   logic          reg_pending;
+  logic [1:0]    merge_strobe;
 
   logic          same;
   logic          same_held;
@@ -101,7 +103,7 @@ module hbu_access (
 
   // Decision on the current request
   assign same  = held_valid && same_held;
-  assign flush = held_valid && (cur_write ? !same : same);
+  assign flush = held_valid && cur_write && !same;
 
   always_comb begin
     if (flush) begin
@@ -239,6 +241,9 @@ module hbu_access (
 
       if (!flush && !cur_write && cur_high) rsp_data <= copy_high;
 
+      // Staged bytes that a low-half read returns, taken here to keep the merge off the read path
+      merge_strobe <= same && !cur_high ? held_strobe : 2'b00;
+
       mem_req.write <= flush || cur_write;
       mem_req.addr  <= commit_dword[11:1];
       mem_req.wdata <= {commit_data, commit_data};
@@ -256,7 +261,9 @@ module hbu_access (
     end
 
     if (state == ACCESS_READ && read_done) begin
-      rsp_data   <= cur_high ? read_value[31:16] : read_value[15:0];
+      for (int i = 0; i < 2; i++)
+        rsp_data[8*i +: 8] <= cur_high        ? read_value[16 + 8*i +: 8] :
+                              merge_strobe[i] ? held_data[8*i +: 8]       : read_value[8*i +: 8];
       copy_dword <= cur_dword;
       copy_high  <= read_value[31:16];
     end
