@@ -250,7 +250,8 @@ at most one staged low half, which is a dword address and up to two bytes.
    * - write to the high half, nothing or E staged
      - E's staged bytes (if any) are written alone, then D's high half alone
    * - read of either half, D staged
-     - D's staged bytes are written alone, then D is read
+     - D is read with the staged bytes in place of the stored ones, nothing is written and D stays
+       staged
    * - read, nothing or E staged
      - D is read and E stays staged
 
@@ -258,11 +259,14 @@ at most one staged low half, which is a dword address and up to two bytes.
 the register. Until then the engine and the DMA see the old dword, and the snoop of a memory write
 happens in the cycle in which the buffer memory accepts the combined write.
 
-Software therefore writes every dword low half first and high half second, and reads no dword
-between its two halves, since such a read commits the low half alone. A register write to the low
-half alone takes effect only when the next write to another dword, or a read of the same dword,
-arrives. For example, starting the schedule with the default threshold is a write of 0x0001 to
-0x6020 followed by 0x0008 to 0x6022. The staged half is lost on rst_n and kept through HCRESET.
+Software therefore writes every dword low half first and high half second. It may read the dword
+between the two halves, because the read writes nothing and the engine still sees the old dword.
+Note that a read of a register or a reserved address between the halves returns the staged bytes
+as written, even where read-only, write-one-to-clear or reserved bits will not hold those values
+after the commit. A register write to the low half alone takes effect only when the next write to
+another dword arrives. For example, starting the schedule with the default threshold is a write of
+0x0001 to 0x6020 followed by 0x0008 to 0x6022. The staged half is lost on rst_n and kept through
+HCRESET.
 
 Read copy
 ---------
