@@ -90,8 +90,10 @@
       "+test=periodic",
       "+test=coherence",
       "+test=resets",
+      "+test=resets_traffic",
       "+test=errors",
       "+test=port",
+      "+test=port_resume",
       "+test=jtag",
       "+test=mbist"
     ]
