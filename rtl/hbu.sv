@@ -108,6 +108,7 @@ module hbu (
   logic [31:0] reg_wdata;
   logic [3:0]  reg_wstrb;
   logic [31:0] reg_rdata;
+  logic [15:0] reg_stored;
 
   logic        frindex_write;
   logic [13:0] frindex_wdata;
@@ -216,7 +217,8 @@ module hbu (
     .reg_addr      (reg_addr),
     .reg_wdata     (reg_wdata),
     .reg_wstrb     (reg_wstrb),
-    .reg_rdata     (reg_rdata)
+    .reg_rdata     (reg_rdata),
+    .reg_stored    (reg_stored)
   );
 
   hbu_regs u_regs (
@@ -228,6 +230,7 @@ module hbu (
     .reg_wdata        (reg_wdata),
     .reg_wstrb        (reg_wstrb),
     .reg_rdata        (reg_rdata),
+    .reg_stored       (reg_stored),
     .cmd_run          (cmd_run),
     .cmd_async_en     (cmd_async_en),
     .cmd_periodic_en  (cmd_periodic_en),

@@ -3,10 +3,11 @@
 // Bus requests are taken from the request FIFO one at a time and in order. A write to the low
 // half of a dword is held in the staging register, and the high half of the same dword commits
 // both halves in one write. Any write to another dword first commits the held half on its own,
-// while a read of the held dword leaves it held and returns the staged bytes in place of the
-// stored ones. A low-half read keeps a copy of its dword, which answers a high-half read of the
-// same dword that comes next. Every memory write is accepted by the buffer memory before the next
-// request starts, which orders the doorbell behind earlier writes.
+// while a read of the held dword leaves it held and returns the staged bits in place of the
+// stored ones, as far as they would read back once written. A low-half read keeps a copy of its
+// dword, which answers a high-half read of the same dword that comes next. Every memory write is
+// accepted by the buffer memory before the next request starts, which orders the doorbell behind
+// earlier writes.
 module hbu_access (
   input  logic              clk,
   input  logic              rst_n,
@@ -37,7 +38,8 @@ module hbu_access (
   output logic [5:0]        reg_addr,
   output logic [31:0]       reg_wdata,
   output logic [3:0]        reg_wstrb,
-  input  logic [31:0]       reg_rdata
+  input  logic [31:0]       reg_rdata,
+  input  logic [15:0]       reg_stored
 );
 
   typedef enum logic [2:0] {
@@ -79,7 +81,8 @@ module hbu_access (
   space_t        op_space;
   logic          op_again;
   logic          reg_pending;
-  logic [1:0]    merge_strobe;
+  logic [15:0]   merge_bits;
+  logic [15:0]   merge_select;
 
   logic          same;
   logic          same_held;
@@ -146,6 +149,8 @@ module hbu_access (
       end
     endcase
   end
+
+  assign merge_select = op_space == SPACE_REGISTER ? merge_bits & reg_stored : merge_bits;
 
   assign req_pop = state == ACCESS_IDLE && !req_empty;
 
@@ -241,8 +246,10 @@ module hbu_access (
 
       if (!flush && !cur_write && cur_high) rsp_data <= copy_high;
 
-      // Staged bytes that a low-half read returns, taken here to keep the merge off the read path
-      merge_strobe <= same && !cur_high ? held_strobe : 2'b00;
+      // Staged bits that a low-half read returns, taken here to keep the merge off the read path.
+      // Reserved addresses read 0 and registers pass only their stored bits.
+      merge_bits <= same && !cur_high && decode(cur_dword[12:6]) != SPACE_NONE ?
+                    {{8{held_strobe[1]}}, {8{held_strobe[0]}}} : 16'h0000;
 
       mem_req.write <= flush || cur_write;
       mem_req.addr  <= commit_dword[11:1];
@@ -261,9 +268,8 @@ module hbu_access (
     end
 
     if (state == ACCESS_READ && read_done) begin
-      for (int i = 0; i < 2; i++)
-        rsp_data[8*i +: 8] <= cur_high        ? read_value[16 + 8*i +: 8] :
-                              merge_strobe[i] ? held_data[8*i +: 8]       : read_value[8*i +: 8];
+      rsp_data   <= cur_high ? read_value[31:16] :
+                    held_data & merge_select | read_value[15:0] & ~merge_select;
       copy_dword <= cur_dword;
       copy_high  <= read_value[31:16];
     end

@@ -1,10 +1,11 @@
 // EHCI capability and operational registers, CHIPCTL and the performance counters
 //
 // Writes arrive as whole dwords with byte strobes from the access sequencer, reads return the
-// dword one cycle after reg_read. USBCMD.HCRESET holds the operational registers, the engine and
-// the port in reset for a fixed 32 core cycles and then clears itself, with no handshake to the
-// ULPI domain. USBINT and USBERRINT wait for the interrupt threshold, the other status bits are
-// set at once, and hb_irq_n follows (USBSTS & USBINTR) over bits 5:0.
+// dword one cycle after reg_read, with a mask of the low-half bits that read back as written.
+// USBCMD.HCRESET holds the operational registers, the engine and the port in reset for a fixed 32
+// core cycles and then clears itself, with no handshake to the ULPI domain. USBINT and USBERRINT
+// wait for the interrupt threshold, the other status bits are set at once, and hb_irq_n follows
+// (USBSTS & USBINTR) over bits 5:0.
 module hbu_regs (
   input  logic        clk,
   input  logic        rst_n,
@@ -15,6 +16,7 @@ module hbu_regs (
   input  logic [31:0] reg_wdata,
   input  logic [3:0]  reg_wstrb,
   output logic [31:0] reg_rdata,
+  output logic [15:0] reg_stored,
 
   output logic        cmd_run,
   output logic        cmd_async_en,
@@ -304,6 +306,17 @@ module hbu_regs (
         ADDR_PERF_CYCLES:  reg_rdata <= perf_walk_cycles;
         ADDR_PERF_LATENCY: reg_rdata <= {28'h0, perf_hit_latency};
         default:           reg_rdata <= 32'h0000_0000;
+      endcase
+
+      // Low-half bits that read back as written, for reads of a staged low half
+      case (reg_addr)
+        ADDR_USBCMD:     reg_stored <= 16'h0031;
+        ADDR_USBINTR:    reg_stored <= 16'h003f;
+        ADDR_FRINDEX:    reg_stored <= hc_halted ? 16'h3fff : 16'h0000;
+        ADDR_ASYNCLIST:  reg_stored <= 16'hffe0;
+        ADDR_CONFIGFLAG: reg_stored <= 16'h0001;
+        ADDR_CHIPCTL:    reg_stored <= 16'h0001;
+        default:         reg_stored <= 16'h0000;
       endcase
     end
   end
