@@ -250,7 +250,7 @@ at most one staged low half, which is a dword address and up to two bytes.
    * - write to the high half, nothing or E staged
      - E's staged bytes (if any) are written alone, then D's high half alone
    * - read of either half, D staged
-     - D is read with the staged bytes in place of the stored ones, nothing is written and D stays
+     - D is read as if the staged bytes had been written, but nothing is written and D stays
        staged
    * - read, nothing or E staged
      - D is read and E stays staged
@@ -261,12 +261,13 @@ happens in the cycle in which the buffer memory accepts the combined write.
 
 Software therefore writes every dword low half first and high half second. It may read the dword
 between the two halves, because the read writes nothing and the engine still sees the old dword.
-Note that a read of a register or a reserved address between the halves returns the staged bytes
-as written, even where read-only, write-one-to-clear or reserved bits will not hold those values
-after the commit. A register write to the low half alone takes effect only when the next write to
-another dword arrives. For example, starting the schedule with the default threshold is a write of
-0x0001 to 0x6020 followed by 0x0008 to 0x6022. The staged half is lost on rst_n and kept through
-HCRESET.
+Note that a register read takes from the staged half only the bits that read back as written
+(USBCMD bits 5:4 and 0, USBINTR bits 5:0, FRINDEX bits 13:0 while halted, ASYNCLISTADDR bits 15:5,
+and bit 0 of CONFIGFLAG and CHIPCTL). Status, read-only and reserved bits show their current value,
+and a reserved address reads 0. A register write to the low half alone takes effect only when the
+next write to another dword arrives. For example, starting the schedule with the default threshold
+is a write of 0x0001 to 0x6020 followed by 0x0008 to 0x6022. The staged half is lost on rst_n and
+kept through HCRESET.
 
 Read copy
 ---------
