@@ -76,3 +76,12 @@ from the DEF by OpenROAD's ``save_image`` (``flow/picture.tcl``) and congestion 
      - 16,740
      - n/a
      - 54.6%
+   * - `07 <07_placement_qh24.rst>`_
+     - committed RTL, QH_SLOTS 24, 47,835 cells, core 1,870 um
+     - detailed placement
+     - -3.655
+     - -10.678
+     - -0.668
+     - 25,595
+     - n/a
+     - 64.0%
