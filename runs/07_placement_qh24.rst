@@ -1,5 +1,5 @@
 07: Placement of the committed design with 24 slots, checks, early sign-off and equivalence
-==========================================================================================
+===========================================================================================
 
 The committed RTL with QH_SLOTS at 24 was placed from a clean copy of the repository through
 ``make place`` (67 s) and checked with ``make ci-place`` (11 s more).
