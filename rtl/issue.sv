@@ -73,6 +73,7 @@ module issue #(
     logic [2:0]           translator;
     logic [7:0]           debit;
     logic [7:0]           seen;
+    logic [12:0]          need;
     txn_t                 txn;
   } debit_stage_t;
 
@@ -120,6 +121,8 @@ module issue #(
   localparam int unsigned PERIODIC_DEPTH = 2;
 
   txn_t                 periodic_entry [2][PERIODIC_DEPTH];
+  logic [12:0]          periodic_need [2][PERIODIC_DEPTH];
+  logic [12:0]          async_need;
   logic [SLOT_BITS-1:0] periodic_entry_slot [2][PERIODIC_DEPTH];
   logic [1:0]           periodic_count [2];
   txn_t                 async_entry;
@@ -274,6 +277,7 @@ module issue #(
   logic [7:0]  build_debit;
   logic [3:0]  sequence_count;
   txn_t        build_txn;
+  logic [12:0] build_need;
 
   assign ep_device = read_endpoint[6:0];
   assign ep_number = read_endpoint[10:7];
@@ -352,9 +356,13 @@ module issue #(
     endcase
   end
 
+  // Core cycles that the transaction may take on the bus at most: the payload at one byte a ULPI
+  // cycle (2.5 core cycles), the longest response timeout, the split token and the DMA start
+  assign build_need = {1'b0, build_length, 1'b0} + {3'b0, build_length[10:1]} + 13'd800;
+
   always_comb begin
     build_txn = '0;
-    build_txn.context_id = {build_complete, stage3.parity, ep_kind, sequence_count};
+    build_txn.context_id = {build_complete, stage3.parity, ep_kind, 4'd0};
     build_txn.slot = stage3.slot;
     build_txn.periodic = stage3.periodic;
     build_txn.token = build_token;
@@ -400,6 +408,7 @@ module issue #(
       stage4.translator <= ep_translator;
       stage4.debit <= build_debit;
       stage4.seen <= budget[stage3.parity][ep_translator];
+      stage4.need <= build_need;
       stage4.txn <= build_txn;
     end
   end
@@ -458,8 +467,30 @@ module issue #(
 
   assign current_count = periodic_count[table_q];
   assign take_periodic = current_count != 2'd0;
-  assign txn_valid = cmd_run && port_usable && (take_periodic || async_full);
-  assign txn = take_periodic ? periodic_entry[table_q][0] : async_entry;
+  // The link has no end-of-microframe guard: a transaction starts only if it ends before the
+  // next SOF. remaining counts the cycles left after the next one, so it errs by one cycle early.
+  logic [14:0] remaining;
+  logic        fits_microframe;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      remaining <= '0;
+    end else begin
+      remaining <= 15'(UFRAME_CYCLES - 2) - uf_cycle;
+    end
+  end
+
+  assign fits_microframe = {2'b0, take_periodic ? periodic_need[table_q][0] : async_need} <= remaining;
+  assign txn_valid = cmd_run && port_usable && (take_periodic || async_full) && fits_microframe;
+  // The transaction count goes into context_id at the hand-over, in the order of the bus
+  txn_t head;
+
+  assign head = take_periodic ? periodic_entry[table_q][0] : async_entry;
+
+  always_comb begin
+    txn = head;
+    txn.context_id[3:0] = sequence_count;
+  end
   assign take = txn_valid && txn_ready;
 
   /* verilator lint_off UNUSEDSIGNAL */
@@ -473,10 +504,12 @@ module issue #(
         periodic_count[p] <= '0;
         for (int e = 0; e < PERIODIC_DEPTH; e++) begin
           periodic_entry[p][e] <= '0;
+          periodic_need[p][e] <= '0;
           periodic_entry_slot[p][e] <= '0;
         end
       end
       async_entry <= '0;
+      async_need <= '0;
       async_entry_slot <= '0;
       async_full <= 1'b0;
     end else begin
@@ -486,6 +519,7 @@ module issue #(
         if (take && take_periodic && table_q == 1'(p)) begin
           for (int e = 0; e + 1 < PERIODIC_DEPTH; e++) begin
             periodic_entry[p][e] <= periodic_entry[p][e + 1];
+            periodic_need[p][e] <= periodic_need[p][e + 1];
             periodic_entry_slot[p][e] <= periodic_entry_slot[p][e + 1];
           end
           count = count - 2'd1;
@@ -494,6 +528,7 @@ module issue #(
           for (int e = 0; e < PERIODIC_DEPTH; e++) begin
             if (count == 2'(e)) begin
               periodic_entry[p][e] <= stage4.txn;
+              periodic_need[p][e] <= stage4.need;
               periodic_entry_slot[p][e] <= stage4.slot;
             end
           end
@@ -510,6 +545,7 @@ module issue #(
       if (enqueue && !stage4.periodic) begin
         async_full <= 1'b1;
         async_entry <= stage4.txn;
+        async_need <= stage4.need;
         async_entry_slot <= stage4.slot;
       end
       if (!cmd_run) begin

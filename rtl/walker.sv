@@ -796,7 +796,7 @@ module walker #(
                     ctx_a[c][28] <= low[0];
                     ctx_a[c][37:29] <= high[13:5];
                     ctx_a[c][38] <= high[0];
-                    ctx_pages[c][1] <= (beyond(low) && !low[0]) || (beyond(high) && !high[0]);
+                    ctx_pages[c][1] <= beyond(low) && !low[0];
                   end
                   3'd3: begin
                     ctx_t[c][31:0] <= low;
@@ -961,8 +961,10 @@ module walker #(
     end
     for (int c = 0; c < CONTEXTS; c++) begin
       // Used pointers of a context that fills: current qTD, next or alternate, page 0
-      if (ctx_busy[c] && ctx_decided[c] && ctx_action[c] == ACT_FILL && ctx_done_reading[c] && !ctx_kind[c][1]
-          && retire_ctx == 2'(c) && (ctx_pages[c][1] || (!ctx_load[c] && (ctx_pages[c][0] || ctx_pages[c][2])))) begin
+      // A next pointer that is followed, and the current pointer and page of an active overlay
+      if (ctx_busy[c] && ctx_decided[c] && !ctx_kind[c][1] && retire_ctx == 2'(c)
+          && ((ctx_want_qtd[c] && ctx_pages[c][1])
+              || (ctx_action[c] == ACT_FILL && ctx_done_reading[c] && !ctx_load[c] && (ctx_pages[c][0] || ctx_pages[c][2])))) begin
         hse_event = 1'b1;
       end
       if (ctx_busy[c] && ctx_decided[c] && ctx_action[c] == ACT_FILL && ctx_kind[c] == KIND_SITD
