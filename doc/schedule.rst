@@ -223,8 +223,16 @@ Transactions
        complete-split for IN
 
 ``context_id`` carries [7] complete-split, [6] the microframe parity of the pick, [5:4] the kind
-(00 asynchronous QH, 01 interrupt QH, 10 iTD, 11 siTD) and [3:0] a transaction count. The
-write-back unit checks the count against its own and reports a mismatch as a Host System Error.
+(00 asynchronous QH, 01 interrupt QH, 10 iTD, 11 siTD) and [3:0] a count of transactions in the
+order in which the packet DMA takes them. The write-back unit checks the count against its own
+count of results and reports a mismatch as a Host System Error.
+
+The link has no end-of-microframe guard, so a transaction is handed to the packet DMA only if it
+ends before the next SOF. Its longest bus time is taken as 2.5 core cycles for each byte of
+``length`` plus 800 cycles (the longest response timeout, a split token and the start of the
+DMA), and it must fit in the cycles left in the microframe. An entry that does not fit waits. A
+periodic one is then dropped at the boundary, an asynchronous one goes after the SOF. For
+example, a 512-byte OUT needs 2,080 cycles, so none starts in the last 12% of a microframe.
 
 Translator budget
 -----------------
