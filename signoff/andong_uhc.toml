@@ -59,3 +59,27 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = []
 stage = "layout"
 reason = "scan flops, chains, lockup latches and the scan-out multiplexers are added after synthesis by the layout flow"
+
+# Board loads: 5 pF on the ULPI outputs (a PHY pin and a short trace), 10 pF elsewhere
+[[timing.port]]
+name = ["ulpi_data", "ulpi_stp"]
+load_ff = 5000
+
+[[timing.port]]
+name = ["hb_data", "hb_ready", "hb_irq_n", "phy_rst_n", "port_pwr", "tdo"]
+load_ff = 10000
+
+# Shift and capture keep the functional port budgets on the host bus and ULPI pins
+[[timing.port]]
+name = ["ulpi_data", "ulpi_dir", "ulpi_nxt", "ulpi_stp"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 10.8]
+output_ns = [0.0, 10.8]
+against = "pin"
+
+[[timing.port]]
+name = ["hb_addr", "hb_cs_n", "hb_we_n", "hb_be_n", "hb_data", "hb_ready", "hb_irq_n"]
+modes = ["shift", "capture"]
+input_ns = [2.0, 9.0]
+output_ns = [0.0, 8.0]
+against = "pin"
