@@ -146,8 +146,10 @@ module qcache #(
   always_comb begin
     next_set_hit = 1'b0;
     for (int s = 0; s < QH_SLOTS; s++) begin
+      // A periodic slot that is filling, or busy with a pick that may belong to the next
+      // microframe (its mark is gone then), counts as part of the next set
       if (snoop_hit[s] && (marked_start[s][1] || marked_complete[s][1]
-                           || (state[s] == FILL && kind[s] != KIND_ASYNC))) begin
+                           || ((state[s] == FILL || state[s] == BUSY) && kind[s] != KIND_ASYNC))) begin
         next_set_hit = 1'b1;
       end
     end
