@@ -383,8 +383,9 @@ qTD, which is never prefetched. The match acts by state:
    * - BUSY
      - STALE; the write-back still writes buffer memory, then the slot goes to FREE without
        updating the cache
-   * - marked for the next microframe
-     - as above, and the walker re-walks the next microframe's set
+   * - periodic and marked for the next microframe, filling, or busy
+     - as above, and the walker re-walks the next microframe's set (a busy slot may hold a pick
+       for the next microframe, whose mark is already gone)
 
 The tag is armed in the cycle in which the first read of a fill is presented, and a snoop is
 compared one cycle after bufmem accepted the write, so a host write accepted before a fill read is
