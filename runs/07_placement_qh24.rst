@@ -119,6 +119,9 @@ The stitched netlist was not proved equal to the whole RTL. Every job ran out of
    * - the same, unset registers chosen after reset
      - 20 min
      - inconclusive, no run in which the designs part
+   * - the don't-care job with arrays named bit by bit in the reference
+     - 13 min
+     - inconclusive, 3,888 registers without a partner
 
 The reference reports values that the walker's RTL leaves open (x), which is why the don't-care
 job is now the one that ``make equiv`` writes. Synthesis cannot write its stage hints for this
