@@ -25,7 +25,7 @@ SRAM_LIBS_SLOW := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1
 export KIT_DIR TECH_LEF STD_LEF IO_LEF BONDPAD_LEF SRAM_LEFS STD_LIB_SLOW IO_LIB_SLOW SRAM_LIBS_SLOW
 
 # Side of the square core in um, from 52% utilization in the plan
-export CORE_SIDE ?= 1870
+export CORE_SIDE ?= 2010
 
 # RTL in the order of design.json, else the package first
 RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),rtl/uhc_pkg.sv $(filter-out rtl/uhc_pkg.sv,$(sort $(wildcard rtl/*.sv))))
