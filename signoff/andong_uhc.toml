@@ -75,11 +75,9 @@ name = ["ulpi_data", "ulpi_dir", "ulpi_nxt", "ulpi_stp"]
 modes = ["shift", "capture"]
 input_ns = [0.0, 10.8]
 output_ns = [0.0, 10.8]
-against = "pin"
 
 [[timing.port]]
 name = ["hb_addr", "hb_cs_n", "hb_we_n", "hb_be_n", "hb_data", "hb_ready", "hb_irq_n"]
 modes = ["shift", "capture"]
 input_ns = [2.0, 9.0]
 output_ns = [0.0, 8.0]
-against = "pin"
