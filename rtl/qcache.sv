@@ -243,7 +243,9 @@ module qcache #(
       ready_async[s] = can_go && kind[s] == KIND_ASYNC;
       ready_current[s] = can_go && kind[s] != KIND_ASYNC
                          && ((marked_start[s][0] && start_state) || (marked_complete[s][0] && !start_state));
-      ready_next[s] = can_go && kind[s] != KIND_ASYNC
+      // A slot still marked for the current microframe is not picked for the next one, even
+      // while the current queue is full, so that its current transaction goes first
+      ready_next[s] = can_go && kind[s] != KIND_ASYNC && !marked_start[s][0] && !marked_complete[s][0]
                       && ((marked_start[s][1] && start_state) || (marked_complete[s][1] && !start_state));
     end
   end
