@@ -192,12 +192,14 @@ Picker
 Priority is fixed: periodic slots marked for the current microframe, then periodic slots marked
 for the next microframe, then asynchronous slots in round-robin order. The class is chosen from
 whether each class had an eligible slot in the previous cycle, so a class that has just emptied
-costs one cycle without a pick. Within the periodic
-classes the lowest slot number goes first. A periodic slot is eligible when it is IDLE and ready
-and its mark for that table has the start bit (and the slot is in the do-start split state, or
-the endpoint is high speed) or the complete bit (and the slot is in the do-complete state). A
-pick clears the slot's mark for its table. A next-microframe pick of a slot whose current
-transaction is still on its way therefore waits until that write-back has released the slot.
+costs one cycle without a pick. Within the periodic classes the lowest slot number goes first.
+A periodic slot is eligible when it is IDLE and ready and its mark for that table has the start
+bit (and the slot is in the do-start split state, or the endpoint is high speed) or the complete
+bit (and the slot is in the do-complete state). A pick clears the slot's mark for its table. A
+next-microframe pick of a slot whose current transaction is still on its way therefore waits
+until that write-back has released the slot. A slot that is still marked for the current
+microframe is not eligible for the next one, also while the current periodic queue is full, so
+that its current transaction is never passed over.
 
 Transactions
 ------------
@@ -585,6 +587,10 @@ own device address, and ASYNCLISTADDR = 0x0140 unless stated.
 #. **Pointer at or above 0x4000.** A horizontal link of 0x0000_4002 in the asynchronous ring.
    Expected: USBSTS.HSE set, RS cleared, HCHalted set, no write to buffer memory by the engine
    after the error.
+#. **Interrupt QH in every microframe behind a full current queue.** As scenario 8, with four
+   other periodic endpoints (splits and an iTD) picked ahead for the same microframe, so that the
+   current periodic queue is full when the microframe starts. Expected: the interrupt IN still
+   sees a token in every microframe.
 #. **Append through an inactive qTD.** Bulk OUT QH with an active qTD and an inactive next qTD
    (the dummy). Software fills the dummy and sets its Active bit while the first qTD is on the
    bus. Expected: the second qTD is sent after the first completes, with the toggle that follows
