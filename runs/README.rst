@@ -85,3 +85,12 @@ from the DEF by OpenROAD's ``save_image`` (``flow/picture.tcl``) and congestion 
      - 25,595
      - n/a
      - 64.0%
+   * - `10 <10_core_side.rst>`_
+     - committed RTL, QH_SLOTS 24, 47,214 cells, core 2,010 um
+     - detailed placement
+     - -3.694
+     - -4.175
+     - -0.663
+     - 20,202
+     - n/a
+     - 52.0%
