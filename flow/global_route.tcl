@@ -14,15 +14,32 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 # The stage fails on overflow unless the flow is told to look at a congested route
 set congestion_options {}
 if {$::env(ALLOW_CONGESTION)} { lappend congestion_options -allow_congestion }
-global_route -congestion_report_file $::env(REPORTS)/global_route_congestion.rpt {*}$congestion_options
+global_route -congestion_report_file $::env(REPORTS)/global_route_congestion.rpt -verbose {*}$congestion_options
 estimate_parasitics -global_routing
 source flow/stage_report.tcl
 stage_report $::env(REPORTS)/global_route_before_repair.txt
 
 # Repair on the routed wires
 global_route -start_incremental
-repair_design
+repair_all_nets
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+strengthen_long_drivers
+
+# Chain heads at the scan input pads
+# In shift mode hb_data[7:0] go from their pads straight into the first flop of each chain, and
+# sign-off's timer, which reads the clock tree there about 0.2 ns later, found that hold short
+# by 0.05 ns where the repair saw 0.16 ns to spare. Each such scan pin gets a delay cell.
+set index 0
+foreach pad [get_cells {u_pad_hb_data_*}] {
+  set net [get_nets -of_objects [get_pins -of_objects $pad -filter "lib_pin_name == p2c"]]
+  set heads [get_pins -quiet -of_objects $net -filter "direction == input && lib_pin_name == SCD"]
+  if {![llength $heads]} continue
+  insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $heads -buffer_name scan_head_delay_$index \
+    -net_name scan_head_$index
+  incr index
+}
+puts "scan chain heads delayed: $index"
+
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental {*}$congestion_options

@@ -29,3 +29,49 @@ proc propagate_clocks {} {
   set_mode func
 }
 if {[info exists ::clock_tree_built] && $::clock_tree_built} { propagate_clocks }
+
+# Electrical repair of every net
+# Every mode holds scan_en and test_mode by case analysis, and repair leaves nets under case
+# analysis alone, so their buffer trees kept slews over the limit. The case analysis is lifted
+# for the repair and the constraints are read again after it. The margins cover the extraction
+# at the slow corner's RC, which reads slower than the estimates.
+proc repair_all_nets {} {
+  foreach mode $::timing_modes {
+    set_mode $mode
+    unset_case_analysis [get_ports {scan_en test_mode}]
+  }
+  set_mode func
+  repair_design -slew_margin 20 -cap_margin 10
+  foreach mode $::timing_modes { read_sdc -mode $mode constraints/$mode.sdc }
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} { propagate_clocks }
+}
+
+# Weak drivers on long nets
+# The layout tool's load checks passed a buf_1 driving 0.49 pF over 300 um between the two sides
+# of a bank, where sign-off's timer read a 3.5 ns slew. Every buffer or inverter of size 1 or 2
+# whose net spans more than 200 um (half perimeter) takes size 4. Clock nets are left to the tree.
+proc strengthen_long_drivers {} {
+  set resized 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^sg13g2_(buf|inv)_[12]$} $master -> kind]} continue
+    if {[$inst isFixed] || [$inst isDoNotTouch]} continue
+    set output [lindex [lmap term [$inst getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }] 0]
+    set net [$output getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    set xs {}
+    set ys {}
+    foreach term [$net getITerms] {
+      lassign [$term getAvgXY] found x y
+      if {!$found} { lassign [[$term getInst] getLocation] x y }
+      lappend xs $x
+      lappend ys $y
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span > [ord::microns_to_dbu 200.0]} {
+      replace_cell [get_cells [$inst getName]] sg13g2_${kind}_4
+      incr resized
+    }
+  }
+  puts "weak drivers on long nets resized: $resized"
+}
