@@ -145,7 +145,12 @@ proc scan_first_stage {inst domain} {
     if {[string match PAD* [$master getType]] || ($direct && [string match *tie* [$master getName]])} {
       return 1
     }
-    set direct 0
+
+    # Repair buffers a tie that drives many registers, so a tie is
+    # still direct behind buffers and inverters alone.
+    if {![regexp {_(buf|inv)_} [$master getName]]} {
+      set direct 0
+    }
     if {[$master getType] ne "CORE"} {
       continue
     }
