@@ -51,39 +51,95 @@ for {set i 0} {$i < $chain_count} {incr i} {
 }
 set test_mode [scan_pad_net $block test_mode p2c]
 
+# End registers by the south pads. The scan input and output pads are
+# timed on hb_clk, so each chain starts and ends on an hb_clk register
+# beside its pad: from a register of another domain the scan-in path
+# becomes a crossing with 9 ns of input delay, and the scan-out path a
+# detour of the pad's functional output. No tail is a synchronizer's
+# first stage, whose output must feed its second stage alone.
+proc scan_pad_centre {block port} {
+  set box [[scan_pad_of_port $block $port] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc scan_nearest {members ports block} {
+  set pairs {}
+  foreach port $ports {
+    lassign [scan_pad_centre $block $port] pad_x pad_y
+    foreach item $members {
+      lappend pairs [list $port $item [expr {abs([lindex $item 1] - $pad_x) + abs([lindex $item 2] - $pad_y)}]]
+    }
+  }
+  set chosen [dict create]
+  set taken [dict create]
+  foreach pair [lsort -integer -index 2 $pairs] {
+    lassign $pair port item
+    if {![dict exists $chosen $port] && ![dict exists $taken [lindex $item 0]]} {
+      dict set chosen $port $item
+      dict set taken [lindex $item 0] 1
+    }
+  }
+  if {[dict size $chosen] != [llength $ports]} {
+    error "scan_stitch: [llength $members] hb_clk registers for [llength $ports] chain ends"
+  }
+  return $chosen
+}
+
+set candidates {}
+foreach item $members {
+  if {[lindex $item 3] eq "hb_clk" && ![scan_first_stage [lindex $item 0] hb_clk]} {
+    lappend candidates $item
+  }
+}
+set in_ports {}
+set out_ports {}
+for {set i 0} {$i < $chain_count} {incr i} {
+  lappend in_ports "hb_data\[$i\]"
+  lappend out_ports "hb_data\[[expr {$i + 8}]\]"
+}
+set chain_heads [scan_nearest $candidates $in_ports $block]
+set ends [lmap item [dict values $chain_heads] {lindex $item 0}]
+set chain_tails [scan_nearest [lmap item $candidates {
+  if {[lsearch -exact $ends [lindex $item 0]] >= 0} continue
+  set item
+}] $out_ports $block]
+lappend ends {*}[lmap item [dict values $chain_tails] {lindex $item 0}]
+set members [lmap item $members {
+  if {[lsearch -exact $ends [lindex $item 0]] >= 0} continue
+  set item
+}]
+set body_total [llength $members]
+
 # Vertical stripes of equal count, west to east, given to the heads in
-# the same order. Each domain runs up the west half of its stripe and
-# down the east half, so that both ends of a chain face the south pads.
+# the same order. The hb_clk and core_clk registers run up the west half
+# of the stripe and down the east half, so that both ends of a chain
+# face the south pads.
 set members [lsort -integer -index 1 $members]
 set band [expr {20 * $dbu}]
 set chains [dict create]
 set stripe_index 0
 foreach head [lsort -integer -index 1 $heads] {
   set chain [lindex $head 0]
-  set start [expr {$stripe_index * $total / $chain_count}]
+  set start [expr {$stripe_index * $body_total / $chain_count}]
   incr stripe_index
-  set stripe [lrange $members $start [expr {$stripe_index * $total / $chain_count - 1}]]
-  set order {}
+  set stripe [lrange $members $start [expr {$stripe_index * $body_total / $chain_count - 1}]]
   foreach domain $domain_order {
     set group [lsearch -all -inline -index 3 -exact $stripe $domain]
-    if {[llength $group] == 0} {
-      continue
-    }
     set half [expr {[llength $group] / 2}]
-    lappend order {*}[scan_serpentine [lrange $group 0 [expr {$half - 1}]] $band 1]
-    lappend order {*}[scan_serpentine [lrange $group $half end] $band 0]
+    set west($domain) [lrange $group 0 [expr {$half - 1}]]
+    set east($domain) [lrange $group $half end]
   }
 
-  # A synchronizer's first stage never ends a chain
-  set last [expr {[llength $order] - 1}]
-  for {set k $last} {$k >= 0 && [scan_first_stage [lindex $order $k 0] [lindex $order $k 3]]} {incr k -1} {}
-  if {$k < 0} {
-    error "scan_stitch: chain $chain holds only synchronizer first stages"
-  }
-  if {$k != $last} {
-    set item [lindex $order $k]
-    set order [linsert [lreplace $order $k $k] end $item]
-  }
+  # The ulpi_clk run turns inside the core_clk run at its north end, so
+  # that every crossing on a chain has core_clk on one side. The
+  # constraints bound those crossings alone, and a scan path between
+  # ulpi_clk and hb_clk would be timed on edges that never align.
+  set order [list [dict get $chain_heads "hb_data\[$chain\]"]]
+  lappend order {*}[scan_serpentine $west(hb_clk) $band 1] {*}[scan_serpentine $east(hb_clk) $band 0]
+  lappend order {*}[scan_serpentine $west(core_clk) $band 1]
+  lappend order {*}[scan_serpentine $west(ulpi_clk) $band 0] {*}[scan_serpentine $east(ulpi_clk) $band 1]
+  lappend order {*}[scan_serpentine $east(core_clk) $band 0]
+  lappend order [dict get $chain_tails "hb_data\[[expr {$chain + 8}]\]"]
   dict set chains $chain $order
 }
 
