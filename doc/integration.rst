@@ -159,8 +159,10 @@ Scan and BIST access
 On a board, test_mode and scan_en are tied low. Scan is for the tester. With test_mode at 1,
 hb_data[7:0] are the inputs and hb_data[15:8] the outputs of the eight scan chains, and the tester
 drives core_clk, ulpi_clk and hb_clk at 25 MHz. During shift the three clocks run in phase.
-During capture exactly one of them pulses in each capture cycle while the other two are held low.
-The chain description lists the cells of each chain in shift order.
+During capture exactly one of them pulses in each capture cycle while the other two are held low,
+because the tester's channels are not aligned closely enough to time the functional paths between
+domains. The chain description lists the cells of each chain in shift order, and its ``capture``
+field gives the pattern generator this rule.
 
 Memory BIST runs over JTAG on the board or on the tester. It needs core_clk at speed,
 USBSTS.HCHalted at 1 and the port disabled, or the start is refused. During the march the core

@@ -342,7 +342,14 @@ if {[info exists ::env(SCAN_CHAINS)]} {
 }
 file mkdir [file dirname $path]
 set file [open $path w]
-puts $file "{\n  \"design\": \"[$block getName]\",\n  \"shift_period_ns\": 40,\n  \"chains\": \["
+puts $file "{\n  \"design\": \"[$block getName]\",\n  \"shift_period_ns\": 40,"
+
+# Capture pulses one clock a cycle and holds the others low. The
+# tester's channels are not aligned closely enough to time functional
+# paths between domains in one capture cycle.
+set capture_clocks [join [lmap clock $domain_order {format {"%s"} $clock}] {, }]
+puts $file "  \"capture\": {\"clocks\": \[$capture_clocks\], \"pulsed_per_cycle\": 1, \"held_level\": 0},"
+puts $file "  \"chains\": \["
 set entries {}
 set lengths {}
 foreach chain [lsort -integer [dict keys $report]] {
