@@ -262,6 +262,11 @@ for {set chain 0} {$chain < 8} {incr chain} {
     }
     dict set on_chain $inst $chain
     set domain [scan_domain $inst]
+
+    # The scan-in pad is timed on hb_clk, so the head must be on it too
+    if {$previous eq "" && $domain ne "hb_clk"} {
+      lappend chain_faults "chain $chain starts on [scan_clean [$inst getName]], a register on $domain"
+    }
     if {$previous ne "" && [scan_domain $previous] ne $domain
         && ($latch eq "" || [scan_domain $latch] ne [scan_domain $previous])} {
       lappend chain_faults "chain $chain crosses from [scan_domain $previous] to $domain without a lockup latch at $length"
