@@ -73,7 +73,6 @@ module issue #(
     logic [2:0]           translator;
     logic [7:0]           debit;
     logic [7:0]           seen;
-    logic [12:0]          need;
     txn_t                 txn;
   } debit_stage_t;
 
@@ -277,7 +276,6 @@ module issue #(
   logic [7:0]  build_debit;
   logic [3:0]  sequence_count;
   txn_t        build_txn;
-  logic [12:0] build_need;
 
   assign ep_device = read_endpoint[6:0];
   assign ep_number = read_endpoint[10:7];
@@ -356,10 +354,6 @@ module issue #(
     endcase
   end
 
-  // Core cycles that the transaction may take on the bus at most: the payload at one byte a ULPI
-  // cycle (2.5 core cycles), the longest response timeout, the split token and the DMA start
-  assign build_need = {1'b0, build_length, 1'b0} + {3'b0, build_length[10:1]} + 13'd800;
-
   always_comb begin
     build_txn = '0;
     build_txn.context_id = {build_complete, stage3.parity, ep_kind, 4'd0};
@@ -408,7 +402,6 @@ module issue #(
       stage4.translator <= ep_translator;
       stage4.debit <= build_debit;
       stage4.seen <= budget[stage3.parity][ep_translator];
-      stage4.need <= build_need;
       stage4.txn <= build_txn;
     end
   end
@@ -460,6 +453,12 @@ module issue #(
   end
 
   // Queues and the hand-over to the packet DMA
+
+  // Core cycles that the transaction may take on the bus at most: the payload at one byte a ULPI
+  // cycle (2.5 core cycles), the longest response timeout, the split token and the DMA start
+  logic [12:0] stage4_need;
+
+  assign stage4_need = {1'b0, stage4.txn.length, 1'b0} + {3'b0, stage4.txn.length[10:1]} + 13'd800;
 
   logic       take;
   logic       take_periodic;
@@ -528,7 +527,7 @@ module issue #(
           for (int e = 0; e < PERIODIC_DEPTH; e++) begin
             if (count == 2'(e)) begin
               periodic_entry[p][e] <= stage4.txn;
-              periodic_need[p][e] <= stage4.need;
+              periodic_need[p][e] <= stage4_need;
               periodic_entry_slot[p][e] <= stage4.slot;
             end
           end
@@ -545,7 +544,7 @@ module issue #(
       if (enqueue && !stage4.periodic) begin
         async_full <= 1'b1;
         async_entry <= stage4.txn;
-        async_need <= stage4.need;
+        async_need <= stage4_need;
         async_entry_slot <= stage4.slot;
       end
       if (!cmd_run) begin
