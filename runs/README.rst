@@ -85,6 +85,15 @@ from the DEF by OpenROAD's ``save_image`` (``flow/picture.tcl``) and congestion 
      - 25,595
      - n/a
      - 64.0%
+   * - `08 <08_scan_heads.rst>`_
+     - committed RTL, QH_SLOTS 24, 47,280 cells, core 2,010 um, chain ends on hb_clk
+     - detailed placement
+     - 0.193
+     - 0
+     - -0.687
+     - 20,125
+     - n/a
+     - 52.0%
    * - `10 <10_core_side.rst>`_
      - committed RTL, QH_SLOTS 24, 47,214 cells, core 2,010 um
      - detailed placement
