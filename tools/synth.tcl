@@ -2,6 +2,8 @@
 
 set out_dir [lindex $argv 0]
 file mkdir $out_dir
+set top andong_uhc
+if {[info exists ::env(SYNTH_TOP)]} { set top $::env(SYNTH_TOP) }
 
 # RTL as make lists it, else in the order of design.json, else the package first
 set rtl_files {}
@@ -37,19 +39,25 @@ set_design_rules -same_polarity
 
 set_thread_count $::env(THREADS)
 
-read_rtl -top andong_uhc {*}$rtl_files
+read_rtl -top $top {*}$rtl_files
 read_sdc $::env(SYNTH_SDC)
 
 # Every pad stays, with or without a reader, and so do the instantiated clock gates, the
 # always-enabled ones too
-set_dont_touch [get_cells u_pad_*]
+set pads [get_cells -quiet u_pad_*]
+if {[llength $pads]} { set_dont_touch $pads }
 set gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
 if {[llength $gates]} { set_dont_touch $gates }
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# Stage netlists guide the equivalence checker and leave the netlist as it is
+if {[info exists ::env(SYNTH_STAGES)]} {
+  synthesize -effort $::env(SYNTH_EFFORT) -stages $::env(SYNTH_STAGES)
+} else {
+  synthesize -effort $::env(SYNTH_EFFORT)
+}
 
 report_results > $out_dir/results.txt
 report_cell_usage -flat > $out_dir/cells.txt
 report_estimate > $out_dir/estimate.txt
 write_register_record -flat $out_dir/registers.tsv
-write_netlist -flat $out_dir/andong_uhc.v
+write_netlist -flat $out_dir/$top.v
