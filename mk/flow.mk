@@ -138,7 +138,7 @@ flow-clean:
 
 # Checks for CI on the placed and stitched design
 CHECK_DB := $(DB)/7_scan_chains.odb
-.PHONY: ci-place early-def equiv
+.PHONY: ci-place early-def equiv equiv-bad
 
 ci-place: $(CHECK_DB)
 	@echo "== checks"
@@ -165,3 +165,13 @@ $(DB)/7_scan_chains.v: $(CHECK_DB) flow/write_netlist.tcl
 equiv: $(DB)/7_scan_chains.v
 	@echo "== equivalence"
 	@$(call check_equivalence,$(FLOW_DIR)/equiv,$(DB)/7_scan_chains.v)
+
+# The same proof on a copy of the netlist with one gate changed must fail with a difference
+EQUIV_BAD_NET ?= \u_core.u_hbu.u_pins.hb_ready
+equiv-bad: $(DB)/7_scan_chains.v
+	@echo "== equivalence of a netlist with one gate changed"
+	@mkdir -p $(FLOW_DIR)/equiv_bad
+	@python3 tests/cases/equiv_gate.py $(DB)/7_scan_chains.v '$(EQUIV_BAD_NET)' $(FLOW_DIR)/equiv_bad/netlist.v
+	@$(call check_equivalence,$(FLOW_DIR)/equiv_bad/check,$(FLOW_DIR)/equiv_bad/netlist.v) | tee $(FLOW_DIR)/equiv_bad/result.txt; \
+	if grep -q '^top: exit 1 ' $(FLOW_DIR)/equiv_bad/result.txt; then echo "PASS: the changed gate was found"; \
+	else echo "FAIL: the changed gate was not found"; exit 1; fi
