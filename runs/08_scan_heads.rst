@@ -113,6 +113,6 @@ previous RTL overflowed on 6,748 gcell edges against 6,853 before. The RTL of th
 issue unit's bus-time estimate), placed with the same scripts, overflowed by 17,139 tracks with a
 func worst of 0.190 ns, chains of 1,142 and the same checks passing, so we take the rise for the
 router's spread between placements. Hold was not judged, because the clocks are still ideal. The
-crossings check of sign-off was not run on this database. The ir_share case of ``make checks-
-selftest`` fails in its scan shift, because the routed database it reads and the chain description
-come from different stitchings, so that case never reaches its own fault.
+crossings check of sign-off was not run on this database. The ir_share case of ``make
+checks-selftest`` fails in its scan shift, because the routed database it reads and the chain
+description come from different stitchings, so that case never reaches its own fault.
