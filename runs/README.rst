@@ -94,6 +94,15 @@ from the DEF by OpenROAD's ``save_image`` (``flow/picture.tcl``) and congestion 
      - 20,125
      - n/a
      - 52.0%
+   * - `09 <09_equivalence.rst>`_
+     - committed RTL, stitched netlist against the RTL
+     - scan chains
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - `10 <10_core_side.rst>`_
      - committed RTL, QH_SLOTS 24, 47,214 cells, core 2,010 um
      - detailed placement
