@@ -300,6 +300,7 @@ module walker #(
   logic        launch;
   logic        launch_periodic;
   logic [8:0]  launch_addr;
+  logic        reading_busy;
   logic [1:0]  launch_kind;
   logic        launch_async;
   logic        async_allowed;
@@ -350,7 +351,7 @@ module walker #(
 
   assign launch = (launch_periodic || launch_async) && !ctx_busy[launch_ctx] && !following && !launch_q
                   && lookup_addr_q == launch_addr && lookup_kind_q == (next_valid && next_periodic)
-                  && !(ctx_busy[reading_ctx] && ctx_issued[reading_ctx] != ctx_words[reading_ctx]);
+                  && !reading_busy;
 
 
   // Read arbitration: page words, then qTD words, then element words, then the follow search
@@ -399,7 +400,7 @@ module walker #(
         issue_index = 3'd0;
         issue_addr = {launch_addr, 2'b00};
       end
-      if (!issue_valid && ctx_busy[reading_ctx] && ctx_issued[reading_ctx] != ctx_words[reading_ctx]) begin
+      if (!issue_valid && reading_busy) begin
         issue_valid = 1'b1;
         issue_source = SRC_ELEMENT;
         issue_ctx = reading_ctx;
@@ -417,6 +418,19 @@ module walker #(
   assign mem_req_valid = issue_valid && order_room;
   assign mem_req = '{write: 1'b0, addr: issue_addr, wdata: 64'd0, wstrb: 8'd0, tag: 4'd0};
   assign issue_fire = mem_req_valid && mem_req_ready;
+
+  // The reading context still has element words to read. Kept in a flop: set at a launch,
+  // cleared when the last word goes out.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reading_busy <= 1'b0;
+    end else if (launch) begin
+      reading_busy <= 1'b1;
+    end else if (issue_fire && issue_source == SRC_ELEMENT && issue_ctx == reading_ctx
+                 && ctx_issued[reading_ctx] + 4'd1 == ctx_words[reading_ctx]) begin
+      reading_busy <= 1'b0;
+    end
+  end
 
   // Response routing
 
