@@ -75,6 +75,7 @@ module wback (
     PREPARE,
     COMPUTE,
     CHECK,
+    CHECK_END,
     CHECK_PAGES,
     MEMORY,
     CACHE,
@@ -604,9 +605,13 @@ module wback (
           state <= CHECK;
         end
         // The pages of the next packet are checked on the registered transfer, a cycle later
+        // The next packet's end in its page: length first, then the sum, then the compares
         CHECK: begin
-          packet_end <= {1'b0, out_transfer[43:32]}
-                        + ((out_transfer[30:16] < 15'(max_packet)) ? out_transfer[28:16] : {2'b0, max_packet});
+          packet_end <= (out_transfer[30:16] < 15'(max_packet)) ? out_transfer[28:16] : {2'b0, max_packet};
+          state <= CHECK_END;
+        end
+        CHECK_END: begin
+          packet_end <= {1'b0, out_transfer[43:32]} + packet_end;
           state <= CHECK_PAGES;
         end
         CHECK_PAGES: begin
