@@ -5,7 +5,7 @@ SIGNOFF_CONFIG := signoff/andong_uhc.toml
 CI_DIR := $(BUILD)/ci
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
 
-.PHONY: ci ci-function ci-early
+.PHONY: ci ci-function ci-early ci-floorplan
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci-function
@@ -14,7 +14,11 @@ ci-early: early-def
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DEF) --out $(BUILD)/signoff/ci-early
 
 # Each step runs even when an earlier one failed, so one CI run shows every failure.
-CI_STEPS := ci-function ci-place equiv ci-early check-floorplan
+# The floorplan and scan targets are judged on the stitched placement that ci-place checks.
+ci-floorplan: ci-place
+	$(MAKE) --no-print-directory check-floorplan PLACED_DB=$(CHECK_DB)
+
+CI_STEPS := ci-function ci-place equiv ci-early ci-floorplan
 ci:
 	@mkdir -p $(CI_DIR); passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \
