@@ -3,16 +3,21 @@
 # klayout -b -r flow/fill_metal.py -rd input=... -rd output=...
 # The kit's metal fill keeps 1.5 to 2 um from every shape and uses 1 um squares, so in rows of
 # fill cells and between routes it left 800 um windows under the 25% that the density rules ask
-# for (MnFil.h). Here each 100 um tile whose metal stays under 45% gets 2 um squares 1 um apart,
-# kept 0.5 um from drawn metal (MFil.c asks for 0.42). Tiles that are full enough get nothing,
-# so no layer nears its 60% global limit.
+# for (MnFil.h). Here each 100 um tile whose metal stays under 45% gets strips of 0.6 x 2 um along
+# the layer's routing direction, 0.42 um from drawn metal and from each other (MFil.c), which fit
+# into any run of three free tracks, and strips of 0.38 x 1 um in what is left, which fit between
+# wires three tracks apart.
+# Tiles that are full enough get nothing, so no layer nears its 60% global limit.
 
 import sys
 import klayout.db as kdb
 
 tile = 100.0
 target = 0.45
-layers = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
+spacing = 0.42
+strips = [(0.6, 2.0), (0.38, 1.0)]
+horizontal = {"Metal1": (8, True), "Metal2": (10, False), "Metal3": (30, True), "Metal4": (50, False),
+              "Metal5": (67, True)}
 
 layout = kdb.Layout()
 layout.read(input)
@@ -41,11 +46,12 @@ columns = (box.width() + um(tile) - 1) // um(tile)
 rows = (box.height() + um(tile) - 1) // um(tile)
 keep_out = shapes(160, 0) + shapes(26, 0).sized(um(1.0))
 
-for name, layer in layers.items():
+for name, (layer, along_x) in horizontal.items():
     drawn = shapes(layer, 0)
     filled = shapes(layer, 22)
-    metal = drawn + filled
-    metal.merged_semantics = False
+    # Merged first: wires, via pads and pins overlap, and counted apart they made busy tiles of
+    # sparse ones
+    metal = (drawn + filled).merged()
     areas = metal.rasterize(box.p1, kdb.Vector(um(tile), um(tile)), columns, rows)
     sparse = kdb.Region()
     for row in range(rows):
@@ -56,13 +62,19 @@ for name, layer in layers.items():
                 sparse.insert(kdb.Box(x, y, x + um(tile), y + um(tile)))
     sparse = sparse.merged() & frame
     near = kdb.Region(sparse.bbox()) if not sparse.is_empty() else kdb.Region()
-    free = sparse - (drawn & near).sized(um(0.5)) - (filled & near).sized(um(0.5)) \
+    free = sparse - (drawn & near).sized(um(spacing)) - (filled & near).sized(um(spacing)) \
         - shapes(layer, 23) - keep_out
 
-    cell = layout.create_cell(f"FILL_{name.upper()}")
-    cell.shapes(layout.layer(layer, 22)).insert(kdb.Box(0, 0, um(2.0), um(2.0)))
-    top.fill_region(free, cell.cell_index(), kdb.Box(0, 0, um(3.0), um(3.0)), None)
-    squares = sum(instance.size() for instance in top.each_inst() if instance.cell.name == cell.name)
-    print(f"{name}: {sparse.area() * dbu * dbu / 1e6:.3f} mm2 of sparse tiles, {squares} fill squares")
+    counts = []
+    for index, (width, length) in enumerate(strips):
+        cell = layout.create_cell(f"FILL_{name.upper()}_{index}")
+        size_x, size_y = (length, width) if along_x else (width, length)
+        cell.shapes(layout.layer(layer, 22)).insert(kdb.Box(0, 0, um(size_x), um(size_y)))
+        left = kdb.Region()
+        top.fill_region(free, cell.cell_index(), kdb.Box(0, 0, um(size_x + spacing), um(size_y + spacing)),
+                        None, left, kdb.Vector(um(spacing), um(spacing)), None)
+        counts.append(sum(instance.size() for instance in top.each_inst() if instance.cell.name == cell.name))
+        free = left
+    print(f"{name}: {sparse.area() * dbu * dbu / 1e6:.3f} mm2 of sparse tiles, fill strips {counts}")
 
 layout.write(output)
