@@ -220,6 +220,7 @@ close $sram_report
 
 # Setup at the slow corner, hold at both
 estimate_parasitics -placement
+repair_all_nets
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 
 # Rebuffer chains
