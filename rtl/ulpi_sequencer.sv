@@ -704,8 +704,12 @@ module ulpi_sequencer #(
     end else begin
       if (state == RESPONSE) overrun <= 1'b0;
 
+      // Each byte lane compares the count with its own constant. A select at assemble_count*8
+      // comes back from synthesis as a part-select at a negative index, which reads as zero.
       if (payload_valid) begin
-        assemble_word[assemble_count*8 +: 8] <= delay_byte[1];
+        for (int i = 0; i < 4; i++) begin
+          if (assemble_count == 2'(i)) assemble_word[i*8 +: 8] <= delay_byte[1];
+        end
         assemble_count <= assemble_count + 1'b1;
         if (assemble_count == 2'd3) begin
           if (hold_valid) overrun <= 1'b1;
