@@ -154,8 +154,9 @@ leave out.
 and write-back units need of an element into four 64-bit words, two rows in each cache SRAM, so
 the SRAMs hold far more slots than the range allows, and the slot count is set by the tags and
 state kept in flops. It was planned at 32 and is set to 24, the count nearest 31,000 cells after
-the first synthesis. Each slot costs about 280 logic cells, so even 24 slots give about 44,900.
-The number of periodic queue heads served per microframe follows from the slot count.
+the first synthesis. Each slot costs about 280 logic cells, so even 24 slots give about 44,900
+(`run 05 <../runs/05_full_placement.rst>`_). The number of periodic queue heads served per
+microframe follows from the slot count.
 
 Microframe timer
 ----------------
@@ -499,16 +500,37 @@ Scan
 
 Full scan covers every flop except those of the TAP. Flops are replaced by scan flops after the
 floorplan and stitched by placement into eight chains whose lengths agree within 2%. Chain *i*
-starts at the input pad net of hb_data[*i*] and ends at the output pad of hb_data[8 + *i*]. Where
-a chain crosses from one clock domain to another it gets a lockup latch (sg13g2_dllrq_1). In RTL
-the scan outputs of ``uhc_core`` are tied to 0, and the stitching drives those nets from the chain
-tails. The chain description, with each chain's cells in shift order, is written with the
-netlist and handed over with it.
+shifts in from the pad of hb_data[*i*] and out through the pad of hb_data[8 + *i*]. Every chain
+starts on the hb_clk register nearest its scan-in pad and ends on the hb_clk register nearest its
+scan-out pad, and neither end may be a synchronizer's first stage. The scan-in pads are timed on
+hb_clk with the host input delay, so a chain head on core_clk would have to take that delay
+within one core period. The stitcher takes these sixteen ends by the south pads first and cuts
+the remaining registers into eight stripes from west to east. A run of ulpi_clk registers turns
+inside a run of core_clk registers, so every domain change lies between core_clk and one other
+clock, and each one gets a lockup latch (sg13g2_dllrq_1). The scan-out multiplexers sit by
+their pads.
+
+In RTL the scan outputs of ``uhc_core`` are tied to 0, and the stitching drives those nets from
+the chain tails. The chain description lists each chain's cells in shift order and carries the
+capture rule of the mode table in its field ``capture``, which the tester's pattern generator
+reads. It is written with the netlist and handed over with it.
 
 The ULPI port flops sit beside their pads in the north-east corner and must share chains with
 core flops across the die, so hold in shift is one of the hardest paths. Shift runs at 25 MHz
 with the three functional clocks in phase, and the lockup latches take the skew between their
 trees.
+
+Equivalence
+-----------
+
+The stitched placement netlist is proved equal to the RTL by ``make equiv`` in two proofs that
+meet at the ``uhc_core`` boundary. The first proves the RTL of ``uhc_core`` against a synthesis
+of the core alone. The second proves the pads and test-mode multiplexers of the top, with that
+core netlist inside, against the stitched netlist. We split the proof there because the checker
+needs the intermediate netlists of synthesis to pair the registers, and synthesis of the whole
+chip writes none, since its pads drive inout pins (`run 09 <../runs/09_equivalence.rst>`_).
+Both proofs hold ``scan_en`` and ``test_mode`` at 0. Scan shift, capture and the scan outputs on
+hb_data[15:8] are therefore not covered by equivalence.
 
 TAP and memory BIST
 -------------------
@@ -592,28 +614,48 @@ Core and die
 ------------
 
 The core area follows from 52% utilization over the core, counting standard cells with scan flops
-and the macros. We estimate 0.65 mm2 of standard cells (about 31,000 cells, scan flops of
-63.5 um2 included) before the first synthesis. The core is then (0.65 + 1.174) / 0.52 = 3.51 mm2,
-and its square root is 1,873 um. We round the side down to 1,870 um, which puts utilization at
-52.2%.
+and the macros. Each side of the die adds 35 um between core and pads for the core ring, 180 um of
+pad, a 70 um bond pad outside the pad and 70 um of seal ring, 355 um in all.
 
-Each side of the die adds 35 um between core and pads for the core ring, 180 um of pad, a 70 um
-bond pad outside the pad and 70 um of seal ring, 355 um in all. The die is therefore
-1,870 + 2 x 355 = 2,580 um square. The outline is derived again from the synthesized cell area at
-RTL freeze and reported then.
+Our first estimate, made before any synthesis, was 0.65 mm2 of standard cells (about 31,000 cells,
+scan flops of 63.5 um2 included). It gave a core of (0.65 + 1.174) / 0.52 = 3.51 mm2 and a side of
+1,870 um, and so a die of 1,870 + 2 x 355 = 2,580 um. The synthesized design is much larger. Even
+with 24 slots the committed RTL has about 44,500 logic cells, and it filled the 1,870 um core to
+64.0% (`run 07 <../runs/07_placement_qh24.rst>`_). Its standard cells with scan flops take about
+0.90 to 0.92 mm2. With the 0.923 mm2 measured in `run 10 <../runs/10_core_side.rst>`_ the same
+rule asks for (0.923 + 1.174) / 0.52 = 4.03 mm2, a side of 2,008 um. We round the core side to
+2,010 um, at which placement measures 52.0%.
 
-The first synthesis of the whole design gave about 1.0 mm2 of standard cells with scan flops,
-which puts the 1,870 um core at 65.5% after placement. The same rule then asks for
-(1.0 + 1.174) / 0.52 = 4.18 mm2, a core of about 2,045 um and a die of about 2,755 um. The core
-side is a setting of the floorplan script, so the outline trials rebuild from the same scripts,
-and the extra width goes into the gap between the bank columns.
+.. list-table:: Outline
+   :header-rows: 1
+   :widths: 28 24 16 16 16
+
+   * - basis
+     - standard cells
+     - core side
+     - die side
+     - utilization
+   * - first estimate
+     - 0.65 mm2
+     - 1,870 um
+     - 2,580 um
+     - 52.2%
+   * - committed RTL (run 10)
+     - 0.923 mm2
+     - 2,010 um
+     - 2,720 um
+     - 52.0%
+
+The die is therefore 2,010 + 2 x 355 = 2,720 um square. The core side is ``CORE_SIDE`` in
+``mk/flow.mk``, a setting of the floorplan script, so outline trials rebuild from the same scripts.
+The width over the first estimate goes into the gap between the bank columns.
 
 Pad rows
 --------
 
-Between the 180 um corner cells a pad row is 2,580 - 2 x (70 + 70 + 180) = 1,940 um long. The
-west and south rows hold 23 pads of 80 um, 1,840 um, which leaves 100 um of filler and a pad
-pitch of about 84 um. The north row (14 pads) and the east row (17 pads) are spread evenly over
+Between the 180 um corner cells a pad row is 2,720 - 2 x (70 + 70 + 180) = 2,080 um long. The
+west and south rows hold 23 pads of 80 um, 1,840 um, which leaves 240 um of filler and a pad
+pitch of about 90 um. The north row (14 pads) and the east row (17 pads) are spread evenly over
 the same length.
 
 Halos and bank rows
@@ -621,14 +663,14 @@ Halos and bank rows
 
 Halos are 10 um on the pin edges, 20 um on the short edges and 40 um between bank columns. The
 long pinless edges also keep 10 um, so two banks back to back are 20 um apart. A bank row then
-needs 200 (west strip) + 20 + 784.48 + 40 + 784.48 + 20 = 1,849 um of the 1,870 um core width,
-which leaves 21 um.
+needs 200 (west strip) + 20 + 784.48 + 40 + 784.48 + 20 = 1,849 um of the 2,010 um core width,
+which leaves 161 um.
 
 The first placement showed that wires between the two bank channels and the north cross the bank
 block only beside the banks and between the two columns. The columns are therefore pushed
 against the west strip (which is free of macros, so the west side halo falls inside it) and
 against the 20 um halo at the east edge of the core. That opens the gap between the columns to
-1,870 - 200 - 2 x 784.48 - 20 = 81 um, and a soft placement blockage keeps it for wires.
+2,010 - 200 - 2 x 784.48 - 20 = 221 um, and a soft placement blockage keeps it for wires.
 
 Channels
 --------
@@ -636,7 +678,7 @@ Channels
 A bank channel serves four banks. Each bank has 147 port flops (64 read data, 64 write data,
 8 address, 8 byte strobes that fan out to the 64 mask pins, 3 control), 588 in the channel, or
 588 x 63.5 = 37,340 um2 of scan flops. At about 60% density they need 62,200 um2 of rows. Along a
-channel about 1,600 um long (two banks and the gap between them) that is 39 um of rows.
+channel about 1,790 um long (two banks and the gap between them) that is 35 um of rows.
 
 The three requestor paths run along the channel. Each carries about 150 wires (64 write data,
 64 read data, 11 address, 8 strobes, tag and handshake), 450 in all. The horizontal layers
@@ -653,12 +695,12 @@ channel between tx_fifo and rx_fifo is sized the same way at 60 um of rows.
 The lowest bank row sits 40 um above the south edge of the core, which keeps rows there for the
 host data wires and registers along the south pads. From south to north the bank rows then use
 40 + 4 x 118.78 + 2 x 155 + 20 = 845 um and the cache rows with their channel
-10 + 2 x 118.78 + 80 = 328 um. That leaves about 680 um, after halos, for the band that holds the
+10 + 2 x 118.78 + 80 = 328 um. That leaves about 820 um, after halos, for the band that holds the
 issue unit, the write-back unit, the TAP, the memory BIST and the FIFO column
 (2 x 136.97 + 80 = 354 um high). The FIFO column keeps a 100 um strip along the east edge of the
-core for the ULPI port registers beside their pads. Two 784 um banks side by side leave little
-room in a 1.87 mm core, so the rows and channels are checked by the floorplan script on every
-placement.
+core for the ULPI port registers beside their pads. The macro placement script derives every
+row and channel from these figures, and the floorplan check confirms the macro spacing and halos
+on every placement.
 
 ULPI output path
 ----------------
@@ -742,8 +784,8 @@ gives the DOUT path another 0.5 ns.
 Hold buffers
 ------------
 
-Hold buffers must stay under 10% of the cell area, about 65,000 um2 at 0.65 mm2. The SRAM inputs
-are the largest share. About 1,590 data, mask and address pins at one delay cell (16.3 um2) each
-take about 26,000 um2, 4%, once the SRAM clocks run early. The rest covers the ten ULPI inputs
+Hold buffers must stay under 10% of the cell area, about 92,000 um2 at the 0.92 mm2 of the
+committed RTL. The SRAM inputs are the largest share. About 1,590 data, mask and address pins at
+one delay cell (16.3 um2) each take about 26,000 um2, under 3%, once the SRAM clocks run early. The rest covers the ten ULPI inputs
 and hold in scan shift. The figure is measured after the clock tree and after routing
 (``make check-hold-area``).
