@@ -11,8 +11,8 @@ specified in `Interface <interface.rst>`_, and the pad order is in `the plan <pl
 Pads and supplies
 =================
 
-The die is a 2.58 mm square with 77 pads, each with a 70 um bond pad outside it. The outline is
-derived again at RTL freeze, and the figure in the plan is the one to use.
+The die is square and carries 77 pads, each with a 70 um bond pad outside it. Its size is derived
+under Sizes and margins in `the plan <plan.rst>`_.
 
 .. list-table::
    :header-rows: 1
@@ -80,8 +80,9 @@ The chip's timing is constrained for these loads at its pins:
      - 10 pF
      -
 
-The ULPI outputs have about 0.4 ns to spare at 5 pF and miss the PHY's setup at 10 pF, so the PHY
-must sit close to the east edge with nothing else on those nets.
+The ULPI outputs meet the PHY's setup at 5 pF and miss it at 10 pF (the budget is under ULPI
+output path in the plan), so the PHY must sit close to the east edge with nothing else on those
+nets.
 
 Clocks
 ======
