@@ -8,7 +8,8 @@ check_placement -verbose
 set antennas [check_antennas -report_file $::env(REPORTS)/final_antennas.rpt]
 drt::check_drc -output_file $::env(REPORTS)/final_drc.rpt
 set wiring [check_wiring]
-puts "antenna violations $antennas, wiring faults $wiring"
+set markers [expr {[file size $::env(REPORTS)/final_drc.rpt] > 0}]
+puts "antenna violations $antennas, wiring faults $wiring, router markers $markers"
 
 # The database and DEF are written ahead of extraction, which drops the router's patches
 source flow/save.tcl
@@ -21,3 +22,8 @@ read_spef [file rootname $::env(OUT_DB)].spef
 source flow/stage_report.tcl
 stage_report $::env(REPORTS)/final.txt
 report_wire_length -summary >> $::env(REPORTS)/final.txt
+
+# A routed design with faults is written for inspection, and the stage then fails
+if {$antennas || $wiring || $markers} {
+  error "routed design has $antennas antenna violations, $wiring wiring faults and router markers $markers"
+}

@@ -25,6 +25,33 @@ repair_all_nets
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 strengthen_long_drivers
 
+# Long SRAM outputs
+# An SRAM output pin may drive 64 fF, and sign-off found one read-data pin at 68 fF whose flop
+# stood 270 um away; the layout tool's load check passed it. Each SRAM output whose net spans
+# more than 200 um gets a buffer at its pin.
+set index 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach term [$inst getITerms] {
+    if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
+    set xs {}
+    set ys {}
+    foreach other [[$term getNet] getITerms] {
+      lassign [$other getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span <= [ord::microns_to_dbu 200.0]} continue
+    lassign [$term getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [[$term getNet] getName]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name sram_output_$index -net_name sram_output_$index
+    incr index
+  }
+}
+puts "SRAM outputs buffered: $index"
+
 # Chain heads at the scan input pads
 # In shift mode hb_data[7:0] go from their pads straight into the first flop of each chain, and
 # sign-off's timer, which reads the clock tree there about 0.2 ns later, found that hold short

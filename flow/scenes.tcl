@@ -48,29 +48,35 @@ proc repair_all_nets {} {
 
 # Weak drivers on long nets
 # The layout tool's load checks passed a buf_1 driving 0.49 pF over 300 um between the two sides
-# of a bank, where sign-off's timer read a 3.5 ns slew. Every buffer or inverter of size 1 or 2
-# whose net spans more than 200 um (half perimeter) takes size 4. Clock nets are left to the tree.
+# of a bank, where sign-off's timer read a 3.5 ns slew, and flops a little over their 0.3 pF.
+# Every buffer or inverter of size 1 or 2 and every flop of size 1 whose net spans more than
+# 200 um (half perimeter) takes the next larger cell. Clock nets are left to the tree.
 proc strengthen_long_drivers {} {
+  set larger {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_inv_1 sg13g2_inv_4
+    sg13g2_inv_2 sg13g2_inv_4 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2}
   set resized 0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
-    if {![regexp {^sg13g2_(buf|inv)_[12]$} $master -> kind]} continue
+    if {![dict exists $larger $master]} continue
     if {[$inst isFixed] || [$inst isDoNotTouch]} continue
-    set output [lindex [lmap term [$inst getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }] 0]
-    set net [$output getNet]
-    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
-    set xs {}
-    set ys {}
-    foreach term [$net getITerms] {
-      lassign [$term getAvgXY] found x y
-      if {!$found} { lassign [[$term getInst] getLocation] x y }
-      lappend xs $x
-      lappend ys $y
-    }
-    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$span > [ord::microns_to_dbu 200.0]} {
-      replace_cell [get_cells [$inst getName]] sg13g2_${kind}_4
-      incr resized
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal]} continue
+      set net [$output getNet]
+      if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+      set xs {}
+      set ys {}
+      foreach term [$net getITerms] {
+        lassign [$term getAvgXY] found x y
+        if {!$found} { lassign [[$term getInst] getLocation] x y }
+        lappend xs $x
+        lappend ys $y
+      }
+      set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      if {$span > [ord::microns_to_dbu 200.0]} {
+        replace_cell [get_cells [$inst getName]] [dict get $larger $master]
+        incr resized
+        break
+      }
     }
   }
   puts "weak drivers on long nets resized: $resized"

@@ -30,7 +30,10 @@ export SETUP_MARGIN ?= 0.2
 export HOLD_MARGIN ?= 0.15
 export FILL_CELLS ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export ANTENNA_CELL ?= sg13g2_antennanp
-export ALLOW_CONGESTION ?= 0
+# Global routing counts overflow against the capacity that the layer adjustments leave, and
+# detailed routing has closed over such overflow here; the final stage fails instead on any
+# marker of the router's check
+export ALLOW_CONGESTION ?= 1
 ROUTE_SETTINGS = $(SETTINGS) $(CTS_BUFFER_DISTANCE) $(CTS_BUFFERS) $(SRAM_CLOCK_LEAD) $(SETUP_MARGIN) \
   $(HOLD_MARGIN) $(FILL_CELLS) $(ANTENNA_CELL) $(STD_LIB_FAST) $(SRAM_LIBS_FAST)
 
@@ -47,6 +50,7 @@ define route_sum
 endef
 
 # Stages: $(call route_stage,NAME,SCRIPT,INPUT,OUTPUT,EXTRA INPUTS)
+# A stage that fails forgets its sum, so that it runs again even where it wrote its database.
 define route_stage
 $(ROUTE_SUMS)/$(1): $(3) FORCE
 	$$(call route_sum,$(1),$(3) $(2) $(ROUTE_SCRIPTS) $(CONSTRAINTS) $(5))
@@ -56,7 +60,7 @@ $(4): $(ROUTE_SUMS)/$(1)
 	@echo "== $(1)"
 	@start=$$$$(date +%s); \
 	IN_DB=$(3) OUT_DB=$(4) REPORTS=$(ROUTE_REPORTS) \
-	  $$(call layout,$(2),$(ROUTE_LOGS)/$(1).log) || { tail -20 $(ROUTE_LOGS)/$(1).log; exit 1; }; \
+	  $$(call layout,$(2),$(ROUTE_LOGS)/$(1).log) || { rm -f $(ROUTE_SUMS)/$(1); tail -20 $(ROUTE_LOGS)/$(1).log; exit 1; }; \
 	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" >> $(ROUTE_REPORTS)/stage_times.txt
 
 $(1): $(4)
