@@ -37,7 +37,7 @@ for instance in top.each_inst():
 cells.merge()
 free = frame - cells.sized(um(margin))
 
-# Activ and GatPoly share the free area in blocks of 50 um, four in nine for Activ and the rest
+# Activ and GatPoly share the free area in blocks of 50 um, five in nine for Activ and the rest
 # for GatPoly, with 1.5 um between blocks of different kinds. The cells bring about 32% of Activ
 # and 11% of GatPoly against the 35% and 15% asked for, and the free area is about 1 mm2, so
 # both patterns are about as dense as their spacing rules allow.
@@ -46,7 +46,7 @@ box = frame.bbox()
 activ_blocks = kdb.Region()
 for column in range((box.width() + block - 1) // block):
     for row in range((box.height() + block - 1) // block):
-        if (column + 2 * row) % 9 < 4:
+        if (column + 2 * row) % 9 < 5:
             x = box.left + column * block
             y = box.bottom + row * block
             activ_blocks.insert(kdb.Box(x, y, x + block, y + block))

@@ -3,10 +3,11 @@
 # klayout -b -r flow/fill_metal.py -rd input=... -rd output=...
 # The kit's metal fill keeps 1.5 to 2 um from every shape and uses 1 um squares, so in rows of
 # fill cells and between routes it left 800 um windows under the 25% that the density rules ask
-# for (MnFil.h). Here each 100 um tile whose metal stays under 45% gets strips of 0.6 x 2 um along
-# the layer's routing direction, 0.42 um from drawn metal and from each other (MFil.c), which fit
-# into any run of three free tracks, and strips of 0.38 x 1 um in what is left, which fit between
-# wires three tracks apart.
+# for (MnFil.h). Here each 100 um tile whose metal stays under 45% gets strips of 0.6 x 4.5 um
+# along the layer's routing direction, 0.42 um from drawn metal and from each other (MFil.c),
+# which fit into any run of three free tracks, then strips 0.38 um wide, 2 and 0.8 um long, in
+# what is left, which fit between wires three tracks apart. No strip reaches the 5 um limit of
+# MFil.a2.
 # Tiles that are full enough get nothing, so no layer nears its 60% global limit.
 
 import sys
@@ -15,7 +16,7 @@ import klayout.db as kdb
 tile = 100.0
 target = 0.45
 spacing = 0.42
-strips = [(0.6, 2.0), (0.38, 1.0)]
+strips = [(0.6, 4.5), (0.38, 2.0), (0.38, 0.8)]
 horizontal = {"Metal1": (8, True), "Metal2": (10, False), "Metal3": (30, True), "Metal4": (50, False),
               "Metal5": (67, True)}
 
@@ -45,6 +46,12 @@ box = frame.bbox()
 columns = (box.width() + um(tile) - 1) // um(tile)
 rows = (box.height() + um(tile) - 1) // um(tile)
 keep_out = shapes(160, 0) + shapes(26, 0).sized(um(1.0))
+
+# No fill within 8 um of a bond pad, whose exit rule (Pad.fR) takes fill beside it for metal
+# that leaves the pad
+for instance in top.each_inst():
+    if instance.cell.name.startswith("bondpad"):
+        keep_out.insert(instance.bbox().enlarged(um(8.0), um(8.0)))
 
 for name, (layer, along_x) in horizontal.items():
     drawn = shapes(layer, 0)
