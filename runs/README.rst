@@ -4,8 +4,10 @@ Runs
 Each run below decided something about the floorplan, the constraints or the flow. Slacks are
 in ns at the slow corner (1.08 V, 125 C) with 5% OCV, the SDC's uncertainties and ideal clocks,
 in the functional mode unless the record says otherwise. Overflow is the global router's count of
-tracks over the adjusted capacity; there is no detailed routing yet, so no DRC count. Area is the
-utilization of the core by cells and SRAMs after global placement. Layout pictures are drawn
+tracks over the adjusted capacity. DRC is the count of the router's markers after detailed
+routing, and n/a before it. Area is the utilization of the core by cells and SRAMs after global
+placement, or after routing (fill cells aside) for a routed run, whose slacks are sign-off's, with
+extracted parasitics and propagated clocks, at the worst corner of every mode. Layout pictures are drawn
 from the DEF by OpenROAD's ``save_image`` (``flow/picture.tcl``) and congestion maps by
 ``scripts/congestion_map.py`` from the global router's report.
 
@@ -76,6 +78,15 @@ from the DEF by OpenROAD's ``save_image`` (``flow/picture.tcl``) and congestion 
      - 16,740
      - n/a
      - 54.6%
+   * - `06 <06_partial_route.rst>`_
+     - partial RTL, 10 SRAMs, 29,197 cells after routing
+     - routed, GDS
+     - -3.575
+     - -7.154
+     - 0.049
+     - 20,161
+     - 0
+     - 42.8%
    * - `07 <07_placement_qh24.rst>`_
      - committed RTL, QH_SLOTS 24, 47,835 cells, core 1,870 um
      - detailed placement
@@ -103,6 +114,24 @@ from the DEF by OpenROAD's ``save_image`` (``flow/picture.tcl``) and congestion 
      - n/a
      - n/a
      - n/a
+   * - `09 <09_full_route.rst>`_
+     - whole RTL, core 1,870 um, 66,763 cells after routing
+     - routed, GDS
+     - -3.716
+     - -7.382
+     - 0.061
+     - 24,249
+     - 0
+     - 66.7%
+   * - `09 <09_full_route.rst>`_
+     - committed RTL, core 2,010 um, 61,639 cells after routing
+     - routed, GDS
+     - 0.500
+     - 0
+     - 0.061
+     - 16,413
+     - 0
+     - 55.9%
    * - `10 <10_core_side.rst>`_
      - committed RTL, QH_SLOTS 24, 47,214 cells, core 2,010 um
      - detailed placement
