@@ -10,7 +10,8 @@ Later changes to the architecture were reviewed the same way and are listed from
 
 Testbench runs are named by their ``+test`` argument, and the schedule scenarios are numbered as
 in `Schedule engine <schedule.rst>`_. A run or check marked "not built yet" is planned but not yet
-in the repository, and one marked "not run yet" exists but has not been run.
+in the repository, and one marked "not run yet" exists but has not been run. One marked "fails,
+listed as open" exists and fails at present, so its case is still open.
 
 .. list-table::
    :header-rows: 1
@@ -28,18 +29,22 @@ in the repository, and one marked "not run yet" exists but has not been run.
      - The ULPI outputs are specified for 5 pF (a PHY pin on a short trace). Their flops sit
        beside the pads on a short branch from the ulpi_clk pad, and the budgets count from the
        clock pad.
-     - Slow-corner timing of every ULPI output in func and mbist, in the placement flow
-       (``make place``) and at sign-off (``make signoff``, not run yet).
+     - Slow-corner timing of every ULPI output in func and mbist. A later placement of the
+       committed RTL by the flow of `run 10 <../runs/10_core_side.rst>`_ (``make place``, same
+       outline) keeps 0.206 ns on them. At sign-off they passed on the routed layout of
+       `run 09 <../runs/09_full_route.rst>`_ (1,870 um core). The full ``make signoff`` is not run
+       yet.
    * - DR-02
      - A 2.4 mm die. Pad (180 um) and bond pad (70 um) use all 250 um of each side, leaving
        nothing for seal ring or core ring, and a 1,760 um pad row cannot hold 23 pads (1,840 um).
      - serious
-     - The die is 2,580 um: core, 35 um gap, 180 um pad, 70 um bond pad and 70 um seal ring on
-       each side, and a pad row is 1,940 um.
-     - Floorplan check (``make check-floorplan``), and the outline reported at RTL freeze.
+     - Each side of the die adds a 35 um gap, 180 um of pad, a 70 um bond pad and 70 um of seal
+       ring to the core. The plan derives die and pad rows from these figures.
+     - Floorplan check (``make check-floorplan``), which measures the pad margins, and the outline
+       derived again from the committed RTL in `run 10 <../runs/10_core_side.rst>`_.
    * - DR-03
-     - A bank row of the 200 um west strip and two banks with 40 um halos all round is 1,929 um
-       in a core of about 1,870 um.
+     - A bank row of the 200 um west strip and two banks with 40 um halos all round is 1,929 um,
+       more than the 1,870 um core of the first estimate.
      - serious
      - Halos are 20 um on the pinless short edges and 40 um between bank columns, so the row is
        1,849 um.
@@ -50,8 +55,10 @@ in the repository, and one marked "not run yet" exists but has not been run.
      - serious
      - Halos are 10 um on pin edges, and each channel is sized for its registers at about 60%
        density and for its tracks (135 um of rows).
-     - Density and global-route congestion of each channel in the first placement run record (not
-       built yet).
+     - Global-route congestion of the channels in runs `02 <../runs/02_first_placement.rst>`_,
+       `05 <../runs/05_full_placement.rst>`_ and `10 <../runs/10_core_side.rst>`_, which still
+       overflow along the bank channels, and detailed routing without violations in
+       `run 09 <../runs/09_full_route.rst>`_ (1,870 um core). Channel density is not reported.
    * - DR-05
      - The picker chooses a slot at cycle t-1 and reads cache0 at t while a fill word or a
        write-back token also writes cache0 at t. The hit takes six cycles or a word is lost.
@@ -121,8 +128,10 @@ in the repository, and one marked "not run yet" exists but has not been run.
        refused otherwise. Core and ULPI logic are held in reset during the march, ``rst_n``
        aborts it, BIST enable changes only with the macro clocks gated, and contents are
        undefined afterwards.
-     - Testbench run ``mbist``: refused start while running, start after halt, rst_n abort, pass and
-       fail per memory.
+     - Testbench run ``mbist``: refused start while running, start after halt, rst_n abort,
+       trst_n during a march, and a pass on all 13 memories. The unit bench
+       (``tests/unit/run.sh``) adds a stuck cell in five of the memories and checks that each one
+       alone reports the fail.
    * - DR-12
      - Walker and write-back share one bank port. Six QH words and two write-back words fill
        every eight cycles, so a QH that needs a new qTD takes ten.
@@ -167,15 +176,16 @@ in the repository, and one marked "not run yet" exists but has not been run.
      - TDO changes on the falling edge and the tester samples it on the next falling edge. The
        constraints state that edge and the reason.
      - Testbench run ``jtag``, which counts TDO changes away from a falling edge, and sign-off
-       timing of tdo (``make signoff``, not run yet).
+       timing of tdo, which passed on the routed layout of `run 09 <../runs/09_full_route.rst>`_
+       (1,870 um core). The full ``make signoff`` is not run yet.
    * - DR-18
      - Software writes a qTD token as two 16-bit halves, low half first. Between the two writes
        the bank holds Active set with the old byte count, and the walker can fetch and run the
        half-written token.
      - serious
      - The host bus unit holds a low half and commits both halves of the dword in one bank write
-       when the high half arrives. A write to another dword first commits a held low half alone,
-       and reads see the held half.
+       when the high half arrives. A write to another dword first commits a held low half alone.
+       Reads between the two halves see the staged bytes and write nothing.
      - Testbench run ``resets`` (staging rules and byte enables), and descriptors written in halves
        while the walker runs in run ``coherence`` (not built yet).
    * - DR-19
@@ -209,5 +219,8 @@ in the repository, and one marked "not run yet" exists but has not been run.
      - Exactly one of core_clk, ulpi_clk and hb_clk pulses in each capture cycle and the other
        two are held, as stated in the mode table, the capture constraints and the chain
        description.
-     - Capture-mode timing at sign-off (``make signoff``, not run yet), and a capture simulation on
-       the netlist (not built yet).
+     - Capture-mode timing. A later placement of the committed RTL by the flow of
+       `run 10 <../runs/10_core_side.rst>`_ (same outline) meets setup on every clock in every
+       mode, and capture passed at sign-off on the routed layout of
+       `run 09 <../runs/09_full_route.rst>`_ (1,870 um core). The full ``make signoff`` is not run
+       yet, and a capture simulation on the netlist is not built yet.
