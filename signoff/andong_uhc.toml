@@ -1,6 +1,10 @@
 include = "signoff/andong_uhc.limits.toml"
 design = "design.json"
 
+# The kit's views with the pad cells and the flow platform's bond pad, which the layout uses
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+
 [files]
 synth = "build/flow/db/1_synth.v"
 def = "build/flow/final/andong_uhc.def"
