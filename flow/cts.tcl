@@ -83,7 +83,8 @@ set core [$block getCoreArea]
 lassign [$pad_pin getAvgXY] found pad_x pad_y
 set root_x [expr {min(max($pad_x, [$core xMin]), [$core xMax] - 20000)}]
 set root_y [expr {min(max($pad_y, [$core yMin]), [$core yMax] - 10000)}]
-set root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] ulpi_port_clock_root]
+# Buffers and their nets take different names, so the written netlist stays legal Verilog
+set root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] ulpi_port_clock_root_buffer]
 $root setLocation $root_x $root_y
 $root setPlacementStatus PLACED
 set root_net [odb::dbNet_create $block ulpi_port_clock_root]
@@ -111,7 +112,7 @@ for {set group 0} {$group < $group_count} {incr group} {
     incr x_sum [lindex $member 1]
     incr y_sum [lindex $member 2]
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] ulpi_port_clock_$group]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] ulpi_port_clock_buffer_$group]
   $buffer setLocation [expr {$x_sum / [llength $members]}] [expr {$y_sum / [llength $members]}]
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block ulpi_port_clock_$group]
