@@ -92,6 +92,7 @@ $root_net setSigType CLOCK
 [$root findITerm A] connect $pad_net
 [$root findITerm X] connect $root_net
 set branch_cells [list [$root getName]]
+set branch_nets [list [$root_net getName]]
 
 set sinks {}
 foreach flop $port_flops {
@@ -136,14 +137,15 @@ for {set group 0} {$group < $group_count} {incr group} {
     }
   }
   lappend branch_cells [$buffer getName]
+  lappend branch_nets [$net getName]
 }
 set_dont_touch [get_cells $branch_cells]
-set_dont_touch [get_nets $branch_cells]
+set_dont_touch [get_nets $branch_nets]
 
 # The branch runs up to a millimetre down the east side, so its wires take double width and
 # spacing, which gained 0.1 ns at the farthest group
 create_ndr -name ulpi_branch -width *2 -spacing *2
-foreach net $branch_cells { assign_ndr -ndr ulpi_branch -net $net }
+foreach net $branch_nets { assign_ndr -ndr ulpi_branch -net $net }
 
 # The flops that drive ULPI pads take the stronger flop, 0.2 ns sooner at the pad, and keep it:
 # setup repair would size them down again while other ends fail.
