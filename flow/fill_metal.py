@@ -5,9 +5,10 @@
 # fill cells and between routes it left 800 um windows under the 25% that the density rules ask
 # for (MnFil.h). Here each 100 um tile whose metal stays under 45% gets strips of 0.6 x 4.5 um
 # along the layer's routing direction, 0.42 um from drawn metal and from each other (MFil.c),
-# which fit into any run of three free tracks, then strips 0.38 um wide, 2 and 0.8 um long, in
-# what is left, which fit between wires three tracks apart. No strip reaches the 5 um limit of
-# MFil.a2.
+# which fit into any run of three free tracks, then strips 0.38 um wide, 2 and 0.8 um long, which
+# fit between wires three tracks apart, then, in tiles still under 30%, short pieces across and
+# squares between via pads.
+# No piece reaches the 5 um limit of MFil.a2.
 # Tiles that are full enough get nothing, so no layer nears its 60% global limit.
 
 import sys
@@ -17,6 +18,8 @@ tile = 100.0
 target = 0.45
 spacing = 0.42
 strips = [(0.6, 4.5), (0.38, 2.0), (0.38, 0.8)]
+# Across the routing direction and square, for the short gaps between via pads that are left
+crossing = [(1.0, 0.38), (0.38, 0.38)]
 horizontal = {"Metal1": (8, True), "Metal2": (10, False), "Metal3": (30, True), "Metal4": (50, False),
               "Metal5": (67, True)}
 
@@ -60,6 +63,7 @@ for name, (layer, along_x) in horizontal.items():
     # sparse ones
     metal = (drawn + filled).merged()
     areas = metal.rasterize(box.p1, kdb.Vector(um(tile), um(tile)), columns, rows)
+    drawn_areas = areas
     sparse = kdb.Region()
     for row in range(rows):
         for column in range(columns):
@@ -73,15 +77,40 @@ for name, (layer, along_x) in horizontal.items():
         - shapes(layer, 23) - keep_out
 
     counts = []
-    for index, (width, length) in enumerate(strips):
+
+    def fill_pass(region, size_x, size_y, index):
         cell = layout.create_cell(f"FILL_{name.upper()}_{index}")
-        size_x, size_y = (length, width) if along_x else (width, length)
         cell.shapes(layout.layer(layer, 22)).insert(kdb.Box(0, 0, um(size_x), um(size_y)))
         left = kdb.Region()
-        top.fill_region(free, cell.cell_index(), kdb.Box(0, 0, um(size_x + spacing), um(size_y + spacing)),
+        top.fill_region(region, cell.cell_index(), kdb.Box(0, 0, um(size_x + spacing), um(size_y + spacing)),
                         None, left, kdb.Vector(um(spacing), um(spacing)), None)
         counts.append(sum(instance.size() for instance in top.each_inst() if instance.cell.name == cell.name))
-        free = left
+        return left
+
+    for width, length in strips:
+        size_x, size_y = (length, width) if along_x else (width, length)
+        free = fill_pass(free, size_x, size_y, len(counts))
+
+    # Tiles still under 30% get short pieces across the routing direction and squares, in their
+    # free area taken afresh; the fill shapes do not overlap, so they are counted unmerged
+    placed = kdb.Region(top.begin_shapes_rec(layout.layer(layer, 22)))
+    placed.merged_semantics = False
+    filled_areas = placed.rasterize(box.p1, kdb.Vector(um(tile), um(tile)), columns, rows)
+    low = kdb.Region()
+    for row in range(rows):
+        for column in range(columns):
+            if drawn_areas[row][column] + filled_areas[row][column] < 0.30 * um(tile) * um(tile):
+                x = box.left + column * um(tile)
+                y = box.bottom + row * um(tile)
+                low.insert(kdb.Box(x, y, x + um(tile), y + um(tile)))
+    low = low.merged() & frame
+    if not low.is_empty():
+        around = low.sized(um(1.0))
+        rest = low - (drawn & around).sized(um(spacing)) - (placed & around).sized(um(spacing)) \
+            - shapes(layer, 23) - keep_out
+        for length, width in crossing:
+            size_x, size_y = (width, length) if along_x else (length, width)
+            rest = fill_pass(rest, size_x, size_y, len(counts))
     print(f"{name}: {sparse.area() * dbu * dbu / 1e6:.3f} mm2 of sparse tiles, fill strips {counts}")
 
 layout.write(output)
