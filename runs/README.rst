@@ -141,3 +141,12 @@ from the DEF by OpenROAD's ``save_image`` (``flow/picture.tcl``) and congestion 
      - 20,202
      - n/a
      - 52.0%
+   * - `11 <11_first_signoff.rst>`_
+     - committed RTL, core 2,010 um, routed, sealed and filled
+     - full sign-off, not finished
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
