@@ -24,7 +24,7 @@ from the DEF by OpenROAD's ``save_image`` (``flow/picture.tcl``) and congestion 
      - overflow
      - DRC
      - area
-   * - `01 <01_floorplan.rst>`_
+   * - `01 <01_floorplan.rst>`__
      - partial RTL, 8 banks
      - grid
      - n/a
@@ -33,7 +33,7 @@ from the DEF by OpenROAD's ``save_image`` (``flow/picture.tcl``) and congestion 
      - n/a
      - n/a
      - n/a
-   * - `02 <02_first_placement.rst>`_
+   * - `02 <02_first_placement.rst>`__
      - partial RTL, 10 SRAMs, 21,351 cells
      - detailed placement
      - -3.694
@@ -42,7 +42,7 @@ from the DEF by OpenROAD's ``save_image`` (``flow/picture.tcl``) and congestion 
      - 18,870
      - n/a
      - 41%
-   * - `03 <03_checks.rst>`_
+   * - `03 <03_checks.rst>`__
      - partial RTL, 10 SRAMs
      - scan chains
      - n/a
@@ -51,7 +51,7 @@ from the DEF by OpenROAD's ``save_image`` (``flow/picture.tcl``) and congestion 
      - n/a
      - n/a
      - n/a
-   * - `04 <04_early_signoff.rst>`_
+   * - `04 <04_early_signoff.rst>`__
      - partial RTL, 10 SRAMs
      - scan chains
      - n/a
@@ -60,7 +60,7 @@ from the DEF by OpenROAD's ``save_image`` (``flow/picture.tcl``) and congestion 
      - n/a
      - n/a
      - n/a
-   * - `05 <05_full_placement.rst>`_
+   * - `05 <05_full_placement.rst>`__
      - whole RTL, 13 SRAMs, 50,774 cells, core 1,870 um
      - detailed placement
      - -3.546
@@ -69,7 +69,7 @@ from the DEF by OpenROAD's ``save_image`` (``flow/picture.tcl``) and congestion 
      - 22,670
      - n/a
      - 65.5%
-   * - `05 <05_full_placement.rst>`_
+   * - `05 <05_full_placement.rst>`__
      - the same, core 2,050 um
      - detailed placement
      - -3.854
@@ -78,7 +78,7 @@ from the DEF by OpenROAD's ``save_image`` (``flow/picture.tcl``) and congestion 
      - 16,740
      - n/a
      - 54.6%
-   * - `06 <06_partial_route.rst>`_
+   * - `06 <06_partial_route.rst>`__
      - partial RTL, 10 SRAMs, 29,197 cells after routing
      - routed, GDS
      - -3.575
@@ -87,7 +87,7 @@ from the DEF by OpenROAD's ``save_image`` (``flow/picture.tcl``) and congestion 
      - 20,161
      - 0
      - 42.8%
-   * - `07 <07_placement_qh24.rst>`_
+   * - `07 <07_placement_qh24.rst>`__
      - committed RTL, QH_SLOTS 24, 47,835 cells, core 1,870 um
      - detailed placement
      - -3.655
@@ -96,7 +96,7 @@ from the DEF by OpenROAD's ``save_image`` (``flow/picture.tcl``) and congestion 
      - 25,595
      - n/a
      - 64.0%
-   * - `08 <08_scan_heads.rst>`_
+   * - `08 <08_scan_heads.rst>`__
      - committed RTL, QH_SLOTS 24, 47,280 cells, core 2,010 um, chain ends on hb_clk
      - detailed placement
      - 0.193
@@ -105,7 +105,7 @@ from the DEF by OpenROAD's ``save_image`` (``flow/picture.tcl``) and congestion 
      - 20,125
      - n/a
      - 52.0%
-   * - `09 <09_equivalence.rst>`_
+   * - `09 <09_equivalence.rst>`__
      - committed RTL, stitched netlist against the RTL
      - scan chains
      - n/a
@@ -114,7 +114,7 @@ from the DEF by OpenROAD's ``save_image`` (``flow/picture.tcl``) and congestion 
      - n/a
      - n/a
      - n/a
-   * - `09 <09_full_route.rst>`_
+   * - `09 <09_full_route.rst>`__
      - whole RTL, core 1,870 um, 66,763 cells after routing
      - routed, GDS
      - -3.716
@@ -123,7 +123,7 @@ from the DEF by OpenROAD's ``save_image`` (``flow/picture.tcl``) and congestion 
      - 24,249
      - 0
      - 66.7%
-   * - `09 <09_full_route.rst>`_
+   * - `09 <09_full_route.rst>`__
      - committed RTL, core 2,010 um, 61,639 cells after routing
      - routed, GDS
      - 0.500
@@ -132,7 +132,7 @@ from the DEF by OpenROAD's ``save_image`` (``flow/picture.tcl``) and congestion 
      - 16,413
      - 0
      - 55.9%
-   * - `10 <10_core_side.rst>`_
+   * - `10 <10_core_side.rst>`__
      - committed RTL, QH_SLOTS 24, 47,214 cells, core 2,010 um
      - detailed placement
      - -3.694
@@ -141,7 +141,7 @@ from the DEF by OpenROAD's ``save_image`` (``flow/picture.tcl``) and congestion 
      - 20,202
      - n/a
      - 52.0%
-   * - `11 <11_first_signoff.rst>`_
+   * - `11 <11_first_signoff.rst>`__
      - committed RTL, core 2,010 um, routed, sealed and filled
      - full sign-off, not finished
      - n/a
