@@ -23,7 +23,7 @@ Times are wall clock on four cores shared with other jobs, for the 2,010 um core
      - result
    * - clock tree, ULPI branch, SRAM clocks, repair
      - 83 s
-     - core_clk 2.0 to 3.0 ns of latency, ulpi_clk 0.9 ns; SRAM clocks 0.45 to 0.7 ns ahead
+     - core_clk 2.0 to 3.0 ns of latency, ULPI port flops 0.7 ns; SRAM clocks at least 0.41 ns ahead
    * - global route, repair, antenna diodes, fill cells
      - 98 to 112 s
      - 16,413 tracks over the adjusted capacity, at most 12 on one gcell edge
@@ -161,10 +161,39 @@ for squares.
      - 17.6
      - 37.6
      - AFil.g, M2Fil.h, M3Fil.h (23.4%, 24.8%)
+   * - five in nine blocks for Activ, strips up to 4.5 um (2,010 um)
+     - 35.9
+     - 16.6
+     - 39.0
+     - M2Fil.h (23.5%, 23.4%)
+   * - short pieces and squares in tiles under 30% (2,010 um)
+     - 35.9
+     - 16.6
+     - 38.7
+     - M2Fil.h (24.2%, 24.1%)
 
-Not checked here: LVS, IR drop, and the full DRC deck on the 2,010 um layout. The full deck
-without the extra rules on the 1,870 um GDS found only Pad.fR markers (recommended exit length at
-the bond pads), one for each pad and layer where the kit's bond pad meets its IO cell, and about
-500 more on Metal2 beside the bond pads from the fill; fill now keeps 8 um from every bond pad.
+The two Metal2 windows that stay short, (400, 1200) to (1200, 2000) and (800, 1200) to (1600,
+2000) um, cover the dense logic between the banks and the cache SRAMs. In a 100 um square there,
+drawn Metal2 was 9.7% and fill 12.0%, and of the 20% still 0.42 um from every shape most lies in
+slivers between wires two tracks apart and around the via pads of pin access.
+
+The kit's full deck without the extra rules (``run_drc.py --disable_extra_rules``, 66 minutes on
+four shared cores) ran on the 1,870 um GDS. It found no fill or seal ring rule broken, and only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - markers
+     - where
+   * - Pad.fR (recommended exit length at a bond pad)
+     - 77 on each of Metal3 to TopMetal1, 101 on TopMetal2, 572 on Metal2
+     - one per pad and layer where the kit's bond pad meets its IO cell; the other 495 on Metal2
+       were fill beside the bond pads, and fill now keeps 8 um from every bond pad
+   * - metal1_pin_Offgrid
+     - 11,052
+     - pin shapes inside the kit's SRAM cells (RM_IHPSG13_1P_BLDRV and others) and its IO clamps
+
+Not checked here: LVS, IR drop, and the full DRC deck on the 2,010 um layout.
 Pictures are OpenROAD's (``flow/picture.tcl``) and ``scripts/congestion_map.py``, reduced to 16
 colours by ImageMagick.
