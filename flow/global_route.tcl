@@ -46,7 +46,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     lassign [$term getAvgXY] found x y
     insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [[$term getNet] getName]] \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name sram_output_$index -net_name sram_output_$index
+      -buffer_name sram_output_buffer_$index -net_name sram_output_$index
     incr index
   }
 }
