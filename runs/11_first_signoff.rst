@@ -3,7 +3,7 @@
 
 The sign-off command was started in full (``signoff run signoff/andong_uhc.toml -j 6``) on the
 routed, sealed and filled layout of run 09 (2,010 um core, placement of the committed RTL). It did
-not finish within this session: the gate-level simulation of the testbench on the final netlist
+not finish. It was stopped while the gate-level simulation of the testbench on the final netlist
 was still compiling after 25 minutes, and DRC, LVS, power, IR drop and timing had not reported.
 What it reported before then:
 
