@@ -77,7 +77,7 @@ listed as open" exists and fails at present, so its case is still open.
        and picks, lets fills, transactions and write-backs finish, drops the walker's
        asynchronous position and flushes the slots before IAA is set.
      - Murphi coherence model and its SKIP_DRAIN variant (``make model``), and schedule scenario 4
-       in testbench run ``coherence`` (fails, listed as open).
+       in testbench run ``coherence``.
    * - DR-07
      - A full-speed interrupt IN split with S-mask uF0 and C-mask uF2 to uF4. The uF3 copy of the
        QH is read before the uF2 complete-split result is written back, so it repeats a finished
@@ -88,7 +88,7 @@ listed as open" exists and fails at present, so its case is still open.
        microframe's write-back.
      - Murphi pipeline model and its REFILL_ON_HIT variant (``make model``), and testbench run
        ``periodic`` (schedule scenarios 7 and 8, with toggle, C_ERR and overlay checked against the
-       model), which fails, listed as open.
+       model).
    * - DR-08
      - A start-split is checked against microframe N in N's last cycle and debited one cycle
        later against N+1's table, which wraps or over-commits the translator.
@@ -99,7 +99,7 @@ listed as open" exists and fails at present, so its case is still open.
        entries go ahead of asynchronous ones.
      - Murphi pipeline model with boundaries at any cycle and its NO_BUDGET_BYPASS and
        RELATIVE_TABLE variants (``make model``), and testbench run ``periodic`` with schedule
-       scenario 5 (fails, listed as open). Scenario 6, a pick in the last cycles of a microframe,
+       scenario 5. Scenario 6, a pick in the last cycles of a microframe,
        is not built yet.
    * - DR-09
      - A PHY reset in mid-packet resets only the ULPI side of the TX FIFO. Its Gray pointer jumps
@@ -109,9 +109,9 @@ listed as open" exists and fails at present, so its case is still open.
      - Each crossing is reset as one unit, and the core side stays held until ``link_ready``
        says the ULPI side is out of reset with its clock running.
      - Testbench run ``resets``, with rst_n swept across a crossing and PHY reset alone and with
-       rst_n (fails, listed as open). Run ``resets_traffic`` with a PHY reset after 3, 130, 261
-       and 398 bytes of an OUT packet and HCRESET and rst_n in mid-traffic, each followed by a
-       clean OUT and IN, and run ``mbist`` with trst_n during a march. A PHY reset in the middle of
+       rst_n. Run ``resets_traffic`` with a PHY reset after 3, 130, 261 and 398 bytes of an OUT
+       packet and HCRESET and rst_n in mid-traffic, each followed by a clean OUT and IN (fails,
+       listed as open), and run ``mbist`` with trst_n during a march. A PHY reset in the middle of
        an IN packet is not built yet.
    * - DR-10
      - The port is suspended and the PHY has stopped ulpi_clk. A remote wake, a Force Port Resume
@@ -123,7 +123,7 @@ listed as open" exists and fails at present, so its case is still open.
        domain.
      - Testbench run ``port`` with ulpi_clk stopped in suspend: remote wake, over-current while
        resuming, and host accesses that are answered at once. The forced resume, with at least
-       20 ms of K, is run ``port_resume`` (fails, listed as open).
+       20 ms of K, is run ``port_resume``.
    * - DR-11
      - A BIST start over JTAG during a bulk OUT. BIST enable switches the macro clock between
        unrelated clocks, host writes during the march are lost, and the walker then follows
@@ -152,14 +152,14 @@ listed as open" exists and fails at present, so its case is still open.
        walks it again. HCCPARAMS advertises an isochronous scheduling threshold of two
        microframes, which covers the prefetch.
      - Testbench run ``periodic`` (schedule scenario 12, a frame-list write and a link write inside
-       the prefetch window), which fails, listed as open.
+       the prefetch window).
    * - DR-14
      - HCRESET leaves the operational registers alone, so USBINTR, the list addresses and
        CONFIGFLAG survive it.
      - minor
      - HCRESET resets the operational registers, but not the bus interface or its FIFOs.
      - Testbench run ``resets``, which reads every register default after rst_n and after
-       HCRESET (fails, listed as open).
+       HCRESET.
    * - DR-15
      - A 2.2 um TopMetal2 strap running 1.9 mm beside a 10 um ring at 3 um meets a loose wording
        of the spacing rule but breaks TM2.bR.
@@ -192,9 +192,9 @@ listed as open" exists and fails at present, so its case is still open.
      - The host bus unit holds a low half and commits both halves of the dword in one bank write
        when the high half arrives. A write to another dword first commits a held low half alone.
        Reads between the two halves see the staged bytes and write nothing.
-     - Testbench run ``resets`` with the staging rules and byte enables (fails, listed as open),
+     - Testbench run ``resets`` with the staging rules and byte enables,
        and in run ``coherence`` a dummy qTD whose token is written in two halves while the walker
-       runs, schedule scenario 15 (fails, listed as open).
+       runs, schedule scenario 15.
    * - DR-19
      - A host write invalidates a slot while its write-back is still in flight. The walker
        refetches the QH, still with the old token, fills it again and reissues the transaction.
@@ -202,14 +202,14 @@ listed as open" exists and fails at present, so its case is still open.
      - The invalidated slot keeps its tag busy until its write-back has landed, so the walker
        cannot fill that QH again before then.
      - Murphi coherence model and its STALE_RELEASE variant (``make model``), and schedule scenarios
-       1 and 15 in testbench run ``coherence`` (fails, listed as open).
+       1 and 15 in testbench run ``coherence``.
    * - DR-20
      - After the asynchronous doorbell the walker resumes from the QH it last held, which
        software has just removed, and follows its stale link.
      - serious
      - Before IAA is set the walker finds a resume position on the ring that is still linked.
      - Murphi coherence model and its RESUME_RULE variants (``make model``), and schedule scenarios
-       2 and 3 in testbench run ``coherence`` (fails, listed as open).
+       2 and 3 in testbench run ``coherence``.
    * - DR-21
      - A QH whose overlay is inactive needs its six words and the four words of the next qTD,
        ten reads, so the walk misses 8 cycles per QH.
