@@ -8,10 +8,10 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
 .PHONY: ci ci-function ci-early ci-floorplan
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci-function
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci-function
 
 ci-early: early-def
-	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DEF) --out $(BUILD)/signoff/ci-early
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --early $(EARLY_DEF) --out $(BUILD)/signoff/ci-early
 
 # Each step runs even when an earlier one failed, so one CI run shows every failure.
 # The floorplan and scan targets are judged on the stitched placement that ci-place checks.

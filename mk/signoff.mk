@@ -7,6 +7,6 @@ signoff:
 	rm -rf $(BUILD)/flow $(BUILD)/route $(BUILD)/views
 	$(MAKE) place route gds final views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/andong_uhc || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/andong_uhc || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status

@@ -5,10 +5,14 @@ design = "design.json"
 [platform]
 lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
 
+# The build folder, which make passes as -D build=$(BUILD)
+[vars]
+build = "build"
+
 [files]
-synth = "build/flow/db/1_synth.v"
-def = "build/flow/final/andong_uhc.def"
-gds = "build/flow/final/andong_uhc.gds"
+synth = "$build/flow/db/1_synth.v"
+def = "$build/flow/final/andong_uhc.def"
+gds = "$build/flow/final/andong_uhc.gds"
 
 # The kit's own Liberty of this macro: the flow platform's copy gives A_DOUT a capacitance limit
 # a thousand times too small
