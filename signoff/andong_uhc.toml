@@ -1,4 +1,4 @@
-include = "signoff/andong_uhc.limits.toml"
+include = ["signoff/andong_uhc.limits.toml", "signoff/crossings.toml", "signoff/coverage.toml"]
 design = "design.json"
 
 # The kit's views with the pad cells and the flow platform's bond pad, which the layout uses

@@ -1,0 +1,1 @@
+# Clock-domain crossings and their schemes
