@@ -272,6 +272,13 @@ the current half first and the asynchronous queue (one entry) only when that hal
 Entries of the next half wait for the boundary. A transaction already on the bus is never
 stopped.
 
+While the root port is not enabled, or is suspended, no asynchronous slot is picked, and an
+asynchronous entry in the pipeline or the queue is dropped with its slot released, as when the
+schedule stops. Its qTD is left as it was, so the walk takes it up again once the port is
+enabled. Without this, the entry would wait for the port, and the walker could neither stop the
+ring when ASE is cleared nor answer the doorbell (the resets_traffic run clears ASE after a PHY
+reset, while the port has lost its device).
+
 Write-back unit
 ===============
 

@@ -103,9 +103,12 @@ module issue #(
   end
 
   // Entries of a table are dropped at its boundary, on a re-walk of the next
-  // microframe, and all of them when the schedule stops.
+  // microframe, and all of them when the schedule stops. An asynchronous entry is also dropped
+  // while the port can't carry it, since it would otherwise wait for the port and keep the
+  // walker from ever stopping the ring or answering the doorbell.
   function automatic logic dropped(input logic valid, input logic periodic, input logic parity);
-    dropped = valid && (!cmd_run || (periodic && ((boundary && parity == table_q) || (rewalk && parity == next_table))));
+    dropped = valid && (!cmd_run || (!periodic && !port_usable)
+                        || (periodic && ((boundary && parity == table_q) || (rewalk && parity == next_table))));
   endfunction
 
   // Pipeline registers
@@ -156,7 +159,7 @@ module issue #(
   logic                take_async_later;
   logic                take_async;
 
-  assign async_ready_gated = async_hold ? '0 : ready_async;
+  assign async_ready_gated = (async_hold || !port_usable) ? '0 : ready_async;
   assign async_ready_later = async_ready_gated & async_later;
 
   // The class is chosen from last cycle's OR of each vector, to keep the OR trees off the pick
@@ -547,7 +550,7 @@ module issue #(
         async_need <= stage4_need;
         async_entry_slot <= stage4.slot;
       end
-      if (!cmd_run) begin
+      if (!cmd_run || !port_usable) begin
         async_full <= 1'b0;
       end
     end
@@ -570,7 +573,7 @@ module issue #(
       end
       if (pick_valid && !pick_periodic) begin
         reserved_async <= 1'b1;
-      end else if ((take && !take_periodic) || !cmd_run) begin
+      end else if ((take && !take_periodic) || !cmd_run || !port_usable) begin
         reserved_async <= 1'b0;
       end
     end
@@ -588,7 +591,7 @@ module issue #(
         end
       end
     end
-    if (!cmd_run && async_full) begin
+    if ((!cmd_run || !port_usable) && async_full) begin
       queue_release[async_entry_slot] = 1'b1;
     end
   end
