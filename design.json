@@ -18,6 +18,7 @@
     "rtl/port_ctrl.sv",
     "rtl/qcache.sv",
     "rtl/reset_ctrl.sv",
+    "rtl/reset_mux.sv",
     "rtl/sram_1p_256x32.sv",
     "rtl/sram_1p_256x64.sv",
     "rtl/sram_2p_256x32.sv",

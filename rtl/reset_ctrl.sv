@@ -75,7 +75,12 @@ module reset_ctrl (
     else             ulpi_run <= ulpi_run_next;
   end
 
-  assign ulpi_request_n = test_mode ? rst_n : ulpi_run;
+  reset_mux u_bypass_ulpi (
+    .test_mode  (test_mode),
+    .rst_n_test (rst_n),
+    .rst_n_func (ulpi_run),
+    .rst_n_out  (ulpi_request_n)
+  );
 
   sync_reset u_sync_ulpi (
     .clk       (ulpi_clk),
@@ -110,7 +115,18 @@ module reset_ctrl (
     end
   end
 
-  assign engine_rst_n = test_mode ? rst_n : engine_run;
-  assign port_rst_n   = test_mode ? rst_n : port_run;
+  reset_mux u_bypass_engine (
+    .test_mode  (test_mode),
+    .rst_n_test (rst_n),
+    .rst_n_func (engine_run),
+    .rst_n_out  (engine_rst_n)
+  );
+
+  reset_mux u_bypass_port (
+    .test_mode  (test_mode),
+    .rst_n_test (rst_n),
+    .rst_n_func (port_run),
+    .rst_n_out  (port_rst_n)
+  );
 
 endmodule

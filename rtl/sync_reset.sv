@@ -14,6 +14,11 @@ module sync_reset (
   end
 
   // The tester drives the reset directly in scan modes
-  assign rst_n_out = test_mode ? rst_n_in : stages[1];
+  reset_mux u_bypass (
+    .test_mode  (test_mode),
+    .rst_n_test (rst_n_in),
+    .rst_n_func (stages[1]),
+    .rst_n_out  (rst_n_out)
+  );
 
 endmodule

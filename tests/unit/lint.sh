@@ -25,9 +25,9 @@ VLT
 
 failed=0
 for module in sync_bit sync_reset clock_gate sram_1p_256x64 sram_1p_256x32 sram_2p_256x32 tap mbist; do
-  files="rtl/uhc_pkg.sv rtl/sync_bit.sv rtl/clock_gate.sv"
+  files="rtl/uhc_pkg.sv rtl/sync_bit.sv rtl/clock_gate.sv rtl/reset_mux.sv"
   [ $module = sync_bit ] || [ $module = clock_gate ] || files="$files rtl/$module.sv"
-  shells="tests/unit/sg13g2_slgcp_1.sv $out/RM_*.v"
+  shells="tests/unit/sg13g2_slgcp_1.sv tests/unit/sg13g2_mux2_1.sv $out/RM_*.v"
   if verilator --lint-only -Wall $out/waiver.vlt $files $shells --top-module $module > $out/$module.verilator.log 2>&1 &&
      yosys -q -p "read_slang $files $shells --top $module; hierarchy -check -top $module; proc; check -assert" \
        > $out/$module.yosys.log 2>&1; then

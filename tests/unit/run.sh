@@ -26,9 +26,9 @@ fi
 
 verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps -DFUNCTIONAL \
   -Mdir $out/obj --top-module mbist_tb -Itests/unit \
-  $rtl/uhc_pkg.sv $rtl/sync_bit.sv $rtl/sync_reset.sv $rtl/clock_gate.sv \
+  $rtl/uhc_pkg.sv $rtl/sync_bit.sv $rtl/sync_reset.sv $rtl/reset_mux.sv $rtl/clock_gate.sv \
   $rtl/sram_1p_256x64.sv $rtl/sram_1p_256x32.sv $rtl/sram_2p_256x32.sv $rtl/tap.sv $rtl/mbist.sv \
-  tests/unit/sg13g2_slgcp_1.sv $out/sram_1p_core.v $out/sram_2p_core.v \
+  tests/unit/sg13g2_slgcp_1.sv tests/unit/sg13g2_mux2_1.sv $out/sram_1p_core.v $out/sram_2p_core.v \
   $models/RM_IHPSG13_1P_256x64_c2_bm_bist.v $models/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
   $models/RM_IHPSG13_2P_256x32_c2_bm_bist.v tests/unit/mbist_tb.sv > $out/build.log 2>&1 \
   || { tail -30 $out/build.log; exit 1; }
