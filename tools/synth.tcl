@@ -49,6 +49,11 @@ if {[llength $pads]} { set_dont_touch $pads }
 set gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
 if {[llength $gates]} { set_dont_touch $gates }
 
+# The reset bypass multiplexers stay single cells, so that no extra term carries rst_n past them
+set bypasses [get_cells -hierarchical -filter "ref_name == sg13g2_mux2_1" *]
+if {![llength $bypasses]} { error "no reset bypass multiplexer found" }
+set_dont_touch $bypasses
+
 # Stage netlists guide the equivalence checker and leave the netlist as it is
 if {[info exists ::env(SYNTH_STAGES)]} {
   synthesize -effort $::env(SYNTH_EFFORT) -stages $::env(SYNTH_STAGES)
