@@ -33,7 +33,7 @@ KIT_MODELS := $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v $(KIT_REF)/sg13g2_stdcell
     $(KIT_REF)/sg13g2_sram/verilog/$(model).v)
 
 CHECKS := check-scan-shift check-xcheck check-ir-share check-tm2 check-hold-area check-utilization \
-  check-floorplan check-clock-slew
+  check-floorplan check-clock-slew equiv-final
 .PHONY: checks checks-selftest $(CHECKS) check-scan-shift-netlist check-xcheck-netlist
 
 # Every check, each one whatever the others gave

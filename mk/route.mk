@@ -117,6 +117,12 @@ final: $(FINAL_GDS)
 	@cp $(FINAL_GDS) $(SIGNOFF_FILES)/andong_uhc.gds
 	@echo "routed DEF and GDS in $(SIGNOFF_FILES)"
 
+# Equivalence of the routed netlist with the RTL, by the same proof as make equiv
+.PHONY: equiv-final
+equiv-final: $(ROUTE_DB)/12_final.odb
+	@echo "== equivalence of the routed netlist"
+	@$(call check_equivalence,$(ROUTE_DIR)/equiv,$(ROUTE_DB)/12_final.v)
+
 # Density of the final GDS by the kit's own rules
 gds-density: $(FINAL_GDS)
 	@rm -rf $(GDS_DIR)/density
