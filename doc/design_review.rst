@@ -107,12 +107,15 @@ listed as open" exists and fails at present, so its case is still open.
        392.
      - serious
      - Each crossing is reset as one unit, and the core side stays held until ``link_ready``
-       says the ULPI side is out of reset with its clock running.
+       says the ULPI side is out of reset with its clock running. No asynchronous transaction
+       waits for a port that has lost its device after the PHY reset: it is dropped with its slot
+       released, so the ring stops when ASE is cleared and no stale transaction goes out later.
      - Testbench run ``resets``, with rst_n swept across a crossing and PHY reset alone and with
        rst_n. Run ``resets_traffic`` with a PHY reset after 3, 130, 261 and 398 bytes of an OUT
-       packet and HCRESET and rst_n in mid-traffic, each followed by a clean OUT and IN (fails,
-       listed as open), and run ``mbist`` with trst_n during a march. A PHY reset in the middle of
-       an IN packet is not built yet.
+       packet and HCRESET and rst_n in mid-traffic, each followed by a clean OUT and IN (passes
+       since the issue unit drops asynchronous entries while the port is not enabled), and run
+       ``mbist`` with trst_n during a march. A PHY reset in the middle of an IN packet is not
+       built yet.
    * - DR-10
      - The port is suspended and the PHY has stopped ulpi_clk. A remote wake, a Force Port Resume
        or an over-current is lost, and a host access that waits on the ULPI domain never gets
