@@ -168,6 +168,7 @@ estimate_parasitics -placement
 # each macro is moved up its tree, one level at a time, onto a net with room for one more load,
 # until the pin is that far ahead of the mean of its input registers.
 set sram_lead $::env(SRAM_CLOCK_LEAD)
+set sram_reach $::env(SRAM_CLOCK_REACH)
 set register_clock_pins {}
 foreach pin [all_registers -clock_pins] { dict set register_clock_pins [get_full_name $pin] 1 }
 set fanout_limit 8
@@ -210,6 +211,13 @@ foreach inst [$block getInsts] {
       if {[$buffer isBlock] || [string match sg13g2_IOPad* [[$buffer getMaster] getName]]} break
       set upper [[$buffer findITerm A] getNet]
       if {$upper eq "NULL" || [llength [loads_of $upper]] >= $fanout_limit} break
+      # A gate hung far from its new driver made a trunk net long enough that one global route
+      # put 1.3 ns into the tree below it, so a move stays within reach of the driver
+      set upper_driver [driver_of $upper]
+      if {$upper_driver eq "NULL"} break
+      lassign [[$upper_driver getInst] getLocation] driver_x driver_y
+      lassign [$gate getLocation] gate_x gate_y
+      if {abs($driver_x - $gate_x) + abs($driver_y - $gate_y) > [ord::microns_to_dbu $sram_reach]} break
       $gate_clock disconnect
       $gate_clock connect $upper
       incr levels

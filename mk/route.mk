@@ -26,6 +26,7 @@ export STD_LIB_FAST IO_LIB_FAST SRAM_LIBS_FAST STD_LIB_TYP IO_LIB_TYP SRAM_LIBS_
 export CTS_BUFFER_DISTANCE ?= 0
 export CTS_BUFFERS ?=
 export SRAM_CLOCK_LEAD ?= 0.5
+export SRAM_CLOCK_REACH ?= 400
 export SETUP_MARGIN ?= 0.2
 export HOLD_MARGIN ?= 0.15
 export FILL_CELLS ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
@@ -34,7 +35,7 @@ export ANTENNA_CELL ?= sg13g2_antennanp
 # detailed routing has closed over such overflow here; the final stage fails instead on any
 # marker of the router's check
 export ALLOW_CONGESTION ?= 1
-ROUTE_SETTINGS = $(SETTINGS) $(CTS_BUFFER_DISTANCE) $(CTS_BUFFERS) $(SRAM_CLOCK_LEAD) $(SETUP_MARGIN) \
+ROUTE_SETTINGS = $(SETTINGS) $(CTS_BUFFER_DISTANCE) $(CTS_BUFFERS) $(SRAM_CLOCK_LEAD) $(SRAM_CLOCK_REACH) $(SETUP_MARGIN) \
   $(HOLD_MARGIN) $(FILL_CELLS) $(ANTENNA_CELL) $(STD_LIB_FAST) $(SRAM_LIBS_FAST)
 
 ROUTE_SCRIPTS := flow/scenes.tcl flow/stage_report.tcl flow/save.tcl flow/supplies.tcl
