@@ -40,17 +40,6 @@ to = ["*.first_stage"]
 reason = "levels held for many cycles: the interrupt, the running flags of the core side, the ULPI side and the TAP, the BIST status hold and clock off, and the chirp, resume and wake requests"
 
 # Resets
-# Synthesis maps the bypass multiplexers of engine_rst_n and port_rst_n with a redundant term
-# (rst_n and the run flop), so rst_n reaches their registers in the netlist. In func and mbist
-# that term can change the output only together with the run flop, which rst_n clears through
-# u_sync_core, so the release still comes from engine_run and port_run alone.
-[[crossing]]
-scheme = "other"
-modes = ["func", "mbist"]
-from = ["rst_n"]
-to = ["u_core.u_walker.*", "u_core.u_qcache.*", "u_core.u_issue.*", "u_core.u_wback.*", "u_core.u_pdma.*", "u_core.u_port.*"]
-reason = "redundant rst_n term of the engine and port reset multiplexers, masked by engine_run and port_run outside test mode (resets run)"
-
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
@@ -107,5 +96,5 @@ reason = "asynchronous set of ulpi_stp, which wakes the PHY while ulpi_clk is st
 [[crossing]]
 scheme = "other"
 modes = ["shift", "capture"]
-from = ["rst_n", "u_core.u_reset.ulpi_run", "u_core.u_reset.engine_run", "u_core.u_reset.port_run"]
-reason = "in test mode the reset synchronizers are bypassed and every reset follows rst_n, which the tester changes only while the clocks are stopped, and the run flops reach the ULPI side only through the redundant term that rst_n masks"
+from = ["rst_n"]
+reason = "in test mode the reset synchronizers are bypassed and every reset follows rst_n, which the tester changes only while the clocks are stopped"
