@@ -3,10 +3,13 @@
 
 .PHONY: signoff
 
+# --record renews runs/signoff.csv, which the record check compares each run with
+SIGNOFF_OPTIONS ?=
+
 signoff:
 	rm -rf $(BUILD)/flow $(BUILD)/route $(BUILD)/views
 	$(MAKE) place route gds final views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/andong_uhc || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/andong_uhc || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
