@@ -1,25 +1,25 @@
 # Metal1 to Metal5 fill in the sparse tiles of the layout (KLayout batch mode)
 #
 # klayout -b -r flow/fill_metal.py -rd input=... -rd output=...
-# The kit's metal fill keeps 1.5 to 2 um from every shape and uses 1 um squares, so in rows of
-# fill cells and between routes it left 800 um windows under the 25% that the density rules ask
-# for (MnFil.h). Here each 100 um tile whose metal stays under 45% gets strips of 0.6 x 4.5 um
-# along the layer's routing direction, 0.42 um from drawn metal and from each other (MFil.c),
-# which fit into any run of three free tracks, then strips 0.38 um wide, 2 and 0.8 um long, which
-# fit between wires three tracks apart, then, in tiles still under 30%, short pieces across and
-# squares between via pads.
-# No piece reaches the 5 um limit of MFil.a2.
-# Tiles that are full enough get nothing, so no layer nears its 60% global limit.
+# The kit's metal fill keeps 1.5 to 2 um from every shape, so in rows of fill cells and between
+# routes it left 800 um windows under the 25% that the density rules ask for (MnFil.h). Here each
+# 100 um tile whose metal stays under 70% gets strips of 1 x 4.5 um along the layer's routing
+# direction, 0.42 um from drawn metal and from each other (MFil.c, MFil.b), then 1 x 2 um strips,
+# then, in tiles still under 50%, 1 um squares. Every piece is at least 1 um wide (MFil.a1) and
+# none reaches the 5 um limit of MFil.a2.
+# The pattern is fitted to each free polygon, which packs the windows beside the SRAMs above 25%
+# where one pattern from the origin left them at 21%. Along the seal ring's corners that fit puts
+# some pieces off the 5 nm grid, and those pieces are dropped.
 
 import sys
 import klayout.db as kdb
 
 tile = 100.0
-target = 0.45
+target = 0.70
 spacing = 0.42
-strips = [(0.6, 4.5), (0.38, 2.0), (0.38, 0.8)]
-# Across the routing direction and square, for the short gaps between via pads that are left
-crossing = [(1.0, 0.38), (0.38, 0.38)]
+strips = [(1.0, 4.5), (1.0, 2.0)]
+# Squares for the short gaps that are left
+crossing = [(1.0, 1.0)]
 horizontal = {"Metal1": (8, True), "Metal2": (10, False), "Metal3": (30, True), "Metal4": (50, False),
               "Metal5": (67, True)}
 
@@ -84,6 +84,10 @@ for name, (layer, along_x) in horizontal.items():
         left = kdb.Region()
         top.fill_region(region, cell.cell_index(), kdb.Box(0, 0, um(size_x + spacing), um(size_y + spacing)),
                         None, left, kdb.Vector(um(spacing), um(spacing)), None)
+        off_grid = [instance for instance in top.each_inst() if instance.cell.name == cell.name
+                    and (instance.trans.disp.x % 5 or instance.trans.disp.y % 5)]
+        for instance in off_grid:
+            instance.delete()
         counts.append(sum(instance.size() for instance in top.each_inst() if instance.cell.name == cell.name))
         return left
 
@@ -91,15 +95,15 @@ for name, (layer, along_x) in horizontal.items():
         size_x, size_y = (length, width) if along_x else (width, length)
         free = fill_pass(free, size_x, size_y, len(counts))
 
-    # Tiles still under 30% get short pieces across the routing direction and squares, in their
-    # free area taken afresh; the fill shapes do not overlap, so they are counted unmerged
+    # Tiles still under 50% get squares, in their free area taken afresh; the fill shapes do
+    # not overlap, so they are counted unmerged
     placed = kdb.Region(top.begin_shapes_rec(layout.layer(layer, 22)))
     placed.merged_semantics = False
     filled_areas = placed.rasterize(box.p1, kdb.Vector(um(tile), um(tile)), columns, rows)
     low = kdb.Region()
     for row in range(rows):
         for column in range(columns):
-            if drawn_areas[row][column] + filled_areas[row][column] < 0.30 * um(tile) * um(tile):
+            if drawn_areas[row][column] + filled_areas[row][column] < 0.50 * um(tile) * um(tile):
                 x = box.left + column * um(tile)
                 y = box.bottom + row * um(tile)
                 low.insert(kdb.Box(x, y, x + um(tile), y + um(tile)))
