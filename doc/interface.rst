@@ -1039,7 +1039,8 @@ CSC, PEDC or OCC, and a remote wake that sets FPR, gives USBSTS.PCD one pulse.
        starts the host chirp (K first) until software writes PR = 0. Then the chirp ends, the line
        stays SE0 for CHIRP_END_CYCLES, Function Control becomes 40h, PE is set and PR clears. If
        software ends the reset before a device chirp, Function Control goes back to 45h and the
-       port stays attached but disabled, which is what a full- or low-speed device gets.
+       port stays attached but disabled, which is what a full- or low-speed device gets. The line
+       filter then starts over, so the SE0 of the reset itself never counts as a detach.
    * - enabled
      - PE = 1
      - SOFs and transactions run. A HostDisconnect RX CMD clears PE and CCS and sets CSC.
@@ -1240,8 +1241,9 @@ Resets
 
 HCRESET reads 0 after its 32 core cycles even while the engine, the DMA and the ULPI side are still
 held, since they are released from HCRESET or the PHY reset only when the ULPI side is out of reset
-and its clock runs. No host access waits on the ULPI domain, so registers, memory and CHIPCTL
-answer while ulpi_clk is stopped or the PHY is in reset.
+and its clock runs. No host access waits on the ULPI domain or the engine, so registers, buffer
+memory, the frame list and CHIPCTL answer while ulpi_clk is stopped, the PHY is in reset or HCRESET
+holds the engine. The frame list's port is reset by rst_n alone for that reason.
 
 Each crossing is reset as one unit. A reset of either side clears both sides' pointers and edge
 detectors, and each side of a FIFO leaves reset two of its own clock edges after both reset

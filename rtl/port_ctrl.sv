@@ -145,6 +145,7 @@ module port_ctrl #(
   logic [1:0]  line_seen;
   logic [FILTER_BITS-1:0] line_count;
   logic        line_stable;
+  logic        line_restart;
   logic        low_power;
   logic        line_busy_seen;
 
@@ -206,12 +207,18 @@ module port_ctrl #(
     end else if (line_now != line_seen) begin
       line_seen  <= line_now;
       line_count <= '0;
+    end else if (line_restart) begin
+      line_count <= '0;
     end else if (!line_stable) begin
       line_count <= line_count + 1'b1;
     end
   end
 
   assign line_stable = line_count == FILTER_BITS'(FILTER_CYCLES);
+
+  // The SE0 of our own bus reset is no detach: once the reset of a full- or low-speed device ends,
+  // the line must hold a state for the whole filter time again before the port judges it
+  assign line_restart = state == RESET_FS && phy_done;
 
   // Over-current filter
   always_ff @(posedge clk or negedge rst_n) begin

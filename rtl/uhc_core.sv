@@ -348,6 +348,7 @@ module uhc_core #(
   ) u_walker (
     .clk                (core_clk),
     .rst_n              (engine_rst_n),
+    .fl_rst_n           (core_rst_n),
     .cmd_run            (cmd_run),
     .cmd_async_en       (cmd_async_en),
     .cmd_periodic_en    (cmd_periodic_en),

@@ -14,6 +14,7 @@ module walker #(
 /* verilator lint_on UNUSEDPARAM */
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                fl_rst_n,
 
   // Operational registers
   input  logic                cmd_run,
@@ -162,8 +163,10 @@ module walker #(
   assign walk_uframe = walk_frame[2:0];
   assign fl_req_ready = 1'b1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The frame list's port and SRAM stay out of the engine's reset, since the host reads and
+  // writes the frame list while a PHY reset or HCRESET holds the engine, and must be answered
+  always_ff @(posedge clk or negedge fl_rst_n) begin
+    if (!fl_rst_n) begin
       fl_en_q <= 1'b0;
       fl_we_q <= 1'b0;
       fl_addr_q <= '0;
@@ -187,7 +190,7 @@ module walker #(
 
   sram_1p_256x32 u_frame_list (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (fl_rst_n),
     .en        (fl_en_q),
     .we        (fl_we_q),
     .addr      (fl_addr_q),
@@ -205,6 +208,7 @@ module walker #(
   logic       periodic_walking;
   logic       entry_pending;
   logic       entry_waiting;
+  logic       fl_response;
   logic       next_valid;
   logic [8:0] next_addr;
   logic [1:0] next_type;
@@ -993,6 +997,7 @@ module walker #(
       if (rsp_index == 3'd2 && ((page_wanted[1] && beyond(low)) || (page_wanted[2] && beyond(high)))) hse_event = 1'b1;
       if (rsp_index == 3'd3 && ((page_wanted[3] && beyond(low)) || (page_wanted[4] && beyond(high)))) hse_event = 1'b1;
     end
+    if (fl_response && entry_waiting && !fl_rdata[0] && beyond(fl_rdata)) hse_event = 1'b1;
     if (async_start_bad) hse_event = 1'b1;
   end
 
@@ -1068,7 +1073,6 @@ module walker #(
 
   logic       periodic_contexts;
   logic       async_contexts;
-  logic       fl_response;
 
   always_comb begin
     periodic_contexts = 1'b0;

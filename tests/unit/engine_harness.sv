@@ -52,6 +52,7 @@ module engine_harness #(
   input  uhc_pkg::mbist_bus_t bist
 );
   logic engine_rst_n;
+  logic core_rst_n;
   logic core_clk;
   logic scan_en;
   logic port_suspended;
@@ -62,6 +63,7 @@ module engine_harness #(
   uhc_pkg::mem_req_t wb_req;
 
   assign engine_rst_n = rst_n;
+  assign core_rst_n = rst_n;
   assign core_clk = clk;
   assign scan_en = 1'b0;
   assign port_suspended = 1'b0;
