@@ -13,7 +13,7 @@ read_sdc constraints/func.sdc
 
 # Die and core
 # A side of the die is the core plus 35 um to the pads, 180 um of pad, a 70 um bond pad and
-# 70 um of seal ring, on both ends: 1870 + 2 * 355 = 2580 um for the planned core.
+# 70 um of seal ring, on both ends: 2010 + 2 * 355 = 2720 um for the core of the plan.
 set seal_ring 70
 set bond_pad 70
 set pad_depth 180
