@@ -3,7 +3,7 @@
 
 SIGNOFF_CONFIG := signoff/andong_uhc.toml
 CI_DIR := $(BUILD)/ci
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-early ci-floorplan
 
