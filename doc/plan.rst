@@ -645,9 +645,18 @@ rule asks for (0.923 + 1.174) / 0.52 = 4.03 mm2, a side of 2,008 um. We round th
      - 2,010 um
      - 2,720 um
      - 52.0%
+   * - RTL freeze, commit 233679c (run 13)
+     - 0.924 mm2
+     - 2,010 um
+     - 2,720 um
+     - 52.0%
 
-The die is therefore 2,010 + 2 x 355 = 2,720 um square. The core side is ``CORE_SIDE`` in
-``mk/flow.mk``, a setting of the floorplan script, so outline trials rebuild from the same scripts.
+At RTL freeze the routed standard cells, fill aside, take 923,715 um2 and the 13 SRAMs
+1,173,827 um2. The rule gives (0.924 + 1.174) / 0.52 = 4.034 mm2 of core, a side of 2,008 um,
+which stays rounded to 2,010 um (4,040,100 um2 drawn, of which the core rows cover 4,033,950 um2,
+at 52.0%). The die is therefore 2,010 + 2 x 355 = 2,720 um square, 7,398,400 um2 (7.40 mm2).
+The core side is ``CORE_SIDE`` in ``mk/flow.mk``, a setting of the floorplan script, so outline
+trials rebuild from the same scripts.
 The width over the first estimate goes into the gap between the bank columns.
 
 Pad rows
