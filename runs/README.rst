@@ -150,3 +150,12 @@ from the DEF by OpenROAD's ``save_image`` (``flow/picture.tcl``) and congestion 
      - n/a
      - n/a
      - n/a
+   * - `12 <12_release_run.rst>`__
+     - RTL of 344373d, core 2,010 um, routed, sealed and filled
+     - full sign-off
+     - 0.250
+     - 0
+     - 0.076
+     - n/a
+     - 0
+     - 51.9%
