@@ -1,0 +1,98 @@
+13: Full sign-off at RTL freeze
+===============================
+
+``make signoff SIGNOFF_OPTIONS=--record`` ran on a clean checkout of commit ``233679c``, the RTL
+freeze: synthesis, placement, the clock trees with the SRAM clock gates held within 400 um of
+their drivers, routing, the GDS with the new metal fill, the hand-off views, then the sign-off
+command in full (four modes, three corners) and our own checks. The run record
+``runs/signoff.csv`` comes from it.
+
+.. image:: 13_signoff_routed.png
+   :width: 420
+
+The layout, drawn from the routed DEF by ``flow/picture.tcl``: the eight buffer-memory banks in
+two columns in the south half, the cache SRAMs and the frame list along the north edge, the ULPI
+FIFOs to the east, and the engine's logic between them.
+
+What the full run reported, in the order the checks ended:
+
+::
+
+   PASS  lock, design, size, placement, structure, antenna, grid, equiv, parasitics
+   OPEN  electrical   25 of 37 items passed
+           fail capacitance/func/slow_1p08V_125C: 17 pins over; worst u_pad_hb_data_0/pad
+                1.039e+04 fF (at most 1e+04) [open]
+   PASS  slack        78 of 78 items passed
+   PASS  crossings    22 of 22 items passed
+   PASS  corners, clocks (47 of 47), constrained, sdc, exceptions, macros
+   ERROR coverage     1 of 2 items passed
+           error run: make had not finished after 60 minutes
+   OPEN  routing      5 of 6 items passed
+           fail top_layer: 61 nets above Metal5: core_clk on TopMetal2 at 1286.000 2615.000 um [open]
+   OPEN  mutants      0 of 1 items passed (stopped, see below)
+   PASS  bench        16 of 16 items passed
+   PASS  lvs          29 of 29 items passed
+   drc            the density deck and the six decks of the kit's extra rules clean; the kit's
+                  main deck had not reported when this record was written
+
+Sign-off's timing on the routed layout: setup +0.262 ns (func and mbist, slow corner), hold
++0.093 ns (fast corner, every mode). The clock-tree, crossing and port checks pass in all four
+modes, the ULPI port registers within the port skew limit.
+
+The testbench of ``233679c`` still had every run in one process, and its C++ took about 45
+minutes to compile, so the coverage build ran out of the check's hour and the mutants build was
+stopped to free the machine for DRC. Commit ``1a02879`` gave each run a process of its own, and
+the bench now compiles in about 3 minutes.
+
+Compared with run 12:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 12
+     - run 13
+   * - logic cells after synthesis
+     - 44,016
+     - 44,266
+   * - cells after routing
+     - 61,639
+     - 61,170
+   * - setup slack, worst mode and corner (ns)
+     - 0.250
+     - 0.262
+   * - hold slack, worst mode and corner (ns)
+     - 0.076
+     - 0.093
+   * - hold buffers, share of cell area
+     - 2.4%
+     - 3.0%
+   * - DRC
+     - 10 rules failing (metal fill)
+     - density and extra rules clean; main deck not yet reported
+   * - core utilization
+     - 51.9%
+     - 52.0%
+
+The testbench in this run is that of commit ``233679c``. Its later cases, which brought coverage
+to 97.5% of lines and 95.8% of branches and the mutants to 26 of 30 and 16 of 20, were run on a
+clean checkout of commit ``6a9e002`` with ``--only bench,coverage,mutants``, and on the final
+netlist of this layout with ``--only gatesim``:
+
+::
+
+   PASS  bench        16 of 16 items passed (the runs took 131 s in all)
+   PASS  coverage     12 of 12 items passed (97.5% of lines, 95.8% of branches)
+   PASS  mutants      2 of 2 items passed (26 of 30 over all modules, 16 of 20 in control logic)
+   FAIL  gatesim      19 of 20 items passed
+           fail final/test=port_resume: fails from seed1, seed2, seed3, ones: no verdict after
+                20 minutes
+
+Every run passes on the synthesis netlist from three random starts and from all ones, and every
+run but port_resume on the routed netlist, the mbist run among them (10,320 core cycles, under the
+20,000 of the specification). port_resume simulates the root port's 20 ms resume at its USB
+length, and on the routed netlist, with DRC and the mutants sharing the machine, it found no
+verdict within the check's 20 minutes. It is listed in ``signoff/pending``.
+
+Not checked here: capture mode has no simulation, equivalence covers functional mode only, and
+the sign-off command's rtl check rests the registers of unpacked arrays on random cycles.
