@@ -76,8 +76,8 @@ Compared with run 12:
 
 The testbench in this run is that of commit ``233679c``. Its later cases, which brought coverage
 to 97.5% of lines and 95.8% of branches and the mutants to 26 of 30 and 16 of 20, were run on a
-clean checkout of commit ``6a9e002`` with ``--only bench,coverage,mutants``, and on the final
-netlist of this layout with ``--only gatesim``:
+clean checkout of commit ``83691d6`` (the same RTL) with ``--only bench,coverage,mutants,gatesim``
+against this run's synthesis and routed netlists:
 
 ::
 
