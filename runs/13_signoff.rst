@@ -32,6 +32,8 @@ What the full run reported, in the order the checks ended:
    OPEN  mutants      0 of 1 items passed (stopped, see below)
    PASS  bench        16 of 16 items passed
    PASS  lvs          29 of 29 items passed
+   FAIL  gatesim      16 of 20 items passed (runs stopped by hand, see below)
+   PASS  rtl          7 of 7 items passed
    drc            the density deck and the six decks of the kit's extra rules clean; the kit's
                   main deck had not reported when this record was written
 
@@ -42,7 +44,10 @@ modes, the ULPI port registers within the port skew limit.
 The testbench of ``233679c`` still had every run in one process, and its C++ took about 45
 minutes to compile, so the coverage build ran out of the check's hour and the mutants build was
 stopped to free the machine for DRC. Commit ``1a02879`` gave each run a process of its own, and
-the bench now compiles in about 3 minutes.
+the bench now compiles in about 3 minutes. Three gate-simulation runs of this testbench
+(periodic and coherence on the routed netlist, port_resume on the synthesis netlist) were
+stopped by hand along with the mutants build, and ended with -15; the later testbench's gate
+simulation below stands in for them.
 
 Compared with run 12:
 
