@@ -34,6 +34,9 @@ What the full run reported, in the order the checks ended:
    PASS  lvs          29 of 29 items passed
    FAIL  gatesim      16 of 20 items passed (runs stopped by hand, see below)
    PASS  rtl          7 of 7 items passed
+   ERROR power        0 of 1 items passed
+           error run: make had not finished after 60 minutes (the workload's activity build)
+   ERROR ir           (the same)
    drc            the density deck and the six decks of the kit's extra rules clean; the kit's
                   main deck had not reported when this record was written
 
@@ -44,7 +47,8 @@ modes, the ULPI port registers within the port skew limit.
 The testbench of ``233679c`` still had every run in one process, and its C++ took about 45
 minutes to compile, so the coverage build ran out of the check's hour and the mutants build was
 stopped to free the machine for DRC. Commit ``1a02879`` gave each run a process of its own, and
-the bench now compiles in about 3 minutes. Three gate-simulation runs of this testbench
+the bench now compiles in about 3 minutes. The power and IR-drop checks take their activity from
+a build of the same testbench, which ran out of its hour as well. Three gate-simulation runs of this testbench
 (periodic and coherence on the routed netlist, port_resume on the synthesis netlist) were
 stopped by hand along with the mutants build, and ended with -15; the later testbench's gate
 simulation below stands in for them.
@@ -101,3 +105,22 @@ verdict within the check's 20 minutes. It is listed in ``signoff/pending``.
 
 Not checked here: capture mode has no simulation, equivalence covers functional mode only, and
 the sign-off command's rtl check rests the registers of unpacked arrays on random cycles.
+
+Our own checks (``make -k checks``) on this layout, run beside the sign-off run:
+
+::
+
+   pass scan-shift: every chain shifts what it was given
+   pass xcheck: no control output unknown over 10 us after reset
+   FAIL: .../signoff/andong_uhc/report.json is missing            (check-ir-share)
+   pass tm2-spacing: every TopMetal2 line keeps 5 um from a wide line over long runs
+   pass hold-area: 3.00% is under 10%
+   pass utilization: 52.0% within 2.0 points of 52.0%
+   pass outline, pad-sides, macros, halos, routing-layers, chains (lengths 1142 each)
+   N/A  clock-slew: the constraints set no clock-path slew limit (every mode and corner)
+   equivalence: PASS (core and top proved)                         (equiv-final)
+
+The IR-drop share needs the finished sign-off report and its power figures, and was not judged on
+this layout; on run 12 it passed (0.40% drop on the workload, 0.50% at 1.25 times the higher
+load, against 2%).
+
