@@ -120,7 +120,15 @@ Our own checks (``make -k checks``) on this layout, run beside the sign-off run:
    N/A  clock-slew: the constraints set no clock-path slew limit (every mode and corner)
    equivalence: PASS (core and top proved)                         (equiv-final)
 
-The IR-drop share needs the finished sign-off report and its power figures, and was not judged on
-this layout; on run 12 it passed (0.40% drop on the workload, 0.50% at 1.25 times the higher
-load, against 2%).
+The IR-drop share needs sign-off's power figures. Power and IR drop were run again on this
+layout with the current testbench (``--only power,ir`` on a clean checkout of ``83691d6``):
+
+::
+
+   PASS  power        5 of 5 items passed (81.98 mW on the workload, typical corner)
+   PASS  ir           2 of 2 items passed
+           drop/VDD: 0.40317 % (at most 1.6), 4.84 mV
+           drop/VSS: 0.35692 % (at most 1.6), 4.28 mV
+   pass ir-share: sign-off's drop of 0.40% on the workload is 0.50% at 1.25 times the higher
+        load, against 2% (scan shift 40.70 mW, workload 64.79 mW on the core rail)
 
