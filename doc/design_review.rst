@@ -32,8 +32,9 @@ listed as open" exists and fails at present, so its case is still open.
      - Slow-corner timing of every ULPI output in func and mbist. A later placement of the
        committed RTL by the flow of `run 10 <../runs/10_core_side.rst>`_ (``make place``, same
        outline) keeps 0.206 ns on them. At sign-off they passed on the routed layout of
-       `run 09 <../runs/09_full_route.rst>`_ (1,870 um core). The full ``make signoff`` is not run
-       yet.
+       `run 09 <../runs/09_full_route.rst>`_ (1,870 um core), and in the full sign-off of
+       `run 13 <../runs/13_signoff.rst>`_ at RTL freeze, whose clocks check also keeps the ULPI port
+       registers within the port skew limit.
    * - DR-02
      - A 2.4 mm die. Pad (180 um) and bond pad (70 um) use all 250 um of each side, leaving
        nothing for seal ring or core ring, and a 1,760 um pad row cannot hold 23 pads (1,840 um).
@@ -186,7 +187,7 @@ listed as open" exists and fails at present, so its case is still open.
        constraints state that edge and the reason.
      - Testbench run ``jtag``, which counts TDO changes away from a falling edge, and sign-off
        timing of tdo, which passed on the routed layout of `run 09 <../runs/09_full_route.rst>`_
-       (1,870 um core). The full ``make signoff`` is not run yet.
+       (1,870 um core) and in the full sign-off of `run 13 <../runs/13_signoff.rst>`_.
    * - DR-18
      - Software writes a qTD token as two 16-bit halves, low half first. Between the two writes
        the bank holds Active set with the old byte count, and the walker can fetch and run the
@@ -232,5 +233,5 @@ listed as open" exists and fails at present, so its case is still open.
      - Capture-mode timing. A later placement of the committed RTL by the flow of
        `run 10 <../runs/10_core_side.rst>`_ (same outline) meets setup on every clock in every
        mode, and capture passed at sign-off on the routed layout of
-       `run 09 <../runs/09_full_route.rst>`_ (1,870 um core). The full ``make signoff`` is not run
-       yet, and a capture simulation on the netlist is not built yet.
+       `run 09 <../runs/09_full_route.rst>`_ (1,870 um core), and again in the full sign-off of
+       `run 13 <../runs/13_signoff.rst>`_. A capture simulation on the netlist is not built yet.
