@@ -84,11 +84,11 @@ for name, (layer, along_x) in horizontal.items():
         left = kdb.Region()
         top.fill_region(region, cell.cell_index(), kdb.Box(0, 0, um(size_x + spacing), um(size_y + spacing)),
                         None, left, kdb.Vector(um(spacing), um(spacing)), None)
-        off_grid = [instance for instance in top.each_inst() if instance.cell.name == cell.name
-                    and (instance.trans.disp.x % 5 or instance.trans.disp.y % 5)]
+        placed = [parent.child_inst() for parent in cell.each_parent_inst()]
+        off_grid = [instance for instance in placed if instance.trans.disp.x % 5 or instance.trans.disp.y % 5]
         for instance in off_grid:
             instance.delete()
-        counts.append(sum(instance.size() for instance in top.each_inst() if instance.cell.name == cell.name))
+        counts.append(sum(instance.size() for instance in placed) - sum(instance.size() for instance in off_grid))
         return left
 
     for width, length in strips:
