@@ -1,6 +1,11 @@
 include = ["signoff/andong_uhc.limits.toml", "signoff/crossings.toml", "signoff/coverage.toml"]
 design = "design.json"
 
+# Every tool's time-out times four: the gate simulation of the root port's 20 ms resume on the
+# routed netlist (about 105,000 cells) runs four to six times slower than on the synthesis
+# netlist, where it takes five to six minutes, and found no verdict in the 20-minute default
+patience = 4
+
 # The kit's views with the pad cells and the flow platform's bond pad, which the layout uses
 [platform]
 lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
