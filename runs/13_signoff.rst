@@ -37,8 +37,17 @@ What the full run reported, in the order the checks ended:
    ERROR power        0 of 1 items passed
            error run: make had not finished after 60 minutes (the workload's activity build)
    ERROR ir           (the same)
-   drc            the density deck and the six decks of the kit's extra rules clean; the kit's
-                  main deck had not reported when this record was written
+   PASS  drc          3 of 3 items passed, 8,659 s
+           deck: ran 863 KLayout rules, density (0 violations)
+           note: not counted: 981 markers inside black boxes, where a bond pad meets its I/O
+                 cell (Pad.fR_M2 to Pad.fR_TM2)
+
+The run ended with::
+
+   SIGNOFF FAIL andong_uhc (not signed off): 22 passed; failed: coverage, gatesim, power, ir;
+   open: mutants, routing, electrical
+
+and wrote the run record ``runs/signoff.csv`` in its checkout, where it was left uncommitted.
 
 Sign-off's timing on the routed layout: setup +0.262 ns (func and mbist, slow corner), hold
 +0.093 ns (fast corner, every mode). The clock-tree, crossing and port checks pass in all four
@@ -78,7 +87,7 @@ Compared with run 12:
      - 3.0%
    * - DRC
      - 10 rules failing (metal fill)
-     - density and extra rules clean; main deck not yet reported
+     - 0 violations (863 rules and density)
    * - core utilization
      - 51.9%
      - 52.0%
@@ -106,13 +115,13 @@ verdict within the check's 20 minutes. It is listed in ``signoff/pending``.
 Not checked here: capture mode has no simulation, equivalence covers functional mode only, and
 the sign-off command's rtl check rests the registers of unpacked arrays on random cycles.
 
-Our own checks (``make -k checks``) on this layout, run beside the sign-off run:
+Our own checks (``make -k checks``), which make signoff ran on this layout after the sign-off command:
 
 ::
 
    pass scan-shift: every chain shifts what it was given
    pass xcheck: no control output unknown over 10 us after reset
-   FAIL: .../signoff/andong_uhc/report.json is missing            (check-ir-share)
+   FAIL: no workload power, neither an activity nor a sign-off report with power_mw  (ir-share)
    pass tm2-spacing: every TopMetal2 line keeps 5 um from a wide line over long runs
    pass hold-area: 3.00% is under 10%
    pass utilization: 52.0% within 2.0 points of 52.0%
