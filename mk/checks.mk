@@ -32,9 +32,9 @@ KIT_MODELS := $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v $(KIT_REF)/sg13g2_stdcell
   $(foreach model,RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal $(CHECK_MACROS),\
     $(KIT_REF)/sg13g2_sram/verilog/$(model).v)
 
-CHECKS := check-scan-shift check-xcheck check-ir-share check-tm2 check-hold-area check-utilization \
-  check-floorplan check-clock-slew equiv-final
-.PHONY: checks checks-selftest $(CHECKS) check-scan-shift-netlist check-xcheck-netlist
+CHECKS := check-scan-shift check-scan-capture check-xcheck check-ir-share check-tm2 check-hold-area \
+  check-utilization check-floorplan check-clock-slew equiv-final
+.PHONY: checks checks-selftest $(CHECKS) check-scan-shift-netlist check-scan-capture-netlist check-xcheck-netlist
 
 # Every check, each one whatever the others gave
 checks:
@@ -74,6 +74,27 @@ check-scan-shift-netlist:
 	@$(PIN) python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --work $(SCAN_WORK) \
 	  --seed $(SCAN_SEED) $(if $(SCAN_VCD),--vcd $(SCAN_VCD)) > $(SCAN_WORK)/check.log 2>&1; \
 	  $(call verdict,$(SCAN_WORK)/check.log)
+
+# Scan capture: after each load one functional clock pulses once, and the registers on it must
+# take their D (where their clock gate is open) while the others hold
+CAPTURE_DB ?= $(ROUTED_DB)
+CAPTURE_NETLIST ?= $(CHECK_DIR)/capture/netlist.v
+CAPTURE_WORK ?= $(CHECK_DIR)/capture
+CAPTURE_SEED ?= 1
+
+check-scan-capture:
+	@$(call need,$(CAPTURE_DB))
+	@mkdir -p $(CHECK_DIR)/capture
+	@IN_DB=$(CAPTURE_DB) NETLIST=$(CHECK_DIR)/capture/netlist.v \
+	  $(call layout,scripts/db_netlist.tcl,$(CHECK_DIR)/capture/netlist.log) || { tail -5 $(CHECK_DIR)/capture/netlist.log; exit 1; }
+	@$(MAKE) --no-print-directory check-scan-capture-netlist CAPTURE_NETLIST=$(CHECK_DIR)/capture/netlist.v
+
+check-scan-capture-netlist:
+	@$(call need,$(CAPTURE_NETLIST) $(SCAN_CHAINS))
+	@mkdir -p $(CAPTURE_WORK)
+	@$(PIN) python3 -u scripts/scan_capture.py --netlist $(CAPTURE_NETLIST) --chains $(SCAN_CHAINS) \
+	  --work $(CAPTURE_WORK) --seed $(CAPTURE_SEED) > $(CAPTURE_WORK)/check.log 2>&1; \
+	  $(call verdict,$(CAPTURE_WORK)/check.log)
 
 # Four-state run: no control output unknown after reset, on the RTL or on a netlist
 XCHECK ?= tools/xcheck.sh
@@ -155,8 +176,8 @@ check-clock-slew:
 	exit $$failed
 
 # Each check must fail on a bad input and on a missing one, with signoff/pending left aside
-SELFTESTS := selftest-scan-shift selftest-xcheck selftest-ir-share selftest-tm2 selftest-hold-area \
-  selftest-utilization selftest-floorplan selftest-clock-slew
+SELFTESTS := selftest-scan-shift selftest-scan-capture selftest-xcheck selftest-ir-share selftest-tm2 \
+  selftest-hold-area selftest-utilization selftest-floorplan selftest-clock-slew
 .PHONY: $(SELFTESTS)
 export CHECK_STRICT := $(if $(filter checks-selftest selftest-%,$(MAKECMDGOALS)),1,$(CHECK_STRICT))
 
@@ -191,6 +212,23 @@ selftest-scan-shift:
 	$(call expect_fail,scan_shift,check-scan-shift-netlist SCAN_NETLIST=$(CASES_DIR)/shift_bad.v SCAN_WORK=$(CASES_DIR)/shift)
 	$(call expect_fail,scan_shift_missing,check-scan-shift-netlist SCAN_NETLIST=$(CASES_DIR)/shift_good.v \
 	  SCAN_CHAINS=$(CASES_DIR)/missing.json SCAN_WORK=$(CASES_DIR)/shift)
+
+selftest-scan-capture:
+	@$(call need,$(CAPTURE_DB) $(SCAN_CHAINS))
+	@mkdir -p $(CASES_DIR)
+	@IN_DB=$(CAPTURE_DB) NETLIST=$(CASES_DIR)/capture_good.v \
+	  $(call layout,scripts/db_netlist.tcl,$(CASES_DIR)/capture_netlist.log) || { tail -5 $(CASES_DIR)/capture_netlist.log; exit 1; }
+	@python3 tests/cases/capture_cases.py $(CASES_DIR)/capture_good.v $(SCAN_CHAINS) $(CASES_DIR)
+	@$(MAKE) --no-print-directory check-scan-capture-netlist CAPTURE_NETLIST=$(CASES_DIR)/capture_good.v \
+	  CAPTURE_WORK=$(CASES_DIR)/capture > $(CASES_DIR)/scan_capture_good.log 2>&1 \
+	  || { echo "FAIL selftest scan_capture_good: the good case failed"; tail -5 $(CASES_DIR)/scan_capture_good.log; exit 1; }
+	@echo "pass selftest scan_capture_good, which passed with:"; grep -E '^pass' $(CASES_DIR)/scan_capture_good.log | sed 's/^/    /'
+	$(call expect_fail,scan_capture_enable,check-scan-capture-netlist CAPTURE_NETLIST=$(CASES_DIR)/capture_bad_enable.v \
+	  CAPTURE_WORK=$(CASES_DIR)/capture)
+	$(call expect_fail,scan_capture_clock,check-scan-capture-netlist CAPTURE_NETLIST=$(CASES_DIR)/capture_bad_clock.v \
+	  CAPTURE_WORK=$(CASES_DIR)/capture)
+	$(call expect_fail,scan_capture_missing,check-scan-capture-netlist CAPTURE_NETLIST=$(CASES_DIR)/capture_good.v \
+	  SCAN_CHAINS=$(CASES_DIR)/missing.json CAPTURE_WORK=$(CASES_DIR)/capture)
 
 selftest-xcheck:
 	$(call expect_fail,xcheck,check-xcheck XCHECK_PLUSARGS=+no_reset)
