@@ -234,4 +234,6 @@ listed as open" exists and fails at present, so its case is still open.
        `run 10 <../runs/10_core_side.rst>`_ (same outline) meets setup on every clock in every
        mode, and capture passed at sign-off on the routed layout of
        `run 09 <../runs/09_full_route.rst>`_ (1,870 um core), and again in the full sign-off of
-       `run 13 <../runs/13_signoff.rst>`_. A capture simulation on the netlist is not built yet.
+       `run 13 <../runs/13_signoff.rst>`_. ``make check-scan-capture`` loads the chains of the
+       routed netlist, pulses each clock alone once and checks that only that clock's registers
+       take their data.

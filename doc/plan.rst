@@ -530,7 +530,13 @@ core netlist inside, against the stitched netlist. We split the proof there beca
 needs the intermediate netlists of synthesis to pair the registers, and synthesis of the whole
 chip writes none, since its pads drive inout pins (`run 09 <../runs/09_equivalence.rst>`_).
 Both proofs hold ``scan_en`` and ``test_mode`` at 0. Scan shift, capture and the scan outputs on
-hb_data[15:8] are therefore not covered by equivalence.
+hb_data[15:8] are therefore not covered by equivalence. Two simulations of the routed netlist
+stand in for them. ``make check-scan-shift`` shifts a random stream through every chain, and
+``make check-scan-capture`` loads the chains, pulses one functional clock once and unloads. Each
+register on that clock must hold what its D pin had before the edge (or its old value behind a
+closed clock gate), and every other register its loaded value. The capture run reads the D pins
+themselves, so the logic in front of them is left to equivalence, and it holds the SRAM outputs
+and the pins at fixed values.
 
 TAP and memory BIST
 -------------------
