@@ -2,7 +2,8 @@
 #
 # A stage runs again only when the content of its inputs changes: each stage keeps a sum of its
 # scripts, constraints, settings and input database under $(FLOW_DIR)/sums, and the sum file is
-# rewritten only when it differs.
+# rewritten only when it differs. The sum leaves out the files' paths, so the same build read
+# through another path runs nothing again.
 
 FLOW_DIR ?= $(BUILD)/flow
 DB := $(FLOW_DIR)/db
@@ -46,7 +47,7 @@ FORCE:
 # Sum of the named inputs: $(call inputs_sum,NAME,FILES)
 define inputs_sum
 @mkdir -p $(SUMS)
-@{ sha256sum $(2) $(wildcard $(3)); echo "$(SETTINGS)"; } | sha256sum > $(SUMS)/$(1).new
+@{ sha256sum $(2) $(wildcard $(3)) | cut -d" " -f1; echo "$(SETTINGS)"; } | sha256sum > $(SUMS)/$(1).new
 @if cmp -s $(SUMS)/$(1).new $(SUMS)/$(1); then rm $(SUMS)/$(1).new; \
   else mv $(SUMS)/$(1).new $(SUMS)/$(1); echo "$(1): inputs changed"; fi
 endef

@@ -45,7 +45,7 @@ ROUTE_SCRIPTS := flow/scenes.tcl flow/stage_report.tcl flow/save.tcl flow/suppli
 # Sum of the named inputs: $(call route_sum,NAME,FILES)
 define route_sum
 @mkdir -p $(ROUTE_SUMS)
-@{ sha256sum $(2); echo "$(ROUTE_SETTINGS)"; } | sha256sum > $(ROUTE_SUMS)/$(1).new
+@{ sha256sum $(2) | cut -d" " -f1; echo "$(ROUTE_SETTINGS)"; } | sha256sum > $(ROUTE_SUMS)/$(1).new
 @if cmp -s $(ROUTE_SUMS)/$(1).new $(ROUTE_SUMS)/$(1); then rm $(ROUTE_SUMS)/$(1).new; \
   else mv $(ROUTE_SUMS)/$(1).new $(ROUTE_SUMS)/$(1); echo "$(1): inputs changed"; fi
 endef
