@@ -4,8 +4,8 @@
 ``make signoff SIGNOFF_OPTIONS=--record`` ran on a clean checkout of commit ``233679c``, the RTL
 freeze: synthesis, placement, the clock trees with the SRAM clock gates held within 400 um of
 their drivers, routing, the GDS with the new metal fill, the hand-off views, then the sign-off
-command in full (four modes, three corners) and our own checks. The run record
-``runs/signoff.csv`` comes from it.
+command in full (four modes, three corners) and our own checks. The committed run record
+``runs/signoff.csv`` comes from `run 14 <14_signoff.rst>`__, which repeated this layout.
 
 .. image:: 13_signoff_routed.png
    :width: 420

@@ -168,3 +168,12 @@ from the DEF by OpenROAD's ``save_image`` (``flow/picture.tcl``) and congestion 
      - n/a
      - 0
      - 52.0%
+   * - `14 <14_signoff.rst>`__
+     - RTL freeze 233679c at 50114cb, core 2,010 um, 61,170 cells after routing, routed, sealed and filled
+     - full sign-off, OPEN (pads only)
+     - 0.262
+     - 0
+     - 0.093
+     - n/a
+     - 0
+     - 52.0%
