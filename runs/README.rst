@@ -177,3 +177,12 @@ from the DEF by OpenROAD's ``save_image`` (``flow/picture.tcl``) and congestion 
      - n/a
      - 0
      - 52.0%
+   * - `15 <15_signoff_final.rst>`__
+     - RTL freeze 233679c at 85c2bd0, the layout of run 14, compared with its record
+     - full sign-off, OPEN (pads only)
+     - 0.262
+     - 0
+     - 0.093
+     - n/a
+     - 0
+     - 52.0%
