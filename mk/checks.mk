@@ -48,6 +48,9 @@ need = for file in $(1); do test -f $$file || { echo "FAIL: $$file is missing"; 
 # $(call verdict,LOG): the check's lines, and its exit status weighed against signoff/pending
 verdict = status=$$?; python3 scripts/verdict.py $(1) $$status
 
+# $(call write_netlist,DB,NETLIST,LOG): the Verilog netlist of a layout database
+write_netlist = IN_DB=$(1) NETLIST=$(2) $(call layout,scripts/db_netlist.tcl,$(3)) || { tail -5 $(3); exit 1; }
+
 # $(call layout_check,SCRIPT,NAME,ENV): a check in the layout tool
 define layout_check
 @mkdir -p $(CHECK_DIR)
@@ -64,8 +67,7 @@ SCAN_VCD ?=
 check-scan-shift:
 	@$(call need,$(SCAN_DB))
 	@mkdir -p $(CHECK_DIR)/shift
-	@IN_DB=$(SCAN_DB) NETLIST=$(CHECK_DIR)/shift/netlist.v \
-	  $(call layout,scripts/db_netlist.tcl,$(CHECK_DIR)/shift/netlist.log) || { tail -5 $(CHECK_DIR)/shift/netlist.log; exit 1; }
+	@$(call write_netlist,$(SCAN_DB),$(CHECK_DIR)/shift/netlist.v,$(CHECK_DIR)/shift/netlist.log)
 	@$(MAKE) --no-print-directory check-scan-shift-netlist SCAN_NETLIST=$(CHECK_DIR)/shift/netlist.v
 
 check-scan-shift-netlist:
@@ -85,8 +87,7 @@ CAPTURE_SEED ?= 1
 check-scan-capture:
 	@$(call need,$(CAPTURE_DB))
 	@mkdir -p $(CHECK_DIR)/capture
-	@IN_DB=$(CAPTURE_DB) NETLIST=$(CHECK_DIR)/capture/netlist.v \
-	  $(call layout,scripts/db_netlist.tcl,$(CHECK_DIR)/capture/netlist.log) || { tail -5 $(CHECK_DIR)/capture/netlist.log; exit 1; }
+	@$(call write_netlist,$(CAPTURE_DB),$(CHECK_DIR)/capture/netlist.v,$(CHECK_DIR)/capture/netlist.log)
 	@$(MAKE) --no-print-directory check-scan-capture-netlist CAPTURE_NETLIST=$(CHECK_DIR)/capture/netlist.v
 
 check-scan-capture-netlist:
@@ -111,8 +112,7 @@ check-xcheck:
 check-xcheck-netlist:
 	@$(call need,$(XCHECK_DB) $(KIT_MODELS))
 	@mkdir -p $(CHECK_DIR)/xcheck
-	@IN_DB=$(XCHECK_DB) NETLIST=$(CHECK_DIR)/xcheck/netlist.v \
-	  $(call layout,scripts/db_netlist.tcl,$(CHECK_DIR)/xcheck/netlist_write.log) || { tail -5 $(CHECK_DIR)/xcheck/netlist_write.log; exit 1; }
+	@$(call write_netlist,$(XCHECK_DB),$(CHECK_DIR)/xcheck/netlist.v,$(CHECK_DIR)/xcheck/netlist_write.log)
 	@printf '%s\n' +define+FUNCTIONAL $(CHECK_DIR)/xcheck/netlist.v $(KIT_MODELS) tb/xcheck_tb.sv > $(CHECK_DIR)/xcheck/netlist.f
 	@$(PIN) $(XCHECK) $(CHECK_DIR)/xcheck/netlist.f xcheck_tb $(CHECK_DIR)/xcheck/netlist.log $(XCHECK_PLUSARGS); \
 	  $(call verdict,$(CHECK_DIR)/xcheck/netlist.log)
@@ -206,8 +206,7 @@ endef
 selftest-scan-shift:
 	@$(call need,$(SCAN_DB) $(SCAN_CHAINS))
 	@mkdir -p $(CASES_DIR)
-	@IN_DB=$(SCAN_DB) NETLIST=$(CASES_DIR)/shift_good.v \
-	  $(call layout,scripts/db_netlist.tcl,$(CASES_DIR)/shift_good.log) || { tail -5 $(CASES_DIR)/shift_good.log; exit 1; }
+	@$(call write_netlist,$(SCAN_DB),$(CASES_DIR)/shift_good.v,$(CASES_DIR)/shift_good.log)
 	@python3 tests/cases/scan_break.py $(CASES_DIR)/shift_good.v $(SCAN_CHAINS) $(CASES_DIR)/shift_bad.v
 	$(call expect_fail,scan_shift,check-scan-shift-netlist SCAN_NETLIST=$(CASES_DIR)/shift_bad.v SCAN_WORK=$(CASES_DIR)/shift)
 	$(call expect_fail,scan_shift_missing,check-scan-shift-netlist SCAN_NETLIST=$(CASES_DIR)/shift_good.v \
@@ -216,8 +215,7 @@ selftest-scan-shift:
 selftest-scan-capture:
 	@$(call need,$(CAPTURE_DB) $(SCAN_CHAINS))
 	@mkdir -p $(CASES_DIR)
-	@IN_DB=$(CAPTURE_DB) NETLIST=$(CASES_DIR)/capture_good.v \
-	  $(call layout,scripts/db_netlist.tcl,$(CASES_DIR)/capture_netlist.log) || { tail -5 $(CASES_DIR)/capture_netlist.log; exit 1; }
+	@$(call write_netlist,$(CAPTURE_DB),$(CASES_DIR)/capture_good.v,$(CASES_DIR)/capture_netlist.log)
 	@python3 tests/cases/capture_cases.py $(CASES_DIR)/capture_good.v $(SCAN_CHAINS) $(CASES_DIR)
 	@$(MAKE) --no-print-directory check-scan-capture-netlist CAPTURE_NETLIST=$(CASES_DIR)/capture_good.v \
 	  CAPTURE_WORK=$(CASES_DIR)/capture > $(CASES_DIR)/scan_capture_good.log 2>&1 \
