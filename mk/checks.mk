@@ -157,9 +157,11 @@ check-utilization:
 	$(call layout_check,scripts/core_utilization.tcl,utilization,IN_DB=$(SCAN_SWAP_DB))
 
 # Floorplan and scan targets of the placed design and the flow's settings
+# The routed database by default, so that the routing-layers item reads every signal wire
+FLOORPLAN_DB ?= $(ROUTED_DB)
 check-floorplan:
-	@$(call need,$(PLACED_DB))
-	$(call layout_check,scripts/floorplan_check.tcl,floorplan,IN_DB=$(PLACED_DB))
+	@$(call need,$(FLOORPLAN_DB))
+	$(call layout_check,scripts/floorplan_check.tcl,floorplan,IN_DB=$(FLOORPLAN_DB))
 
 # Slew at every clock tree pin, for each corner and mode, where the constraints limit it
 CLOCK_SLEW_DB ?= $(ROUTED_DB)
@@ -257,8 +259,10 @@ selftest-utilization:
 
 selftest-floorplan:
 	$(call make_case,tests/cases/floorplan_bad.tcl,$(PLACED_DB),$(CASES_DIR)/floorplan_bad.odb)
-	$(call expect_fail,floorplan,check-floorplan PLACED_DB=$(CASES_DIR)/floorplan_bad.odb)
-	$(call expect_fail,floorplan_missing,check-floorplan PLACED_DB=$(CASES_DIR)/missing.odb)
+	$(call expect_fail,floorplan,check-floorplan FLOORPLAN_DB=$(CASES_DIR)/floorplan_bad.odb)
+	$(call make_case,tests/cases/wire_bad.tcl,$(ROUTED_DB),$(CASES_DIR)/wire_bad.odb)
+	$(call expect_fail,floorplan_wire,check-floorplan FLOORPLAN_DB=$(CASES_DIR)/wire_bad.odb)
+	$(call expect_fail,floorplan_missing,check-floorplan FLOORPLAN_DB=$(CASES_DIR)/missing.odb)
 
 selftest-clock-slew:
 	$(call expect_fail,clock_slew,check-clock-slew CLOCK_SLEW_SDC=tests/cases/clock_slew_tight.sdc CHECK_MODES=func)

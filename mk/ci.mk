@@ -16,7 +16,7 @@ ci-early: early-def
 # Each step runs even when an earlier one failed, so one CI run shows every failure.
 # The floorplan and scan targets are judged on the stitched placement that ci-place checks.
 ci-floorplan: ci-place
-	$(MAKE) --no-print-directory check-floorplan PLACED_DB=$(CHECK_DB)
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DB=$(CHECK_DB)
 
 CI_STEPS := ci-function ci-place equiv ci-early ci-floorplan
 ci:

@@ -194,7 +194,12 @@ foreach net [$block getNets] {
   }
 }
 set high [lsearch -all -inline -not -regexp [dict keys $wire_layers] {^Metal[1-5]$}]
-report [expr {[llength $high] == 0}] routing-layers "signal wires on Metal1 to Metal5 only ([dict size $wire_layers] layers used[expr {[llength $high] ? ", also $high" : ""}])"
+if {[dict size $wire_layers]} {
+  set used "[dict size $wire_layers] layers used[expr {[llength $high] ? ", also $high" : ""}]"
+} else {
+  set used "the database has no signal wires yet"
+}
+report [expr {[llength $high] == 0}] routing-layers "signal wires on Metal1 to Metal5 only ($used)"
 
 # Scan chains, traced in the database from hb_data[i] to hb_data[8 + i]
 # Chain pins behind a net, through buffers, delay cells and inverter pairs
