@@ -12,7 +12,10 @@ set_max_fanout 8 [current_design]
 # driving cell, which would also have to charge the board load of a bidirectional pin.
 set_input_transition 1.0 [all_inputs]
 set_load 5.0 [get_ports {ulpi_data[*] ulpi_stp}]
-set_load 10.0 [get_ports {phy_rst_n port_pwr hb_data[*] hb_ready hb_irq_n tdo}]
+# The other outputs get the board load that the bidirectional and three-state pads are
+# characterized for: their tables end at 10 pF at the pad pin, and the pin itself brings up to
+# 0.37 pF (sg13g2_IOPadInOut30mA at the slow corner).
+set_load 9.6 [get_ports {phy_rst_n port_pwr hb_data[*] hb_ready hb_irq_n tdo}]
 
 # ULPI, against ulpi_clk at its pad
 set ulpi_inputs [get_ports {ulpi_data[*] ulpi_dir ulpi_nxt}]

@@ -77,12 +77,15 @@ The chip's timing is constrained for these loads at its pins:
      - 5 pF
      - one PHY pin on a short point-to-point trace, no stub or test load
    * - hb_data[15:0], hb_ready, hb_irq_n, tdo, phy_rst_n, port_pwr
-     - 10 pF
-     -
+     - 9.6 pF
+     - the most the board may add: the pads are characterized up to 10 pF on the pad pin, which
+       carries up to 0.37 pF of its own
 
 The ULPI outputs meet the PHY's setup at 5 pF and miss it at 10 pF (the budget is under ULPI
 output path in the plan), so the PHY must sit close to the east edge with nothing else on those
-nets.
+nets. A load above 9.6 pF on the other outputs lies past the end of the pads' delay tables: the
+output delay there is not characterized and not signed off, and a board that needs more must
+buffer the signal.
 
 Clocks
 ======

@@ -756,9 +756,14 @@ which leaves 5.867 ns, and setup uncertainty takes 0.5 ns of that.
      - -0.20 ns
 
 The board load on the ULPI outputs is therefore 5 pF, one PHY pin on a short point-to-point
-trace, and every other output is planned for 10 pF. Both loads are inside the pads' delay tables
-but above their Liberty capacitance limit, so those pad pins are listed as macro pins in the
-electrical checks. Every ULPI output comes straight from a flop on ulpi_clk beside its pad, and
+trace. Every other output is planned for 9.6 pF, the most that the pads are characterized for.
+The kit's bidirectional and three-state pads (sg13g2_IOPadInOut30mA on hb_data,
+sg13g2_IOPadTriOut16mA on tdo) have delay tables that end at 10 pF on the pad pin, and that pin
+carries its own capacitance of up to 0.37 pF (sg13g2_IOPadInOut30mA at the slow corner, 0.35 pF
+at the typical and 0.34 pF at the fast one). The board may add 10 - 0.37 = 9.63 pF, rounded down
+to 9.6 pF. The same figure serves the plain output pads, whose tables reach 15 pF. Both loads lie
+inside the pads' delay tables but above their Liberty capacitance limit, so those pad pins are
+listed as macro pins in the electrical checks. Every ULPI output comes straight from a flop on ulpi_clk beside its pad, and
 the output enable of ulpi_data is registered the same way. The port flops hang on a short branch
 of their own from the ulpi_clk pad.
 
@@ -772,7 +777,8 @@ Host bus and JTAG paths
 -----------------------
 
 The host bus outputs have 20 - 8 - 0.6 = 11.4 ns. The hb_clk pad, a tree of about 0.8 ns to the
-south pads, 0.5 ns clock to output and 4.2 ns of pad at 10 pF come to 5.8 ns, 6.1 ns with OCV.
+south pads, 0.5 ns clock to output and 4.2 ns of pad at the 9.6 pF board load (10 pF on the pad
+pin with its own capacitance) come to 5.8 ns, 6.1 ns with OCV.
 The inputs have 20 - 9 - 0.6 = 10.4 ns for pad and setup. The 2 ns input hold covers a clock tree
 of up to about 1.5 ns, so the host inputs need no delay cells.
 

@@ -65,7 +65,7 @@ sdc = ["constraints/mbist.sdc"]
 # Board loads above the output pads' Liberty limits, inside their tables
 [[timing.macro_pin]]
 name = ["u_pad_ulpi_data_*/pad", "u_pad_ulpi_stp/pad", "u_pad_hb_data_*/pad", "u_pad_hb_ready/pad", "u_pad_hb_irq_n/pad", "u_pad_phy_rst_n/pad", "u_pad_port_pwr/pad", "u_pad_tdo/pad"]
-reason = "planned board loads of 5 pF (ULPI) and 10 pF (all other outputs) exceed the pads' Liberty capacitance limit but lie inside their delay tables"
+reason = "planned board loads of 5 pF (ULPI) and 9.6 pF (all other outputs) exceed the pads' Liberty capacitance limit but lie inside their delay tables"
 
 [[allow]]
 what = "latch"
@@ -78,14 +78,15 @@ ports = []
 stage = "layout"
 reason = "scan flops, chains, lockup latches and the scan-out multiplexers are added after synthesis by the layout flow"
 
-# Board loads: 5 pF on the ULPI outputs (a PHY pin and a short trace), 10 pF elsewhere
+# Board loads: 5 pF on the ULPI outputs (a PHY pin and a short trace), and elsewhere 9.6 pF, which
+# with the pad pin's own capacitance stays inside the 10 pF end of the pads' tables
 [[timing.port]]
 name = ["ulpi_data", "ulpi_stp"]
 load_ff = 5000
 
 [[timing.port]]
 name = ["hb_data", "hb_ready", "hb_irq_n", "phy_rst_n", "port_pwr", "tdo"]
-load_ff = 10000
+load_ff = 9600
 
 # Shift and capture keep the functional port budgets on the host bus and ULPI pins
 [[timing.port]]
