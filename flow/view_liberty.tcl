@@ -17,6 +17,8 @@ proc set_driving_cell {args} {}
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
-read_spef [file rootname $::env(IN_DB)].spef
+
+# Parasitics of the same corner
+read_spef $::env(VIEW_SPEF)
 
 write_timing_model -library_name andong_uhc_$corner $::env(VIEW)
