@@ -177,37 +177,112 @@ are in `TAP register map <tap.rst>`_.
 Hand-off views
 ==============
 
-``make views`` builds every view below into ``build/views/`` from the routed, sealed and filled
-layout. The chain description is written by the scan stitching in ``make place``.
+``make views`` builds the hand-off views into ``build/views/`` from the routed, sealed and filled
+layout of ``make route gds`` and from the chain description that the scan stitching writes. The
+views only read the final database, so building them never changes the layout. Each view also has
+a target of its own. ``make views VIEW_DB=... VIEW_GDS=... VIEW_CHAINS=...`` reads the layout of
+another build as it is, without running the route stages again.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 36 44
+   :widths: 20 16 46 18
 
    * - view
+     - make target
      - file
-     - contents
-   * - GDS
+     - run that made it
+   * - GDS, sealed and filled
+     - ``views-gds``
      - ``andong_uhc.gds``
-     - the sealed and filled layout (``make gds`` builds it alone)
-   * - LEF
+     - run 16
+   * - LEF abstract
+     - ``views-lef``
      - ``andong_uhc.lef``
-     - the abstract of the die with its pads and bond pads
-   * - Liberty
-     - ``andong_uhc_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - timing of the chip at its pins, one file per corner
-   * - netlist
+     - run 16
+   * - Liberty, by corner
+     - ``views-liberty``
+     - ``andong_uhc_slow.lib``, ``andong_uhc_typ.lib``, ``andong_uhc_fast.lib``
+     - run 16
+   * - SDC, by mode
+     - ``views-sdc``
+     - ``andong_uhc_func.sdc``, ``andong_uhc_shift.sdc``, ``andong_uhc_capture.sdc``,
+       ``andong_uhc_mbist.sdc``
+     - run 16
+   * - routed netlist
+     - ``views-netlist``
      - ``andong_uhc.v``
-     - the routed Verilog netlist with scan chains and pads
-   * - SPEF
-     - ``andong_uhc.spef``
-     - parasitics of the routed layout
-   * - SDC
-     - ``andong_uhc_func.sdc``, ``_shift.sdc``, ``_capture.sdc``, ``_mbist.sdc``
-     - the constraints of each mode
+     - run 16
+   * - netlist with power pins, for LVS
+     - ``views-netlist``
+     - ``andong_uhc_lvs.v``
+     - run 16
+   * - SPEF, by sign-off corner
+     - ``views-spef``
+     - ``andong_uhc_slow_1p08V_125C.spef``, ``andong_uhc_typ_1p20V_25C.spef``,
+       ``andong_uhc_fast_1p32V_m40C.spef``
+     - run 16
    * - chain description
-     - ``build/flow/db/chains.json``
-     - the eight chains, their scan pins and their cells in shift order
+     - ``views-chains``
+     - ``andong_uhc_chains.json``, ``andong_uhc_chains.txt``
+     - run 16
+   * - bond-pad list
+     - ``views-bondpads``
+     - ``andong_uhc_bondpads.txt``
+     - run 16
    * - TAP register map
-     - `TAP register map <tap.rst>`_
-     - instructions, IDCODE and the memory BIST register
+     - ``views-tap``
+     - ``andong_uhc_tap.rst``, a copy of `TAP register map <tap.rst>`_
+     - run 16
+
+Each Liberty view is written by a run of the layout tool that loads only its own corner's
+libraries and reads its own corner's SPEF. The functional constraints are read without the
+board's driving cell, which the model would otherwise count into every arc.
+
+The SPEF views follow the way sign-off times its three corners. The kit's extraction rule file
+holds a single process corner (model 0), so the final database is extracted once with it. Before
+that, the cut layers get the via resistance of the technology LEF back (20 ohms on Via1 to Via4),
+because the platform's RC settings, which every stage of the flow reads, leave a tenth of it in
+the database. The typical view is this extraction as written. The slow and fast views are copies
+in which every ground and coupling capacitance is multiplied by 1.12 and 0.88. Resistance is
+left as extracted, and the unit stays 1 pF, so a reader that ignores C_UNIT still gets the
+corner's values.
+
+``andong_uhc.v`` holds the routed logic with the scan chains, the lockup latches, the clock tree
+and the pads. ``andong_uhc_lvs.v`` is the same netlist with the supply pins of every cell and the
+supply ports IOVDD, IOVSS, VDD and VSS. Both leave out the cells below, so an LVS against the
+kit's CDL must treat them as listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 36
+
+   * - cells left out
+     - what the kit's CDL holds
+     - what the receiving LVS must do
+   * - bondpad_70x70
+     - no cell, the bond pad is metal only
+     - nothing, its metal belongs to the pad's net
+   * - sg13g2_fill_1 to sg13g2_fill_8
+     - empty cells
+     - nothing
+   * - sg13g2_decap_*
+     - an nMOS and a pMOS capacitor
+     - nothing at present, because the flow places no decap cells
+   * - sg13g2_Corner, sg13g2_Filler200 to sg13g2_Filler10000
+     - two ptap1 substrate resistors, from vss and from iovss to the substrate
+     - add these cells with their pins iovdd, iovss, vdd and vss on the supplies of the same
+       names, or accept their resistors as extra devices, because their substrate markers are in
+       the GDS and the kit's deck extracts a ptap1 resistor at each
+
+``andong_uhc_chains.json`` is the stitching's chain description with the clock of every register
+and lockup latch traced through the clock tree and clock gates of the routed netlist, and with
+the test_mode and scan_en settings of the shift and capture constraints. Every field of the
+stitching's file is kept unchanged, and the clocks are added beside them.
+``andong_uhc_chains.txt`` gives the same content as one table per chain, in shift order with the
+lockup latches in place. The view is refused when a clock in the netlist differs from the
+stitching's, and ``make views-selftest`` shows this on a description with two registers swapped.
+
+``andong_uhc_bondpads.txt`` lists each bond pad with its pad instance, signal or supply, side,
+pad cell and centre in um from the lower left corner of the die, as placed in the final
+database. The sides run in the order of the plan, north and south from west to east and east and
+west from north to south.
