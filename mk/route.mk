@@ -35,12 +35,15 @@ export ANTENNA_CELL ?= sg13g2_antennanp
 # detailed routing has closed over such overflow here; the final stage fails instead on any
 # marker of the router's check
 export ALLOW_CONGESTION ?= 1
+# Post-route repair: at most this many rounds of repair and incremental route, while violations
+# are left on the extracted wires
+export ECO_ROUNDS ?= 2
 ROUTE_SETTINGS = $(SETTINGS) $(CTS_BUFFER_DISTANCE) $(CTS_BUFFERS) $(SRAM_CLOCK_LEAD) $(SRAM_CLOCK_REACH) $(SETUP_MARGIN) \
-  $(HOLD_MARGIN) $(FILL_CELLS) $(ANTENNA_CELL) $(STD_LIB_FAST) $(SRAM_LIBS_FAST)
+  $(HOLD_MARGIN) $(FILL_CELLS) $(ANTENNA_CELL) $(STD_LIB_FAST) $(SRAM_LIBS_FAST) $(ECO_ROUNDS)
 
 ROUTE_SCRIPTS := flow/scenes.tcl flow/stage_report.tcl flow/save.tcl flow/supplies.tcl
 
-.PHONY: cts global_route detail_route finish gds gds-density final route route-picture route-clean
+.PHONY: cts global_route detail_route eco finish gds gds-density final route route-picture route-clean
 
 # Sum of the named inputs: $(call route_sum,NAME,FILES)
 define route_sum
@@ -70,7 +73,8 @@ endef
 $(eval $(call route_stage,cts,flow/cts.tcl,$(ROUTE_INPUT),$(ROUTE_DB)/9_cts.odb))
 $(eval $(call route_stage,global_route,flow/global_route.tcl,$(ROUTE_DB)/9_cts.odb,$(ROUTE_DB)/10_global_route.odb))
 $(eval $(call route_stage,detail_route,flow/detail_route.tcl,$(ROUTE_DB)/10_global_route.odb,$(ROUTE_DB)/11_detail_route.odb))
-$(eval $(call route_stage,finish,flow/finish.tcl,$(ROUTE_DB)/11_detail_route.odb,$(ROUTE_DB)/12_final.odb))
+$(eval $(call route_stage,eco,flow/eco.tcl,$(ROUTE_DB)/11_detail_route.odb,$(ROUTE_DB)/11_eco.odb))
+$(eval $(call route_stage,finish,flow/finish.tcl,$(ROUTE_DB)/11_eco.odb,$(ROUTE_DB)/12_final.odb))
 
 route: $(ROUTE_DB)/12_final.odb
 
