@@ -39,7 +39,9 @@ set_design_rules -same_polarity
 
 set_thread_count $::env(THREADS)
 
-read_rtl -top $top {*}$rtl_files
+# Bits of unpacked arrays are counted over the whole array, as the sign-off reading of the RTL
+# names them, so that the register-level proof pairs them by name
+read_rtl -top $top -arrays bits {*}$rtl_files
 read_sdc $::env(SYNTH_SDC)
 
 # Every pad stays, with or without a reader, and so do the instantiated clock gates, the
