@@ -67,6 +67,13 @@ sdc = ["constraints/mbist.sdc"]
 name = ["u_pad_ulpi_data_*/pad", "u_pad_ulpi_stp/pad", "u_pad_hb_data_*/pad", "u_pad_hb_ready/pad", "u_pad_hb_irq_n/pad", "u_pad_phy_rst_n/pad", "u_pad_port_pwr/pad", "u_pad_tdo/pad"]
 reason = "planned board loads of 5 pF (ULPI) and 9.6 pF (all other outputs) exceed the pads' Liberty capacitance limit but lie inside their delay tables"
 
+# The ULPI port flops hang on a short branch of their own from the ulpi_clk pad, about 0.6 ns
+# ahead of the ulpi_clk tree, because the ULPI pins are timed against the clock at its pad and the
+# output budget leaves about 0.3 ns for the clock (ULPI output path in the plan)
+[[timing.offset]]
+name = ["u_core.u_link.data_q*", "u_core.u_link.dir_q*", "u_core.u_link.nxt_q*", "u_core.u_link.out_end*", "u_core.u_link.queue_count*", "u_core.u_link.queue_head*", "u_core.u_link.queue_tail*", "u_core.u_link.read_turn*", "u_core.u_link.send_done*", "u_core.u_link.send_underrun*", "u_core.u_link.sending*", "u_core.u_link.started*", "u_core.u_link.ulpi_data_oe*", "u_core.u_link.ulpi_data_out*", "u_core.u_link.ulpi_stp*"]
+reason = "ULPI port flops clocked from the ulpi_clk pad by their own branch for pin timing against the PHY"
+
 [[allow]]
 what = "latch"
 names = ["*scan_lockup*"]
@@ -100,11 +107,3 @@ name = ["hb_addr", "hb_cs_n", "hb_we_n", "hb_be_n", "hb_data", "hb_ready", "hb_i
 modes = ["shift", "capture"]
 input_ns = [2.0, 9.0]
 output_ns = [0.0, 8.0]
-
-# Synthesis names the bits of an unpacked array by element and bit (reserved[1][0]), while the
-# checker's reading of the RTL numbers them as one vector (reserved[2]). Those registers find no
-# partner, and the registers they feed are left unmatched. The routed netlist is proved equal to
-# the RTL, registers free, by make equiv-final.
-[[retimed]]
-registers = ["u_core.u_issue.*", "u_core.u_wback.*", "u_core.u_walker.*", "u_core.u_qcache.*", "u_core.u_bufmem.*"]
-reason = "unpacked arrays named by element and bit after synthesis but as one vector in the RTL reading; the routed netlist is proved equal to the RTL by the project's equivalence check"
