@@ -87,6 +87,9 @@ nets. A load above 9.6 pF on the other outputs lies past the end of the pads' de
 output delay there is not characterized and not signed off, and a board that needs more must
 buffer the signal.
 
+Every input is timed with a 1 ns edge at its pad. A slower edge adds input pad delay that the
+timing does not cover, which matters most on the ULPI inputs, whose setup margin is about 0.3 ns.
+
 Clocks
 ======
 
@@ -160,19 +163,87 @@ the TAP is reset by five TCK cycles with TMS high.
 Scan and BIST access
 ====================
 
-On a board, test_mode and scan_en are tied low. Scan is for the tester. With test_mode at 1,
-hb_data[7:0] are the inputs and hb_data[15:8] the outputs of the eight scan chains, and the tester
-drives core_clk, ulpi_clk and hb_clk at 25 MHz. During shift the three clocks run in phase.
-During capture exactly one of them pulses in each capture cycle while the other two are held low,
-because the tester's channels are not aligned closely enough to time the functional paths between
-domains. The chain description lists the cells of each chain in shift order, and its ``capture``
-field gives the pattern generator this rule.
+On a board, test_mode and scan_en are tied low. Scan is for the tester. Memory BIST runs over
+JTAG on the board or on the tester. It needs core_clk at speed, USBSTS.HCHalted at 1 and the port
+disabled, or the start is refused. During the march the core and ULPI logic are held in reset and
+host accesses to memory are not served. Memory contents are undefined afterwards, so software
+rebuilds its schedule. The instructions and the BIST register are in `TAP register map
+<tap.rst>`_.
 
-Memory BIST runs over JTAG on the board or on the tester. It needs core_clk at speed,
-USBSTS.HCHalted at 1 and the port disabled, or the start is refused. During the march the core
-and ULPI logic are held in reset and host accesses to memory are not served. Memory contents are
-undefined afterwards, so software rebuilds its schedule. The instructions and the BIST register
-are in `TAP register map <tap.rst>`_.
+Tester sequences
+================
+
+Scan
+----
+
+With test_mode at 1, hb_data[7:0] are the scan inputs and hb_data[15:8] the scan outputs of the
+eight chains, and the pad directions follow test_mode alone. In test mode the reset
+synchronizers are bypassed, so rst_n reaches every register straight. The tester holds rst_n
+high through shift and capture, and may pulse it low with the clocks stopped to reset the
+registers. The chain description of the hand-off views lists each chain's cells in shift order,
+the clock of each cell and the lockup latches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 10 66
+
+   * - step
+     - test_mode
+     - scan_en
+     - clocks and data
+   * - load
+     - 1
+     - 1
+     - core_clk, ulpi_clk and hb_clk at 25 MHz in phase, 1,142 cycles. Scan-in data on
+       hb_data[7:0] is set up as for the host bus inputs, against the rising edge of hb_clk.
+   * - capture
+     - 1
+     - 0
+     - exactly one of core_clk, ulpi_clk and hb_clk pulses once while the other two are held
+       low. A pattern that captures in two domains uses two capture cycles.
+   * - unload
+     - 1
+     - 1
+     - as load. The last cell of chain i drives hb_data[8 + i] before the first shift edge, and
+       the unload of one pattern overlaps the load of the next.
+
+The TAP's registers are on no chain, so tck and trst_n play no part in a scan test.
+
+Memory BIST
+-----------
+
+The march is started and read through the TAP. Instruction and data registers shift least
+significant bit first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 94
+
+   * - step
+     - action and expected value
+   * - 1
+     - rst_n high, test_mode and scan_en low, core_clk at 137 MHz. After power-up or rst_n the
+       controller is halted and the port disabled, so a start is accepted.
+   * - 2
+     - Reset the TAP (trst_n low, or five tck cycles with tms high). A Shift-DR now reads the
+       IDCODE 0x1554_8001.
+   * - 3
+     - Shift the instruction 1000 (MBIST) into the instruction register.
+   * - 4
+     - Shift 32 bits into the MBIST register with bit 0 at 1. Update-DR starts the march. An
+       accepted start clears done, refused, fail and cycles.
+   * - 5
+     - Wait at least 11,000 core cycles (80 us at 137 MHz), or poll: each Capture-DR and Shift-DR
+       of the MBIST register returns the status, and bit 0 (running) falls to 0 at the end.
+   * - 6
+     - Read the register. A good chip returns done (bit 1) at 1, refused (bit 2) at 0, the fail
+       bits 15:3 at 0 and the march length in core cycles in bits 31:16 (10,320 on the final
+       netlist in the testbench). A fail bit at 1 names the memory as in the fail-bit table of
+       `TAP register map <tap.rst>`_.
+
+The march takes the same number of cycles whatever it finds, so the length is a check of the
+clock as well. A start that comes while the controller runs, or while the port is enabled, sets
+refused and starts nothing.
 
 Hand-off views
 ==============
