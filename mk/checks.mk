@@ -33,7 +33,7 @@ KIT_MODELS := $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v $(KIT_REF)/sg13g2_stdcell
     $(KIT_REF)/sg13g2_sram/verilog/$(model).v)
 
 CHECKS := check-scan-shift check-scan-capture check-xcheck check-ir-share check-tm2 check-hold-area \
-  check-utilization check-floorplan check-clock-slew equiv-final
+  check-utilization check-floorplan check-clock-slew equiv-final check-unit
 .PHONY: checks checks-selftest $(CHECKS) check-scan-shift-netlist check-scan-capture-netlist check-xcheck-netlist
 
 # Every check, each one whatever the others gave
@@ -177,9 +177,19 @@ check-clock-slew:
 	  $(call verdict,$(CHECK_DIR)/clock_slew/$(corner)_$(mode).log) || failed=1;)) \
 	exit $$failed
 
+# Unit benches of single modules, on the RTL or on a copy of it
+UNIT_OUT ?= $(BUILD)/test_unit/sim
+UNIT_RTL ?= rtl
+UNIT_BENCHES ?= mbist sync_reset sram_hold issue_reset
+
+check-unit:
+	@mkdir -p $(UNIT_OUT)
+	@UNIT_OUT=$(UNIT_OUT) UNIT_RTL=$(UNIT_RTL) UNIT_BENCHES="$(UNIT_BENCHES)" THREADS=$(THREADS) \
+	  $(PIN) bash tests/unit/run.sh
+
 # Each check must fail on a bad input and on a missing one, with signoff/pending left aside
 SELFTESTS := selftest-scan-shift selftest-scan-capture selftest-xcheck selftest-ir-share selftest-tm2 \
-  selftest-hold-area selftest-utilization selftest-floorplan selftest-clock-slew
+  selftest-hold-area selftest-utilization selftest-floorplan selftest-clock-slew selftest-unit
 .PHONY: $(SELFTESTS)
 export CHECK_STRICT := $(if $(filter checks-selftest selftest-%,$(MAKECMDGOALS)),1,$(CHECK_STRICT))
 
@@ -267,3 +277,28 @@ selftest-floorplan:
 selftest-clock-slew:
 	$(call expect_fail,clock_slew,check-clock-slew CLOCK_SLEW_SDC=tests/cases/clock_slew_tight.sdc CHECK_MODES=func)
 	$(call expect_fail,clock_slew_missing,check-clock-slew CLOCK_SLEW_DB=$(CASES_DIR)/missing.odb)
+
+# The unit benches on copies of the RTL with one change each, which no pin of the chip shows
+UNIT_CASES := $(CASES_DIR)/unit
+
+# $(call expect_unit_fail,CASE,BENCH): BENCH must fail in its runs, not in its build, on copy CASE
+define expect_unit_fail
+@$(MAKE) --no-print-directory check-unit UNIT_RTL=$(UNIT_CASES)/$(1)/rtl UNIT_BENCHES=$(2) \
+  UNIT_OUT=$(UNIT_CASES)/$(1)/sim > $(UNIT_CASES)/$(1).log 2>&1; \
+if grep -q '^FAIL  $(2)' $(UNIT_CASES)/$(1).log && ! grep -q '^FAIL  build' $(UNIT_CASES)/$(1).log; then \
+  echo "pass selftest unit_$(1), which failed with:"; grep -E '^FAIL' $(UNIT_CASES)/$(1).log | head -5 | sed 's/^/    /'; \
+else \
+  echo "FAIL selftest unit_$(1): $(2) did not fail in its runs"; tail -5 $(UNIT_CASES)/$(1).log; exit 1; \
+fi
+endef
+
+selftest-unit:
+	@mkdir -p $(UNIT_CASES)
+	@python3 tests/unit/rtl_cases.py $(UNIT_CASES)
+	@$(MAKE) --no-print-directory check-unit UNIT_BENCHES="sync_reset sram_hold issue_reset" \
+	  UNIT_OUT=$(UNIT_CASES)/good > $(UNIT_CASES)/good.log 2>&1 \
+	  || { echo "FAIL selftest unit_good: the committed RTL failed"; tail -5 $(UNIT_CASES)/good.log; exit 1; }
+	@echo "pass selftest unit_good, which passed with:"; grep -E '^pass' $(UNIT_CASES)/good.log | sed 's/^/    /'
+	$(call expect_unit_fail,reset_stage,sync_reset)
+	$(call expect_unit_fail,read_gate_test_pin,sram_hold)
+	$(call expect_unit_fail,issue_next_reset,issue_reset)

@@ -1,63 +1,125 @@
 #!/bin/bash
 # Unit runs of the TAP, the memory BIST controller and the SRAM wrappers on the
-# library's SRAM models. Prints one line per run and exits 1 if any run fails.
+# library's SRAM models, and of the reset synchronizer, the SRAM wrapper's read
+# data register and the issue unit's reset. Prints one line per run and exits 1
+# if any build or run fails.
 # UNIT_RTL and UNIT_OUT point the runs at another copy of the RTL and another
 # output folder, for trying a changed design beside the committed one.
+# UNIT_BENCHES picks benches from: mbist sync_reset sram_hold issue_reset.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
 out=${UNIT_OUT:-build/test_unit/sim}
 rtl=${UNIT_RTL:-rtl}
+benches=${UNIT_BENCHES:-mbist sync_reset sram_hold issue_reset}
+threads=${THREADS:-4}
 models=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p $out
-
-# Model copies whose reads can return a stuck cell
-sed -e '/^always @(posedge CLK_MUX)/i `include "stuck_cell.svh"' \
-    -e 's/dr_r<=memory\[ADDR_MUX\];/dr_r<=stuck_read(memory[ADDR_MUX], ADDR_MUX, 0);/' \
-    $models/RM_IHPSG13_1P_core_behavioral_bm_bist.v > $out/sram_1p_core.v
-sed -e '0,/^always @(posedge A_CLK_MUX)/s//`include "stuck_cell.svh"\n&/' \
-    -e 's/dr_a_r<=mem_arr\[A_ADDR_MUX\];/dr_a_r<=stuck_read(mem_arr[A_ADDR_MUX], A_ADDR_MUX, 0);/' \
-    -e 's/dr_b_r<=mem_arr\[B_ADDR_MUX\];/dr_b_r<=stuck_read(mem_arr[B_ADDR_MUX], B_ADDR_MUX, 1);/' \
-    $models/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v > $out/sram_2p_core.v
-if [ "$(grep -c stuck $out/sram_1p_core.v)" != 2 ] || [ "$(grep -c stuck $out/sram_2p_core.v)" != 3 ]; then
-  echo "FAIL  the SRAM models no longer match the stuck cell edit"
-  exit 1
-fi
-
-verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps -DFUNCTIONAL \
-  -Mdir $out/obj --top-module mbist_tb -Itests/unit \
-  $rtl/uhc_pkg.sv $rtl/sync_bit.sv $rtl/sync_reset.sv $rtl/reset_mux.sv $rtl/clock_gate.sv \
-  $rtl/sram_1p_256x64.sv $rtl/sram_1p_256x32.sv $rtl/sram_2p_256x32.sv $rtl/tap.sv $rtl/mbist.sv \
-  tests/unit/sg13g2_slgcp_1.sv tests/unit/sg13g2_mux2_1.sv $out/sram_1p_core.v $out/sram_2p_core.v \
-  $models/RM_IHPSG13_1P_256x64_c2_bm_bist.v $models/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
-  $models/RM_IHPSG13_2P_256x32_c2_bm_bist.v tests/unit/mbist_tb.sv > $out/build.log 2>&1 \
-  || { tail -30 $out/build.log; exit 1; }
-
-core=i_SRAM_1P_behavioral_bm_bist
-two_port=i_SRAM_2P_behavioral_bm_bist
-runs=(
-  "+test=basic"
-  "+test=refuse"
-  "+test=abort"
-  "+test=trst"
-  "+test=stopped"
-  "+test=stuck +expect_fail=3 +stuck_path=mbist_tb.u_bank[3].u_sram.u_macro.$core +stuck_address=66 +stuck_bit=17 +stuck_value=0"
-  "+test=stuck +expect_fail=9 +stuck_path=mbist_tb.u_cache[1].u_sram.u_macro.$core +stuck_address=255 +stuck_bit=63 +stuck_value=1"
-  "+test=stuck +expect_fail=10 +stuck_path=mbist_tb.u_frame_list.u_macro.$core +stuck_address=0 +stuck_bit=0 +stuck_value=1"
-  "+test=stuck +expect_fail=11 +stuck_path=mbist_tb.u_tx_fifo.u_macro.$two_port +stuck_address=128 +stuck_bit=5 +stuck_value=0 +stuck_port=0"
-  "+test=stuck +expect_fail=12 +stuck_path=mbist_tb.u_rx_fifo.u_macro.$two_port +stuck_address=7 +stuck_bit=30 +stuck_value=1 +stuck_port=1"
-)
-
 failed=0
-for i in "${!runs[@]}"; do
-  log=$out/run_$i.log
-  # shellcheck disable=SC2086
-  $out/obj/Vmbist_tb ${runs[$i]} > $log 2>&1 || true
-  if grep -q "UNIT PASS" $log && ! grep -q "ERROR" $log; then
-    echo "pass  ${runs[$i]}  $(grep -h FIGURE $log | tail -1)"
+
+# judge LOG LABEL: one line for a finished run
+judge() {
+  if grep -q "UNIT PASS" $1 && ! grep -q "ERROR" $1; then
+    echo "pass  $2  $(grep -h FIGURE $1 | tail -1)"
   else
-    echo "FAIL  ${runs[$i]}  (see $log)"
+    echo "FAIL  $2  (see $1)"
     failed=1
   fi
+}
+
+# build NAME TOP FILES...: a bench in $out/NAME
+build() {
+  local name=$1 top=$2
+  shift 2
+  if verilator --binary --timing -j $threads -Wno-fatal --timescale 1ns/1ps -DFUNCTIONAL --x-initial unique \
+       -Mdir $out/$name --top-module $top -Itests/unit "$@" > $out/$name.build.log 2>&1; then
+    return 0
+  fi
+  tail -30 $out/$name.build.log
+  echo "FAIL  build of $name  (see $out/$name.build.log)"
+  failed=1
+  return 1
+}
+
+for bench in $benches; do
+  case $bench in
+    mbist)
+      # Model copies whose reads can return a stuck cell
+      sed -e '/^always @(posedge CLK_MUX)/i `include "stuck_cell.svh"' \
+          -e 's/dr_r<=memory\[ADDR_MUX\];/dr_r<=stuck_read(memory[ADDR_MUX], ADDR_MUX, 0);/' \
+          $models/RM_IHPSG13_1P_core_behavioral_bm_bist.v > $out/sram_1p_core.v
+      sed -e '0,/^always @(posedge A_CLK_MUX)/s//`include "stuck_cell.svh"\n&/' \
+          -e 's/dr_a_r<=mem_arr\[A_ADDR_MUX\];/dr_a_r<=stuck_read(mem_arr[A_ADDR_MUX], A_ADDR_MUX, 0);/' \
+          -e 's/dr_b_r<=mem_arr\[B_ADDR_MUX\];/dr_b_r<=stuck_read(mem_arr[B_ADDR_MUX], B_ADDR_MUX, 1);/' \
+          $models/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v > $out/sram_2p_core.v
+      if [ "$(grep -c stuck $out/sram_1p_core.v)" != 2 ] || [ "$(grep -c stuck $out/sram_2p_core.v)" != 3 ]; then
+        echo "FAIL  the SRAM models no longer match the stuck cell edit"
+        failed=1
+        continue
+      fi
+
+      build mbist mbist_tb \
+        $rtl/uhc_pkg.sv $rtl/sync_bit.sv $rtl/sync_reset.sv $rtl/reset_mux.sv $rtl/clock_gate.sv \
+        $rtl/sram_1p_256x64.sv $rtl/sram_1p_256x32.sv $rtl/sram_2p_256x32.sv $rtl/tap.sv $rtl/mbist.sv \
+        tests/unit/sg13g2_slgcp_1.sv tests/unit/sg13g2_mux2_1.sv $out/sram_1p_core.v $out/sram_2p_core.v \
+        $models/RM_IHPSG13_1P_256x64_c2_bm_bist.v $models/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+        $models/RM_IHPSG13_2P_256x32_c2_bm_bist.v tests/unit/mbist_tb.sv || continue
+
+      core=i_SRAM_1P_behavioral_bm_bist
+      two_port=i_SRAM_2P_behavioral_bm_bist
+      runs=(
+        "+test=basic"
+        "+test=refuse"
+        "+test=abort"
+        "+test=trst"
+        "+test=stopped"
+        "+test=stuck +expect_fail=3 +stuck_path=mbist_tb.u_bank[3].u_sram.u_macro.$core +stuck_address=66 +stuck_bit=17 +stuck_value=0"
+        "+test=stuck +expect_fail=9 +stuck_path=mbist_tb.u_cache[1].u_sram.u_macro.$core +stuck_address=255 +stuck_bit=63 +stuck_value=1"
+        "+test=stuck +expect_fail=10 +stuck_path=mbist_tb.u_frame_list.u_macro.$core +stuck_address=0 +stuck_bit=0 +stuck_value=1"
+        "+test=stuck +expect_fail=11 +stuck_path=mbist_tb.u_tx_fifo.u_macro.$two_port +stuck_address=128 +stuck_bit=5 +stuck_value=0 +stuck_port=0"
+        "+test=stuck +expect_fail=12 +stuck_path=mbist_tb.u_rx_fifo.u_macro.$two_port +stuck_address=7 +stuck_bit=30 +stuck_value=1 +stuck_port=1"
+      )
+      for i in "${!runs[@]}"; do
+        log=$out/run_$i.log
+        # shellcheck disable=SC2086
+        $out/mbist/Vmbist_tb ${runs[$i]} > $log 2>&1 || true
+        judge $log "${runs[$i]}"
+      done
+      ;;
+
+    sync_reset)
+      build sync_reset sync_reset_tb $rtl/sync_reset.sv $rtl/reset_mux.sv tests/unit/sg13g2_mux2_1.sv \
+        tests/unit/sync_reset_tb.sv || continue
+      for start in 0 1 2; do
+        log=$out/sync_reset_$start.log
+        $out/sync_reset/Vsync_reset_tb +verilator+rand+reset+$start +verilator+seed+7 > $log 2>&1 || true
+        judge $log "sync_reset start $start"
+      done
+      ;;
+
+    sram_hold)
+      build sram_hold sram_hold_tb $rtl/uhc_pkg.sv $rtl/clock_gate.sv $rtl/sram_1p_256x64.sv \
+        tests/unit/sg13g2_slgcp_1.sv $models/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+        $models/RM_IHPSG13_1P_256x64_c2_bm_bist.v tests/unit/sram_hold_tb.sv || continue
+      log=$out/sram_hold.log
+      $out/sram_hold/Vsram_hold_tb > $log 2>&1 || true
+      judge $log "sram_hold"
+      ;;
+
+    issue_reset)
+      build issue_reset issue_reset_tb $rtl/uhc_pkg.sv $rtl/issue.sv tests/unit/issue_reset_tb.sv || continue
+      for start in "1 1" "2 1" "2 2" "2 3"; do
+        set -- $start
+        log=$out/issue_reset_$1_$2.log
+        $out/issue_reset/Vissue_reset_tb +verilator+rand+reset+$1 +verilator+seed+$2 > $log 2>&1 || true
+        judge $log "issue_reset start $1 seed $2"
+      done
+      ;;
+
+    *)
+      echo "FAIL  no unit bench named $bench"
+      failed=1
+      ;;
+  esac
 done
 exit $failed

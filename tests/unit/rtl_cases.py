@@ -1,0 +1,42 @@
+#!/usr/bin/env python3
+"""Copies of the RTL with one change each, which a unit bench must catch: FOLDER/NAME/rtl."""
+import shutil
+import sys
+
+folder = sys.argv[1]
+
+# Name, file, text and its replacement. Each change stands for one mutant of the chip that no pin
+# shows, applied to the module that the unit bench instantiates once.
+CASES = [
+    # The link's port-reset synchronizer with its first stage stuck at 1
+    ("reset_stage", "sync_reset.sv",
+     "else           stages <= {stages[0], 1'b1};",
+     "else           stages <= {1'b1, 1'b1};"),
+    # The read-data clock gate's test pin inverted, which opens the gate in every functional cycle
+    ("read_gate_test_pin", "sram_1p_256x64.sv",
+     "    .enable  (read_pending),\n    .scan_en (scan_en),",
+     "    .enable  (read_pending),\n    .scan_en (!scan_en),"),
+    # The issue unit's class register of the next table without its reset
+    ("issue_next_reset", "issue.sv",
+     "      any_next <= 1'b0;\n",
+     ""),
+    ("issue_next_reset", "issue.sv",
+     "      any_next <= |(ready_next);\n",
+     ""),
+    ("issue_next_reset", "issue.sv",
+     "  assign take_current =",
+     "  always_ff @(posedge clk) begin\n    any_next <= |(ready_next);\n  end\n\n  assign take_current ="),
+]
+
+made = set()
+for name, file, text, replacement in CASES:
+    if name not in made:
+        shutil.rmtree(f"{folder}/{name}", ignore_errors=True)
+        shutil.copytree("rtl", f"{folder}/{name}/rtl")
+        made.add(name)
+    path = f"{folder}/{name}/rtl/{file}"
+    source = open(path).read()
+    if source.count(text) != 1:
+        sys.exit(f"FAIL  case {name}: rtl/{file} holds {source.count(text)} copies of the text to change")
+    open(path, "w").write(source.replace(text, replacement))
+    print(f"case {name}: rtl/{file} changed")
