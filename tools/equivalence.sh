@@ -72,7 +72,7 @@ echo "core synthesis: $((SECONDS - start)) s"
 # Core: RTL against the core netlist, with the stages as hints
 cp "$real/synth/uhc_core.v" "$real/core/in/netlist.v"
 cp -r "$real/synth/stages" "$real/core/in/stages"
-$pin gatesyn ref --top uhc_core --three-state --all-boxes --threads "$threads" $lib_flags \
+$pin gatesyn ref --top uhc_core --names slang --three-state --all-boxes --threads "$threads" $lib_flags \
   --findings "$real/core/in/findings.txt" -o "$real/core/in/ref.v" $RTL_FILES > "$real/core/ref.log" 2>&1 \
   || { echo "FAIL: reference of uhc_core"; tail -20 "$real/core/ref.log"; exit 1; }
 write_job "$real/core" "['in/ref.v', 'in/ref.v.boxes']" "['in/netlist.v', 'in/ref.v.boxes']" uhc_core \
