@@ -1,5 +1,5 @@
 # Continuous integration: sign-off of the function, the flow through placement, equivalence,
-# the early sign-off run on the placed design and the floorplan and scan targets
+# the early sign-off run on the placed design, the floorplan and scan targets and the unit benches
 
 SIGNOFF_CONFIG := signoff/andong_uhc.toml
 CI_DIR := $(BUILD)/ci
@@ -18,7 +18,7 @@ ci-early: early-def
 ci-floorplan: ci-place
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DB=$(CHECK_DB)
 
-CI_STEPS := ci-function ci-place equiv ci-early ci-floorplan
+CI_STEPS := ci-function check-unit ci-place equiv ci-early ci-floorplan
 ci:
 	@mkdir -p $(CI_DIR); passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \
