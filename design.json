@@ -73,6 +73,7 @@
     "top": "andong_uhc_tb",
     "files": [
       "model/uhc_model_pkg.sv",
+      "tb/sram_fault_pkg.sv",
       "tb/uhc_tb_pkg.sv",
       "tb/hb_master.sv",
       "tb/jtag_driver.sv",
