@@ -91,21 +91,10 @@ starts a march when bit 0 of the shifted value is 1, and every other bit shifted
    * - 2
      - refused
      - a start arrived that was not accepted since the last accepted start
-   * - 3 to 10
+   * - 15:3
      - fail
-     - buffer memory banks 0 to 7 (bit 3 + n for bank n)
-   * - 11, 12
-     - fail
-     - cache SRAMs 0 and 1
-   * - 13
-     - fail
-     - frame list
-   * - 14
-     - fail
-     - TX FIFO
-   * - 15
-     - fail
-     - RX FIFO
+     - one bit for each memory, set when a read of the march returned other data than was written
+       (see `Fail bits`_)
    * - 31:16
      - cycles
      - core cycles of the last march, from its acceptance to the release of the hold
@@ -124,6 +113,60 @@ contents are undefined afterwards.
 rst_n aborts a march and clears the whole register to 0, while trst_n leaves a running march
 alone. The status is held still from Select-DR to Capture-DR, so a capture never shows a result
 that is half updated.
+
+Fail bits
+---------
+
+Each of the 13 SRAM macros has its own fail bit, set by the compare in its wrapper. The table
+names the macros by their instance under the chip top, which is the same in the RTL and in the
+netlists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 44 24
+
+   * - bit
+     - memory
+     - instance
+     - macro
+   * - 3 + n
+     - buffer memory bank n (0 to 7)
+     - ``u_core.u_bufmem.u_bank[n].u_sram.u_macro``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+   * - 11
+     - cache SRAM 0
+     - ``u_core.u_qcache.u_cache[0].u_sram.u_macro``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+   * - 12
+     - cache SRAM 1
+     - ``u_core.u_qcache.u_cache[1].u_sram.u_macro``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+   * - 13
+     - frame list
+     - ``u_core.u_walker.u_frame_list.u_macro``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+   * - 14
+     - TX FIFO
+     - ``u_core.u_tx_fifo.u_sram.u_macro``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+   * - 15
+     - RX FIFO
+     - ``u_core.u_rx_fifo.u_sram.u_macro``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+
+Bits 11 and 12 never rise in this design. The two cache SRAM wrappers are reset by
+``engine_rst_n``, which the BIST hold asserts, so their read data and fail flops stay in reset for
+the whole march. The march still writes and reads both cache macros, but a fault in either of them
+is not reported, and a chip with a bad cache SRAM passes the BIST.
+
+The testbench checks the order with four marches on memory models that carry planted faults.
+Memory m (bank n is memory n, cache SRAM 0 is memory 8, and so on up to memory 12 for the RX
+FIFO) is faulted in march k when bit k of m + 1 is set, so every memory fails in at least one
+march and passes in another, and no two memories share a pattern. The faults are stuck-at-0 and
+stuck-at-1 bits and bridges between neighbouring data bits. A bridge is a wired AND of the two
+bits, so it is found only by the checkerboard background. A fault changes no cycle count. The
+mbist run judges every fail bit except bits 11 and 12. With ``+cache_bits`` it judges those two as
+well, and on this RTL that run fails.
 
 Running the BIST
 ----------------
