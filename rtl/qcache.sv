@@ -11,6 +11,9 @@ module qcache #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  // The SRAM wrappers' read and BIST compare registers stay out of the engine reset, which the
+  // memory BIST holds through its march
+  input  logic                sram_rst_n,
 
   // Host write snoop and microframe tables
   input  logic                snoop_valid,
@@ -597,7 +600,7 @@ module qcache #(
     for (genvar m = 0; m < 2; m++) begin : u_cache
       sram_1p_256x64 u_sram (
         .clk       (clk),
-        .rst_n     (rst_n),
+        .rst_n     (sram_rst_n),
         .en        (port_en_q[m]),
         .we        (port_we_q[m]),
         .addr      (port_addr_q[m]),

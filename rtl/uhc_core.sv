@@ -441,6 +441,7 @@ module uhc_core #(
   ) u_qcache (
     .clk                 (core_clk),
     .rst_n               (engine_rst_n),
+    .sram_rst_n          (core_rst_n),
     .snoop_valid         (snoop_valid),
     .snoop_addr          (snoop_addr),
     .table_current       (table_current),
