@@ -355,7 +355,8 @@ waits on the ULPI domain.
      - ``rst_n``
    * - ``core_rst_n``
      - core_clk
-     - ``rst_n`` (host bus FIFOs, buffer memory, memory BIST)
+     - ``rst_n`` (host bus FIFOs, buffer memory, memory BIST, the BIST compare registers of
+       every SRAM wrapper, and the read registers of the frame list and cache SRAMs)
    * - ``engine_rst_n``
      - core_clk
      - ``rst_n``, HCRESET, BIST hold, or the ULPI side not ready (walker, cache, issue,

@@ -154,10 +154,10 @@ netlists.
      - ``u_core.u_rx_fifo.u_sram.u_macro``
      - RM_IHPSG13_2P_256x32_c2_bm_bist
 
-Bits 11 and 12 never rise in this design. The two cache SRAM wrappers are reset by
-``engine_rst_n``, which the BIST hold asserts, so their read data and fail flops stay in reset for
-the whole march. The march still writes and reads both cache macros, but a fault in either of them
-is not reported, and a chip with a bad cache SRAM passes the BIST.
+In every wrapper the registers that take the BIST read data and compare it are reset by
+``core_rst_n``, which the BIST hold leaves alone. The cache SRAM wrappers were first reset with the rest of the cache by
+``engine_rst_n``, which the hold asserts, so bits 11 and 12 never rose and a chip with a bad
+cache SRAM passed the BIST. The fault marches below found this.
 
 The testbench checks the order with four marches on memory models that carry planted faults.
 Memory m (bank n is memory n, cache SRAM 0 is memory 8, and so on up to memory 12 for the RX
@@ -165,8 +165,7 @@ FIFO) is faulted in march k when bit k of m + 1 is set, so every memory fails in
 march and passes in another, and no two memories share a pattern. The faults are stuck-at-0 and
 stuck-at-1 bits and bridges between neighbouring data bits. A bridge is a wired AND of the two
 bits, so it is found only by the checkerboard background. A fault changes no cycle count. The
-mbist run judges every fail bit except bits 11 and 12. With ``+cache_bits`` it judges those two as
-well, and on this RTL that run fails.
+mbist run judges all 13 fail bits.
 
 Running the BIST
 ----------------
