@@ -85,6 +85,10 @@ proc scan_nearest {members ports block} {
   return $chosen
 }
 
+proc scan_sync_stage {inst} {
+  regexp {first_stage|\.stages\\?\[0\\?\]} [$inst getName]
+}
+
 set candidates {}
 foreach item $members {
   if {[lindex $item 3] eq "hb_clk" && ![scan_first_stage [lindex $item 0] hb_clk]} {
@@ -140,6 +144,27 @@ foreach head [lsort -integer -index 1 $heads] {
   lappend order {*}[scan_serpentine $west(ulpi_clk) $band 0] {*}[scan_serpentine $east(ulpi_clk) $band 1]
   lappend order {*}[scan_serpentine $east(core_clk) $band 0]
   lappend order [dict get $chain_tails "hb_data\[[expr {$chain + 8}]\]"]
+
+  # A lockup latch never follows the first stage of a synchronizer (sync_bit) or of a reset
+  # synchronizer (sync_reset), whose output must feed its second stage alone. Such a register
+  # trades places with the nearest one up its run that is neither.
+  for {set i 1} {$i < [llength $order] - 1} {incr i} {
+    set here [lindex $order $i]
+    set domain [lindex $here 3]
+    if {[lindex $order [expr {$i + 1}] 3] eq $domain || ![scan_sync_stage [lindex $here 0]]} {
+      continue
+    }
+    set j [expr {$i - 1}]
+    while {$j > 0 && ([lindex $order $j 3] ne $domain || [scan_sync_stage [lindex $order $j 0]])} {
+      incr j -1
+    }
+    if {$j == 0} {
+      error "scan_stitch: no register can take the place of [[lindex $here 0] getName] before a lockup latch"
+    }
+    puts "scan_stitch: chain $chain, [[lindex $here 0] getName] moves up its run, away from a lockup latch"
+    lset order $i [lindex $order $j]
+    lset order $j $here
+  }
   dict set chains $chain $order
 }
 
