@@ -21,12 +21,6 @@ module = "ulpi_sequencer"
 text = ["default: state <= IDLE;", "default: power_state <= 2'd0;"]
 reason = "reset and every transition load a named state (power_state takes only 0, 1 and 2), and the RTL has no scan path that could load another code, so the default items are never reached"
 
-# BIST compare
-[[coverage.exclude]]
-module = "sram_*"
-text = ["rdata != {16{bist.xpattern}}", "rdata != {32{bist.xpattern}}"]
-reason = "the compare fails only when a macro returns other data than the march wrote, which a fault-free macro model never does, and the march holds every functional port off the macros while it runs"
-
 # RX FIFO overrun
 [[coverage.exclude]]
 module = "ulpi_sequencer"
