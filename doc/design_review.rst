@@ -237,3 +237,77 @@ listed as open" exists and fails at present, so its case is still open.
        `run 13 <../runs/13_signoff.rst>`_. ``make check-scan-capture`` loads the chains of the
        routed netlist, pulses each clock alone once and checks that only that clock's registers
        take their data.
+   * - DR-23
+     - The bidirectional and three-state pads (hb_data, tdo) see the 10 pF board load plus their
+       own pin capacitance, 10.25 to 10.39 pF, past the 10 pF end of every table the kit gives
+       for those cells.
+     - serious
+     - The board may add 9.6 pF, which is 10 pF less the largest pad pin capacitance over the
+       three corners (0.37 pF), rounded down. The constraints, the sign-off configuration and the
+       board rules give that one figure.
+     - Sign-off electrical and slack checks of `run 16 <../runs/16_closing.rst>`_. The host bus
+       outputs keep about 3 ns of their 8 ns budget at the slow corner.
+   * - DR-24
+     - The sign-off command's top-layer item counts the 61 bond-pad ports, which the kit's
+       bondpad cell draws on TopMetal2, as signal nets above Metal5.
+     - moderate
+     - A fault of the command, listed in ``signoff/pending`` with a reason that starts with
+       'tool:'. The ports stay on their bond pads.
+     - The routing-layers item of ``make check-floorplan``, which reads every signal wire of the
+       routed database and passes only on Metal1 to Metal5. Its selftest adds a TopMetal1 wire
+       to a routed database, which fails the item.
+   * - DR-25
+     - The mbist run only checked that all 13 fail bits stay clear, so a compare that always
+       passes, fail bits wired to the wrong memory or a lost background would pass. Marches with
+       planted faults then showed that the cache SRAMs never reported one: their wrappers took
+       ``engine_rst_n``, which the BIST hold asserts.
+     - serious
+     - The cache SRAM wrappers take ``core_rst_n``, as the frame list's do. The SRAMs simulate
+       with models of our own that wrap the kit's functional core and fault its read data when
+       the testbench's fault package asks.
+     - Testbench run ``mbist``: four marches, memory m faulted in march k when bit k of m + 1 is
+       set, with stuck-at-0, stuck-at-1 and a neighbour bridge that only the checkerboard finds.
+       Every march must give exactly the planted fail bits and the clean march's cycle count.
+       Sign-off gatesim repeats it on both netlists in `run 16 <../runs/16_closing.rst>`_.
+   * - DR-26
+     - The rtl check paired no register of the unpacked arrays, since synthesis named them by
+       element and bit and the checker's reading counts over the whole array. Five units were
+       listed under ``[[retimed]]`` and 2,006 of 14,751 compare points rested on random cycles.
+     - serious
+     - Synthesis names array bits as the checker reads them. The ``[[retimed]]`` entry is gone.
+     - Sign-off rtl check in `run 16 <../runs/16_closing.rst>`_, with every compare point proved.
+   * - DR-27
+     - Repair ended inside global routing, and the flow had no stage to mend what the routed
+       parasitics show.
+     - moderate
+     - A post-route repair stage (``flow/eco.tcl``) times the extracted route in every mode at
+       both corners and repairs, legalizes and routes incrementally only where an end misses
+       or a limit is broken. With nothing to repair it passes the database on unchanged.
+     - ``make route`` in `run 16 <../runs/16_closing.rst>`_ (no violations, database unchanged),
+       and by hand on three broken inputs (a 6.55 ns core clock, a hold miss and a 0.9 ns slew
+       limit), each repaired with no router marker or antenna violation.
+   * - DR-28
+     - Two testbench cases passed only by timing coincidence: the TX FIFO fill behind the held
+       PHY bus needed the SOF first after HCRESET, and the cache write-buffer case a one-cycle
+       meeting of a buffered write and an issue read.
+     - moderate
+     - Each case asserts what it rests on, as far as the pins and the testbench models show it.
+     - Testbench runs ``errors`` (the SOF alone ahead of the hold, the hold over two microframe
+       starts, and more words waiting than the FIFO holds) and ``coherence`` (the order of the
+       INs that the coincidence needs; the one-cycle meeting itself is not visible at the pins).
+   * - DR-29
+     - Three mutants survived the sign-off mutant check: the link's port-reset synchronizer
+       first stage stuck at 1, the bank 3 read-data clock gate's test enable inverted, and the
+       issue unit's next-table class register without its reset. None shows at the pins.
+     - minor
+     - Unit benches of the reset synchronizer, the SRAM wrapper and the issue unit.
+     - ``make check-unit`` (in CI), and ``make selftest-unit``, which fails each bench on an RTL
+       copy with its mutation.
+   * - DR-30
+     - The 41 ULPI port flops hang on their own branch from the ulpi_clk pad, 0.62 ns ahead of
+       the mean of the ulpi_clk tree once that tree came out 0.18 ns later, past the clocks
+       check's 0.5 ns for port registers.
+     - minor
+     - They are listed as clocked apart for pin timing, since the ULPI budgets count from the
+       clock pad.
+     - Sign-off clocks check in `run 16 <../runs/16_closing.rst>`_.
