@@ -186,3 +186,12 @@ from the DEF by OpenROAD's ``save_image`` (``flow/picture.tcl``) and congestion 
      - n/a
      - 0
      - 52.0%
+   * - `16 <16_closing.rst>`__
+     - cache reset fix 5559448 at 8987b46, core 2,010 um, 61,934 cells after routing, routed, sealed and filled
+     - full sign-off, OPEN (tool item only), release 1.0
+     - 0.218
+     - 0
+     - 0.064
+     - n/a
+     - 0
+     - 52.1%
