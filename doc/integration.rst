@@ -8,6 +8,17 @@ the JTAG port, the core and pad supplies and a port power switch. This page list
 must provide and what is handed over with the design. Pin functions, registers and resets are
 specified in `Interface <interface.rst>`_, and the pad order is in `the plan <plan.rst>`_.
 
+Sign-off status
+===============
+
+Release 1.0 passes every check of the sign-off command in every mode and at every corner but
+one (run 16 in the run records). That item asks that no signal net run above Metal5, and the
+command counts the chip's ports as nets: the 61 signal ports sit on their bond pads, which the
+kit's bondpad cell draws on TopMetal2. No signal wire of the layout runs above Metal5. The
+floorplan check of the project (``make check-floorplan``) reads every signal wire of the routed
+database and stands in for that item. Everything on this page that the timing assumes, the
+board loads and input edges in particular, is what was signed off.
+
 Pads and supplies
 =================
 
