@@ -161,3 +161,8 @@ only; the capture run reads the D pins themselves and holds the SRAM outputs and
 the coherence run's write-buffer coincidence is not visible at the pins, so its new assertions
 check the order of INs it needs, not the coincidence itself. The bench runs took 118 s in all,
 over the 40 s aim.
+
+After this run, ``d63fc54`` moved the fault logic of the three SRAM models into one module
+(``tb/sram_fault_port.sv``) with the same behaviour. ``signoff run --only design,bench,macros`` passed
+on it, with the mbist run's output line for line as in this run, and ``--only gatesim`` on this
+run's synthesis and final netlists passed 20 of 20 (1,360 s).
