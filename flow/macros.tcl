@@ -32,7 +32,7 @@ set missing {}
 foreach key $expected {
   if {![info exists sram($key)]} { lappend missing $key }
 }
-if {[llength $missing]} { puts "WARNING: SRAMs not in the netlist: $missing" }
+if {[llength $missing]} { error "SRAMs not in the netlist: [join $missing {, }]" }
 
 set bank_width 784.48
 set bank_height 118.78
