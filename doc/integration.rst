@@ -321,10 +321,11 @@ libraries and reads its own corner's SPEF. The functional constraints are read w
 board's driving cell, which the model would otherwise count into every arc.
 
 The SPEF views follow the way sign-off times its three corners. The kit's extraction rule file
-holds a single process corner (model 0), so the final database is extracted once with it. Before
-that, the cut layers get the via resistance of the technology LEF back (20 ohms on Via1 to Via4),
-because the platform's RC settings, which every stage of the flow reads, leave a tenth of it in
-the database. The typical view is this extraction as written. The slow and fast views are copies
+holds a single process corner (model 0), so the final database is extracted once with it and
+with the via resistance of the technology LEF (20 ohms a cut on Via1 to Via4), as sign-off and
+every routed stage of the flow extract. Unlike the flow's own extraction, the views keep the
+nets of the ports, whose pad pin shapes carry about 1.5 pF each. The typical view is this
+extraction as written. The slow and fast views are copies
 in which every ground and coupling capacitance is multiplied by 1.12 and 0.88. Resistance is
 left as extracted, and the unit stays 1 pF, so a reader that ignores C_UNIT still gets the
 corner's values.

@@ -3,7 +3,8 @@
 
 source flow/timing_views.tcl
 read_db $::env(IN_DB)
-source $::env(KIT_DIR)/setRC.tcl
+source flow/rc.tcl
+set_rc
 
 # Queries that find nothing are noted while the constraints are read
 set unmatched {}

@@ -7,21 +7,22 @@ source flow/supplies.tcl
 source flow/stage_report.tcl
 set block [ord::get_db_block]
 
-# Capture and memory BIST are timed here as well, since sign-off times every mode
+# Capture and memory BIST are timed here as well, and every mode at the typical corner too, since
+# sign-off times them all
 foreach mode {capture mbist} {
   read_sdc -mode $mode constraints/$mode.sdc
   define_scene ${mode}_slow -mode $mode -liberty $slow_views
   define_scene ${mode}_fast -mode $mode -liberty $fast_views
   lappend timing_modes $mode
 }
+foreach mode $timing_modes { define_scene ${mode}_typ -mode $mode -liberty $typ_views }
 propagate_clocks
-set scenes [concat {*}[lmap mode $timing_modes { list ${mode}_slow ${mode}_fast }]]
+set scenes [concat {*}[lmap mode $timing_modes { list ${mode}_slow ${mode}_typ ${mode}_fast }]]
+set_rc $scenes
 
-proc read_extraction {path} {
-  extract_parasitics -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
-  write_spef $path
-  read_spef $path
-  file delete $path
+proc read_extraction {base} {
+  extract_routed $base $::scenes
+  foreach corner {{} _slow _typ _fast} { file delete $base$corner.spef }
 }
 
 # Board nets
@@ -115,6 +116,89 @@ proc timing_table {report title} {
 
 proc violation_count {violations} { tcl::mathop::+ {*}[dict values $violations] }
 
+# Worst slack of one end over every scene
+proc end_slack {pin delay} {
+  set worst {}
+  foreach scene $::scenes {
+    foreach path [find_timing_paths -to $pin -path_delay $delay -scenes $scene -group_path_count 1] {
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+  }
+  if {$worst eq ""} { error "no $delay path ends at [get_full_name $pin]" }
+  return $worst
+}
+
+# Hold repair of the failing ends alone
+# repair_timing -hold pads every end under its margin, and most ends of the routed design sit
+# under the clock-tree stage's margin: a two-end miss there brought 8,710 hold cells. Each end
+# that fails in some scene gets delay cells ahead of its pin instead, the smallest cell that
+# reaches the margin, or the largest one and another after it, while setup holds at that end.
+set hold_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set hold_cells_per_end 4
+
+proc repair_failing_holds {margin report} {
+  set ends {}
+  foreach scene $::scenes {
+    foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max 0 -group_path_count 100000 \
+        -endpoint_path_count 1] {
+      dict set ends [get_full_name [$path pin]] 1
+    }
+  }
+  set repaired 0
+  set added 0
+  foreach name [lsort [dict keys $ends]] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      puts $report [format "  %-60s a port, left" $name]
+      continue
+    }
+    set before [end_slack $pin min]
+    set iterm [[ord::get_db_block] findITerm $name]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    set cells 0
+    while {[end_slack $pin min] < $margin && $cells < $::hold_cells_per_end} {
+      set kept ""
+      foreach cell $::hold_cells {
+        set inst [insert_buffer -buffer_cell $cell -load_pins $pin -location $location -buffer_name hold_eco \
+          -net_name hold_eco]
+        if {[end_slack $pin max] < 0} {
+          remove_buffers [get_cells [get_full_name $inst]]
+          break
+        }
+        set kept $inst
+        if {[end_slack $pin min] >= $margin || $cell eq [lindex $::hold_cells end]} break
+        remove_buffers [get_cells [get_full_name $inst]]
+        set kept ""
+      }
+      if {$kept eq ""} break
+      incr cells
+    }
+    set after [end_slack $pin min]
+    if {$after >= 0} { incr repaired }
+    incr added $cells
+    puts $report [format "  %-60s hold %7.3f to %7.3f with %d cells" $name $before $after $cells]
+  }
+  puts $report "hold ends repaired $repaired of [dict size $ends], cells added $added"
+}
+
+# The worst ends of every scene on the output, to set beside sign-off's
+proc write_worst_ends {path} {
+  set file [open $path w]
+  puts $file "scene\tdelay\tslack\tend"
+  foreach scene $::scenes {
+    foreach delay {max min} {
+      foreach path [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 50 -endpoint_path_count 1 \
+          -sort_by_slack] {
+        puts $file [format "%s\t%s\t%.4f\t%s" $scene $delay [get_property $path slack] [get_full_name [$path pin]]]
+      }
+    }
+  }
+  close $file
+}
+
 # Cells and connections, to find what a repair changed
 proc is_fill {inst} { expr {[[$inst getMaster] getType] eq "CORE_SPACER"} }
 
@@ -165,7 +249,7 @@ proc change_line {changes} {
 
 # Timing on the routed wires
 set report [open $::env(REPORTS)/eco.txt w]
-read_extraction [file rootname $::env(OUT_DB)]_input.spef
+read_extraction [file rootname $::env(OUT_DB)]_input
 set violations [timing_table $report "input, extracted"]
 
 # Nothing to repair: the routed database goes on as it is, since extraction drops the router's
@@ -175,10 +259,15 @@ if {![violation_count $violations]} {
   exec cp $::env(IN_DB) $::env(OUT_DB)
   exec cp [file rootname $::env(IN_DB)].def [file rootname $::env(OUT_DB)].def
   puts $report "no violations: database unchanged"
+  write_worst_ends $::env(REPORTS)/eco_ends.tsv
   puts $report "stage time [expr {[clock seconds] - $start_time}] s"
   close $report
   puts "no violations: database unchanged"
   exit
+}
+
+if {$::env(ECO_HOLD_MARGIN) > $::env(HOLD_MARGIN)} {
+  error "post-route hold margin $::env(ECO_HOLD_MARGIN) exceeds the clock-tree stage's $::env(HOLD_MARGIN)"
 }
 
 # Rounds of repair and incremental route
@@ -211,7 +300,8 @@ while {[violation_count $violations] && $round < $::env(ECO_ROUNDS)} {
     lappend repairs setup
   }
   if {[failing_ends min]} {
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    puts $report "\nround [expr {$round}]: hold repair to a margin of $::env(ECO_HOLD_MARGIN) ns"
+    repair_failing_holds $::env(ECO_HOLD_MARGIN) $report
     lappend repairs hold
   }
 
@@ -276,7 +366,7 @@ while {[violation_count $violations] && $round < $::env(ECO_ROUNDS)} {
     error "round $round left $antennas antenna violations and $markers router markers"
   }
 
-  read_extraction [file rootname $::env(OUT_DB)]_round.spef
+  read_extraction [file rootname $::env(OUT_DB)]_round
   set violations [timing_table $report "after round $round, extracted"]
 }
 
@@ -300,5 +390,6 @@ puts $report "resized[expr {[llength [dict get $changes resized]] ? {} : { none}
 foreach item [dict get $changes resized] { puts $report [format "  %-48s %-20s %s" {*}$item] }
 puts $report "removed[expr {[llength [dict get $changes removed]] ? {} : { none}}]"
 foreach name [dict get $changes removed] { puts $report "  $name" }
+write_worst_ends $::env(REPORTS)/eco_ends.tsv
 close $report
 puts "eco: [change_line $changes], violations left after round $round: $left"

@@ -16,9 +16,7 @@ source flow/save.tcl
 write_verilog -remove_cells {bondpad_70x70 sg13g2_Corner sg13g2_Filler* sg13g2_fill_* sg13g2_decap_*} \
   [file rootname $::env(OUT_DB)].v
 
-extract_parasitics -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
-write_spef [file rootname $::env(OUT_DB)].spef
-read_spef [file rootname $::env(OUT_DB)].spef
+extract_routed [file rootname $::env(OUT_DB)] $scenes
 source flow/stage_report.tcl
 stage_report $::env(REPORTS)/final.txt
 report_wire_length -summary >> $::env(REPORTS)/final.txt

@@ -4,7 +4,8 @@ source flow/timing_views.tcl
 read_db $::env(IN_DB)
 read_sdc constraints/$::env(MODE).sdc
 source flow/clock_estimate.tcl
-source $::env(KIT_DIR)/setRC.tcl
+source flow/rc.tcl
+set_rc
 estimate_parasitics -placement
 
 set report [open $::env(REPORT) w]

@@ -3,7 +3,8 @@
 # Views of each corner
 set slow_views [list $::env(STD_LIB_SLOW) $::env(IO_LIB_SLOW) {*}$::env(SRAM_LIBS_SLOW)]
 set fast_views [list $::env(STD_LIB_FAST) $::env(IO_LIB_FAST) {*}$::env(SRAM_LIBS_FAST)]
-foreach lib [concat $slow_views $fast_views] { read_liberty $lib }
+set typ_views [list $::env(STD_LIB_TYP) $::env(IO_LIB_TYP) {*}$::env(SRAM_LIBS_TYP)]
+foreach lib [concat $slow_views $typ_views $fast_views] { read_liberty $lib }
 read_db $::env(IN_DB)
 
 # Shift mode is loaded beside the functional one because the chains cross clock domains and
@@ -15,8 +16,10 @@ define_scene func_fast -mode func -liberty $fast_views
 define_scene shift_slow -mode shift -liberty $slow_views
 define_scene shift_fast -mode shift -liberty $fast_views
 set_mode func
+set scenes {func_slow func_fast shift_slow shift_fast}
 
-source $::env(KIT_DIR)/setRC.tcl
+source flow/rc.tcl
+set_rc $scenes
 set_dont_use {sg13g2_IOPad* sg13g2_Corner sg13g2_Filler* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
   sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
 

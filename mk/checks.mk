@@ -33,7 +33,7 @@ KIT_MODELS := $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v $(KIT_REF)/sg13g2_stdcell
     $(KIT_REF)/sg13g2_sram/verilog/$(model).v)
 
 CHECKS := check-scan-shift check-scan-capture check-xcheck check-ir-share check-tm2 check-hold-area \
-  check-utilization check-floorplan check-clock-slew equiv-final check-unit
+  check-utilization check-floorplan check-clock-slew equiv-final check-unit check-correlation
 .PHONY: checks checks-selftest $(CHECKS) check-scan-shift-netlist check-scan-capture-netlist check-xcheck-netlist
 
 # Every check, each one whatever the others gave
@@ -177,6 +177,16 @@ check-clock-slew:
 	  $(call verdict,$(CHECK_DIR)/clock_slew/$(corner)_$(mode).log) || failed=1;)) \
 	exit $$failed
 
+# The post-route repair stage's worst ends beside sign-off's, in every mode and corner
+ECO_ENDS ?= $(BUILD)/route/reports/eco_ends.tsv
+SIGNOFF_OUT ?= $(dir $(SIGNOFF_REPORT))
+
+check-correlation:
+	@$(call need,$(ECO_ENDS) $(SIGNOFF_REPORT))
+	@mkdir -p $(CHECK_DIR)
+	@python3 scripts/timing_correlation.py $(ECO_ENDS) $(SIGNOFF_OUT) > $(CHECK_DIR)/correlation.txt 2>&1; \
+	  $(call verdict,$(CHECK_DIR)/correlation.txt)
+
 # Unit benches of single modules, on the RTL or on a copy of it
 UNIT_OUT ?= $(BUILD)/test_unit/sim
 UNIT_RTL ?= rtl
@@ -189,7 +199,8 @@ check-unit:
 
 # Each check must fail on a bad input and on a missing one, with signoff/pending left aside
 SELFTESTS := selftest-scan-shift selftest-scan-capture selftest-xcheck selftest-ir-share selftest-tm2 \
-  selftest-hold-area selftest-utilization selftest-floorplan selftest-clock-slew selftest-unit views-selftest
+  selftest-hold-area selftest-utilization selftest-floorplan selftest-clock-slew selftest-unit views-selftest \
+  selftest-correlation
 .PHONY: $(SELFTESTS)
 export CHECK_STRICT := $(if $(filter checks-selftest selftest-%,$(MAKECMDGOALS)),1,$(CHECK_STRICT))
 
@@ -277,6 +288,15 @@ selftest-floorplan:
 selftest-clock-slew:
 	$(call expect_fail,clock_slew,check-clock-slew CLOCK_SLEW_SDC=tests/cases/clock_slew_tight.sdc CHECK_MODES=func)
 	$(call expect_fail,clock_slew_missing,check-clock-slew CLOCK_SLEW_DB=$(CASES_DIR)/missing.odb)
+
+# The stage's worst setup end of func_slow read 0.1 ns later than it was
+selftest-correlation:
+	@$(call need,$(ECO_ENDS))
+	@mkdir -p $(CASES_DIR)
+	@awk -F'\t' -v OFS='\t' '$$1 == "func_slow" && $$2 == "max" && !done { $$3 = sprintf("%.4f", $$3 - 0.1); done = 1 } 1' \
+	  $(ECO_ENDS) > $(CASES_DIR)/eco_ends_late.tsv
+	$(call expect_fail,correlation,check-correlation ECO_ENDS=$(CASES_DIR)/eco_ends_late.tsv)
+	$(call expect_fail,correlation_missing,check-correlation ECO_ENDS=$(CASES_DIR)/missing.tsv)
 
 # The unit benches on copies of the RTL with one change each, which no pin of the chip shows
 UNIT_CASES := $(CASES_DIR)/unit

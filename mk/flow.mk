@@ -23,7 +23,9 @@ SRAM_LEFS := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 STD_LIB_SLOW := $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 IO_LIB_SLOW := $(KIT_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 SRAM_LIBS_SLOW := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
-export KIT_DIR TECH_LEF STD_LEF IO_LEF BONDPAD_LEF SRAM_LEFS STD_LIB_SLOW IO_LIB_SLOW SRAM_LIBS_SLOW
+# Sign-off's extraction rules, the same as the platform's
+EXTRACTION_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+export KIT_DIR TECH_LEF EXTRACTION_RULES STD_LEF IO_LEF BONDPAD_LEF SRAM_LEFS STD_LIB_SLOW IO_LIB_SLOW SRAM_LIBS_SLOW
 
 # Side of the square core in um, from 52% utilization in the plan
 export CORE_SIDE ?= 2010
@@ -36,7 +38,7 @@ export SYNTH_SDC := constraints/func.sdc
 MODES := func shift capture mbist
 
 # Stage scripts that every layout stage reads
-COMMON_SCRIPTS := flow/open.tcl flow/timing_views.tcl flow/save.tcl flow/supplies.tcl flow/clock_estimate.tcl
+COMMON_SCRIPTS := flow/rc.tcl flow/open.tcl flow/timing_views.tcl flow/save.tcl flow/supplies.tcl flow/clock_estimate.tcl
 
 # The scan scripts are optional in trials; the full flow fails without them
 SCAN_OPTIONAL ?= 0
@@ -51,7 +53,7 @@ define inputs_sum
 @if cmp -s $(SUMS)/$(1).new $(SUMS)/$(1); then rm $(SUMS)/$(1).new; \
   else mv $(SUMS)/$(1).new $(SUMS)/$(1); echo "$(1): inputs changed"; fi
 endef
-SETTINGS = $(TOOL_VERSIONS) $(SYNTH_EFFORT) $(CORE_SIDE) $(TECH_LEF) $(STD_LIB_SLOW) $(SRAM_LIBS_SLOW)
+SETTINGS = $(TOOL_VERSIONS) $(SYNTH_EFFORT) $(CORE_SIDE) $(TECH_LEF) $(STD_LIB_SLOW) $(SRAM_LIBS_SLOW) $(EXTRACTION_RULES)
 
 # Synthesis
 $(SUMS)/synth: FORCE

@@ -38,10 +38,15 @@ export ALLOW_CONGESTION ?= 1
 # Post-route repair: at most this many rounds of repair and incremental route, while violations
 # are left on the extracted wires
 export ECO_ROUNDS ?= 2
+# Hold margin of post-route repair, under the clock-tree stage's HOLD_MARGIN: the flow's extracted
+# hold slack lies within 0.02 ns of sign-off's, and the new cell's short nets move a repaired end
+# by a few ps at most
+export ECO_HOLD_MARGIN ?= 0.03
 ROUTE_SETTINGS = $(SETTINGS) $(CTS_BUFFER_DISTANCE) $(CTS_BUFFERS) $(SRAM_CLOCK_LEAD) $(SRAM_CLOCK_REACH) $(SETUP_MARGIN) \
-  $(HOLD_MARGIN) $(FILL_CELLS) $(ANTENNA_CELL) $(STD_LIB_FAST) $(SRAM_LIBS_FAST) $(ECO_ROUNDS)
+  $(HOLD_MARGIN) $(FILL_CELLS) $(ANTENNA_CELL) $(STD_LIB_FAST) $(SRAM_LIBS_FAST) $(STD_LIB_TYP) $(SRAM_LIBS_TYP) \
+  $(ECO_ROUNDS) $(ECO_HOLD_MARGIN)
 
-ROUTE_SCRIPTS := flow/scenes.tcl flow/stage_report.tcl flow/save.tcl flow/supplies.tcl
+ROUTE_SCRIPTS := flow/rc.tcl scripts/spef_corner.py flow/scenes.tcl flow/stage_report.tcl flow/save.tcl flow/supplies.tcl
 
 .PHONY: cts global_route detail_route eco finish gds gds-density final route route-picture route-clean
 

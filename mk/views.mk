@@ -42,7 +42,7 @@ SPEF_SCALE_typ_1p20V_25C := 1
 SPEF_SCALE_fast_1p32V_m40C := 0.88
 VIEW_SPEF := $(foreach corner,$(SPEF_CORNERS),$(VIEWS_DIR)/andong_uhc_$(corner).spef)
 
-$(VIEW_WORK)/extracted.spef: $(VIEW_DB) flow/view_spef.tcl
+$(VIEW_WORK)/extracted.spef: $(VIEW_DB) flow/view_spef.tcl flow/rc.tcl
 	@mkdir -p $(@D)
 	@IN_DB=$(VIEW_DB) SPEF=$@ \
 	  $(call layout,flow/view_spef.tcl,$(VIEW_WORK)/view_spef.log) || { tail $(VIEW_WORK)/view_spef.log; exit 1; }

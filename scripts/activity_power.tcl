@@ -8,7 +8,9 @@ set_propagated_clock [all_clocks]
 if {$::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
 } else {
-  source $::env(KIT_DIR)/setRC.tcl
+  source flow/rc.tcl
+  set_cut_rc
+  set_corner_rc typ
   estimate_parasitics -placement
   puts "note: wires estimated from placement, no SPEF given"
 }
