@@ -199,8 +199,8 @@ check-unit:
 
 # Each check must fail on a bad input and on a missing one, with signoff/pending left aside
 SELFTESTS := selftest-scan-shift selftest-scan-capture selftest-xcheck selftest-ir-share selftest-tm2 \
-  selftest-hold-area selftest-utilization selftest-floorplan selftest-clock-slew selftest-unit views-selftest \
-  selftest-correlation
+  selftest-hold-area selftest-utilization selftest-floorplan selftest-clock-slew selftest-clock-tree selftest-unit \
+  views-selftest selftest-correlation
 .PHONY: $(SELFTESTS)
 export CHECK_STRICT := $(if $(filter checks-selftest selftest-%,$(MAKECMDGOALS)),1,$(CHECK_STRICT))
 
