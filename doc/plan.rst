@@ -326,6 +326,87 @@ pointers through ``sync_bit`` in the two ULPI FIFOs and the host bus FIFOs. The 
 
 Clock gates are ``clock_gate`` wrappers around sg13g2_slgcp_1 with scan_en on the test pin.
 
+Clock trees
+-----------
+
+Each clock is buffered from its pad by the tree builder with its own choice of buffers and
+spacing, apart from the ULPI port branch, and no tree net drives more than 8 pins. The table gives the figures that the plan and
+the flow settings fix in advance. ``make clock-tree`` measures the same figures on a routed
+database with sign-off's parasitics, for each corner, and its results go into the run records.
+
+.. list-table:: Planned clock trees
+   :header-rows: 1
+   :widths: 12 10 10 10 26 20 12
+
+   * - clock
+     - macro clock pins
+     - inverters
+     - clock gates
+     - insertion delay, slow corner
+     - port registers, limit from the mean
+     - clock-pin slew, typical
+   * - core_clk
+     - 13
+     - 0
+     - 30
+     - SRAM clock pins about 0.5 ns ahead of their registers
+     - none in func (0.5 ns)
+     - at most 150 ps
+   * - ulpi_clk
+     - 2
+     - 0
+     - 4
+     - about 0.6 ns at the ULPI port flops
+     - none, the port flops are clocked apart (0.5 ns)
+     - at most 150 ps
+   * - hb_clk
+     - 0
+     - 0
+     - 0
+     - about 1.1 ns at the host bus registers, with a tree of 1.5 ns at most
+     - 0.6 ns
+     - at most 150 ps
+   * - tck
+     - 0
+     - 1
+     - 0
+     - no budget
+     - 1.5 ns
+     - at most 150 ps
+
+The macro clock pins follow from the memory table. Eleven single-port macros and the core side
+of both FIFOs are on core_clk, and the link side of both FIFOs is on ulpi_clk.
+
+Every SRAM wrapper port gates the clock of its macro and of its read data flops, and each two-port
+wrapper has two more gates for BIST on core_clk. That gives 11 x 2 + 2 x 4 = 30 gates on core_clk
+and 2 x 2 = 4 on ulpi_clk.
+
+The tree builder inserts buffers only, and the cell library has rising-edge flops only. The one
+inverter is therefore the one that synthesis puts in front of the TDO flops, which take the
+falling edge of TCK.
+
+The SRAM clock pins are planned 0.5 ns ahead of their registers (SRAM read path). After the tree
+is built, each SRAM clock gate moves up its tree one level at a time until its macro pin is at
+least 0.4 ns ahead of the mean of the macro's input registers, or until no tree net nearby has
+room for one more load. The ULPI port flops see the clock after the pad (0.3 ns) and their branch
+(0.3 ns), as in the ULPI output path. The host bus output budget counts 0.3 ns for the hb_clk pad
+and about 0.8 ns for the tree, and the 2 ns input hold covers a tree of up to 1.5 ns (host bus
+paths). Nothing bounds the tree of tck, whose JTAG paths have 26 ns.
+
+The tree is built with no skew bound and the design is timed on the propagated clocks, so the
+skew among all sinks has no budget of its own. The setup uncertainty of 3% of the period and the
+hold uncertainty of 0.05 ns are margins on top of it.
+
+Sign-off holds every register on a timed port path within 3% of the period or 500 ps of the
+clock's mean arrival at its registers, whichever is larger, at every corner. It takes 3% and 500 ps
+because the chip has macros, and 2% and 300 ps would apply without them. That is 0.5 ns for
+core_clk and ulpi_clk, 0.6 ns for hb_clk and 1.5 ns for tck. In func every path between a
+core_clk register and a port is bounded by set_max_delay as asynchronous, so core_clk has no
+port registers. The ULPI port flops are listed in the sign-off configuration as clocked apart,
+because their branch runs ahead of the ulpi_clk tree on purpose.
+
+Sign-off limits the slew at every register clock pin to 150 ps at the typical corner.
+
 Resets
 ======
 
