@@ -190,7 +190,7 @@ check-correlation:
 # Unit benches of single modules, on the RTL or on a copy of it
 UNIT_OUT ?= $(BUILD)/test_unit/sim
 UNIT_RTL ?= rtl
-UNIT_BENCHES ?= mbist sync_reset sram_hold issue_reset
+UNIT_BENCHES ?= mbist sync_reset sram_hold issue_reset wback_token
 
 check-unit:
 	@mkdir -p $(UNIT_OUT)
@@ -315,10 +315,11 @@ endef
 selftest-unit:
 	@mkdir -p $(UNIT_CASES)
 	@python3 tests/unit/rtl_cases.py $(UNIT_CASES)
-	@$(MAKE) --no-print-directory check-unit UNIT_BENCHES="sync_reset sram_hold issue_reset" \
+	@$(MAKE) --no-print-directory check-unit UNIT_BENCHES="sync_reset sram_hold issue_reset wback_token" \
 	  UNIT_OUT=$(UNIT_CASES)/good > $(UNIT_CASES)/good.log 2>&1 \
 	  || { echo "FAIL selftest unit_good: the committed RTL failed"; tail -5 $(UNIT_CASES)/good.log; exit 1; }
 	@echo "pass selftest unit_good, which passed with:"; grep -E '^pass' $(UNIT_CASES)/good.log | sed 's/^/    /'
 	$(call expect_unit_fail,reset_stage,sync_reset)
 	$(call expect_unit_fail,read_gate_test_pin,sram_hold)
 	$(call expect_unit_fail,issue_next_reset,issue_reset)
+	$(call expect_unit_fail,wback_token_compute,wback_token)

@@ -26,6 +26,14 @@ CASES = [
     ("issue_next_reset", "issue.sv",
      "  assign take_current =",
      "  always_ff @(posedge clk) begin\n    any_next <= |(ready_next);\n  end\n\n  assign take_current ="),
+    # Mutant 109, the write-back unit's COMPUTE match stuck at 1 for finished_q alone: the token
+    # loads outside COMPUTE, in every cycle whose slot words are not an iTD or siTD
+    ("wback_token_compute", "wback.sv",
+     "            finished_q <= finished_token;\n",
+     ""),
+    ("wback_token_compute", "wback.sv",
+     "      endcase\n      if (cache_read_data_valid && state == WAIT) begin",
+     "      endcase\n      if (!kind[1]) finished_q <= finished_token;\n      if (cache_read_data_valid && state == WAIT) begin"),
 ]
 
 made = set()

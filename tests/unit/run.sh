@@ -1,17 +1,17 @@
 #!/bin/bash
 # Unit runs of the TAP, the memory BIST controller and the SRAM wrappers on the
 # library's SRAM models, and of the reset synchronizer, the SRAM wrapper's read
-# data register and the issue unit's reset. Prints one line per run and exits 1
-# if any build or run fails.
+# data register, the issue unit's reset and the write-back unit's finished token.
+# Prints one line per run and exits 1 if any build or run fails.
 # UNIT_RTL and UNIT_OUT point the runs at another copy of the RTL and another
 # output folder, for trying a changed design beside the committed one.
-# UNIT_BENCHES picks benches from: mbist sync_reset sram_hold issue_reset.
+# UNIT_BENCHES picks benches from: mbist sync_reset sram_hold issue_reset wback_token.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
 out=${UNIT_OUT:-build/test_unit/sim}
 rtl=${UNIT_RTL:-rtl}
-benches=${UNIT_BENCHES:-mbist sync_reset sram_hold issue_reset}
+benches=${UNIT_BENCHES:-mbist sync_reset sram_hold issue_reset wback_token}
 threads=${THREADS:-4}
 models=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p $out
@@ -113,6 +113,15 @@ for bench in $benches; do
         log=$out/issue_reset_$1_$2.log
         $out/issue_reset/Vissue_reset_tb +verilator+rand+reset+$1 +verilator+seed+$2 > $log 2>&1 || true
         judge $log "issue_reset start $1 seed $2"
+      done
+      ;;
+
+    wback_token)
+      build wback_token wback_token_tb $rtl/uhc_pkg.sv $rtl/wback.sv tests/unit/wback_token_tb.sv || continue
+      for seed in 1 2; do
+        log=$out/wback_token_$seed.log
+        $out/wback_token/Vwback_token_tb +verilator+rand+reset+2 +verilator+seed+$seed > $log 2>&1 || true
+        judge $log "wback_token seed $seed"
       done
       ;;
 
