@@ -97,7 +97,8 @@
       "+test=port",
       "+test=port_resume",
       "+test=jtag",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=traffic"
     ]
   },
   "spec": "doc/interface.rst",
