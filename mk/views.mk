@@ -9,8 +9,8 @@ VIEW_GDS ?= $(FINAL_GDS)
 VIEW_CHAINS ?= $(DB)/chains.json
 VIEW_WORK := $(VIEWS_DIR)/work
 
-.PHONY: views views-gds views-lef views-netlist views-sdc views-spef views-liberty views-chains views-bondpads \
-  views-tap views-selftest
+.PHONY: views views-gds views-lef views-netlist views-lvs-cells views-sdc views-spef views-liberty views-chains \
+  views-bondpads views-tap views-selftest
 
 # GDS
 $(VIEWS_DIR)/andong_uhc.gds: $(VIEW_GDS)
@@ -22,14 +22,24 @@ views-gds: $(VIEWS_DIR)/andong_uhc.gds
 VIEW_MODES := func shift capture mbist
 VIEW_SDC := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/andong_uhc_$(mode).sdc)
 VIEW_NETLISTS := $(VIEWS_DIR)/andong_uhc.v $(VIEWS_DIR)/andong_uhc_lvs.v
+VIEW_CDL := $(KIT_DIR)/cdl/sg13g2_stdcell.cdl $(KIT_DIR)/cdl/sg13g2_io.cdl \
+  $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/cdl/$(macro).cdl)
 
-$(VIEWS_DIR)/andong_uhc.lef $(VIEW_NETLISTS) $(VIEW_SDC) &: $(VIEW_DB) flow/views.tcl $(CONSTRAINTS)
+$(VIEWS_DIR)/andong_uhc.lef $(VIEW_NETLISTS) $(VIEW_SDC) &: $(VIEW_DB) flow/views.tcl $(CONSTRAINTS) $(VIEW_CDL)
 	@mkdir -p $(VIEW_WORK)
-	@IN_DB=$(VIEW_DB) VIEWS=$(VIEWS_DIR) \
+	@IN_DB=$(VIEW_DB) VIEWS=$(VIEWS_DIR) VIEW_CDL="$(VIEW_CDL)" \
 	  $(call layout,flow/views.tcl,$(VIEW_WORK)/views.log) || { tail $(VIEW_WORK)/views.log; exit 1; }
 
+# LVS netlist against the cells of the GDS
+# $(call lvs_cells,NETLIST,LOG)
+lvs_cells = $(PIN) $$PYTHON_EXE scripts/lvs_cells.py --netlist $(1) --gds $(VIEWS_DIR)/andong_uhc.gds --cdl $(VIEW_CDL) > $(2) 2>&1
+
+views-lvs-cells: $(VIEWS_DIR)/andong_uhc_lvs.v $(VIEWS_DIR)/andong_uhc.gds
+	@$(call lvs_cells,$<,$(VIEW_WORK)/lvs_cells.log) || { cat $(VIEW_WORK)/lvs_cells.log; exit 1; }
+	@tail -1 $(VIEW_WORK)/lvs_cells.log
+
 views-lef: $(VIEWS_DIR)/andong_uhc.lef
-views-netlist: $(VIEW_NETLISTS)
+views-netlist: $(VIEW_NETLISTS) views-lvs-cells
 views-sdc: $(VIEW_SDC)
 
 # Parasitics of each sign-off corner
@@ -93,13 +103,14 @@ views-tap: $(VIEWS_DIR)/andong_uhc_tap.rst
 VIEW_FILES := $(VIEWS_DIR)/andong_uhc.gds $(VIEWS_DIR)/andong_uhc.lef $(VIEW_NETLISTS) $(VIEW_SDC) $(VIEW_SPEF) \
   $(VIEW_LIBERTY) $(VIEW_CHAIN_FILES) $(VIEWS_DIR)/andong_uhc_bondpads.txt $(VIEWS_DIR)/andong_uhc_tap.rst
 
-views: $(VIEW_FILES)
+views: $(VIEW_FILES) views-lvs-cells
 	@ls -l $(VIEW_FILES)
 
 # The chain view must refuse a description whose clocks the netlist does not bear out (chain 0
-# with the registers on both sides of its first lockup latch swapped) and a missing one, and the
-# corner copy a SPEF in another capacitance unit
-views-selftest: $(VIEWS_DIR)/andong_uhc.v $(VIEW_WORK)/extracted.spef
+# with the registers on both sides of its first lockup latch swapped) and a missing one, the
+# corner copy a SPEF in another capacitance unit, and the LVS cell check a netlist without one
+# pad corner, one with a pad filler's vss open and a missing one
+views-selftest: $(VIEWS_DIR)/andong_uhc.v $(VIEW_WORK)/extracted.spef $(VIEWS_DIR)/andong_uhc_lvs.v $(VIEWS_DIR)/andong_uhc.gds
 	@mkdir -p $(VIEW_WORK)/selftest
 	@python3 -c "import json, sys; d = json.load(open(sys.argv[1])); c = d['chains'][0]['cells']; \
 	  i = d['chains'][0]['lockups'][0]['after']; c[i], c[i + 1] = c[i + 1], c[i]; \
@@ -117,3 +128,13 @@ views-selftest: $(VIEWS_DIR)/andong_uhc.v $(VIEW_WORK)/extracted.spef
 	  echo "FAIL selftest SPEF corner: a SPEF in fF was scaled"; exit 1; fi
 	@echo "pass selftest SPEF corner, which failed with:"; tail -1 $(VIEW_WORK)/selftest/femtofarad.log | sed 's/^/    /'
 	@rm $(VIEW_WORK)/selftest/femtofarad.spef
+	@$(call lvs_cells,$(VIEWS_DIR)/andong_uhc_lvs.v,$(VIEW_WORK)/selftest/lvs_good.log) \
+	  || { echo "FAIL selftest LVS cells good: the view failed"; tail -5 $(VIEW_WORK)/selftest/lvs_good.log; exit 1; }
+	@echo "pass selftest LVS cells good, which passed with:"; tail -1 $(VIEW_WORK)/selftest/lvs_good.log | sed 's/^/    /'
+	@python3 tests/cases/lvs_cases.py $(VIEWS_DIR)/andong_uhc_lvs.v $(VIEW_WORK)/selftest > /dev/null
+	@for case in no_corner open_supply missing; do \
+	  if $(call lvs_cells,$(VIEW_WORK)/selftest/lvs_$$case.v,$(VIEW_WORK)/selftest/lvs_$$case.log); then \
+	    echo "FAIL selftest LVS cells $$case: the check passed"; exit 1; fi; \
+	  echo "pass selftest LVS cells $$case, which failed with:"; tail -2 $(VIEW_WORK)/selftest/lvs_$$case.log | sed 's/^/    /'; \
+	done
+	@rm $(VIEW_WORK)/selftest/lvs_no_corner.v $(VIEW_WORK)/selftest/lvs_open_supply.v
