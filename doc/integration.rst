@@ -331,31 +331,19 @@ left as extracted, and the unit stays 1 pF, so a reader that ignores C_UNIT stil
 corner's values.
 
 ``andong_uhc.v`` holds the routed logic with the scan chains, the lockup latches, the clock tree
-and the pads. ``andong_uhc_lvs.v`` is the same netlist with the supply pins of every cell and the
-supply ports IOVDD, IOVSS, VDD and VSS. Both leave out the cells below, so an LVS against the
-kit's CDL must treat them as listed.
+and the pads. The cells without a function (bond pads, pad corners and fillers, fill and decap
+cells) are left out of it.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 34 36
-
-   * - cells left out
-     - what the kit's CDL holds
-     - what the receiving LVS must do
-   * - bondpad_70x70
-     - no cell, the bond pad is metal only
-     - nothing, its metal belongs to the pad's net
-   * - sg13g2_fill_1 to sg13g2_fill_8
-     - empty cells
-     - nothing
-   * - sg13g2_decap_*
-     - an nMOS and a pMOS capacitor
-     - nothing at present, because the flow places no decap cells
-   * - sg13g2_Corner, sg13g2_Filler200 to sg13g2_Filler10000
-     - two ptap1 substrate resistors, from vss and from iovss to the substrate
-     - add these cells with their pins iovdd, iovss, vdd and vss on the supplies of the same
-       names, or accept their resistors as extra devices, because their substrate markers are in
-       the GDS and the kit's deck extracts a ptap1 resistor at each
+``andong_uhc_lvs.v`` is the netlist for LVS against the kit's CDL. It has the supply pins of
+every cell and the supply ports IOVDD, IOVSS, VDD and VSS. It contains every cell of the layout
+whose subcircuit in the kit's CDL has a device. Besides the logic and the pads these are the pad
+corners and pad fillers (sg13g2_Corner and sg13g2_Filler200 to sg13g2_Filler10000) with two
+ptap1 substrate resistors each, and any decap cells. The pins iovdd, iovss, vdd and vss of the
+corners and fillers are on the supplies of the same names. Only cells without devices are left
+out: the fill cells sg13g2_fill_1 to sg13g2_fill_8, whose subcircuits are empty, and the bond
+pads, which are metal only and have no subcircuit. The receiving LVS needs no cells added by
+hand. ``make views`` checks that the netlist has as many instances of each cell with devices as
+the GDS, and that none of them has an input or supply pin open.
 
 ``andong_uhc_chains.json`` is the stitching's chain description with the clock of every register
 and lockup latch traced through the clock tree and clock gates of the routed netlist, and with
