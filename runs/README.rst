@@ -195,3 +195,12 @@ from the DEF by OpenROAD's ``save_image`` (``flow/picture.tcl``) and congestion 
      - n/a
      - 0
      - 52.1%
+   * - `17 <17_release.rst>`__
+     - the flow timed on sign-off's parasitics at 197e02b, same RTL, 63,256 cells after routing, routed, sealed and filled
+     - full sign-off, OPEN (tool item only), release 1.1
+     - 0.241
+     - 0
+     - 0.065
+     - n/a
+     - 0
+     - 52.1%
