@@ -311,3 +311,56 @@ listed as open" exists and fails at present, so its case is still open.
      - They are listed as clocked apart for pin timing, since the ULPI budgets count from the
        clock pad.
      - Sign-off clocks check in `run 16 <../runs/16_closing.rst>`_.
+   * - DR-31
+     - The flow timed its repairs on the platform's RC settings, whose vias have a tenth of the
+       technology LEF's resistance (2 ohms a cut on Via1 to Via4 against 20), at one
+       capacitance for every corner, and extracted the port nets that sign-off leaves out. The
+       post-route stage read slacks 0.1 to 0.15 ns away from sign-off's, about 2% of the core
+       period.
+     - serious
+     - ``flow/rc.tcl`` gives every stage the platform's wire values, the LEF's cut resistances
+       and sign-off's capacitance scale of each corner (1.12 slow, 0.88 fast), and extracts the
+       routed wires with sign-off's rule file and without the port nets.
+     - ``make check-correlation``, which sets the post-route stage's worst end of every mode and
+       corner beside sign-off's and fails beyond 1% of the core period, with its selftest. The
+       correlation table of `run 17 <../runs/17_release.rst>`_.
+   * - DR-32
+     - Once hold repair ran in the post-route stage it padded every end under the tree stage's
+       margin of 0.15 ns, which most ends of the routed design sit under: a two-end hold miss
+       brought 8,710 hold cells.
+     - moderate
+     - The stage repairs only the ends that fail, each with the smallest delay cell that lifts
+       it to 0.03 ns, and reports ends repaired against cells added.
+     - The broken-input trial in `run 17 <../runs/17_release.rst>`_ (0.15 ns more hold
+       uncertainty on core_clk: nine failing ends, nine cells).
+   * - DR-33
+     - The hand-off LVS netlist left out the pad corners and fillers, whose kit netlists hold
+       two substrate resistors each, so a receiving LVS failed without a hand edit.
+     - moderate
+     - The netlist keeps every cell whose kit subcircuit has a device, with its supply pins.
+     - ``make views`` compares the netlist with the GDS cell by cell, and its selftest fails on a
+       netlist without one pad corner. In `run 17 <../runs/17_release.rst>`_ the kit's deck was
+       not run to the end on the whole chip. On the pad ring its substrate resistors match.
+   * - DR-34
+     - The run records gave slacks but no figure of the clock trees.
+     - minor
+     - ``make clock-tree`` measures each functional clock at each corner on the routed database
+       with sign-off's parasitics. The planned figures stand in the plan's clock tree section.
+     - The clock tree table of `run 17 <../runs/17_release.rst>`_.
+   * - DR-35
+     - The SRAM placement stage printed a warning and went on when one of the 13 SRAMs was not
+       in the netlist.
+     - minor
+     - The stage stops and names the missing SRAM.
+     - Shown once in `run 17 <../runs/17_release.rst>`_ on a floorplan database without the RX
+       FIFO's SRAM.
+   * - DR-36
+     - A sign-off run of a later commit counted mutant 109 (the write-back unit's COMPUTE match
+       stuck at 1 for ``finished_q``) as a survivor, where run 16 had counted it equivalent.
+     - minor
+     - No bench change was behind it. The command proves 109 equivalent in about 12 s of a 27 s
+       CPU limit, and on a machine half as fast the proof ends undecided. A unit bench of the
+       write-back unit asserts that ``finished_q`` changes only when a transfer item is
+       computed.
+     - ``make check-unit`` (in CI) and ``make selftest-unit``, which fails the bench on an RTL
+       copy with the mutation. The mutant check of `run 17 <../runs/17_release.rst>`_.

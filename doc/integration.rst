@@ -11,8 +11,8 @@ specified in `Interface <interface.rst>`_, and the pad order is in `the plan <pl
 Sign-off status
 ===============
 
-Release 1.0 passes every check of the sign-off command in every mode and at every corner but
-one (run 16 in the run records). That item asks that no signal net run above Metal5, and the
+Release 1.1 passes every check of the sign-off command in every mode and at every corner but
+one (run 17 in the run records), as release 1.0 did (run 16). That item asks that no signal net run above Metal5, and the
 command counts the chip's ports as nets: the 61 signal ports sit on their bond pads, which the
 kit's bondpad cell draws on TopMetal2. No signal wire of the layout runs above Metal5. The
 floorplan check of the project (``make check-floorplan``) reads every signal wire of the routed
@@ -276,45 +276,45 @@ another build as it is, without running the route stages again.
    * - GDS, sealed and filled
      - ``views-gds``
      - ``andong_uhc.gds``
-     - run 16
+     - run 17
    * - LEF abstract
      - ``views-lef``
      - ``andong_uhc.lef``
-     - run 16
+     - run 17
    * - Liberty, by corner
      - ``views-liberty``
      - ``andong_uhc_slow.lib``, ``andong_uhc_typ.lib``, ``andong_uhc_fast.lib``
-     - run 16
+     - run 17
    * - SDC, by mode
      - ``views-sdc``
      - ``andong_uhc_func.sdc``, ``andong_uhc_shift.sdc``, ``andong_uhc_capture.sdc``,
        ``andong_uhc_mbist.sdc``
-     - run 16
+     - run 17
    * - routed netlist
      - ``views-netlist``
      - ``andong_uhc.v``
-     - run 16
+     - run 17
    * - netlist with power pins, for LVS
      - ``views-netlist``
      - ``andong_uhc_lvs.v``
-     - run 16
+     - run 17
    * - SPEF, by sign-off corner
      - ``views-spef``
      - ``andong_uhc_slow_1p08V_125C.spef``, ``andong_uhc_typ_1p20V_25C.spef``,
        ``andong_uhc_fast_1p32V_m40C.spef``
-     - run 16
+     - run 17
    * - chain description
      - ``views-chains``
      - ``andong_uhc_chains.json``, ``andong_uhc_chains.txt``
-     - run 16
+     - run 17
    * - bond-pad list
      - ``views-bondpads``
      - ``andong_uhc_bondpads.txt``
-     - run 16
+     - run 17
    * - TAP register map
      - ``views-tap``
      - ``andong_uhc_tap.rst``, a copy of `TAP register map <tap.rst>`_
-     - run 16
+     - run 17
 
 Each Liberty view is written by a run of the layout tool that loads only its own corner's
 libraries and reads its own corner's SPEF. The functional constraints are read without the
@@ -344,6 +344,12 @@ out: the fill cells sg13g2_fill_1 to sg13g2_fill_8, whose subcircuits are empty,
 pads, which are metal only and have no subcircuit. The receiving LVS needs no cells added by
 hand. ``make views`` checks that the netlist has as many instances of each cell with devices as
 the GDS, and that none of them has an input or supply pin open.
+
+Note that the kit's KLayout LVS deck cannot read the kit's pad-cell CDL as shipped. It needs a
+value on each resistor, ptap1 written as a resistor line and ``.GLOBAL sub!``, and even then it
+extracts fewer rppd resistors and high-voltage nMOS from the kit's pad cells than their CDL
+holds. A receiving LVS with that deck therefore has to treat the pad cells as black boxes, as the
+sign-off command does. The full-chip run of that deck was not taken to the end here.
 
 ``andong_uhc_chains.json`` is the stitching's chain description with the clock of every register
 and lockup latch traced through the clock tree and clock gates of the routed netlist, and with

@@ -347,28 +347,28 @@ database with sign-off's parasitics, for each corner, and its results go into th
      - clock-pin slew, typical
    * - core_clk
      - 13
-     - 0
+     - no count
      - 30
      - SRAM clock pins about 0.5 ns ahead of their registers
      - none in func (0.5 ns)
      - at most 150 ps
    * - ulpi_clk
      - 2
-     - 0
+     - no count
      - 4
      - about 0.6 ns at the ULPI port flops
      - none, the port flops are clocked apart (0.5 ns)
      - at most 150 ps
    * - hb_clk
      - 0
-     - 0
+     - no count
      - 0
      - about 1.1 ns at the host bus registers, with a tree of 1.5 ns at most
      - 0.6 ns
      - at most 150 ps
    * - tck
      - 0
-     - 1
+     - at least 1
      - 0
      - no budget
      - 1.5 ns
@@ -381,9 +381,9 @@ Every SRAM wrapper port gates the clock of its macro and of its read data flops,
 wrapper has two more gates for BIST on core_clk. That gives 11 x 2 + 2 x 4 = 30 gates on core_clk
 and 2 x 2 = 4 on ulpi_clk.
 
-The tree builder inserts buffers only, and the cell library has rising-edge flops only. The one
-inverter is therefore the one that synthesis puts in front of the TDO flops, which take the
-falling edge of TCK.
+The tree builder chooses between buffers and pairs of inverters, so the plan fixes no count of
+either. TCK has at least one inverter, which synthesis puts in front of the TDO flops because
+they take the falling edge of TCK and the cell library has rising-edge flops only.
 
 The SRAM clock pins are planned 0.5 ns ahead of their registers (SRAM read path). After the tree
 is built, each SRAM clock gate moves up its tree one level at a time until its macro pin is at
