@@ -3,10 +3,11 @@
 # The per-layer wire values are the platform's, read from its script. Its via values are a tenth
 # of the technology LEF's (2 ohm a cut on Via1 to Via4, against 20), which sign-off's extraction
 # takes, so the cut resistances come from the LEF here. Sign-off extracts once and scales every
-# capacitance by corner (1.12 slow, 0.88 fast), and the flow does the same to estimates and
+# capacitance by corner (CAP_SCALE_* in mk/flow.mk), and the flow does the same to estimates and
 # extracted wires alike.
 
-set rc_scale {slow 1.12 typ 1.0 fast 0.88}
+set rc_scale {}
+foreach corner {slow typ fast} { dict set rc_scale $corner $::env(CAP_SCALE_$corner) }
 
 # Platform wire values by layer, and for signal and clock wires
 set rc_layers {}

@@ -23,8 +23,12 @@ SRAM_LEFS := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 STD_LIB_SLOW := $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 IO_LIB_SLOW := $(KIT_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 SRAM_LIBS_SLOW := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
-# Sign-off's extraction rules, the same as the platform's
+# Sign-off's extraction rules, the same as the platform's, and the capacitance scale of each
+# corner as sign-off applies it to its one extraction
 EXTRACTION_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+export CAP_SCALE_slow := 1.12
+export CAP_SCALE_typ := 1
+export CAP_SCALE_fast := 0.88
 export KIT_DIR TECH_LEF EXTRACTION_RULES STD_LEF IO_LEF BONDPAD_LEF SRAM_LEFS STD_LIB_SLOW IO_LIB_SLOW SRAM_LIBS_SLOW
 
 # Side of the square core in um, from 52% utilization in the plan
@@ -53,7 +57,8 @@ define inputs_sum
 @if cmp -s $(SUMS)/$(1).new $(SUMS)/$(1); then rm $(SUMS)/$(1).new; \
   else mv $(SUMS)/$(1).new $(SUMS)/$(1); echo "$(1): inputs changed"; fi
 endef
-SETTINGS = $(TOOL_VERSIONS) $(SYNTH_EFFORT) $(CORE_SIDE) $(TECH_LEF) $(STD_LIB_SLOW) $(SRAM_LIBS_SLOW) $(EXTRACTION_RULES)
+SETTINGS = $(TOOL_VERSIONS) $(SYNTH_EFFORT) $(CORE_SIDE) $(TECH_LEF) $(STD_LIB_SLOW) $(SRAM_LIBS_SLOW) $(EXTRACTION_RULES) \
+  $(CAP_SCALE_slow) $(CAP_SCALE_typ) $(CAP_SCALE_fast)
 
 # Synthesis
 $(SUMS)/synth: FORCE

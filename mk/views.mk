@@ -44,12 +44,9 @@ views-sdc: $(VIEW_SDC)
 
 # Parasitics of each sign-off corner
 # The kit's rule file holds one process corner, so sign-off extracts once and times its slow
-# and fast corners with every capacitance of that extraction scaled by 1.12 and 0.88. The
-# views are made the same way from our own extraction.
+# and fast corners with every capacitance of that extraction scaled (CAP_SCALE_* in mk/flow.mk).
+# The views are made the same way from our own extraction.
 SPEF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-SPEF_SCALE_slow_1p08V_125C := 1.12
-SPEF_SCALE_typ_1p20V_25C := 1
-SPEF_SCALE_fast_1p32V_m40C := 0.88
 VIEW_SPEF := $(foreach corner,$(SPEF_CORNERS),$(VIEWS_DIR)/andong_uhc_$(corner).spef)
 
 $(VIEW_WORK)/extracted.spef: $(VIEW_DB) flow/view_spef.tcl flow/rc.tcl
@@ -58,7 +55,7 @@ $(VIEW_WORK)/extracted.spef: $(VIEW_DB) flow/view_spef.tcl flow/rc.tcl
 	  $(call layout,flow/view_spef.tcl,$(VIEW_WORK)/view_spef.log) || { tail $(VIEW_WORK)/view_spef.log; exit 1; }
 
 $(VIEWS_DIR)/andong_uhc_%.spef: $(VIEW_WORK)/extracted.spef scripts/spef_corner.py
-	@$(PIN) python3 scripts/spef_corner.py --scale $(SPEF_SCALE_$*) $< $@
+	@$(PIN) python3 scripts/spef_corner.py --scale $(CAP_SCALE_$(firstword $(subst _, ,$*))) $< $@
 
 views-spef: $(VIEW_SPEF)
 
