@@ -300,7 +300,7 @@ while {[violation_count $violations] && $round < $::env(ECO_ROUNDS)} {
     lappend repairs setup
   }
   if {[failing_ends min]} {
-    puts $report "\nround [expr {$round}]: hold repair to a margin of $::env(ECO_HOLD_MARGIN) ns"
+    puts $report "\nround $round: hold repair to a margin of $::env(ECO_HOLD_MARGIN) ns"
     repair_failing_holds $::env(ECO_HOLD_MARGIN) $report
     lappend repairs hold
   }
