@@ -1,6 +1,7 @@
 `timescale 1ns/1ps
 
-// Unit testbench of the write-back unit's finished token under random results and port timing
+// Unit testbench of the write-back unit's finished token and cache reads under random results and
+// port timing
 module wback_token_tb;
 
   import uhc_pkg::*;
@@ -135,10 +136,41 @@ module wback_token_tb;
     return {first, second};
   endfunction
 
-  // The cache answers a read three cycles after it takes it. Ready stays low for one cycle at
-  // most, because the unit drops the first word's data if the second read waits two cycles.
+  // The cache answers a read three cycles after it takes it, in order. Ready may stay low for
+  // any number of cycles, before either read: mostly short runs, as the issue unit's picks make
+  // them, and now and then a long one.
+  localparam int READ_LATENCY = 3;
   logic [2:0] read_pipe = '0;
   logic [2:0] read_word_pipe = '0;
+  logic [5:0] read_slot_pipe [3] = '{default: '0};
+  int         ready_low_left = 0;
+  int         ready_low_runs = 0;
+  int         reads_split = 0;
+
+  // WAIT starts the cycle after the second grant, and ends the cycle after the second word is
+  // back: the cache's latency and one. Longer, and a word went missing: the run stops there.
+  int         cycle = 0;
+  int         wait_cycles = 0;
+  logic       stalled = 1'b0;
+  logic       first_granted = 1'b0;
+  int         grant_gap = 0;
+  int         last_word_cycle [2] = '{-1, -1};
+  logic [5:0] last_word_slot [2];
+  string      last_word_state [2] = '{"none", "none"};
+
+  task automatic check_reads();
+    if (dut.state == dut.WAIT) wait_cycles++;
+    else wait_cycles = 0;
+    if (wait_cycles > READ_LATENCY + 1 && !stalled) begin
+      stalled = 1'b1;
+      error($sformatf("the unit waits in WAIT for %0d cycles with %0d of 2 words, longer than the cache's %0d-cycle answer and one",
+                      wait_cycles, dut.read_received, READ_LATENCY));
+      for (int w = 0; w < 2; w++)
+        $display("  word %0d of slot %0d returned at cycle %0d in state %s", w, last_word_slot[w],
+                 last_word_cycle[w], last_word_state[w]);
+      $display("  stopped at cycle %0d in state %s, slot %0d", cycle, dut.state.name(), dut.cache_read_slot);
+    end
+  endtask
 
   // finished_q is the token computed for the item in hand, so it may change only on the edge
   // that ends a COMPUTE cycle of a transfer item and must hold through the write states that
@@ -176,6 +208,7 @@ module wback_token_tb;
   logic res_offer_taken = 1'b0;
   logic read_taken = 1'b0;
   logic read_taken_word = 1'b0;
+  logic [5:0] read_taken_slot = '0;
 
   task automatic drive();
     logic [127:0] words;
@@ -193,11 +226,22 @@ module wback_token_tb;
     // Cache reads
     read_pipe = {read_pipe[1:0], read_taken};
     read_word_pipe = {read_word_pipe[1:0], read_taken_word};
+    read_slot_pipe = '{read_taken_slot, read_slot_pipe[0], read_slot_pipe[1]};
     cache_read_data_valid = read_pipe[2];
     words = slot_words(read_word_pipe[2]);
     cache_read_data0 = words[127:64];
     cache_read_data1 = words[63:0];
-    cache_read_ready = !cache_read_ready || chance(75);
+    if (read_pipe[2]) begin
+      last_word_cycle[read_word_pipe[2]] = cycle;
+      last_word_slot[read_word_pipe[2]] = read_slot_pipe[2];
+      last_word_state[read_word_pipe[2]] = dut.state.name();
+    end
+    if (ready_low_left == 0 && chance(25)) begin
+      ready_low_left = 1 + $urandom % (chance(10) ? 40 : 4);
+      ready_low_runs++;
+    end
+    cache_read_ready = ready_low_left == 0;
+    if (ready_low_left > 0) ready_low_left--;
 
     // Memory, cache writes, walker and frame timing
     mem_req_ready = chance(50);
@@ -214,6 +258,16 @@ module wback_token_tb;
     res_offer_taken = res_valid && res_ready;
     read_taken = cache_read_valid && cache_read_ready;
     read_taken_word = cache_read_word;
+    read_taken_slot = cache_read_slot;
+    if (read_taken && !cache_read_word) begin
+      first_granted = 1'b1;
+      grant_gap = 0;
+    end else if (first_granted && read_taken) begin
+      first_granted = 1'b0;
+      if (grant_gap >= 2) reads_split++;
+    end else if (first_granted && cache_read_valid) begin
+      grant_gap++;
+    end
     if (mem_req_valid && mem_req_ready && dut.write_index == 3'd0 && !dut.out_item) begin
       token_writes++;
       if (mem_req.wdata[31:0] !== item_token)
@@ -229,6 +283,8 @@ module wback_token_tb;
     res_offer_taken = 1'b0;
     read_taken = 1'b0;
     read_pipe = '0;
+    first_granted = 1'b0;
+    wait_cycles = 0;
     result_number = '0;
     repeat (cycles) @(posedge clk);
     #1ns;
@@ -239,25 +295,34 @@ module wback_token_tb;
 
   localparam int CYCLES = 1000000;
   int reset_cycle;
+  int seed = 0;
 
   initial begin
     reset_cycle = CYCLES / 2 + $urandom % 1000;
+    void'($value$plusargs("verilator+seed+%d", seed));
 
     reset(3);
 
-    for (int cycle = 0; cycle < CYCLES; cycle++) begin
+    for (cycle = 0; cycle < CYCLES && !stalled; cycle++) begin
       @(posedge clk);
       #1ns;
       check_token();
+      check_reads();
       if (cycle == reset_cycle) reset(2);
       drive();
       #1ns;
       sample_handshakes();
     end
 
+    $display("FIGURE reads %0d with two or more cycles between their grants, %0d runs of ready low, seed %0d",
+             reads_split, ready_low_runs, seed);
     $display("FIGURE token_writes %0d of %0d transfer items (%0d iTD and siTD) in %0d cycles",
-             token_writes, transfer_items, other_items, CYCLES);
-    if (transfer_items < CYCLES / 100 || token_writes < transfer_items / 10)
+             token_writes, transfer_items, other_items, cycle);
+    if (stalled)
+      error($sformatf("run stopped at cycle %0d of %0d, seed %0d", cycle, CYCLES, seed));
+    else if (reads_split < CYCLES / 1000)
+      error($sformatf("too few reads with a gap of two cycles or more: %0d", reads_split));
+    else if (transfer_items < CYCLES / 100 || token_writes < transfer_items / 10)
       error($sformatf("too few items for the run: %0d transfer items, %0d token writes", transfer_items, token_writes));
     if (errors == 0) $display("UNIT PASS");
     else $display("UNIT FAIL %0d errors", errors);
