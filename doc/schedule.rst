@@ -287,6 +287,22 @@ The write-back unit takes one result at a time. It reads the slot's four words f
 the DMA port, writes the cache through the write buffers, and then releases the slot: BUSY goes
 to IDLE, STALE goes to FREE. The cache write and the release happen in the same cycle.
 
+Cache reads
+-----------
+
+The unit reads the slot's two rows in turn, word 0 (endpoint and transfer) and then word 1
+(addresses and next transfer), and holds each request until the cache takes it. What each side
+may rely on:
+
+- The cache takes a write-back read only in a cycle without an issue pick, so ready can stay low
+  for any number of cycles, before the first read and between the two.
+- The cache answers each read it has taken exactly three cycles after taking it, in the order
+  taken, with both 64-bit halves of the row in one cycle. It answers nothing else, and an answer
+  can't be held off.
+- The unit takes each answer in the cycle it comes, whether it is still asking for word 1 (READ)
+  or waiting (WAIT), and leaves WAIT in the cycle after the second answer. So WAIT lasts at most
+  four cycles, which the unit bench checks on every read.
+
 Token update for QHs
 --------------------
 

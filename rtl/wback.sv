@@ -645,7 +645,9 @@ module wback (
           state <= IDLE;
         end
       endcase
-      if (cache_read_data_valid && state == WAIT) begin
+      // Each word is taken when it comes back, in READ too: the second read can wait for the
+      // issue unit's picks for longer than the first one's answer takes
+      if (cache_read_data_valid) begin
         read_received <= read_received + 2'd1;
         if (read_received == 2'd0) begin
           endpoint <= cache_read_data0;

@@ -32,8 +32,8 @@ CASES = [
      "            finished_q <= finished_token;\n",
      ""),
     ("wback_token_compute", "wback.sv",
-     "      endcase\n      if (cache_read_data_valid && state == WAIT) begin",
-     "      endcase\n      if (!kind[1]) finished_q <= finished_token;\n      if (cache_read_data_valid && state == WAIT) begin"),
+     "      endcase\n      // Each word is taken",
+     "      endcase\n      if (!kind[1]) finished_q <= finished_token;\n      // Each word is taken"),
 ]
 
 made = set()
