@@ -190,7 +190,7 @@ check-correlation:
 # Unit benches of single modules, on the RTL or on a copy of it
 UNIT_OUT ?= $(BUILD)/test_unit/sim
 UNIT_RTL ?= rtl
-UNIT_BENCHES ?= mbist sync_reset sram_hold issue_reset wback_token
+UNIT_BENCHES ?= mbist sync_reset sram_hold issue_reset wback_token pdma_payload
 
 check-unit:
 	@mkdir -p $(UNIT_OUT)

@@ -1,17 +1,19 @@
 #!/bin/bash
 # Unit runs of the TAP, the memory BIST controller and the SRAM wrappers on the
 # library's SRAM models, and of the reset synchronizer, the SRAM wrapper's read
-# data register, the issue unit's reset and the write-back unit's finished token.
+# data register, the issue unit's reset, the write-back unit's finished token and
+# the packet DMA's OUT payload.
 # Prints one line per run and exits 1 if any build or run fails.
 # UNIT_RTL and UNIT_OUT point the runs at another copy of the RTL and another
 # output folder, for trying a changed design beside the committed one.
-# UNIT_BENCHES picks benches from: mbist sync_reset sram_hold issue_reset wback_token.
+# UNIT_BENCHES picks benches from: mbist sync_reset sram_hold issue_reset wback_token
+# pdma_payload.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
 out=${UNIT_OUT:-build/test_unit/sim}
 rtl=${UNIT_RTL:-rtl}
-benches=${UNIT_BENCHES:-mbist sync_reset sram_hold issue_reset wback_token}
+benches=${UNIT_BENCHES:-mbist sync_reset sram_hold issue_reset wback_token pdma_payload}
 threads=${THREADS:-4}
 models=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p $out
@@ -122,6 +124,15 @@ for bench in $benches; do
         log=$out/wback_token_$seed.log
         $out/wback_token/Vwback_token_tb +verilator+rand+reset+2 +verilator+seed+$seed > $log 2>&1 || true
         judge $log "wback_token seed $seed"
+      done
+      ;;
+
+    pdma_payload)
+      build pdma_payload pdma_payload_tb $rtl/uhc_pkg.sv $rtl/pdma.sv tests/unit/pdma_payload_tb.sv || continue
+      for seed in 1 2; do
+        log=$out/pdma_payload_$seed.log
+        $out/pdma_payload/Vpdma_payload_tb +verilator+seed+$seed > $log 2>&1 || true
+        judge $log "pdma_payload seed $seed"
       done
       ;;
 
