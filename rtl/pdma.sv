@@ -239,7 +239,10 @@ module pdma (
         end
         read_pending <= read_pending + {1'b0, own_take && !own_req.write}
                         - {1'b0, own_rsp_valid};
-        window_count <= window_count + {1'b0, own_rsp_valid} - {1'b0, out_pop};
+        // The last word out can take bytes of both window words, and every read has been
+        // answered by then, so the window empties here rather than by one pop
+        if (out_emit && tx_ready && out_left <= 11'd4) window_count <= 2'd0;
+        else window_count <= window_count + {1'b0, own_rsp_valid} - {1'b0, out_pop};
         if (out_emit && tx_ready) begin
           out_position <= out_position + 3'd4;
           out_left     <= out_left <= 11'd4 ? 11'd0 : out_left - 11'd4;
