@@ -315,7 +315,7 @@ endef
 selftest-unit:
 	@mkdir -p $(UNIT_CASES)
 	@python3 tests/unit/rtl_cases.py $(UNIT_CASES)
-	@$(MAKE) --no-print-directory check-unit UNIT_BENCHES="sync_reset sram_hold issue_reset wback_token" \
+	@$(MAKE) --no-print-directory check-unit UNIT_BENCHES="sync_reset sram_hold issue_reset wback_token pdma_payload" \
 	  UNIT_OUT=$(UNIT_CASES)/good > $(UNIT_CASES)/good.log 2>&1 \
 	  || { echo "FAIL selftest unit_good: the committed RTL failed"; tail -5 $(UNIT_CASES)/good.log; exit 1; }
 	@echo "pass selftest unit_good, which passed with:"; grep -E '^pass' $(UNIT_CASES)/good.log | sed 's/^/    /'
@@ -323,3 +323,5 @@ selftest-unit:
 	$(call expect_unit_fail,read_gate_test_pin,sram_hold)
 	$(call expect_unit_fail,issue_next_reset,issue_reset)
 	$(call expect_unit_fail,wback_token_compute,wback_token)
+	$(call expect_unit_fail,wback_read_wait,wback_token)
+	$(call expect_unit_fail,pdma_window_pop,pdma_payload)

@@ -34,6 +34,14 @@ CASES = [
     ("wback_token_compute", "wback.sv",
      "      endcase\n      // Each word is taken",
      "      endcase\n      if (!kind[1]) finished_q <= finished_token;\n      // Each word is taken"),
+    # The write-back unit of release 1.1, which took cache read answers in WAIT alone
+    ("wback_read_wait", "wback.sv",
+     "      if (cache_read_data_valid) begin",
+     "      if (cache_read_data_valid && state == WAIT) begin"),
+    # The packet DMA of release 1.1, which popped one window word on a last TX word that spans two
+    ("pdma_window_pop", "pdma.sv",
+     "        if (out_emit && tx_ready && out_left <= 11'd4) window_count <= 2'd0;\n        else window_count",
+     "        window_count"),
 ]
 
 made = set()
