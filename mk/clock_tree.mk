@@ -31,12 +31,15 @@ clock-tree:
 	@cat $(CLOCK_TREE_DIR)/clock_tree.txt
 
 # The measurement must fail on a clock that reaches no register (the TCK pad cut from its tree),
-# on parasitics cut short and on a missing database
+# on a clock that reaches no flip-flop (hb_clk with its lockup latches alone), on parasitics cut
+# short and on a missing database
 CLOCK_TREE_CASES := $(CASES_DIR)/clock_tree
 
 selftest-clock-tree:
 	$(call make_case,tests/cases/clock_cut.tcl,$(CLOCK_TREE_DB),$(CASES_DIR)/clock_cut.odb)
 	$(call expect_fail,clock_tree_sinks,clock-tree CLOCK_TREE_DB=$(CASES_DIR)/clock_cut.odb CLOCK_TREE_DIR=$(CLOCK_TREE_CASES))
+	$(call make_case,tests/cases/flops_cut.tcl,$(CLOCK_TREE_DB),$(CASES_DIR)/flops_cut.odb)
+	$(call expect_fail,clock_tree_flops,clock-tree CLOCK_TREE_DB=$(CASES_DIR)/flops_cut.odb CLOCK_TREE_DIR=$(CLOCK_TREE_CASES))
 	@$(call need,$(foreach corner,$(CLOCK_TREE_CORNERS),$(CLOCK_TREE_SPEF)/$(corner).spef))
 	@mkdir -p $(CLOCK_TREE_CASES)/spef
 	@$(foreach corner,$(CLOCK_TREE_CORNERS),head -c 1000000 $(CLOCK_TREE_SPEF)/$(corner).spef > $(CLOCK_TREE_CASES)/spef/$(corner).spef;)

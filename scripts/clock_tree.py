@@ -9,11 +9,14 @@ import sys
 import tomllib
 
 FIELDS = ["clock", "corner", "period_ns", "sinks", "macro_pins", "buffers", "inverters", "clock_gates", "least_ns",
-          "mean_ns", "most_ns", "skew_ns", "port_registers", "port_skew_ns", "port_limit_ns", "slew_ps"]
+          "mean_ns", "most_ns", "skew_ns", "port_registers", "port_skew_ns", "port_limit_ns", "slew_ps", "flops",
+          "latches", "flop_least_ns", "flop_most_ns", "flop_skew_ns"]
 HEADINGS = ["clock", "corner", "sinks", "macro", "buffers", "inverters", "gates", "least", "mean", "most", "skew",
             "port regs", "port skew", "limit", "slew ps"]
 SHOWN = ["clock", "corner", "sinks", "macro_pins", "buffers", "inverters", "clock_gates", "least_ns", "mean_ns",
          "most_ns", "skew_ns", "port_registers", "port_skew_ns", "port_limit_ns", "slew_ps"]
+FLOP_HEADINGS = ["clock", "corner", "flops", "latches", "least", "most", "skew", "all sinks"]
+FLOP_SHOWN = ["clock", "corner", "flops", "latches", "flop_least_ns", "flop_most_ns", "flop_skew_ns", "skew_ns"]
 
 
 def offsets(config):
@@ -27,19 +30,30 @@ def offsets(config):
     return names
 
 
+def columns(rows, headings, shown):
+    cells = [headings] + [[row[field] or "-" for field in shown] for row in rows]
+    widths = [max(len(line[column]) for line in cells) for column in range(len(headings))]
+    return ["  ".join(cell.ljust(width) if column < 2 else cell.rjust(width)
+                      for column, (cell, width) in enumerate(zip(line, widths))).rstrip() for line in cells]
+
+
 def table(rows, title):
-    cells = [HEADINGS] + [[row[field] or "-" for field in SHOWN] for row in rows]
-    widths = [max(len(line[column]) for line in cells) for column in range(len(HEADINGS))]
-    lines = [title, ""]
-    for line in cells:
-        lines.append("  ".join(cell.ljust(width) if column < 2 else cell.rjust(width)
-                               for column, (cell, width) in enumerate(zip(line, widths))).rstrip())
+    lines = [title, ""] + columns(rows, HEADINGS, SHOWN)
     lines += [
         "",
         "Insertion delay in ns at each sink's active edge, midway between early and late arrival.",
         "least, most and skew take every register and macro clock pin; mean takes the registers alone,",
         "as sign-off does, and port skew is the farthest port register from that mean.",
         "Slew is the largest at any sink, in ps.",
+        "",
+        "Flip-flops alone",
+        "",
+    ] + columns(rows, FLOP_HEADINGS, FLOP_SHOWN)
+    lines += [
+        "",
+        "least, most and skew take the flip-flop clock pins alone, which register-to-register setup and",
+        "hold see. The SRAM clock pins and the latches (scan lockups) are left out, and all sinks repeats",
+        "the skew above.",
     ]
     return "\n".join(lines) + "\n"
 

@@ -208,9 +208,14 @@ foreach clock [all_clocks] {
     }
   }
 
-  # Sinks: register and macro clock pins, by the edge that triggers them
+  # Sinks: register and macro clock pins, by the edge that triggers them, and by kind: macro pins,
+  # latches (the scan lockups) and flip-flops
   set sinks {}
   foreach {mark option edge_time} [list ^ -rise_clock $rise_time v -fall_clock $fall_time] {
+    set edge_pins {}
+    foreach pin [all_registers -edge_triggered $option $clock -clock_pins] {
+      dict set edge_pins [get_full_name $pin] 1
+    }
     foreach pin [all_registers $option $clock -clock_pins] {
       # A two-port macro is listed with both of its clock pins under each of its clocks
       if {$name ni [lmap other [get_property $pin clocks] { get_name $other }]} continue
@@ -221,9 +226,15 @@ foreach clock [all_clocks] {
       if {![info exists reached($pin_name)]} {
         fail "$name: $pin_name is a sink that the trace from the ports did not reach"
       }
-      set macro [[[$block findInst [file dirname $pin_name]] getMaster] isBlock]
+      if {[[[$block findInst [file dirname $pin_name]] getMaster] isBlock]} {
+        set kind macro
+      } elseif {[dict exists $edge_pins $pin_name]} {
+        set kind flop
+      } else {
+        set kind latch
+      }
       set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-      dict set sinks $pin_name [list [latency $pin $name $mark [expr {$edge_time * $unit}]] $macro $slew]
+      dict set sinks $pin_name [list [latency $pin $name $mark [expr {$edge_time * $unit}]] $kind $slew]
     }
   }
   if {[dict size $sinks] == 0} {
@@ -234,21 +245,33 @@ foreach clock [all_clocks] {
   }
 
   # Insertion delay and slew over all sinks; the mean over the registers, macro pins aside, as
-  # sign-off takes it
+  # sign-off takes it; the earliest and latest flip-flop, which register-to-register paths see
   set least {}
   set most {}
   set worst_slew {}
   set register_times {}
+  set flop_least {}
+  set flop_most {}
+  set flops 0
   dict for {pin values} $sinks {
-    lassign $values time macro slew
+    lassign $values time kind slew
     if {$least eq "" || $time < [lindex $least 0]} { set least [list $time $pin] }
     if {$most eq "" || $time > [lindex $most 0]} { set most [list $time $pin] }
     if {$worst_slew eq "" || $slew > [lindex $worst_slew 0]} { set worst_slew [list $slew $pin] }
-    if {!$macro} { lappend register_times $time }
+    if {$kind ne "macro"} { lappend register_times $time }
+    if {$kind eq "flop"} {
+      incr flops
+      if {$flop_least eq "" || $time < [lindex $flop_least 0]} { set flop_least [list $time $pin] }
+      if {$flop_most eq "" || $time > [lindex $flop_most 0]} { set flop_most [list $time $pin] }
+    }
   }
   if {![llength $register_times]} {
     fail "$name has no register sinks"
   }
+  if {!$flops} {
+    fail "$name has no flip-flop sinks"
+  }
+  set latches [expr {[llength $register_times] - $flops}]
   set mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
 
   # Port registers against that mean
@@ -257,7 +280,7 @@ foreach clock [all_clocks] {
   set listed 0
   dict for {pin values} $sinks {
     if {[dict exists $apart $pin]} { incr listed }
-    if {![dict exists $port_registers $pin] || [lindex $values 1]} continue
+    if {![dict exists $port_registers $pin] || [lindex $values 1] eq "macro"} continue
     incr ports
     set off [expr {abs([lindex $values 0] - $mean)}]
     if {$port_worst eq "" || $off > [lindex $port_worst 0]} { set port_worst [list $off $pin] }
@@ -268,6 +291,8 @@ foreach clock [all_clocks] {
     [dict size $sinks] [expr {[dict size $sinks] - [llength $register_times]}] [dict get $counts buffer] \
     [dict get $counts inverter] [dict get $counts gate]]
   puts [format "  insertion %.3f ns at %s, mean %.3f ns, %.3f ns at %s" {*}$least $mean {*}$most]
+  puts [format "  %d flip-flops and %d latches, flip-flops from %.3f ns at %s to %.3f ns at %s" $flops $latches \
+    {*}$flop_least {*}$flop_most]
   if {[llength $idle]} {
     puts "  tree nets that drive nothing: [join $idle {, }]"
   }
@@ -283,12 +308,13 @@ foreach clock [all_clocks] {
     [dict get $counts gate] [format %.3f [lindex $least 0]] [format %.3f $mean] [format %.3f [lindex $most 0]] \
     [format %.3f [expr {[lindex $most 0] - [lindex $least 0]}]] $ports \
     [expr {$ports ? [format %.3f [lindex $port_worst 0]] : ""}] [format %.3f $bar] \
-    [format %.1f [expr {1000 * [lindex $worst_slew 0]}]]]
+    [format %.1f [expr {1000 * [lindex $worst_slew 0]}]] $flops $latches [format %.3f [lindex $flop_least 0]] \
+    [format %.3f [lindex $flop_most 0]] [format %.3f [expr {[lindex $flop_most 0] - [lindex $flop_least 0]}]]]
 }
 
 set out [open $::env(OUT) w]
 puts $out [join {clock corner period_ns sinks macro_pins buffers inverters clock_gates least_ns mean_ns most_ns skew_ns
-  port_registers port_skew_ns port_limit_ns slew_ps} ,]
+  port_registers port_skew_ns port_limit_ns slew_ps flops latches flop_least_ns flop_most_ns flop_skew_ns} ,]
 foreach row $rows {
   puts $out [join $row ,]
 }
