@@ -336,7 +336,7 @@ database with sign-off's parasitics, for each corner, and its results go into th
 
 .. list-table:: Planned clock trees
    :header-rows: 1
-   :widths: 12 10 10 10 26 20 12
+   :widths: 11 9 9 9 22 16 12 12
 
    * - clock
      - macro clock pins
@@ -344,6 +344,7 @@ database with sign-off's parasitics, for each corner, and its results go into th
      - clock gates
      - insertion delay, slow corner
      - port registers, limit from the mean
+     - flip-flop skew, slow corner
      - clock-pin slew, typical
    * - core_clk
      - 13
@@ -351,6 +352,7 @@ database with sign-off's parasitics, for each corner, and its results go into th
      - 30
      - SRAM clock pins about 0.5 ns ahead of their registers
      - none in func (0.5 ns)
+     - no bound, one balanced tree
      - at most 150 ps
    * - ulpi_clk
      - 2
@@ -358,6 +360,7 @@ database with sign-off's parasitics, for each corner, and its results go into th
      - 4
      - about 0.6 ns at the ULPI port flops
      - none, the port flops are clocked apart (0.5 ns)
+     - about 0.6 ns, the lead of the port branch
      - at most 150 ps
    * - hb_clk
      - 0
@@ -365,6 +368,7 @@ database with sign-off's parasitics, for each corner, and its results go into th
      - 0
      - about 1.1 ns at the host bus registers, with a tree of 1.5 ns at most
      - 0.6 ns
+     - at most 0.4 ns
      - at most 150 ps
    * - tck
      - 0
@@ -372,6 +376,7 @@ database with sign-off's parasitics, for each corner, and its results go into th
      - 0
      - no budget
      - 1.5 ns
+     - no budget
      - at most 150 ps
 
 The macro clock pins follow from the memory table. Eleven single-port macros and the core side
@@ -396,6 +401,16 @@ paths). Nothing bounds the tree of tck, whose JTAG paths have 26 ns.
 The tree is built with no skew bound and the design is timed on the propagated clocks, so the
 skew among all sinks has no budget of its own. The setup uncertainty of 3% of the period and the
 hold uncertainty of 0.05 ns are margins on top of it.
+
+Register-to-register setup and hold see the skew among the flip-flops alone. It leaves out the
+SRAM clock pins, which run early on purpose, and the scan lockup latches, which take the skew
+between the trees in shift. Clock gates are cells of the tree, not sinks. Every core_clk flop
+hangs on the one balanced tree, and the early SRAM clocks move only the gates in front of the
+macros, not those of the read data flops, so nothing in the flow sets the core_clk figure apart
+from the tree builder's balance. On ulpi_clk the port branch runs about 0.6 ns ahead of the tree
+on purpose, and that lead is the planned skew. The hb_clk registers see about 1.1 ns and the tree
+is 1.5 ns at most, which leaves at most 0.4 ns between them. ``make clock-tree`` gives this skew
+next to the skew among all sinks.
 
 Sign-off holds every register on a timed port path within 3% of the period or 500 ps of the
 clock's mean arrival at its registers, whichever is larger, at every corner. It takes 3% and 500 ps
