@@ -352,7 +352,7 @@ database with sign-off's parasitics, for each corner, and its results go into th
      - 30
      - SRAM clock pins about 0.5 ns ahead of their registers
      - none in func (0.5 ns)
-     - no bound, one balanced tree
+     - at most 0.5 ns
      - at most 150 ps
    * - ulpi_clk
      - 2
@@ -406,8 +406,10 @@ Register-to-register setup and hold see the skew among the flip-flops alone. It 
 SRAM clock pins, which run early on purpose, and the scan lockup latches, which take the skew
 between the trees in shift. Clock gates are cells of the tree, not sinks. Every core_clk flop
 hangs on the one balanced tree, and the early SRAM clocks move only the gates in front of the
-macros, not those of the read data flops, so nothing in the flow sets the core_clk figure apart
-from the tree builder's balance. On ulpi_clk the port branch runs about 0.6 ns ahead of the tree
+macros, not those of the read data flops. The plan allows 0.5 ns among them at the slow corner,
+about 7% of the period and a quarter of the tree's insertion delay; nothing in the flow bounds it
+but the tree builder's balance, so the figure is a target that ``make clock-tree`` measures, not
+a setting. On ulpi_clk the port branch runs about 0.6 ns ahead of the tree
 on purpose, and that lead is the planned skew. The hb_clk registers see about 1.1 ns and the tree
 is 1.5 ns at most, which leaves at most 0.4 ns between them. ``make clock-tree`` gives this skew
 next to the skew among all sinks.
