@@ -78,6 +78,7 @@
       "tb/hb_master.sv",
       "tb/jtag_driver.sv",
       "tb/ulpi_phy.sv",
+      "tb/wback_monitor.sv",
       "tb/andong_uhc_tb.sv"
     ],
     "inc": [
@@ -98,7 +99,8 @@
       "+test=port_resume",
       "+test=jtag",
       "+test=mbist",
-      "+test=traffic"
+      "+test=traffic",
+      "+test=wback_race"
     ]
   },
   "spec": "doc/interface.rst",
