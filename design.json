@@ -78,7 +78,6 @@
       "tb/hb_master.sv",
       "tb/jtag_driver.sv",
       "tb/ulpi_phy.sv",
-      "tb/wback_monitor.sv",
       "tb/andong_uhc_tb.sv"
     ],
     "inc": [

@@ -9,7 +9,8 @@ CASES_DIR ?= $(CHECK_DIR)/cases
 FLOW_DB_DIR ?= $(BUILD)/flow/db
 SCAN_SWAP_DB ?= $(FLOW_DB_DIR)/4_scan_swap.odb
 PLACED_DB ?= $(FLOW_DB_DIR)/8_detail_place.odb
-SCAN_CHAINS ?= $(FLOW_DB_DIR)/chains.json
+# The chain description of the routed layout: the release's for an engineering change
+SCAN_CHAINS ?= $(LAYOUT_CHAINS)
 ROUTED_DB ?= $(BUILD)/route/db/12_final.odb
 ROUTED_SPEF ?= $(BUILD)/route/db/12_final.spef
 CHECK_GDS ?= $(BUILD)/route/gds/andong_uhc.gds
@@ -190,7 +191,7 @@ check-correlation:
 # Unit benches of single modules, on the RTL or on a copy of it
 UNIT_OUT ?= $(BUILD)/test_unit/sim
 UNIT_RTL ?= rtl
-UNIT_BENCHES ?= mbist sync_reset sram_hold issue_reset wback_token pdma_payload
+UNIT_BENCHES ?= mbist sync_reset sram_hold issue_reset wback_token pdma_payload wback_race
 
 check-unit:
 	@mkdir -p $(UNIT_OUT)
@@ -324,4 +325,5 @@ selftest-unit:
 	$(call expect_unit_fail,issue_next_reset,issue_reset)
 	$(call expect_unit_fail,wback_token_compute,wback_token)
 	$(call expect_unit_fail,wback_read_wait,wback_token)
+	$(call expect_unit_fail,wback_read_wait,wback_race)
 	$(call expect_unit_fail,pdma_window_pop,pdma_payload)

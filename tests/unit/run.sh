@@ -7,7 +7,7 @@
 # UNIT_RTL and UNIT_OUT point the runs at another copy of the RTL and another
 # output folder, for trying a changed design beside the committed one.
 # UNIT_BENCHES picks benches from: mbist sync_reset sram_hold issue_reset wback_token
-# pdma_payload.
+# pdma_payload wback_race.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -134,6 +134,28 @@ for bench in $benches; do
         $out/pdma_payload/Vpdma_payload_tb +verilator+seed+$seed > $log 2>&1 || true
         judge $log "pdma_payload seed $seed"
       done
+      ;;
+
+    wback_race)
+      # The chip bench's wback_race run with the write-back read monitor bound in, which the
+      # sign-off bench leaves out: the run must still hold a second read two cycles or more after
+      # the first grant, and the unit must leave WAIT in time
+      sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+      chip_rtl=$(python3 -c 'import json, sys; print(" ".join(f.replace("rtl/", sys.argv[1] + "/", 1) for f in json.load(open("design.json"))["files"]))' $rtl)
+      build wback_race andong_uhc_tb -Imodel -Itb -DUNIT_DELAY= --x-assign unique \
+        $rtl/uhc_pkg.sv model/uhc_model_pkg.sv tb/sram_fault_pkg.sv tb/uhc_tb_pkg.sv \
+        $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+        tb/sram_fault_port.sv tb/sram_1p_256x64_model.sv tb/sram_1p_256x32_model.sv tb/sram_2p_256x32_model.sv \
+        tests/unit/pad_cells.sv tests/unit/sg13g2_slgcp_1.sv tests/unit/sg13g2_mux2_1.sv \
+        $(echo $chip_rtl | tr ' ' '\n' | grep -v '/uhc_pkg.sv$') \
+        tb/hb_master.sv tb/jtag_driver.sv tb/ulpi_phy.sv tb/wback_monitor.sv tb/andong_uhc_tb.sv || continue
+      log=$out/wback_race.log
+      $out/wback_race/Vandong_uhc_tb +verilator+rand+reset+2 +verilator+seed+1 +test=wback_race +period_ns=7.299 \
+        > $log 2>&1 || true
+      if grep -q "BENCH PASS" $log && grep -Eq "^FIGURE wback_held_reads [1-9]" $log; then
+        echo "UNIT PASS" >> $log
+      fi
+      judge $log "wback_race (chip bench with the write-back monitor)"
       ;;
 
     *)
