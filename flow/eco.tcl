@@ -279,6 +279,18 @@ set congestion_options {}
 if {$::env(ALLOW_CONGESTION)} { lappend congestion_options -allow_congestion }
 
 set cells_input [cell_states]
+
+# An engineering change keeps its start's cells: the repair may add cells and resize the patch's
+# own (named with ECO_PREFIX), but a resized start cell that grows is moved by legalization
+set kept_cells {}
+if {$::env(ECO_KEEP_START)} {
+  foreach inst [$block getInsts] {
+    if {[is_fill $inst] || [string match "$::env(ECO_PREFIX)_*" [$inst getName]] || [$inst isDoNotTouch]} continue
+    $inst setDoNotTouch 1
+    lappend kept_cells $inst
+  }
+  puts $report "start cells kept from resizing: [llength $kept_cells]"
+}
 set round 0
 while {[violation_count $violations] && $round < $::env(ECO_ROUNDS)} {
   incr round
@@ -369,6 +381,8 @@ while {[violation_count $violations] && $round < $::env(ECO_ROUNDS)} {
   read_extraction [file rootname $::env(OUT_DB)]_round
   set violations [timing_table $report "after round $round, extracted"]
 }
+
+foreach inst $kept_cells { $inst setDoNotTouch 0 }
 
 # Changes over all rounds
 set cells_output [cell_states]

@@ -48,7 +48,7 @@ ROUTE_SETTINGS = $(SETTINGS) $(CTS_BUFFER_DISTANCE) $(CTS_BUFFERS) $(SRAM_CLOCK_
 
 ROUTE_SCRIPTS := flow/rc.tcl scripts/spef_corner.py flow/scenes.tcl flow/stage_report.tcl flow/save.tcl flow/supplies.tcl
 
-.PHONY: cts global_route detail_route eco finish gds gds-density final route route-picture route-clean
+.PHONY: cts global_route detail_route eco_patch eco finish gds gds-density final route route-picture route-clean
 
 # Sum of the named inputs: $(call route_sum,NAME,FILES)
 define route_sum
@@ -75,10 +75,52 @@ $(4): $(ROUTE_SUMS)/$(1)
 $(1): $(4)
 endef
 
+# Release 1.2's layout is an engineering change on release 1.1's signed-off routed layout, which
+# releases/1.1 holds (LAYOUT=eco): the patch stage carries the new synthesis's changed cones
+# into it. LAYOUT=flow lays the design out from its placement instead.
+LAYOUT ?= eco
+RELEASE_START := releases/1.1
+START_DEF := $(ROUTE_DIR)/start/andong_uhc.def
+START_CHAINS := $(ROUTE_DIR)/start/chains.json
+export ECO_NETLIST ?= $(DB)/1_synth.v
+# New cells and nets are named with this prefix; scan and test mode are held off at their pads
+# while the patch compares functions, as in the equivalence proof
+export ECO_PREFIX ?= eco12
+export ECO_HOLD ?= u_pad_scan_en/p2c=0 u_pad_test_mode/p2c=0
+ROUTE_SETTINGS += $(LAYOUT) $(ECO_PREFIX) $(ECO_HOLD)
+
+# The release's files, unpacked and checked against their sums
+$(START_DEF) $(START_CHAINS) &: $(RELEASE_START)/SHA256SUMS $(RELEASE_START)/andong_uhc.def.xz $(RELEASE_START)/chains.json.xz
+	@mkdir -p $(@D)
+	@cd $(RELEASE_START) && sha256sum --quiet -c <(grep '\.xz$$' SHA256SUMS)
+	@xz -dc $(RELEASE_START)/andong_uhc.def.xz > $(START_DEF).part
+	@xz -dc $(RELEASE_START)/chains.json.xz > $(START_CHAINS).part
+	@mv $(START_DEF).part $(START_DEF) && mv $(START_CHAINS).part $(START_CHAINS)
+	@cd $(@D) && sha256sum --quiet -c <(grep -v '\.xz$$' $(ROOT)/$(RELEASE_START)/SHA256SUMS) \
+	  || { rm -f $(START_DEF) $(START_CHAINS); echo "FAIL: release files differ from their sums"; exit 1; }
+
+ifeq ($(LAYOUT),eco)
+export ECO_KEEP_START := 1
+$(ROUTE_SUMS)/eco_patch: $(ECO_NETLIST)
+$(eval $(call route_stage,eco_patch,flow/eco_patch.tcl,$(START_DEF),$(ROUTE_DB)/11_patch.odb,scripts/eco_cones.py $(ECO_NETLIST)))
+ROUTED_DB_INPUT := $(ROUTE_DB)/11_patch.odb
+LAYOUT_CHAINS := $(START_CHAINS)
+
+# The sign-off configuration's [frozen] section, with the cells that the applied patch removes;
+# generated into the committed signoff/frozen.toml, which sign-off compares with the layout
+.PHONY: frozen-config
+frozen-config: $(ROUTE_DB)/11_patch.odb
+	@python3 scripts/frozen_config.py '$$build/route/start/andong_uhc.def' $(ROUTE_DB)/11_patch.tcl signoff/frozen.toml
+else
 $(eval $(call route_stage,cts,flow/cts.tcl,$(ROUTE_INPUT),$(ROUTE_DB)/9_cts.odb))
 $(eval $(call route_stage,global_route,flow/global_route.tcl,$(ROUTE_DB)/9_cts.odb,$(ROUTE_DB)/10_global_route.odb))
 $(eval $(call route_stage,detail_route,flow/detail_route.tcl,$(ROUTE_DB)/10_global_route.odb,$(ROUTE_DB)/11_detail_route.odb))
-$(eval $(call route_stage,eco,flow/eco.tcl,$(ROUTE_DB)/11_detail_route.odb,$(ROUTE_DB)/11_eco.odb))
+ROUTED_DB_INPUT := $(ROUTE_DB)/11_detail_route.odb
+LAYOUT_CHAINS := $(DB)/chains.json
+export ECO_KEEP_START := 0
+endif
+ROUTE_SETTINGS += $(ECO_KEEP_START)
+$(eval $(call route_stage,eco,flow/eco.tcl,$(ROUTED_DB_INPUT),$(ROUTE_DB)/11_eco.odb))
 $(eval $(call route_stage,finish,flow/finish.tcl,$(ROUTE_DB)/11_eco.odb,$(ROUTE_DB)/12_final.odb))
 
 route: $(ROUTE_DB)/12_final.odb

@@ -6,7 +6,7 @@
 
 VIEW_DB ?= $(ROUTE_DB)/12_final.odb
 VIEW_GDS ?= $(FINAL_GDS)
-VIEW_CHAINS ?= $(DB)/chains.json
+VIEW_CHAINS ?= $(LAYOUT_CHAINS)
 VIEW_WORK := $(VIEWS_DIR)/work
 
 .PHONY: views views-gds views-lef views-netlist views-lvs-cells views-sdc views-spef views-liberty views-chains \
