@@ -1,4 +1,4 @@
-include = ["signoff/andong_uhc.limits.toml", "signoff/crossings.toml", "signoff/coverage.toml"]
+include = ["signoff/andong_uhc.limits.toml", "signoff/crossings.toml", "signoff/coverage.toml", "signoff/frozen.toml"]
 design = "design.json"
 
 # Every tool's time-out times four: the gate simulation of the root port's 20 ms resume on the
