@@ -111,3 +111,14 @@ name = ["hb_addr", "hb_cs_n", "hb_we_n", "hb_be_n", "hb_data", "hb_ready", "hb_i
 modes = ["shift", "capture"]
 input_ns = [2.0, 9.0]
 output_ns = [0.0, 8.0]
+
+# Release 1.1's two faults, each put back in a copy of the project: the chip bench must fail on
+# them from the pins (the write-back unit's dropped read answer stalls wback_race, and the packet
+# DMA's window pop sends stale OUT bytes in traffic)
+[[fault]]
+patch = "tests/faults/wback_read_wait.patch"
+fails = "bench:run/test=wback_race"
+
+[[fault]]
+patch = "tests/faults/pdma_window_pop.patch"
+fails = "bench:run/test=traffic"
