@@ -111,6 +111,12 @@ LAYOUT_CHAINS := $(START_CHAINS)
 .PHONY: frozen-config
 frozen-config: $(ROUTE_DB)/11_patch.odb
 	@python3 scripts/frozen_config.py '$$build/route/start/andong_uhc.def' $(ROUTE_DB)/11_patch.tcl signoff/frozen.toml
+
+# Where the change lies: the patch's cells, the repair's and the removed ones over the start
+.PHONY: eco-picture
+eco-picture: $(ROUTE_REPORTS)/eco_cells.png
+$(ROUTE_REPORTS)/eco_cells.png: $(ROUTE_DB)/12_final.odb scripts/eco_picture.py
+	@python3 scripts/eco_picture.py $(START_DEF) $(ROUTE_DB)/12_final.def $(ECO_PREFIX) $@ 0.6 $(STD_LEF) $(SRAM_LEFS) $(IO_LEF)
 else
 $(eval $(call route_stage,cts,flow/cts.tcl,$(ROUTE_INPUT),$(ROUTE_DB)/9_cts.odb))
 $(eval $(call route_stage,global_route,flow/global_route.tcl,$(ROUTE_DB)/9_cts.odb,$(ROUTE_DB)/10_global_route.odb))
