@@ -281,12 +281,13 @@ if {$::env(ALLOW_CONGESTION)} { lappend congestion_options -allow_congestion }
 set cells_input [cell_states]
 
 # An engineering change keeps its start's cells: the repair may add cells and resize the patch's
-# own (named with ECO_PREFIX), but a resized start cell that grows is moved by legalization
+# own (named with ECO_PREFIX), but a resized start cell that grows is moved by legalization. The
+# start's cells are marked dont-touch while the repairs run, and the marks are cleared before
+# each database is written.
 set kept_cells {}
 if {$::env(ECO_KEEP_START)} {
   foreach inst [$block getInsts] {
     if {[is_fill $inst] || [string match "$::env(ECO_PREFIX)_*" [$inst getName]] || [$inst isDoNotTouch]} continue
-    $inst setDoNotTouch 1
     lappend kept_cells $inst
   }
   puts $report "start cells kept from resizing: [llength $kept_cells]"
@@ -303,6 +304,7 @@ while {[violation_count $violations] && $round < $::env(ECO_ROUNDS)} {
   remove_fillers
   global_route -start_incremental
   set repairs {}
+  foreach inst $kept_cells { $inst setDoNotTouch 1 }
   if {[dict get $violations limits]} {
     repair_all_nets
     lappend repairs design
@@ -316,6 +318,7 @@ while {[violation_count $violations] && $round < $::env(ECO_ROUNDS)} {
     repair_failing_holds $::env(ECO_HOLD_MARGIN) $report
     lappend repairs hold
   }
+  foreach inst $kept_cells { $inst setDoNotTouch 0 }
 
   # Legalization, with every cell that the repair left alone locked so that only new, resized
   # and moved cells move
@@ -381,8 +384,6 @@ while {[violation_count $violations] && $round < $::env(ECO_ROUNDS)} {
   read_extraction [file rootname $::env(OUT_DB)]_round
   set violations [timing_table $report "after round $round, extracted"]
 }
-
-foreach inst $kept_cells { $inst setDoNotTouch 0 }
 
 # Changes over all rounds
 set cells_output [cell_states]
