@@ -204,3 +204,12 @@ from the DEF by OpenROAD's ``save_image`` (``flow/picture.tcl``) and congestion 
      - n/a
      - 0
      - 52.1%
+   * - `18 <18_release.rst>`__
+     - write-back read and packet DMA window fixes at 7289fd6, as an engineering change on run 17's routed layout: 622 cells added, 543 removed, 63,335 cells
+     - full sign-off, OPEN (tool item only), release 1.2
+     - 0.241
+     - 0
+     - 0.063
+     - n/a
+     - 0
+     - 52.1%
