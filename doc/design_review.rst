@@ -364,3 +364,182 @@ listed as open" exists and fails at present, so its case is still open.
        computed.
      - ``make check-unit`` (in CI) and ``make selftest-unit``, which fails the bench on an RTL
        copy with the mutation. The mutant check of `run 17 <../runs/17_release.rst>`_.
+   * - DR-37
+     - The write-back unit took the cache's read answers in WAIT alone, which it enters when its
+       second read is granted. The cache answers a read three cycles after taking it and holds
+       write-back reads off while the issue unit picks, so two picks in the two cycles after the
+       first grant bring the first word while the unit is still in READ. The word was dropped,
+       the unit waited in WAIT for good, every slot behind it stayed BUSY and the schedule
+       stopped with no Host System Error. Found by a release review of release 1.1; the unit
+       bench then held ready low for one cycle at most, around the fault.
+     - serious
+     - The unit takes each answer when it comes, in READ as in WAIT. The schedule engine
+       document's write-back section states what the cache guarantees and what the unit accepts.
+     - Unit bench ``wback_token``, whose cache holds ready low for any number of cycles and stops
+       a run whose unit stays in WAIT longer than the answer and one cycle: on release 1.1's RTL
+       seed 1 returns word 0 of slot 39 at cycle 177 in READ and the unit stops in WAIT. Chip
+       run ``wback_race``: the walker marks a slot for the next microframe in the grant cycle
+       while the packet DMA frees a queue entry, so two picks follow the grant; on release 1.1's
+       RTL slot 0 stops in WAIT at engine cycle 96,538. Both pass on release 1.2's RTL, and
+       ``make selftest-unit`` fails both on release 1.1's write-back unit. The run record of
+       `run 18 <../runs/18_release.rst>`_ gives both cases.
+   * - DR-38
+     - The packet DMA cut an OUT payload into 32-bit TX words from a window of two 64-bit words
+       and popped one window word per last TX word. A last word that spans both window words
+       left the second one behind: the next OUT sent stale bytes first, left PAYLOAD with a read
+       outstanding, whose answer came back uncounted in IDLE, and a later OUT waited in PAYLOAD
+       for good. Found by the handshake review below; chip runs did not reach it, since their
+       buffers start on 64-byte boundaries.
+     - serious
+     - The window empties on the last TX word of a payload, when every read of the payload has
+       been answered.
+     - Unit bench ``pdma_payload`` (random alignment, lengths, page crossings and port timing;
+       every TX byte checked against memory): on release 1.1's RTL seed 1 sends a stale word at
+       cycle 1098 and stops in PAYLOAD at cycle 4765; it passes on release 1.2's RTL with about
+       240 spanning last words a seed. ``make selftest-unit`` fails it on release 1.1's packet
+       DMA.
+   * - DR-39
+     - The same class elsewhere: a response accepted only in a state that the requester may not
+       have reached yet when it comes, or counted in one state only.
+     - moderate
+     - Every request and response handshake of the RTL was read for it; the table below lists
+       each one and its outcome. Two faults (DR-37, DR-38) were found and fixed; two latent
+       cases are left as they are, with their reasons.
+     - The table below, and the tests of DR-37 and DR-38.
+   * - DR-40
+     - A functional fix after sign-off, made as a new layout from RTL, would move every cell
+       and throw away release 1.1's signed-off placement, clock trees and routing.
+     - moderate
+     - Release 1.2's layout is an engineering change on release 1.1's routed layout, archived in
+       ``releases/1.1`` with its sums. ``scripts/eco_cones.py`` finds the ends whose logic
+       changed by simulation and by proof, copies their cones from the new synthesis down to
+       nets the layout already has (each proved equal), and sweeps the gates left without a
+       load; ``flow/eco_patch.tcl`` places the new cells beside their loads with every other
+       cell locked and routes only the touched nets. The post-route repair then runs as in the
+       flow, with the start's cells kept from resizing.
+     - Sign-off's frozen check against release 1.1's layout, and its equiv and rtl checks on the
+       patched netlist, in `run 18 <../runs/18_release.rst>`_; ``make equiv-final``.
+   * - DR-41
+     - Run 17's clock tree table gave core_clk's skew among all sinks (1.584 ns at slow), which
+       mixes the SRAM clock pins, planned 0.5 ns early, with the scan lockup latches.
+     - minor
+     - ``make clock-tree`` also gives the skew among the flip-flops alone, which register to
+       register paths see, and the plan's clock tree section plans it (core_clk at most 0.5 ns
+       at slow).
+     - The clock tree table of `run 18 <../runs/18_release.rst>`_. core_clk's flip-flop skew is
+       1.029 ns at slow in run 17, over the plan: 38 flops of the host bus response FIFO sit
+       about 0.8 ns after the rest behind a small trunk buffer. Release 1.2 keeps release 1.1's
+       clock trees, so it stays open for the next layout.
+
+Request and response handshakes
+===============================
+
+Each handshake of the RTL in which a unit asks another for data, an acknowledge or a
+completion, read for DR-39. A handshake is safe where the requester can take the answer in
+every state it can be in when the answer comes, or where the answer is a held valid that waits
+for a ready.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - handshake
+     - what the responder guarantees, and where the requester takes it
+     - outcome
+   * - walker reads of buffer memory
+     - In request order per port, five cycles after the accept at the earliest, no upper bound.
+       The walker routes each answer through its order queue in every state.
+     - safe
+   * - packet DMA reads of buffer memory (OUT payload)
+     - In request order, five cycles at the earliest. The payload counters counted answers in
+       every state but IDLE.
+     - fault, DR-38
+   * - host bus reads of buffer memory
+     - As above. ACCESS_READ waits for the answer, one read at a time.
+     - safe
+   * - issue unit's cache read
+     - Fixed priority, words exactly three cycles after the pick; taken by pipeline stage 3,
+       which is a shift register.
+     - safe
+   * - write-back unit's cache reads
+     - Three cycles after each grant; ready low for any number of cycles while the issue unit
+       picks. Taken in WAIT alone.
+     - fault, DR-37
+   * - cache writes of the write-back unit and the walker
+     - Held valid until ready.
+     - safe
+   * - write-back done, fill, mark and page commands to the cache
+     - Applied in the cycle they come; the walker samples the combinational answers in the
+       same cycle.
+     - safe
+   * - cache look-up and allocation
+     - Registered answer one cycle after the tag; the launch waits until the registered address
+       is its own.
+     - safe
+   * - page request, write-back unit to walker
+     - Held valid until ready.
+     - safe
+   * - transaction, issue unit to packet DMA; result, packet DMA to write-back unit
+     - Held valid until ready; the accepting edge captures the fields.
+     - safe
+   * - result taken, write-back unit to issue unit
+     - One-cycle pulse, taken in any state; a take in the same cycle belongs to the next
+       transaction.
+     - safe
+   * - write-back memory writes through the packet DMA
+     - Held valid until ready; writes have no answer.
+     - safe
+   * - doorbell, registers to walker
+     - The walker answers with IAA once the asynchronous side has drained; the request clears
+       on IAA in any state.
+     - safe while the engine runs; see the engine reset case below
+   * - frame list reads, host bus unit and walker
+     - Ready always high, data exactly three cycles later; each requester waits in a state that
+       only the answer ends.
+     - safe
+   * - TX FIFO, packet DMA and sequencer
+     - Valid and ready. The sequencer starts a packet once enough words are in and counts on the
+       DMA keeping ahead; an underrun ends the packet with an error that the schedule retries.
+     - safe (a rate assumption, reported when broken)
+   * - RX FIFO, sequencer to packet DMA
+     - One status word per transaction on every path; the DMA reads groups in COLLECT.
+     - safe
+   * - pin stage pulses, sequencer to link
+     - One-cycle pulses, the earliest two cycles after the last byte; SENT is entered the cycle
+       after it.
+     - safe
+   * - PHY register read and USB response
+     - Answer windows with time-outs; a late answer repeats the access or counts as a time-out
+       as USB's rules say.
+     - safe
+   * - PHY register request, root port to link
+     - Toggle handshake. Each requesting state moves on at the acknowledge whether or not it
+       has sent its own request, so after a power-off with a request in flight INIT_OTG takes
+       the old acknowledge and INIT_FUNCTION's write is lost.
+     - latent, left: INIT_CHECK reads the register back and retries from INIT_OTG on a wrong
+       value, so the port ends as intended
+   * - line state snapshot, link to root port; link ready to reset controller
+     - Toggle handshake and synchronised flag, taken in every state.
+     - safe
+   * - ULPI FIFO read-ahead
+     - SRAM data three read-clock cycles after the issue, in step with the stage register.
+     - safe
+   * - host bus access, pin side to core side
+     - One response per read, in order; BUS_READ waits for it, one read at a time.
+     - safe
+   * - register read
+     - Data registered one cycle after the read, taken on the same delayed strobe.
+     - safe
+   * - memory BIST compare and start, status hold
+     - Compare delayed by the read pipeline; start taken by toggle in every state; the status
+       stops within three core cycles, read two TCK cycles after the hold.
+     - safe
+   * - reads in flight over an engine reset
+     - Reads to buffer memory come back after the engine enters reset; the shortest engine
+       reset, HCRESET's 32 cycles, outlasts them.
+     - safe by that margin
+   * - doorbell over an engine reset
+     - The registers keep the doorbell request through an engine reset, but the walker forgets
+       it: a PHY reset through CHIPCTL between a doorbell and IAA leaves USBCMD.IAAD set with no
+       IAA until HCRESET, and further doorbells are refused.
+     - open, left for the register side: not of this class, and not changed in release 1.2
