@@ -116,7 +116,7 @@ frozen-config: $(ROUTE_DB)/11_patch.odb
 .PHONY: eco-picture
 eco-picture: $(ROUTE_REPORTS)/eco_cells.png
 $(ROUTE_REPORTS)/eco_cells.png: $(ROUTE_DB)/12_final.odb scripts/eco_picture.py
-	@python3 scripts/eco_picture.py $(START_DEF) $(ROUTE_DB)/12_final.def $(ECO_PREFIX) $@ 0.6 $(STD_LEF) $(SRAM_LEFS) $(IO_LEF)
+	@python3 scripts/eco_picture.py $(START_DEF) $(ROUTE_DB)/12_final.def $(ECO_PREFIX) $@ 1.0 $(STD_LEF) $(SRAM_LEFS) $(IO_LEF)
 else
 $(eval $(call route_stage,cts,flow/cts.tcl,$(ROUTE_INPUT),$(ROUTE_DB)/9_cts.odb))
 $(eval $(call route_stage,global_route,flow/global_route.tcl,$(ROUTE_DB)/9_cts.odb,$(ROUTE_DB)/10_global_route.odb))
