@@ -7,7 +7,9 @@ synthesised the new RTL, laid it out through placement as CI does, and built the
 engineering change on release 1.1's routed layout: the patch stage, the post-route repair, the
 final stage, the sealed and filled GDS and the hand-off views. Then it ran the sign-off command
 and our own checks, and renewed ``runs/signoff.csv``. It took 98 minutes. This run signs
-release 1.2.
+release 1.2's design; release 1.2 is commit ``eed9ab6``, which clears the post-route stage's
+dont-touch marks from the saved database and rebuilds this run's layout byte for byte (Own checks,
+below).
 
 .. image:: 18_release_routed.png
    :width: 420
@@ -52,8 +54,8 @@ as nets on TopMetal2, and the routing-layers item of ``make check-floorplan`` pa
 The two faults
 --------------
 
-Both faults leave the schedule engine waiting for good, and neither is visible to the runs of
-release 1.1. Each now has a test that fails on release 1.1's RTL and passes on release 1.2's, and
+Both faults can leave the schedule engine waiting for good, and no run of release 1.1 reached
+either. Each now has a test that fails on release 1.1's RTL and passes on release 1.2's, and
 each is also a sign-off fault (``tests/faults``): a copy of the project with release 1.1's line
 put back must fail the chip bench, and both do.
 
