@@ -213,3 +213,12 @@ from the DEF by OpenROAD's ``save_image`` (``flow/picture.tcl``) and congestion 
      - n/a
      - 0
      - 52.1%
+   * - `19 <19_release_repeat.rst>`__
+     - release 1.2 at eed9ab6, run 18's layout byte for byte
+     - full sign-off, OPEN (tool item only), release 1.2
+     - 0.241
+     - 0
+     - 0.063
+     - n/a
+     - 0
+     - 52.1%
