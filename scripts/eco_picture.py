@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 """Picture of an engineering change, drawn from the start and final DEF files.
 
-usage: eco_picture.py START_DEF FINAL_DEF PREFIX OUT_PNG [SCALE_UM]
+usage: eco_picture.py START_DEF FINAL_DEF PREFIX OUT_PNG SCALE_UM LEF...
 
 Cells of the start that stay are grey, cells that the change removed blue, the patch's cells
 (named PREFIX_*) red and the cells that later repair added orange, in the window that holds the
-changed cells with 20 um around it; SRAMs are dark grey. Fill and tap cells are left out.
+changed cells with 20 um around it, at SCALE_UM a pixel; SRAMs are dark grey. Fill and decap
+cells, and cells whose master none of the LEF files has, are left out.
 """
 import re
 import struct
@@ -51,7 +52,7 @@ def write_png(path, image):
 
 def main():
     start_def, final_def, prefix, out = sys.argv[1:5]
-    scale = float(sys.argv[5]) if len(sys.argv) > 5 else 0.5
+    scale = float(sys.argv[5])
     lefs = sys.argv[6:]
     sizes = lef_sizes(lefs)
     start = components(start_def, sizes)
