@@ -10,6 +10,7 @@ module hbu (
   input  logic                hb_rst_n,
   input  logic                core_clk,
   input  logic                core_rst_n,
+  input  logic                scan_en,
 
   // Pins
   input  logic [13:0]         hb_addr,

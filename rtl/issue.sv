@@ -10,6 +10,7 @@ module issue #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   input  logic                cmd_run,
   input  logic [14:0]         uf_cycle,

@@ -10,6 +10,7 @@
 module pdma (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   // Issue unit
   input  logic                txn_valid,

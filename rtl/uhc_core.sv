@@ -174,6 +174,7 @@ module uhc_core #(
     .hb_rst_n         (hb_rst_n),
     .core_clk         (core_clk),
     .core_rst_n       (core_rst_n),
+    .scan_en          (scan_en),
     .hb_addr          (hb_addr),
     .hb_cs_n          (hb_cs_n),
     .hb_we_n          (hb_we_n),
@@ -523,6 +524,7 @@ module uhc_core #(
   ) u_issue (
     .clk              (core_clk),
     .rst_n            (engine_rst_n),
+    .scan_en          (scan_en),
     .cmd_run          (cmd_run),
     .uf_cycle         (uf_cycle),
     .perf_clear       (perf_clear),
@@ -554,6 +556,7 @@ module uhc_core #(
   wback u_wback (
     .clk                   (core_clk),
     .rst_n                 (engine_rst_n),
+    .scan_en               (scan_en),
     .cmd_run               (cmd_run),
     .frindex               (frindex),
     .uf_start              (uf_start),
@@ -640,6 +643,7 @@ module uhc_core #(
   pdma u_pdma (
     .clk           (core_clk),
     .rst_n         (engine_rst_n),
+    .scan_en       (scan_en),
     .txn_valid     (txn_valid),
     .txn_ready     (txn_ready),
     .txn           (txn),

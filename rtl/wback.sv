@@ -8,6 +8,7 @@
 module wback (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   input  logic                cmd_run,
   /* verilator lint_off UNUSEDSIGNAL */

@@ -30,6 +30,7 @@ module issue_reset_tb;
   issue dut (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (1'b0),
     .cmd_run          (run),
     .uf_cycle         (15'd100),
     .perf_clear       (1'b0),

@@ -42,6 +42,7 @@ module pdma_payload_tb;
   pdma dut (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (1'b0),
     .txn_valid     (txn_valid),
     .txn_ready     (txn_ready),
     .txn           (txn),

@@ -59,6 +59,7 @@ module wback_token_tb;
   wback dut (
     .clk                   (clk),
     .rst_n                 (rst_n),
+    .scan_en               (1'b0),
     .cmd_run               (cmd_run),
     .frindex               (frindex),
     .uf_start              (uf_start),
