@@ -35,7 +35,7 @@ KIT_MODELS := $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v $(KIT_REF)/sg13g2_stdcell
 
 CHECKS := check-scan-shift check-scan-capture check-xcheck check-ir-share check-tm2 check-hold-area \
   check-utilization check-floorplan check-clock-slew equiv-final check-unit check-correlation
-.PHONY: checks checks-selftest $(CHECKS) check-scan-shift-netlist check-scan-capture-netlist check-xcheck-netlist
+.PHONY: checks checks-selftest $(CHECKS) check-scan-shift-netlist check-scan-capture-netlist check-xcheck-netlist power-split
 
 # Every check, each one whatever the others gave
 checks:
@@ -139,6 +139,17 @@ check-ir-share:
 	  $(if $(wildcard $(SIGNOFF_REPORT)),--signoff $(SIGNOFF_REPORT)) > $(IR_DIR)/check.log 2>&1; \
 	  $(call verdict,$(IR_DIR)/check.log)
 
+# Power of a sign-off run by group, unit and clock tree, and the saving of register clock gates
+# at the duties of POWER_DUTY (group and duty, tab-separated)
+POWER_SPLIT_DIR ?= $(BUILD)/signoff/andong_uhc
+POWER_SPLIT_WORK ?= $(BUILD)/power_split
+POWER_DUTY ?=
+
+power-split:
+	@mkdir -p $(POWER_SPLIT_WORK)
+	@$(PIN) python3 scripts/power_split.py $(POWER_SPLIT_DIR) --work $(POWER_SPLIT_WORK) $(if $(POWER_DUTY),--duty $(POWER_DUTY)) \
+	  > $(POWER_SPLIT_WORK)/power_split.rst 2>&1; status=$$?; cat $(POWER_SPLIT_WORK)/power_split.rst; exit $$status
+
 # TopMetal2 spacing of wide lines on the final GDS
 check-tm2:
 	@mkdir -p $(CHECK_DIR)
@@ -201,7 +212,7 @@ check-unit:
 # Each check must fail on a bad input and on a missing one, with signoff/pending left aside
 SELFTESTS := selftest-scan-shift selftest-scan-capture selftest-xcheck selftest-ir-share selftest-tm2 \
   selftest-hold-area selftest-utilization selftest-floorplan selftest-clock-slew selftest-clock-tree selftest-unit \
-  views-selftest selftest-correlation
+  views-selftest selftest-correlation selftest-power-split
 .PHONY: $(SELFTESTS)
 export CHECK_STRICT := $(if $(filter checks-selftest selftest-%,$(MAKECMDGOALS)),1,$(CHECK_STRICT))
 
@@ -298,6 +309,33 @@ selftest-correlation:
 	  $(ECO_ENDS) > $(CASES_DIR)/eco_ends_late.tsv
 	$(call expect_fail,correlation,check-correlation ECO_ENDS=$(CASES_DIR)/eco_ends_late.tsv)
 	$(call expect_fail,correlation_missing,check-correlation ECO_ENDS=$(CASES_DIR)/missing.tsv)
+
+# The power split of a sign-off folder whose instance table is cut short, or lacks the rows of the hb_data pads
+POWER_SPLIT_CASES := $(CASES_DIR)/power_split
+POWER_SPLIT_INPUTS := report.json power/clocks.log layout/final.odb power/instances.tsv
+
+# $(call power_split_case,NAME): a copy of the sign-off folder that links every input but the instance table
+define power_split_case
+@rm -rf $(POWER_SPLIT_CASES)/$(1)
+@mkdir -p $(POWER_SPLIT_CASES)/$(1)/power $(POWER_SPLIT_CASES)/$(1)/layout
+@$(foreach file,$(filter-out power/instances.tsv,$(POWER_SPLIT_INPUTS)),\
+  ln -s $(abspath $(POWER_SPLIT_DIR)/$(file)) $(POWER_SPLIT_CASES)/$(1)/$(file);)
+endef
+
+selftest-power-split:
+	@$(call need,$(addprefix $(POWER_SPLIT_DIR)/,$(POWER_SPLIT_INPUTS)))
+	@mkdir -p $(POWER_SPLIT_CASES)
+	@$(MAKE) --no-print-directory power-split POWER_SPLIT_WORK=$(POWER_SPLIT_CASES)/good > $(POWER_SPLIT_CASES)/good.log 2>&1 \
+	  || { echo "FAIL selftest power_split_good: the sign-off folder failed"; tail -5 $(POWER_SPLIT_CASES)/good.log; exit 1; }
+	@echo "pass selftest power_split_good, which passed with:"; grep -E '^The five groups' $(POWER_SPLIT_CASES)/good.log | sed 's/^/    /'
+	$(call power_split_case,cut)
+	@head -c 5000000 $(POWER_SPLIT_DIR)/power/instances.tsv > $(POWER_SPLIT_CASES)/cut/power/instances.tsv
+	$(call expect_fail,power_split_cut,power-split POWER_SPLIT_DIR=$(POWER_SPLIT_CASES)/cut POWER_SPLIT_WORK=$(POWER_SPLIT_CASES)/cut_work)
+	$(call power_split_case,no_data_pads)
+	@grep -v '^u_pad_hb_data_' $(POWER_SPLIT_DIR)/power/instances.tsv > $(POWER_SPLIT_CASES)/no_data_pads/power/instances.tsv
+	$(call expect_fail,power_split_sum,power-split POWER_SPLIT_DIR=$(POWER_SPLIT_CASES)/no_data_pads \
+	  POWER_SPLIT_WORK=$(POWER_SPLIT_CASES)/no_data_pads_work)
+	$(call expect_fail,power_split_missing,power-split POWER_SPLIT_DIR=$(CASES_DIR)/missing)
 
 # The unit benches on copies of the RTL with one change each, which no pin of the chip shows
 UNIT_CASES := $(CASES_DIR)/unit
