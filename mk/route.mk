@@ -75,10 +75,11 @@ $(4): $(ROUTE_SUMS)/$(1)
 $(1): $(4)
 endef
 
-# Release 1.2's layout is an engineering change on release 1.1's signed-off routed layout, which
-# releases/1.1 holds (LAYOUT=eco): the patch stage carries the new synthesis's changed cones
-# into it. LAYOUT=flow lays the design out from its placement instead.
-LAYOUT ?= eco
+# The layout is built from the placed design (LAYOUT=flow). Release 1.2's layout was an engineering
+# change on release 1.1's signed-off routed layout, which releases/1.1 holds (LAYOUT=eco): the patch
+# stage carries the new synthesis's changed cones into it. Release 1.1's layout is also the start
+# of sign-off's frozen check, which holds the outline, pads and pins.
+LAYOUT ?= flow
 RELEASE_START := releases/1.1
 START_DEF := $(ROUTE_DIR)/start/andong_uhc.def
 START_CHAINS := $(ROUTE_DIR)/start/chains.json
@@ -130,6 +131,10 @@ $(eval $(call route_stage,eco,flow/eco.tcl,$(ROUTED_DB_INPUT),$(ROUTE_DB)/11_eco
 $(eval $(call route_stage,finish,flow/finish.tcl,$(ROUTE_DB)/11_eco.odb,$(ROUTE_DB)/12_final.odb))
 
 route: $(ROUTE_DB)/12_final.odb
+
+# The start of sign-off's frozen check
+.PHONY: frozen-start
+frozen-start: $(START_DEF)
 
 # GDS: the routed DEF with the cells' layouts, the kit's seal ring, then fill of our own on Activ,
 # GatPoly and Metal1 to Metal5 and the kit's TopMetal fill, all in the design's top cell

@@ -8,7 +8,7 @@ SIGNOFF_OPTIONS ?=
 
 signoff:
 	rm -rf $(BUILD)/flow $(BUILD)/route $(BUILD)/views
-	$(MAKE) place route gds final views
+	$(MAKE) place route gds final views frozen-start
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/andong_uhc || status=1; \
 	$(MAKE) -k checks || status=1; \
