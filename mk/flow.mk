@@ -98,7 +98,7 @@ $(eval $(call layout_stage,detail_place,flow/detail_place.tcl,$(DB)/7_scan_chain
 
 # Timing at the slow corner in each mode
 $(SUMS)/timing: $(DB)/8_detail_place.odb FORCE
-	$(call inputs_sum,timing,$(DB)/8_detail_place.odb flow/report_timing.tcl $(COMMON_SCRIPTS) $(CONSTRAINTS))
+	$(call inputs_sum,timing,$(DB)/8_detail_place.odb flow/report_timing.tcl flow/gate_enables.tcl $(COMMON_SCRIPTS) $(CONSTRAINTS))
 
 $(REPORTS)/timing.txt: $(SUMS)/timing
 	@mkdir -p $(REPORTS)
@@ -107,9 +107,28 @@ $(REPORTS)/timing.txt: $(SUMS)/timing
 	  MODE=$$mode IN_DB=$(DB)/8_detail_place.odb REPORT=$(REPORTS)/timing_$$mode.rpt \
 	    $(call layout,flow/report_timing.tcl,$(LOGS)/timing_$$mode.log) || { tail -20 $(LOGS)/timing_$$mode.log; exit 1; }; \
 	done
+	@for mode in $(GATE_MODES); do \
+	  MODE=$$mode TREE=0 IN_DB=$(DB)/8_detail_place.odb REPORT=$(REPORTS)/gate_enables_$$mode.txt \
+	    $(call layout,flow/gate_enables.tcl,$(LOGS)/gate_enables_$$mode.log) || { tail -20 $(LOGS)/gate_enables_$$mode.log; exit 1; }; \
+	done
 	@cat $(foreach mode,$(MODES),$(REPORTS)/timing_$(mode).rpt) | grep -E '^(mode|clock|worst|total|ports|unconstrained)' | tee $@
 
 timing: $(REPORTS)/timing.txt
+
+# Clock gate enables, the ten worst of each mode with their clock lead, on the placed design with
+# planned latencies, and on any later database with its tree (make gate-enables)
+GATE_MODES := func mbist
+GATE_ENABLES_DB ?= $(BUILD)/route/db/9_cts.odb
+GATE_ENABLES_DIR ?= $(BUILD)/route/reports
+.PHONY: gate-enables
+gate-enables:
+	@test -f $(GATE_ENABLES_DB) || { echo "FAIL: $(GATE_ENABLES_DB) is missing"; exit 1; }
+	@mkdir -p $(GATE_ENABLES_DIR)
+	@for mode in $(GATE_MODES); do \
+	  MODE=$$mode TREE=1 IN_DB=$(GATE_ENABLES_DB) REPORT=$(GATE_ENABLES_DIR)/gate_enables_$$mode.txt \
+	    $(call layout,flow/gate_enables.tcl,$(GATE_ENABLES_DIR)/gate_enables_$$mode.log) || { tail -20 $(GATE_ENABLES_DIR)/gate_enables_$$mode.log; exit 1; }; \
+	  cat $(GATE_ENABLES_DIR)/gate_enables_$$mode.txt; \
+	done
 
 # Global routing for congestion, with a map of the overflow
 $(SUMS)/congestion: $(DB)/8_detail_place.odb FORCE
