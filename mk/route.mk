@@ -24,7 +24,8 @@ export STD_LIB_FAST IO_LIB_FAST SRAM_LIBS_FAST STD_LIB_TYP IO_LIB_TYP SRAM_LIBS_
 
 # Settings by stage
 export CTS_BUFFER_DISTANCE ?= 0
-export CTS_BUFFERS ?=
+export CTS_BUFFERS ?= sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_MAX_SKEW ?= 0.3
 export SRAM_CLOCK_LEAD ?= 0.5
 export SRAM_CLOCK_REACH ?= 400
 export SETUP_MARGIN ?= 0.2
@@ -42,7 +43,7 @@ export ECO_ROUNDS ?= 2
 # hold slack lies within 0.02 ns of sign-off's, and the new cell's short nets move a repaired end
 # by a few ps at most
 export ECO_HOLD_MARGIN ?= 0.03
-ROUTE_SETTINGS = $(SETTINGS) $(CTS_BUFFER_DISTANCE) $(CTS_BUFFERS) $(SRAM_CLOCK_LEAD) $(SRAM_CLOCK_REACH) $(SETUP_MARGIN) \
+ROUTE_SETTINGS = $(SETTINGS) $(CTS_BUFFER_DISTANCE) $(CTS_BUFFERS) $(CTS_MAX_SKEW) $(SRAM_CLOCK_LEAD) $(SRAM_CLOCK_REACH) $(SETUP_MARGIN) \
   $(HOLD_MARGIN) $(FILL_CELLS) $(ANTENNA_CELL) $(STD_LIB_FAST) $(SRAM_LIBS_FAST) $(STD_LIB_TYP) $(SRAM_LIBS_TYP) \
   $(ECO_ROUNDS) $(ECO_HOLD_MARGIN)
 
