@@ -4,31 +4,6 @@ source flow/scenes.tcl
 estimate_parasitics -placement
 set block [ord::get_db_block]
 
-# A buffer beside every register clock gate
-# The gate cell has drive 1 only. Straight into a cluster of flops its edges are slow and late,
-# so each gate drives one buffer placed on top of it, sized by the sinks behind it, and the
-# builder trees the buffer's net like any other.
-set gate_buffers 0
-foreach gate [get_cells -quiet -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
-  set gated_net [get_nets -of_objects [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"]]
-  set loads [get_pins -quiet -of_objects $gated_net -filter "direction == input"]
-  if {![llength $loads]} continue
-  # A macro's own gate stays beside its macro, for the early SRAM clocks below
-  set macro_gate 0
-  foreach load $loads {
-    if {[[[[ord::get_db_block] findInst [get_name [get_cells -of_objects $load]]] getMaster] isBlock]} { set macro_gate 1 }
-  }
-  if {$macro_gate} continue
-  set sinks [llength $loads]
-  set cell [expr {$sinks <= 8 ? "sg13g2_buf_2" : ($sinks <= 32 ? "sg13g2_buf_4" : "sg13g2_buf_8")}]
-  set inst [[ord::get_db_block] findInst [get_name $gate]]
-  lassign [$inst getLocation] x y
-  insert_buffer -net [get_name $gated_net] -buffer_cell $cell -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name gate_buffer -net_name gated_clock
-  incr gate_buffers
-}
-puts "clock gate buffers: $gate_buffers"
-
 # Clock trees
 # The cells' fanout limit of 8 holds on clock nets too, so no cluster of sinks is larger. The
 # builder's own pick includes sg13g2_buf_1, which it put into core_clk's trunk ahead of a buf_16,
@@ -40,6 +15,38 @@ if {$::env(CTS_BUFFERS) ne ""} { lappend tree_options -buf_list $::env(CTS_BUFFE
 if {$::env(CTS_MAX_SKEW) ne ""} { lappend tree_options -max_skew $::env(CTS_MAX_SKEW) }
 clock_tree_synthesis -sink_clustering_size 8 {*}$tree_options
 report_cts -out_file $::env(REPORTS)/cts_tree.txt
+
+# A buffer beside every register clock gate
+# The gate cell has drive 1 only, so it must drive one buffer right beside it and nothing else:
+# straight into a cluster of flops, or along a long wire, its edges are slow and late. The
+# builder gives each gate one buffer, mostly within 35 um; a buffer farther away is moved onto
+# its gate, and a gate that still drives several pins gets a buffer of its own. A macro's own
+# gate stays beside its macro, for the early SRAM clocks below.
+set buffers_moved 0
+set buffers_added 0
+foreach gate [$block getInsts] {
+  if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set loads [lmap term [$gated_net getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]
+  if {![llength $loads]} continue
+  if {[lsearch -exact [lmap term $loads { [[$term getInst] getMaster] isBlock }] 1] >= 0} continue
+  lassign [$gate getLocation] gate_x gate_y
+  set first [lindex $loads 0]
+  if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[$first getInst] getMaster] getName]]} {
+    set buffer [$first getInst]
+    lassign [$buffer getLocation] x y
+    if {abs($x - $gate_x) + abs($y - $gate_y) > [ord::microns_to_dbu 20]} {
+      $buffer setLocation $gate_x $gate_y
+      incr buffers_moved
+    }
+    continue
+  }
+  insert_buffer -net [$gated_net getName] -buffer_cell sg13g2_buf_4 \
+    -location [list [ord::dbu_to_microns $gate_x] [ord::dbu_to_microns $gate_y]] \
+    -buffer_name gate_buffer -net_name gated_clock
+  incr buffers_added
+}
+puts "clock gate buffers moved $buffers_moved, added $buffers_added"
 
 set ::clock_tree_built 1
 foreach mode $timing_modes { read_sdc -mode $mode constraints/$mode.sdc }
