@@ -38,3 +38,10 @@ define check_equivalence
 THREADS=$(THREADS) PIN="$(PIN)" EQUIV_WALL=$(EQUIV_WALL) SYNTH_EFFORT=$(SYNTH_EFFORT) \
   bash tools/equivalence.sh $(1) $(2)
 endef
+
+# An RTL folder against a release's RTL, register for register: $(call check_release_equivalence,DIR,RTL_DIR,COMMIT)
+# release_equivalence.sh reads the release from git, and reads each clock gate as the load
+# enable of the registers behind it. EQUIV_WALL bounds the proof.
+define check_release_equivalence
+THREADS=$(THREADS) PIN="$(PIN)" EQUIV_WALL=$(EQUIV_WALL) bash tools/release_equivalence.sh $(1) $(2) $(3)
+endef
