@@ -34,7 +34,7 @@ KIT_MODELS := $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v $(KIT_REF)/sg13g2_stdcell
     $(KIT_REF)/sg13g2_sram/verilog/$(model).v)
 
 CHECKS := check-scan-shift check-scan-capture check-xcheck check-ir-share check-tm2 check-hold-area \
-  check-utilization check-floorplan check-clock-slew equiv-final check-unit check-correlation
+  check-utilization check-floorplan check-clock-slew equiv-final equiv-release check-unit check-correlation
 .PHONY: checks checks-selftest $(CHECKS) check-scan-shift-netlist check-scan-capture-netlist check-xcheck-netlist
 
 # Every check, each one whatever the others gave
@@ -188,6 +188,16 @@ check-correlation:
 	@python3 scripts/timing_correlation.py $(ECO_ENDS) $(SIGNOFF_OUT) > $(CHECK_DIR)/correlation.txt 2>&1; \
 	  $(call verdict,$(CHECK_DIR)/correlation.txt)
 
+# The RTL against release 1.2's, register for register, with each clock gate read as the load
+# enable of its registers
+RELEASE_COMMIT ?= eed9ab6
+RELEASE_RTL ?= rtl
+RELEASE_EQUIV_DIR ?= $(CHECK_DIR)/equiv_release
+
+equiv-release:
+	@echo "== equivalence of $(RELEASE_RTL) with the RTL of $(RELEASE_COMMIT)"
+	@$(call check_release_equivalence,$(RELEASE_EQUIV_DIR),$(RELEASE_RTL),$(RELEASE_COMMIT))
+
 # Unit benches of single modules, on the RTL or on a copy of it
 UNIT_OUT ?= $(BUILD)/test_unit/sim
 UNIT_RTL ?= rtl
@@ -201,7 +211,7 @@ check-unit:
 # Each check must fail on a bad input and on a missing one, with signoff/pending left aside
 SELFTESTS := selftest-scan-shift selftest-scan-capture selftest-xcheck selftest-ir-share selftest-tm2 \
   selftest-hold-area selftest-utilization selftest-floorplan selftest-clock-slew selftest-clock-tree selftest-unit \
-  views-selftest selftest-correlation
+  views-selftest selftest-correlation selftest-equiv-release
 .PHONY: $(SELFTESTS)
 export CHECK_STRICT := $(if $(filter checks-selftest selftest-%,$(MAKECMDGOALS)),1,$(CHECK_STRICT))
 
@@ -327,3 +337,22 @@ selftest-unit:
 	$(call expect_unit_fail,wback_read_wait,wback_token)
 	$(call expect_unit_fail,wback_read_wait,wback_race)
 	$(call expect_unit_fail,pdma_window_pop,pdma_payload)
+
+# The release proof must end in a difference, not in a refusal or a time-out, on a copy of the
+# RTL whose patch leaves one term out of one clock gate's enable
+RELEASE_BAD_PATCH ?= tests/cases/release_gate_term.patch
+RELEASE_CASE := $(CASES_DIR)/equiv_release
+
+selftest-equiv-release:
+	@$(call need,$(RELEASE_BAD_PATCH))
+	@rm -rf $(RELEASE_CASE) && mkdir -p $(RELEASE_CASE)/copy && cp -r $(RELEASE_RTL) $(RELEASE_CASE)/copy/rtl
+	@patch -s -p1 --forward -d $(RELEASE_CASE)/copy < $(RELEASE_BAD_PATCH) > $(RELEASE_CASE)/patch.log 2>&1 \
+	  || { echo "FAIL selftest equiv_release: $(RELEASE_BAD_PATCH) does not apply to $(RELEASE_RTL)"; cat $(RELEASE_CASE)/patch.log; exit 1; }
+	@$(call check_release_equivalence,$(RELEASE_CASE)/proof,$(RELEASE_CASE)/copy/rtl,$(RELEASE_COMMIT)) \
+	  > $(RELEASE_CASE)/proof.log 2>&1; \
+	if grep -q '^release: exit 1 ' $(RELEASE_CASE)/proof.log; then \
+	  echo "pass selftest equiv_release, which failed with:"; grep -E '^(release:|Verdict|diagnosis: (points|suspect))' $(RELEASE_CASE)/proof.log | sed 's/^/    /'; \
+	else \
+	  echo "FAIL selftest equiv_release: the proof did not end in a difference"; tail -8 $(RELEASE_CASE)/proof.log; exit 1; \
+	fi
+	$(call expect_fail,equiv_release_missing,equiv-release RELEASE_COMMIT=no-such-release RELEASE_EQUIV_DIR=$(CASES_DIR)/equiv_release_missing)
