@@ -111,7 +111,10 @@ module qcache #(
   localparam logic [1:0] KIND_ITD = 2'b10;
 
   // Slot flops
+  // Each element of these arrays is loaded on a gated clock of its own, which Verilator reports
+  // as several clocks driving one signal.
 
+  /* verilator lint_off MULTIDRIVEN */
   logic [1:0] state [QH_SLOTS];
   logic       stale [QH_SLOTS];
   logic [8:0] tag [QH_SLOTS];
@@ -121,6 +124,7 @@ module qcache #(
   logic       complete [QH_SLOTS];
   logic [1:0] marked_start [QH_SLOTS];
   logic [1:0] marked_complete [QH_SLOTS];
+  /* verilator lint_on MULTIDRIVEN */
 
   // Snoop, compared one cycle after the write was accepted
 
@@ -255,91 +259,91 @@ module qcache #(
 
   // Slot state
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int s = 0; s < QH_SLOTS; s++) begin
-        state[s] <= FREE;
-        stale[s] <= 1'b0;
-        tag[s] <= '0;
-        kind[s] <= '0;
-        ready[s] <= 1'b0;
-        split[s] <= 1'b0;
-        complete[s] <= 1'b0;
+  logic [1:0] new_state [QH_SLOTS];
+  logic       new_stale [QH_SLOTS];
+  logic       new_ready [QH_SLOTS];
+  logic       new_split [QH_SLOTS];
+  logic       new_complete [QH_SLOTS];
+  logic [1:0] new_marked_start [QH_SLOTS];
+  logic [1:0] new_marked_complete [QH_SLOTS];
+
+  always_comb begin
+    for (int s = 0; s < QH_SLOTS; s++) begin
+      new_state[s] = state[s];
+      new_stale[s] = stale[s];
+      new_ready[s] = ready[s];
+      new_split[s] = split[s];
+      new_complete[s] = complete[s];
+
+      // Fill
+      if (fill_start && alloc_onehot[s]) begin
+        new_state[s] = FILL;
+        new_stale[s] = 1'b0;
+        new_ready[s] = 1'b0;
       end
-    end else begin
-      for (int s = 0; s < QH_SLOTS; s++) begin
-        // Fill
-        if (fill_start && alloc_onehot[s]) begin
-          state[s] <= FILL;
-          stale[s] <= 1'b0;
-          tag[s] <= fill_tag;
-          kind[s] <= fill_kind;
-          ready[s] <= 1'b0;
+      if (fill_abort && fill_slot == 6'(s)) begin
+        new_state[s] = FREE;
+        new_stale[s] = 1'b0;
+      end
+      if (fill_end && fill_slot == 6'(s)) begin
+        if (stale[s] || snoop_hit[s]) begin
+          new_state[s] = FREE;
+          new_stale[s] = 1'b0;
+        end else begin
+          new_state[s] = IDLE;
+          new_ready[s] = fill_ready;
+          new_split[s] = fill_split;
+          new_complete[s] = fill_complete;
         end
-        if (fill_abort && fill_slot == 6'(s)) begin
-          state[s] <= FREE;
-          stale[s] <= 1'b0;
-        end
-        if (fill_end && fill_slot == 6'(s)) begin
-          if (stale[s] || snoop_hit[s]) begin
-            state[s] <= FREE;
-            stale[s] <= 1'b0;
-          end else begin
-            state[s] <= IDLE;
-            ready[s] <= fill_ready;
-            split[s] <= fill_split;
-            complete[s] <= fill_complete;
-          end
-        end
+      end
 
-        // Page numbers arrived
-        if (page_valid && page_slot == 6'(s) && page_slot_ok) begin
-          ready[s] <= 1'b1;
-        end
+      // Page numbers arrived
+      if (page_valid && page_slot == 6'(s) && page_slot_ok) begin
+        new_ready[s] = 1'b1;
+      end
 
-        // Pick, release and write-back
-        if (pick_onehot[s]) begin
-          state[s] <= BUSY;
+      // Pick, release and write-back
+      if (pick_onehot[s]) begin
+        new_state[s] = BUSY;
+      end
+      if (release_slots[s] && state[s] == BUSY) begin
+        new_state[s] = stale[s] ? FREE : IDLE;
+        new_stale[s] = 1'b0;
+      end
+      if (done_valid && done_slot == 6'(s)) begin
+        if (stale[s] || done_free) begin
+          new_state[s] = FREE;
+          new_stale[s] = 1'b0;
+        end else begin
+          new_state[s] = IDLE;
         end
-        if (release_slots[s] && state[s] == BUSY) begin
-          state[s] <= stale[s] ? FREE : IDLE;
-          stale[s] <= 1'b0;
-        end
-        if (done_valid && done_slot == 6'(s)) begin
-          if (stale[s] || done_free) begin
-            state[s] <= FREE;
-            stale[s] <= 1'b0;
-          end else begin
-            state[s] <= IDLE;
-          end
-          ready[s] <= done_ready;
-          complete[s] <= done_complete;
-        end
+        new_ready[s] = done_ready;
+        new_complete[s] = done_complete;
+      end
 
-        // Snoop: an idle slot goes at once, a busy or filling one keeps its tag
-        if (snoop_hit[s]) begin
-          if (state[s] == IDLE && !pick_onehot[s]) begin
-            state[s] <= FREE;
-          end else begin
-            stale[s] <= 1'b1;
-          end
+      // Snoop: an idle slot goes at once, a busy or filling one keeps its tag
+      if (snoop_hit[s]) begin
+        if (state[s] == IDLE && !pick_onehot[s]) begin
+          new_state[s] = FREE;
+        end else begin
+          new_stale[s] = 1'b1;
         end
-        if (snoop_hit[s] && done_valid && done_slot == 6'(s)) begin
-          state[s] <= FREE;
-          stale[s] <= 1'b0;
-        end
-        if (snoop_hit[s] && release_slots[s] && state[s] == BUSY) begin
-          state[s] <= FREE;
-          stale[s] <= 1'b0;
-        end
+      end
+      if (snoop_hit[s] && done_valid && done_slot == 6'(s)) begin
+        new_state[s] = FREE;
+        new_stale[s] = 1'b0;
+      end
+      if (snoop_hit[s] && release_slots[s] && state[s] == BUSY) begin
+        new_state[s] = FREE;
+        new_stale[s] = 1'b0;
+      end
 
-        // Doorbell flush and eviction
-        if (flush_async && state[s] == IDLE && kind[s] == KIND_ASYNC && !pick_onehot[s]) begin
-          state[s] <= FREE;
-        end
-        if (evict_request && evict_one[s]) begin
-          state[s] <= FREE;
-        end
+      // Doorbell flush and eviction
+      if (flush_async && state[s] == IDLE && kind[s] == KIND_ASYNC && !pick_onehot[s]) begin
+        new_state[s] = FREE;
+      end
+      if (evict_request && evict_one[s]) begin
+        new_state[s] = FREE;
       end
     end
   end
@@ -347,47 +351,113 @@ module qcache #(
   // Marks, kept as current [0] and next [1] and shifted at the boundary, so that eligibility
   // needs no table pointer. A mark that arrives with the boundary for the next microframe
   // is shifted with the others.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int s = 0; s < QH_SLOTS; s++) begin
-        marked_start[s] <= '0;
-        marked_complete[s] <= '0;
+  always_comb begin
+    for (int s = 0; s < QH_SLOTS; s++) begin
+      logic [1:0] starts;
+      logic [1:0] completes;
+      starts = marked_start[s];
+      completes = marked_complete[s];
+      if (fill_start && alloc_onehot[s]) begin
+        starts = '0;
+        completes = '0;
       end
-    end else begin
-      for (int s = 0; s < QH_SLOTS; s++) begin
-        logic [1:0] starts;
-        logic [1:0] completes;
-        starts = marked_start[s];
-        completes = marked_complete[s];
-        if (fill_start && alloc_onehot[s]) begin
-          starts = '0;
-          completes = '0;
-        end
-        if (fill_end && fill_slot == 6'(s) && !stale[s] && !snoop_hit[s]) begin
-          starts[fill_table != table_current] = fill_mark_start;
-          completes[fill_table != table_current] = fill_mark_complete;
-        end
-        if (mark_valid && mark_slot == 6'(s) && mark_applies) begin
-          if (mark_start) starts[mark_table != table_current] = 1'b1;
-          if (mark_complete) completes[mark_table != table_current] = 1'b1;
-        end
-        if (pick_onehot[s] && pick_periodic) begin
-          starts[pick_table != table_current] = 1'b0;
-          completes[pick_table != table_current] = 1'b0;
-        end
-        if (rewalk) begin
-          starts[1] = 1'b0;
-          completes[1] = 1'b0;
-        end
-        if (boundary) begin
-          starts = {1'b0, starts[1]};
-          completes = {1'b0, completes[1]};
-        end
-        marked_start[s] <= starts;
-        marked_complete[s] <= completes;
+      if (fill_end && fill_slot == 6'(s) && !stale[s] && !snoop_hit[s]) begin
+        starts[fill_table != table_current] = fill_mark_start;
+        completes[fill_table != table_current] = fill_mark_complete;
       end
+      if (mark_valid && mark_slot == 6'(s) && mark_applies) begin
+        if (mark_start) starts[mark_table != table_current] = 1'b1;
+        if (mark_complete) completes[mark_table != table_current] = 1'b1;
+      end
+      if (pick_onehot[s] && pick_periodic) begin
+        starts[pick_table != table_current] = 1'b0;
+        completes[pick_table != table_current] = 1'b0;
+      end
+      if (rewalk) begin
+        starts[1] = 1'b0;
+        completes[1] = 1'b0;
+      end
+      if (boundary) begin
+        starts = {1'b0, starts[1]};
+        completes = {1'b0, completes[1]};
+      end
+      new_marked_start[s] = starts;
+      new_marked_complete[s] = completes;
     end
   end
+
+  generate
+    for (genvar s = 0; s < QH_SLOTS; s++) begin : g_slot
+      // Tag and kind
+      logic tag_load;
+      logic tag_clk;
+
+      assign tag_load = fill_start && alloc_onehot[s];
+
+      clock_gate u_tag_clock_gate (
+        .clk     (clk),
+        .enable  (tag_load),
+        .scan_en (scan_en),
+        .gclk    (tag_clk)
+      );
+
+      always_ff @(posedge tag_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          tag[s] <= '0;
+          kind[s] <= '0;
+        end else begin
+          tag[s] <= fill_tag;
+          kind[s] <= fill_kind;
+        end
+      end
+
+      // State and marks
+      // We leave out the checks that only narrow a write (page and mark ownership, the busy
+      // state of a release, the pick and the eviction order), so that the enable stays short.
+      // The pick term itself still arrives late from the picker.
+      logic state_load;
+      logic state_clk;
+
+      assign state_load = tag_load
+                          || ((fill_end || fill_abort) && fill_slot == 6'(s))
+                          || (page_valid && page_slot == 6'(s))
+                          || (mark_valid && mark_slot == 6'(s))
+                          || pick_onehot[s]
+                          || release_slots[s]
+                          || (done_valid && done_slot == 6'(s))
+                          || snoop_hit[s]
+                          || ((flush_async || evict_request) && state[s] == IDLE && kind[s] == KIND_ASYNC)
+                          || rewalk
+                          || boundary;
+
+      clock_gate u_state_clock_gate (
+        .clk     (clk),
+        .enable  (state_load),
+        .scan_en (scan_en),
+        .gclk    (state_clk)
+      );
+
+      always_ff @(posedge state_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          state[s] <= FREE;
+          stale[s] <= 1'b0;
+          ready[s] <= 1'b0;
+          split[s] <= 1'b0;
+          complete[s] <= 1'b0;
+          marked_start[s] <= '0;
+          marked_complete[s] <= '0;
+        end else begin
+          state[s] <= new_state[s];
+          stale[s] <= new_stale[s];
+          ready[s] <= new_ready[s];
+          split[s] <= new_split[s];
+          complete[s] <= new_complete[s];
+          marked_start[s] <= new_marked_start[s];
+          marked_complete[s] <= new_marked_complete[s];
+        end
+      end
+    end
+  endgenerate
 
   // Write buffers and SRAM ports
 
