@@ -111,8 +111,8 @@ module qcache #(
   localparam logic [1:0] KIND_ITD = 2'b10;
 
   // Slot flops
-  // Each element of these arrays is loaded on a gated clock of its own, which Verilator reports
-  // as several clocks driving one signal.
+  // Each element of these arrays, and of the write buffer and port arrays below, is loaded on a
+  // gated clock of its own, which Verilator reports as several clocks driving one signal.
 
   /* verilator lint_off MULTIDRIVEN */
   logic [1:0] state [QH_SLOTS];
@@ -468,7 +468,9 @@ module qcache #(
     logic [7:0] strobe;
   } buffer_entry_t;
 
+  /* verilator lint_off MULTIDRIVEN */
   buffer_entry_t buffer [2][2];
+  /* verilator lint_on MULTIDRIVEN */
 
   logic        read1_valid;
   logic        read1_wb;
@@ -480,8 +482,10 @@ module qcache #(
   logic       port_en_q [2];
   logic       port_we_q [2];
   logic [7:0] port_addr_q [2];
+  /* verilator lint_off MULTIDRIVEN */
   logic [63:0] port_wdata_q [2];
   logic [63:0] port_wmask_q [2];
+  /* verilator lint_on MULTIDRIVEN */
   logic [63:0] sram_rdata [2];
   logic [1:0] drain_entry [2];
   logic       drain [2];
@@ -539,70 +543,125 @@ module qcache #(
   assign wb_write_ready = wb_accept[wb_write_sram];
   assign walker_write_ready = walker_accept[walker_write_sram];
 
+  // Port for the next cycle: read, or drain one entry
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int m = 0; m < 2; m++) begin
-        for (int e = 0; e < 2; e++) begin
-          buffer[m][e] <= '0;
-        end
         port_en_q[m] <= 1'b0;
         port_we_q[m] <= 1'b0;
         port_addr_q[m] <= '0;
-        port_wdata_q[m] <= '0;
-        port_wmask_q[m] <= '0;
       end
     end else begin
       for (int m = 0; m < 2; m++) begin
-        logic       insert;
-        logic [7:0] row;
-        logic [63:0] data;
-        logic [7:0] strobe;
-        logic       merged;
-
-        // Port for the next cycle: read, or drain one entry
         port_en_q[m] <= read_issue || read_wb || drain[m];
         port_we_q[m] <= drain[m];
         if (read_issue || read_wb) begin
           port_addr_q[m] <= read_row;
         end else if (drain[m]) begin
           port_addr_q[m] <= drain_entry[m][0] ? buffer[m][0].row : buffer[m][1].row;
-          port_wdata_q[m] <= drain_entry[m][0] ? buffer[m][0].data : buffer[m][1].data;
-          port_wmask_q[m] <= strobe_mask(drain_entry[m][0] ? buffer[m][0].strobe : buffer[m][1].strobe);
         end
-        if (drain[m]) begin
-          if (drain_entry[m][0]) begin
-            buffer[m][0].valid <= 1'b0;
-          end else begin
-            buffer[m][1].valid <= 1'b0;
-          end
-        end
+      end
+    end
+  end
 
-        insert = wb_accept[m] || walker_accept[m];
-        row = wb_accept[m] ? {1'b0, wb_write_row} : {1'b0, walker_write_row};
-        data = wb_accept[m] ? wb_write_data : walker_write_data;
-        strobe = wb_accept[m] ? wb_write_strobe : walker_write_strobe;
-        merged = 1'b0;
-        if (insert) begin
-          for (int e = 0; e < 2; e++) begin
-            if (buffer[m][e].valid && buffer[m][e].row == row) begin
-              merged = 1'b1;
-              for (int b = 0; b < 8; b++) begin
-                if (strobe[b]) buffer[m][e].data[b*8 +: 8] <= data[b*8 +: 8];
-              end
-              buffer[m][e].strobe <= buffer[m][e].strobe | strobe;
+  buffer_entry_t new_buffer [2][2];
+
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      logic       insert;
+      logic [7:0] row;
+      logic [63:0] data;
+      logic [7:0] strobe;
+      logic       merged;
+
+      for (int e = 0; e < 2; e++) begin
+        new_buffer[m][e] = buffer[m][e];
+      end
+      if (drain[m]) begin
+        if (drain_entry[m][0]) begin
+          new_buffer[m][0].valid = 1'b0;
+        end else begin
+          new_buffer[m][1].valid = 1'b0;
+        end
+      end
+
+      insert = wb_accept[m] || walker_accept[m];
+      row = wb_accept[m] ? {1'b0, wb_write_row} : {1'b0, walker_write_row};
+      data = wb_accept[m] ? wb_write_data : walker_write_data;
+      strobe = wb_accept[m] ? wb_write_strobe : walker_write_strobe;
+      merged = 1'b0;
+      if (insert) begin
+        for (int e = 0; e < 2; e++) begin
+          if (buffer[m][e].valid && buffer[m][e].row == row) begin
+            merged = 1'b1;
+            for (int b = 0; b < 8; b++) begin
+              if (strobe[b]) new_buffer[m][e].data[b*8 +: 8] = data[b*8 +: 8];
             end
+            new_buffer[m][e].strobe = buffer[m][e].strobe | strobe;
           end
-          if (!merged) begin
-            if (!buffer[m][0].valid) begin
-              buffer[m][0] <= '{valid: 1'b1, row: row, data: data, strobe: strobe};
-            end else begin
-              buffer[m][1] <= '{valid: 1'b1, row: row, data: data, strobe: strobe};
-            end
+        end
+        if (!merged) begin
+          if (!buffer[m][0].valid) begin
+            new_buffer[m][0] = '{valid: 1'b1, row: row, data: data, strobe: strobe};
+          end else begin
+            new_buffer[m][1] = '{valid: 1'b1, row: row, data: data, strobe: strobe};
           end
         end
       end
     end
   end
+
+  generate
+    for (genvar m = 0; m < 2; m++) begin : g_sram
+      for (genvar e = 0; e < 2; e++) begin : g_entry
+        // Write buffer entry
+        // Any write offered to this SRAM opens both entries, without waiting for the accept,
+        // which depends on the issue pick.
+        logic buffer_load;
+        logic buffer_clk;
+
+        assign buffer_load = buffer[m][e].valid || wb_to[m] || walker_to[m];
+
+        clock_gate u_buffer_clock_gate (
+          .clk     (clk),
+          .enable  (buffer_load),
+          .scan_en (scan_en),
+          .gclk    (buffer_clk)
+        );
+
+        always_ff @(posedge buffer_clk or negedge rst_n) begin
+          if (!rst_n) begin
+            buffer[m][e] <= '0;
+          end else begin
+            buffer[m][e] <= new_buffer[m][e];
+          end
+        end
+      end
+
+      // Drain data and mask
+      logic port_data_load;
+      logic port_data_clk;
+
+      assign port_data_load = drain[m];
+
+      clock_gate u_port_data_clock_gate (
+        .clk     (clk),
+        .enable  (port_data_load),
+        .scan_en (scan_en),
+        .gclk    (port_data_clk)
+      );
+
+      always_ff @(posedge port_data_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          port_wdata_q[m] <= '0;
+          port_wmask_q[m] <= '0;
+        end else begin
+          port_wdata_q[m] <= drain_entry[m][0] ? buffer[m][0].data : buffer[m][1].data;
+          port_wmask_q[m] <= strobe_mask(drain_entry[m][0] ? buffer[m][0].strobe : buffer[m][1].strobe);
+        end
+      end
+    end
+  endgenerate
 
   // Read stages: 1 is the macro cycle, 2 searches the buffers, 3 merges. No entry drains in
   // stage 1 of a read, so the buffers in stage 2 still hold every byte that the read missed.
@@ -610,10 +669,13 @@ module qcache #(
   logic        read2_wb;
   logic [7:0]  read2_row;
   logic        read3_wb_valid;
+  logic        bypass_hit [2];
   logic [63:0] bypass_data [2];
   logic [7:0]  bypass_strobe [2];
+  /* verilator lint_off MULTIDRIVEN */
   logic [63:0] bypass3_data [2];
   logic [7:0]  bypass3_strobe [2];
+  /* verilator lint_on MULTIDRIVEN */
   logic [63:0] merged_data [2];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -625,10 +687,6 @@ module qcache #(
       read2_wb <= 1'b0;
       read2_row <= '0;
       read3_wb_valid <= 1'b0;
-      for (int m = 0; m < 2; m++) begin
-        bypass3_data[m] <= '0;
-        bypass3_strobe[m] <= '0;
-      end
     end else begin
       read1_valid <= read_issue || read_wb;
       read1_wb <= read_wb;
@@ -637,19 +695,17 @@ module qcache #(
       read2_wb <= read1_valid && read1_wb;
       read2_row <= read1_row;
       read3_wb_valid <= read2_wb;
-      for (int m = 0; m < 2; m++) begin
-        bypass3_data[m] <= bypass_data[m];
-        bypass3_strobe[m] <= read2_valid ? bypass_strobe[m] : 8'd0;
-      end
     end
   end
 
   always_comb begin
     for (int m = 0; m < 2; m++) begin
+      bypass_hit[m] = 1'b0;
       bypass_data[m] = '0;
       bypass_strobe[m] = '0;
       for (int e = 0; e < 2; e++) begin
         if (buffer[m][e].valid && buffer[m][e].row == read2_row) begin
+          bypass_hit[m] = 1'b1;
           bypass_data[m] = buffer[m][e].data;
           bypass_strobe[m] = buffer[m][e].strobe;
         end
@@ -657,6 +713,35 @@ module qcache #(
       merged_data[m] = (sram_rdata[m] & ~strobe_mask(bypass3_strobe[m])) | (bypass3_data[m] & strobe_mask(bypass3_strobe[m]));
     end
   end
+
+  generate
+    for (genvar m = 0; m < 2; m++) begin : g_bypass
+      // Stage 3 bypass
+      // Without a hit both registers load zero, so they need a clock only on a hit and
+      // while they still hold something.
+      logic bypass_load;
+      logic bypass_clk;
+
+      assign bypass_load = bypass_hit[m] || (|bypass3_data[m]) || (|bypass3_strobe[m]);
+
+      clock_gate u_bypass_clock_gate (
+        .clk     (clk),
+        .enable  (bypass_load),
+        .scan_en (scan_en),
+        .gclk    (bypass_clk)
+      );
+
+      always_ff @(posedge bypass_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          bypass3_data[m] <= '0;
+          bypass3_strobe[m] <= '0;
+        end else begin
+          bypass3_data[m] <= bypass_data[m];
+          bypass3_strobe[m] <= read2_valid ? bypass_strobe[m] : 8'd0;
+        end
+      end
+    end
+  endgenerate
 
   assign read_endpoint = merged_data[0];
   assign read_transfer = merged_data[1];
