@@ -123,10 +123,14 @@ module issue #(
 
   localparam int unsigned PERIODIC_DEPTH = 2;
 
+  // Each periodic entry is loaded on a gated clock of its own, which Verilator reports as
+  // several clocks driving one signal
+  /* verilator lint_off MULTIDRIVEN */
   txn_t                 periodic_entry [2][PERIODIC_DEPTH];
   logic [12:0]          periodic_need [2][PERIODIC_DEPTH];
-  logic [12:0]          async_need;
   logic [SLOT_BITS-1:0] periodic_entry_slot [2][PERIODIC_DEPTH];
+  /* verilator lint_on MULTIDRIVEN */
+  logic [12:0]          async_need;
   logic [1:0]           periodic_count [2];
   txn_t                 async_entry;
   logic [SLOT_BITS-1:0] async_entry_slot;
@@ -505,36 +509,16 @@ module issue #(
     if (!rst_n) begin
       for (int p = 0; p < 2; p++) begin
         periodic_count[p] <= '0;
-        for (int e = 0; e < PERIODIC_DEPTH; e++) begin
-          periodic_entry[p][e] <= '0;
-          periodic_need[p][e] <= '0;
-          periodic_entry_slot[p][e] <= '0;
-        end
       end
-      async_entry <= '0;
-      async_need <= '0;
-      async_entry_slot <= '0;
       async_full <= 1'b0;
     end else begin
       for (int p = 0; p < 2; p++) begin
         logic [1:0] count;
         count = periodic_count[p];
         if (take && take_periodic && table_q == 1'(p)) begin
-          for (int e = 0; e + 1 < PERIODIC_DEPTH; e++) begin
-            periodic_entry[p][e] <= periodic_entry[p][e + 1];
-            periodic_need[p][e] <= periodic_need[p][e + 1];
-            periodic_entry_slot[p][e] <= periodic_entry_slot[p][e + 1];
-          end
           count = count - 2'd1;
         end
         if (enqueue && stage4.periodic && stage4.parity == 1'(p)) begin
-          for (int e = 0; e < PERIODIC_DEPTH; e++) begin
-            if (count == 2'(e)) begin
-              periodic_entry[p][e] <= stage4.txn;
-              periodic_need[p][e] <= stage4_need;
-              periodic_entry_slot[p][e] <= stage4.slot;
-            end
-          end
           count = count + 2'd1;
         end
         if (dropped(1'b1, 1'b1, 1'(p))) begin
@@ -547,13 +531,92 @@ module issue #(
       end
       if (enqueue && !stage4.periodic) begin
         async_full <= 1'b1;
-        async_entry <= stage4.txn;
-        async_need <= stage4_need;
-        async_entry_slot <= stage4.slot;
       end
       if (!cmd_run || !port_usable) begin
         async_full <= 1'b0;
       end
+    end
+  end
+
+  // A take moves the entries of the current table up by one, and an enqueue writes the entry
+  // at the count that the take leaves
+  generate
+    for (genvar p = 0; p < 2; p++) begin : g_periodic
+      logic       shift;
+      logic       append;
+      logic [1:0] append_index;
+
+      assign shift = take && take_periodic && table_q == 1'(p);
+      assign append = enqueue && stage4.periodic && stage4.parity == 1'(p);
+      assign append_index = periodic_count[p] - 2'(shift);
+
+      for (genvar e = 0; e < PERIODIC_DEPTH; e++) begin : g_entry
+        txn_t                 moved_entry;
+        logic [12:0]          moved_need;
+        logic [SLOT_BITS-1:0] moved_slot;
+
+        if (e + 1 < PERIODIC_DEPTH) begin : g_behind
+          assign moved_entry = periodic_entry[p][e + 1];
+          assign moved_need = periodic_need[p][e + 1];
+          assign moved_slot = periodic_entry_slot[p][e + 1];
+        end else begin : g_last
+          assign moved_entry = stage4.txn;
+          assign moved_need = stage4_need;
+          assign moved_slot = stage4.slot;
+        end
+
+        // Periodic queue entry
+        logic appended;
+        logic periodic_entry_load;
+        logic periodic_entry_clk;
+
+        assign appended = append && append_index == 2'(e);
+        assign periodic_entry_load = appended || (shift && e + 1 < PERIODIC_DEPTH);
+
+        clock_gate u_periodic_entry_clock_gate (
+          .clk     (clk),
+          .enable  (periodic_entry_load),
+          .scan_en (scan_en),
+          .gclk    (periodic_entry_clk)
+        );
+
+        always_ff @(posedge periodic_entry_clk or negedge rst_n) begin
+          if (!rst_n) begin
+            periodic_entry[p][e] <= '0;
+            periodic_need[p][e] <= '0;
+            periodic_entry_slot[p][e] <= '0;
+          end else begin
+            periodic_entry[p][e] <= appended ? stage4.txn : moved_entry;
+            periodic_need[p][e] <= appended ? stage4_need : moved_need;
+            periodic_entry_slot[p][e] <= appended ? stage4.slot : moved_slot;
+          end
+        end
+      end
+    end
+  endgenerate
+
+  // Asynchronous entry
+  logic async_entry_load;
+  logic async_entry_clk;
+
+  assign async_entry_load = enqueue && !stage4.periodic;
+
+  clock_gate u_async_entry_clock_gate (
+    .clk     (clk),
+    .enable  (async_entry_load),
+    .scan_en (scan_en),
+    .gclk    (async_entry_clk)
+  );
+
+  always_ff @(posedge async_entry_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      async_entry <= '0;
+      async_need <= '0;
+      async_entry_slot <= '0;
+    end else begin
+      async_entry <= stage4.txn;
+      async_need <= stage4_need;
+      async_entry_slot <= stage4.slot;
     end
   end
 
