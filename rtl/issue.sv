@@ -223,10 +223,22 @@ module issue #(
   assign pick_table = take_current ? table_q : (take_next ? next_table : table_q);
 
   // Round robin: the slots above the last asynchronous pick go first
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic async_later_load;
+  logic async_later_clk;
+
+  assign async_later_load = pick_valid && !pick_periodic;
+
+  clock_gate u_async_later_clock_gate (
+    .clk     (clk),
+    .enable  (async_later_load),
+    .scan_en (scan_en),
+    .gclk    (async_later_clk)
+  );
+
+  always_ff @(posedge async_later_clk or negedge rst_n) begin
     if (!rst_n) begin
       async_later <= '1;
-    end else if (pick_valid && !pick_periodic) begin
+    end else begin
       async_later <= pick_prefix & ~pick_onehot;
     end
   end
@@ -386,7 +398,10 @@ module issue #(
 
   // Budget tables, one read-modify-write a cycle in stage 4
 
+  // Each table is loaded on a gated clock of its own
+  /* verilator lint_off MULTIDRIVEN */
   logic [7:0] budget [2][TRANSLATORS];
+  /* verilator lint_on MULTIDRIVEN */
   logic       last_debit_valid;
   logic       last_debit_parity;
   logic [2:0] last_debit_translator;
@@ -428,11 +443,6 @@ module issue #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int p = 0; p < 2; p++) begin
-        for (int t = 0; t < TRANSLATORS; t++) begin
-          budget[p][t] <= FULL_BUDGET;
-        end
-      end
       last_debit_valid <= 1'b0;
       last_debit_parity <= 1'b0;
       last_debit_translator <= '0;
@@ -440,25 +450,71 @@ module issue #(
     end else begin
       last_debit_valid <= 1'b0;
       if (enqueue && stage4.charge) begin
-        budget[stage4.parity][stage4.translator] <= available - stage4.debit;
         last_debit_valid <= 1'b1;
         last_debit_parity <= stage4.parity;
         last_debit_translator <= stage4.translator;
         last_debit_value <= available - stage4.debit;
       end
-      // A reset table takes the credit of every entry dropped with it
-      if (boundary || !cmd_run) begin
-        for (int t = 0; t < TRANSLATORS; t++) begin
-          budget[table_q][t] <= FULL_BUDGET;
-        end
+    end
+  end
+
+  logic [7:0] new_budget [2][TRANSLATORS];
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      for (int t = 0; t < TRANSLATORS; t++) begin
+        new_budget[p][t] = budget[p][t];
       end
-      if (rewalk || !cmd_run) begin
-        for (int t = 0; t < TRANSLATORS; t++) begin
-          budget[next_table][t] <= FULL_BUDGET;
-        end
+    end
+    if (enqueue && stage4.charge) begin
+      new_budget[stage4.parity][stage4.translator] = available - stage4.debit;
+    end
+    // A reset table takes the credit of every entry dropped with it
+    if (boundary || !cmd_run) begin
+      for (int t = 0; t < TRANSLATORS; t++) begin
+        new_budget[table_q][t] = FULL_BUDGET;
+      end
+    end
+    if (rewalk || !cmd_run) begin
+      for (int t = 0; t < TRANSLATORS; t++) begin
+        new_budget[next_table][t] = FULL_BUDGET;
       end
     end
   end
+
+  generate
+    for (genvar p = 0; p < 2; p++) begin : g_table
+      // Budget table
+      // A charged split in stage 4 opens its table before we know whether it fits, since the
+      // compare is as deep as the debit itself.
+      logic budget_load;
+      logic budget_clk;
+
+      assign budget_load = (stage4.valid && stage4.charge && stage4.parity == 1'(p))
+                           || (boundary && table_q == 1'(p))
+                           || (rewalk && next_table == 1'(p))
+                           || !cmd_run;
+
+      clock_gate u_budget_clock_gate (
+        .clk     (clk),
+        .enable  (budget_load),
+        .scan_en (scan_en),
+        .gclk    (budget_clk)
+      );
+
+      always_ff @(posedge budget_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          for (int t = 0; t < TRANSLATORS; t++) begin
+            budget[p][t] <= FULL_BUDGET;
+          end
+        end else begin
+          for (int t = 0; t < TRANSLATORS; t++) begin
+            budget[p][t] <= new_budget[p][t];
+          end
+        end
+      end
+    end
+  endgenerate
 
   // Queues and the hand-over to the packet DMA
 
