@@ -123,10 +123,14 @@ module issue #(
 
   localparam int unsigned PERIODIC_DEPTH = 2;
 
+  // Each periodic entry is loaded on a gated clock of its own, which Verilator reports as
+  // several clocks driving one signal
+  /* verilator lint_off MULTIDRIVEN */
   txn_t                 periodic_entry [2][PERIODIC_DEPTH];
   logic [12:0]          periodic_need [2][PERIODIC_DEPTH];
-  logic [12:0]          async_need;
   logic [SLOT_BITS-1:0] periodic_entry_slot [2][PERIODIC_DEPTH];
+  /* verilator lint_on MULTIDRIVEN */
+  logic [12:0]          async_need;
   logic [1:0]           periodic_count [2];
   txn_t                 async_entry;
   logic [SLOT_BITS-1:0] async_entry_slot;
@@ -219,10 +223,22 @@ module issue #(
   assign pick_table = take_current ? table_q : (take_next ? next_table : table_q);
 
   // Round robin: the slots above the last asynchronous pick go first
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic async_later_load;
+  logic async_later_clk;
+
+  assign async_later_load = pick_valid && !pick_periodic;
+
+  clock_gate u_async_later_clock_gate (
+    .clk     (clk),
+    .enable  (async_later_load),
+    .scan_en (scan_en),
+    .gclk    (async_later_clk)
+  );
+
+  always_ff @(posedge async_later_clk or negedge rst_n) begin
     if (!rst_n) begin
       async_later <= '1;
-    end else if (pick_valid && !pick_periodic) begin
+    end else begin
       async_later <= pick_prefix & ~pick_onehot;
     end
   end
@@ -382,7 +398,10 @@ module issue #(
 
   // Budget tables, one read-modify-write a cycle in stage 4
 
+  // Each table is loaded on a gated clock of its own
+  /* verilator lint_off MULTIDRIVEN */
   logic [7:0] budget [2][TRANSLATORS];
+  /* verilator lint_on MULTIDRIVEN */
   logic       last_debit_valid;
   logic       last_debit_parity;
   logic [2:0] last_debit_translator;
@@ -424,11 +443,6 @@ module issue #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int p = 0; p < 2; p++) begin
-        for (int t = 0; t < TRANSLATORS; t++) begin
-          budget[p][t] <= FULL_BUDGET;
-        end
-      end
       last_debit_valid <= 1'b0;
       last_debit_parity <= 1'b0;
       last_debit_translator <= '0;
@@ -436,25 +450,71 @@ module issue #(
     end else begin
       last_debit_valid <= 1'b0;
       if (enqueue && stage4.charge) begin
-        budget[stage4.parity][stage4.translator] <= available - stage4.debit;
         last_debit_valid <= 1'b1;
         last_debit_parity <= stage4.parity;
         last_debit_translator <= stage4.translator;
         last_debit_value <= available - stage4.debit;
       end
-      // A reset table takes the credit of every entry dropped with it
-      if (boundary || !cmd_run) begin
-        for (int t = 0; t < TRANSLATORS; t++) begin
-          budget[table_q][t] <= FULL_BUDGET;
-        end
+    end
+  end
+
+  logic [7:0] new_budget [2][TRANSLATORS];
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      for (int t = 0; t < TRANSLATORS; t++) begin
+        new_budget[p][t] = budget[p][t];
       end
-      if (rewalk || !cmd_run) begin
-        for (int t = 0; t < TRANSLATORS; t++) begin
-          budget[next_table][t] <= FULL_BUDGET;
-        end
+    end
+    if (enqueue && stage4.charge) begin
+      new_budget[stage4.parity][stage4.translator] = available - stage4.debit;
+    end
+    // A reset table takes the credit of every entry dropped with it
+    if (boundary || !cmd_run) begin
+      for (int t = 0; t < TRANSLATORS; t++) begin
+        new_budget[table_q][t] = FULL_BUDGET;
+      end
+    end
+    if (rewalk || !cmd_run) begin
+      for (int t = 0; t < TRANSLATORS; t++) begin
+        new_budget[next_table][t] = FULL_BUDGET;
       end
     end
   end
+
+  generate
+    for (genvar p = 0; p < 2; p++) begin : g_table
+      // Budget table
+      // A charged split in stage 4 opens its table before we know whether it fits, since the
+      // compare is as deep as the debit itself.
+      logic budget_load;
+      logic budget_clk;
+
+      assign budget_load = (stage4.valid && stage4.charge && stage4.parity == 1'(p))
+                           || (boundary && table_q == 1'(p))
+                           || (rewalk && next_table == 1'(p))
+                           || !cmd_run;
+
+      clock_gate u_budget_clock_gate (
+        .clk     (clk),
+        .enable  (budget_load),
+        .scan_en (scan_en),
+        .gclk    (budget_clk)
+      );
+
+      always_ff @(posedge budget_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          for (int t = 0; t < TRANSLATORS; t++) begin
+            budget[p][t] <= FULL_BUDGET;
+          end
+        end else begin
+          for (int t = 0; t < TRANSLATORS; t++) begin
+            budget[p][t] <= new_budget[p][t];
+          end
+        end
+      end
+    end
+  endgenerate
 
   // Queues and the hand-over to the packet DMA
 
@@ -505,36 +565,16 @@ module issue #(
     if (!rst_n) begin
       for (int p = 0; p < 2; p++) begin
         periodic_count[p] <= '0;
-        for (int e = 0; e < PERIODIC_DEPTH; e++) begin
-          periodic_entry[p][e] <= '0;
-          periodic_need[p][e] <= '0;
-          periodic_entry_slot[p][e] <= '0;
-        end
       end
-      async_entry <= '0;
-      async_need <= '0;
-      async_entry_slot <= '0;
       async_full <= 1'b0;
     end else begin
       for (int p = 0; p < 2; p++) begin
         logic [1:0] count;
         count = periodic_count[p];
         if (take && take_periodic && table_q == 1'(p)) begin
-          for (int e = 0; e + 1 < PERIODIC_DEPTH; e++) begin
-            periodic_entry[p][e] <= periodic_entry[p][e + 1];
-            periodic_need[p][e] <= periodic_need[p][e + 1];
-            periodic_entry_slot[p][e] <= periodic_entry_slot[p][e + 1];
-          end
           count = count - 2'd1;
         end
         if (enqueue && stage4.periodic && stage4.parity == 1'(p)) begin
-          for (int e = 0; e < PERIODIC_DEPTH; e++) begin
-            if (count == 2'(e)) begin
-              periodic_entry[p][e] <= stage4.txn;
-              periodic_need[p][e] <= stage4_need;
-              periodic_entry_slot[p][e] <= stage4.slot;
-            end
-          end
           count = count + 2'd1;
         end
         if (dropped(1'b1, 1'b1, 1'(p))) begin
@@ -547,13 +587,92 @@ module issue #(
       end
       if (enqueue && !stage4.periodic) begin
         async_full <= 1'b1;
-        async_entry <= stage4.txn;
-        async_need <= stage4_need;
-        async_entry_slot <= stage4.slot;
       end
       if (!cmd_run || !port_usable) begin
         async_full <= 1'b0;
       end
+    end
+  end
+
+  // A take moves the entries of the current table up by one, and an enqueue writes the entry
+  // at the count that the take leaves
+  generate
+    for (genvar p = 0; p < 2; p++) begin : g_periodic
+      logic       shift;
+      logic       append;
+      logic [1:0] append_index;
+
+      assign shift = take && take_periodic && table_q == 1'(p);
+      assign append = enqueue && stage4.periodic && stage4.parity == 1'(p);
+      assign append_index = periodic_count[p] - 2'(shift);
+
+      for (genvar e = 0; e < PERIODIC_DEPTH; e++) begin : g_entry
+        txn_t                 moved_entry;
+        logic [12:0]          moved_need;
+        logic [SLOT_BITS-1:0] moved_slot;
+
+        if (e + 1 < PERIODIC_DEPTH) begin : g_behind
+          assign moved_entry = periodic_entry[p][e + 1];
+          assign moved_need = periodic_need[p][e + 1];
+          assign moved_slot = periodic_entry_slot[p][e + 1];
+        end else begin : g_last
+          assign moved_entry = stage4.txn;
+          assign moved_need = stage4_need;
+          assign moved_slot = stage4.slot;
+        end
+
+        // Periodic queue entry
+        logic appended;
+        logic periodic_entry_load;
+        logic periodic_entry_clk;
+
+        assign appended = append && append_index == 2'(e);
+        assign periodic_entry_load = appended || (shift && e + 1 < PERIODIC_DEPTH);
+
+        clock_gate u_periodic_entry_clock_gate (
+          .clk     (clk),
+          .enable  (periodic_entry_load),
+          .scan_en (scan_en),
+          .gclk    (periodic_entry_clk)
+        );
+
+        always_ff @(posedge periodic_entry_clk or negedge rst_n) begin
+          if (!rst_n) begin
+            periodic_entry[p][e] <= '0;
+            periodic_need[p][e] <= '0;
+            periodic_entry_slot[p][e] <= '0;
+          end else begin
+            periodic_entry[p][e] <= appended ? stage4.txn : moved_entry;
+            periodic_need[p][e] <= appended ? stage4_need : moved_need;
+            periodic_entry_slot[p][e] <= appended ? stage4.slot : moved_slot;
+          end
+        end
+      end
+    end
+  endgenerate
+
+  // Asynchronous entry
+  logic async_entry_load;
+  logic async_entry_clk;
+
+  assign async_entry_load = enqueue && !stage4.periodic;
+
+  clock_gate u_async_entry_clock_gate (
+    .clk     (clk),
+    .enable  (async_entry_load),
+    .scan_en (scan_en),
+    .gclk    (async_entry_clk)
+  );
+
+  always_ff @(posedge async_entry_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      async_entry <= '0;
+      async_need <= '0;
+      async_entry_slot <= '0;
+    end else begin
+      async_entry <= stage4.txn;
+      async_need <= stage4_need;
+      async_entry_slot <= stage4.slot;
     end
   end
 

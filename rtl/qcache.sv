@@ -111,7 +111,10 @@ module qcache #(
   localparam logic [1:0] KIND_ITD = 2'b10;
 
   // Slot flops
+  // Each element of these arrays, and of the write buffer and port arrays below, is loaded on a
+  // gated clock of its own, which Verilator reports as several clocks driving one signal.
 
+  /* verilator lint_off MULTIDRIVEN */
   logic [1:0] state [QH_SLOTS];
   logic       stale [QH_SLOTS];
   logic [8:0] tag [QH_SLOTS];
@@ -121,6 +124,7 @@ module qcache #(
   logic       complete [QH_SLOTS];
   logic [1:0] marked_start [QH_SLOTS];
   logic [1:0] marked_complete [QH_SLOTS];
+  /* verilator lint_on MULTIDRIVEN */
 
   // Snoop, compared one cycle after the write was accepted
 
@@ -255,91 +259,91 @@ module qcache #(
 
   // Slot state
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int s = 0; s < QH_SLOTS; s++) begin
-        state[s] <= FREE;
-        stale[s] <= 1'b0;
-        tag[s] <= '0;
-        kind[s] <= '0;
-        ready[s] <= 1'b0;
-        split[s] <= 1'b0;
-        complete[s] <= 1'b0;
+  logic [1:0] new_state [QH_SLOTS];
+  logic       new_stale [QH_SLOTS];
+  logic       new_ready [QH_SLOTS];
+  logic       new_split [QH_SLOTS];
+  logic       new_complete [QH_SLOTS];
+  logic [1:0] new_marked_start [QH_SLOTS];
+  logic [1:0] new_marked_complete [QH_SLOTS];
+
+  always_comb begin
+    for (int s = 0; s < QH_SLOTS; s++) begin
+      new_state[s] = state[s];
+      new_stale[s] = stale[s];
+      new_ready[s] = ready[s];
+      new_split[s] = split[s];
+      new_complete[s] = complete[s];
+
+      // Fill
+      if (fill_start && alloc_onehot[s]) begin
+        new_state[s] = FILL;
+        new_stale[s] = 1'b0;
+        new_ready[s] = 1'b0;
       end
-    end else begin
-      for (int s = 0; s < QH_SLOTS; s++) begin
-        // Fill
-        if (fill_start && alloc_onehot[s]) begin
-          state[s] <= FILL;
-          stale[s] <= 1'b0;
-          tag[s] <= fill_tag;
-          kind[s] <= fill_kind;
-          ready[s] <= 1'b0;
+      if (fill_abort && fill_slot == 6'(s)) begin
+        new_state[s] = FREE;
+        new_stale[s] = 1'b0;
+      end
+      if (fill_end && fill_slot == 6'(s)) begin
+        if (stale[s] || snoop_hit[s]) begin
+          new_state[s] = FREE;
+          new_stale[s] = 1'b0;
+        end else begin
+          new_state[s] = IDLE;
+          new_ready[s] = fill_ready;
+          new_split[s] = fill_split;
+          new_complete[s] = fill_complete;
         end
-        if (fill_abort && fill_slot == 6'(s)) begin
-          state[s] <= FREE;
-          stale[s] <= 1'b0;
-        end
-        if (fill_end && fill_slot == 6'(s)) begin
-          if (stale[s] || snoop_hit[s]) begin
-            state[s] <= FREE;
-            stale[s] <= 1'b0;
-          end else begin
-            state[s] <= IDLE;
-            ready[s] <= fill_ready;
-            split[s] <= fill_split;
-            complete[s] <= fill_complete;
-          end
-        end
+      end
 
-        // Page numbers arrived
-        if (page_valid && page_slot == 6'(s) && page_slot_ok) begin
-          ready[s] <= 1'b1;
-        end
+      // Page numbers arrived
+      if (page_valid && page_slot == 6'(s) && page_slot_ok) begin
+        new_ready[s] = 1'b1;
+      end
 
-        // Pick, release and write-back
-        if (pick_onehot[s]) begin
-          state[s] <= BUSY;
+      // Pick, release and write-back
+      if (pick_onehot[s]) begin
+        new_state[s] = BUSY;
+      end
+      if (release_slots[s] && state[s] == BUSY) begin
+        new_state[s] = stale[s] ? FREE : IDLE;
+        new_stale[s] = 1'b0;
+      end
+      if (done_valid && done_slot == 6'(s)) begin
+        if (stale[s] || done_free) begin
+          new_state[s] = FREE;
+          new_stale[s] = 1'b0;
+        end else begin
+          new_state[s] = IDLE;
         end
-        if (release_slots[s] && state[s] == BUSY) begin
-          state[s] <= stale[s] ? FREE : IDLE;
-          stale[s] <= 1'b0;
-        end
-        if (done_valid && done_slot == 6'(s)) begin
-          if (stale[s] || done_free) begin
-            state[s] <= FREE;
-            stale[s] <= 1'b0;
-          end else begin
-            state[s] <= IDLE;
-          end
-          ready[s] <= done_ready;
-          complete[s] <= done_complete;
-        end
+        new_ready[s] = done_ready;
+        new_complete[s] = done_complete;
+      end
 
-        // Snoop: an idle slot goes at once, a busy or filling one keeps its tag
-        if (snoop_hit[s]) begin
-          if (state[s] == IDLE && !pick_onehot[s]) begin
-            state[s] <= FREE;
-          end else begin
-            stale[s] <= 1'b1;
-          end
+      // Snoop: an idle slot goes at once, a busy or filling one keeps its tag
+      if (snoop_hit[s]) begin
+        if (state[s] == IDLE && !pick_onehot[s]) begin
+          new_state[s] = FREE;
+        end else begin
+          new_stale[s] = 1'b1;
         end
-        if (snoop_hit[s] && done_valid && done_slot == 6'(s)) begin
-          state[s] <= FREE;
-          stale[s] <= 1'b0;
-        end
-        if (snoop_hit[s] && release_slots[s] && state[s] == BUSY) begin
-          state[s] <= FREE;
-          stale[s] <= 1'b0;
-        end
+      end
+      if (snoop_hit[s] && done_valid && done_slot == 6'(s)) begin
+        new_state[s] = FREE;
+        new_stale[s] = 1'b0;
+      end
+      if (snoop_hit[s] && release_slots[s] && state[s] == BUSY) begin
+        new_state[s] = FREE;
+        new_stale[s] = 1'b0;
+      end
 
-        // Doorbell flush and eviction
-        if (flush_async && state[s] == IDLE && kind[s] == KIND_ASYNC && !pick_onehot[s]) begin
-          state[s] <= FREE;
-        end
-        if (evict_request && evict_one[s]) begin
-          state[s] <= FREE;
-        end
+      // Doorbell flush and eviction
+      if (flush_async && state[s] == IDLE && kind[s] == KIND_ASYNC && !pick_onehot[s]) begin
+        new_state[s] = FREE;
+      end
+      if (evict_request && evict_one[s]) begin
+        new_state[s] = FREE;
       end
     end
   end
@@ -347,47 +351,113 @@ module qcache #(
   // Marks, kept as current [0] and next [1] and shifted at the boundary, so that eligibility
   // needs no table pointer. A mark that arrives with the boundary for the next microframe
   // is shifted with the others.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int s = 0; s < QH_SLOTS; s++) begin
-        marked_start[s] <= '0;
-        marked_complete[s] <= '0;
+  always_comb begin
+    for (int s = 0; s < QH_SLOTS; s++) begin
+      logic [1:0] starts;
+      logic [1:0] completes;
+      starts = marked_start[s];
+      completes = marked_complete[s];
+      if (fill_start && alloc_onehot[s]) begin
+        starts = '0;
+        completes = '0;
       end
-    end else begin
-      for (int s = 0; s < QH_SLOTS; s++) begin
-        logic [1:0] starts;
-        logic [1:0] completes;
-        starts = marked_start[s];
-        completes = marked_complete[s];
-        if (fill_start && alloc_onehot[s]) begin
-          starts = '0;
-          completes = '0;
-        end
-        if (fill_end && fill_slot == 6'(s) && !stale[s] && !snoop_hit[s]) begin
-          starts[fill_table != table_current] = fill_mark_start;
-          completes[fill_table != table_current] = fill_mark_complete;
-        end
-        if (mark_valid && mark_slot == 6'(s) && mark_applies) begin
-          if (mark_start) starts[mark_table != table_current] = 1'b1;
-          if (mark_complete) completes[mark_table != table_current] = 1'b1;
-        end
-        if (pick_onehot[s] && pick_periodic) begin
-          starts[pick_table != table_current] = 1'b0;
-          completes[pick_table != table_current] = 1'b0;
-        end
-        if (rewalk) begin
-          starts[1] = 1'b0;
-          completes[1] = 1'b0;
-        end
-        if (boundary) begin
-          starts = {1'b0, starts[1]};
-          completes = {1'b0, completes[1]};
-        end
-        marked_start[s] <= starts;
-        marked_complete[s] <= completes;
+      if (fill_end && fill_slot == 6'(s) && !stale[s] && !snoop_hit[s]) begin
+        starts[fill_table != table_current] = fill_mark_start;
+        completes[fill_table != table_current] = fill_mark_complete;
       end
+      if (mark_valid && mark_slot == 6'(s) && mark_applies) begin
+        if (mark_start) starts[mark_table != table_current] = 1'b1;
+        if (mark_complete) completes[mark_table != table_current] = 1'b1;
+      end
+      if (pick_onehot[s] && pick_periodic) begin
+        starts[pick_table != table_current] = 1'b0;
+        completes[pick_table != table_current] = 1'b0;
+      end
+      if (rewalk) begin
+        starts[1] = 1'b0;
+        completes[1] = 1'b0;
+      end
+      if (boundary) begin
+        starts = {1'b0, starts[1]};
+        completes = {1'b0, completes[1]};
+      end
+      new_marked_start[s] = starts;
+      new_marked_complete[s] = completes;
     end
   end
+
+  generate
+    for (genvar s = 0; s < QH_SLOTS; s++) begin : g_slot
+      // Tag and kind
+      logic tag_load;
+      logic tag_clk;
+
+      assign tag_load = fill_start && alloc_onehot[s];
+
+      clock_gate u_tag_clock_gate (
+        .clk     (clk),
+        .enable  (tag_load),
+        .scan_en (scan_en),
+        .gclk    (tag_clk)
+      );
+
+      always_ff @(posedge tag_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          tag[s] <= '0;
+          kind[s] <= '0;
+        end else begin
+          tag[s] <= fill_tag;
+          kind[s] <= fill_kind;
+        end
+      end
+
+      // State and marks
+      // We leave out the checks that only narrow a write (page and mark ownership, the busy
+      // state of a release, the pick and the eviction order), so that the enable stays short.
+      // The pick term itself still arrives late from the picker.
+      logic state_load;
+      logic state_clk;
+
+      assign state_load = tag_load
+                          || ((fill_end || fill_abort) && fill_slot == 6'(s))
+                          || (page_valid && page_slot == 6'(s))
+                          || (mark_valid && mark_slot == 6'(s))
+                          || pick_onehot[s]
+                          || release_slots[s]
+                          || (done_valid && done_slot == 6'(s))
+                          || snoop_hit[s]
+                          || ((flush_async || evict_request) && state[s] == IDLE && kind[s] == KIND_ASYNC)
+                          || rewalk
+                          || boundary;
+
+      clock_gate u_state_clock_gate (
+        .clk     (clk),
+        .enable  (state_load),
+        .scan_en (scan_en),
+        .gclk    (state_clk)
+      );
+
+      always_ff @(posedge state_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          state[s] <= FREE;
+          stale[s] <= 1'b0;
+          ready[s] <= 1'b0;
+          split[s] <= 1'b0;
+          complete[s] <= 1'b0;
+          marked_start[s] <= '0;
+          marked_complete[s] <= '0;
+        end else begin
+          state[s] <= new_state[s];
+          stale[s] <= new_stale[s];
+          ready[s] <= new_ready[s];
+          split[s] <= new_split[s];
+          complete[s] <= new_complete[s];
+          marked_start[s] <= new_marked_start[s];
+          marked_complete[s] <= new_marked_complete[s];
+        end
+      end
+    end
+  endgenerate
 
   // Write buffers and SRAM ports
 
@@ -398,7 +468,9 @@ module qcache #(
     logic [7:0] strobe;
   } buffer_entry_t;
 
+  /* verilator lint_off MULTIDRIVEN */
   buffer_entry_t buffer [2][2];
+  /* verilator lint_on MULTIDRIVEN */
 
   logic        read1_valid;
   logic        read1_wb;
@@ -410,8 +482,10 @@ module qcache #(
   logic       port_en_q [2];
   logic       port_we_q [2];
   logic [7:0] port_addr_q [2];
+  /* verilator lint_off MULTIDRIVEN */
   logic [63:0] port_wdata_q [2];
   logic [63:0] port_wmask_q [2];
+  /* verilator lint_on MULTIDRIVEN */
   logic [63:0] sram_rdata [2];
   logic [1:0] drain_entry [2];
   logic       drain [2];
@@ -469,70 +543,125 @@ module qcache #(
   assign wb_write_ready = wb_accept[wb_write_sram];
   assign walker_write_ready = walker_accept[walker_write_sram];
 
+  // Port for the next cycle: read, or drain one entry
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int m = 0; m < 2; m++) begin
-        for (int e = 0; e < 2; e++) begin
-          buffer[m][e] <= '0;
-        end
         port_en_q[m] <= 1'b0;
         port_we_q[m] <= 1'b0;
         port_addr_q[m] <= '0;
-        port_wdata_q[m] <= '0;
-        port_wmask_q[m] <= '0;
       end
     end else begin
       for (int m = 0; m < 2; m++) begin
-        logic       insert;
-        logic [7:0] row;
-        logic [63:0] data;
-        logic [7:0] strobe;
-        logic       merged;
-
-        // Port for the next cycle: read, or drain one entry
         port_en_q[m] <= read_issue || read_wb || drain[m];
         port_we_q[m] <= drain[m];
         if (read_issue || read_wb) begin
           port_addr_q[m] <= read_row;
         end else if (drain[m]) begin
           port_addr_q[m] <= drain_entry[m][0] ? buffer[m][0].row : buffer[m][1].row;
-          port_wdata_q[m] <= drain_entry[m][0] ? buffer[m][0].data : buffer[m][1].data;
-          port_wmask_q[m] <= strobe_mask(drain_entry[m][0] ? buffer[m][0].strobe : buffer[m][1].strobe);
         end
-        if (drain[m]) begin
-          if (drain_entry[m][0]) begin
-            buffer[m][0].valid <= 1'b0;
-          end else begin
-            buffer[m][1].valid <= 1'b0;
-          end
-        end
+      end
+    end
+  end
 
-        insert = wb_accept[m] || walker_accept[m];
-        row = wb_accept[m] ? {1'b0, wb_write_row} : {1'b0, walker_write_row};
-        data = wb_accept[m] ? wb_write_data : walker_write_data;
-        strobe = wb_accept[m] ? wb_write_strobe : walker_write_strobe;
-        merged = 1'b0;
-        if (insert) begin
-          for (int e = 0; e < 2; e++) begin
-            if (buffer[m][e].valid && buffer[m][e].row == row) begin
-              merged = 1'b1;
-              for (int b = 0; b < 8; b++) begin
-                if (strobe[b]) buffer[m][e].data[b*8 +: 8] <= data[b*8 +: 8];
-              end
-              buffer[m][e].strobe <= buffer[m][e].strobe | strobe;
+  buffer_entry_t new_buffer [2][2];
+
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      logic       insert;
+      logic [7:0] row;
+      logic [63:0] data;
+      logic [7:0] strobe;
+      logic       merged;
+
+      for (int e = 0; e < 2; e++) begin
+        new_buffer[m][e] = buffer[m][e];
+      end
+      if (drain[m]) begin
+        if (drain_entry[m][0]) begin
+          new_buffer[m][0].valid = 1'b0;
+        end else begin
+          new_buffer[m][1].valid = 1'b0;
+        end
+      end
+
+      insert = wb_accept[m] || walker_accept[m];
+      row = wb_accept[m] ? {1'b0, wb_write_row} : {1'b0, walker_write_row};
+      data = wb_accept[m] ? wb_write_data : walker_write_data;
+      strobe = wb_accept[m] ? wb_write_strobe : walker_write_strobe;
+      merged = 1'b0;
+      if (insert) begin
+        for (int e = 0; e < 2; e++) begin
+          if (buffer[m][e].valid && buffer[m][e].row == row) begin
+            merged = 1'b1;
+            for (int b = 0; b < 8; b++) begin
+              if (strobe[b]) new_buffer[m][e].data[b*8 +: 8] = data[b*8 +: 8];
             end
+            new_buffer[m][e].strobe = buffer[m][e].strobe | strobe;
           end
-          if (!merged) begin
-            if (!buffer[m][0].valid) begin
-              buffer[m][0] <= '{valid: 1'b1, row: row, data: data, strobe: strobe};
-            end else begin
-              buffer[m][1] <= '{valid: 1'b1, row: row, data: data, strobe: strobe};
-            end
+        end
+        if (!merged) begin
+          if (!buffer[m][0].valid) begin
+            new_buffer[m][0] = '{valid: 1'b1, row: row, data: data, strobe: strobe};
+          end else begin
+            new_buffer[m][1] = '{valid: 1'b1, row: row, data: data, strobe: strobe};
           end
         end
       end
     end
   end
+
+  generate
+    for (genvar m = 0; m < 2; m++) begin : g_sram
+      for (genvar e = 0; e < 2; e++) begin : g_entry
+        // Write buffer entry
+        // Any write offered to this SRAM opens both entries, without waiting for the accept,
+        // which depends on the issue pick.
+        logic buffer_load;
+        logic buffer_clk;
+
+        assign buffer_load = buffer[m][e].valid || wb_to[m] || walker_to[m];
+
+        clock_gate u_buffer_clock_gate (
+          .clk     (clk),
+          .enable  (buffer_load),
+          .scan_en (scan_en),
+          .gclk    (buffer_clk)
+        );
+
+        always_ff @(posedge buffer_clk or negedge rst_n) begin
+          if (!rst_n) begin
+            buffer[m][e] <= '0;
+          end else begin
+            buffer[m][e] <= new_buffer[m][e];
+          end
+        end
+      end
+
+      // Drain data and mask
+      logic port_data_load;
+      logic port_data_clk;
+
+      assign port_data_load = drain[m];
+
+      clock_gate u_port_data_clock_gate (
+        .clk     (clk),
+        .enable  (port_data_load),
+        .scan_en (scan_en),
+        .gclk    (port_data_clk)
+      );
+
+      always_ff @(posedge port_data_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          port_wdata_q[m] <= '0;
+          port_wmask_q[m] <= '0;
+        end else begin
+          port_wdata_q[m] <= drain_entry[m][0] ? buffer[m][0].data : buffer[m][1].data;
+          port_wmask_q[m] <= strobe_mask(drain_entry[m][0] ? buffer[m][0].strobe : buffer[m][1].strobe);
+        end
+      end
+    end
+  endgenerate
 
   // Read stages: 1 is the macro cycle, 2 searches the buffers, 3 merges. No entry drains in
   // stage 1 of a read, so the buffers in stage 2 still hold every byte that the read missed.
@@ -540,10 +669,13 @@ module qcache #(
   logic        read2_wb;
   logic [7:0]  read2_row;
   logic        read3_wb_valid;
+  logic        bypass_hit [2];
   logic [63:0] bypass_data [2];
   logic [7:0]  bypass_strobe [2];
+  /* verilator lint_off MULTIDRIVEN */
   logic [63:0] bypass3_data [2];
   logic [7:0]  bypass3_strobe [2];
+  /* verilator lint_on MULTIDRIVEN */
   logic [63:0] merged_data [2];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -555,10 +687,6 @@ module qcache #(
       read2_wb <= 1'b0;
       read2_row <= '0;
       read3_wb_valid <= 1'b0;
-      for (int m = 0; m < 2; m++) begin
-        bypass3_data[m] <= '0;
-        bypass3_strobe[m] <= '0;
-      end
     end else begin
       read1_valid <= read_issue || read_wb;
       read1_wb <= read_wb;
@@ -567,19 +695,17 @@ module qcache #(
       read2_wb <= read1_valid && read1_wb;
       read2_row <= read1_row;
       read3_wb_valid <= read2_wb;
-      for (int m = 0; m < 2; m++) begin
-        bypass3_data[m] <= bypass_data[m];
-        bypass3_strobe[m] <= read2_valid ? bypass_strobe[m] : 8'd0;
-      end
     end
   end
 
   always_comb begin
     for (int m = 0; m < 2; m++) begin
+      bypass_hit[m] = 1'b0;
       bypass_data[m] = '0;
       bypass_strobe[m] = '0;
       for (int e = 0; e < 2; e++) begin
         if (buffer[m][e].valid && buffer[m][e].row == read2_row) begin
+          bypass_hit[m] = 1'b1;
           bypass_data[m] = buffer[m][e].data;
           bypass_strobe[m] = buffer[m][e].strobe;
         end
@@ -587,6 +713,35 @@ module qcache #(
       merged_data[m] = (sram_rdata[m] & ~strobe_mask(bypass3_strobe[m])) | (bypass3_data[m] & strobe_mask(bypass3_strobe[m]));
     end
   end
+
+  generate
+    for (genvar m = 0; m < 2; m++) begin : g_bypass
+      // Stage 3 bypass
+      // Without a hit both registers load zero, so they need a clock only on a hit and
+      // while they still hold something.
+      logic bypass_load;
+      logic bypass_clk;
+
+      assign bypass_load = bypass_hit[m] || (|bypass3_data[m]) || (|bypass3_strobe[m]);
+
+      clock_gate u_bypass_clock_gate (
+        .clk     (clk),
+        .enable  (bypass_load),
+        .scan_en (scan_en),
+        .gclk    (bypass_clk)
+      );
+
+      always_ff @(posedge bypass_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          bypass3_data[m] <= '0;
+          bypass3_strobe[m] <= '0;
+        end else begin
+          bypass3_data[m] <= bypass_data[m];
+          bypass3_strobe[m] <= read2_valid ? bypass_strobe[m] : 8'd0;
+        end
+      end
+    end
+  endgenerate
 
   assign read_endpoint = merged_data[0];
   assign read_transfer = merged_data[1];
