@@ -191,12 +191,13 @@ check-correlation:
 # Unit benches of single modules, on the RTL or on a copy of it
 UNIT_OUT ?= $(BUILD)/test_unit/sim
 UNIT_RTL ?= rtl
-UNIT_BENCHES ?= mbist sync_reset sram_hold issue_reset wback_token pdma_payload wback_race
+UNIT_BENCHES ?= mbist sync_reset sram_hold issue_reset wback_token pdma_payload clock_gate wback_race
+UNIT_GATE_MODEL ?= tests/unit/sg13g2_slgcp_1.sv
 
 check-unit:
 	@mkdir -p $(UNIT_OUT)
-	@UNIT_OUT=$(UNIT_OUT) UNIT_RTL=$(UNIT_RTL) UNIT_BENCHES="$(UNIT_BENCHES)" THREADS=$(THREADS) \
-	  $(PIN) bash tests/unit/run.sh
+	@UNIT_OUT=$(UNIT_OUT) UNIT_RTL=$(UNIT_RTL) UNIT_BENCHES="$(UNIT_BENCHES)" UNIT_GATE_MODEL=$(UNIT_GATE_MODEL) \
+	  THREADS=$(THREADS) $(PIN) bash tests/unit/run.sh
 
 # Each check must fail on a bad input and on a missing one, with signoff/pending left aside
 SELFTESTS := selftest-scan-shift selftest-scan-capture selftest-xcheck selftest-ir-share selftest-tm2 \
@@ -302,10 +303,11 @@ selftest-correlation:
 # The unit benches on copies of the RTL with one change each, which no pin of the chip shows
 UNIT_CASES := $(CASES_DIR)/unit
 
-# $(call expect_unit_fail,CASE,BENCH): BENCH must fail in its runs, not in its build, on copy CASE
+# $(call expect_unit_fail,CASE,BENCH[,MAKE ARGUMENTS]): BENCH must fail in its runs, not in its build,
+# on copy CASE
 define expect_unit_fail
 @$(MAKE) --no-print-directory check-unit UNIT_RTL=$(UNIT_CASES)/$(1)/rtl UNIT_BENCHES=$(2) \
-  UNIT_OUT=$(UNIT_CASES)/$(1)/sim > $(UNIT_CASES)/$(1).log 2>&1; \
+  UNIT_OUT=$(UNIT_CASES)/$(1)/sim $(3) > $(UNIT_CASES)/$(1).log 2>&1; \
 if grep -q '^FAIL  $(2)' $(UNIT_CASES)/$(1).log && ! grep -q '^FAIL  build' $(UNIT_CASES)/$(1).log; then \
   echo "pass selftest unit_$(1), which failed with:"; grep -E '^FAIL' $(UNIT_CASES)/$(1).log | head -5 | sed 's/^/    /'; \
 else \
@@ -316,7 +318,7 @@ endef
 selftest-unit:
 	@mkdir -p $(UNIT_CASES)
 	@python3 tests/unit/rtl_cases.py $(UNIT_CASES)
-	@$(MAKE) --no-print-directory check-unit UNIT_BENCHES="sync_reset sram_hold issue_reset wback_token pdma_payload" \
+	@$(MAKE) --no-print-directory check-unit UNIT_BENCHES="sync_reset sram_hold issue_reset wback_token pdma_payload clock_gate" \
 	  UNIT_OUT=$(UNIT_CASES)/good > $(UNIT_CASES)/good.log 2>&1 \
 	  || { echo "FAIL selftest unit_good: the committed RTL failed"; tail -5 $(UNIT_CASES)/good.log; exit 1; }
 	@echo "pass selftest unit_good, which passed with:"; grep -E '^pass' $(UNIT_CASES)/good.log | sed 's/^/    /'
@@ -327,3 +329,5 @@ selftest-unit:
 	$(call expect_unit_fail,wback_read_wait,wback_token)
 	$(call expect_unit_fail,wback_read_wait,wback_race)
 	$(call expect_unit_fail,pdma_window_pop,pdma_payload)
+	$(call expect_unit_fail,gate_edge_late,clock_gate,UNIT_GATE_MODEL=$(UNIT_CASES)/gate_edge_late/sg13g2_slgcp_1.sv)
+	$(call expect_unit_fail,gate_no_latch,clock_gate,UNIT_GATE_MODEL=$(UNIT_CASES)/gate_no_latch/sg13g2_slgcp_1.sv)

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Copies of the RTL with one change each, which a unit bench must catch: FOLDER/NAME/rtl."""
+"""Copies of the RTL, or of the clock gate cell's model, with one change each, which a unit bench must
+catch: FOLDER/NAME/rtl and FOLDER/NAME/sg13g2_slgcp_1.sv."""
 import shutil
 import sys
 
@@ -44,15 +45,39 @@ CASES = [
      "        window_count"),
 ]
 
+# Changes to the clock gate cell's model, which the benches read beside the RTL
+GATE_MODEL = "tests/unit/sg13g2_slgcp_1.sv"
+MODEL_CASES = [
+    # The gated clock one scheduling step behind its source, so that a gated flop samples the
+    # launching flop's new value
+    ("gate_edge_late",
+     "  assign GCLK = CLK & enable_latched;",
+     "  always @(CLK or enable_latched) GCLK <= CLK & enable_latched;"),
+    # The enable passed straight through, so that a glitch while the clock is high reaches GCLK
+    ("gate_no_latch",
+     "    if (!CLK) enable_latched = GATE | SCE;",
+     "    enable_latched = GATE | SCE;"),
+]
+
+
+def change(name, path, text, replacement):
+    source = open(path).read()
+    if source.count(text) != 1:
+        sys.exit(f"FAIL  case {name}: {path} holds {source.count(text)} copies of the text to change")
+    open(path, "w").write(source.replace(text, replacement))
+    print(f"case {name}: {path.removeprefix(folder + '/' + name + '/')} changed")
+
+
 made = set()
 for name, file, text, replacement in CASES:
     if name not in made:
         shutil.rmtree(f"{folder}/{name}", ignore_errors=True)
         shutil.copytree("rtl", f"{folder}/{name}/rtl")
         made.add(name)
-    path = f"{folder}/{name}/rtl/{file}"
-    source = open(path).read()
-    if source.count(text) != 1:
-        sys.exit(f"FAIL  case {name}: rtl/{file} holds {source.count(text)} copies of the text to change")
-    open(path, "w").write(source.replace(text, replacement))
-    print(f"case {name}: rtl/{file} changed")
+    change(name, f"{folder}/{name}/rtl/{file}", text, replacement)
+
+for name, text, replacement in MODEL_CASES:
+    shutil.rmtree(f"{folder}/{name}", ignore_errors=True)
+    shutil.copytree("rtl", f"{folder}/{name}/rtl")
+    shutil.copy(GATE_MODEL, f"{folder}/{name}/sg13g2_slgcp_1.sv")
+    change(name, f"{folder}/{name}/sg13g2_slgcp_1.sv", text, replacement)

@@ -1,19 +1,21 @@
 #!/bin/bash
 # Unit runs of the TAP, the memory BIST controller and the SRAM wrappers on the
 # library's SRAM models, and of the reset synchronizer, the SRAM wrapper's read
-# data register, the issue unit's reset, the write-back unit's finished token and
-# the packet DMA's OUT payload.
+# data register, the issue unit's reset, the write-back unit's finished token,
+# the packet DMA's OUT payload and the clock gate's model.
 # Prints one line per run and exits 1 if any build or run fails.
 # UNIT_RTL and UNIT_OUT point the runs at another copy of the RTL and another
-# output folder, for trying a changed design beside the committed one.
+# output folder, for trying a changed design beside the committed one, and
+# UNIT_GATE_MODEL at another model of the clock gate cell.
 # UNIT_BENCHES picks benches from: mbist sync_reset sram_hold issue_reset wback_token
-# pdma_payload wback_race.
+# pdma_payload clock_gate wback_race.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
 out=${UNIT_OUT:-build/test_unit/sim}
 rtl=${UNIT_RTL:-rtl}
-benches=${UNIT_BENCHES:-mbist sync_reset sram_hold issue_reset wback_token pdma_payload}
+benches=${UNIT_BENCHES:-mbist sync_reset sram_hold issue_reset wback_token pdma_payload clock_gate}
+gate_model=${UNIT_GATE_MODEL:-tests/unit/sg13g2_slgcp_1.sv}
 threads=${THREADS:-4}
 models=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p $out
@@ -63,7 +65,7 @@ for bench in $benches; do
       build mbist mbist_tb \
         $rtl/uhc_pkg.sv $rtl/sync_bit.sv $rtl/sync_reset.sv $rtl/reset_mux.sv $rtl/clock_gate.sv \
         $rtl/sram_1p_256x64.sv $rtl/sram_1p_256x32.sv $rtl/sram_2p_256x32.sv $rtl/tap.sv $rtl/mbist.sv \
-        tests/unit/sg13g2_slgcp_1.sv tests/unit/sg13g2_mux2_1.sv $out/sram_1p_core.v $out/sram_2p_core.v \
+        $gate_model tests/unit/sg13g2_mux2_1.sv $out/sram_1p_core.v $out/sram_2p_core.v \
         $models/RM_IHPSG13_1P_256x64_c2_bm_bist.v $models/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
         $models/RM_IHPSG13_2P_256x32_c2_bm_bist.v tests/unit/mbist_tb.sv || continue
 
@@ -101,7 +103,7 @@ for bench in $benches; do
 
     sram_hold)
       build sram_hold sram_hold_tb $rtl/uhc_pkg.sv $rtl/clock_gate.sv $rtl/sram_1p_256x64.sv \
-        tests/unit/sg13g2_slgcp_1.sv $models/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+        $gate_model $models/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
         $models/RM_IHPSG13_1P_256x64_c2_bm_bist.v tests/unit/sram_hold_tb.sv || continue
       log=$out/sram_hold.log
       $out/sram_hold/Vsram_hold_tb > $log 2>&1 || true
@@ -146,7 +148,7 @@ for bench in $benches; do
         $rtl/uhc_pkg.sv model/uhc_model_pkg.sv tb/sram_fault_pkg.sv tb/uhc_tb_pkg.sv \
         $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
         tb/sram_fault_port.sv tb/sram_1p_256x64_model.sv tb/sram_1p_256x32_model.sv tb/sram_2p_256x32_model.sv \
-        tests/unit/pad_cells.sv tests/unit/sg13g2_slgcp_1.sv tests/unit/sg13g2_mux2_1.sv \
+        tests/unit/pad_cells.sv $gate_model tests/unit/sg13g2_mux2_1.sv \
         $(echo $chip_rtl | tr ' ' '\n' | grep -v '/uhc_pkg.sv$') \
         tb/hb_master.sv tb/jtag_driver.sv tb/ulpi_phy.sv tb/wback_monitor.sv tb/andong_uhc_tb.sv || continue
       log=$out/wback_race.log
@@ -156,6 +158,15 @@ for bench in $benches; do
         echo "UNIT PASS" >> $log
       fi
       judge $log "wback_race (chip bench with the write-back monitor)"
+      ;;
+
+    clock_gate)
+      build clock_gate clock_gate_tb $rtl/clock_gate.sv $gate_model tests/unit/clock_gate_tb.sv || continue
+      for seed in 1 2; do
+        log=$out/clock_gate_$seed.log
+        $out/clock_gate/Vclock_gate_tb +verilator+rand+reset+2 +verilator+seed+$seed > $log 2>&1 || true
+        judge $log "clock_gate seed $seed"
+      done
       ;;
 
     *)
