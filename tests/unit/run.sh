@@ -8,7 +8,7 @@
 # output folder, for trying a changed design beside the committed one, and
 # UNIT_GATE_MODEL at another model of the clock gate cell.
 # UNIT_BENCHES picks benches from: mbist sync_reset sram_hold issue_reset wback_token
-# pdma_payload clock_gate wback_race.
+# pdma_payload clock_gate wback_race gate_duty.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -29,6 +29,19 @@ judge() {
     echo "FAIL  $2  (see $1)"
     failed=1
   fi
+}
+
+# chip_files MONITOR: build arguments of the chip bench with a monitor bound in
+chip_files() {
+  local chip_rtl
+  chip_rtl=$(python3 -c 'import json, sys; print(" ".join(f.replace("rtl/", sys.argv[1] + "/", 1) for f in json.load(open("design.json"))["files"]))' $rtl)
+  echo -Imodel -Itb -DUNIT_DELAY= --x-assign unique \
+    $rtl/uhc_pkg.sv model/uhc_model_pkg.sv tb/sram_fault_pkg.sv tb/uhc_tb_pkg.sv \
+    $models/RM_IHPSG13_1P_core_behavioral_bm_bist.v $models/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+    tb/sram_fault_port.sv tb/sram_1p_256x64_model.sv tb/sram_1p_256x32_model.sv tb/sram_2p_256x32_model.sv \
+    tests/unit/pad_cells.sv $gate_model tests/unit/sg13g2_mux2_1.sv \
+    $(echo $chip_rtl | tr ' ' '\n' | grep -v '/uhc_pkg.sv$') \
+    tb/hb_master.sv tb/jtag_driver.sv tb/ulpi_phy.sv $1 tb/andong_uhc_tb.sv
 }
 
 # build NAME TOP FILES...: a bench in $out/NAME
@@ -142,15 +155,7 @@ for bench in $benches; do
       # The chip bench's wback_race run with the write-back read monitor bound in, which the
       # sign-off bench leaves out: the run must still hold a second read two cycles or more after
       # the first grant, and the unit must leave WAIT in time
-      sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-      chip_rtl=$(python3 -c 'import json, sys; print(" ".join(f.replace("rtl/", sys.argv[1] + "/", 1) for f in json.load(open("design.json"))["files"]))' $rtl)
-      build wback_race andong_uhc_tb -Imodel -Itb -DUNIT_DELAY= --x-assign unique \
-        $rtl/uhc_pkg.sv model/uhc_model_pkg.sv tb/sram_fault_pkg.sv tb/uhc_tb_pkg.sv \
-        $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-        tb/sram_fault_port.sv tb/sram_1p_256x64_model.sv tb/sram_1p_256x32_model.sv tb/sram_2p_256x32_model.sv \
-        tests/unit/pad_cells.sv $gate_model tests/unit/sg13g2_mux2_1.sv \
-        $(echo $chip_rtl | tr ' ' '\n' | grep -v '/uhc_pkg.sv$') \
-        tb/hb_master.sv tb/jtag_driver.sv tb/ulpi_phy.sv tb/wback_monitor.sv tb/andong_uhc_tb.sv || continue
+      build wback_race andong_uhc_tb $(chip_files tb/wback_monitor.sv) || continue
       log=$out/wback_race.log
       $out/wback_race/Vandong_uhc_tb +verilator+rand+reset+2 +verilator+seed+1 +test=wback_race +period_ns=7.299 \
         > $log 2>&1 || true
@@ -167,6 +172,22 @@ for bench in $benches; do
         $out/clock_gate/Vclock_gate_tb +verilator+rand+reset+2 +verilator+seed+$seed > $log 2>&1 || true
         judge $log "clock_gate seed $seed"
       done
+      ;;
+
+    gate_duty)
+      # The chip bench's workload run, as sign-off runs it for power, with a counter bound into
+      # every clock gate. The table must hold one row for each gate that the counters listed.
+      build gate_duty andong_uhc_tb $(chip_files tests/unit/gate_duty.sv) || continue
+      log=$out/gate_duty.log
+      table=$out/gate_duty.tsv
+      rm -f $table
+      $out/gate_duty/Vandong_uhc_tb +verilator+seed+1 +test=workload +gate_duty_file=$table > $log 2>&1 || true
+      gates=$(sed -n 's/^FIGURE gate_duty_mean [0-9.]* over \([0-9]*\) gates$/\1/p' $log)
+      if grep -q "BENCH PASS" $log && [ "${gates:-0}" -gt 0 ] && [ -f $table ] &&
+         [ "$(tail -n +2 $table | wc -l)" = "$gates" ]; then
+        echo "UNIT PASS" >> $log
+      fi
+      judge $log "gate_duty (workload run of the chip bench, table in $table)"
       ;;
 
     *)
