@@ -1,19 +1,21 @@
 #!/bin/bash
 # Unit runs of the TAP, the memory BIST controller and the SRAM wrappers on the
 # library's SRAM models, and of the reset synchronizer, the SRAM wrapper's read
-# data register, the issue unit's reset, the write-back unit's finished token and
-# the packet DMA's OUT payload.
+# data register, the issue unit's reset, the write-back unit's finished token,
+# the packet DMA's OUT payload and the clock gate's model.
 # Prints one line per run and exits 1 if any build or run fails.
 # UNIT_RTL and UNIT_OUT point the runs at another copy of the RTL and another
-# output folder, for trying a changed design beside the committed one.
+# output folder, for trying a changed design beside the committed one, and
+# UNIT_GATE_MODEL at another model of the clock gate cell.
 # UNIT_BENCHES picks benches from: mbist sync_reset sram_hold issue_reset wback_token
-# pdma_payload wback_race.
+# pdma_payload clock_gate wback_race gate_duty.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
 out=${UNIT_OUT:-build/test_unit/sim}
 rtl=${UNIT_RTL:-rtl}
-benches=${UNIT_BENCHES:-mbist sync_reset sram_hold issue_reset wback_token pdma_payload}
+benches=${UNIT_BENCHES:-mbist sync_reset sram_hold issue_reset wback_token pdma_payload clock_gate}
+gate_model=${UNIT_GATE_MODEL:-tests/unit/sg13g2_slgcp_1.sv}
 threads=${THREADS:-4}
 models=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p $out
@@ -27,6 +29,19 @@ judge() {
     echo "FAIL  $2  (see $1)"
     failed=1
   fi
+}
+
+# chip_files MONITOR: build arguments of the chip bench with a monitor bound in
+chip_files() {
+  local chip_rtl
+  chip_rtl=$(python3 -c 'import json, sys; print(" ".join(f.replace("rtl/", sys.argv[1] + "/", 1) for f in json.load(open("design.json"))["files"]))' $rtl)
+  echo -Imodel -Itb -DUNIT_DELAY= --x-assign unique \
+    $rtl/uhc_pkg.sv model/uhc_model_pkg.sv tb/sram_fault_pkg.sv tb/uhc_tb_pkg.sv \
+    $models/RM_IHPSG13_1P_core_behavioral_bm_bist.v $models/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+    tb/sram_fault_port.sv tb/sram_1p_256x64_model.sv tb/sram_1p_256x32_model.sv tb/sram_2p_256x32_model.sv \
+    tests/unit/pad_cells.sv $gate_model tests/unit/sg13g2_mux2_1.sv \
+    $(echo $chip_rtl | tr ' ' '\n' | grep -v '/uhc_pkg.sv$') \
+    tb/hb_master.sv tb/jtag_driver.sv tb/ulpi_phy.sv $1 tb/andong_uhc_tb.sv
 }
 
 # build NAME TOP FILES...: a bench in $out/NAME
@@ -63,7 +78,7 @@ for bench in $benches; do
       build mbist mbist_tb \
         $rtl/uhc_pkg.sv $rtl/sync_bit.sv $rtl/sync_reset.sv $rtl/reset_mux.sv $rtl/clock_gate.sv \
         $rtl/sram_1p_256x64.sv $rtl/sram_1p_256x32.sv $rtl/sram_2p_256x32.sv $rtl/tap.sv $rtl/mbist.sv \
-        tests/unit/sg13g2_slgcp_1.sv tests/unit/sg13g2_mux2_1.sv $out/sram_1p_core.v $out/sram_2p_core.v \
+        $gate_model tests/unit/sg13g2_mux2_1.sv $out/sram_1p_core.v $out/sram_2p_core.v \
         $models/RM_IHPSG13_1P_256x64_c2_bm_bist.v $models/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
         $models/RM_IHPSG13_2P_256x32_c2_bm_bist.v tests/unit/mbist_tb.sv || continue
 
@@ -101,7 +116,7 @@ for bench in $benches; do
 
     sram_hold)
       build sram_hold sram_hold_tb $rtl/uhc_pkg.sv $rtl/clock_gate.sv $rtl/sram_1p_256x64.sv \
-        tests/unit/sg13g2_slgcp_1.sv $models/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+        $gate_model $models/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
         $models/RM_IHPSG13_1P_256x64_c2_bm_bist.v tests/unit/sram_hold_tb.sv || continue
       log=$out/sram_hold.log
       $out/sram_hold/Vsram_hold_tb > $log 2>&1 || true
@@ -140,15 +155,7 @@ for bench in $benches; do
       # The chip bench's wback_race run with the write-back read monitor bound in, which the
       # sign-off bench leaves out: the run must still hold a second read two cycles or more after
       # the first grant, and the unit must leave WAIT in time
-      sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-      chip_rtl=$(python3 -c 'import json, sys; print(" ".join(f.replace("rtl/", sys.argv[1] + "/", 1) for f in json.load(open("design.json"))["files"]))' $rtl)
-      build wback_race andong_uhc_tb -Imodel -Itb -DUNIT_DELAY= --x-assign unique \
-        $rtl/uhc_pkg.sv model/uhc_model_pkg.sv tb/sram_fault_pkg.sv tb/uhc_tb_pkg.sv \
-        $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-        tb/sram_fault_port.sv tb/sram_1p_256x64_model.sv tb/sram_1p_256x32_model.sv tb/sram_2p_256x32_model.sv \
-        tests/unit/pad_cells.sv tests/unit/sg13g2_slgcp_1.sv tests/unit/sg13g2_mux2_1.sv \
-        $(echo $chip_rtl | tr ' ' '\n' | grep -v '/uhc_pkg.sv$') \
-        tb/hb_master.sv tb/jtag_driver.sv tb/ulpi_phy.sv tb/wback_monitor.sv tb/andong_uhc_tb.sv || continue
+      build wback_race andong_uhc_tb $(chip_files tb/wback_monitor.sv) || continue
       log=$out/wback_race.log
       $out/wback_race/Vandong_uhc_tb +verilator+rand+reset+2 +verilator+seed+1 +test=wback_race +period_ns=7.299 \
         > $log 2>&1 || true
@@ -156,6 +163,31 @@ for bench in $benches; do
         echo "UNIT PASS" >> $log
       fi
       judge $log "wback_race (chip bench with the write-back monitor)"
+      ;;
+
+    clock_gate)
+      build clock_gate clock_gate_tb $rtl/clock_gate.sv $gate_model tests/unit/clock_gate_tb.sv || continue
+      for seed in 1 2; do
+        log=$out/clock_gate_$seed.log
+        $out/clock_gate/Vclock_gate_tb +verilator+rand+reset+2 +verilator+seed+$seed > $log 2>&1 || true
+        judge $log "clock_gate seed $seed"
+      done
+      ;;
+
+    gate_duty)
+      # The chip bench's workload run, as sign-off runs it for power, with a counter bound into
+      # every clock gate. The table must hold one row for each gate that the counters listed.
+      build gate_duty andong_uhc_tb $(chip_files tests/unit/gate_duty.sv) || continue
+      log=$out/gate_duty.log
+      table=$out/gate_duty.tsv
+      rm -f $table
+      $out/gate_duty/Vandong_uhc_tb +verilator+seed+1 +test=workload +gate_duty_file=$table > $log 2>&1 || true
+      gates=$(sed -n 's/^FIGURE gate_duty_mean [0-9.]* over \([0-9]*\) gates$/\1/p' $log)
+      if grep -q "BENCH PASS" $log && [ "${gates:-0}" -gt 0 ] && [ -f $table ] &&
+         [ "$(tail -n +2 $table | wc -l)" = "$gates" ]; then
+        echo "UNIT PASS" >> $log
+      fi
+      judge $log "gate_duty (workload run of the chip bench, table in $table)"
       ;;
 
     *)
