@@ -377,6 +377,8 @@ selftest-unit:
 	$(call expect_unit_fail,wback_read_wait,wback_token)
 	$(call expect_unit_fail,wback_read_wait,wback_race)
 	$(call expect_unit_fail,pdma_window_pop,pdma_payload)
+	$(call expect_unit_fail,gate_edge_late,clock_gate,UNIT_GATE_MODEL=$(UNIT_CASES)/gate_edge_late/sg13g2_slgcp_1.sv)
+	$(call expect_unit_fail,gate_no_latch,clock_gate,UNIT_GATE_MODEL=$(UNIT_CASES)/gate_no_latch/sg13g2_slgcp_1.sv)
 
 # The release proof must end in a difference, not in a refusal or a time-out, on a copy of the
 # RTL whose patch leaves one term out of one clock gate's enable
@@ -396,5 +398,3 @@ selftest-equiv-release:
 	  echo "FAIL selftest equiv_release: the proof did not end in a difference"; tail -8 $(RELEASE_CASE)/proof.log; exit 1; \
 	fi
 	$(call expect_fail,equiv_release_missing,equiv-release RELEASE_COMMIT=no-such-release RELEASE_EQUIV_DIR=$(CASES_DIR)/equiv_release_missing)
-	$(call expect_unit_fail,gate_edge_late,clock_gate,UNIT_GATE_MODEL=$(UNIT_CASES)/gate_edge_late/sg13g2_slgcp_1.sv)
-	$(call expect_unit_fail,gate_no_latch,clock_gate,UNIT_GATE_MODEL=$(UNIT_CASES)/gate_no_latch/sg13g2_slgcp_1.sv)
