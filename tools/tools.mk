@@ -38,3 +38,10 @@ define check_equivalence
 THREADS=$(THREADS) PIN="$(PIN)" EQUIV_WALL=$(EQUIV_WALL) SYNTH_EFFORT=$(SYNTH_EFFORT) \
   bash tools/equivalence.sh $(1) $(2)
 endef
+
+# Simulation that writes the switching activity under SCOPE as SAIF, with MODULE's instances run in
+# two states from zeros: $(call simulate_activity,FILE_LIST,TOP,MODULE,SCOPE,SAIF,PLUSARGS,LOG)
+define simulate_activity
+$(PIN) $(SIM_TOOL) sim --threads $(THREADS) -f $(1) --top $(2) --seed 1 --two-state=0 --two-state-module $(3) \
+  --activity $(5) --activity-scope $(4) $(6) > $(7) 2>&1
+endef
