@@ -139,6 +139,44 @@ check-ir-share:
 	  $(if $(wildcard $(SIGNOFF_REPORT)),--signoff $(SIGNOFF_REPORT)) > $(IR_DIR)/check.log 2>&1; \
 	  $(call verdict,$(IR_DIR)/check.log)
 
+# Power of a placed database with its clock tree, before routing: the chip bench's workload run on
+# the database's netlist, its activity read back at the typical corner on wires estimated from
+# placement. Not one of the checks, since the engineering change's layout has no tree stage.
+POWER_DB ?= $(BUILD)/route/db/9_cts.odb
+POWER_DIR ?= $(BUILD)/power
+POWER_TEST ?= +test=workload
+POWER_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+POWER_SCOPE ?= andong_uhc_tb/dut
+POWER_SAIF ?= $(POWER_DIR)/workload.saif
+POWER_SIM_LOG ?= $(POWER_DIR)/sim/run.log
+.PHONY: power-estimate power-estimate-activity
+
+power-estimate:
+	@$(call need,$(POWER_DB))
+	@mkdir -p $(POWER_DIR)/sim
+	@$(call write_netlist,$(POWER_DB),$(POWER_DIR)/netlist.v,$(POWER_DIR)/netlist.log)
+	@$(PIN) python3 scripts/workload_files.py --netlist $(POWER_DIR)/netlist.v --work $(POWER_DIR)/sim --list $(POWER_DIR)/sim/files.f
+	@rm -f $(POWER_SAIF) $(POWER_SIM_LOG)
+	@$(call simulate_activity,$(POWER_DIR)/sim/files.f,andong_uhc_tb,andong_uhc,$(subst /,.,$(POWER_SCOPE)),$(POWER_SAIF),\
+	  $(POWER_TEST) +period_ns=$(POWER_PERIOD),$(POWER_SIM_LOG)) \
+	  || { status=$$?; tail -5 $(POWER_SIM_LOG); \
+	       echo "FAIL power-estimate: the simulation ended with $$status, its last line: $$(awk NF $(POWER_SIM_LOG) | tail -1)"; exit 1; }
+	@$(MAKE) --no-print-directory power-estimate-activity POWER_SAIF=$(POWER_SAIF) POWER_SIM_LOG=$(POWER_SIM_LOG)
+
+# The layout tool's part, on a finished simulation
+power-estimate-activity:
+	@$(call need,$(POWER_DB) $(POWER_SAIF) $(POWER_SIM_LOG))
+	@mkdir -p $(POWER_DIR)
+	@test "$$(awk NF $(POWER_SIM_LOG) | tail -1)" = "BENCH PASS" && ! grep -q "BENCH FAIL" $(POWER_SIM_LOG) \
+	  || { tail -3 $(POWER_SIM_LOG); echo "FAIL power-estimate: $(POWER_SIM_LOG) does not end with BENCH PASS"; exit 1; }
+	@rm -f $(POWER_DIR)/summary.txt $(POWER_DIR)/instances.tsv
+	@POWER_DB=$(POWER_DB) SAIF=$(POWER_SAIF) SAIF_SCOPE=$(POWER_SCOPE) SUMMARY=$(POWER_DIR)/summary.txt \
+	  INSTANCES=$(POWER_DIR)/instances.tsv $(call layout,scripts/power_estimate.tcl,$(POWER_DIR)/power.log) \
+	  || { grep -E '^FAIL|ERROR|^Error' $(POWER_DIR)/power.log || tail -5 $(POWER_DIR)/power.log; \
+	       echo "FAIL power-estimate: the layout tool stopped (see $(POWER_DIR)/power.log)"; exit 1; }
+	@python3 scripts/power_report.py --summary $(POWER_DIR)/summary.txt --instances $(POWER_DIR)/instances.tsv \
+	  --label $(POWER_DB) > $(POWER_DIR)/report.txt; status=$$?; cat $(POWER_DIR)/report.txt; exit $$status
+
 # TopMetal2 spacing of wide lines on the final GDS
 check-tm2:
 	@mkdir -p $(CHECK_DIR)
