@@ -239,7 +239,7 @@ check-unit:
 # Each check must fail on a bad input and on a missing one, with signoff/pending left aside
 SELFTESTS := selftest-scan-shift selftest-scan-capture selftest-xcheck selftest-ir-share selftest-tm2 \
   selftest-hold-area selftest-utilization selftest-floorplan selftest-clock-slew selftest-clock-tree selftest-unit \
-  views-selftest selftest-correlation
+  views-selftest selftest-correlation selftest-power-estimate
 .PHONY: $(SELFTESTS)
 export CHECK_STRICT := $(if $(filter checks-selftest selftest-%,$(MAKECMDGOALS)),1,$(CHECK_STRICT))
 
@@ -336,6 +336,31 @@ selftest-correlation:
 	  $(ECO_ENDS) > $(CASES_DIR)/eco_ends_late.tsv
 	$(call expect_fail,correlation,check-correlation ECO_ENDS=$(CASES_DIR)/eco_ends_late.tsv)
 	$(call expect_fail,correlation_missing,check-correlation ECO_ENDS=$(CASES_DIR)/missing.tsv)
+
+# A good estimate first, then its activity without the cells' nets, its activity read under a scope
+# that names nothing, a workload run that fails (a test that the bench does not know), the good
+# activity beside a run log that ends in BENCH FAIL, and a missing database. The engineering
+# change's layout has no tree stage, so there the routed database stands in.
+POWER_CASE_DB ?= $(if $(filter eco,$(LAYOUT)),$(ROUTED_DB),$(POWER_DB))
+POWER_CASES := $(CASES_DIR)/power
+
+selftest-power-estimate:
+	@$(call need,$(POWER_CASE_DB))
+	@mkdir -p $(POWER_CASES)
+	@$(MAKE) --no-print-directory power-estimate POWER_DB=$(POWER_CASE_DB) POWER_DIR=$(POWER_CASES)/good \
+	  > $(CASES_DIR)/power_good.log 2>&1 \
+	  || { echo "FAIL selftest power_good: the good case failed"; tail -5 $(CASES_DIR)/power_good.log; exit 1; }
+	@echo "pass selftest power_good, which passed with:"; grep -E '^(pins with|power_estimate_mw)' $(CASES_DIR)/power_good.log | sed 's/^/    /'
+	@python3 tests/cases/saif_cells_removed.py $(POWER_CASES)/good/workload.saif $(POWER_CASES)/cells_removed.saif $(POWER_SCOPE)
+	$(call expect_fail,power_nets,power-estimate-activity POWER_DB=$(POWER_CASE_DB) POWER_DIR=$(POWER_CASES)/nets \
+	  POWER_SAIF=$(POWER_CASES)/cells_removed.saif POWER_SIM_LOG=$(POWER_CASES)/good/sim/run.log)
+	$(call expect_fail,power_scope,power-estimate-activity POWER_DB=$(POWER_CASE_DB) POWER_DIR=$(POWER_CASES)/scope \
+	  POWER_SAIF=$(POWER_CASES)/good/workload.saif POWER_SIM_LOG=$(POWER_CASES)/good/sim/run.log POWER_SCOPE=andong_uhc_tb/none)
+	$(call expect_fail,power_bench,power-estimate POWER_DB=$(POWER_CASE_DB) POWER_DIR=$(POWER_CASES)/bench POWER_TEST=+test=no_such_test)
+	@sed '$$s/.*/BENCH FAIL/' $(POWER_CASES)/good/sim/run.log > $(POWER_CASES)/run_failed.log
+	$(call expect_fail,power_log,power-estimate-activity POWER_DB=$(POWER_CASE_DB) POWER_DIR=$(POWER_CASES)/log \
+	  POWER_SAIF=$(POWER_CASES)/good/workload.saif POWER_SIM_LOG=$(POWER_CASES)/run_failed.log)
+	$(call expect_fail,power_missing,power-estimate POWER_DB=$(CASES_DIR)/missing.odb POWER_DIR=$(POWER_CASES)/missing)
 
 # The unit benches on copies of the RTL with one change each, which no pin of the chip shows
 UNIT_CASES := $(CASES_DIR)/unit
