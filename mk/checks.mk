@@ -150,6 +150,44 @@ power-split:
 	@$(PIN) python3 scripts/power_split.py $(POWER_SPLIT_DIR) --work $(POWER_SPLIT_WORK) $(if $(POWER_DUTY),--duty $(POWER_DUTY)) \
 	  > $(POWER_SPLIT_WORK)/power_split.rst 2>&1; status=$$?; cat $(POWER_SPLIT_WORK)/power_split.rst; exit $$status
 
+# Power of a placed database with its clock tree, before routing: the chip bench's workload run on
+# the database's netlist, its activity read back at the typical corner on wires estimated from
+# placement. Not one of the checks, since the engineering change's layout has no tree stage.
+POWER_DB ?= $(BUILD)/route/db/9_cts.odb
+POWER_DIR ?= $(BUILD)/power
+POWER_TEST ?= +test=workload
+POWER_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+POWER_SCOPE ?= andong_uhc_tb/dut
+POWER_SAIF ?= $(POWER_DIR)/workload.saif
+POWER_SIM_LOG ?= $(POWER_DIR)/sim/run.log
+.PHONY: power-estimate power-estimate-activity
+
+power-estimate:
+	@$(call need,$(POWER_DB))
+	@mkdir -p $(POWER_DIR)/sim
+	@$(call write_netlist,$(POWER_DB),$(POWER_DIR)/netlist.v,$(POWER_DIR)/netlist.log)
+	@$(PIN) python3 scripts/workload_files.py --netlist $(POWER_DIR)/netlist.v --work $(POWER_DIR)/sim --list $(POWER_DIR)/sim/files.f
+	@rm -f $(POWER_SAIF) $(POWER_SIM_LOG)
+	@$(call simulate_activity,$(POWER_DIR)/sim/files.f,andong_uhc_tb,andong_uhc,$(subst /,.,$(POWER_SCOPE)),$(POWER_SAIF),\
+	  $(POWER_TEST) +period_ns=$(POWER_PERIOD),$(POWER_SIM_LOG)) \
+	  || { status=$$?; tail -5 $(POWER_SIM_LOG); \
+	       echo "FAIL power-estimate: the simulation ended with $$status, its last line: $$(awk NF $(POWER_SIM_LOG) | tail -1)"; exit 1; }
+	@$(MAKE) --no-print-directory power-estimate-activity POWER_SAIF=$(POWER_SAIF) POWER_SIM_LOG=$(POWER_SIM_LOG)
+
+# The layout tool's part, on a finished simulation
+power-estimate-activity:
+	@$(call need,$(POWER_DB) $(POWER_SAIF) $(POWER_SIM_LOG))
+	@mkdir -p $(POWER_DIR)
+	@test "$$(awk NF $(POWER_SIM_LOG) | tail -1)" = "BENCH PASS" && ! grep -q "BENCH FAIL" $(POWER_SIM_LOG) \
+	  || { tail -3 $(POWER_SIM_LOG); echo "FAIL power-estimate: $(POWER_SIM_LOG) does not end with BENCH PASS"; exit 1; }
+	@rm -f $(POWER_DIR)/summary.txt $(POWER_DIR)/instances.tsv
+	@POWER_DB=$(POWER_DB) SAIF=$(POWER_SAIF) SAIF_SCOPE=$(POWER_SCOPE) SUMMARY=$(POWER_DIR)/summary.txt \
+	  INSTANCES=$(POWER_DIR)/instances.tsv $(call layout,scripts/power_estimate.tcl,$(POWER_DIR)/power.log) \
+	  || { grep -E '^FAIL|ERROR|^Error' $(POWER_DIR)/power.log || tail -5 $(POWER_DIR)/power.log; \
+	       echo "FAIL power-estimate: the layout tool stopped (see $(POWER_DIR)/power.log)"; exit 1; }
+	@python3 scripts/power_report.py --summary $(POWER_DIR)/summary.txt --instances $(POWER_DIR)/instances.tsv \
+	  --label $(POWER_DB) > $(POWER_DIR)/report.txt; status=$$?; cat $(POWER_DIR)/report.txt; exit $$status
+
 # TopMetal2 spacing of wide lines on the final GDS
 check-tm2:
 	@mkdir -p $(CHECK_DIR)
@@ -223,7 +261,7 @@ check-unit:
 # Each check must fail on a bad input and on a missing one, with signoff/pending left aside
 SELFTESTS := selftest-scan-shift selftest-scan-capture selftest-xcheck selftest-ir-share selftest-tm2 \
   selftest-hold-area selftest-utilization selftest-floorplan selftest-clock-slew selftest-clock-tree selftest-unit \
-  views-selftest selftest-correlation selftest-power-split selftest-equiv-release
+  views-selftest selftest-correlation selftest-power-split selftest-equiv-release selftest-power-estimate
 .PHONY: $(SELFTESTS)
 export CHECK_STRICT := $(if $(filter checks-selftest selftest-%,$(MAKECMDGOALS)),1,$(CHECK_STRICT))
 
@@ -347,6 +385,31 @@ selftest-power-split:
 	$(call expect_fail,power_split_sum,power-split POWER_SPLIT_DIR=$(POWER_SPLIT_CASES)/no_data_pads \
 	  POWER_SPLIT_WORK=$(POWER_SPLIT_CASES)/no_data_pads_work)
 	$(call expect_fail,power_split_missing,power-split POWER_SPLIT_DIR=$(CASES_DIR)/missing)
+
+# A good estimate first, then its activity without the cells' nets, its activity read under a scope
+# that names nothing, a workload run that fails (a test that the bench does not know), the good
+# activity beside a run log that ends in BENCH FAIL, and a missing database. The engineering
+# change's layout has no tree stage, so there the routed database stands in.
+POWER_CASE_DB ?= $(if $(filter eco,$(LAYOUT)),$(ROUTED_DB),$(POWER_DB))
+POWER_CASES := $(CASES_DIR)/power
+
+selftest-power-estimate:
+	@$(call need,$(POWER_CASE_DB))
+	@mkdir -p $(POWER_CASES)
+	@$(MAKE) --no-print-directory power-estimate POWER_DB=$(POWER_CASE_DB) POWER_DIR=$(POWER_CASES)/good \
+	  > $(CASES_DIR)/power_good.log 2>&1 \
+	  || { echo "FAIL selftest power_good: the good case failed"; tail -5 $(CASES_DIR)/power_good.log; exit 1; }
+	@echo "pass selftest power_good, which passed with:"; grep -E '^(pins with|power_estimate_mw)' $(CASES_DIR)/power_good.log | sed 's/^/    /'
+	@python3 tests/cases/saif_cells_removed.py $(POWER_CASES)/good/workload.saif $(POWER_CASES)/cells_removed.saif $(POWER_SCOPE)
+	$(call expect_fail,power_nets,power-estimate-activity POWER_DB=$(POWER_CASE_DB) POWER_DIR=$(POWER_CASES)/nets \
+	  POWER_SAIF=$(POWER_CASES)/cells_removed.saif POWER_SIM_LOG=$(POWER_CASES)/good/sim/run.log)
+	$(call expect_fail,power_scope,power-estimate-activity POWER_DB=$(POWER_CASE_DB) POWER_DIR=$(POWER_CASES)/scope \
+	  POWER_SAIF=$(POWER_CASES)/good/workload.saif POWER_SIM_LOG=$(POWER_CASES)/good/sim/run.log POWER_SCOPE=andong_uhc_tb/none)
+	$(call expect_fail,power_bench,power-estimate POWER_DB=$(POWER_CASE_DB) POWER_DIR=$(POWER_CASES)/bench POWER_TEST=+test=no_such_test)
+	@sed '$$s/.*/BENCH FAIL/' $(POWER_CASES)/good/sim/run.log > $(POWER_CASES)/run_failed.log
+	$(call expect_fail,power_log,power-estimate-activity POWER_DB=$(POWER_CASE_DB) POWER_DIR=$(POWER_CASES)/log \
+	  POWER_SAIF=$(POWER_CASES)/good/workload.saif POWER_SIM_LOG=$(POWER_CASES)/run_failed.log)
+	$(call expect_fail,power_missing,power-estimate POWER_DB=$(CASES_DIR)/missing.odb POWER_DIR=$(POWER_CASES)/missing)
 
 # The unit benches on copies of the RTL with one change each, which no pin of the chip shows
 UNIT_CASES := $(CASES_DIR)/unit
