@@ -238,6 +238,22 @@ module walker #(
   // Contexts
 
   logic        ctx_busy [CONTEXTS];
+  logic [3:0]  ctx_issued [CONTEXTS];
+  logic        ctx_decided [CONTEXTS];
+  logic [1:0]  ctx_action [CONTEXTS];
+  logic        ctx_want_qtd [CONTEXTS];
+  logic        ctx_load [CONTEXTS];
+  logic [1:0]  ctx_qtd_issued [CONTEXTS];
+  logic [1:0]  ctx_qtd_received [CONTEXTS];
+  logic        ctx_done_reading [CONTEXTS];
+  logic [2:0]  ctx_written [CONTEXTS];
+  logic        ctx_mark_start [CONTEXTS];
+  logic        ctx_mark_complete [CONTEXTS];
+  logic        ctx_evict [CONTEXTS];
+
+  // Each context writes its row of these arrays on a gated clock of its own, which Verilator
+  // reports as drivers with different clocking
+  /* verilator lint_off MULTIDRIVEN */
   logic        ctx_periodic [CONTEXTS];
   logic [1:0]  ctx_kind [CONTEXTS];
   logic [8:0]  ctx_addr [CONTEXTS];
@@ -247,27 +263,16 @@ module walker #(
   logic        ctx_has_slot [CONTEXTS];
   logic [5:0]  ctx_slot [CONTEXTS];
   logic [3:0]  ctx_words [CONTEXTS];
-  logic [3:0]  ctx_issued [CONTEXTS];
+  logic [2:0]  ctx_uframe [CONTEXTS];
   logic [3:0]  ctx_received [CONTEXTS];
-  logic        ctx_decided [CONTEXTS];
-  logic [1:0]  ctx_action [CONTEXTS];
-  logic        ctx_want_qtd [CONTEXTS];
-  logic        ctx_load [CONTEXTS];
   logic [8:0]  ctx_qtd [CONTEXTS];
-  logic [1:0]  ctx_qtd_issued [CONTEXTS];
-  logic [1:0]  ctx_qtd_received [CONTEXTS];
-  logic        ctx_done_reading [CONTEXTS];
-  logic [2:0]  ctx_written [CONTEXTS];
   logic [63:0] ctx_e [CONTEXTS];
   logic [63:0] ctx_a [CONTEXTS];
   logic [63:0] ctx_t [CONTEXTS];
   logic [63:0] ctx_n [CONTEXTS];
   logic [31:0] ctx_item [CONTEXTS];
   logic [13:0] ctx_pages [CONTEXTS];
-  logic        ctx_mark_start [CONTEXTS];
-  logic        ctx_mark_complete [CONTEXTS];
-  logic        ctx_evict [CONTEXTS];
-  logic [2:0]  ctx_uframe [CONTEXTS];
+  /* verilator lint_on MULTIDRIVEN */
 
   logic [1:0]  launch_ctx;
   logic [1:0]  retire_ctx;
@@ -660,42 +665,51 @@ module walker #(
   assign page_slot = page_slot_q;
   assign page_tag = page_tag_q;
 
+  // Context events of this cycle
+
+  logic launching [CONTEXTS];
+  logic element_arrival [CONTEXTS];
+  logic qtd_arrival [CONTEXTS];
+  logic deciding [CONTEXTS];
+  logic start_bit [CONTEXTS];
+  logic complete_bit [CONTEXTS];
+
+  for (genvar c = 0; c < CONTEXTS; c++) begin : g_event
+    logic [7:0] start_mask;
+    logic [7:0] complete_mask;
+
+    assign launching[c] = launch && launch_ctx == 2'(c);
+    assign element_arrival[c] = rsp_valid && rsp_source == SRC_ELEMENT && rsp_ctx == 2'(c);
+    assign qtd_arrival[c] = rsp_valid && rsp_source == SRC_QTD && rsp_ctx == 2'(c);
+
+    // A QH is understood from its first four words, so its qTD reads can start early
+    assign deciding[c] = ctx_busy[c] && !ctx_decided[c]
+                         && (ctx_received[c] == ctx_words[c] || (!ctx_kind[c][1] && ctx_received[c] >= 4'd4));
+
+    assign start_mask = ctx_e[c][47:40];
+    assign complete_mask = ctx_e[c][55:48];
+    assign start_bit[c] = start_mask[ctx_uframe[c]];
+    assign complete_bit[c] = complete_mask[ctx_uframe[c]];
+  end
+
   // Context state
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int c = 0; c < CONTEXTS; c++) begin
         ctx_busy[c] <= 1'b0;
-        ctx_periodic[c] <= 1'b0;
-        ctx_kind[c] <= '0;
-        ctx_addr[c] <= '0;
-        ctx_table[c] <= 1'b0;
-        ctx_hit[c] <= 1'b0;
-        ctx_hit_slot[c] <= '0;
-        ctx_has_slot[c] <= 1'b0;
-        ctx_slot[c] <= '0;
-        ctx_words[c] <= '0;
         ctx_issued[c] <= '0;
-        ctx_received[c] <= '0;
         ctx_decided[c] <= 1'b0;
         ctx_action[c] <= ACT_NONE;
         ctx_want_qtd[c] <= 1'b0;
         ctx_load[c] <= 1'b0;
-        ctx_qtd[c] <= '0;
         ctx_qtd_issued[c] <= '0;
         ctx_qtd_received[c] <= '0;
         ctx_done_reading[c] <= 1'b0;
         ctx_written[c] <= '0;
-        ctx_e[c] <= '0;
-        ctx_a[c] <= '0;
-        ctx_t[c] <= '0;
-        ctx_n[c] <= '0;
-        ctx_item[c] <= '0;
-        ctx_pages[c] <= '0;
         ctx_mark_start[c] <= 1'b0;
         ctx_mark_complete[c] <= 1'b0;
         ctx_evict[c] <= 1'b0;
-        ctx_uframe[c] <= '0;
       end
       launch_ctx <= '0;
       retire_ctx <= '0;
@@ -704,17 +718,7 @@ module walker #(
       // Launch
       if (launch) begin
         ctx_busy[launch_ctx] <= 1'b1;
-        ctx_periodic[launch_ctx] <= launch_periodic;
-        ctx_kind[launch_ctx] <= launch_kind;
-        ctx_addr[launch_ctx] <= launch_addr;
-        ctx_table[launch_ctx] <= walk_table;
-        ctx_hit[launch_ctx] <= launch_kind != KIND_ITD && lookup_hit;
-        ctx_hit_slot[launch_ctx] <= lookup_slot;
-        ctx_has_slot[launch_ctx] <= fill_start;
-        ctx_slot[launch_ctx] <= alloc_slot;
-        ctx_words[launch_ctx] <= launch_kind == KIND_ITD ? 4'd8 : (launch_kind == KIND_SITD ? 4'd3 : 4'd6);
         ctx_issued[launch_ctx] <= (issue_fire && issue_source == SRC_ELEMENT && issue_ctx == launch_ctx) ? 4'd1 : 4'd0;
-        ctx_received[launch_ctx] <= '0;
         ctx_decided[launch_ctx] <= 1'b0;
         ctx_action[launch_ctx] <= ACT_NONE;
         ctx_want_qtd[launch_ctx] <= 1'b0;
@@ -723,14 +727,9 @@ module walker #(
         ctx_qtd_received[launch_ctx] <= '0;
         ctx_done_reading[launch_ctx] <= 1'b0;
         ctx_written[launch_ctx] <= '0;
-        ctx_e[launch_ctx] <= '0;
-        ctx_a[launch_ctx] <= {55'd0, launch_addr};
-        ctx_t[launch_ctx] <= '0;
-        ctx_n[launch_ctx] <= '0;
         ctx_mark_start[launch_ctx] <= 1'b0;
         ctx_mark_complete[launch_ctx] <= 1'b0;
         ctx_evict[launch_ctx] <= 1'b0;
-        ctx_uframe[launch_ctx] <= walk_uframe;
         launch_ctx <= (launch_ctx == 2'd2) ? 2'd0 : launch_ctx + 2'd1;
         reading_ctx <= launch_ctx;
       end
@@ -743,170 +742,29 @@ module walker #(
         ctx_qtd_issued[issue_ctx] <= ctx_qtd_issued[issue_ctx] + 2'd1;
       end
 
-      // Element words
-      if (rsp_valid && rsp_source == SRC_ELEMENT) begin
-        for (int c = 0; c < CONTEXTS; c++) begin
-          if (rsp_ctx == 2'(c)) begin
-            ctx_received[c] <= ctx_received[c] + 4'd1;
-            case (ctx_kind[c])
-              KIND_ITD: begin
-                // Transaction dword of the walked microframe, then the buffer pointers
-                if (rsp_index == 3'(({1'b0, ctx_uframe[c]} + 4'd1) >> 1)) begin
-                  ctx_item[c] <= ctx_uframe[c][0] ? low : high;
-                end
-                case (rsp_index)
-                  3'd4: begin
-                    ctx_e[c][6:0] <= high[6:0];
-                    ctx_e[c][10:7] <= high[11:8];
-                    ctx_pages[c][1:0] <= high[13:12];
-                  end
-                  3'd5: begin
-                    ctx_e[c][21:11] <= low[10:0];
-                    ctx_e[c][58] <= low[11];
-                    ctx_pages[c][3:2] <= low[13:12];
-                    ctx_pages[c][5:4] <= high[13:12];
-                  end
-                  3'd6: begin
-                    ctx_pages[c][7:6] <= low[13:12];
-                    ctx_pages[c][9:8] <= high[13:12];
-                  end
-                  3'd7: begin
-                    ctx_pages[c][11:10] <= low[13:12];
-                    ctx_pages[c][13:12] <= high[13:12];
-                  end
-                  default: ;
-                endcase
-              end
-              KIND_SITD: begin
-                case (rsp_index)
-                  3'd0: begin
-                    ctx_e[c][6:0] <= high[6:0];
-                    ctx_e[c][10:7] <= high[11:8];
-                    ctx_e[c][32:26] <= high[22:16];
-                    ctx_e[c][39:33] <= high[30:24];
-                    ctx_e[c][61:59] <= high[18:16];
-                    ctx_e[c][58] <= high[31];
-                  end
-                  3'd1: begin
-                    ctx_e[c][47:40] <= low[7:0];
-                    ctx_e[c][55:48] <= low[15:8];
-                    ctx_t[c][31:0] <= high;
-                  end
-                  default: begin
-                    ctx_t[c][43:32] <= low[11:0];
-                    ctx_t[c][45:44] <= low[13:12];
-                    ctx_t[c][49:48] <= high[13:12];
-                    ctx_item[c] <= low;
-                    ctx_pages[c][1:0] <= {1'b0, beyond(low) || beyond(high)};
-                  end
-                endcase
-              end
-              default: begin
-                case (rsp_index)
-                  3'd0: ctx_item[c] <= high;
-                  3'd1: begin
-                    ctx_e[c] <= endpoint_word(ctx_item[c], low, ctx_kind[c]);
-                    ctx_a[c][17:9] <= high[13:5];
-                    ctx_pages[c][0] <= beyond(high);
-                  end
-                  3'd2: begin
-                    ctx_a[c][27:19] <= low[13:5];
-                    ctx_a[c][28] <= low[0];
-                    ctx_a[c][37:29] <= high[13:5];
-                    ctx_a[c][38] <= high[0];
-                    ctx_pages[c][1] <= beyond(low) && !low[0];
-                  end
-                  3'd3: begin
-                    ctx_t[c][31:0] <= low;
-                    ctx_t[c][43:32] <= high[11:0];
-                    ctx_t[c][45:44] <= high[13:12];
-                    ctx_pages[c][2] <= beyond(high);
-                  end
-                  3'd4: begin
-                    ctx_n[c][54:47] <= low[7:0];
-                    ctx_a[c][63:59] <= high[4:0];
-                  end
-                  default: ;
-                endcase
-              end
-            endcase
-          end
-        end
-      end
-
       // qTD words: the overlay load or the prefetched next transfer
-      if (rsp_valid && rsp_source == SRC_QTD) begin
-        for (int c = 0; c < CONTEXTS; c++) begin
-          if (rsp_ctx == 2'(c)) begin
-            ctx_qtd_received[c] <= ctx_qtd_received[c] + 2'd1;
-            if (rsp_index == 3'd0) begin
-              if (ctx_load[c]) begin
-                ctx_a[c][17:9] <= ctx_qtd[c];
-                ctx_a[c][27:19] <= low[13:5];
-                ctx_a[c][28] <= low[0];
-                ctx_a[c][37:29] <= high[13:5];
-                ctx_a[c][38] <= high[0];
-              end else begin
-                ctx_a[c][47:39] <= low[13:5];
-                ctx_a[c][48] <= low[0];
-                ctx_a[c][57:49] <= high[13:5];
-                ctx_a[c][58] <= high[0];
-              end
-            end else if (ctx_load[c]) begin
-              // Toggle stays in the QH unless DTC is set, and the ping state is kept
-              ctx_t[c][31] <= ctx_e[c][24] ? low[31] : ctx_t[c][31];
-              ctx_t[c][30:1] <= low[30:1];
-              ctx_t[c][0] <= (ctx_e[c][23:22] == 2'b10) ? ctx_t[c][0] : low[0];
-              ctx_t[c][43:32] <= high[11:0];
-              ctx_t[c][45:44] <= high[13:12];
-              ctx_n[c][54:47] <= 8'd0;
-              ctx_a[c][63:59] <= 5'd0;
-              if (!low[7] || low[6]) begin
-                ctx_action[c] <= ACT_DROP;
-              end
-            end else begin
-              ctx_n[c][31:0] <= low;
-              ctx_n[c][43:32] <= high[11:0];
-              ctx_n[c][45:44] <= high[13:12];
-              ctx_n[c][46] <= low[7] && !low[6] && !beyond(high)
-                              && ({2'b0, high[11:0]} + {1'b0, low[28:16]} <= 14'd4096) && low[30:29] == 2'b00;
-            end
+      for (int c = 0; c < CONTEXTS; c++) begin
+        if (qtd_arrival[c]) begin
+          ctx_qtd_received[c] <= ctx_qtd_received[c] + 2'd1;
+          if (rsp_index != 3'd0 && ctx_load[c] && (!low[7] || low[6])) begin
+            ctx_action[c] <= ACT_DROP;
           end
         end
       end
 
       // Decisions, once the words they need are in
       for (int c = 0; c < CONTEXTS; c++) begin
-        logic [7:0] smask;
-        logic [7:0] cmask;
-        logic       start_bit;
-        logic       complete_bit;
-        smask = ctx_e[c][47:40];
-        cmask = ctx_e[c][55:48];
-        start_bit = smask[ctx_uframe[c]];
-        complete_bit = cmask[ctx_uframe[c]];
-        // A QH is understood from its first four words, so its qTD reads can start early
-        if (ctx_busy[c] && !ctx_decided[c]
-            && (ctx_received[c] == ctx_words[c] || (!ctx_kind[c][1] && ctx_received[c] >= 4'd4))) begin
+        if (deciding[c]) begin
           ctx_decided[c] <= 1'b1;
           case (ctx_kind[c])
             KIND_ITD: begin
-              ctx_t[c][31:0] <= ctx_item[c];
-              ctx_t[c][43:32] <= ctx_item[c][11:0];
-              ctx_t[c][45:44] <= ctx_pages[c][2 * ctx_item[c][14:12] +: 2];
-              ctx_t[c][49:48] <= (ctx_item[c][14:12] >= 3'd6) ? 2'b00 : ctx_pages[c][2 * (ctx_item[c][14:12] + 3'd1) +: 2];
-              ctx_e[c][23:22] <= 2'b10;
-              ctx_e[c][57:56] <= KIND_ITD;
-              ctx_n[c][57:55] <= ctx_uframe[c];
               ctx_mark_start[c] <= 1'b1;
               ctx_action[c] <= (ctx_item[c][31] && ctx_has_slot[c]) ? ACT_FILL : ACT_DROP;
             end
             KIND_SITD: begin
-              ctx_e[c][57:56] <= KIND_SITD;
-              ctx_e[c][23:22] <= 2'b00;
-              ctx_mark_start[c] <= start_bit;
-              ctx_mark_complete[c] <= complete_bit;
-              if (!(start_bit || complete_bit) || !ctx_t[c][7]) begin
+              ctx_mark_start[c] <= start_bit[c];
+              ctx_mark_complete[c] <= complete_bit[c];
+              if (!(start_bit[c] || complete_bit[c]) || !ctx_t[c][7]) begin
                 ctx_action[c] <= ACT_DROP;
               end else if (ctx_hit[c]) begin
                 ctx_action[c] <= ACT_MARK;
@@ -915,9 +773,9 @@ module walker #(
               end
             end
             default: begin
-              ctx_mark_start[c] <= start_bit;
-              ctx_mark_complete[c] <= complete_bit;
-              if (ctx_periodic[c] && !(start_bit || complete_bit)) begin
+              ctx_mark_start[c] <= start_bit[c];
+              ctx_mark_complete[c] <= complete_bit[c];
+              if (ctx_periodic[c] && !(start_bit[c] || complete_bit[c])) begin
                 ctx_action[c] <= ACT_DROP;
               end else if (ctx_hit[c]) begin
                 ctx_action[c] <= ctx_periodic[c] ? ACT_MARK : ACT_DROP;
@@ -927,12 +785,10 @@ module walker #(
                 ctx_action[c] <= ctx_has_slot[c] ? ACT_FILL : ACT_DROP;
                 ctx_want_qtd[c] <= ctx_has_slot[c] && !ctx_a[c][28];
                 ctx_load[c] <= 1'b0;
-                ctx_qtd[c] <= ctx_a[c][27:19];
               end else if (!ctx_a[c][28]) begin
                 ctx_action[c] <= ctx_has_slot[c] ? ACT_FILL : ACT_DROP;
                 ctx_want_qtd[c] <= ctx_has_slot[c];
                 ctx_load[c] <= 1'b1;
-                ctx_qtd[c] <= ctx_a[c][27:19];
               end else begin
                 ctx_action[c] <= ACT_DROP;
               end
@@ -956,6 +812,399 @@ module walker #(
         ctx_busy[retire_ctx] <= 1'b0;
         retire_ctx <= (retire_ctx == 2'd2) ? 2'd0 : retire_ctx + 2'd1;
       end
+    end
+  end
+
+  // Context fields and words
+  for (genvar c = 0; c < CONTEXTS; c++) begin : g_context
+    logic        ctx_launch_load;
+    logic        ctx_launch_clk;
+    logic        ctx_received_load;
+    logic        ctx_received_clk;
+    logic        ctx_qtd_load;
+    logic        ctx_qtd_clk;
+    logic        ctx_item_load;
+    logic        ctx_item_clk;
+    logic        ctx_pages_load;
+    logic        ctx_pages_clk;
+    logic [13:0] ctx_pages_next;
+    logic        ctx_e_load;
+    logic        ctx_e_clk;
+    logic [63:0] ctx_e_next;
+    logic        ctx_a_load;
+    logic        ctx_a_clk;
+    logic [63:0] ctx_a_next;
+    logic        ctx_t_load;
+    logic        ctx_t_clk;
+    logic [63:0] ctx_t_next;
+    logic        ctx_n_load;
+    logic        ctx_n_clk;
+    logic [63:0] ctx_n_next;
+
+    // Element fields of the launch
+    assign ctx_launch_load = launching[c];
+
+    clock_gate u_ctx_launch_clock_gate (
+      .clk     (clk),
+      .enable  (ctx_launch_load),
+      .scan_en (scan_en),
+      .gclk    (ctx_launch_clk)
+    );
+
+    always_ff @(posedge ctx_launch_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        ctx_periodic[c] <= 1'b0;
+        ctx_kind[c] <= '0;
+        ctx_addr[c] <= '0;
+        ctx_table[c] <= 1'b0;
+        ctx_hit[c] <= 1'b0;
+        ctx_hit_slot[c] <= '0;
+        ctx_has_slot[c] <= 1'b0;
+        ctx_slot[c] <= '0;
+        ctx_words[c] <= '0;
+        ctx_uframe[c] <= '0;
+      end else begin
+        ctx_periodic[c] <= launch_periodic;
+        ctx_kind[c] <= launch_kind;
+        ctx_addr[c] <= launch_addr;
+        ctx_table[c] <= walk_table;
+        ctx_hit[c] <= launch_kind != KIND_ITD && lookup_hit;
+        ctx_hit_slot[c] <= lookup_slot;
+        ctx_has_slot[c] <= fill_start;
+        ctx_slot[c] <= alloc_slot;
+        ctx_words[c] <= launch_kind == KIND_ITD ? 4'd8 : (launch_kind == KIND_SITD ? 4'd3 : 4'd6);
+        ctx_uframe[c] <= walk_uframe;
+      end
+    end
+
+    // Element word count
+    assign ctx_received_load = launching[c] || element_arrival[c];
+
+    clock_gate u_ctx_received_clock_gate (
+      .clk     (clk),
+      .enable  (ctx_received_load),
+      .scan_en (scan_en),
+      .gclk    (ctx_received_clk)
+    );
+
+    always_ff @(posedge ctx_received_clk or negedge rst_n) begin
+      if (!rst_n) ctx_received[c] <= '0;
+      else        ctx_received[c] <= element_arrival[c] ? ctx_received[c] + 4'd1 : 4'd0;
+    end
+
+    // qTD pointer
+    assign ctx_qtd_load = deciding[c] && !ctx_kind[c][1] && !(ctx_periodic[c] && !(start_bit[c] || complete_bit[c]))
+                          && !ctx_hit[c] && !ctx_t[c][6] && (ctx_t[c][7] || !ctx_a[c][28]);
+
+    clock_gate u_ctx_qtd_clock_gate (
+      .clk     (clk),
+      .enable  (ctx_qtd_load),
+      .scan_en (scan_en),
+      .gclk    (ctx_qtd_clk)
+    );
+
+    always_ff @(posedge ctx_qtd_clk or negedge rst_n) begin
+      if (!rst_n) ctx_qtd[c] <= '0;
+      else        ctx_qtd[c] <= ctx_a[c][27:19];
+    end
+
+    // Item word
+    assign ctx_item_load = element_arrival[c]
+                           && ((ctx_kind[c] == KIND_ITD && rsp_index == 3'(({1'b0, ctx_uframe[c]} + 4'd1) >> 1))
+                               || (ctx_kind[c] == KIND_SITD && rsp_index[2:1] != 2'd0)
+                               || (!ctx_kind[c][1] && rsp_index == 3'd0));
+
+    clock_gate u_ctx_item_clock_gate (
+      .clk     (clk),
+      .enable  (ctx_item_load),
+      .scan_en (scan_en),
+      .gclk    (ctx_item_clk)
+    );
+
+    always_ff @(posedge ctx_item_clk or negedge rst_n) begin
+      if (!rst_n)                       ctx_item[c] <= '0;
+      else if (ctx_kind[c] == KIND_ITD) ctx_item[c] <= ctx_uframe[c][0] ? low : high;
+      else if (ctx_kind[c] == KIND_SITD) ctx_item[c] <= low;
+      else                              ctx_item[c] <= high;
+    end
+
+    // Page flags
+    assign ctx_pages_load = element_arrival[c]
+                            && ((ctx_kind[c] == KIND_ITD && rsp_index[2])
+                                || (ctx_kind[c] == KIND_SITD && rsp_index[2:1] != 2'd0)
+                                || (!ctx_kind[c][1] && (rsp_index == 3'd1 || rsp_index == 3'd2 || rsp_index == 3'd3)));
+
+    always_comb begin
+      ctx_pages_next = ctx_pages[c];
+      case (ctx_kind[c])
+        KIND_ITD: begin
+          case (rsp_index)
+            3'd4: ctx_pages_next[1:0] = high[13:12];
+            3'd5: begin
+              ctx_pages_next[3:2] = low[13:12];
+              ctx_pages_next[5:4] = high[13:12];
+            end
+            3'd6: begin
+              ctx_pages_next[7:6] = low[13:12];
+              ctx_pages_next[9:8] = high[13:12];
+            end
+            3'd7: begin
+              ctx_pages_next[11:10] = low[13:12];
+              ctx_pages_next[13:12] = high[13:12];
+            end
+            default: ;
+          endcase
+        end
+        KIND_SITD: begin
+          ctx_pages_next[1:0] = {1'b0, beyond(low) || beyond(high)};
+        end
+        default: begin
+          case (rsp_index)
+            3'd1: ctx_pages_next[0] = beyond(high);
+            3'd2: ctx_pages_next[1] = beyond(low) && !low[0];
+            3'd3: ctx_pages_next[2] = beyond(high);
+            default: ;
+          endcase
+        end
+      endcase
+    end
+
+    clock_gate u_ctx_pages_clock_gate (
+      .clk     (clk),
+      .enable  (ctx_pages_load),
+      .scan_en (scan_en),
+      .gclk    (ctx_pages_clk)
+    );
+
+    always_ff @(posedge ctx_pages_clk or negedge rst_n) begin
+      if (!rst_n) ctx_pages[c] <= '0;
+      else        ctx_pages[c] <= ctx_pages_next;
+    end
+
+    // Endpoint word
+    assign ctx_e_load = launching[c]
+                        || (element_arrival[c]
+                            && ((ctx_kind[c] == KIND_ITD && (rsp_index == 3'd4 || rsp_index == 3'd5))
+                                || (ctx_kind[c] == KIND_SITD && rsp_index[2:1] == 2'd0)
+                                || (!ctx_kind[c][1] && rsp_index == 3'd1)))
+                        || (deciding[c] && ctx_kind[c][1]);
+
+    always_comb begin
+      ctx_e_next = ctx_e[c];
+      if (launching[c]) begin
+        ctx_e_next = '0;
+      end
+      if (element_arrival[c]) begin
+        case (ctx_kind[c])
+          KIND_ITD: begin
+            case (rsp_index)
+              3'd4: begin
+                ctx_e_next[6:0] = high[6:0];
+                ctx_e_next[10:7] = high[11:8];
+              end
+              3'd5: begin
+                ctx_e_next[21:11] = low[10:0];
+                ctx_e_next[58] = low[11];
+              end
+              default: ;
+            endcase
+          end
+          KIND_SITD: begin
+            case (rsp_index)
+              3'd0: begin
+                ctx_e_next[6:0] = high[6:0];
+                ctx_e_next[10:7] = high[11:8];
+                ctx_e_next[32:26] = high[22:16];
+                ctx_e_next[39:33] = high[30:24];
+                ctx_e_next[61:59] = high[18:16];
+                ctx_e_next[58] = high[31];
+              end
+              3'd1: begin
+                ctx_e_next[47:40] = low[7:0];
+                ctx_e_next[55:48] = low[15:8];
+              end
+              default: ;
+            endcase
+          end
+          default: begin
+            if (rsp_index == 3'd1) ctx_e_next = endpoint_word(ctx_item[c], low, ctx_kind[c]);
+          end
+        endcase
+      end
+      if (deciding[c] && ctx_kind[c] == KIND_ITD) begin
+        ctx_e_next[23:22] = 2'b10;
+        ctx_e_next[57:56] = KIND_ITD;
+      end
+      if (deciding[c] && ctx_kind[c] == KIND_SITD) begin
+        ctx_e_next[57:56] = KIND_SITD;
+        ctx_e_next[23:22] = 2'b00;
+      end
+    end
+
+    clock_gate u_ctx_e_clock_gate (
+      .clk     (clk),
+      .enable  (ctx_e_load),
+      .scan_en (scan_en),
+      .gclk    (ctx_e_clk)
+    );
+
+    always_ff @(posedge ctx_e_clk or negedge rst_n) begin
+      if (!rst_n) ctx_e[c] <= '0;
+      else        ctx_e[c] <= ctx_e_next;
+    end
+
+    // Alternate word
+    assign ctx_a_load = launching[c]
+                        || (element_arrival[c] && !ctx_kind[c][1]
+                            && (rsp_index == 3'd1 || rsp_index == 3'd2 || rsp_index == 3'd4))
+                        || (qtd_arrival[c] && (rsp_index == 3'd0 || ctx_load[c]));
+
+    always_comb begin
+      ctx_a_next = ctx_a[c];
+      if (launching[c]) begin
+        ctx_a_next = {55'd0, launch_addr};
+      end
+      if (element_arrival[c] && !ctx_kind[c][1]) begin
+        case (rsp_index)
+          3'd1: ctx_a_next[17:9] = high[13:5];
+          3'd2: begin
+            ctx_a_next[27:19] = low[13:5];
+            ctx_a_next[28] = low[0];
+            ctx_a_next[37:29] = high[13:5];
+            ctx_a_next[38] = high[0];
+          end
+          3'd4: ctx_a_next[63:59] = high[4:0];
+          default: ;
+        endcase
+      end
+      if (qtd_arrival[c]) begin
+        if (rsp_index == 3'd0) begin
+          if (ctx_load[c]) begin
+            ctx_a_next[17:9] = ctx_qtd[c];
+            ctx_a_next[27:19] = low[13:5];
+            ctx_a_next[28] = low[0];
+            ctx_a_next[37:29] = high[13:5];
+            ctx_a_next[38] = high[0];
+          end else begin
+            ctx_a_next[47:39] = low[13:5];
+            ctx_a_next[48] = low[0];
+            ctx_a_next[57:49] = high[13:5];
+            ctx_a_next[58] = high[0];
+          end
+        end else if (ctx_load[c]) begin
+          ctx_a_next[63:59] = 5'd0;
+        end
+      end
+    end
+
+    clock_gate u_ctx_a_clock_gate (
+      .clk     (clk),
+      .enable  (ctx_a_load),
+      .scan_en (scan_en),
+      .gclk    (ctx_a_clk)
+    );
+
+    always_ff @(posedge ctx_a_clk or negedge rst_n) begin
+      if (!rst_n) ctx_a[c] <= '0;
+      else        ctx_a[c] <= ctx_a_next;
+    end
+
+    // Transfer word
+    assign ctx_t_load = launching[c]
+                        || (element_arrival[c]
+                            && ((ctx_kind[c] == KIND_SITD && rsp_index != 3'd0) || (!ctx_kind[c][1] && rsp_index == 3'd3)))
+                        || (qtd_arrival[c] && rsp_index != 3'd0 && ctx_load[c])
+                        || (deciding[c] && ctx_kind[c] == KIND_ITD);
+
+    always_comb begin
+      ctx_t_next = ctx_t[c];
+      if (launching[c]) begin
+        ctx_t_next = '0;
+      end
+      if (element_arrival[c] && ctx_kind[c] == KIND_SITD) begin
+        case (rsp_index)
+          3'd0: ;
+          3'd1: ctx_t_next[31:0] = high;
+          default: begin
+            ctx_t_next[43:32] = low[11:0];
+            ctx_t_next[45:44] = low[13:12];
+            ctx_t_next[49:48] = high[13:12];
+          end
+        endcase
+      end
+      if (element_arrival[c] && !ctx_kind[c][1] && rsp_index == 3'd3) begin
+        ctx_t_next[31:0] = low;
+        ctx_t_next[43:32] = high[11:0];
+        ctx_t_next[45:44] = high[13:12];
+      end
+      // Toggle stays in the QH unless DTC is set, and the ping state is kept
+      if (qtd_arrival[c] && rsp_index != 3'd0 && ctx_load[c]) begin
+        ctx_t_next[31] = ctx_e[c][24] ? low[31] : ctx_t[c][31];
+        ctx_t_next[30:1] = low[30:1];
+        ctx_t_next[0] = (ctx_e[c][23:22] == 2'b10) ? ctx_t[c][0] : low[0];
+        ctx_t_next[43:32] = high[11:0];
+        ctx_t_next[45:44] = high[13:12];
+      end
+      if (deciding[c] && ctx_kind[c] == KIND_ITD) begin
+        ctx_t_next[31:0] = ctx_item[c];
+        ctx_t_next[43:32] = ctx_item[c][11:0];
+        ctx_t_next[45:44] = ctx_pages[c][2 * ctx_item[c][14:12] +: 2];
+        ctx_t_next[49:48] = (ctx_item[c][14:12] >= 3'd6) ? 2'b00 : ctx_pages[c][2 * (ctx_item[c][14:12] + 3'd1) +: 2];
+      end
+    end
+
+    clock_gate u_ctx_t_clock_gate (
+      .clk     (clk),
+      .enable  (ctx_t_load),
+      .scan_en (scan_en),
+      .gclk    (ctx_t_clk)
+    );
+
+    always_ff @(posedge ctx_t_clk or negedge rst_n) begin
+      if (!rst_n) ctx_t[c] <= '0;
+      else        ctx_t[c] <= ctx_t_next;
+    end
+
+    // Next word
+    assign ctx_n_load = launching[c]
+                        || (element_arrival[c] && !ctx_kind[c][1] && rsp_index == 3'd4)
+                        || (qtd_arrival[c] && rsp_index != 3'd0)
+                        || (deciding[c] && ctx_kind[c] == KIND_ITD);
+
+    always_comb begin
+      ctx_n_next = ctx_n[c];
+      if (launching[c]) begin
+        ctx_n_next = '0;
+      end
+      if (element_arrival[c] && !ctx_kind[c][1] && rsp_index == 3'd4) begin
+        ctx_n_next[54:47] = low[7:0];
+      end
+      if (qtd_arrival[c] && rsp_index != 3'd0) begin
+        if (ctx_load[c]) begin
+          ctx_n_next[54:47] = 8'd0;
+        end else begin
+          ctx_n_next[31:0] = low;
+          ctx_n_next[43:32] = high[11:0];
+          ctx_n_next[45:44] = high[13:12];
+          ctx_n_next[46] = low[7] && !low[6] && !beyond(high)
+                           && ({2'b0, high[11:0]} + {1'b0, low[28:16]} <= 14'd4096) && low[30:29] == 2'b00;
+        end
+      end
+      if (deciding[c] && ctx_kind[c] == KIND_ITD) begin
+        ctx_n_next[57:55] = ctx_uframe[c];
+      end
+    end
+
+    clock_gate u_ctx_n_clock_gate (
+      .clk     (clk),
+      .enable  (ctx_n_load),
+      .scan_en (scan_en),
+      .gclk    (ctx_n_clk)
+    );
+
+    always_ff @(posedge ctx_n_clk or negedge rst_n) begin
+      if (!rst_n) ctx_n[c] <= '0;
+      else        ctx_n[c] <= ctx_n_next;
     end
   end
 
