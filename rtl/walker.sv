@@ -282,9 +282,12 @@ module walker #(
 
   localparam int unsigned ORDER_DEPTH = 8;
 
+  // Each entry is written on a gated clock of its own
+  /* verilator lint_off MULTIDRIVEN */
   logic [1:0]  order_source [ORDER_DEPTH];
   logic [1:0]  order_ctx [ORDER_DEPTH];
   logic [2:0]  order_index [ORDER_DEPTH];
+  /* verilator lint_on MULTIDRIVEN */
   logic [3:0]  order_count;
 
   // Page requests
@@ -459,29 +462,60 @@ module walker #(
   assign rsp_data = mem_rsp.rdata;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      order_count <= '0;
-      for (int i = 0; i < ORDER_DEPTH; i++) begin
+    if (!rst_n) order_count <= '0;
+    else        order_count <= order_count + {3'd0, issue_fire} - {3'd0, mem_rsp_valid};
+  end
+
+  // Order entries
+  // The gate opens for any read that may go out, not on issue_fire, which comes late through the
+  // launch compare, so an entry keeps its hold path for the cycles in which no read goes out.
+  logic [3:0] order_position;
+  logic       issue_possible;
+
+  assign order_position = order_count - {3'd0, mem_rsp_valid};
+  assign issue_possible = order_room && mem_req_ready
+                          && (page_busy || reading_busy || follow_issue || launch_periodic || launch_async
+                              || ctx_want_qtd[0] || ctx_want_qtd[1] || ctx_want_qtd[2]);
+
+  for (genvar i = 0; i < ORDER_DEPTH; i++) begin : g_order
+    logic       order_load;
+    logic       order_clk;
+    logic       order_taken;
+    logic [1:0] source_next;
+    logic [1:0] ctx_next;
+    logic [2:0] index_next;
+
+    assign order_taken = issue_fire && order_position == 4'(i);
+
+    if (i + 1 < ORDER_DEPTH) begin : g_shift
+      assign order_load = mem_rsp_valid || (issue_possible && order_position == 4'(i));
+      assign source_next = mem_rsp_valid ? order_source[i + 1] : order_source[i];
+      assign ctx_next = mem_rsp_valid ? order_ctx[i + 1] : order_ctx[i];
+      assign index_next = mem_rsp_valid ? order_index[i + 1] : order_index[i];
+    end else begin : g_last
+      assign order_load = issue_possible && order_position == 4'(i);
+      assign source_next = order_source[i];
+      assign ctx_next = order_ctx[i];
+      assign index_next = order_index[i];
+    end
+
+    clock_gate u_order_clock_gate (
+      .clk     (clk),
+      .enable  (order_load),
+      .scan_en (scan_en),
+      .gclk    (order_clk)
+    );
+
+    always_ff @(posedge order_clk or negedge rst_n) begin
+      if (!rst_n) begin
         order_source[i] <= '0;
         order_ctx[i] <= '0;
         order_index[i] <= '0;
+      end else begin
+        order_source[i] <= order_taken ? issue_source : source_next;
+        order_ctx[i] <= order_taken ? issue_ctx : ctx_next;
+        order_index[i] <= order_taken ? issue_index : index_next;
       end
-    end else begin
-      for (int i = 0; i < ORDER_DEPTH; i++) begin
-        logic [3:0] position;
-        position = order_count - {3'd0, mem_rsp_valid};
-        if (mem_rsp_valid && i + 1 < ORDER_DEPTH) begin
-          order_source[i] <= order_source[i + 1];
-          order_ctx[i] <= order_ctx[i + 1];
-          order_index[i] <= order_index[i + 1];
-        end
-        if (issue_fire && position == 4'(i)) begin
-          order_source[i] <= issue_source;
-          order_ctx[i] <= issue_ctx;
-          order_index[i] <= issue_index;
-        end
-      end
-      order_count <= order_count + {3'd0, issue_fire} - {3'd0, mem_rsp_valid};
     end
   end
 
@@ -1573,19 +1607,48 @@ module walker #(
     if (!rst_n) begin
       async_launch_q <= 1'b0;
       async_reading_q <= 1'b0;
-      perf_qh_fetches <= '0;
-      perf_walk_cycles <= '0;
     end else begin
       async_launch_q <= launch && !launch_periodic;
       async_reading_q <= async_reading;
-      if (perf_clear) begin
-        perf_qh_fetches <= '0;
-        perf_walk_cycles <= '0;
-      end else begin
-        if (async_launch_q) perf_qh_fetches <= plus_one(perf_qh_fetches);
-        if (async_reading_q) perf_walk_cycles <= plus_one(perf_walk_cycles);
-      end
     end
+  end
+
+  // QH fetch count
+  logic perf_qh_fetches_load;
+  logic perf_qh_fetches_clk;
+
+  assign perf_qh_fetches_load = perf_clear || async_launch_q;
+
+  clock_gate u_perf_qh_fetches_clock_gate (
+    .clk     (clk),
+    .enable  (perf_qh_fetches_load),
+    .scan_en (scan_en),
+    .gclk    (perf_qh_fetches_clk)
+  );
+
+  always_ff @(posedge perf_qh_fetches_clk or negedge rst_n) begin
+    if (!rst_n)          perf_qh_fetches <= '0;
+    else if (perf_clear) perf_qh_fetches <= '0;
+    else                 perf_qh_fetches <= plus_one(perf_qh_fetches);
+  end
+
+  // Walk cycle count
+  logic perf_walk_cycles_load;
+  logic perf_walk_cycles_clk;
+
+  assign perf_walk_cycles_load = perf_clear || async_reading_q;
+
+  clock_gate u_perf_walk_cycles_clock_gate (
+    .clk     (clk),
+    .enable  (perf_walk_cycles_load),
+    .scan_en (scan_en),
+    .gclk    (perf_walk_cycles_clk)
+  );
+
+  always_ff @(posedge perf_walk_cycles_clk or negedge rst_n) begin
+    if (!rst_n)          perf_walk_cycles <= '0;
+    else if (perf_clear) perf_walk_cycles <= '0;
+    else                 perf_walk_cycles <= plus_one(perf_walk_cycles);
   end
 
 endmodule
