@@ -1288,54 +1288,38 @@ module walker #(
 
   // Page fetch
 
+  logic fill_page_start;
+  logic page_request_load;
+  logic page_request_clk;
+  logic page_byte6_load;
+  logic page_byte6_clk;
+  logic page_byte7_load;
+  logic page_byte7_clk;
+
+  assign fill_page_start = !page_busy && page_request_from_fill && retire_fire;
+  assign page_request_load = fill_page_start || (page_req_valid && page_req_ready);
+  assign page_byte6_load = rsp_valid && rsp_source == SRC_PAGE && rsp_index == 3'd2;
+  assign page_byte7_load = rsp_valid && rsp_source == SRC_PAGE && rsp_index != 3'd2;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       page_busy <= 1'b0;
-      page_slot_q <= '0;
-      page_tag_q <= '0;
-      page_qtd_q <= '0;
-      page_need2 <= 1'b0;
-      page_need3 <= 1'b0;
       page_issued2 <= 1'b0;
       page_issued3 <= 1'b0;
       page_got2 <= 1'b0;
       page_got3 <= 1'b0;
-      page_byte6 <= '0;
-      page_byte7 <= '0;
       page_wrote6 <= 1'b0;
       page_wrote7 <= 1'b0;
-      page_wanted <= '0;
     end else begin
-      if (!page_busy && page_request_from_fill && retire_fire) begin
+      if (page_request_load) begin
         page_busy <= 1'b1;
-        page_slot_q <= ctx_slot[retire_ctx];
-        page_tag_q <= ctx_addr[retire_ctx];
-        page_qtd_q <= ctx_a[retire_ctx][17:9];
-        page_need2 <= retire_missing[0];
-        page_need3 <= retire_missing[1];
-        page_wanted <= 4'b1111;
-      end else if (page_req_valid && page_req_ready) begin
-        page_busy <= 1'b1;
-        page_slot_q <= page_req_slot;
-        page_tag_q <= page_req_tag;
-        page_qtd_q <= page_req_qtd;
-        page_need2 <= page_req_word2;
-        page_need3 <= page_req_word3;
-        page_wanted <= {page_req_word3, page_req_word3, page_req_word2, page_req_word2};
       end
       if (issue_fire && issue_source == SRC_PAGE) begin
         if (issue_index == 3'd2) page_issued2 <= 1'b1;
         else page_issued3 <= 1'b1;
       end
-      if (rsp_valid && rsp_source == SRC_PAGE) begin
-        if (rsp_index == 3'd2) begin
-          page_got2 <= 1'b1;
-          page_byte6 <= {2'b00, 2'b11, high[13:12], low[13:12]};
-        end else begin
-          page_got3 <= 1'b1;
-          page_byte7 <= {2'b00, 2'b11, high[13:12], low[13:12]};
-        end
-      end
+      if (page_byte6_load) page_got2 <= 1'b1;
+      if (page_byte7_load) page_got3 <= 1'b1;
       if (page_write_fire) begin
         if (page_got2 && !page_wrote6 && page_need2) page_wrote6 <= 1'b1;
         else page_wrote7 <= 1'b1;
@@ -1350,6 +1334,64 @@ module walker #(
         page_wrote7 <= 1'b0;
       end
     end
+  end
+
+  // Page request, from a retiring fill or from the write-back unit
+  clock_gate u_page_request_clock_gate (
+    .clk     (clk),
+    .enable  (page_request_load),
+    .scan_en (scan_en),
+    .gclk    (page_request_clk)
+  );
+
+  always_ff @(posedge page_request_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      page_slot_q <= '0;
+      page_tag_q <= '0;
+      page_qtd_q <= '0;
+      page_need2 <= 1'b0;
+      page_need3 <= 1'b0;
+      page_wanted <= '0;
+    end else if (fill_page_start) begin
+      page_slot_q <= ctx_slot[retire_ctx];
+      page_tag_q <= ctx_addr[retire_ctx];
+      page_qtd_q <= ctx_a[retire_ctx][17:9];
+      page_need2 <= retire_missing[0];
+      page_need3 <= retire_missing[1];
+      page_wanted <= 4'b1111;
+    end else begin
+      page_slot_q <= page_req_slot;
+      page_tag_q <= page_req_tag;
+      page_qtd_q <= page_req_qtd;
+      page_need2 <= page_req_word2;
+      page_need3 <= page_req_word3;
+      page_wanted <= {page_req_word3, page_req_word3, page_req_word2, page_req_word2};
+    end
+  end
+
+  // Page bytes of the slot
+  clock_gate u_page_byte6_clock_gate (
+    .clk     (clk),
+    .enable  (page_byte6_load),
+    .scan_en (scan_en),
+    .gclk    (page_byte6_clk)
+  );
+
+  always_ff @(posedge page_byte6_clk or negedge rst_n) begin
+    if (!rst_n) page_byte6 <= '0;
+    else        page_byte6 <= {2'b00, 2'b11, high[13:12], low[13:12]};
+  end
+
+  clock_gate u_page_byte7_clock_gate (
+    .clk     (clk),
+    .enable  (page_byte7_load),
+    .scan_en (scan_en),
+    .gclk    (page_byte7_clk)
+  );
+
+  always_ff @(posedge page_byte7_clk or negedge rst_n) begin
+    if (!rst_n) page_byte7 <= '0;
+    else        page_byte7 <= {2'b00, 2'b11, high[13:12], low[13:12]};
   end
 
   // Walk sequence: frame-list entry, periodic elements, asynchronous ring
@@ -1369,6 +1411,19 @@ module walker #(
   assign fl_walker_want = entry_pending;
   assign fl_response = fl_walker_read[2];
 
+
+  // Doorbell terms
+  logic iaa_ready;
+  logic follow_begin;
+  logic follow_response;
+  logic follow_onward;
+
+  assign iaa_ready = iaa_pending && !following && !follow_wait && !async_contexts && async_quiet && wback_async_idle
+                     && !page_busy && !flush_async && !fill_end && !fill_abort;
+  assign follow_begin = iaa_ready && async_enabled_q && async_valid;
+  assign follow_response = rsp_valid && rsp_source == SRC_FOLLOW;
+  assign follow_onward = !(rsp_data[47] || (follow_count != 10'd0 && follow_addr == follow_start)) && !low[0]
+                         && !(follow_count == 10'd511 || beyond(low));
 
   assign link_arrived = rsp_valid && rsp_source == SRC_ELEMENT && rsp_index == 3'd0;
   assign link_word = low;
@@ -1395,9 +1450,6 @@ module walker #(
       periodic_active <= 1'b0;
       walk_table <= 1'b0;
       following <= 1'b0;
-      follow_start <= '0;
-      follow_addr <= '0;
-      follow_count <= '0;
       follow_wait <= 1'b0;
       follow_issue <= 1'b0;
       sts_iaa <= 1'b0;
@@ -1518,13 +1570,9 @@ module walker #(
       if (doorbell) begin
         iaa_pending <= 1'b1;
       end
-      if (iaa_pending && !following && !follow_wait && !async_contexts && async_quiet && wback_async_idle
-          && !page_busy && !flush_async && !fill_end && !fill_abort) begin
+      if (iaa_ready) begin
         if (async_enabled_q && async_valid) begin
           following <= 1'b1;
-          follow_start <= async_position;
-          follow_addr <= async_position;
-          follow_count <= '0;
           follow_issue <= 1'b1;
         end else begin
           flush_async <= 1'b1;
@@ -1536,9 +1584,8 @@ module walker #(
         follow_issue <= 1'b0;
         follow_wait <= 1'b1;
       end
-      if (rsp_valid && rsp_source == SRC_FOLLOW) begin
+      if (follow_response) begin
         follow_wait <= 1'b0;
-        follow_count <= follow_count + 10'd1;
         if (rsp_data[47] || (follow_count != 10'd0 && follow_addr == follow_start)) begin
           following <= 1'b0;
           async_position <= follow_addr;
@@ -1557,7 +1604,6 @@ module walker #(
           hse_stop <= 1'b1;
           sts_hse <= !hse_stop;
         end else begin
-          follow_addr <= low[13:5];
           follow_issue <= 1'b1;
         end
       end
@@ -1565,6 +1611,47 @@ module walker #(
         following <= 1'b0;
         follow_issue <= 1'b0;
       end
+    end
+  end
+
+  // Resume search of the doorbell
+  // The gate of follow_addr opens on every response of the search, since whether the search goes
+  // on is known only late from the word read, so follow_addr holds on the response that ends it.
+  logic follow_start_load;
+  logic follow_start_clk;
+  logic follow_load;
+  logic follow_clk;
+
+  assign follow_start_load = follow_begin;
+  assign follow_load = follow_begin || follow_response;
+
+  clock_gate u_follow_start_clock_gate (
+    .clk     (clk),
+    .enable  (follow_start_load),
+    .scan_en (scan_en),
+    .gclk    (follow_start_clk)
+  );
+
+  always_ff @(posedge follow_start_clk or negedge rst_n) begin
+    if (!rst_n) follow_start <= '0;
+    else        follow_start <= async_position;
+  end
+
+  clock_gate u_follow_clock_gate (
+    .clk     (clk),
+    .enable  (follow_load),
+    .scan_en (scan_en),
+    .gclk    (follow_clk)
+  );
+
+  always_ff @(posedge follow_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      follow_addr <= '0;
+      follow_count <= '0;
+    end else begin
+      follow_count <= follow_response ? follow_count + 10'd1 : 10'd0;
+      if (follow_response && follow_onward) follow_addr <= low[13:5];
+      else if (follow_begin)                follow_addr <= async_position;
     end
   end
 
