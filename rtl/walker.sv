@@ -238,6 +238,22 @@ module walker #(
   // Contexts
 
   logic        ctx_busy [CONTEXTS];
+  logic [3:0]  ctx_issued [CONTEXTS];
+  logic        ctx_decided [CONTEXTS];
+  logic [1:0]  ctx_action [CONTEXTS];
+  logic        ctx_want_qtd [CONTEXTS];
+  logic        ctx_load [CONTEXTS];
+  logic [1:0]  ctx_qtd_issued [CONTEXTS];
+  logic [1:0]  ctx_qtd_received [CONTEXTS];
+  logic        ctx_done_reading [CONTEXTS];
+  logic [2:0]  ctx_written [CONTEXTS];
+  logic        ctx_mark_start [CONTEXTS];
+  logic        ctx_mark_complete [CONTEXTS];
+  logic        ctx_evict [CONTEXTS];
+
+  // Each context writes its row of these arrays on a gated clock of its own, which Verilator
+  // reports as drivers with different clocking
+  /* verilator lint_off MULTIDRIVEN */
   logic        ctx_periodic [CONTEXTS];
   logic [1:0]  ctx_kind [CONTEXTS];
   logic [8:0]  ctx_addr [CONTEXTS];
@@ -247,27 +263,16 @@ module walker #(
   logic        ctx_has_slot [CONTEXTS];
   logic [5:0]  ctx_slot [CONTEXTS];
   logic [3:0]  ctx_words [CONTEXTS];
-  logic [3:0]  ctx_issued [CONTEXTS];
+  logic [2:0]  ctx_uframe [CONTEXTS];
   logic [3:0]  ctx_received [CONTEXTS];
-  logic        ctx_decided [CONTEXTS];
-  logic [1:0]  ctx_action [CONTEXTS];
-  logic        ctx_want_qtd [CONTEXTS];
-  logic        ctx_load [CONTEXTS];
   logic [8:0]  ctx_qtd [CONTEXTS];
-  logic [1:0]  ctx_qtd_issued [CONTEXTS];
-  logic [1:0]  ctx_qtd_received [CONTEXTS];
-  logic        ctx_done_reading [CONTEXTS];
-  logic [2:0]  ctx_written [CONTEXTS];
   logic [63:0] ctx_e [CONTEXTS];
   logic [63:0] ctx_a [CONTEXTS];
   logic [63:0] ctx_t [CONTEXTS];
   logic [63:0] ctx_n [CONTEXTS];
   logic [31:0] ctx_item [CONTEXTS];
   logic [13:0] ctx_pages [CONTEXTS];
-  logic        ctx_mark_start [CONTEXTS];
-  logic        ctx_mark_complete [CONTEXTS];
-  logic        ctx_evict [CONTEXTS];
-  logic [2:0]  ctx_uframe [CONTEXTS];
+  /* verilator lint_on MULTIDRIVEN */
 
   logic [1:0]  launch_ctx;
   logic [1:0]  retire_ctx;
@@ -277,9 +282,12 @@ module walker #(
 
   localparam int unsigned ORDER_DEPTH = 8;
 
+  // Each entry is written on a gated clock of its own
+  /* verilator lint_off MULTIDRIVEN */
   logic [1:0]  order_source [ORDER_DEPTH];
   logic [1:0]  order_ctx [ORDER_DEPTH];
   logic [2:0]  order_index [ORDER_DEPTH];
+  /* verilator lint_on MULTIDRIVEN */
   logic [3:0]  order_count;
 
   // Page requests
@@ -454,29 +462,60 @@ module walker #(
   assign rsp_data = mem_rsp.rdata;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      order_count <= '0;
-      for (int i = 0; i < ORDER_DEPTH; i++) begin
+    if (!rst_n) order_count <= '0;
+    else        order_count <= order_count + {3'd0, issue_fire} - {3'd0, mem_rsp_valid};
+  end
+
+  // Order entries
+  // The gate opens for any read that may go out, not on issue_fire, which comes late through the
+  // launch compare, so an entry keeps its hold path for the cycles in which no read goes out.
+  logic [3:0] order_position;
+  logic       issue_possible;
+
+  assign order_position = order_count - {3'd0, mem_rsp_valid};
+  assign issue_possible = order_room && mem_req_ready
+                          && (page_busy || reading_busy || follow_issue || launch_periodic || launch_async
+                              || ctx_want_qtd[0] || ctx_want_qtd[1] || ctx_want_qtd[2]);
+
+  for (genvar i = 0; i < ORDER_DEPTH; i++) begin : g_order
+    logic       order_load;
+    logic       order_clk;
+    logic       order_taken;
+    logic [1:0] source_next;
+    logic [1:0] ctx_next;
+    logic [2:0] index_next;
+
+    assign order_taken = issue_fire && order_position == 4'(i);
+
+    if (i + 1 < ORDER_DEPTH) begin : g_shift
+      assign order_load = mem_rsp_valid || (issue_possible && order_position == 4'(i));
+      assign source_next = mem_rsp_valid ? order_source[i + 1] : order_source[i];
+      assign ctx_next = mem_rsp_valid ? order_ctx[i + 1] : order_ctx[i];
+      assign index_next = mem_rsp_valid ? order_index[i + 1] : order_index[i];
+    end else begin : g_last
+      assign order_load = issue_possible && order_position == 4'(i);
+      assign source_next = order_source[i];
+      assign ctx_next = order_ctx[i];
+      assign index_next = order_index[i];
+    end
+
+    clock_gate u_order_clock_gate (
+      .clk     (clk),
+      .enable  (order_load),
+      .scan_en (scan_en),
+      .gclk    (order_clk)
+    );
+
+    always_ff @(posedge order_clk or negedge rst_n) begin
+      if (!rst_n) begin
         order_source[i] <= '0;
         order_ctx[i] <= '0;
         order_index[i] <= '0;
+      end else begin
+        order_source[i] <= order_taken ? issue_source : source_next;
+        order_ctx[i] <= order_taken ? issue_ctx : ctx_next;
+        order_index[i] <= order_taken ? issue_index : index_next;
       end
-    end else begin
-      for (int i = 0; i < ORDER_DEPTH; i++) begin
-        logic [3:0] position;
-        position = order_count - {3'd0, mem_rsp_valid};
-        if (mem_rsp_valid && i + 1 < ORDER_DEPTH) begin
-          order_source[i] <= order_source[i + 1];
-          order_ctx[i] <= order_ctx[i + 1];
-          order_index[i] <= order_index[i + 1];
-        end
-        if (issue_fire && position == 4'(i)) begin
-          order_source[i] <= issue_source;
-          order_ctx[i] <= issue_ctx;
-          order_index[i] <= issue_index;
-        end
-      end
-      order_count <= order_count + {3'd0, issue_fire} - {3'd0, mem_rsp_valid};
     end
   end
 
@@ -660,42 +699,51 @@ module walker #(
   assign page_slot = page_slot_q;
   assign page_tag = page_tag_q;
 
+  // Context events of this cycle
+
+  logic launching [CONTEXTS];
+  logic element_arrival [CONTEXTS];
+  logic qtd_arrival [CONTEXTS];
+  logic deciding [CONTEXTS];
+  logic start_bit [CONTEXTS];
+  logic complete_bit [CONTEXTS];
+
+  for (genvar c = 0; c < CONTEXTS; c++) begin : g_event
+    logic [7:0] start_mask;
+    logic [7:0] complete_mask;
+
+    assign launching[c] = launch && launch_ctx == 2'(c);
+    assign element_arrival[c] = rsp_valid && rsp_source == SRC_ELEMENT && rsp_ctx == 2'(c);
+    assign qtd_arrival[c] = rsp_valid && rsp_source == SRC_QTD && rsp_ctx == 2'(c);
+
+    // A QH is understood from its first four words, so its qTD reads can start early
+    assign deciding[c] = ctx_busy[c] && !ctx_decided[c]
+                         && (ctx_received[c] == ctx_words[c] || (!ctx_kind[c][1] && ctx_received[c] >= 4'd4));
+
+    assign start_mask = ctx_e[c][47:40];
+    assign complete_mask = ctx_e[c][55:48];
+    assign start_bit[c] = start_mask[ctx_uframe[c]];
+    assign complete_bit[c] = complete_mask[ctx_uframe[c]];
+  end
+
   // Context state
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int c = 0; c < CONTEXTS; c++) begin
         ctx_busy[c] <= 1'b0;
-        ctx_periodic[c] <= 1'b0;
-        ctx_kind[c] <= '0;
-        ctx_addr[c] <= '0;
-        ctx_table[c] <= 1'b0;
-        ctx_hit[c] <= 1'b0;
-        ctx_hit_slot[c] <= '0;
-        ctx_has_slot[c] <= 1'b0;
-        ctx_slot[c] <= '0;
-        ctx_words[c] <= '0;
         ctx_issued[c] <= '0;
-        ctx_received[c] <= '0;
         ctx_decided[c] <= 1'b0;
         ctx_action[c] <= ACT_NONE;
         ctx_want_qtd[c] <= 1'b0;
         ctx_load[c] <= 1'b0;
-        ctx_qtd[c] <= '0;
         ctx_qtd_issued[c] <= '0;
         ctx_qtd_received[c] <= '0;
         ctx_done_reading[c] <= 1'b0;
         ctx_written[c] <= '0;
-        ctx_e[c] <= '0;
-        ctx_a[c] <= '0;
-        ctx_t[c] <= '0;
-        ctx_n[c] <= '0;
-        ctx_item[c] <= '0;
-        ctx_pages[c] <= '0;
         ctx_mark_start[c] <= 1'b0;
         ctx_mark_complete[c] <= 1'b0;
         ctx_evict[c] <= 1'b0;
-        ctx_uframe[c] <= '0;
       end
       launch_ctx <= '0;
       retire_ctx <= '0;
@@ -704,17 +752,7 @@ module walker #(
       // Launch
       if (launch) begin
         ctx_busy[launch_ctx] <= 1'b1;
-        ctx_periodic[launch_ctx] <= launch_periodic;
-        ctx_kind[launch_ctx] <= launch_kind;
-        ctx_addr[launch_ctx] <= launch_addr;
-        ctx_table[launch_ctx] <= walk_table;
-        ctx_hit[launch_ctx] <= launch_kind != KIND_ITD && lookup_hit;
-        ctx_hit_slot[launch_ctx] <= lookup_slot;
-        ctx_has_slot[launch_ctx] <= fill_start;
-        ctx_slot[launch_ctx] <= alloc_slot;
-        ctx_words[launch_ctx] <= launch_kind == KIND_ITD ? 4'd8 : (launch_kind == KIND_SITD ? 4'd3 : 4'd6);
         ctx_issued[launch_ctx] <= (issue_fire && issue_source == SRC_ELEMENT && issue_ctx == launch_ctx) ? 4'd1 : 4'd0;
-        ctx_received[launch_ctx] <= '0;
         ctx_decided[launch_ctx] <= 1'b0;
         ctx_action[launch_ctx] <= ACT_NONE;
         ctx_want_qtd[launch_ctx] <= 1'b0;
@@ -723,14 +761,9 @@ module walker #(
         ctx_qtd_received[launch_ctx] <= '0;
         ctx_done_reading[launch_ctx] <= 1'b0;
         ctx_written[launch_ctx] <= '0;
-        ctx_e[launch_ctx] <= '0;
-        ctx_a[launch_ctx] <= {55'd0, launch_addr};
-        ctx_t[launch_ctx] <= '0;
-        ctx_n[launch_ctx] <= '0;
         ctx_mark_start[launch_ctx] <= 1'b0;
         ctx_mark_complete[launch_ctx] <= 1'b0;
         ctx_evict[launch_ctx] <= 1'b0;
-        ctx_uframe[launch_ctx] <= walk_uframe;
         launch_ctx <= (launch_ctx == 2'd2) ? 2'd0 : launch_ctx + 2'd1;
         reading_ctx <= launch_ctx;
       end
@@ -743,170 +776,29 @@ module walker #(
         ctx_qtd_issued[issue_ctx] <= ctx_qtd_issued[issue_ctx] + 2'd1;
       end
 
-      // Element words
-      if (rsp_valid && rsp_source == SRC_ELEMENT) begin
-        for (int c = 0; c < CONTEXTS; c++) begin
-          if (rsp_ctx == 2'(c)) begin
-            ctx_received[c] <= ctx_received[c] + 4'd1;
-            case (ctx_kind[c])
-              KIND_ITD: begin
-                // Transaction dword of the walked microframe, then the buffer pointers
-                if (rsp_index == 3'(({1'b0, ctx_uframe[c]} + 4'd1) >> 1)) begin
-                  ctx_item[c] <= ctx_uframe[c][0] ? low : high;
-                end
-                case (rsp_index)
-                  3'd4: begin
-                    ctx_e[c][6:0] <= high[6:0];
-                    ctx_e[c][10:7] <= high[11:8];
-                    ctx_pages[c][1:0] <= high[13:12];
-                  end
-                  3'd5: begin
-                    ctx_e[c][21:11] <= low[10:0];
-                    ctx_e[c][58] <= low[11];
-                    ctx_pages[c][3:2] <= low[13:12];
-                    ctx_pages[c][5:4] <= high[13:12];
-                  end
-                  3'd6: begin
-                    ctx_pages[c][7:6] <= low[13:12];
-                    ctx_pages[c][9:8] <= high[13:12];
-                  end
-                  3'd7: begin
-                    ctx_pages[c][11:10] <= low[13:12];
-                    ctx_pages[c][13:12] <= high[13:12];
-                  end
-                  default: ;
-                endcase
-              end
-              KIND_SITD: begin
-                case (rsp_index)
-                  3'd0: begin
-                    ctx_e[c][6:0] <= high[6:0];
-                    ctx_e[c][10:7] <= high[11:8];
-                    ctx_e[c][32:26] <= high[22:16];
-                    ctx_e[c][39:33] <= high[30:24];
-                    ctx_e[c][61:59] <= high[18:16];
-                    ctx_e[c][58] <= high[31];
-                  end
-                  3'd1: begin
-                    ctx_e[c][47:40] <= low[7:0];
-                    ctx_e[c][55:48] <= low[15:8];
-                    ctx_t[c][31:0] <= high;
-                  end
-                  default: begin
-                    ctx_t[c][43:32] <= low[11:0];
-                    ctx_t[c][45:44] <= low[13:12];
-                    ctx_t[c][49:48] <= high[13:12];
-                    ctx_item[c] <= low;
-                    ctx_pages[c][1:0] <= {1'b0, beyond(low) || beyond(high)};
-                  end
-                endcase
-              end
-              default: begin
-                case (rsp_index)
-                  3'd0: ctx_item[c] <= high;
-                  3'd1: begin
-                    ctx_e[c] <= endpoint_word(ctx_item[c], low, ctx_kind[c]);
-                    ctx_a[c][17:9] <= high[13:5];
-                    ctx_pages[c][0] <= beyond(high);
-                  end
-                  3'd2: begin
-                    ctx_a[c][27:19] <= low[13:5];
-                    ctx_a[c][28] <= low[0];
-                    ctx_a[c][37:29] <= high[13:5];
-                    ctx_a[c][38] <= high[0];
-                    ctx_pages[c][1] <= beyond(low) && !low[0];
-                  end
-                  3'd3: begin
-                    ctx_t[c][31:0] <= low;
-                    ctx_t[c][43:32] <= high[11:0];
-                    ctx_t[c][45:44] <= high[13:12];
-                    ctx_pages[c][2] <= beyond(high);
-                  end
-                  3'd4: begin
-                    ctx_n[c][54:47] <= low[7:0];
-                    ctx_a[c][63:59] <= high[4:0];
-                  end
-                  default: ;
-                endcase
-              end
-            endcase
-          end
-        end
-      end
-
       // qTD words: the overlay load or the prefetched next transfer
-      if (rsp_valid && rsp_source == SRC_QTD) begin
-        for (int c = 0; c < CONTEXTS; c++) begin
-          if (rsp_ctx == 2'(c)) begin
-            ctx_qtd_received[c] <= ctx_qtd_received[c] + 2'd1;
-            if (rsp_index == 3'd0) begin
-              if (ctx_load[c]) begin
-                ctx_a[c][17:9] <= ctx_qtd[c];
-                ctx_a[c][27:19] <= low[13:5];
-                ctx_a[c][28] <= low[0];
-                ctx_a[c][37:29] <= high[13:5];
-                ctx_a[c][38] <= high[0];
-              end else begin
-                ctx_a[c][47:39] <= low[13:5];
-                ctx_a[c][48] <= low[0];
-                ctx_a[c][57:49] <= high[13:5];
-                ctx_a[c][58] <= high[0];
-              end
-            end else if (ctx_load[c]) begin
-              // Toggle stays in the QH unless DTC is set, and the ping state is kept
-              ctx_t[c][31] <= ctx_e[c][24] ? low[31] : ctx_t[c][31];
-              ctx_t[c][30:1] <= low[30:1];
-              ctx_t[c][0] <= (ctx_e[c][23:22] == 2'b10) ? ctx_t[c][0] : low[0];
-              ctx_t[c][43:32] <= high[11:0];
-              ctx_t[c][45:44] <= high[13:12];
-              ctx_n[c][54:47] <= 8'd0;
-              ctx_a[c][63:59] <= 5'd0;
-              if (!low[7] || low[6]) begin
-                ctx_action[c] <= ACT_DROP;
-              end
-            end else begin
-              ctx_n[c][31:0] <= low;
-              ctx_n[c][43:32] <= high[11:0];
-              ctx_n[c][45:44] <= high[13:12];
-              ctx_n[c][46] <= low[7] && !low[6] && !beyond(high)
-                              && ({2'b0, high[11:0]} + {1'b0, low[28:16]} <= 14'd4096) && low[30:29] == 2'b00;
-            end
+      for (int c = 0; c < CONTEXTS; c++) begin
+        if (qtd_arrival[c]) begin
+          ctx_qtd_received[c] <= ctx_qtd_received[c] + 2'd1;
+          if (rsp_index != 3'd0 && ctx_load[c] && (!low[7] || low[6])) begin
+            ctx_action[c] <= ACT_DROP;
           end
         end
       end
 
       // Decisions, once the words they need are in
       for (int c = 0; c < CONTEXTS; c++) begin
-        logic [7:0] smask;
-        logic [7:0] cmask;
-        logic       start_bit;
-        logic       complete_bit;
-        smask = ctx_e[c][47:40];
-        cmask = ctx_e[c][55:48];
-        start_bit = smask[ctx_uframe[c]];
-        complete_bit = cmask[ctx_uframe[c]];
-        // A QH is understood from its first four words, so its qTD reads can start early
-        if (ctx_busy[c] && !ctx_decided[c]
-            && (ctx_received[c] == ctx_words[c] || (!ctx_kind[c][1] && ctx_received[c] >= 4'd4))) begin
+        if (deciding[c]) begin
           ctx_decided[c] <= 1'b1;
           case (ctx_kind[c])
             KIND_ITD: begin
-              ctx_t[c][31:0] <= ctx_item[c];
-              ctx_t[c][43:32] <= ctx_item[c][11:0];
-              ctx_t[c][45:44] <= ctx_pages[c][2 * ctx_item[c][14:12] +: 2];
-              ctx_t[c][49:48] <= (ctx_item[c][14:12] >= 3'd6) ? 2'b00 : ctx_pages[c][2 * (ctx_item[c][14:12] + 3'd1) +: 2];
-              ctx_e[c][23:22] <= 2'b10;
-              ctx_e[c][57:56] <= KIND_ITD;
-              ctx_n[c][57:55] <= ctx_uframe[c];
               ctx_mark_start[c] <= 1'b1;
               ctx_action[c] <= (ctx_item[c][31] && ctx_has_slot[c]) ? ACT_FILL : ACT_DROP;
             end
             KIND_SITD: begin
-              ctx_e[c][57:56] <= KIND_SITD;
-              ctx_e[c][23:22] <= 2'b00;
-              ctx_mark_start[c] <= start_bit;
-              ctx_mark_complete[c] <= complete_bit;
-              if (!(start_bit || complete_bit) || !ctx_t[c][7]) begin
+              ctx_mark_start[c] <= start_bit[c];
+              ctx_mark_complete[c] <= complete_bit[c];
+              if (!(start_bit[c] || complete_bit[c]) || !ctx_t[c][7]) begin
                 ctx_action[c] <= ACT_DROP;
               end else if (ctx_hit[c]) begin
                 ctx_action[c] <= ACT_MARK;
@@ -915,9 +807,9 @@ module walker #(
               end
             end
             default: begin
-              ctx_mark_start[c] <= start_bit;
-              ctx_mark_complete[c] <= complete_bit;
-              if (ctx_periodic[c] && !(start_bit || complete_bit)) begin
+              ctx_mark_start[c] <= start_bit[c];
+              ctx_mark_complete[c] <= complete_bit[c];
+              if (ctx_periodic[c] && !(start_bit[c] || complete_bit[c])) begin
                 ctx_action[c] <= ACT_DROP;
               end else if (ctx_hit[c]) begin
                 ctx_action[c] <= ctx_periodic[c] ? ACT_MARK : ACT_DROP;
@@ -927,12 +819,10 @@ module walker #(
                 ctx_action[c] <= ctx_has_slot[c] ? ACT_FILL : ACT_DROP;
                 ctx_want_qtd[c] <= ctx_has_slot[c] && !ctx_a[c][28];
                 ctx_load[c] <= 1'b0;
-                ctx_qtd[c] <= ctx_a[c][27:19];
               end else if (!ctx_a[c][28]) begin
                 ctx_action[c] <= ctx_has_slot[c] ? ACT_FILL : ACT_DROP;
                 ctx_want_qtd[c] <= ctx_has_slot[c];
                 ctx_load[c] <= 1'b1;
-                ctx_qtd[c] <= ctx_a[c][27:19];
               end else begin
                 ctx_action[c] <= ACT_DROP;
               end
@@ -956,6 +846,399 @@ module walker #(
         ctx_busy[retire_ctx] <= 1'b0;
         retire_ctx <= (retire_ctx == 2'd2) ? 2'd0 : retire_ctx + 2'd1;
       end
+    end
+  end
+
+  // Context fields and words
+  for (genvar c = 0; c < CONTEXTS; c++) begin : g_context
+    logic        ctx_launch_load;
+    logic        ctx_launch_clk;
+    logic        ctx_received_load;
+    logic        ctx_received_clk;
+    logic        ctx_qtd_load;
+    logic        ctx_qtd_clk;
+    logic        ctx_item_load;
+    logic        ctx_item_clk;
+    logic        ctx_pages_load;
+    logic        ctx_pages_clk;
+    logic [13:0] ctx_pages_next;
+    logic        ctx_e_load;
+    logic        ctx_e_clk;
+    logic [63:0] ctx_e_next;
+    logic        ctx_a_load;
+    logic        ctx_a_clk;
+    logic [63:0] ctx_a_next;
+    logic        ctx_t_load;
+    logic        ctx_t_clk;
+    logic [63:0] ctx_t_next;
+    logic        ctx_n_load;
+    logic        ctx_n_clk;
+    logic [63:0] ctx_n_next;
+
+    // Element fields of the launch
+    assign ctx_launch_load = launching[c];
+
+    clock_gate u_ctx_launch_clock_gate (
+      .clk     (clk),
+      .enable  (ctx_launch_load),
+      .scan_en (scan_en),
+      .gclk    (ctx_launch_clk)
+    );
+
+    always_ff @(posedge ctx_launch_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        ctx_periodic[c] <= 1'b0;
+        ctx_kind[c] <= '0;
+        ctx_addr[c] <= '0;
+        ctx_table[c] <= 1'b0;
+        ctx_hit[c] <= 1'b0;
+        ctx_hit_slot[c] <= '0;
+        ctx_has_slot[c] <= 1'b0;
+        ctx_slot[c] <= '0;
+        ctx_words[c] <= '0;
+        ctx_uframe[c] <= '0;
+      end else begin
+        ctx_periodic[c] <= launch_periodic;
+        ctx_kind[c] <= launch_kind;
+        ctx_addr[c] <= launch_addr;
+        ctx_table[c] <= walk_table;
+        ctx_hit[c] <= launch_kind != KIND_ITD && lookup_hit;
+        ctx_hit_slot[c] <= lookup_slot;
+        ctx_has_slot[c] <= fill_start;
+        ctx_slot[c] <= alloc_slot;
+        ctx_words[c] <= launch_kind == KIND_ITD ? 4'd8 : (launch_kind == KIND_SITD ? 4'd3 : 4'd6);
+        ctx_uframe[c] <= walk_uframe;
+      end
+    end
+
+    // Element word count
+    assign ctx_received_load = launching[c] || element_arrival[c];
+
+    clock_gate u_ctx_received_clock_gate (
+      .clk     (clk),
+      .enable  (ctx_received_load),
+      .scan_en (scan_en),
+      .gclk    (ctx_received_clk)
+    );
+
+    always_ff @(posedge ctx_received_clk or negedge rst_n) begin
+      if (!rst_n) ctx_received[c] <= '0;
+      else        ctx_received[c] <= element_arrival[c] ? ctx_received[c] + 4'd1 : 4'd0;
+    end
+
+    // qTD pointer
+    assign ctx_qtd_load = deciding[c] && !ctx_kind[c][1] && !(ctx_periodic[c] && !(start_bit[c] || complete_bit[c]))
+                          && !ctx_hit[c] && !ctx_t[c][6] && (ctx_t[c][7] || !ctx_a[c][28]);
+
+    clock_gate u_ctx_qtd_clock_gate (
+      .clk     (clk),
+      .enable  (ctx_qtd_load),
+      .scan_en (scan_en),
+      .gclk    (ctx_qtd_clk)
+    );
+
+    always_ff @(posedge ctx_qtd_clk or negedge rst_n) begin
+      if (!rst_n) ctx_qtd[c] <= '0;
+      else        ctx_qtd[c] <= ctx_a[c][27:19];
+    end
+
+    // Item word
+    assign ctx_item_load = element_arrival[c]
+                           && ((ctx_kind[c] == KIND_ITD && rsp_index == 3'(({1'b0, ctx_uframe[c]} + 4'd1) >> 1))
+                               || (ctx_kind[c] == KIND_SITD && rsp_index[2:1] != 2'd0)
+                               || (!ctx_kind[c][1] && rsp_index == 3'd0));
+
+    clock_gate u_ctx_item_clock_gate (
+      .clk     (clk),
+      .enable  (ctx_item_load),
+      .scan_en (scan_en),
+      .gclk    (ctx_item_clk)
+    );
+
+    always_ff @(posedge ctx_item_clk or negedge rst_n) begin
+      if (!rst_n)                       ctx_item[c] <= '0;
+      else if (ctx_kind[c] == KIND_ITD) ctx_item[c] <= ctx_uframe[c][0] ? low : high;
+      else if (ctx_kind[c] == KIND_SITD) ctx_item[c] <= low;
+      else                              ctx_item[c] <= high;
+    end
+
+    // Page flags
+    assign ctx_pages_load = element_arrival[c]
+                            && ((ctx_kind[c] == KIND_ITD && rsp_index[2])
+                                || (ctx_kind[c] == KIND_SITD && rsp_index[2:1] != 2'd0)
+                                || (!ctx_kind[c][1] && (rsp_index == 3'd1 || rsp_index == 3'd2 || rsp_index == 3'd3)));
+
+    always_comb begin
+      ctx_pages_next = ctx_pages[c];
+      case (ctx_kind[c])
+        KIND_ITD: begin
+          case (rsp_index)
+            3'd4: ctx_pages_next[1:0] = high[13:12];
+            3'd5: begin
+              ctx_pages_next[3:2] = low[13:12];
+              ctx_pages_next[5:4] = high[13:12];
+            end
+            3'd6: begin
+              ctx_pages_next[7:6] = low[13:12];
+              ctx_pages_next[9:8] = high[13:12];
+            end
+            3'd7: begin
+              ctx_pages_next[11:10] = low[13:12];
+              ctx_pages_next[13:12] = high[13:12];
+            end
+            default: ;
+          endcase
+        end
+        KIND_SITD: begin
+          ctx_pages_next[1:0] = {1'b0, beyond(low) || beyond(high)};
+        end
+        default: begin
+          case (rsp_index)
+            3'd1: ctx_pages_next[0] = beyond(high);
+            3'd2: ctx_pages_next[1] = beyond(low) && !low[0];
+            3'd3: ctx_pages_next[2] = beyond(high);
+            default: ;
+          endcase
+        end
+      endcase
+    end
+
+    clock_gate u_ctx_pages_clock_gate (
+      .clk     (clk),
+      .enable  (ctx_pages_load),
+      .scan_en (scan_en),
+      .gclk    (ctx_pages_clk)
+    );
+
+    always_ff @(posedge ctx_pages_clk or negedge rst_n) begin
+      if (!rst_n) ctx_pages[c] <= '0;
+      else        ctx_pages[c] <= ctx_pages_next;
+    end
+
+    // Endpoint word
+    assign ctx_e_load = launching[c]
+                        || (element_arrival[c]
+                            && ((ctx_kind[c] == KIND_ITD && (rsp_index == 3'd4 || rsp_index == 3'd5))
+                                || (ctx_kind[c] == KIND_SITD && rsp_index[2:1] == 2'd0)
+                                || (!ctx_kind[c][1] && rsp_index == 3'd1)))
+                        || (deciding[c] && ctx_kind[c][1]);
+
+    always_comb begin
+      ctx_e_next = ctx_e[c];
+      if (launching[c]) begin
+        ctx_e_next = '0;
+      end
+      if (element_arrival[c]) begin
+        case (ctx_kind[c])
+          KIND_ITD: begin
+            case (rsp_index)
+              3'd4: begin
+                ctx_e_next[6:0] = high[6:0];
+                ctx_e_next[10:7] = high[11:8];
+              end
+              3'd5: begin
+                ctx_e_next[21:11] = low[10:0];
+                ctx_e_next[58] = low[11];
+              end
+              default: ;
+            endcase
+          end
+          KIND_SITD: begin
+            case (rsp_index)
+              3'd0: begin
+                ctx_e_next[6:0] = high[6:0];
+                ctx_e_next[10:7] = high[11:8];
+                ctx_e_next[32:26] = high[22:16];
+                ctx_e_next[39:33] = high[30:24];
+                ctx_e_next[61:59] = high[18:16];
+                ctx_e_next[58] = high[31];
+              end
+              3'd1: begin
+                ctx_e_next[47:40] = low[7:0];
+                ctx_e_next[55:48] = low[15:8];
+              end
+              default: ;
+            endcase
+          end
+          default: begin
+            if (rsp_index == 3'd1) ctx_e_next = endpoint_word(ctx_item[c], low, ctx_kind[c]);
+          end
+        endcase
+      end
+      if (deciding[c] && ctx_kind[c] == KIND_ITD) begin
+        ctx_e_next[23:22] = 2'b10;
+        ctx_e_next[57:56] = KIND_ITD;
+      end
+      if (deciding[c] && ctx_kind[c] == KIND_SITD) begin
+        ctx_e_next[57:56] = KIND_SITD;
+        ctx_e_next[23:22] = 2'b00;
+      end
+    end
+
+    clock_gate u_ctx_e_clock_gate (
+      .clk     (clk),
+      .enable  (ctx_e_load),
+      .scan_en (scan_en),
+      .gclk    (ctx_e_clk)
+    );
+
+    always_ff @(posedge ctx_e_clk or negedge rst_n) begin
+      if (!rst_n) ctx_e[c] <= '0;
+      else        ctx_e[c] <= ctx_e_next;
+    end
+
+    // Alternate word
+    assign ctx_a_load = launching[c]
+                        || (element_arrival[c] && !ctx_kind[c][1]
+                            && (rsp_index == 3'd1 || rsp_index == 3'd2 || rsp_index == 3'd4))
+                        || (qtd_arrival[c] && (rsp_index == 3'd0 || ctx_load[c]));
+
+    always_comb begin
+      ctx_a_next = ctx_a[c];
+      if (launching[c]) begin
+        ctx_a_next = {55'd0, launch_addr};
+      end
+      if (element_arrival[c] && !ctx_kind[c][1]) begin
+        case (rsp_index)
+          3'd1: ctx_a_next[17:9] = high[13:5];
+          3'd2: begin
+            ctx_a_next[27:19] = low[13:5];
+            ctx_a_next[28] = low[0];
+            ctx_a_next[37:29] = high[13:5];
+            ctx_a_next[38] = high[0];
+          end
+          3'd4: ctx_a_next[63:59] = high[4:0];
+          default: ;
+        endcase
+      end
+      if (qtd_arrival[c]) begin
+        if (rsp_index == 3'd0) begin
+          if (ctx_load[c]) begin
+            ctx_a_next[17:9] = ctx_qtd[c];
+            ctx_a_next[27:19] = low[13:5];
+            ctx_a_next[28] = low[0];
+            ctx_a_next[37:29] = high[13:5];
+            ctx_a_next[38] = high[0];
+          end else begin
+            ctx_a_next[47:39] = low[13:5];
+            ctx_a_next[48] = low[0];
+            ctx_a_next[57:49] = high[13:5];
+            ctx_a_next[58] = high[0];
+          end
+        end else if (ctx_load[c]) begin
+          ctx_a_next[63:59] = 5'd0;
+        end
+      end
+    end
+
+    clock_gate u_ctx_a_clock_gate (
+      .clk     (clk),
+      .enable  (ctx_a_load),
+      .scan_en (scan_en),
+      .gclk    (ctx_a_clk)
+    );
+
+    always_ff @(posedge ctx_a_clk or negedge rst_n) begin
+      if (!rst_n) ctx_a[c] <= '0;
+      else        ctx_a[c] <= ctx_a_next;
+    end
+
+    // Transfer word
+    assign ctx_t_load = launching[c]
+                        || (element_arrival[c]
+                            && ((ctx_kind[c] == KIND_SITD && rsp_index != 3'd0) || (!ctx_kind[c][1] && rsp_index == 3'd3)))
+                        || (qtd_arrival[c] && rsp_index != 3'd0 && ctx_load[c])
+                        || (deciding[c] && ctx_kind[c] == KIND_ITD);
+
+    always_comb begin
+      ctx_t_next = ctx_t[c];
+      if (launching[c]) begin
+        ctx_t_next = '0;
+      end
+      if (element_arrival[c] && ctx_kind[c] == KIND_SITD) begin
+        case (rsp_index)
+          3'd0: ;
+          3'd1: ctx_t_next[31:0] = high;
+          default: begin
+            ctx_t_next[43:32] = low[11:0];
+            ctx_t_next[45:44] = low[13:12];
+            ctx_t_next[49:48] = high[13:12];
+          end
+        endcase
+      end
+      if (element_arrival[c] && !ctx_kind[c][1] && rsp_index == 3'd3) begin
+        ctx_t_next[31:0] = low;
+        ctx_t_next[43:32] = high[11:0];
+        ctx_t_next[45:44] = high[13:12];
+      end
+      // Toggle stays in the QH unless DTC is set, and the ping state is kept
+      if (qtd_arrival[c] && rsp_index != 3'd0 && ctx_load[c]) begin
+        ctx_t_next[31] = ctx_e[c][24] ? low[31] : ctx_t[c][31];
+        ctx_t_next[30:1] = low[30:1];
+        ctx_t_next[0] = (ctx_e[c][23:22] == 2'b10) ? ctx_t[c][0] : low[0];
+        ctx_t_next[43:32] = high[11:0];
+        ctx_t_next[45:44] = high[13:12];
+      end
+      if (deciding[c] && ctx_kind[c] == KIND_ITD) begin
+        ctx_t_next[31:0] = ctx_item[c];
+        ctx_t_next[43:32] = ctx_item[c][11:0];
+        ctx_t_next[45:44] = ctx_pages[c][2 * ctx_item[c][14:12] +: 2];
+        ctx_t_next[49:48] = (ctx_item[c][14:12] >= 3'd6) ? 2'b00 : ctx_pages[c][2 * (ctx_item[c][14:12] + 3'd1) +: 2];
+      end
+    end
+
+    clock_gate u_ctx_t_clock_gate (
+      .clk     (clk),
+      .enable  (ctx_t_load),
+      .scan_en (scan_en),
+      .gclk    (ctx_t_clk)
+    );
+
+    always_ff @(posedge ctx_t_clk or negedge rst_n) begin
+      if (!rst_n) ctx_t[c] <= '0;
+      else        ctx_t[c] <= ctx_t_next;
+    end
+
+    // Next word
+    assign ctx_n_load = launching[c]
+                        || (element_arrival[c] && !ctx_kind[c][1] && rsp_index == 3'd4)
+                        || (qtd_arrival[c] && rsp_index != 3'd0)
+                        || (deciding[c] && ctx_kind[c] == KIND_ITD);
+
+    always_comb begin
+      ctx_n_next = ctx_n[c];
+      if (launching[c]) begin
+        ctx_n_next = '0;
+      end
+      if (element_arrival[c] && !ctx_kind[c][1] && rsp_index == 3'd4) begin
+        ctx_n_next[54:47] = low[7:0];
+      end
+      if (qtd_arrival[c] && rsp_index != 3'd0) begin
+        if (ctx_load[c]) begin
+          ctx_n_next[54:47] = 8'd0;
+        end else begin
+          ctx_n_next[31:0] = low;
+          ctx_n_next[43:32] = high[11:0];
+          ctx_n_next[45:44] = high[13:12];
+          ctx_n_next[46] = low[7] && !low[6] && !beyond(high)
+                           && ({2'b0, high[11:0]} + {1'b0, low[28:16]} <= 14'd4096) && low[30:29] == 2'b00;
+        end
+      end
+      if (deciding[c] && ctx_kind[c] == KIND_ITD) begin
+        ctx_n_next[57:55] = ctx_uframe[c];
+      end
+    end
+
+    clock_gate u_ctx_n_clock_gate (
+      .clk     (clk),
+      .enable  (ctx_n_load),
+      .scan_en (scan_en),
+      .gclk    (ctx_n_clk)
+    );
+
+    always_ff @(posedge ctx_n_clk or negedge rst_n) begin
+      if (!rst_n) ctx_n[c] <= '0;
+      else        ctx_n[c] <= ctx_n_next;
     end
   end
 
@@ -1005,54 +1288,38 @@ module walker #(
 
   // Page fetch
 
+  logic fill_page_start;
+  logic page_request_load;
+  logic page_request_clk;
+  logic page_byte6_load;
+  logic page_byte6_clk;
+  logic page_byte7_load;
+  logic page_byte7_clk;
+
+  assign fill_page_start = !page_busy && page_request_from_fill && retire_fire;
+  assign page_request_load = fill_page_start || (page_req_valid && page_req_ready);
+  assign page_byte6_load = rsp_valid && rsp_source == SRC_PAGE && rsp_index == 3'd2;
+  assign page_byte7_load = rsp_valid && rsp_source == SRC_PAGE && rsp_index != 3'd2;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       page_busy <= 1'b0;
-      page_slot_q <= '0;
-      page_tag_q <= '0;
-      page_qtd_q <= '0;
-      page_need2 <= 1'b0;
-      page_need3 <= 1'b0;
       page_issued2 <= 1'b0;
       page_issued3 <= 1'b0;
       page_got2 <= 1'b0;
       page_got3 <= 1'b0;
-      page_byte6 <= '0;
-      page_byte7 <= '0;
       page_wrote6 <= 1'b0;
       page_wrote7 <= 1'b0;
-      page_wanted <= '0;
     end else begin
-      if (!page_busy && page_request_from_fill && retire_fire) begin
+      if (page_request_load) begin
         page_busy <= 1'b1;
-        page_slot_q <= ctx_slot[retire_ctx];
-        page_tag_q <= ctx_addr[retire_ctx];
-        page_qtd_q <= ctx_a[retire_ctx][17:9];
-        page_need2 <= retire_missing[0];
-        page_need3 <= retire_missing[1];
-        page_wanted <= 4'b1111;
-      end else if (page_req_valid && page_req_ready) begin
-        page_busy <= 1'b1;
-        page_slot_q <= page_req_slot;
-        page_tag_q <= page_req_tag;
-        page_qtd_q <= page_req_qtd;
-        page_need2 <= page_req_word2;
-        page_need3 <= page_req_word3;
-        page_wanted <= {page_req_word3, page_req_word3, page_req_word2, page_req_word2};
       end
       if (issue_fire && issue_source == SRC_PAGE) begin
         if (issue_index == 3'd2) page_issued2 <= 1'b1;
         else page_issued3 <= 1'b1;
       end
-      if (rsp_valid && rsp_source == SRC_PAGE) begin
-        if (rsp_index == 3'd2) begin
-          page_got2 <= 1'b1;
-          page_byte6 <= {2'b00, 2'b11, high[13:12], low[13:12]};
-        end else begin
-          page_got3 <= 1'b1;
-          page_byte7 <= {2'b00, 2'b11, high[13:12], low[13:12]};
-        end
-      end
+      if (page_byte6_load) page_got2 <= 1'b1;
+      if (page_byte7_load) page_got3 <= 1'b1;
       if (page_write_fire) begin
         if (page_got2 && !page_wrote6 && page_need2) page_wrote6 <= 1'b1;
         else page_wrote7 <= 1'b1;
@@ -1067,6 +1334,64 @@ module walker #(
         page_wrote7 <= 1'b0;
       end
     end
+  end
+
+  // Page request, from a retiring fill or from the write-back unit
+  clock_gate u_page_request_clock_gate (
+    .clk     (clk),
+    .enable  (page_request_load),
+    .scan_en (scan_en),
+    .gclk    (page_request_clk)
+  );
+
+  always_ff @(posedge page_request_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      page_slot_q <= '0;
+      page_tag_q <= '0;
+      page_qtd_q <= '0;
+      page_need2 <= 1'b0;
+      page_need3 <= 1'b0;
+      page_wanted <= '0;
+    end else if (fill_page_start) begin
+      page_slot_q <= ctx_slot[retire_ctx];
+      page_tag_q <= ctx_addr[retire_ctx];
+      page_qtd_q <= ctx_a[retire_ctx][17:9];
+      page_need2 <= retire_missing[0];
+      page_need3 <= retire_missing[1];
+      page_wanted <= 4'b1111;
+    end else begin
+      page_slot_q <= page_req_slot;
+      page_tag_q <= page_req_tag;
+      page_qtd_q <= page_req_qtd;
+      page_need2 <= page_req_word2;
+      page_need3 <= page_req_word3;
+      page_wanted <= {page_req_word3, page_req_word3, page_req_word2, page_req_word2};
+    end
+  end
+
+  // Page bytes of the slot
+  clock_gate u_page_byte6_clock_gate (
+    .clk     (clk),
+    .enable  (page_byte6_load),
+    .scan_en (scan_en),
+    .gclk    (page_byte6_clk)
+  );
+
+  always_ff @(posedge page_byte6_clk or negedge rst_n) begin
+    if (!rst_n) page_byte6 <= '0;
+    else        page_byte6 <= {2'b00, 2'b11, high[13:12], low[13:12]};
+  end
+
+  clock_gate u_page_byte7_clock_gate (
+    .clk     (clk),
+    .enable  (page_byte7_load),
+    .scan_en (scan_en),
+    .gclk    (page_byte7_clk)
+  );
+
+  always_ff @(posedge page_byte7_clk or negedge rst_n) begin
+    if (!rst_n) page_byte7 <= '0;
+    else        page_byte7 <= {2'b00, 2'b11, high[13:12], low[13:12]};
   end
 
   // Walk sequence: frame-list entry, periodic elements, asynchronous ring
@@ -1086,6 +1411,19 @@ module walker #(
   assign fl_walker_want = entry_pending;
   assign fl_response = fl_walker_read[2];
 
+
+  // Doorbell terms
+  logic iaa_ready;
+  logic follow_begin;
+  logic follow_response;
+  logic follow_onward;
+
+  assign iaa_ready = iaa_pending && !following && !follow_wait && !async_contexts && async_quiet && wback_async_idle
+                     && !page_busy && !flush_async && !fill_end && !fill_abort;
+  assign follow_begin = iaa_ready && async_enabled_q && async_valid;
+  assign follow_response = rsp_valid && rsp_source == SRC_FOLLOW;
+  assign follow_onward = !(rsp_data[47] || (follow_count != 10'd0 && follow_addr == follow_start)) && !low[0]
+                         && !(follow_count == 10'd511 || beyond(low));
 
   assign link_arrived = rsp_valid && rsp_source == SRC_ELEMENT && rsp_index == 3'd0;
   assign link_word = low;
@@ -1112,9 +1450,6 @@ module walker #(
       periodic_active <= 1'b0;
       walk_table <= 1'b0;
       following <= 1'b0;
-      follow_start <= '0;
-      follow_addr <= '0;
-      follow_count <= '0;
       follow_wait <= 1'b0;
       follow_issue <= 1'b0;
       sts_iaa <= 1'b0;
@@ -1235,13 +1570,9 @@ module walker #(
       if (doorbell) begin
         iaa_pending <= 1'b1;
       end
-      if (iaa_pending && !following && !follow_wait && !async_contexts && async_quiet && wback_async_idle
-          && !page_busy && !flush_async && !fill_end && !fill_abort) begin
+      if (iaa_ready) begin
         if (async_enabled_q && async_valid) begin
           following <= 1'b1;
-          follow_start <= async_position;
-          follow_addr <= async_position;
-          follow_count <= '0;
           follow_issue <= 1'b1;
         end else begin
           flush_async <= 1'b1;
@@ -1253,9 +1584,8 @@ module walker #(
         follow_issue <= 1'b0;
         follow_wait <= 1'b1;
       end
-      if (rsp_valid && rsp_source == SRC_FOLLOW) begin
+      if (follow_response) begin
         follow_wait <= 1'b0;
-        follow_count <= follow_count + 10'd1;
         if (rsp_data[47] || (follow_count != 10'd0 && follow_addr == follow_start)) begin
           following <= 1'b0;
           async_position <= follow_addr;
@@ -1274,7 +1604,6 @@ module walker #(
           hse_stop <= 1'b1;
           sts_hse <= !hse_stop;
         end else begin
-          follow_addr <= low[13:5];
           follow_issue <= 1'b1;
         end
       end
@@ -1282,6 +1611,47 @@ module walker #(
         following <= 1'b0;
         follow_issue <= 1'b0;
       end
+    end
+  end
+
+  // Resume search of the doorbell
+  // The gate of follow_addr opens on every response of the search, since whether the search goes
+  // on is known only late from the word read, so follow_addr holds on the response that ends it.
+  logic follow_start_load;
+  logic follow_start_clk;
+  logic follow_load;
+  logic follow_clk;
+
+  assign follow_start_load = follow_begin;
+  assign follow_load = follow_begin || follow_response;
+
+  clock_gate u_follow_start_clock_gate (
+    .clk     (clk),
+    .enable  (follow_start_load),
+    .scan_en (scan_en),
+    .gclk    (follow_start_clk)
+  );
+
+  always_ff @(posedge follow_start_clk or negedge rst_n) begin
+    if (!rst_n) follow_start <= '0;
+    else        follow_start <= async_position;
+  end
+
+  clock_gate u_follow_clock_gate (
+    .clk     (clk),
+    .enable  (follow_load),
+    .scan_en (scan_en),
+    .gclk    (follow_clk)
+  );
+
+  always_ff @(posedge follow_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      follow_addr <= '0;
+      follow_count <= '0;
+    end else begin
+      follow_count <= follow_response ? follow_count + 10'd1 : 10'd0;
+      if (follow_response && follow_onward) follow_addr <= low[13:5];
+      else if (follow_begin)                follow_addr <= async_position;
     end
   end
 
@@ -1324,19 +1694,48 @@ module walker #(
     if (!rst_n) begin
       async_launch_q <= 1'b0;
       async_reading_q <= 1'b0;
-      perf_qh_fetches <= '0;
-      perf_walk_cycles <= '0;
     end else begin
       async_launch_q <= launch && !launch_periodic;
       async_reading_q <= async_reading;
-      if (perf_clear) begin
-        perf_qh_fetches <= '0;
-        perf_walk_cycles <= '0;
-      end else begin
-        if (async_launch_q) perf_qh_fetches <= plus_one(perf_qh_fetches);
-        if (async_reading_q) perf_walk_cycles <= plus_one(perf_walk_cycles);
-      end
     end
+  end
+
+  // QH fetch count
+  logic perf_qh_fetches_load;
+  logic perf_qh_fetches_clk;
+
+  assign perf_qh_fetches_load = perf_clear || async_launch_q;
+
+  clock_gate u_perf_qh_fetches_clock_gate (
+    .clk     (clk),
+    .enable  (perf_qh_fetches_load),
+    .scan_en (scan_en),
+    .gclk    (perf_qh_fetches_clk)
+  );
+
+  always_ff @(posedge perf_qh_fetches_clk or negedge rst_n) begin
+    if (!rst_n)          perf_qh_fetches <= '0;
+    else if (perf_clear) perf_qh_fetches <= '0;
+    else                 perf_qh_fetches <= plus_one(perf_qh_fetches);
+  end
+
+  // Walk cycle count
+  logic perf_walk_cycles_load;
+  logic perf_walk_cycles_clk;
+
+  assign perf_walk_cycles_load = perf_clear || async_reading_q;
+
+  clock_gate u_perf_walk_cycles_clock_gate (
+    .clk     (clk),
+    .enable  (perf_walk_cycles_load),
+    .scan_en (scan_en),
+    .gclk    (perf_walk_cycles_clk)
+  );
+
+  always_ff @(posedge perf_walk_cycles_clk or negedge rst_n) begin
+    if (!rst_n)          perf_walk_cycles <= '0;
+    else if (perf_clear) perf_walk_cycles <= '0;
+    else                 perf_walk_cycles <= plus_one(perf_walk_cycles);
   end
 
 endmodule
