@@ -139,6 +139,21 @@ check-ir-share:
 	  $(if $(wildcard $(SIGNOFF_REPORT)),--signoff $(SIGNOFF_REPORT)) > $(IR_DIR)/check.log 2>&1; \
 	  $(call verdict,$(IR_DIR)/check.log)
 
+# Register groups behind each clock gate of the synthesized netlist, with the duty of the gate
+# duty run (the unit bench gate_duty), written as a duty file for make power-split
+GATE_DUTY_TABLE ?= $(UNIT_OUT)/gate_duty.tsv
+GATE_GROUPS_DIR ?= $(BUILD)/gate_groups
+.PHONY: gate-groups gate-duty
+
+gate-duty:
+	@$(MAKE) --no-print-directory check-unit UNIT_BENCHES=gate_duty
+
+gate-groups:
+	@$(call need,$(DB)/1_synth.v $(GATE_DUTY_TABLE))
+	@mkdir -p $(GATE_GROUPS_DIR)
+	@python3 scripts/gate_groups.py $(DB)/1_synth.v $(GATE_DUTY_TABLE) --groups $(GATE_GROUPS_DIR)/group_duty.tsv \
+	  --gates $(GATE_GROUPS_DIR)/gates.tsv > $(GATE_GROUPS_DIR)/gate_groups.txt; status=$$?; cat $(GATE_GROUPS_DIR)/gate_groups.txt; exit $$status
+
 # Power of a sign-off run by group, unit and clock tree, and the saving of register clock gates
 # at the duties of POWER_DUTY (group and duty, tab-separated)
 POWER_SPLIT_DIR ?= $(BUILD)/signoff/andong_uhc
@@ -261,7 +276,8 @@ check-unit:
 # Each check must fail on a bad input and on a missing one, with signoff/pending left aside
 SELFTESTS := selftest-scan-shift selftest-scan-capture selftest-xcheck selftest-ir-share selftest-tm2 \
   selftest-hold-area selftest-utilization selftest-floorplan selftest-clock-slew selftest-clock-tree selftest-unit \
-  views-selftest selftest-correlation selftest-power-split selftest-equiv-release selftest-power-estimate
+  views-selftest selftest-correlation selftest-power-split selftest-equiv-release selftest-power-estimate \
+  selftest-gate-groups
 .PHONY: $(SELFTESTS)
 export CHECK_STRICT := $(if $(filter checks-selftest selftest-%,$(MAKECMDGOALS)),1,$(CHECK_STRICT))
 
@@ -442,6 +458,17 @@ selftest-unit:
 	$(call expect_unit_fail,pdma_window_pop,pdma_payload)
 	$(call expect_unit_fail,gate_edge_late,clock_gate,UNIT_GATE_MODEL=$(UNIT_CASES)/gate_edge_late/sg13g2_slgcp_1.sv)
 	$(call expect_unit_fail,gate_no_latch,clock_gate,UNIT_GATE_MODEL=$(UNIT_CASES)/gate_no_latch/sg13g2_slgcp_1.sv)
+
+# The group table must fail on a duty table without one of the netlist's gates, and on a cut line
+GATE_GROUPS_CASES := $(CASES_DIR)/gate_groups
+
+selftest-gate-groups:
+	@$(call need,$(DB)/1_synth.v $(GATE_DUTY_TABLE))
+	@mkdir -p $(GATE_GROUPS_CASES)
+	@sed '2d' $(GATE_DUTY_TABLE) > $(GATE_GROUPS_CASES)/gate_missing.tsv
+	@sed '2s/\t[0-9.]*$$//' $(GATE_DUTY_TABLE) > $(GATE_GROUPS_CASES)/line_cut.tsv
+	$(call expect_fail,gate_groups_missing,gate-groups GATE_DUTY_TABLE=$(GATE_GROUPS_CASES)/gate_missing.tsv GATE_GROUPS_DIR=$(GATE_GROUPS_CASES)/missing)
+	$(call expect_fail,gate_groups_cut,gate-groups GATE_DUTY_TABLE=$(GATE_GROUPS_CASES)/line_cut.tsv GATE_GROUPS_DIR=$(GATE_GROUPS_CASES)/cut)
 
 # The release proof must end in a difference, not in a refusal or a time-out, on a copy of the
 # RTL whose patch leaves one term out of one clock gate's enable
