@@ -184,10 +184,15 @@ module engine_tb;
           r.bytes = t.length;
           if (t.data_pid == data_pid_t'(expected)) device_toggle[key] = 1 - expected;
         end
+        // The result moves 1 ns after the edge, as a register's output would. The write-back
+        // unit's clock gates latch their enables while the clock is low, so a change at the edge
+        // itself reaches its state machine a cycle before its result register.
+        #1ns;
         res <= r;
         res_valid <= 1'b1;
         @(posedge clk);
         while (!res_ready) @(posedge clk);
+        #1ns;
         res_valid <= 1'b0;
       end
     end

@@ -119,7 +119,8 @@ for bench in $benches; do
       ;;
 
     wback_token)
-      build wback_token wback_token_tb $rtl/uhc_pkg.sv $rtl/wback.sv tests/unit/wback_token_tb.sv || continue
+      build wback_token wback_token_tb $rtl/uhc_pkg.sv $rtl/clock_gate.sv $rtl/wback.sv tests/unit/sg13g2_slgcp_1.sv \
+        tests/unit/wback_token_tb.sv || continue
       for seed in 1 2; do
         log=$out/wback_token_$seed.log
         $out/wback_token/Vwback_token_tb +verilator+rand+reset+2 +verilator+seed+$seed > $log 2>&1 || true
@@ -128,7 +129,8 @@ for bench in $benches; do
       ;;
 
     pdma_payload)
-      build pdma_payload pdma_payload_tb $rtl/uhc_pkg.sv $rtl/pdma.sv tests/unit/pdma_payload_tb.sv || continue
+      build pdma_payload pdma_payload_tb $rtl/uhc_pkg.sv $rtl/clock_gate.sv $rtl/pdma.sv tests/unit/sg13g2_slgcp_1.sv \
+        tests/unit/pdma_payload_tb.sv || continue
       for seed in 1 2; do
         log=$out/pdma_payload_$seed.log
         $out/pdma_payload/Vpdma_payload_tb +verilator+seed+$seed > $log 2>&1 || true
