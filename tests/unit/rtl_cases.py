@@ -43,8 +43,8 @@ CASES = [
      "  assign second_words_load = (cache_read_data_valid && state == WAIT && read_received != 2'd0) || !rst_n;"),
     # The packet DMA of release 1.1, which popped one window word on a last TX word that spans two
     ("pdma_window_pop", "pdma.sv",
-     "        if (out_emit && tx_ready && out_left <= 11'd4) window_count <= 2'd0;\n        else window_count",
-     "        window_count"),
+     "      if (out_emit && tx_ready && out_left <= 11'd4) window_count <= 2'd0;\n      else window_count",
+     "      window_count"),
 ]
 
 made = set()
