@@ -817,6 +817,7 @@ module uhc_core #(
   mbist u_mbist (
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
+    .scan_en        (scan_en),
     .hc_halted      (hc_halted),
     .port_enabled   (port_enabled),
     .start_toggle   (start_toggle),
