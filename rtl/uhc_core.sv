@@ -762,6 +762,7 @@ module uhc_core #(
   port_ctrl u_port (
     .clk             (core_clk),
     .rst_n           (port_rst_n),
+    .scan_en         (scan_en),
     .portsc_write    (portsc_write),
     .portsc_wdata    (portsc_wdata),
     .portsc_wstrb    (portsc_wstrb),
