@@ -124,7 +124,7 @@ for bench in $benches; do
       ;;
 
     issue_reset)
-      build issue_reset issue_reset_tb $rtl/uhc_pkg.sv $rtl/issue.sv tests/unit/issue_reset_tb.sv || continue
+      build issue_reset issue_reset_tb $rtl/uhc_pkg.sv $rtl/clock_gate.sv $rtl/issue.sv $gate_model tests/unit/issue_reset_tb.sv || continue
       for start in "1 1" "2 1" "2 2" "2 3"; do
         set -- $start
         log=$out/issue_reset_$1_$2.log
