@@ -34,7 +34,8 @@ KIT_MODELS := $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v $(KIT_REF)/sg13g2_stdcell
     $(KIT_REF)/sg13g2_sram/verilog/$(model).v)
 
 CHECKS := check-scan-shift check-scan-capture check-xcheck check-ir-share check-tm2 check-hold-area \
-  check-utilization check-floorplan check-clock-slew equiv-final equiv-release check-unit check-correlation
+  check-utilization check-floorplan check-clock-slew equiv-final equiv-release check-unit check-correlation \
+  check-power
 .PHONY: checks checks-selftest $(CHECKS) check-scan-shift-netlist check-scan-capture-netlist check-xcheck-netlist power-split
 
 # Every check, each one whatever the others gave
@@ -138,6 +139,15 @@ check-ir-share:
 	  $(if $(WORKLOAD_VCD),--workload $(IR_DIR)/workload_power.txt) \
 	  $(if $(wildcard $(SIGNOFF_REPORT)),--signoff $(SIGNOFF_REPORT)) > $(IR_DIR)/check.log 2>&1; \
 	  $(call verdict,$(IR_DIR)/check.log)
+
+# Sign-off's workload power against release 1.3's target, 15% below release 1.2's 83.40 mW
+POWER_TARGET ?= 70.9
+
+check-power:
+	@$(call need,$(SIGNOFF_REPORT))
+	@mkdir -p $(CHECK_DIR)
+	@python3 scripts/power_target.py $(SIGNOFF_REPORT) --target $(POWER_TARGET) > $(CHECK_DIR)/power_target.log 2>&1; \
+	  $(call verdict,$(CHECK_DIR)/power_target.log)
 
 # Register groups behind each clock gate of the synthesized netlist, with the duty of the gate
 # duty run (the unit bench gate_duty), written as a duty file for make power-split
@@ -277,7 +287,7 @@ check-unit:
 SELFTESTS := selftest-scan-shift selftest-scan-capture selftest-xcheck selftest-ir-share selftest-tm2 \
   selftest-hold-area selftest-utilization selftest-floorplan selftest-clock-slew selftest-clock-tree selftest-unit \
   views-selftest selftest-correlation selftest-power-split selftest-equiv-release selftest-power-estimate \
-  selftest-gate-groups
+  selftest-gate-groups selftest-power
 .PHONY: $(SELFTESTS)
 export CHECK_STRICT := $(if $(filter checks-selftest selftest-%,$(MAKECMDGOALS)),1,$(CHECK_STRICT))
 
@@ -458,6 +468,17 @@ selftest-unit:
 	$(call expect_unit_fail,pdma_window_pop,pdma_payload)
 	$(call expect_unit_fail,gate_edge_late,clock_gate,UNIT_GATE_MODEL=$(UNIT_CASES)/gate_edge_late/sg13g2_slgcp_1.sv)
 	$(call expect_unit_fail,gate_no_latch,clock_gate,UNIT_GATE_MODEL=$(UNIT_CASES)/gate_no_latch/sg13g2_slgcp_1.sv)
+
+# The power check must fail on a report over the target and on one without the power figure
+selftest-power:
+	@$(call need,$(SIGNOFF_REPORT))
+	@mkdir -p $(CASES_DIR)
+	@python3 -c "import json, sys; report = json.load(open(sys.argv[1])); report['figures']['power_mw'] = $(POWER_TARGET) + 0.1; \
+	  json.dump(report, open(sys.argv[2], 'w'))" $(SIGNOFF_REPORT) $(CASES_DIR)/power_over.json
+	@python3 -c "import json, sys; report = json.load(open(sys.argv[1])); del report['figures']['power_mw']; \
+	  json.dump(report, open(sys.argv[2], 'w'))" $(SIGNOFF_REPORT) $(CASES_DIR)/power_missing.json
+	$(call expect_fail,power_over,check-power SIGNOFF_REPORT=$(CASES_DIR)/power_over.json)
+	$(call expect_fail,power_missing,check-power SIGNOFF_REPORT=$(CASES_DIR)/power_missing.json)
 
 # The group table must fail on a duty table without one of the netlist's gates, and on a cut line
 GATE_GROUPS_CASES := $(CASES_DIR)/gate_groups
