@@ -9,7 +9,6 @@
 module mbist (
   input  logic                core_clk,
   input  logic                core_rst_n,
-  input  logic                scan_en,
 
   input  logic                hc_halted,
   input  logic                port_enabled,
@@ -64,20 +63,10 @@ module mbist (
   logic [15:0] result_cycles;
   logic [15:0] cycles;
   logic [15:0] cycles_next;
-  logic        cycles_load;
-  logic        cycles_clk;
-  logic        result_fail_load;
-  logic        result_fail_clk;
-  logic        result_cycles_load;
-  logic        result_cycles_clk;
-  logic        status_load;
-  logic        status_clk;
 
   logic        background;
   logic [2:0]  element;
   logic [7:0]  address;
-  logic        address_load;
-  logic        address_clk;
   logic        step;
   logic        two_ops;
   logic        descending;
@@ -163,7 +152,9 @@ module mbist (
       mbist_hold  <= 1'b0;
       background  <= 1'b0;
       element     <= 3'd0;
+      address     <= 8'd0;
       step        <= 1'b0;
+      result_fail <= 13'd0;
     end else begin
       clear <= 1'b0;
       if (!wait_done) wait_count <= wait_count - 4'd1;
@@ -180,7 +171,9 @@ module mbist (
             port_b      <= 1'b0;
             background  <= 1'b0;
             element     <= 3'd0;
+            address     <= 8'd0;
             step        <= 1'b0;
+            result_fail <= 13'd0;
           end
         end
 
@@ -206,6 +199,7 @@ module mbist (
 
         MARCH: begin
           if (two_ops) step <= !step;
+          if (!two_ops || step) address <= address + 8'd1;
           if (element_end) begin
             if (element == 3'd5) begin
               element    <= 3'd0;
@@ -227,9 +221,10 @@ module mbist (
               state  <= MARCH;
               port_b <= 1'b1;
             end else begin
-              state      <= STOP_END;
-              wait_count <= STOP_WAIT;
-              clk_off    <= 1'b1;
+              state       <= STOP_END;
+              wait_count  <= STOP_WAIT;
+              clk_off     <= 1'b1;
+              result_fail <= bist_fail;
             end
           end
         end
@@ -261,41 +256,6 @@ module mbist (
         default: state <= IDLE;
       endcase
     end
-  end
-
-  // Address clock
-  // Gates in front of flops with a reset also open while the reset is low. A simulation that
-  // starts in reset sees no reset edge, so only a clock edge takes those flops to their reset
-  // values.
-  assign address_load = accept || (state == MARCH && (!two_ops || step)) || !core_rst_n;
-
-  clock_gate u_address_clock_gate (
-    .clk     (core_clk),
-    .enable  (address_load),
-    .scan_en (scan_en),
-    .gclk    (address_clk)
-  );
-
-  always_ff @(posedge address_clk or negedge core_rst_n) begin
-    if (!core_rst_n) address <= 8'd0;
-    else if (accept) address <= 8'd0;
-    else             address <= address + 8'd1;
-  end
-
-  // Fail bits clock
-  assign result_fail_load = accept || (state == DRAIN && wait_done && port_b) || !core_rst_n;
-
-  clock_gate u_result_fail_clock_gate (
-    .clk     (core_clk),
-    .enable  (result_fail_load),
-    .scan_en (scan_en),
-    .gclk    (result_fail_clk)
-  );
-
-  always_ff @(posedge result_fail_clk or negedge core_rst_n) begin
-    if (!core_rst_n) result_fail <= 13'd0;
-    else if (accept) result_fail <= 13'd0;
-    else             result_fail <= bist_fail;
   end
 
   // Operations to the wrappers, and the compare two cycles after each read
@@ -339,19 +299,11 @@ module mbist (
 
   // Cycle count of the run, about 10,300 so it never wraps
   assign cycles_next = cycles + 16'd1;
-  assign cycles_load = accept || state != IDLE || !core_rst_n;
 
-  clock_gate u_cycles_clock_gate (
-    .clk     (core_clk),
-    .enable  (cycles_load),
-    .scan_en (scan_en),
-    .gclk    (cycles_clk)
-  );
-
-  always_ff @(posedge cycles_clk or negedge core_rst_n) begin
-    if (!core_rst_n) cycles <= 16'd0;
-    else if (accept) cycles <= 16'd0;
-    else             cycles <= cycles_next;
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n)        cycles <= 16'd0;
+    else if (accept)        cycles <= 16'd0;
+    else if (state != IDLE) cycles <= cycles_next;
   end
 
   // Result of the last start
@@ -359,30 +311,17 @@ module mbist (
     if (!core_rst_n) begin
       result_done    <= 1'b0;
       result_refused <= 1'b0;
+      result_cycles  <= 16'd0;
     end else if (accept) begin
       result_done    <= 1'b0;
       result_refused <= 1'b0;
+      result_cycles  <= 16'd0;
     end else if (start_request) begin
       result_refused <= 1'b1;
     end else if (state == RESUME && wait_done) begin
-      result_done <= 1'b1;
+      result_done   <= 1'b1;
+      result_cycles <= cycles_next;
     end
-  end
-
-  // Run length clock
-  assign result_cycles_load = accept || (!start_request && state == RESUME && wait_done) || !core_rst_n;
-
-  clock_gate u_result_cycles_clock_gate (
-    .clk     (core_clk),
-    .enable  (result_cycles_load),
-    .scan_en (scan_en),
-    .gclk    (result_cycles_clk)
-  );
-
-  always_ff @(posedge result_cycles_clk or negedge core_rst_n) begin
-    if (!core_rst_n) result_cycles <= 16'd0;
-    else if (accept) result_cycles <= 16'd0;
-    else             result_cycles <= cycles_next;
   end
 
   // Status to the TAP, held still while the TAP captures it
@@ -393,28 +332,14 @@ module mbist (
     .q     (hold_sync)
   );
 
-  // The status loads in every cycle outside a TAP capture, so its clock opens only when it differs
-  // from the result
-  assign status_load = (!hold_sync
-                        && {status_running, status_done, status_refused, status_fail, status_cycles}
-                           != {state != IDLE, result_done, result_refused, result_fail, result_cycles})
-                       || !core_rst_n;
-
-  clock_gate u_status_clock_gate (
-    .clk     (core_clk),
-    .enable  (status_load),
-    .scan_en (scan_en),
-    .gclk    (status_clk)
-  );
-
-  always_ff @(posedge status_clk or negedge core_rst_n) begin
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       status_running <= 1'b0;
       status_done    <= 1'b0;
       status_refused <= 1'b0;
       status_fail    <= 13'd0;
       status_cycles  <= 16'd0;
-    end else begin
+    end else if (!hold_sync) begin
       status_running <= state != IDLE;
       status_done    <= result_done;
       status_refused <= result_refused;

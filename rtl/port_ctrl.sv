@@ -16,7 +16,6 @@ module port_ctrl #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
 
   // Host bus unit
   input  logic        portsc_write,
@@ -158,10 +157,6 @@ module port_ctrl #(
   // Timer and PHY requests
   logic [TIMER_BITS-1:0] timer;
   logic        timer_done;
-  logic        timer_start;
-  logic [TIMER_BITS-1:0] timer_value;
-  logic        timer_load;
-  logic        timer_clk;
   logic        request_sent;
   logic        change_pulse;
   logic        link_was_up;
@@ -284,6 +279,7 @@ module port_ctrl #(
       detach_pending     <= 1'b0;
       power              <= 1'b0;
       wake_enable        <= '0;
+      timer              <= '0;
       request_sent       <= 1'b0;
       phy_req            <= 1'b0;
       phy_read           <= 1'b0;
@@ -299,6 +295,7 @@ module port_ctrl #(
       phy_req      <= 1'b0;
       change_pulse <= 1'b0;
       link_was_up  <= link_up;
+      if (!timer_done) timer <= timer - 1'b1;
       if (line_busy) line_busy_seen <= 1'b1;
 
       // Software side of the register
@@ -330,6 +327,7 @@ module port_ctrl #(
         OFF: begin
           chirp_run  <= 1'b0;
           resume_run <= 1'b0;
+          timer      <= TIMER_BITS'(REVERT_CYCLES);
           if (power && link_up) state <= INIT_WAKE;
         end
 
@@ -444,7 +442,10 @@ module port_ctrl #(
         end
 
         RESET_CHIRP_STOP: begin
-          if (line_busy_seen && !line_busy) state <= RESET_SE0;
+          if (line_busy_seen && !line_busy) begin
+            timer <= TIMER_BITS'(CHIRP_END_CYCLES);
+            state <= RESET_SE0;
+          end
         end
 
         RESET_SE0: begin
@@ -490,6 +491,7 @@ module port_ctrl #(
             request_sent <= 1'b0;
             state        <= RESET_START;
           end else if (suspend) begin
+            timer <= TIMER_BITS'(QUIET_CYCLES);
             state <= SUSPEND_QUIET;
           end else if (!enable) begin
             state <= DISABLE;
@@ -507,13 +509,18 @@ module port_ctrl #(
           end
           if (phy_done) begin
             request_sent <= 1'b0;
+            timer        <= TIMER_BITS'(REVERT_CYCLES);
             state        <= detach_pending ? DETACH : SUSPEND_REVERT;
           end
         end
 
         // Suspend: no SOF and no transaction may still be on its way to the bus
         SUSPEND_QUIET: begin
-          if (dma_idle && !link_busy && timer_done) state <= SUSPEND_FS;
+          if (!dma_idle || link_busy) begin
+            timer <= TIMER_BITS'(QUIET_CYCLES);
+          end else if (timer_done) begin
+            state <= SUSPEND_FS;
+          end
         end
 
         SUSPEND_FS: begin
@@ -526,6 +533,7 @@ module port_ctrl #(
           end
           if (phy_done) begin
             request_sent <= 1'b0;
+            timer        <= TIMER_BITS'(REVERT_CYCLES);
             state        <= SUSPEND_REVERT;
           end
         end
@@ -612,6 +620,7 @@ module port_ctrl #(
             request_sent   <= 1'b0;
             resume_run     <= 1'b1;
             line_busy_seen <= 1'b0;
+            timer          <= TIMER_BITS'(RESUME_CYCLES);
             state          <= RESUME_DRIVE;
           end
         end
@@ -691,54 +700,6 @@ module port_ctrl #(
         end
       end
     end
-  end
-
-  // Timer loads, one for each timed wait
-  always_comb begin
-    timer_start = 1'b0;
-    timer_value = TIMER_BITS'(REVERT_CYCLES);
-    case (state)
-      OFF: begin
-        timer_start = 1'b1;
-      end
-      RESET_CHIRP_STOP: begin
-        timer_start = line_busy_seen && !line_busy;
-        timer_value = TIMER_BITS'(CHIRP_END_CYCLES);
-      end
-      ENABLED: begin
-        timer_start = !host_disconnect && !reset_hold && suspend;
-        timer_value = TIMER_BITS'(QUIET_CYCLES);
-      end
-      DISABLE, SUSPEND_FS: begin
-        timer_start = phy_done;
-      end
-      SUSPEND_QUIET: begin
-        timer_start = !dma_idle || link_busy;
-        timer_value = TIMER_BITS'(QUIET_CYCLES);
-      end
-      RESUME_START: begin
-        timer_start = phy_done;
-        timer_value = TIMER_BITS'(RESUME_CYCLES);
-      end
-      default: ;
-    endcase
-  end
-
-  // Timer clock. It also opens while the reset is low, because a simulation that starts in reset
-  // sees no reset edge, and only a clock edge resets the timer then.
-  assign timer_load = timer_start || !timer_done || !rst_n;
-
-  clock_gate u_timer_clock_gate (
-    .clk     (clk),
-    .enable  (timer_load),
-    .scan_en (scan_en),
-    .gclk    (timer_clk)
-  );
-
-  always_ff @(posedge timer_clk or negedge rst_n) begin
-    if (!rst_n)           timer <= '0;
-    else if (timer_start) timer <= timer_value;
-    else                  timer <= timer - 1'b1;
   end
 
   // Register read

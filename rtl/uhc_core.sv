@@ -762,7 +762,6 @@ module uhc_core #(
   port_ctrl u_port (
     .clk             (core_clk),
     .rst_n           (port_rst_n),
-    .scan_en         (scan_en),
     .portsc_write    (portsc_write),
     .portsc_wdata    (portsc_wdata),
     .portsc_wstrb    (portsc_wstrb),
@@ -818,7 +817,6 @@ module uhc_core #(
   mbist u_mbist (
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
-    .scan_en        (scan_en),
     .hc_halted      (hc_halted),
     .port_enabled   (port_enabled),
     .start_toggle   (start_toggle),

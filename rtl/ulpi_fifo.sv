@@ -68,10 +68,6 @@ module ulpi_fifo #(
   logic        wr_mem_en;
   logic [7:0]  wr_mem_addr;
   logic [31:0] wr_mem_data;
-  logic        head_load;
-  logic        head_clk;
-  logic        write_load;
-  logic        write_clk;
 
   // Read side state
   logic [8:0]  write_gray_sync;
@@ -91,12 +87,6 @@ module ulpi_fifo #(
   logic [31:0] read_word;
   logic        issue;
   logic        pop;
-  logic        read_address_load;
-  logic        read_address_clk;
-  logic        buffer_first;
-  logic [31:0] buffer_next [BUFFER_WORDS];
-  logic        buffer_load;
-  logic        buffer_clk;
 
   // SRAM port wiring
   logic        a_clk;
@@ -157,6 +147,7 @@ module ulpi_fifo #(
     if (!wr_side_rst_n) begin
       wr_alive  <= 1'b0;
       tail      <= '0;
+      head      <= '0;
       head_open <= 1'b0;
       wr_mem_en <= 1'b0;
     end else begin
@@ -166,42 +157,19 @@ module ulpi_fifo #(
         head_open <= 1'b0;
       end else if (append) begin
         tail <= tail + 1'b1;
-        if (wr_reserve) head_open <= 1'b1;
+        if (wr_reserve) begin
+          head      <= tail;
+          head_open <= 1'b1;
+        end
       end
     end
   end
 
-  // Reserved slot clock. It also opens while the reset is low, because a simulation that starts
-  // in reset sees no reset edge, and only a clock edge resets the flops then.
-  assign head_load = (append & wr_reserve) | !wr_side_rst_n;
-
-  clock_gate u_head_clock_gate (
-    .clk     (wr_clk),
-    .enable  (head_load),
-    .scan_en (scan_en),
-    .gclk    (head_clk)
-  );
-
-  always_ff @(posedge head_clk or negedge wr_side_rst_n) begin
-    if (!wr_side_rst_n) head <= '0;
-    else                head <= tail;
-  end
-
-  // SRAM write clock
-  assign write_load = wr_close | append;
-
-  clock_gate u_write_clock_gate (
-    .clk     (wr_clk),
-    .enable  (write_load),
-    .scan_en (scan_en),
-    .gclk    (write_clk)
-  );
-
-  always_ff @(posedge write_clk) begin
+  always_ff @(posedge wr_clk) begin
     if (wr_close) begin
       wr_mem_addr <= head[7:0];
       wr_mem_data <= wr_close_data;
-    end else begin
+    end else if (append) begin
       wr_mem_addr <= tail[7:0];
       wr_mem_data <= wr_data;
     end
@@ -260,18 +228,8 @@ module ulpi_fifo #(
     end
   end
 
-  // SRAM read clock
-  assign read_address_load = issue;
-
-  clock_gate u_read_address_clock_gate (
-    .clk     (rd_clk),
-    .enable  (read_address_load),
-    .scan_en (scan_en),
-    .gclk    (read_address_clk)
-  );
-
-  always_ff @(posedge read_address_clk) begin
-    rd_mem_addr <= issue_ptr[7:0];
+  always_ff @(posedge rd_clk) begin
+    if (issue) rd_mem_addr <= issue_ptr[7:0];
   end
 
   // Output buffer
@@ -284,28 +242,12 @@ module ulpi_fifo #(
     else                buffer_count <= buffer_count + {1'b0, stage_data} - {1'b0, pop};
   end
 
-  // Buffer clock
-  assign buffer_first = buffer_count == 2'd0 || (buffer_count == 2'd1 && pop);
-  assign buffer_load  = pop | stage_data;
-
-  always_comb begin
-    buffer_next = buffer_word;
-    if (pop) buffer_next[0] = buffer_word[1];
+  always_ff @(posedge rd_clk) begin
+    if (pop) buffer_word[0] <= buffer_word[1];
     if (stage_data) begin
-      if (buffer_first) buffer_next[0] = read_word;
-      else              buffer_next[1] = read_word;
+      if (buffer_count == 2'd0 || (buffer_count == 2'd1 && pop)) buffer_word[0] <= read_word;
+      else                                                     buffer_word[1] <= read_word;
     end
-  end
-
-  clock_gate u_buffer_clock_gate (
-    .clk     (rd_clk),
-    .enable  (buffer_load),
-    .scan_en (scan_en),
-    .gclk    (buffer_clk)
-  );
-
-  always_ff @(posedge buffer_clk) begin
-    buffer_word <= buffer_next;
   end
 
   // Fill level seen by the reader

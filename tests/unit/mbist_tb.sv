@@ -94,7 +94,6 @@ module mbist_tb;
   mbist u_mbist (
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
-    .scan_en        (1'b0),
     .hc_halted      (hc_halted),
     .port_enabled   (port_enabled),
     .start_toggle   (start_toggle),
