@@ -607,26 +607,29 @@ module issue #(
       assign append_index = periodic_count[p] - 2'(shift);
 
       for (genvar e = 0; e < PERIODIC_DEPTH; e++) begin : g_entry
-        txn_t                 moved_entry;
-        logic [12:0]          moved_need;
-        logic [SLOT_BITS-1:0] moved_slot;
+        logic                 appended;
+        txn_t                 entry_next;
+        logic [12:0]          need_next;
+        logic [SLOT_BITS-1:0] slot_next;
 
+        assign appended = append && append_index == 2'(e);
+
+        // The next values are multiplexer outputs rather than plain copies of the entry behind,
+        // so that synthesis names each entry's flops after the entry and not after a copy
         if (e + 1 < PERIODIC_DEPTH) begin : g_behind
-          assign moved_entry = periodic_entry[p][e + 1];
-          assign moved_need = periodic_need[p][e + 1];
-          assign moved_slot = periodic_entry_slot[p][e + 1];
+          assign entry_next = appended ? stage4.txn : periodic_entry[p][e + 1];
+          assign need_next = appended ? stage4_need : periodic_need[p][e + 1];
+          assign slot_next = appended ? stage4.slot : periodic_entry_slot[p][e + 1];
         end else begin : g_last
-          assign moved_entry = stage4.txn;
-          assign moved_need = stage4_need;
-          assign moved_slot = stage4.slot;
+          assign entry_next = appended ? stage4.txn : periodic_entry[p][e];
+          assign need_next = appended ? stage4_need : periodic_need[p][e];
+          assign slot_next = appended ? stage4.slot : periodic_entry_slot[p][e];
         end
 
         // Periodic queue entry
-        logic appended;
         logic periodic_entry_load;
         logic periodic_entry_clk;
 
-        assign appended = append && append_index == 2'(e);
         assign periodic_entry_load = appended || (shift && e + 1 < PERIODIC_DEPTH);
 
         clock_gate u_periodic_entry_clock_gate (
@@ -642,9 +645,9 @@ module issue #(
             periodic_need[p][e] <= '0;
             periodic_entry_slot[p][e] <= '0;
           end else begin
-            periodic_entry[p][e] <= appended ? stage4.txn : moved_entry;
-            periodic_need[p][e] <= appended ? stage4_need : moved_need;
-            periodic_entry_slot[p][e] <= appended ? stage4.slot : moved_slot;
+            periodic_entry[p][e] <= entry_next;
+            periodic_need[p][e] <= need_next;
+            periodic_entry_slot[p][e] <= slot_next;
           end
         end
       end

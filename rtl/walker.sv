@@ -494,9 +494,11 @@ module walker #(
       assign index_next = mem_rsp_valid ? order_index[i + 1] : order_index[i];
     end else begin : g_last
       assign order_load = issue_possible && order_position == 4'(i);
-      assign source_next = order_source[i];
-      assign ctx_next = order_ctx[i];
-      assign index_next = order_index[i];
+      // Multiplexer outputs rather than plain copies, so that synthesis names the flops after
+      // the entry
+      assign source_next = order_taken ? issue_source : order_source[i];
+      assign ctx_next = order_taken ? issue_ctx : order_ctx[i];
+      assign index_next = order_taken ? issue_index : order_index[i];
     end
 
     clock_gate u_order_clock_gate (
