@@ -87,6 +87,10 @@ module pdma (
   logic [31:0] header_word0;
   logic [31:0] header_word1;
   logic        has_payload;
+  logic        sof_number_load;
+  logic        sof_number_clk;
+  logic        current_load;
+  logic        current_clk;
 
   // Shared request register of the DMA port
   logic        own_req_valid;
@@ -105,6 +109,10 @@ module pdma (
   logic        rsp_owner_q;
   mem_rsp_t    rsp_q;
   logic        own_rsp_valid;
+  logic        order_load;
+  logic        order_clk;
+  logic        response_load;
+  logic        response_clk;
 
   // OUT payload
   logic [10:0] read_word;
@@ -119,6 +127,17 @@ module pdma (
   logic        out_pop;
   logic [127:0] window_pair;
   logic        out_read;
+  logic        own_read;
+  logic        read_load;
+  logic        read_clk;
+  logic        out_load;
+  logic        out_clk;
+  logic        out_span_load;
+  logic        out_span_clk;
+  logic        window_first;
+  logic [63:0] window_next [2];
+  logic        window_load;
+  logic        window_clk;
 
   // IN payload
   logic [6:0]  group_left;
@@ -135,7 +154,19 @@ module pdma (
   logic [11:0] in_strobe;
   logic        in_write;
   logic        status_seen;
+  logic        group_start;
+  logic        in_take;
+  logic        group_left_load;
+  logic        group_left_clk;
+  logic        stage_load;
+  logic        stage_clk;
+  logic [95:0] stage_next;
+  logic [11:0] stage_strobe_next;
+  logic        in_word_load;
+  logic        in_word_clk;
   result_t     result;
+  logic        result_load;
+  logic        result_clk;
   logic        unused_fields;
 
   // Command words
@@ -152,15 +183,27 @@ module pdma (
 
   // SOF request
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sof_pending <= 1'b0;
-      sof_number  <= '0;
-    end else if (sof_req) begin
-      sof_pending <= 1'b1;
-      sof_number  <= sof_frame;
-    end else if (sof_push && tx_ready) begin
-      sof_pending <= 1'b0;
-    end
+    if (!rst_n)                    sof_pending <= 1'b0;
+    else if (sof_req)              sof_pending <= 1'b1;
+    else if (sof_push && tx_ready) sof_pending <= 1'b0;
+  end
+
+  // Frame number clock
+  // Gates in front of flops with a reset also open while the reset is low. A simulation that
+  // starts in reset sees no reset edge, so only a clock edge takes those flops to their reset
+  // values.
+  assign sof_number_load = sof_req;
+
+  clock_gate u_sof_number_clock_gate (
+    .clk     (clk),
+    .enable  (sof_number_load),
+    .scan_en (scan_en),
+    .gclk    (sof_number_clk)
+  );
+
+  always_ff @(posedge sof_number_clk or negedge rst_n) begin
+    if (!rst_n) sof_number <= '0;
+    else        sof_number <= sof_frame;
   end
 
   // TX FIFO writer
@@ -202,8 +245,17 @@ module pdma (
   end
 
   // Transaction fields load in every idle cycle, which keeps the handshake off their enables
-  always_ff @(posedge clk) begin
-    if (state == IDLE) current <= txn;
+  assign current_load = state == IDLE;
+
+  clock_gate u_current_clock_gate (
+    .clk     (clk),
+    .enable  (current_load),
+    .scan_en (scan_en),
+    .gclk    (current_clk)
+  );
+
+  always_ff @(posedge current_clk) begin
+    current <= txn;
   end
 
   // OUT payload: read memory words ahead into a window of two and cut 32-bit words from it
@@ -216,49 +268,105 @@ module pdma (
                        && ({1'b0, out_position} + 4'd4 >= 4'd8 || out_left <= 11'd4);
   assign out_read    = state == PAYLOAD && read_left != '0
                        && {1'b0, window_count} + {1'b0, read_pending} < 3'd2;
+  assign own_read    = own_take && !own_req.write;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_word    <= '0;
-      read_left    <= '0;
       read_pending <= '0;
       window_count <= '0;
-      out_position <= '0;
-      out_left     <= '0;
-      out_span     <= '0;
-    end else begin
-      if (state == IDLE) begin
-        read_word    <= txn.buf_addr[13:3];
-        read_left    <= 10'(({9'd0, txn.buf_addr[2:0]} + {1'b0, txn.length} + 12'd7) >> 3);
-        out_position <= txn.buf_addr[2:0];
-        out_left     <= txn.length;
-        out_span     <= {1'b0, txn.length} + {9'd0, txn.buf_addr[2:0]};
-      end else begin
-        if (own_take && !own_req.write) begin
-          read_word <= next_word(read_word, current.next_page);
-          read_left <= read_left - 1'b1;
-        end
-        read_pending <= read_pending + {1'b0, own_take && !own_req.write}
-                        - {1'b0, own_rsp_valid};
-        // The last word out can take bytes of both window words, and every read has been
-        // answered by then, so the window empties here rather than by one pop
-        if (out_emit && tx_ready && out_left <= 11'd4) window_count <= 2'd0;
-        else window_count <= window_count + {1'b0, own_rsp_valid} - {1'b0, out_pop};
-        if (out_emit && tx_ready) begin
-          out_position <= out_position + 3'd4;
-          out_left     <= out_left <= 11'd4 ? 11'd0 : out_left - 11'd4;
-          if (out_position[2]) out_span <= out_span - 12'd8;
-        end
-      end
+    end else if (state != IDLE) begin
+      read_pending <= read_pending + {1'b0, own_read} - {1'b0, own_rsp_valid};
+      // The last word out can take bytes of both window words, and every read has been
+      // answered by then, so the window empties here rather than by one pop
+      if (out_emit && tx_ready && out_left <= 11'd4) window_count <= 2'd0;
+      else window_count <= window_count + {1'b0, own_rsp_valid} - {1'b0, out_pop};
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_pop) window[0] <= window[1];
-    if (own_rsp_valid) begin
-      if (window_count == 2'd0 || (window_count == 2'd1 && out_pop)) window[0] <= rsp_q.rdata;
-      else                                                         window[1] <= rsp_q.rdata;
+  // Read address clock
+  assign read_load = state == IDLE || own_read;
+
+  clock_gate u_read_clock_gate (
+    .clk     (clk),
+    .enable  (read_load),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_word <= '0;
+      read_left <= '0;
+    end else if (state == IDLE) begin
+      read_word <= txn.buf_addr[13:3];
+      read_left <= 10'(({9'd0, txn.buf_addr[2:0]} + {1'b0, txn.length} + 12'd7) >> 3);
+    end else begin
+      read_word <= next_word(read_word, current.next_page);
+      read_left <= read_left - 1'b1;
     end
+  end
+
+  // TX word position clock
+  assign out_load = state == IDLE || (out_emit && tx_ready);
+
+  clock_gate u_out_clock_gate (
+    .clk     (clk),
+    .enable  (out_load),
+    .scan_en (scan_en),
+    .gclk    (out_clk)
+  );
+
+  always_ff @(posedge out_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_position <= '0;
+      out_left     <= '0;
+    end else if (state == IDLE) begin
+      out_position <= txn.buf_addr[2:0];
+      out_left     <= txn.length;
+    end else begin
+      out_position <= out_position + 3'd4;
+      out_left     <= out_left <= 11'd4 ? 11'd0 : out_left - 11'd4;
+    end
+  end
+
+  // Span clock
+  assign out_span_load = state == IDLE || (out_emit && tx_ready && out_position[2]);
+
+  clock_gate u_out_span_clock_gate (
+    .clk     (clk),
+    .enable  (out_span_load),
+    .scan_en (scan_en),
+    .gclk    (out_span_clk)
+  );
+
+  always_ff @(posedge out_span_clk or negedge rst_n) begin
+    if (!rst_n)             out_span <= '0;
+    else if (state == IDLE) out_span <= {1'b0, txn.length} + {9'd0, txn.buf_addr[2:0]};
+    else                    out_span <= out_span - 12'd8;
+  end
+
+  // Window clock
+  assign window_first = window_count == 2'd0 || (window_count == 2'd1 && out_pop);
+  assign window_load  = out_pop || own_rsp_valid;
+
+  always_comb begin
+    window_next = window;
+    if (out_pop) window_next[0] = window[1];
+    if (own_rsp_valid) begin
+      if (window_first) window_next[0] = rsp_q.rdata;
+      else              window_next[1] = rsp_q.rdata;
+    end
+  end
+
+  clock_gate u_window_clock_gate (
+    .clk     (clk),
+    .enable  (window_load),
+    .scan_en (scan_en),
+    .gclk    (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    window <= window_next;
   end
 
   // RX FIFO reader: group headers, data words and the closing status word
@@ -278,71 +386,125 @@ module pdma (
   end
 
   // A word lands at most seven bytes into the stage, so twelve bytes hold any write
-  assign in_shifted = {64'd0, rx_data} << (in_position[2:0] * 8);
-  assign in_strobe  = {8'd0, in_mask} << in_position[2:0];
+  assign in_shifted  = {64'd0, rx_data} << (in_position[2:0] * 8);
+  assign in_strobe   = {8'd0, in_mask} << in_position[2:0];
+  assign group_start = state == COLLECT && rx_valid && !flush_pending && group_left == '0
+                       && rx_data[31:28] == KIND_GROUP;
+  assign in_take     = in_write && own_take;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      group_left    <= '0;
-      stage_strobe  <= '0;
-      in_position   <= '0;
-      in_word       <= '0;
       flush_pending <= 1'b0;
       flush_final   <= 1'b0;
     end else begin
-      if (state == IDLE) begin
-        in_position  <= {1'b0, txn.buf_addr[2:0]};
-        in_word      <= txn.buf_addr[13:3];
-        stage_strobe <= '0;
-      end
-
-      if (state == COLLECT && rx_valid && !flush_pending && group_left == '0
-          && rx_data[31:28] == KIND_GROUP) begin
-        group_left <= rx_data[6:0];
-      end
-
-      if (in_insert) begin
-        group_left   <= group_left - {4'd0, in_bytes};
-        stage_strobe <= stage_strobe | in_strobe;
-        in_position  <= in_position + {1'b0, in_bytes};
-        if (in_position + {1'b0, in_bytes} >= 4'd8) flush_pending <= 1'b1;
-      end
+      if (in_insert && in_position + {1'b0, in_bytes} >= 4'd8) flush_pending <= 1'b1;
 
       if (status_seen && stage_strobe[7:0] != '0) begin
         flush_pending <= 1'b1;
         flush_final   <= 1'b1;
       end
 
-      if (in_write && own_take) begin
-        stage_strobe  <= {8'd0, stage_strobe[11:8]};
-        in_position   <= in_position - 4'd8;
-        in_word       <= next_word(in_word, current.next_page);
+      if (in_take) begin
         flush_pending <= flush_final && stage_strobe[11:8] != '0;
         if (stage_strobe[11:8] == '0) flush_final <= 1'b0;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == IDLE) stage_data <= '0;
-    if (in_insert) begin
-      for (int i = 0; i < 12; i++) begin
-        if (in_strobe[i]) stage_data[i*8 +: 8] <= in_shifted[i*8 +: 8];
-      end
-    end
-    if (in_write && own_take) stage_data <= {64'd0, stage_data[95:64]};
+  // Group count clock
+  assign group_left_load = group_start || in_insert;
+
+  clock_gate u_group_left_clock_gate (
+    .clk     (clk),
+    .enable  (group_left_load),
+    .scan_en (scan_en),
+    .gclk    (group_left_clk)
+  );
+
+  always_ff @(posedge group_left_clk or negedge rst_n) begin
+    if (!rst_n)         group_left <= '0;
+    else if (in_insert) group_left <= group_left - {4'd0, in_bytes};
+    else                group_left <= rx_data[6:0];
   end
 
-  // Result
-  always_ff @(posedge clk) begin
-    if (status_seen) begin
-      result.context_id <= current.context_id;
-      result.slot       <= current.slot;
-      result.periodic   <= current.periodic;
-      result.outcome    <= outcome_t'(rx_data[27:24]);
-      result.data_pid   <= data_pid_t'(rx_data[23:22]);
-      result.bytes      <= rx_data[10:0];
+  // Stage clock
+  assign stage_load = state == IDLE || in_insert || in_take;
+
+  always_comb begin
+    stage_next        = stage_data;
+    stage_strobe_next = stage_strobe;
+    if (state == IDLE) begin
+      stage_next        = '0;
+      stage_strobe_next = '0;
     end
+    if (in_insert) begin
+      for (int i = 0; i < 12; i++) begin
+        if (in_strobe[i]) stage_next[i*8 +: 8] = in_shifted[i*8 +: 8];
+      end
+      stage_strobe_next = stage_strobe | in_strobe;
+    end
+    if (in_take) begin
+      stage_next        = {64'd0, stage_data[95:64]};
+      stage_strobe_next = {8'd0, stage_strobe[11:8]};
+    end
+  end
+
+  clock_gate u_stage_clock_gate (
+    .clk     (clk),
+    .enable  (stage_load),
+    .scan_en (scan_en),
+    .gclk    (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_data <= stage_next;
+  end
+
+  always_ff @(posedge stage_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_strobe <= '0;
+      in_position  <= '0;
+    end else begin
+      stage_strobe <= stage_strobe_next;
+      if (in_take)        in_position <= in_position - 4'd8;
+      else if (in_insert) in_position <= in_position + {1'b0, in_bytes};
+      else                in_position <= {1'b0, txn.buf_addr[2:0]};
+    end
+  end
+
+  // Memory word clock
+  assign in_word_load = state == IDLE || in_take;
+
+  clock_gate u_in_word_clock_gate (
+    .clk     (clk),
+    .enable  (in_word_load),
+    .scan_en (scan_en),
+    .gclk    (in_word_clk)
+  );
+
+  always_ff @(posedge in_word_clk or negedge rst_n) begin
+    if (!rst_n)       in_word <= '0;
+    else if (in_take) in_word <= next_word(in_word, current.next_page);
+    else              in_word <= txn.buf_addr[13:3];
+  end
+
+  // Result clock
+  assign result_load = status_seen;
+
+  clock_gate u_result_clock_gate (
+    .clk     (clk),
+    .enable  (result_load),
+    .scan_en (scan_en),
+    .gclk    (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    result.context_id <= current.context_id;
+    result.slot       <= current.slot;
+    result.periodic   <= current.periodic;
+    result.outcome    <= outcome_t'(rx_data[27:24]);
+    result.data_pid   <= data_pid_t'(rx_data[23:22]);
+    result.bytes      <= rx_data[10:0];
   end
 
   assign res_valid = state == REPORT;
@@ -373,7 +535,7 @@ module pdma (
   assign wb_take      = port_load && !own_req_valid && wb_req_valid
                         && (wb_req.write || order_room);
   assign wb_req_ready = port_load && !own_req_valid && (wb_req.write || order_room);
-  assign order_push   = (own_take && !own_req.write) || (wb_take && !wb_req.write);
+  assign order_push   = own_read || (wb_take && !wb_req.write);
   assign order_pop    = dma_rsp_valid;
   assign order_bit    = wb_take;
 
@@ -392,8 +554,16 @@ module pdma (
 
   // Owner of each outstanding read, oldest in bit 0
   assign order_last = order_count[2:0] - 3'd1;
+  assign order_load = order_push || order_pop;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_order_clock_gate (
+    .clk     (clk),
+    .enable  (order_load),
+    .scan_en (scan_en),
+    .gclk    (order_clk)
+  );
+
+  always_ff @(posedge order_clk or negedge rst_n) begin
     if (!rst_n) begin
       order_count <= '0;
       order_owner <= '0;
@@ -402,7 +572,7 @@ module pdma (
       if (order_pop) begin
         order_owner <= order_owner >> 1;
         if (order_push) order_owner[order_last] <= order_bit;
-      end else if (order_push) begin
+      end else begin
         order_owner[order_count[2:0]] <= order_bit;
       end
     end
@@ -419,8 +589,17 @@ module pdma (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (dma_rsp_valid) rsp_q <= dma_rsp;
+  assign response_load = dma_rsp_valid;
+
+  clock_gate u_response_clock_gate (
+    .clk     (clk),
+    .enable  (response_load),
+    .scan_en (scan_en),
+    .gclk    (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    rsp_q <= dma_rsp;
   end
 
   assign own_rsp_valid = rsp_valid_q && !rsp_owner_q;

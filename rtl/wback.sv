@@ -95,6 +95,12 @@ module wback (
   logic [63:0] address;
   logic [63:0] next_transfer;
   logic [3:0]  result_count;
+  logic        result_load;
+  logic        result_clk;
+  logic        first_words_load;
+  logic        first_words_clk;
+  logic        second_words_load;
+  logic        second_words_clk;
 
   assign res_ready = state == IDLE;
   assign result_taken = res_valid && res_ready;
@@ -156,14 +162,28 @@ module wback (
   logic        last_complete_q;
   logic [14:0] remaining_q;
   logic [14:0] position_q;
+  logic        sums_load;
+  logic        sums_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Gates in front of flops with a reset also open while the reset is low. A simulation that
+  // starts in reset sees no reset edge, so only a clock edge takes those flops to their reset
+  // values.
+  assign sums_load = state == PREPARE;
+
+  clock_gate u_sums_clock_gate (
+    .clk     (clk),
+    .enable  (sums_load),
+    .scan_en (scan_en),
+    .gclk    (sums_clk)
+  );
+
+  always_ff @(posedge sums_clk or negedge rst_n) begin
     if (!rst_n) begin
       short_q <= 1'b0;
       last_complete_q <= 1'b0;
       remaining_q <= '0;
       position_q <= '0;
-    end else if (state == PREPARE) begin
+    end else begin
       short_q <= 15'(result.bytes) < length;
       last_complete_q <= result.periodic && (c_mask >> (4'd1 + {1'b0, frindex[2:0]})) == 8'd0;
       remaining_q <= bytes_left - 15'(result.bytes);
@@ -465,6 +485,12 @@ module wback (
   logic [31:0] finished_q;
   logic [12:0] packet_end;
   logic [1:0]  cache_index;
+  logic        compute_load;
+  logic        compute_clk;
+  logic        finished_load;
+  logic        finished_clk;
+  logic        packet_end_load;
+  logic        packet_end_clk;
 
   // Memory writes in order: qTD token, current pointer, next and alternate, token, split state
   logic        write_wanted [5];
@@ -525,27 +551,10 @@ module wback (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-      result <= '0;
       read_issued <= 1'b0;
       read_received <= '0;
-      endpoint <= '0;
-      transfer <= '0;
-      address <= '0;
-      next_transfer <= '0;
-      result_count <= '0;
-      out_transfer <= '0;
-      out_address <= '0;
-      out_free <= 1'b0;
       out_ready <= 1'b0;
-      out_qtd_end <= 1'b0;
-      out_overlay <= 1'b0;
-      out_pointers <= 1'b0;
-      out_split <= 1'b0;
-      out_promote <= 1'b0;
       out_pages <= '0;
-      out_item <= 1'b0;
-      finished_q <= '0;
-      packet_end <= '0;
       write_index <= '0;
       cache_index <= '0;
       sts_hse <= 1'b0;
@@ -554,11 +563,9 @@ module wback (
       case (state)
         IDLE: begin
           if (res_valid) begin
-            result <= res;
             state <= READ;
             read_issued <= 1'b0;
             read_received <= '0;
-            result_count <= result_count + 4'd1;
             if (res.context_id[3:0] != result_count) begin
               sts_hse <= 1'b1;
             end
@@ -577,42 +584,17 @@ module wback (
           state <= COMPUTE;
         end
         COMPUTE: begin
-          out_item <= kind[1];
-          if (kind[1]) begin
-            out_transfer <= {transfer[63:32], new_item};
-            out_address <= address;
-            out_free <= item_end;
-            out_ready <= !item_end;
-            out_qtd_end <= 1'b0;
-            out_overlay <= 1'b0;
-            out_pointers <= 1'b0;
-            out_split <= 1'b0;
-            out_promote <= 1'b0;
-            out_pages <= '0;
-          end else begin
-            out_transfer <= new_transfer;
-            out_address <= new_address;
-            out_free <= free_slot;
-            out_ready <= !free_slot && new_transfer[7] && !new_transfer[6];
-            out_qtd_end <= qtd_end || halt;
-            out_overlay <= write_overlay;
-            out_pointers <= write_pointers;
-            out_split <= write_split;
-            out_promote <= promote;
-            out_pages <= '0;
-            finished_q <= finished_token;
-          end
+          if (kind[1]) out_ready <= !item_end;
+          else out_ready <= !free_slot && new_transfer[7] && !new_transfer[6];
+          out_pages <= '0;
           write_index <= '0;
           state <= CHECK;
         end
         // The pages of the next packet are checked on the registered transfer, a cycle later
-        // The next packet's end in its page: length first, then the sum, then the compares
         CHECK: begin
-          packet_end <= (out_transfer[30:16] < 15'(max_packet)) ? out_transfer[28:16] : {2'b0, max_packet};
           state <= CHECK_END;
         end
         CHECK_END: begin
-          packet_end <= {1'b0, out_transfer[43:32]} + packet_end;
           state <= CHECK_PAGES;
         end
         CHECK_PAGES: begin
@@ -650,15 +632,142 @@ module wback (
       // issue unit's picks for longer than the first one's answer takes
       if (cache_read_data_valid) begin
         read_received <= read_received + 2'd1;
-        if (read_received == 2'd0) begin
-          endpoint <= cache_read_data0;
-          transfer <= cache_read_data1;
-        end else begin
-          address <= cache_read_data0;
-          next_transfer <= cache_read_data1;
-        end
       end
     end
+  end
+
+  // Result clock
+  assign result_load = (state == IDLE && res_valid);
+
+  clock_gate u_result_clock_gate (
+    .clk     (clk),
+    .enable  (result_load),
+    .scan_en (scan_en),
+    .gclk    (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result <= '0;
+      result_count <= '0;
+    end else begin
+      result <= res;
+      result_count <= result_count + 4'd1;
+    end
+  end
+
+  // Slot word clocks, one for each read answer
+  assign first_words_load = (cache_read_data_valid && read_received == 2'd0);
+  assign second_words_load = (cache_read_data_valid && read_received != 2'd0);
+
+  clock_gate u_first_words_clock_gate (
+    .clk     (clk),
+    .enable  (first_words_load),
+    .scan_en (scan_en),
+    .gclk    (first_words_clk)
+  );
+
+  clock_gate u_second_words_clock_gate (
+    .clk     (clk),
+    .enable  (second_words_load),
+    .scan_en (scan_en),
+    .gclk    (second_words_clk)
+  );
+
+  always_ff @(posedge first_words_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      endpoint <= '0;
+      transfer <= '0;
+    end else begin
+      endpoint <= cache_read_data0;
+      transfer <= cache_read_data1;
+    end
+  end
+
+  always_ff @(posedge second_words_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      address <= '0;
+      next_transfer <= '0;
+    end else begin
+      address <= cache_read_data0;
+      next_transfer <= cache_read_data1;
+    end
+  end
+
+  // Update clock
+  assign compute_load = state == COMPUTE;
+
+  clock_gate u_compute_clock_gate (
+    .clk     (clk),
+    .enable  (compute_load),
+    .scan_en (scan_en),
+    .gclk    (compute_clk)
+  );
+
+  always_ff @(posedge compute_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_transfer <= '0;
+      out_address <= '0;
+      out_free <= 1'b0;
+      out_qtd_end <= 1'b0;
+      out_overlay <= 1'b0;
+      out_pointers <= 1'b0;
+      out_split <= 1'b0;
+      out_promote <= 1'b0;
+      out_item <= 1'b0;
+    end else begin
+      out_item <= kind[1];
+      if (kind[1]) begin
+        out_transfer <= {transfer[63:32], new_item};
+        out_address <= address;
+        out_free <= item_end;
+        out_qtd_end <= 1'b0;
+        out_overlay <= 1'b0;
+        out_pointers <= 1'b0;
+        out_split <= 1'b0;
+        out_promote <= 1'b0;
+      end else begin
+        out_transfer <= new_transfer;
+        out_address <= new_address;
+        out_free <= free_slot;
+        out_qtd_end <= qtd_end || halt;
+        out_overlay <= write_overlay;
+        out_pointers <= write_pointers;
+        out_split <= write_split;
+        out_promote <= promote;
+      end
+    end
+  end
+
+  // Finished token clock
+  assign finished_load = (state == COMPUTE && !kind[1]);
+
+  clock_gate u_finished_clock_gate (
+    .clk     (clk),
+    .enable  (finished_load),
+    .scan_en (scan_en),
+    .gclk    (finished_clk)
+  );
+
+  always_ff @(posedge finished_clk or negedge rst_n) begin
+    if (!rst_n) finished_q <= '0;
+    else finished_q <= finished_token;
+  end
+
+  // The next packet's end in its page: length first, then the sum, then the compares
+  assign packet_end_load = state == CHECK || state == CHECK_END;
+
+  clock_gate u_packet_end_clock_gate (
+    .clk     (clk),
+    .enable  (packet_end_load),
+    .scan_en (scan_en),
+    .gclk    (packet_end_clk)
+  );
+
+  always_ff @(posedge packet_end_clk or negedge rst_n) begin
+    if (!rst_n) packet_end <= '0;
+    else if (state == CHECK) packet_end <= (out_transfer[30:16] < 15'(max_packet)) ? out_transfer[28:16] : {2'b0, max_packet};
+    else packet_end <= {1'b0, out_transfer[43:32]} + packet_end;
   end
 
   // Outputs
@@ -717,6 +826,10 @@ module wback (
   logic       pending_interrupt;
   logic       pending_error;
   logic [7:0] microframes;
+  logic [7:0] microframes_next;
+  logic       microframes_load;
+  logic       microframes_clk;
+  logic       threshold_reached;
   logic       completion_interrupt;
   logic       completion_error;
 
@@ -728,40 +841,64 @@ module wback (
   assign completion_interrupt = state == DONE && (out_item ? item_interrupt_q : interrupt_q);
   assign completion_error = state == DONE && (out_item ? item_error_q : error_interrupt_q);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign threshold_reached = (pending_interrupt || pending_error)
+                             && (irq_threshold == 8'd0 || (uf_start && microframes + 8'd1 >= irq_threshold));
+
+  always_ff @(posedge compute_clk or negedge rst_n) begin
     if (!rst_n) begin
       interrupt_q <= 1'b0;
       error_interrupt_q <= 1'b0;
       item_interrupt_q <= 1'b0;
       item_error_q <= 1'b0;
+    end else begin
+      interrupt_q <= interrupt;
+      error_interrupt_q <= error_interrupt;
+      item_interrupt_q <= item_interrupt;
+      item_error_q <= item_error;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       pending_interrupt <= 1'b0;
       pending_error <= 1'b0;
-      microframes <= '0;
       sts_usbint <= 1'b0;
       sts_usberrint <= 1'b0;
     end else begin
-      if (state == COMPUTE) begin
-        interrupt_q <= interrupt;
-        error_interrupt_q <= error_interrupt;
-        item_interrupt_q <= item_interrupt;
-        item_error_q <= item_error;
-      end
       sts_usbint <= 1'b0;
       sts_usberrint <= 1'b0;
       if (completion_interrupt) pending_interrupt <= 1'b1;
       if (completion_error) pending_error <= 1'b1;
-      if (uf_start && microframes != 8'hFF) microframes <= microframes + 8'd1;
-      if ((pending_interrupt || pending_error) && (irq_threshold == 8'd0 || (uf_start && microframes + 8'd1 >= irq_threshold))) begin
+      if (threshold_reached) begin
         sts_usbint <= pending_interrupt;
         sts_usberrint <= pending_error;
         pending_interrupt <= 1'b0;
         pending_error <= 1'b0;
-        microframes <= '0;
-      end
-      if (!cmd_run) begin
-        microframes <= '0;
       end
     end
+  end
+
+  // Microframe count clock. The threshold term leaves out its sum, because the uf_start term
+  // already covers that case.
+  assign microframes_load = uf_start || !cmd_run || ((pending_interrupt || pending_error) && irq_threshold == 8'd0)
+                           ;
+
+  always_comb begin
+    microframes_next = microframes;
+    if (uf_start && microframes != 8'hFF) microframes_next = microframes + 8'd1;
+    if (threshold_reached || !cmd_run) microframes_next = '0;
+  end
+
+  clock_gate u_microframes_clock_gate (
+    .clk     (clk),
+    .enable  (microframes_load),
+    .scan_en (scan_en),
+    .gclk    (microframes_clk)
+  );
+
+  always_ff @(posedge microframes_clk or negedge rst_n) begin
+    if (!rst_n) microframes <= '0;
+    else microframes <= microframes_next;
   end
 
 endmodule

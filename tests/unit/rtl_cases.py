@@ -30,19 +30,22 @@ CASES = [
     # Mutant 109, the write-back unit's COMPUTE match stuck at 1 for finished_q alone: the token
     # loads outside COMPUTE, in every cycle whose slot words are not an iTD or siTD
     ("wback_token_compute", "wback.sv",
-     "            finished_q <= finished_token;\n",
-     ""),
-    ("wback_token_compute", "wback.sv",
-     "      endcase\n      // Each word is taken",
-     "      endcase\n      if (!kind[1]) finished_q <= finished_token;\n      // Each word is taken"),
+     "  assign finished_load = (state == COMPUTE && !kind[1]);",
+     "  assign finished_load = !kind[1];"),
     # The write-back unit of release 1.1, which took cache read answers in WAIT alone
     ("wback_read_wait", "wback.sv",
      "      if (cache_read_data_valid) begin",
      "      if (cache_read_data_valid && state == WAIT) begin"),
+    ("wback_read_wait", "wback.sv",
+     "  assign first_words_load = (cache_read_data_valid && read_received == 2'd0);",
+     "  assign first_words_load = (cache_read_data_valid && state == WAIT && read_received == 2'd0);"),
+    ("wback_read_wait", "wback.sv",
+     "  assign second_words_load = (cache_read_data_valid && read_received != 2'd0);",
+     "  assign second_words_load = (cache_read_data_valid && state == WAIT && read_received != 2'd0);"),
     # The packet DMA of release 1.1, which popped one window word on a last TX word that spans two
     ("pdma_window_pop", "pdma.sv",
-     "        if (out_emit && tx_ready && out_left <= 11'd4) window_count <= 2'd0;\n        else window_count",
-     "        window_count"),
+     "      if (out_emit && tx_ready && out_left <= 11'd4) window_count <= 2'd0;\n      else window_count",
+     "      window_count"),
 ]
 
 # Changes to the clock gate cell's model, which the benches read beside the RTL
