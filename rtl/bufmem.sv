@@ -131,7 +131,8 @@ module bufmem (
       .other_skid_write (other_skid_write),
       .other_skid_addr  (other_skid_addr),
       .rsp_load         (rsp_load[p]),
-      .rsp_next         (rsp_next[p])
+      .rsp_next         (rsp_next[p]),
+      .scan_en          (scan_en)
     );
   end
 

@@ -33,7 +33,9 @@ module bufmem_port (
   input  logic [1:0][10:0]       other_skid_addr,
 
   input  logic                   rsp_load,
-  input  uhc_pkg::mem_rsp_t      rsp_next
+  input  uhc_pkg::mem_rsp_t      rsp_next,
+
+  input  logic                   scan_en
 );
 
   uhc_pkg::mem_req_t skid;
@@ -48,6 +50,8 @@ module bufmem_port (
   logic [1:0][1:0]   skid_match_left;
   logic              accept;
   logic              alive;
+  logic              response_load;
+  logic              response_clk;
 
   // No request is taken while the port is in reset
   always_ff @(posedge clk or negedge rst_n) begin
@@ -135,8 +139,18 @@ module bufmem_port (
     else        rsp_valid <= rsp_load;
   end
 
-  always_ff @(posedge clk) begin
-    if (rsp_load) rsp <= rsp_next;
+  // Response clock
+  assign response_load = rsp_load;
+
+  clock_gate u_response_clock_gate (
+    .clk     (clk),
+    .enable  (response_load),
+    .scan_en (scan_en),
+    .gclk    (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    rsp <= rsp_next;
   end
 
 endmodule

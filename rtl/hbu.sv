@@ -172,7 +172,8 @@ module hbu (
     .read_rst_n  (core_rst_n),
     .pop         (request_pop),
     .read_data   (request_read_data),
-    .empty       (request_empty)
+    .empty       (request_empty),
+    .scan_en     (scan_en)
   );
 
   hbu_fifo #(
@@ -188,7 +189,8 @@ module hbu (
     .read_rst_n  (hb_rst_n),
     .pop         (response_pop),
     .read_data   (response_read_data),
-    .empty       (response_empty)
+    .empty       (response_empty),
+    .scan_en     (scan_en)
   );
 
   // Core side
@@ -219,7 +221,8 @@ module hbu (
     .reg_wdata     (reg_wdata),
     .reg_wstrb     (reg_wstrb),
     .reg_rdata     (reg_rdata),
-    .reg_stored    (reg_stored)
+    .reg_stored    (reg_stored),
+    .scan_en       (scan_en)
   );
 
   hbu_regs u_regs (
@@ -263,7 +266,8 @@ module hbu (
     .portsc_wstrb     (portsc_wstrb),
     .portsc_rdata     (portsc_rdata),
     .configflag       (configflag),
-    .sts_port_change  (sts_port_change)
+    .sts_port_change  (sts_port_change),
+    .scan_en          (scan_en)
   );
 
   hbu_timer u_timer (
@@ -280,7 +284,8 @@ module hbu (
     .uf_cycle       (uf_cycle),
     .rollover       (rollover),
     .sof_req        (sof_req),
-    .sof_frame      (sof_frame)
+    .sof_frame      (sof_frame),
+    .scan_en        (scan_en)
   );
 
   // Snoop of every host memory write, in its accept cycle

@@ -39,7 +39,9 @@ module hbu_access (
   output logic [31:0]       reg_wdata,
   output logic [3:0]        reg_wstrb,
   input  logic [31:0]       reg_rdata,
-  input  logic [15:0]       reg_stored
+  input  logic [15:0]       reg_stored,
+
+  input  logic              scan_en
 );
 
   typedef enum logic [2:0] {
@@ -95,6 +97,19 @@ module hbu_access (
   logic          write_done;
   logic          read_done;
   logic [31:0]   read_value;
+  logic [15:0]   held_data_next;
+  logic [1:0]    held_strobe_next;
+
+  logic          request_load;
+  logic          request_clk;
+  logic          held_load;
+  logic          held_clk;
+  logic          operation_load;
+  logic          operation_clk;
+  logic          copy_load;
+  logic          copy_clk;
+  logic          response_load;
+  logic          response_clk;
 
   // Address space from dword address bits 12:6
   function automatic space_t decode(input logic [12:6] dword);
@@ -224,55 +239,112 @@ module hbu_access (
     end
   end
 
-  // Request, staging and response data
-  always_ff @(posedge clk) begin
-    // Address matches are taken at the pop, since the staging and copy registers only change
-    // in the decision that ends a request
-    if (req_pop) begin
-      {cur_write, cur_strobe, cur_dword, cur_high, cur_data} <= req_data;
-      same_held <= req_data[29:17] == held_dword;
-      same_copy <= req_data[29:17] == copy_dword;
+  // Request clock
+  assign request_load = req_pop;
+
+  clock_gate u_request_clock_gate (
+    .clk     (clk),
+    .enable  (request_load),
+    .scan_en (scan_en),
+    .gclk    (request_clk)
+  );
+
+  // Address matches are taken at the pop, since the staging and copy registers only change in
+  // the decision that ends a request
+  always_ff @(posedge request_clk) begin
+    {cur_write, cur_strobe, cur_dword, cur_high, cur_data} <= req_data;
+    same_held <= req_data[29:17] == held_dword;
+    same_copy <= req_data[29:17] == copy_dword;
+  end
+
+  // Staging clock, bytes without a strobe keep their staged value
+  assign held_load = state == ACCESS_DECIDE && !flush && cur_write && !cur_high;
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      if (cur_strobe[i])    held_data_next[8*i +: 8] = cur_data[8*i +: 8];
+      else if (held_valid)  held_data_next[8*i +: 8] = held_data[8*i +: 8];
+      else                  held_data_next[8*i +: 8] = 8'h00;
     end
+  end
 
-    if (state == ACCESS_DECIDE) begin
-      if (!flush && cur_write && !cur_high) begin
-        held_dword <= cur_dword;
-        for (int i = 0; i < 2; i++) begin
-          if (cur_strobe[i])      held_data[8*i +: 8] <= cur_data[8*i +: 8];
-          else if (!held_valid)   held_data[8*i +: 8] <= 8'h00;
-        end
-        held_strobe <= cur_strobe | (held_valid ? held_strobe : 2'b00);
-      end
+  assign held_strobe_next = cur_strobe | (held_valid ? held_strobe : 2'b00);
 
-      if (!flush && !cur_write && cur_high) rsp_data <= copy_high;
+  clock_gate u_held_clock_gate (
+    .clk     (clk),
+    .enable  (held_load),
+    .scan_en (scan_en),
+    .gclk    (held_clk)
+  );
 
-      // Staged bits that a low-half read returns, taken here to keep the merge off the read path.
-      // Reserved addresses read 0 and registers pass only their stored bits.
-      merge_bits <= same && !cur_high && decode(cur_dword[12:6]) != SPACE_NONE ?
-                    {{8{held_strobe[1]}}, {8{held_strobe[0]}}} : 16'h0000;
+  always_ff @(posedge held_clk) begin
+    held_dword  <= cur_dword;
+    held_data   <= held_data_next;
+    held_strobe <= held_strobe_next;
+  end
 
-      mem_req.write <= flush || cur_write;
-      mem_req.addr  <= commit_dword[11:1];
-      mem_req.wdata <= {commit_data, commit_data};
-      mem_req.wstrb <= commit_dword[0] ? {commit_strobe, 4'h0} : {4'h0, commit_strobe};
-      mem_req.tag   <= 4'h0;
+  // Operation clock
+  assign operation_load = state == ACCESS_DECIDE;
 
-      fl_req_write <= flush || cur_write;
-      fl_req_addr  <= commit_dword[7:0];
-      fl_req_wdata <= commit_data;
-      fl_req_wstrb <= commit_strobe;
+  clock_gate u_operation_clock_gate (
+    .clk     (clk),
+    .enable  (operation_load),
+    .scan_en (scan_en),
+    .gclk    (operation_clk)
+  );
 
-      reg_addr  <= commit_dword[5:0];
-      reg_wdata <= commit_data;
-      reg_wstrb <= commit_strobe;
-    end
+  always_ff @(posedge operation_clk) begin
+    // Staged bits that a low-half read returns, taken here to keep the merge off the read path.
+    // Reserved addresses read 0 and registers pass only their stored bits.
+    merge_bits <= same && !cur_high && decode(cur_dword[12:6]) != SPACE_NONE ?
+                  {{8{held_strobe[1]}}, {8{held_strobe[0]}}} : 16'h0000;
 
-    if (state == ACCESS_READ && read_done) begin
-      rsp_data   <= cur_high ? read_value[31:16] :
-                    held_data & merge_select | read_value[15:0] & ~merge_select;
-      copy_dword <= cur_dword;
-      copy_high  <= read_value[31:16];
-    end
+    mem_req.write <= flush || cur_write;
+    mem_req.addr  <= commit_dword[11:1];
+    mem_req.wdata <= {commit_data, commit_data};
+    mem_req.wstrb <= commit_dword[0] ? {commit_strobe, 4'h0} : {4'h0, commit_strobe};
+    mem_req.tag   <= 4'h0;
+
+    fl_req_write <= flush || cur_write;
+    fl_req_addr  <= commit_dword[7:0];
+    fl_req_wdata <= commit_data;
+    fl_req_wstrb <= commit_strobe;
+
+    reg_addr  <= commit_dword[5:0];
+    reg_wdata <= commit_data;
+    reg_wstrb <= commit_strobe;
+  end
+
+  // Copy clock
+  assign copy_load = state == ACCESS_READ && read_done;
+
+  clock_gate u_copy_clock_gate (
+    .clk     (clk),
+    .enable  (copy_load),
+    .scan_en (scan_en),
+    .gclk    (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
+    copy_dword <= cur_dword;
+    copy_high  <= read_value[31:16];
+  end
+
+  // Response clock
+  assign response_load = (state == ACCESS_DECIDE && !flush && !cur_write && cur_high) ||
+                         (state == ACCESS_READ && read_done);
+
+  clock_gate u_response_clock_gate (
+    .clk     (clk),
+    .enable  (response_load),
+    .scan_en (scan_en),
+    .gclk    (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    if (state == ACCESS_DECIDE) rsp_data <= copy_high;
+    else if (cur_high)          rsp_data <= read_value[31:16];
+    else                        rsp_data <= held_data & merge_select | read_value[15:0] & ~merge_select;
   end
 
 endmodule

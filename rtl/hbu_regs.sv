@@ -52,7 +52,9 @@ module hbu_regs (
   output logic [3:0]  portsc_wstrb,
   input  logic [31:0] portsc_rdata,
   output logic        configflag,
-  input  logic        sts_port_change
+  input  logic        sts_port_change,
+
+  input  logic        scan_en
 );
 
   // Dword index from 0x6000
@@ -109,19 +111,50 @@ module hbu_regs (
   logic [5:0] sts_clear;
   logic [31:0] usbcmd_value;
   logic [31:0] usbsts_value;
+  logic [31:5] async_list_next;
+
+  logic        reset_count_load;
+  logic        reset_count_clk;
+  logic        itc_load;
+  logic        itc_clk;
+  logic        threshold_load;
+  logic        threshold_clk;
+  logic        usbintr_load;
+  logic        usbintr_clk;
+  logic        async_list_load;
+  logic        async_list_clk;
+  logic        portsc_load;
+  logic        portsc_clk;
+  logic        read_load;
+  logic        read_clk;
 
   // HCRESET sequence
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hc_reset    <= 1'b0;
-      reset_count <= '0;
+      hc_reset <= 1'b0;
     end else if (hc_reset) begin
-      reset_count <= reset_count + 1'b1;
       if (reset_count == 5'(HCRESET_CYCLES - 1)) hc_reset <= 1'b0;
     end else if (write_cmd && reg_wstrb[0] && reg_wdata[1]) begin
-      hc_reset    <= 1'b1;
-      reset_count <= '0;
+      hc_reset <= 1'b1;
     end
+  end
+
+  // HCRESET count clock. Every gate of a register with an asynchronous reset also opens while
+  // rst_n is low. A simulation that starts in reset sees no falling edge of rst_n, and a closed
+  // gate would leave the register unset.
+  assign reset_count_load = hc_reset || (write_cmd && reg_wstrb[0] && reg_wdata[1]);
+
+  clock_gate u_reset_count_clock_gate (
+    .clk     (clk),
+    .enable  (reset_count_load),
+    .scan_en (scan_en),
+    .gclk    (reset_count_clk)
+  );
+
+  always_ff @(posedge reset_count_clk or negedge rst_n) begin
+    if (!rst_n)        reset_count <= '0;
+    else if (hc_reset) reset_count <= reset_count + 1'b1;
+    else               reset_count <= '0;
   end
 
   assign op_clear     = hc_reset;
@@ -142,14 +175,12 @@ module hbu_regs (
       cmd_periodic_en <= 1'b0;
       cmd_async_en    <= 1'b0;
       iaa_request     <= 1'b0;
-      itc             <= ITC_DEFAULT;
       doorbell        <= 1'b0;
     end else if (op_clear) begin
       cmd_run         <= 1'b0;
       cmd_periodic_en <= 1'b0;
       cmd_async_en    <= 1'b0;
       iaa_request     <= 1'b0;
-      itc             <= ITC_DEFAULT;
       doorbell        <= 1'b0;
     end else begin
       doorbell <= ring;
@@ -159,7 +190,6 @@ module hbu_regs (
         cmd_periodic_en <= reg_wdata[4];
         cmd_async_en    <= reg_wdata[5];
       end
-      if (write_cmd && reg_wstrb[2]) itc <= reg_wdata[23:16];
 
       // A system error stops the schedule
       if (sts_hse) cmd_run <= 1'b0;
@@ -167,6 +197,22 @@ module hbu_regs (
       if (sts_iaa)      iaa_request <= 1'b0;
       else if (ring)    iaa_request <= 1'b1;
     end
+  end
+
+  // Interrupt threshold control clock
+  assign itc_load = op_clear || (write_cmd && reg_wstrb[2]);
+
+  clock_gate u_itc_clock_gate (
+    .clk     (clk),
+    .enable  (itc_load),
+    .scan_en (scan_en),
+    .gclk    (itc_clk)
+  );
+
+  always_ff @(posedge itc_clk or negedge rst_n) begin
+    if (!rst_n)        itc <= ITC_DEFAULT;
+    else if (op_clear) itc <= ITC_DEFAULT;
+    else               itc <= reg_wdata[23:16];
   end
 
   assign irq_threshold = itc;
@@ -181,15 +227,19 @@ module hbu_regs (
 
   // Interrupt threshold: USBINT and USBERRINT post at every ITC-th microframe start, or at
   // once while the schedule is stopped
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      threshold_count <= '0;
-    end else if (op_clear || !cmd_run) begin
-      threshold_count <= '0;
-    end else if (uf_start) begin
-      if (post) threshold_count <= '0;
-      else      threshold_count <= threshold_count + 1'b1;
-    end
+  assign threshold_load = op_clear || !cmd_run || uf_start;
+
+  clock_gate u_threshold_clock_gate (
+    .clk     (clk),
+    .enable  (threshold_load),
+    .scan_en (scan_en),
+    .gclk    (threshold_clk)
+  );
+
+  always_ff @(posedge threshold_clk or negedge rst_n) begin
+    if (!rst_n)                threshold_count <= '0;
+    else if (op_clear || post) threshold_count <= '0;
+    else                       threshold_count <= threshold_count + 1'b1;
   end
 
   assign post = !cmd_run || (uf_start && threshold_count + 8'd1 >= itc);
@@ -228,26 +278,48 @@ module hbu_regs (
     end
   end
 
-  // USBINTR, ASYNCLISTADDR, CONFIGFLAG
+  // USBINTR clock
+  assign usbintr_load = op_clear || (write_intr && reg_wstrb[0]);
+
+  clock_gate u_usbintr_clock_gate (
+    .clk     (clk),
+    .enable  (usbintr_load),
+    .scan_en (scan_en),
+    .gclk    (usbintr_clk)
+  );
+
+  always_ff @(posedge usbintr_clk or negedge rst_n) begin
+    if (!rst_n)        usbintr <= '0;
+    else if (op_clear) usbintr <= '0;
+    else               usbintr <= reg_wdata[5:0];
+  end
+
+  // ASYNCLISTADDR clock, bytes without a strobe keep their value
+  assign async_list_load = op_clear || write_async;
+
+  assign async_list_next = {reg_wstrb[3] ? reg_wdata[31:24] : async_list_addr[31:24],
+                            reg_wstrb[2] ? reg_wdata[23:16] : async_list_addr[23:16],
+                            reg_wstrb[1] ? reg_wdata[15:8]  : async_list_addr[15:8],
+                            reg_wstrb[0] ? reg_wdata[7:5]   : async_list_addr[7:5]};
+
+  clock_gate u_async_list_clock_gate (
+    .clk     (clk),
+    .enable  (async_list_load),
+    .scan_en (scan_en),
+    .gclk    (async_list_clk)
+  );
+
+  always_ff @(posedge async_list_clk or negedge rst_n) begin
+    if (!rst_n)        async_list_addr <= '0;
+    else if (op_clear) async_list_addr <= '0;
+    else               async_list_addr <= async_list_next;
+  end
+
+  // CONFIGFLAG
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      usbintr         <= '0;
-      async_list_addr <= '0;
-      configflag      <= 1'b0;
-    end else if (op_clear) begin
-      usbintr         <= '0;
-      async_list_addr <= '0;
-      configflag      <= 1'b0;
-    end else begin
-      if (write_intr && reg_wstrb[0]) usbintr <= reg_wdata[5:0];
-      if (write_async) begin
-        if (reg_wstrb[0]) async_list_addr[7:5]   <= reg_wdata[7:5];
-        if (reg_wstrb[1]) async_list_addr[15:8]  <= reg_wdata[15:8];
-        if (reg_wstrb[2]) async_list_addr[23:16] <= reg_wdata[23:16];
-        if (reg_wstrb[3]) async_list_addr[31:24] <= reg_wdata[31:24];
-      end
-      if (write_config && reg_wstrb[0]) configflag <= reg_wdata[0];
-    end
+    if (!rst_n)                            configflag <= 1'b0;
+    else if (op_clear)                     configflag <= 1'b0;
+    else if (write_config && reg_wstrb[0]) configflag <= reg_wdata[0];
   end
 
   // FRINDEX is written only while halted
@@ -260,18 +332,32 @@ module hbu_regs (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       portsc_write <= 1'b0;
-      portsc_wdata <= '0;
-      portsc_wstrb <= '0;
       phy_reset    <= 1'b0;
       perf_clear   <= 1'b0;
     end else begin
       portsc_write <= write_enable && reg_addr == ADDR_PORTSC;
-      if (write_enable && reg_addr == ADDR_PORTSC) begin
-        portsc_wdata <= reg_wdata;
-        portsc_wstrb <= reg_wstrb;
-      end
       if (reg_write && reg_addr == ADDR_CHIPCTL && reg_wstrb[0]) phy_reset <= reg_wdata[0];
       perf_clear <= reg_write && reg_addr == ADDR_PERFCTL && reg_wstrb[0] && reg_wdata[0];
+    end
+  end
+
+  // PORTSC write data clock
+  assign portsc_load = write_enable && reg_addr == ADDR_PORTSC;
+
+  clock_gate u_portsc_clock_gate (
+    .clk     (clk),
+    .enable  (portsc_load),
+    .scan_en (scan_en),
+    .gclk    (portsc_clk)
+  );
+
+  always_ff @(posedge portsc_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      portsc_wdata <= '0;
+      portsc_wstrb <= '0;
+    end else begin
+      portsc_wdata <= reg_wdata;
+      portsc_wstrb <= reg_wstrb;
     end
   end
 
@@ -287,38 +373,45 @@ module hbu_regs (
   assign usbsts_value = {16'h0000, async_active, periodic_active, 1'b0, hc_halted, 6'h00,
                          sts_iaa_bit, sts_hse_bit, sts_flr, sts_pcd, sts_err, sts_int};
 
-  always_ff @(posedge clk) begin
-    if (reg_read) begin
-      case (reg_addr)
-        ADDR_CAPLENGTH:    reg_rdata <= VALUE_CAPLENGTH;
-        ADDR_HCSPARAMS:    reg_rdata <= VALUE_HCSPARAMS;
-        ADDR_HCCPARAMS:    reg_rdata <= VALUE_HCCPARAMS;
-        ADDR_USBCMD:       reg_rdata <= usbcmd_value;
-        ADDR_USBSTS:       reg_rdata <= usbsts_value;
-        ADDR_USBINTR:      reg_rdata <= {26'h0, usbintr};
-        ADDR_FRINDEX:      reg_rdata <= {18'h0, frindex};
-        ADDR_PERIODICBASE: reg_rdata <= 32'h0000_4000;
-        ADDR_ASYNCLIST:    reg_rdata <= {async_list_addr, 5'h00};
-        ADDR_CONFIGFLAG:   reg_rdata <= {31'h0, configflag};
-        ADDR_PORTSC:       reg_rdata <= portsc_rdata;
-        ADDR_CHIPCTL:      reg_rdata <= {31'h0, phy_reset};
-        ADDR_PERF_FETCHES: reg_rdata <= perf_qh_fetches;
-        ADDR_PERF_CYCLES:  reg_rdata <= perf_walk_cycles;
-        ADDR_PERF_LATENCY: reg_rdata <= {28'h0, perf_hit_latency};
-        default:           reg_rdata <= 32'h0000_0000;
-      endcase
+  assign read_load = reg_read;
 
-      // Low-half bits that read back as written, for reads of a staged low half
-      case (reg_addr)
-        ADDR_USBCMD:     reg_stored <= 16'h0031;
-        ADDR_USBINTR:    reg_stored <= 16'h003f;
-        ADDR_FRINDEX:    reg_stored <= hc_halted ? 16'h3fff : 16'h0000;
-        ADDR_ASYNCLIST:  reg_stored <= 16'hffe0;
-        ADDR_CONFIGFLAG: reg_stored <= 16'h0001;
-        ADDR_CHIPCTL:    reg_stored <= 16'h0001;
-        default:         reg_stored <= 16'h0000;
-      endcase
-    end
+  clock_gate u_read_clock_gate (
+    .clk     (clk),
+    .enable  (read_load),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    case (reg_addr)
+      ADDR_CAPLENGTH:    reg_rdata <= VALUE_CAPLENGTH;
+      ADDR_HCSPARAMS:    reg_rdata <= VALUE_HCSPARAMS;
+      ADDR_HCCPARAMS:    reg_rdata <= VALUE_HCCPARAMS;
+      ADDR_USBCMD:       reg_rdata <= usbcmd_value;
+      ADDR_USBSTS:       reg_rdata <= usbsts_value;
+      ADDR_USBINTR:      reg_rdata <= {26'h0, usbintr};
+      ADDR_FRINDEX:      reg_rdata <= {18'h0, frindex};
+      ADDR_PERIODICBASE: reg_rdata <= 32'h0000_4000;
+      ADDR_ASYNCLIST:    reg_rdata <= {async_list_addr, 5'h00};
+      ADDR_CONFIGFLAG:   reg_rdata <= {31'h0, configflag};
+      ADDR_PORTSC:       reg_rdata <= portsc_rdata;
+      ADDR_CHIPCTL:      reg_rdata <= {31'h0, phy_reset};
+      ADDR_PERF_FETCHES: reg_rdata <= perf_qh_fetches;
+      ADDR_PERF_CYCLES:  reg_rdata <= perf_walk_cycles;
+      ADDR_PERF_LATENCY: reg_rdata <= {28'h0, perf_hit_latency};
+      default:           reg_rdata <= 32'h0000_0000;
+    endcase
+
+    // Low-half bits that read back as written, for reads of a staged low half
+    case (reg_addr)
+      ADDR_USBCMD:     reg_stored <= 16'h0031;
+      ADDR_USBINTR:    reg_stored <= 16'h003f;
+      ADDR_FRINDEX:    reg_stored <= hc_halted ? 16'h3fff : 16'h0000;
+      ADDR_ASYNCLIST:  reg_stored <= 16'hffe0;
+      ADDR_CONFIGFLAG: reg_stored <= 16'h0001;
+      ADDR_CHIPCTL:    reg_stored <= 16'h0001;
+      default:         reg_stored <= 16'h0000;
+    endcase
   end
 
 endmodule
