@@ -57,14 +57,17 @@ module bufmem (
   logic              [2:0]            same_bank;
   logic              [BANKS-1:0][PORTS-1:0] request;
 
-  // Per-bank pipeline
+  // Per-bank pipeline. Each bank loads its slice of the channel registers on its own gated
+  // clock, which Verilator's lint reports as several drivers of one signal.
   logic              [BANKS-1:0]      bank_en;
+  /* verilator lint_off MULTIDRIVEN */
   logic              [BANKS-1:0]      bank_we;
   logic              [BANKS-1:0][7:0] bank_row;
   logic              [BANKS-1:0][63:0] bank_wdata;
   logic              [BANKS-1:0][7:0] bank_wstrb;
   logic              [BANKS-1:0][PORTS-1:0] bank_port;
   logic              [BANKS-1:0][3:0] bank_tag;
+  /* verilator lint_on MULTIDRIVEN */
   logic              [BANKS-1:0]      read_c;
   logic              [BANKS-1:0][PORTS-1:0] port_c;
   logic              [BANKS-1:0][3:0] tag_c;
@@ -158,6 +161,8 @@ module bufmem (
   // Banks
   for (genvar b = 0; b < BANKS; b++) begin : u_bank
     logic [63:0] wmask;
+    logic        channel_load;
+    logic        channel_clk;
 
     // Bank channel register, straight into the macro
     always_ff @(posedge clk or negedge rst_n) begin
@@ -165,7 +170,17 @@ module bufmem (
       else        bank_en[b] <= |request[b];
     end
 
-    always_ff @(posedge clk) begin
+    // Bank channel clock
+    assign channel_load = |request[b];
+
+    clock_gate u_channel_clock_gate (
+      .clk     (clk),
+      .enable  (channel_load),
+      .scan_en (scan_en),
+      .gclk    (channel_clk)
+    );
+
+    always_ff @(posedge channel_clk) begin
       if (request[b][0]) begin
         bank_port[b]  <= 3'b001;
         bank_we[b]    <= head[0].write;
@@ -180,7 +195,7 @@ module bufmem (
         bank_wdata[b] <= head[1].wdata;
         bank_wstrb[b] <= head[1].wstrb;
         bank_tag[b]   <= head[1].tag;
-      end else if (request[b][2]) begin
+      end else begin
         bank_port[b]  <= 3'b100;
         bank_we[b]    <= head[2].write;
         bank_row[b]   <= head[2].addr[10:3];
