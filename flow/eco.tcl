@@ -76,8 +76,11 @@ proc limit_checks {scene} {
   return $checks
 }
 
+# A hold end under ECO_HOLD_FLOOR counts as failing, since the flow's extracted hold lies within
+# about 0.02 ns of sign-off's either way, and SRAM data pins sat 0.011 ns from a miss
 proc violating_ends {delay scene} {
-  llength [find_timing_paths -path_delay $delay -scenes $scene -slack_max 0 -group_path_count 100000 \
+  set floor [expr {$delay eq "min" ? $::env(ECO_HOLD_FLOOR) : 0}]
+  llength [find_timing_paths -path_delay $delay -scenes $scene -slack_max $floor -group_path_count 100000 \
     -endpoint_path_count 1]
 }
 
@@ -140,8 +143,8 @@ set hold_cells_per_end 4
 proc repair_failing_holds {margin report} {
   set ends {}
   foreach scene $::scenes {
-    foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max 0 -group_path_count 100000 \
-        -endpoint_path_count 1] {
+    foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max $::env(ECO_HOLD_FLOOR) \
+        -group_path_count 100000 -endpoint_path_count 1] {
       dict set ends [get_full_name [$path pin]] 1
     }
   }

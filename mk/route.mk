@@ -43,9 +43,10 @@ export ECO_ROUNDS ?= 2
 # hold slack lies within 0.02 ns of sign-off's, and the new cell's short nets move a repaired end
 # by a few ps at most
 export ECO_HOLD_MARGIN ?= 0.03
+export ECO_HOLD_FLOOR ?= 0.02
 ROUTE_SETTINGS = $(SETTINGS) $(CTS_BUFFER_DISTANCE) $(CTS_BUFFERS) $(CTS_MAX_SKEW) $(SRAM_CLOCK_LEAD) $(SRAM_CLOCK_REACH) $(SETUP_MARGIN) \
   $(HOLD_MARGIN) $(FILL_CELLS) $(ANTENNA_CELL) $(STD_LIB_FAST) $(SRAM_LIBS_FAST) $(STD_LIB_TYP) $(SRAM_LIBS_TYP) \
-  $(ECO_ROUNDS) $(ECO_HOLD_MARGIN)
+  $(ECO_ROUNDS) $(ECO_HOLD_MARGIN) $(ECO_HOLD_FLOOR)
 
 ROUTE_SCRIPTS := flow/rc.tcl scripts/spef_corner.py flow/scenes.tcl flow/stage_report.tcl flow/save.tcl flow/supplies.tcl
 
