@@ -139,9 +139,7 @@ module hbu_regs (
     end
   end
 
-  // HCRESET count clock. Every gate of a register with an asynchronous reset also opens while
-  // rst_n is low. A simulation that starts in reset sees no falling edge of rst_n, and a closed
-  // gate would leave the register unset.
+  // HCRESET count clock
   assign reset_count_load = hc_reset || (write_cmd && reg_wstrb[0] && reg_wdata[1]);
 
   clock_gate u_reset_count_clock_gate (

@@ -60,8 +60,7 @@ module hbu_timer (
     end
   end
 
-  // FRINDEX clock. Both gates also open while rst_n is low. A simulation that starts in reset
-  // sees no falling edge of rst_n, and a closed gate would leave the register unset.
+  // FRINDEX clock
   assign frindex_load = clear || boundary || (!run && frindex_write);
 
   clock_gate u_frindex_clock_gate (

@@ -189,9 +189,6 @@ module pdma (
   end
 
   // Frame number clock
-  // Gates in front of flops with a reset also open while the reset is low. A simulation that
-  // starts in reset sees no reset edge, so only a clock edge takes those flops to their reset
-  // values.
   assign sof_number_load = sof_req;
 
   clock_gate u_sof_number_clock_gate (

@@ -165,9 +165,6 @@ module wback (
   logic        sums_load;
   logic        sums_clk;
 
-  // Gates in front of flops with a reset also open while the reset is low. A simulation that
-  // starts in reset sees no reset edge, so only a clock edge takes those flops to their reset
-  // values.
   assign sums_load = state == PREPARE;
 
   clock_gate u_sums_clock_gate (
