@@ -153,6 +153,9 @@ check-power:
 # duty run (the unit bench gate_duty), written as a duty file for make power-split
 GATE_DUTY_TABLE ?= $(UNIT_OUT)/gate_duty.tsv
 GATE_GROUPS_DIR ?= $(BUILD)/gate_groups
+# With the instance table of a sign-off power run before the gates, also each register's power
+# then and its saving at its duty
+GATE_RELEASE_POWER ?=
 .PHONY: gate-groups gate-duty
 
 gate-duty:
@@ -162,7 +165,9 @@ gate-groups:
 	@$(call need,$(DB)/1_synth.v $(GATE_DUTY_TABLE))
 	@mkdir -p $(GATE_GROUPS_DIR)
 	@python3 scripts/gate_groups.py $(DB)/1_synth.v $(GATE_DUTY_TABLE) --groups $(GATE_GROUPS_DIR)/group_duty.tsv \
-	  --gates $(GATE_GROUPS_DIR)/gates.tsv > $(GATE_GROUPS_DIR)/gate_groups.txt; status=$$?; cat $(GATE_GROUPS_DIR)/gate_groups.txt; exit $$status
+	  --gates $(GATE_GROUPS_DIR)/gates.tsv $(if $(GATE_RELEASE_POWER),--release-power $(GATE_RELEASE_POWER) \
+	  --table $(GATE_GROUPS_DIR)/savings.txt) > $(GATE_GROUPS_DIR)/gate_groups.txt; status=$$?; \
+	  cat $(GATE_GROUPS_DIR)/gate_groups.txt $(if $(GATE_RELEASE_POWER),$(GATE_GROUPS_DIR)/savings.txt); exit $$status
 
 # Power of a sign-off run by group, unit and clock tree, and the saving of register clock gates
 # at the duties of POWER_DUTY (group and duty, tab-separated)

@@ -64,12 +64,86 @@ def read_duties(path):
     return duties
 
 
+def read_release_power(path):
+    power = {}
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        fail(f"{path} cannot be read ({error})")
+    if not lines or not lines[0].startswith("instance\tcell\t"):
+        fail(f"{path}: the header is not that of an instance table")
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        try:
+            total = float(fields[5])
+        except (IndexError, ValueError):
+            fail(f"{path}:{number}: line not understood: {line[:120]}")
+        # A flop's name without the cell type that synthesis appends
+        power[fields[0].split("$")[0]] = total
+    return power
+
+
+def write_table(path, table, flops, gates, duties):
+    """One row per unit and register: flops behind gates, their mean duty, their power before the
+    gates and the saving at that duty, less their share of 9.1 uW for each gate and its buffer."""
+    release = read_release_power(path)
+    # A flop whose name changed takes the mean power of its register's flops in the release
+    by_register = defaultdict(list)
+    for name, power in release.items():
+        by_register[re.sub(r"(\[\d+\])+$", "", name)].append(power)
+    register_mean = {name: sum(powers) / len(powers) for name, powers in by_register.items()}
+    behind_gate = defaultdict(int)
+    for flop, clock in flops.items():
+        if clock in gates:
+            behind_gate[gates[clock]] += 1
+    rows = defaultdict(lambda: {"flops": 0, "gates": set(), "duty": 0.0, "power": 0.0, "missing": 0,
+                                "cost": 0.0})
+    for flop, clock in flops.items():
+        gate = gates.get(clock)
+        if not gate or ".u_sram." in flop or ".u_frame_list." in flop:
+            continue
+        found = FLOP_NAME.match(flop)
+        register = found["register"] if found else flop
+        register = re.sub(r"\.g_\w+\[\d+\]", "", register)
+        row = rows[register]
+        row["flops"] += 1
+        row["gates"].add(gate)
+        row["duty"] += duties[gate]
+        # Each gate and its buffer cost 9.1 uW, shared among the flops behind the gate
+        row["cost"] += 0.0091 / behind_gate[gate]
+        base = flop.split("$")[0]
+        if base in release:
+            row["power"] += release[base] * 1e3
+        elif re.sub(r"(\[\d+\])+$", "", base) in register_mean:
+            row["power"] += register_mean[re.sub(r"(\[\d+\])+$", "", base)] * 1e3
+            row["missing"] += 1
+        else:
+            fail(f"{flop} has no flop of its register in {path}")
+    with open(table, "w") as out:
+        out.write(f"{'register':<48} {'flops':>6} {'gates':>6} {'duty':>7} {'mW before':>10} {'mW saved':>9}\n")
+        total_power = total_saving = 0.0
+        for register, row in sorted(rows.items(), key=lambda item: -item[1]["power"]):
+            duty = row["duty"] / row["flops"]
+            saving = row["power"] * (1 - duty) - row["cost"]
+            total_power += row["power"]
+            total_saving += saving
+            note = f"  ({row['missing']} flops renamed, at their register's mean)" if row["missing"] else ""
+            out.write(f"{register:<48} {row['flops']:6d} {len(row['gates']):6d} {duty:7.4f} {row['power']:10.3f} "
+                      f"{saving:9.3f}{note}\n")
+        out.write(f"{'total':<48} {sum(r['flops'] for r in rows.values()):6d} "
+                  f"{len(set().union(*(r['gates'] for r in rows.values()))):6d} {'':7} {total_power:10.3f} "
+                  f"{total_saving:9.3f}\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", help="synthesized netlist")
     parser.add_argument("duty", help="gate duty table of the workload run (instance, edges, passed, duty)")
     parser.add_argument("--groups", help="tab-separated output: register group and its flop-weighted duty")
     parser.add_argument("--gates", help="tab-separated output: gate, register groups, flops and duty")
+    parser.add_argument("--release-power", help="instances.tsv of a sign-off power run before the gates, for the "
+                        "flops' power and the saving of each group")
+    parser.add_argument("--table", help="reStructuredText table of the groups with that power and saving")
     arguments = parser.parse_args()
 
     gates, flops = read_netlist(arguments.netlist)
@@ -101,6 +175,8 @@ def main():
     print(f"{'group':<56} {'flops':>6} {'gated':>6} {'gates':>6} {'duty':>8}")
     for group, count, gated, gate_count, duty in group_rows:
         print(f"{group:<56} {count:6d} {gated:6d} {gate_count:6d} {duty:8.4f}")
+    if arguments.release_power and arguments.table:
+        write_table(arguments.release_power, arguments.table, flops, gates, duties)
     if arguments.groups:
         with open(arguments.groups, "w") as out:
             for group, _, _, _, duty in group_rows:
