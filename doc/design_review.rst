@@ -6,7 +6,8 @@ The plan was reviewed against the requirements before design work started, by wo
 cases through it: area and pin counts against the floorplan, port and SRAM budgets across corners,
 clocks, power, and the hazards of the schedule engine. Each fault that could be shown is listed
 below with the case that fails, its severity, the fix now in the plan and the run that covers it.
-Later changes to the architecture were reviewed the same way and are listed from DR-18 on.
+Later changes to the architecture were reviewed the same way and are listed from DR-18 on, and
+release 1.3's register clock gating from CG-1 on.
 
 Testbench runs are named by their ``+test`` argument, and the schedule scenarios are numbered as
 in `Schedule engine <schedule.rst>`_. A run or check marked "not built yet" is planned but not yet
@@ -430,6 +431,73 @@ listed as open" exists and fails at present, so its case is still open.
        1.029 ns at slow in run 17, over the plan: 38 flops of the host bus response FIFO sit
        about 0.8 ns after the rest behind a small trunk buffer. Release 1.2 keeps release 1.1's
        clock trees, so it stays open for the next layout.
+   * - CG-1
+     - Release 1.3 gates register clocks. An enable is checked at its gate's clock pin, which
+       the gate (about 0.3 ns at slow) and the buffer after it put 0.6 to 0.8 ns ahead of the
+       flops, against 0.241 ns of slack in release 1.2. Placement timed every clock pin with one
+       estimated latency, so a gated group would see no lead and pass there, then fail after
+       the tree.
+     - serious
+     - Before the tree each gate's clock pin takes the planned insertion delay less its planned
+       subtree (``flow/clock_estimate.tcl``). Groups are kept or dropped on propagated timing
+       after the tree.
+     - The ten worst gate enables in func and mbist at the slow corner with their clock lead,
+       placed and after the tree (``make gate-enables``), in `run 20 <../runs/20_gating.rst>`_,
+       and sign-off's slack check in `run 21 <../runs/21_release.rst>`_.
+   * - CG-2
+     - The only gate cell has drive 1. Straight into eight scan flops and their wire (about
+       36 fF) it gives about 155 ps of slew at typical, over the 150 ps clock-pin limit, and
+       about 0.3 ns more delay than a leaf buffer. A tree built without balancing behind the
+       gates would leave the gated flops late and fail the 0.5 ns flip-flop skew.
+     - serious
+     - Each gate drives one buffer beside it, which the builder sizes for the subtree; the
+       tree stage moves a buffer onto its gate where the builder left it farther than 20 um.
+       The builder balances the branches behind gates against the rest, takes buf_2 to buf_16
+       only and bounds skew.
+     - ``make clock-tree`` (flip-flop skew per clock and corner) and ``make check-clock-slew``,
+       sign-off's clocks check and ``make check-hold-area`` in `run 21 <../runs/21_release.rst>`_.
+   * - CG-3
+     - The host bus output registers (``hb_data_out``, ``hb_data_oe``) load only on a bus read
+       and its acknowledge, so a gating rule by duty alone would gate them. One drive-1 gate
+       over 16 pads along 1.8 mm of the south edge takes about 0.9 ns at slow, past the 0.6 ns
+       port register window around hb_clk's mean arrival.
+     - serious
+     - No register on a timed port path is gated (the ULPI port flops, the 69 hb_clk port
+       registers and the JTAG port registers), nor a synchronizer, the TAP or a lockup latch.
+     - Sign-off's clocks check (port registers within their window) and the clock tree table's
+       port register skew in `run 21 <../runs/21_release.rst>`_.
+   * - CG-4
+     - A gate's enable that misses one term passes every netlist-to-RTL check, because the
+       netlist equals the faulty RTL. For example a budget table entry of the issue unit changes
+       on a debit, at the microframe boundary, on a re-walk and when the schedule stops; an
+       enable without the re-walk keeps a dropped walk's debits, and valid splits are refused.
+     - serious
+     - Release 1.3's RTL is proved equal to release 1.2's register for register, each gate read
+       as its group's load enable (``make equiv-release``).
+     - ``make equiv-release`` passes, and ``make selftest-equiv-release`` sees it fail on the
+       budget table gate without its re-walk term. On the first gating it found the root port
+       timer's and the BIST status gates not equivalent, which every bench had passed, and those
+       groups stay ungated (`run 20 <../runs/20_gating.rst>`_).
+   * - CG-5
+     - Gates low in the tree stop only their own leaf nets. About 1,500 of core_clk's tree cells
+       sit above the leaves and keep switching, so a fixed 40% cut of the clock figure is out
+       of reach, and one figure for clock power cannot show where the saving comes from.
+     - serious
+     - The plan's Power section splits release 1.2's clock figure into the leaf nets of the
+       candidate groups and the rest (``make power-split``) and sets the clock aim from that
+       before any RTL change; the 15% total is carried mostly by sequential power.
+     - The split in the plan from run 19's sign-off power, and the before and after table by
+       group and unit in `run 21 <../runs/21_release.rst>`_.
+   * - CG-6
+     - The plan said that release 1.2 clocks every flop in every cycle, but the SRAM read-data
+       flops already sit behind the wrappers' 34 gates (800 flops in the netlist). It expected scan shift to become the
+       higher IR load, while run 13 measured 40.70 mW in shift against 64.79 mW on the
+       workload's core rail. Its choice rule weighed a group's full clock power, not (1 - duty)
+       of it.
+     - minor
+     - Wording corrected. The IR share follows whichever load is higher, and the choice rule
+       uses (1 - duty).
+     - The plan's gating table, and ``make check-ir-share`` in `run 21 <../runs/21_release.rst>`_.
 
 Request and response handshakes
 ===============================

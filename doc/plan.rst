@@ -349,7 +349,7 @@ database with sign-off's parasitics, for each corner, and its results go into th
    * - core_clk
      - 13
      - no count
-     - 30
+     - 185
      - SRAM clock pins about 0.5 ns ahead of their registers
      - none in func (0.5 ns)
      - at most 0.5 ns
@@ -365,7 +365,7 @@ database with sign-off's parasitics, for each corner, and its results go into th
    * - hb_clk
      - 0
      - no count
-     - 0
+     - 4
      - about 1.1 ns at the host bus registers, with a tree of 1.5 ns at most
      - 0.6 ns
      - at most 0.4 ns
@@ -384,7 +384,10 @@ of both FIFOs are on core_clk, and the link side of both FIFOs is on ulpi_clk.
 
 Every SRAM wrapper port gates the clock of its macro and of its read data flops, and each two-port
 wrapper has two more gates for BIST on core_clk. That gives 11 x 2 + 2 x 4 = 30 gates on core_clk
-and 2 x 2 = 4 on ulpi_clk.
+and 2 x 2 = 4 on ulpi_clk. The register gates of release 1.3 add 155 on core_clk and 4 on hb_clk
+(the entries of the host bus request FIFO), listed under Power. Each gate drives one buffer
+beside it, which the tree builder sizes for the subtree, and the builder balances the flops
+behind the gates against the ungated ones.
 
 The tree builder chooses between buffers and pairs of inverters, so the plan fixes no count of
 either. TCK has at least one inverter, which synthesis puts in front of the TDO flops because
@@ -676,6 +679,199 @@ grid. Since drop scales with current, 2% at 1.25 times the load is 2 / 1.25 = 1.
 itself, and sign-off holds the workload's drop to 1.6% (19 mV on 1.2 V). Scan-shift power is
 compared with the workload's from the same activity flow (``make check-ir-share``). If shift
 draws more, the 1.6% is scaled down by the ratio of the two.
+
+Workload power and register clock gating
+----------------------------------------
+
+Release 1.2 drew 83.40 mW on the workload at the typical corner (sign-off's power check of
+`run 19 <../runs/19_release_repeat.rst>`_). Most of it is the clock reaching flop clock pins. A
+core_clk flop costs about 5.5 uW from its clock pin alone, whatever its data does, and release
+1.2 clocked every flop in every cycle apart from the 800 SRAM read-data flops behind the
+wrappers' 34 gates. ``make power-split`` splits that run's figure as follows.
+
+.. list-table:: Release 1.2's workload power (run 19, typical corner)
+   :header-rows: 1
+   :widths: 50 16 16
+
+   * - part
+     - mW
+     - share
+   * - flops and latches (sequential), internal power mostly from their clock pins
+     - 42.92
+     - 51.5%
+   * - clock tree cells
+     - 20.68
+     - 24.8%
+   * - pads
+     - 17.05
+     - 20.4%
+   * - SRAM macros
+     - 2.27
+     - 2.7%
+   * - other logic (combinational)
+     - 0.49
+     - 0.6%
+   * - total (internal 63.96, switching 19.43, leakage 0.02)
+     - 83.40
+     -
+
+By unit, the buffer memory takes 9.80 mW, the walker 8.52, the cache 7.47, the issue unit 4.72,
+the host bus unit 3.60, the packet DMA 3.10 and the write-back unit 2.72; the link, the FIFOs,
+the root port and the BIST controller take under 1.4 mW each.
+
+A gate low in the tree stops only the leaf nets below it. The clock figure splits by what each
+leaf cell drives, a leaf cell's power shared among its pins by count.
+
+.. list-table:: Release 1.2's clock tree power by what it drives (run 19)
+   :header-rows: 1
+   :widths: 60 16 16
+
+   * - part
+     - mW
+     - share
+   * - leaf nets of the 435 register groups with a load enable (7,102 flops)
+     - 10.90
+     - 52.7%
+   * - leaf nets of the other flops and latches
+     - 1.97
+     - 9.5%
+   * - leaf nets of the SRAM clock pins
+     - 0.05
+     - 0.2%
+   * - the 677 root and trunk cells above the leaves
+     - 7.76
+     - 37.5%
+   * - clock tree figure
+     - 20.68
+     -
+
+The specification asks for at most 70.9 mW on the same workload, 15% below 83.40 mW, so 12.5 mW
+must go. The groups with a load enable hold 36.27 mW of flop power and 10.90 mW of leaf power. A
+group gated at duty d saves (flop power + leaf share) x (1 - d), less the gate's own power, which
+it draws in every cycle: 9.1 uW for a gate and the buffer beside it, from the mean of release
+1.2's gates and leaf cells. The trunk above the leaves keeps switching, so the clock figure can
+fall by at most the gated groups' leaf share, and most of the saving comes through sequential
+power. The aims are therefore:
+
+- total workload power at most 70.9 mW, which gating the largest groups at low duty reaches
+  with room (gating all 435 groups at duty 0 would give 40.2 mW);
+- clock tree figure at most 15 mW: about three quarters of the groups' 10.90 mW of leaf
+  share stops at low duty, the 7.76 mW of trunk stays, and the gates and their buffers add
+  about 1.5 mW;
+- sequential power at most 25 mW, from gating about three quarters of the groups' 36.27 mW.
+
+Which groups are gated follows one rule: a group is gated where its flops' power and leaf share
+times (1 - duty) clearly exceed the gate's own power, in practice groups of four flops or more
+whose enable is high in well under half of the cycles. Registers on a timed port path are
+never gated (the ULPI port flops on their branch, the 69 hb_clk port registers and the JTAG
+port registers), because one gate over pads along the die edge moves their clock out of the
+port register window. Synchronizer and reset-synchronizer flops, the TAP and the scan lockup
+latches are not gated either. The gated groups with their duty and saving are listed below.
+
+.. list-table:: Gated register groups by unit (duties from the gate duty run of the workload, power
+   before the gates from run 19, ``make gate-groups``)
+   :header-rows: 1
+   :widths: 16 10 10 40 12 12
+
+   * - unit
+     - gates
+     - flops
+     - largest groups (duty)
+     - mW before
+     - mW saved
+   * - walker
+     - 42
+     - 1,241
+     - the three contexts' words ``ctx_n``, ``ctx_e``, ``ctx_t``, ``ctx_a`` (0.003 to 0.006),
+       ``ctx_item`` and page fields, read order entries (0.025), performance counters
+     - 6.99
+     - 6.57
+   * - cache
+     - 56
+     - 1,228
+     - write buffer entries (0.001), slot tags and states (0.0001 to 0.0004), drain data and
+       mask (0.0006), stage 3 bypass
+     - 6.83
+     - 6.32
+   * - buffer memory
+     - 11
+     - 864
+     - bank channel registers, 85 flops a bank (0.008), port response registers (0.015)
+     - 4.41
+     - 4.26
+   * - issue unit
+     - 8
+     - 602
+     - periodic and asynchronous queue entries (below 0.001), translator budget tables (0.19)
+     - 3.50
+     - 3.28
+   * - host bus unit
+     - 22
+     - 635
+     - access sequencer request and staging (0.048), FIFO entries, operational registers and
+       read data (below 0.001), FRINDEX
+     - 2.98
+     - 2.69
+   * - write-back unit
+     - 8
+     - 469
+     - slot words, COMPUTE outputs and sums, finished token (0.0003)
+     - 2.61
+     - 2.53
+   * - packet DMA
+     - 12
+     - 482
+     - payload window (0.020), transaction fields, IN stage (0.61), read and span counts
+     - 2.54
+     - 1.61
+   * - total
+     - 159
+     - 5,521
+     -
+     - 29.86
+     - 27.27
+
+The saving is the flops' own power times (1 - duty), less each gate's share of 9.1 uW. The
+leaf cells behind the gates stop as well, about a quarter more by run 19's split. The packet
+DMA's IN stage and span counts open in about 61% of the cycles of a bulk-streaming workload and
+save least, and a few one-bit fields that share a gate with larger groups cost a little more than
+they save.
+
+.. list-table:: Register groups left ungated, and why
+   :header-rows: 1
+   :widths: 40 60
+
+   * - registers
+     - reason
+   * - ULPI port flops (``u_link``'s port registers on their branch), the 69 hb_clk port
+       registers of ``hbu_pins``, the JTAG port registers and the TAP
+     - on a timed port path; a gate moves their clock out of the port register window
+   * - synchronizers, reset synchronizers (``sync_bit``, ``sync_reset``, ``reset_ctrl``) and the
+       scan lockup latches
+     - never gated
+   * - root port timer (``port_ctrl``) and the BIST controller's status and march registers
+     - gated first; the proof against release 1.2 found the gates not equal to the load enables
+       (not equivalent from reset), so the release keeps the ungated RTL
+   * - ULPI FIFOs (``ulpi_fifo``: write address and data, read address, output buffer)
+     - gated first; the proof against release 1.2 ended undecided on ``u_tx_fifo.head``, so the
+       release keeps the ungated RTL
+   * - buffer memory port request and skid registers (``g_port[*].u_port.head``, ``skid``)
+     - not gated in release 1.3 (about 2.6 mW by run 19's figures)
+   * - issue unit stage 4, slot allocation and release, cache look-up and mark registers, the
+       walker's frame-list write data
+     - load in every cycle, so a gate saves nothing
+   * - the walker's ``ctx_issued`` and ``order_count``, the cache's SRAM port address, the issue
+       unit's last debit
+     - small groups whose enable comes late (through ``issue_fire`` or the pick), for a gain of
+       under 0.1 mW each
+
+Each gate's enable holds every condition under which the group changes, load enables and
+synchronous clears alike (HCRESET, doorbell flushes, re-walks, the BIST hold), and the group's D
+is its new value. The enable is timed at the gate's clock pin, which the gate and its buffer put
+about 0.5 ns ahead of the flops, so before the tree every gate's clock pin takes the planned
+insertion delay less its planned subtree (0.3 ns for the gate and 0.15 ns a buffer level). A
+missing enable term is invisible to every netlist-to-RTL proof, so ``make equiv-release`` proves
+the RTL equal to release 1.2's register for register, each gate read as its group's enable.
 
 Floorplan
 =========
