@@ -172,8 +172,7 @@ module hbu (
     .read_rst_n  (core_rst_n),
     .pop         (request_pop),
     .read_data   (request_read_data),
-    .empty       (request_empty),
-    .scan_en     (scan_en)
+    .empty       (request_empty)
   );
 
   hbu_fifo #(
@@ -189,8 +188,7 @@ module hbu (
     .read_rst_n  (hb_rst_n),
     .pop         (response_pop),
     .read_data   (response_read_data),
-    .empty       (response_empty),
-    .scan_en     (scan_en)
+    .empty       (response_empty)
   );
 
   // Core side

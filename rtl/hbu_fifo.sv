@@ -13,17 +13,12 @@ module hbu_fifo #(
   input  logic             read_rst_n,
   input  logic             pop,
   output logic [WIDTH-1:0] read_data,
-  output logic             empty,
-
-  input  logic             scan_en
+  output logic             empty
 );
 
   localparam int unsigned DEPTH = 1 << DEPTH_BITS;
 
-  // Each entry loads on its own gated clock, which Verilator's lint reports as several drivers
-  /* verilator lint_off MULTIDRIVEN */
   logic [WIDTH-1:0]    storage [DEPTH];
-  /* verilator lint_on MULTIDRIVEN */
   logic [DEPTH_BITS:0] write_bin;
   logic [DEPTH_BITS:0] write_gray;
   logic [DEPTH_BITS:0] write_bin_next;
@@ -46,23 +41,8 @@ module hbu_fifo #(
     end
   end
 
-  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic storage_load;
-    logic storage_clk;
-
-    // Entry clock
-    assign storage_load = push && !full && write_bin[DEPTH_BITS-1:0] == DEPTH_BITS'(i);
-
-    clock_gate u_storage_clock_gate (
-      .clk     (write_clk),
-      .enable  (storage_load),
-      .scan_en (scan_en),
-      .gclk    (storage_clk)
-    );
-
-    always_ff @(posedge storage_clk) begin
-      storage[i] <= write_data;
-    end
+  always_ff @(posedge write_clk) begin
+    if (push && !full) storage[write_bin[DEPTH_BITS-1:0]] <= write_data;
   end
 
   assign full = write_gray == {~read_gray_synced[DEPTH_BITS:DEPTH_BITS-1],
