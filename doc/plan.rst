@@ -349,7 +349,7 @@ database with sign-off's parasitics, for each corner, and its results go into th
    * - core_clk
      - 13
      - no count
-     - 185
+     - 181
      - SRAM clock pins about 0.5 ns ahead of their registers
      - none in func (0.5 ns)
      - at most 0.5 ns
@@ -365,7 +365,7 @@ database with sign-off's parasitics, for each corner, and its results go into th
    * - hb_clk
      - 0
      - no count
-     - 4
+     - 0
      - about 1.1 ns at the host bus registers, with a tree of 1.5 ns at most
      - 0.6 ns
      - at most 0.4 ns
@@ -384,8 +384,8 @@ of both FIFOs are on core_clk, and the link side of both FIFOs is on ulpi_clk.
 
 Every SRAM wrapper port gates the clock of its macro and of its read data flops, and each two-port
 wrapper has two more gates for BIST on core_clk. That gives 11 x 2 + 2 x 4 = 30 gates on core_clk
-and 2 x 2 = 4 on ulpi_clk. The register gates of release 1.3 add 155 on core_clk and 4 on hb_clk
-(the entries of the host bus request FIFO), listed under Power. Each gate drives one buffer
+and 2 x 2 = 4 on ulpi_clk. The register gates of release 1.3 add 151 on core_clk, listed under
+Power. Each gate drives one buffer
 beside it, which the tree builder sizes for the subtree, and the builder balances the flops
 behind the gates against the ungated ones.
 
@@ -806,12 +806,12 @@ latches are not gated either. The gated groups with their duty and saving are li
      - 3.50
      - 3.28
    * - host bus unit
-     - 22
-     - 635
-     - access sequencer request and staging (0.048), FIFO entries, operational registers and
-       read data (below 0.001), FRINDEX
-     - 2.98
-     - 2.69
+     - 14
+     - 439
+     - access sequencer request and staging (0.048), operational registers and read data
+       (below 0.001), FRINDEX
+     - 2.39
+     - 2.19
    * - write-back unit
      - 8
      - 469
@@ -825,11 +825,11 @@ latches are not gated either. The gated groups with their duty and saving are li
      - 2.54
      - 1.61
    * - total
-     - 159
-     - 5,521
+     - 151
+     - 5,325
      -
-     - 29.86
-     - 27.27
+     - 29.28
+     - 26.77
 
 The saving is the flops' own power times (1 - duty), less each gate's share of 9.1 uW. The
 leaf cells behind the gates stop as well, about a quarter more by run 19's split. The packet
@@ -855,6 +855,9 @@ they save.
    * - ULPI FIFOs (``ulpi_fifo``: write address and data, read address, output buffer)
      - gated first; the proof against release 1.2 ended undecided on ``u_tx_fifo.head``, so the
        release keeps the ungated RTL
+   * - host bus FIFO storage (``u_request_fifo``, ``u_response_fifo``)
+     - gated first, one gate an entry; an array written on four clocks is one that the mutant
+       check's prover cannot map to flops, so it proved no survivor equivalent
    * - buffer memory port request and skid registers (``g_port[*].u_port.head``, ``skid``)
      - not gated in release 1.3 (about 2.6 mW by run 19's figures)
    * - issue unit stage 4, slot allocation and release, cache look-up and mark registers, the
