@@ -87,6 +87,25 @@ Synthesis had also named 257 of the issue queue's flops after generate-block wir
 another entry (``g_entry[0].moved_entry``). The next values are now multiplexer outputs, and the
 flops carry their registers' names again.
 
+The mutant check
+----------------
+
+A CI run of the function checks on ``99bfc38`` (the last trial's RTL) failed on the mutants::
+
+   FAIL  mutants      1 of 2 items passed, 2270 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+           note: survivors were not tried for equivalence: the design has a loop or a cell that the prover cannot model
+
+The prover's model stopped on the host bus FIFOs' storage::
+
+   Not mapping memory \u_core.u_hbu.u_request_fifo.storage in module \proof (write clock 1 is incompatible with other clocks).
+
+With a gate for each entry each storage array is written on four clocks. Among the survivors were
+a gate enable stuck at 1 in the cache and one in the buffer memory, which only clock the
+registers more often and which the prover would have set aside. The FIFO storage went back to
+its ungated RTL (``c8056da``, 196 flops, about 0.5 mW by run 19's figures), and the full sign-off
+of that commit is `run 21 <21_release.rst>`_.
+
 Gate enables
 ------------
 
