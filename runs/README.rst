@@ -222,3 +222,12 @@ from the DEF by OpenROAD's ``save_image`` (``flow/picture.tcl``) and congestion 
      - n/a
      - 0
      - 52.1%
+   * - `20 <20_gating.rst>`__
+     - register clock gating at 99bfc38, laid out from RTL on release 1.2's outline: 57,583 cells
+     - routed (flow's post-route figures)
+     - 0.286
+     - 0
+     - 0.053
+     - n/a
+     - 0
+     - n/a
