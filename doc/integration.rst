@@ -11,10 +11,10 @@ specified in `Interface <interface.rst>`_, and the pad order is in `the plan <pl
 Sign-off status
 ===============
 
-Release 1.2 passes every check of the sign-off command in every mode and at every corner but
-one (run 18 in the run records), as releases 1.0 and 1.1 did (runs 16 and 17). Its layout is
-release 1.1's with an engineering change, so its pins, pad ring, placement and clock trees are
-those of release 1.1, which sign-off's frozen check confirms. That item asks that no signal net run above Metal5, and the
+Release 1.3 was laid out anew from its RTL, with register clock gating, on release 1.2's die,
+pad ring, pin order and macro placement, which sign-off's frozen check confirms against release
+1.1's archived layout. Its sign-off is run 21 in the run records; releases 1.0 to 1.2 passed every
+check of the command in every mode and at every corner but one (runs 16 to 19). That item asks that no signal net run above Metal5, and the
 command counts the chip's ports as nets: the 61 signal ports sit on their bond pads, which the
 kit's bondpad cell draws on TopMetal2. No signal wire of the layout runs above Metal5. The
 floorplan check of the project (``make check-floorplan``) reads every signal wire of the routed
@@ -263,9 +263,8 @@ Hand-off views
 
 ``make views`` builds the hand-off views into ``build/views/`` from the routed, sealed and filled
 layout of ``make route gds`` and from the chain description that the scan stitching writes. For
-release 1.2 that description is release 1.1's, unpacked from ``releases/1.1``: the engineering
-change adds no register and keeps every chain as it was. The
-views only read the final database, so building them never changes the layout. Each view also has
+release 1.3 the chains are stitched anew by placement, and their description is archived in
+``releases/1.3`` with the routed DEF. The views only read the final database, so building them never changes the layout. Each view also has
 a target of its own. ``make views VIEW_DB=... VIEW_GDS=... VIEW_CHAINS=...`` reads the layout of
 another build as it is, without running the route stages again.
 
@@ -280,45 +279,45 @@ another build as it is, without running the route stages again.
    * - GDS, sealed and filled
      - ``views-gds``
      - ``andong_uhc.gds``
-     - run 18
+     - run 21
    * - LEF abstract
      - ``views-lef``
      - ``andong_uhc.lef``
-     - run 18
+     - run 21
    * - Liberty, by corner
      - ``views-liberty``
      - ``andong_uhc_slow.lib``, ``andong_uhc_typ.lib``, ``andong_uhc_fast.lib``
-     - run 18
+     - run 21
    * - SDC, by mode
      - ``views-sdc``
      - ``andong_uhc_func.sdc``, ``andong_uhc_shift.sdc``, ``andong_uhc_capture.sdc``,
        ``andong_uhc_mbist.sdc``
-     - run 18
+     - run 21
    * - routed netlist
      - ``views-netlist``
      - ``andong_uhc.v``
-     - run 18
+     - run 21
    * - netlist with power pins, for LVS
      - ``views-netlist``
      - ``andong_uhc_lvs.v``
-     - run 18
+     - run 21
    * - SPEF, by sign-off corner
      - ``views-spef``
      - ``andong_uhc_slow_1p08V_125C.spef``, ``andong_uhc_typ_1p20V_25C.spef``,
        ``andong_uhc_fast_1p32V_m40C.spef``
-     - run 18
+     - run 21
    * - chain description
      - ``views-chains``
      - ``andong_uhc_chains.json``, ``andong_uhc_chains.txt``
-     - run 18
+     - run 21
    * - bond-pad list
      - ``views-bondpads``
      - ``andong_uhc_bondpads.txt``
-     - run 18
+     - run 21
    * - TAP register map
      - ``views-tap``
      - ``andong_uhc_tap.rst``, a copy of `TAP register map <tap.rst>`_
-     - run 18
+     - run 21
 
 Each Liberty view is written by a run of the layout tool that loads only its own corner's
 libraries and reads its own corner's SPEF. The functional constraints are read without the
