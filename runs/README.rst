@@ -231,3 +231,12 @@ from the DEF by OpenROAD's ``save_image`` (``flow/picture.tcl``) and congestion 
      - n/a
      - 0
      - n/a
+   * - `21 <21_release.rst>`__
+     - release 1.3 at c8056da, laid out from RTL with 151 register clock gates: 59,452 cells
+     - full sign-off, FAIL (one Metal2 fill window), release 1.3
+     - 0.272
+     - 0
+     - 0.053
+     - n/a
+     - 1
+     - 55.9%
