@@ -489,6 +489,7 @@ selftest-power:
 GATE_GROUPS_CASES := $(CASES_DIR)/gate_groups
 
 selftest-gate-groups:
+	@test -f $(GATE_DUTY_TABLE) || $(MAKE) --no-print-directory gate-duty
 	@$(call need,$(DB)/1_synth.v $(GATE_DUTY_TABLE))
 	@mkdir -p $(GATE_GROUPS_CASES)
 	@sed '2d' $(GATE_DUTY_TABLE) > $(GATE_GROUPS_CASES)/gate_missing.tsv
