@@ -5,7 +5,7 @@
 # routes it left 800 um windows under the 25% that the density rules ask for (MnFil.h). Here each
 # 100 um tile whose metal stays under 70% gets strips of 1 x 4.5 um along the layer's routing
 # direction, 0.42 um from drawn metal and from each other (MFil.c, MFil.b), then 1 x 2 um strips,
-# then, in tiles still under 70%, 1 um squares. Every piece is at least 1 um wide (MFil.a1) and
+# then, in tiles still under 50%, 1 um squares. Every piece is at least 1 um wide (MFil.a1) and
 # none reaches the 5 um limit of MFil.a2.
 # The pattern is fitted to each free polygon, which packs the windows beside the SRAMs above 25%
 # where one pattern from the origin left them at 21%. Along the seal ring's corners that fit puts
@@ -95,16 +95,15 @@ for name, (layer, along_x) in horizontal.items():
         size_x, size_y = (length, width) if along_x else (width, length)
         free = fill_pass(free, size_x, size_y, len(counts))
 
-    # Tiles still under the target get squares, in their free area taken afresh; the fill shapes
-    # do not overlap, so they are counted unmerged. With squares only under 50%, a Metal2 window
-    # beside the SRAMs of release 1.3's layout read 24.86% against the 25% of M2Fil.h.
+    # Tiles still under 50% get squares, in their free area taken afresh; the fill shapes do
+    # not overlap, so they are counted unmerged
     placed = kdb.Region(top.begin_shapes_rec(layout.layer(layer, 22)))
     placed.merged_semantics = False
     filled_areas = placed.rasterize(box.p1, kdb.Vector(um(tile), um(tile)), columns, rows)
     low = kdb.Region()
     for row in range(rows):
         for column in range(columns):
-            if drawn_areas[row][column] + filled_areas[row][column] < target * um(tile) * um(tile):
+            if drawn_areas[row][column] + filled_areas[row][column] < 0.50 * um(tile) * um(tile):
                 x = box.left + column * um(tile)
                 y = box.bottom + row * um(tile)
                 low.insert(kdb.Box(x, y, x + um(tile), y + um(tile)))
