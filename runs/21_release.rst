@@ -48,9 +48,13 @@ The lock check read nothing, since the checkout stood outside the project's own 
 lock`` in the project passes. The routing item is the same 'tool:' row as in runs 16 to 19. The one
 failure is a fill density window: the kit's density run gives it as ``window (800,1200) -
 (1600,2000) um, ratio 24.856%, limit 25%``, 920 um2 of Metal2 short in a window that the SRAMs
-cover for the most part. The metal fill put its 1 um squares only in tiles under 50% after the
-strips; it now puts them in every tile under the 70% target (``09e6110``), and `run 22
-<22_fill.rst>`_ builds the GDS again from this run's routed DEF and repeats DRC and LVS.
+cover for the most part. `Run 22 <22_fill.rst>`_ built the GDS again from this run's routed DEF
+with a denser fill and repeated DRC and LVS: the window did not move, the change was reverted, and
+the window stands in ``signoff/pending`` with its figure.
+
+Our own checks on this build (``make -k checks``) ended ``checks failed: none``, and ``make
+checks-selftest`` failed every case on its bad input but ``selftest-gate-groups``, which found no
+gate duty table in the clean build; it now runs the duty bench first, and then passes.
 
 Power
 -----
@@ -176,8 +180,7 @@ Own checks
 capture (9,136 registers in 8 chains took their D on a pulse of their own clock, with gated
 flops held where their gate stayed closed), the four-state check, IR share, TM2.bR, hold area,
 utilization, floorplan, clock slew, ``equiv-final``, ``equiv-release``, the unit benches, the
-correlation and the power target. The checks' summary line is given in the README with the
-release.
+correlation and the power target.
 
 Two of the mutant survivors are gate enables: 15 (the bank channel gate always open) and 100 (the
 HCRESET count gate opening on every cycle without a USBCMD write). The chip bench shows neither at

@@ -240,3 +240,12 @@ from the DEF by OpenROAD's ``save_image`` (``flow/picture.tcl``) and congestion 
      - n/a
      - 1
      - 55.9%
+   * - `22 <22_fill.rst>`__
+     - run 21's routed layout with 1 um squares in every fill tile under 70% (09e6110)
+     - GDS, sign-off drc and lvs: the same Metal2 window fails, LVS passes; reverted
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1
+     - 55.9%
