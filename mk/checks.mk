@@ -153,8 +153,8 @@ check-power:
 # duty run (the unit bench gate_duty), written as a duty file for make power-split
 GATE_DUTY_TABLE ?= $(UNIT_OUT)/gate_duty.tsv
 GATE_GROUPS_DIR ?= $(BUILD)/gate_groups
-# With the instance table of a sign-off power run before the gates, also each register's power
-# then and its saving at its duty
+# With the folder of a sign-off run before the gates, also each register's power then, from that
+# run's instance table, and its saving at its duty
 GATE_RELEASE_POWER ?=
 .PHONY: gate-groups gate-duty
 
@@ -164,6 +164,7 @@ gate-duty:
 gate-groups:
 	@$(call need,$(DB)/1_synth.v $(GATE_DUTY_TABLE))
 	@mkdir -p $(GATE_GROUPS_DIR)
+	@rm -f $(GATE_GROUPS_DIR)/savings.txt
 	@python3 scripts/gate_groups.py $(DB)/1_synth.v $(GATE_DUTY_TABLE) --groups $(GATE_GROUPS_DIR)/group_duty.tsv \
 	  --gates $(GATE_GROUPS_DIR)/gates.tsv $(if $(GATE_RELEASE_POWER),--release-power $(GATE_RELEASE_POWER) \
 	  --table $(GATE_GROUPS_DIR)/savings.txt) > $(GATE_GROUPS_DIR)/gate_groups.txt; status=$$?; \
@@ -485,14 +486,15 @@ selftest-power:
 	$(call expect_fail,power_over,check-power SIGNOFF_REPORT=$(CASES_DIR)/power_over.json)
 	$(call expect_fail,power_missing,check-power SIGNOFF_REPORT=$(CASES_DIR)/power_missing.json)
 
-# The group table must fail on a duty table without one of the netlist's gates, and on a cut line
+# The group table must fail on a duty table without one of the netlist's gates (the frame list's
+# macro gate, which every netlist has), and on a cut line
 GATE_GROUPS_CASES := $(CASES_DIR)/gate_groups
 
 selftest-gate-groups:
 	@test -f $(GATE_DUTY_TABLE) || $(MAKE) --no-print-directory gate-duty
 	@$(call need,$(DB)/1_synth.v $(GATE_DUTY_TABLE))
 	@mkdir -p $(GATE_GROUPS_CASES)
-	@sed '2d' $(GATE_DUTY_TABLE) > $(GATE_GROUPS_CASES)/gate_missing.tsv
+	@grep -v 'u_frame_list\.u_macro_clock_gate' $(GATE_DUTY_TABLE) > $(GATE_GROUPS_CASES)/gate_missing.tsv
 	@sed '2s/\t[0-9.]*$$//' $(GATE_DUTY_TABLE) > $(GATE_GROUPS_CASES)/line_cut.tsv
 	$(call expect_fail,gate_groups_missing,gate-groups GATE_DUTY_TABLE=$(GATE_GROUPS_CASES)/gate_missing.tsv GATE_GROUPS_DIR=$(GATE_GROUPS_CASES)/missing)
 	$(call expect_fail,gate_groups_cut,gate-groups GATE_DUTY_TABLE=$(GATE_GROUPS_CASES)/line_cut.tsv GATE_GROUPS_DIR=$(GATE_GROUPS_CASES)/cut)

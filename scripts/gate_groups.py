@@ -2,10 +2,14 @@
 """Register groups behind the clock gates of a synthesized netlist, with each group's duty."""
 
 import argparse
+import os
 import re
 import sys
 from collections import defaultdict
 from pathlib import Path
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import power_split
 
 GATE_CELL = "sg13g2_slgcp_1"
 FLOP_CELLS = ("sg13g2_dfrbpq_", "sg13g2_sdfrbpq_")
@@ -64,29 +68,20 @@ def read_duties(path):
     return duties
 
 
-def read_release_power(path):
-    power = {}
+def read_release_power(folder):
+    """Total power of each flop of a sign-off run's instance table, by name without the cell type
+    that synthesis appends; the table is read and checked as make power-split reads it."""
     try:
-        lines = Path(path).read_text().splitlines()
-    except OSError as error:
-        fail(f"{path} cannot be read ({error})")
-    if not lines or not lines[0].startswith("instance\tcell\t"):
-        fail(f"{path}: the header is not that of an instance table")
-    for number, line in enumerate(lines[1:], 2):
-        fields = line.split("\t")
-        try:
-            total = float(fields[5])
-        except (IndexError, ValueError):
-            fail(f"{path}:{number}: line not understood: {line[:120]}")
-        # A flop's name without the cell type that synthesis appends
-        power[fields[0].split("$")[0]] = total
-    return power
+        instances = power_split.read_instances(Path(folder))
+    except power_split.Failure as error:
+        fail(str(error))
+    return {name.split("$")[0]: row["total"] for name, row in instances.items()}
 
 
-def write_table(path, table, flops, gates, duties):
+def write_table(folder, table, flops, gates, duties):
     """One row per unit and register: flops behind gates, their mean duty, their power before the
     gates and the saving at that duty, less their share of 9.1 uW for each gate and its buffer."""
-    release = read_release_power(path)
+    release = read_release_power(folder)
     # A flop whose name changed takes the mean power of its register's flops in the release
     by_register = defaultdict(list)
     for name, power in release.items():
@@ -112,13 +107,14 @@ def write_table(path, table, flops, gates, duties):
         # Each gate and its buffer cost 9.1 uW, shared among the flops behind the gate
         row["cost"] += 0.0091 / behind_gate[gate]
         base = flop.split("$")[0]
+        base_register = re.sub(r"(\[\d+\])+$", "", base)
         if base in release:
             row["power"] += release[base] * 1e3
-        elif re.sub(r"(\[\d+\])+$", "", base) in register_mean:
-            row["power"] += register_mean[re.sub(r"(\[\d+\])+$", "", base)] * 1e3
+        elif base_register in register_mean:
+            row["power"] += register_mean[base_register] * 1e3
             row["missing"] += 1
         else:
-            fail(f"{flop} has no flop of its register in {path}")
+            fail(f"{flop} has no flop of its register in {folder}")
     with open(table, "w") as out:
         out.write(f"{'register':<48} {'flops':>6} {'gates':>6} {'duty':>7} {'mW before':>10} {'mW saved':>9}\n")
         total_power = total_saving = 0.0
@@ -141,9 +137,9 @@ def main():
     parser.add_argument("duty", help="gate duty table of the workload run (instance, edges, passed, duty)")
     parser.add_argument("--groups", help="tab-separated output: register group and its flop-weighted duty")
     parser.add_argument("--gates", help="tab-separated output: gate, register groups, flops and duty")
-    parser.add_argument("--release-power", help="instances.tsv of a sign-off power run before the gates, for the "
-                        "flops' power and the saving of each group")
-    parser.add_argument("--table", help="reStructuredText table of the groups with that power and saving")
+    parser.add_argument("--release-power", help="output folder of a sign-off run before the gates, whose "
+                        "power/instances.tsv gives the flops' power and the saving of each group")
+    parser.add_argument("--table", help="text table of the registers behind gates with that power and saving")
     arguments = parser.parse_args()
 
     gates, flops = read_netlist(arguments.netlist)
