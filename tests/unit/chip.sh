@@ -23,10 +23,10 @@ sources=(-Imodel -Itb -DUNIT_DELAY= --x-assign unique
   tb/hb_master.sv tb/jtag_driver.sv tb/ulpi_phy.sv tb/andong_uhc_tb.sv)
 
 # Rebuild when any source changed since the last build
-stamp=$out/chip/sources.sum
+stamp=$out/chip/sources.sum2
 sum=$(cat $(printf '%s\n' "${sources[@]}" | grep -E '\.s?v$') model/*.svh tb/*.svh | sha256sum | cut -c1-16)
 if [ ! -x $out/chip/Vandong_uhc_tb ] || [ "$(cat $stamp 2>/dev/null)" != "$sum" ]; then
-  if ! verilator --binary --timing -j $threads -Wno-fatal --timescale 1ns/1ps -DFUNCTIONAL --x-initial unique \
+  if ! verilator --binary --timing --assert -j $threads -Wno-fatal --timescale 1ns/1ps -DFUNCTIONAL --x-initial unique \
        -Mdir $out/chip --top-module andong_uhc_tb -Itests/unit "${sources[@]}" > $out/chip.build.log 2>&1; then
     tail -30 $out/chip.build.log
     echo "FAIL  build of the chip bench (see $out/chip.build.log)"
