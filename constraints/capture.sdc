@@ -2,8 +2,6 @@
 
 # test_mode high: pads of hb_data carry scan data, reset synchronizers bypassed
 set_case_analysis 1 [get_ports test_mode]
-# scan_en low: flops take their functional data
-set_case_analysis 0 [get_ports scan_en]
 
 # Clocks at their pads: the tester runs the three core clocks in phase
 create_clock -name core_clk -period 40.0 [get_ports core_clk]
@@ -17,6 +15,20 @@ set_clock_uncertainty -setup 1.5 [get_clocks tck]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 source constraints/ports.tcl
+
+# Scan enable
+# scan_en is low for the capture cycle and high for shift, and the tester changes it between
+# 5 ns and 20 ns after a rising edge of the clocks. It is timed here as an input in each test
+# clock's domain, with no case analysis, so that both its fall before the capture edge and its
+# rise before the next shift edge are checked at the SE pins of the scan flops and the test
+# enables of the clock gates. The other modes hold it at its level.
+set scan_enable [get_ports scan_en]
+set_input_delay -clock core_clk -max 20.0 $scan_enable
+set_input_delay -clock core_clk -min 5.0 $scan_enable
+set_input_delay -clock ulpi_clk -max 20.0 -add_delay $scan_enable
+set_input_delay -clock ulpi_clk -min 5.0 -add_delay $scan_enable
+set_input_delay -clock hb_clk -max 20.0 -add_delay $scan_enable
+set_input_delay -clock hb_clk -min 5.0 -add_delay $scan_enable
 
 # Reset
 # In test mode the synchronizers are bypassed and rst_n reaches every register straight from

@@ -220,6 +220,12 @@ the clock of each cell and the lockup latches.
      - as load. The last cell of chain i drives hb_data[8 + i] before the first shift edge, and
        the unload of one pattern overlaps the load of the next.
 
+The tester changes scan_en between 5 ns and 20 ns after a rising edge of the clocks, so it is set
+up at least 20 ns before the capture edge and before the first shift edge after it, and held for
+5 ns after the edge before the change. The capture mode's constraints time scan_en from its pad
+through its buffer tree to the scan flops and the clock gates' test enables against these figures
+at every corner.
+
 The TAP's registers are on no chain, so tck and trst_n play no part in a scan test.
 
 Memory BIST

@@ -21,9 +21,19 @@ def fail(message, details=()):
     sys.exit(f"FAIL chain view: {message}")
 
 
-def case_values(path):
+def case_values(path, timed=None):
+    """test_mode and scan_en of a mode. TIMED names the level of a port that the mode times as an
+    input (an input delay and no case analysis), as capture does with scan_en."""
+    text = open(path).read()
     pattern = r"^\s*set_case_analysis\s+([01])\s+\[get_ports\s+\{?(\w+)\}?\]"
-    values = {port: int(value) for value, port in re.findall(pattern, open(path).read(), re.M)}
+    values = {port: int(value) for value, port in re.findall(pattern, text, re.M)}
+    for port, level in (timed or {}).items():
+        if port in values:
+            fail(f"{path} holds {port} by case analysis, where an input delay was expected")
+        if not re.search(r"^\s*set scan_enable \[get_ports " + port + r"\]", text, re.M) or \
+                not re.search(r"^\s*set_input_delay .*\$scan_enable", text, re.M):
+            fail(f"{path} neither holds {port} by case analysis nor sets its input delay")
+        values[port] = level
     missing = {"test_mode", "scan_en"} - set(values)
     if missing:
         fail(f"{path} holds no case analysis for {', '.join(sorted(missing))}")
@@ -66,7 +76,7 @@ def main():
         fail(f"{shift_sdc} does not clock {', '.join(wrong)} at the {period} ns shift period")
     shift = {"clocks": capture["clocks"], "period_ns": period, "frequency_mhz": round(1000 / period, 3),
              "in_phase": True, **case_values(shift_sdc)}
-    capture = {**capture, **case_values(capture_sdc)}
+    capture = {**capture, **case_values(capture_sdc, timed={"scan_en": 0})}
 
     cells = read_cells(args.netlist)
     drivers = {net: name for name, (kind, pins) in cells.items() for pin, net in pins.items() if pin in OUTPUTS}
