@@ -95,6 +95,7 @@ module qcache #(
   input  logic                done_free,
   input  logic                done_ready,
   input  logic                done_complete,
+  input  logic                done_retry,
 
   // Memory BIST
   input  uhc_pkg::mbist_bus_t bist,
@@ -368,6 +369,10 @@ module qcache #(
       if (mark_valid && mark_slot == 6'(s) && mark_applies) begin
         if (mark_start) starts[mark_table != table_current] = 1'b1;
         if (mark_complete) completes[mark_table != table_current] = 1'b1;
+      end
+      // A complete-split repeated after no answer goes again in the current microframe
+      if (done_valid && done_slot == 6'(s) && done_retry) begin
+        completes[0] = 1'b1;
       end
       if (pick_onehot[s] && pick_periodic) begin
         starts[pick_table != table_current] = 1'b0;

@@ -334,6 +334,7 @@ module uhc_core #(
   logic                done_free;
   logic                done_ready;
   logic                done_complete;
+  logic                done_retry;
   logic                page_req_valid;
   logic                page_req_ready;
   logic [5:0]          page_req_slot;
@@ -514,6 +515,7 @@ module uhc_core #(
     .done_free           (done_free),
     .done_ready          (done_ready),
     .done_complete       (done_complete),
+    .done_retry          (done_retry),
     .bist                (bist),
     .bist_fail           (bist_fail_cache),
     .scan_en             (scan_en)
@@ -560,6 +562,8 @@ module uhc_core #(
     .cmd_run               (cmd_run),
     .frindex               (frindex),
     .uf_start              (uf_start),
+    .uf_cycle              (uf_cycle),
+    .table_current         (table_current),
     .irq_threshold         (irq_threshold),
     .sts_usbint            (sts_usbint),
     .sts_usberrint         (sts_usberrint),
@@ -588,6 +592,7 @@ module uhc_core #(
     .done_free             (done_free),
     .done_ready            (done_ready),
     .done_complete         (done_complete),
+    .done_retry            (done_retry),
     .page_req_valid        (page_req_valid),
     .page_req_ready        (page_req_ready),
     .page_req_slot         (page_req_slot),

@@ -82,7 +82,8 @@ package uhc_pkg;
     RESULT_BABBLE  = 4'd5,
     RESULT_BUFFER  = 4'd6,
     RESULT_ISO     = 4'd7,
-    RESULT_DATA    = 4'd8
+    RESULT_DATA    = 4'd8,
+    RESULT_ERR     = 4'd9
   } outcome_t;
 
   typedef struct packed {

@@ -89,6 +89,7 @@ module ulpi_sequencer #(
   localparam logic [3:0] PID_NAK   = 4'b1010;
   localparam logic [3:0] PID_STALL = 4'b1110;
   localparam logic [3:0] PID_NYET  = 4'b0110;
+  localparam logic [3:0] PID_ERR   = 4'b1100;
 
   // PHY registers
   localparam logic [5:0] REG_FUNCTION       = 6'h04;
@@ -625,6 +626,7 @@ module ulpi_sequencer #(
                 PID_NAK:   outcome <= RESULT_NAK;
                 PID_STALL: outcome <= RESULT_STALL;
                 PID_NYET:  outcome <= RESULT_NYET;
+                PID_ERR:   outcome <= split && complete_split ? RESULT_ERR : RESULT_ERROR;
                 default:   outcome <= RESULT_ERROR;
               endcase
               if ((token == TOKEN_OUT || token == TOKEN_SETUP)

@@ -15,6 +15,8 @@ module wback (
   input  logic [13:0]         frindex,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic                uf_start,
+  input  logic [14:0]         uf_cycle,
+  input  logic                table_current,
   input  logic [7:0]          irq_threshold,
   output logic                sts_usbint,
   output logic                sts_usberrint,
@@ -47,6 +49,7 @@ module wback (
   output logic                done_free,
   output logic                done_ready,
   output logic                done_complete,
+  output logic                done_retry,
 
   // Walker
   output logic                page_req_valid,
@@ -188,6 +191,17 @@ module wback (
     end
   end
 
+  // Room for a repeated complete-split in the result's own microframe, by the issue unit's bound
+  logic [15:0] retry_end;
+  logic        retry_room_q;
+
+  assign retry_end = {1'b0, uf_cycle} + {length, 1'b0} + {2'b0, length[14:1]} + 16'd800;
+
+  always_ff @(posedge sums_clk or negedge rst_n) begin
+    if (!rst_n) retry_room_q <= 1'b0;
+    else retry_room_q <= result.context_id[6] == table_current && retry_end <= 16'(UFRAME_CYCLES - 2);
+  end
+
   // New state of a QH transfer
 
   logic [63:0] new_transfer;
@@ -199,6 +213,7 @@ module wback (
   logic        write_overlay;
   logic        write_pointers;
   logic        write_split;
+  logic        retry;
   logic        interrupt;
   logic        error_interrupt;
   logic [31:0] finished_token;
@@ -253,6 +268,7 @@ module wback (
     write_overlay = 1'b1;
     write_pointers = !overlay_written;
     write_split = 1'b0;
+    retry = 1'b0;
     interrupt = 1'b0;
     error_interrupt = 1'b0;
 
@@ -322,9 +338,21 @@ module wback (
         error = 1'b1;
         split_state = 1'b0;
       end
-      default: begin
+      RESULT_ERR: begin
         error = 1'b1;
         split_state = 1'b0;
+      end
+      default: begin
+        error = 1'b1;
+        // After no valid answer the translator still holds the result, so a complete-split
+        // stays in do-complete. An interrupt QH asks again in the same microframe, and without
+        // room for that an IN halts and an OUT starts over.
+        if (!split || !complete_split) begin
+          split_state = 1'b0;
+        end else if (result.periodic && !retry_room_q) begin
+          halt = pid_code == 2'b01;
+          split_state = 1'b0;
+        end
       end
     endcase
 
@@ -351,7 +379,9 @@ module wback (
     if (halt) begin
       new_status[6] = 1'b1;
       new_status[7] = 1'b0;
+      new_status[1] = 1'b0;
     end
+    retry = split && complete_split && result.periodic && split_state && error && !halt;
 
     if (success) begin
       qtd_end = remaining_q == 15'd0 || short_packet;
@@ -453,13 +483,14 @@ module wback (
         end
         RESULT_BABBLE: new_item[4] = 1'b1;
         RESULT_BUFFER: new_item[5] = 1'b1;
+        RESULT_ERR: new_item[6] = 1'b1;
         default: new_item[3] = 1'b1;
       endcase
       if (item_end) begin
         new_item[7] = 1'b0;
         new_item[1] = 1'b0;
       end
-      item_error = new_item[5:2] != 4'd0 && item_end;
+      item_error = new_item[6:2] != 5'd0 && item_end;
     end
     item_interrupt = item_end && new_item[31] && kind == KIND_SITD;
     if (kind == KIND_ITD) item_interrupt = transfer[15];
@@ -476,6 +507,7 @@ module wback (
   logic        out_pointers;
   logic        out_split;
   logic        out_promote;
+  logic        out_retry;
   logic [1:0]  out_pages;
   logic        out_item;
   logic [2:0]  write_index;
@@ -711,6 +743,7 @@ module wback (
       out_pointers <= 1'b0;
       out_split <= 1'b0;
       out_promote <= 1'b0;
+      out_retry <= 1'b0;
       out_item <= 1'b0;
     end else begin
       out_item <= kind[1];
@@ -723,6 +756,7 @@ module wback (
         out_pointers <= 1'b0;
         out_split <= 1'b0;
         out_promote <= 1'b0;
+        out_retry <= 1'b0;
       end else begin
         out_transfer <= new_transfer;
         out_address <= new_address;
@@ -732,6 +766,7 @@ module wback (
         out_pointers <= write_pointers;
         out_split <= write_split;
         out_promote <= promote;
+        out_retry <= retry;
       end
     end
   end
@@ -809,6 +844,7 @@ module wback (
   assign done_free = out_free;
   assign done_ready = out_ready;
   assign done_complete = out_transfer[1];
+  assign done_retry = out_retry;
   assign wake = state == DONE && out_free;
 
   assign page_req_valid = state == PAGE;

@@ -13,6 +13,8 @@ module wback_token_tb;
   logic        cmd_run = 1'b1;
   logic [13:0] frindex = '0;
   logic        uf_start = 1'b0;
+  logic [14:0] uf_cycle = '0;
+  logic        table_current = 1'b0;
   logic [7:0]  irq_threshold = '0;
   logic        res_valid = 1'b0;
   result_t     res = '0;
@@ -43,6 +45,7 @@ module wback_token_tb;
   logic        done_free;
   logic        done_ready;
   logic        done_complete;
+  logic        done_retry;
   logic        page_req_valid;
   logic [5:0]  page_req_slot;
   logic [8:0]  page_req_tag;
@@ -63,6 +66,8 @@ module wback_token_tb;
     .cmd_run               (cmd_run),
     .frindex               (frindex),
     .uf_start              (uf_start),
+    .uf_cycle              (uf_cycle),
+    .table_current         (table_current),
     .irq_threshold         (irq_threshold),
     .sts_usbint            (sts_usbint),
     .sts_usberrint         (sts_usberrint),
@@ -91,6 +96,7 @@ module wback_token_tb;
     .done_free             (done_free),
     .done_ready            (done_ready),
     .done_complete         (done_complete),
+    .done_retry            (done_retry),
     .page_req_valid        (page_req_valid),
     .page_req_ready        (page_req_ready),
     .page_req_slot         (page_req_slot),
@@ -122,7 +128,7 @@ module wback_token_tb;
     result_t result;
     result = $urandom;
     result.context_id[3:0] = result_number;
-    result.outcome = outcome_t'($urandom % 9);
+    result.outcome = outcome_t'($urandom % 10);
     if (chance(50)) result.bytes = 11'($urandom % 8);
     return result;
   endfunction
@@ -251,6 +257,8 @@ module wback_token_tb;
     cmd_run = chance(95);
     uf_start = chance(2);
     frindex = 14'($urandom);
+    uf_cycle = 15'($urandom % UFRAME_CYCLES);
+    table_current = 1'($urandom);
     irq_threshold = 8'($urandom % 3);
   endtask
 
