@@ -837,8 +837,8 @@ always ends with exactly one status word in the RX FIFO.
      - that handshake received
    * - ERROR
      - no response within the timeout, a bad PID check, RxError, a bad CRC16, a handshake with
-       more than one byte, a data packet where a handshake was due, the ERR handshake, or the PHY
-       raised ulpi_dir during a packet of the host
+       more than one byte, a data packet where a handshake was due, the ERR handshake to anything
+       but a complete-split, or the PHY raised ulpi_dir during a packet of the host
    * - BABBLE
      - a data packet with more payload bytes than length, and no ACK is sent
    * - BUFFER
@@ -848,6 +848,9 @@ always ends with exactly one status word in the RX FIFO.
    * - DATA
      - data with a good CRC16 received, and for a non-split, non-isochronous IN the link has
        sent ACK
+   * - ERR
+     - the ERR handshake to a complete-split, by which the translator reports that the full- or
+       low-speed transaction failed
 
 The bytes field is the OUT length after ACK, after NYET of a transaction that is not a
 complete-split and after an OUT that has no handshake, and 0 after any other OUT outcome. For an

@@ -324,7 +324,7 @@ Token update for QHs
        the do-start state
    * - STALL
      - Halted set, Active cleared
-   * - ERROR, BUFFER
+   * - ERROR, ERR, BUFFER
      - C_ERR decrements; at zero Halted is set and Active cleared (Transaction Error or Data
        Buffer Error status bit set)
    * - BABBLE
@@ -336,6 +336,14 @@ Token update for QHs
        is set and the state goes back to do-start
    * - complete-split DATA, ACK
      - as DATA or ACK above, state back to do-start
+   * - complete-split ERROR
+     - as ERROR above, and the state stays do-complete, because the translator still holds the
+       result. An interrupt QH asks again in the same microframe. The write-back sets the slot's
+       complete mark for the current microframe again when the result belongs to that
+       microframe and the repeat still fits in it by the issue unit's bound. Without that room
+       an IN halts and an OUT goes back to do-start
+   * - complete-split ERR
+     - as ERROR above, state back to do-start, so the whole split runs again
 
 A qTD ends when bytes left reach zero, on a short packet, or on a halt. The write-back unit then
 writes the qTD's token (Active cleared). After a halt the slot is freed. After a normal end the
@@ -344,6 +352,14 @@ when DTC is set) and the overlay in memory is rewritten. Otherwise the overlay i
 inactive with the qTD to load next in its next-qTD dword, and the slot is freed, so the walker
 loads that qTD on its next visit. After a short packet the alternate pointer is taken when it
 is valid.
+
+A repeated interrupt complete-split that the issue unit still can't start before the boundary is
+dropped there like any other periodic entry. The QH then stays in do-complete and asks in its next
+C-mask microframe.
+
+An siTD has no C_ERR and is never retried. A complete-split without a valid answer sets
+Transaction Error, the ERR handshake sets ERR (status bit 6), and either one ends the siTD with
+Active cleared.
 
 The controller never writes buffer pointers 1 to 4 of the overlay. It takes page numbers from
 the current qTD itself (pages on demand), so the overlay's copies are never read.
@@ -374,8 +390,8 @@ Interrupts
 ----------
 
 A qTD or iTD/siTD that ends with IOC set, or a short packet, raises USBINT. An end with an error
-(halt, Babble, Data Buffer Error, Transaction Error) raises USBERRINT. Both are held and pulsed
-(``sts_usbint``, ``sts_usberrint``) at the first ``uf_start`` at which at least
+(halt, Babble, Data Buffer Error, Transaction Error, ERR) raises USBERRINT. Both are held and
+pulsed (``sts_usbint``, ``sts_usberrint``) at the first ``uf_start`` at which at least
 ``irq_threshold`` microframes have passed since the last pulse (at once for a threshold of 0).
 
 Ownership and snoop
@@ -618,3 +634,11 @@ own device address, and ASYNCLISTADDR = 0x0140 unless stated.
    (the dummy). Software fills the dummy and sets its Active bit while the first qTD is on the
    bus. Expected: the second qTD is sent after the first completes, with the toggle that follows
    the first qTD's last packet.
+#. **Complete-split without an answer, and ERR.** Full-speed bulk IN and OUT QHs, each behind a
+   hub of its own whose first complete-split gets no answer, and a bulk IN whose device times
+   out, so that its translator answers ERR. Full-speed interrupt IN and OUT QHs with S-mask uF0
+   and C-mask uF2 to uF4 whose first complete-split gets no answer, and an siTD IN whose
+   complete-split gets ERR. Expected: one start-split for each unanswered complete-split and two
+   for the ERR, both interrupt complete-splits in uF2, every packet delivered once, each qTD
+   token as after one transaction error and the packet (Transaction Error set), and the siTD
+   status 40h (ERR, not active).
