@@ -51,10 +51,10 @@ from one read of both cache SRAMs.
      - cache1, 2s+1
      - token, offset and first page of the prefetched next qTD, with a valid bit
 
-Page numbers are two bits, since every buffer pointer must lie below 0x4000. Tags and scheduling
-state stay in flops: the tag (element address [13:5]), the slot state, the kind, a ready bit, the
-split state, and a start mark and a complete mark for the current and for the next microframe.
-The marks shift from next to current at the microframe boundary.
+Page numbers are two bits, since every buffer pointer that a transfer uses must lie below 0x4000.
+Tags and scheduling state stay in flops: the tag (element address [13:5]), the slot state, the kind,
+a ready bit, the split state, and a start mark and a complete mark for the current and for the next
+microframe. The marks shift from next to current at the microframe boundary.
 
 .. list-table::
    :header-rows: 1
@@ -139,15 +139,21 @@ A slot knows the page of buffer pointer 0 after an overlay load, and all five pa
 an active overlay. A slot is ready only when the page of its next packet is known: the page
 C_Page, and the page C_Page+1 if the packet (the smaller of bytes left and the maximum packet
 size) crosses the end of the page. When a load or a write-back leaves a slot waiting for a page,
-a page request (slot, qTD address, word 2 or 3) goes to the walker. The walker reads that qTD word
-in the next free read cycle and writes the two page numbers into the transfer word with a bit
-mask. A 16 KB bulk transfer from a page-aligned buffer therefore costs three single-word fetches.
+a page request (slot, qTD address, word 2 or 3, and the pages that the packet uses) goes to the
+walker. The walker reads that qTD word in the next free read cycle, checks the pointers of the
+used pages and writes the two page numbers into the transfer word with a bit mask. Only the used
+pages are marked known, since the other pointer of the word was not checked. A 16 KB bulk
+transfer from a page-aligned buffer therefore costs three single-word fetches.
+
+Buffer pointers that a transfer does not reach may hold any value. A driver that fills all five
+pointers with consecutive pages puts 0x4000 or above into the unused ones of a buffer in the top
+8 KB, and such a transfer runs normally.
 
 Host System Error
 -----------------
 
 The walker checks every pointer before it follows it: frame-list entries, horizontal links,
-current, next and alternate qTD pointers, and every buffer pointer that it reads into a slot. A
+current, next and alternate qTD pointers, and every buffer pointer that a transfer uses. A
 pointer with a bit at or above 0x4000 (bits 31:14 not zero), and not marked terminate, pulses
 ``sts_hse`` once. The walker then stops fetching, and the engine stops when ``cmd_run`` falls.
 

@@ -341,6 +341,7 @@ module uhc_core #(
   logic [8:0]          page_req_qtd;
   logic                page_req_word2;
   logic                page_req_word3;
+  logic [4:1]          page_req_pages;
   logic                sts_hse_walker;
   logic                sts_hse_wback;
 
@@ -432,6 +433,7 @@ module uhc_core #(
     .page_req_qtd       (page_req_qtd),
     .page_req_word2     (page_req_word2),
     .page_req_word3     (page_req_word3),
+    .page_req_pages     (page_req_pages),
     .bist               (bist),
     .bist_fail          (bist_fail_frame_list),
     .scan_en            (scan_en)
@@ -595,6 +597,7 @@ module uhc_core #(
     .page_req_qtd          (page_req_qtd),
     .page_req_word2        (page_req_word2),
     .page_req_word3        (page_req_word3),
+    .page_req_pages        (page_req_pages),
     .wake                  (wake),
     .result_taken          (result_taken),
     .wback_idle            (wback_idle),

@@ -111,6 +111,7 @@ module walker #(
   input  logic [8:0]          page_req_qtd,
   input  logic                page_req_word2,
   input  logic                page_req_word3,
+  input  logic [4:1]          page_req_pages,
 
   // Memory BIST
   input  uhc_pkg::mbist_bus_t bist,
@@ -549,31 +550,27 @@ module walker #(
     endpoint_word[63:62] = capabilities[31:30];
   endfunction
 
-  // The page of the next packet is known, and also the following page if the packet crosses
-  function automatic logic [1:0] pages_missing(input logic [63:0] transfer, input logic [10:0] max_packet);
+  // Pages 1 to 4 that the next packet uses: C_Page, and the following page if the packet crosses
+  function automatic logic [4:1] pages_used(input logic [63:0] transfer, input logic [10:0] max_packet);
     logic [14:0] bytes;
     logic [2:0]  page;
     logic [12:0] packet_end;
-    logic [4:0]  known;
     logic [2:0]  after;
-    logic        need2;
-    logic        need3;
     bytes = transfer[30:16];
     page = transfer[14:12];
     packet_end = {1'b0, transfer[43:32]} + ((bytes < 15'(max_packet)) ? bytes[12:0] : {2'b0, max_packet});
-    known = {transfer[61], transfer[60], transfer[53], transfer[52], 1'b1};
     after = page + 3'd1;
-    need2 = 1'b0;
-    need3 = 1'b0;
-    if (page < 3'd5 && !known[page]) begin
-      if (page <= 3'd2) need2 = 1'b1;
-      else need3 = 1'b1;
+    pages_used = '0;
+    for (int k = 1; k <= 4; k++) begin
+      pages_used[k] = page == 3'(k) || (packet_end > 13'd4096 && after == 3'(k));
     end
-    if (packet_end > 13'd4096 && after < 3'd5 && !known[after]) begin
-      if (after <= 3'd2) need2 = 1'b1;
-      else need3 = 1'b1;
-    end
-    pages_missing = {need3, need2};
+  endfunction
+
+  // qTD words 2 and 3 still to fetch, for a used page that is not known yet
+  function automatic logic [1:0] pages_missing(input logic [63:0] transfer, input logic [10:0] max_packet);
+    logic [4:1] missing;
+    missing = pages_used(transfer, max_packet) & ~{transfer[61], transfer[60], transfer[53], transfer[52]};
+    pages_missing = {|missing[4:3], |missing[2:1]};
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -584,6 +581,7 @@ module walker #(
   logic [1:0]  retire_missing;
   logic        retire_active;
   logic        retire_needs_page;
+  logic [4:1]  retire_used;
 
   assign retire_ready = ctx_busy[retire_ctx] && ctx_decided[retire_ctx] && ctx_done_reading[retire_ctx];
   assign retire_fill = retire_ready && ctx_action[retire_ctx] == ACT_FILL;
@@ -601,9 +599,11 @@ module walker #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       retire_missing <= 2'b00;
+      retire_used <= '0;
     end else begin
       retire_missing <= (ctx_kind[retire_ctx][1] || !retire_active) ? 2'b00
                         : pages_missing(ctx_t[retire_ctx], ctx_e[retire_ctx][21:11]);
+      retire_used <= pages_used(ctx_t[retire_ctx], ctx_e[retire_ctx][21:11]);
     end
   end
   assign retire_needs_page = retire_missing != 2'b00;
@@ -1360,18 +1360,19 @@ module walker #(
       page_qtd_q <= ctx_a[retire_ctx][17:9];
       page_need2 <= retire_missing[0];
       page_need3 <= retire_missing[1];
-      page_wanted <= 4'b1111;
+      page_wanted <= retire_used;
     end else begin
       page_slot_q <= page_req_slot;
       page_tag_q <= page_req_tag;
       page_qtd_q <= page_req_qtd;
       page_need2 <= page_req_word2;
       page_need3 <= page_req_word3;
-      page_wanted <= {page_req_word3, page_req_word3, page_req_word2, page_req_word2};
+      page_wanted <= page_req_pages;
     end
   end
 
-  // Page bytes of the slot
+  // Page bytes of the slot. Only the pages that were checked are marked known, because the other
+  // pointer of the word may lie at or above 0x4000 where the transfer never goes.
   clock_gate u_page_byte6_clock_gate (
     .clk     (clk),
     .enable  (page_byte6_load),
@@ -1381,7 +1382,7 @@ module walker #(
 
   always_ff @(posedge page_byte6_clk or negedge rst_n) begin
     if (!rst_n) page_byte6 <= '0;
-    else        page_byte6 <= {2'b00, 2'b11, high[13:12], low[13:12]};
+    else        page_byte6 <= {2'b00, page_wanted[2:1], high[13:12], low[13:12]};
   end
 
   clock_gate u_page_byte7_clock_gate (
@@ -1393,7 +1394,7 @@ module walker #(
 
   always_ff @(posedge page_byte7_clk or negedge rst_n) begin
     if (!rst_n) page_byte7 <= '0;
-    else        page_byte7 <= {2'b00, 2'b11, high[13:12], low[13:12]};
+    else        page_byte7 <= {2'b00, page_wanted[4:3], high[13:12], low[13:12]};
   end
 
   // Walk sequence: frame-list entry, periodic elements, asynchronous ring

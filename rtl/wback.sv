@@ -56,6 +56,7 @@ module wback (
   output logic [8:0]          page_req_qtd,
   output logic                page_req_word2,
   output logic                page_req_word3,
+  output logic [4:1]          page_req_pages,
   output logic                wake,
 
   // Issue unit and status
@@ -204,27 +205,23 @@ module wback (
   logic [31:0] finished_token;
 
   /* verilator lint_off UNUSEDSIGNAL */
-  // The page of the next packet, and the following one if the packet crosses, must be known
-  function automatic logic [1:0] pages_missing(input logic [63:0] word, input logic [12:0] packet_end);
-    logic [2:0]  page;
-    logic [4:0]  known;
-    logic [2:0]  after;
-    logic        need2;
-    logic        need3;
+  // Pages 1 to 4 that the next packet uses: C_Page, and the following page if the packet crosses
+  function automatic logic [4:1] pages_used(input logic [63:0] word, input logic [12:0] packet_end);
+    logic [2:0] page;
+    logic [2:0] after;
     page = word[14:12];
-    known = {word[61], word[60], word[53], word[52], 1'b1};
     after = page + 3'd1;
-    need2 = 1'b0;
-    need3 = 1'b0;
-    if (page < 3'd5 && !known[page]) begin
-      if (page <= 3'd2) need2 = 1'b1;
-      else need3 = 1'b1;
+    pages_used = '0;
+    for (int k = 1; k <= 4; k++) begin
+      pages_used[k] = page == 3'(k) || (packet_end > 13'd4096 && after == 3'(k));
     end
-    if (packet_end > 13'd4096 && after < 3'd5 && !known[after]) begin
-      if (after <= 3'd2) need2 = 1'b1;
-      else need3 = 1'b1;
-    end
-    pages_missing = {need3, need2};
+  endfunction
+
+  // qTD words 2 and 3 still to fetch, for a used page that is not known yet
+  function automatic logic [1:0] pages_missing(input logic [63:0] word, input logic [12:0] packet_end);
+    logic [4:1] missing;
+    missing = pages_used(word, packet_end) & ~{word[61], word[60], word[53], word[52]};
+    pages_missing = {|missing[4:3], |missing[2:1]};
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -477,6 +474,7 @@ module wback (
   logic        out_split;
   logic        out_promote;
   logic [1:0]  out_pages;
+  logic [4:1]  out_used;
   logic        out_item;
   logic [2:0]  write_index;
   logic [31:0] finished_q;
@@ -552,6 +550,7 @@ module wback (
       read_received <= '0;
       out_ready <= 1'b0;
       out_pages <= '0;
+      out_used <= '0;
       write_index <= '0;
       cache_index <= '0;
       sts_hse <= 1'b0;
@@ -599,6 +598,7 @@ module wback (
             out_pages <= pages_missing(out_transfer, packet_end);
             out_ready <= pages_missing(out_transfer, packet_end) == 2'b00;
           end
+          out_used <= pages_used(out_transfer, packet_end);
           state <= MEMORY;
         end
         MEMORY: begin
@@ -817,6 +817,7 @@ module wback (
   assign page_req_qtd = out_address[17:9];
   assign page_req_word2 = out_pages[0];
   assign page_req_word3 = out_pages[1];
+  assign page_req_pages = out_used;
 
   // Interrupts at the threshold
 
