@@ -157,6 +157,14 @@ current, next and alternate qTD pointers, and every buffer pointer that a transf
 pointer with a bit at or above 0x4000 (bits 31:14 not zero), and not marked terminate, pulses
 ``sts_hse`` once. The walker then stops fetching, and the engine stops when ``cmd_run`` falls.
 
+A slot keeps qTD pointers as bits 13:5 only, so the write-back unit could not tell a bad next or
+alternate pointer from a good one when it advances the queue. The walker therefore checks the
+next and alternate pointers of a qTD when it loads the qTD into a slot, before its first
+transaction, and the alternate pointer of an active overlay when it reads the QH. The alternate
+pointer is checked even if no short packet comes to take it. A prefetched next qTD with such a
+pointer is not kept, so it is checked when it is loaded as the current qTD. A buffer pointer is
+checked when the page fetch for a packet that uses its page reads it.
+
 Issue unit
 ==========
 

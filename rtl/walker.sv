@@ -965,10 +965,11 @@ module walker #(
     end
 
     // Page flags
-    assign ctx_pages_load = element_arrival[c]
-                            && ((ctx_kind[c] == KIND_ITD && rsp_index[2])
-                                || (ctx_kind[c] == KIND_SITD && rsp_index[2:1] != 2'd0)
-                                || (!ctx_kind[c][1] && (rsp_index == 3'd1 || rsp_index == 3'd2 || rsp_index == 3'd3)));
+    assign ctx_pages_load = (element_arrival[c]
+                             && ((ctx_kind[c] == KIND_ITD && rsp_index[2])
+                                 || (ctx_kind[c] == KIND_SITD && rsp_index[2:1] != 2'd0)
+                                 || (!ctx_kind[c][1] && (rsp_index == 3'd1 || rsp_index == 3'd2 || rsp_index == 3'd3))))
+                            || (qtd_arrival[c] && rsp_index == 3'd0);
 
     always_comb begin
       ctx_pages_next = ctx_pages[c];
@@ -997,10 +998,17 @@ module walker #(
         default: begin
           case (rsp_index)
             3'd1: ctx_pages_next[0] = beyond(high);
-            3'd2: ctx_pages_next[1] = beyond(low) && !low[0];
+            3'd2: begin
+              ctx_pages_next[1] = beyond(low) && !low[0];
+              ctx_pages_next[3] = beyond(high) && !high[0];
+            end
             3'd3: ctx_pages_next[2] = beyond(high);
             default: ;
           endcase
+          // Next or alternate pointer of the qTD read for the slot
+          if (qtd_arrival[c]) begin
+            ctx_pages_next[4] = (beyond(low) && !low[0]) || (beyond(high) && !high[0]);
+          end
         end
       endcase
     end
@@ -1219,10 +1227,12 @@ module walker #(
         if (ctx_load[c]) begin
           ctx_n_next[54:47] = 8'd0;
         end else begin
+          // A next qTD with a bad next or alternate pointer is not held. It is loaded, and
+          // checked, once it becomes the current qTD.
           ctx_n_next[31:0] = low;
           ctx_n_next[43:32] = high[11:0];
           ctx_n_next[45:44] = high[13:12];
-          ctx_n_next[46] = low[7] && !low[6] && !beyond(high)
+          ctx_n_next[46] = low[7] && !low[6] && !beyond(high) && !ctx_pages[c][4]
                            && ({2'b0, high[11:0]} + {1'b0, low[28:16]} <= 14'd4096) && low[30:29] == 2'b00;
         end
       end
@@ -1263,11 +1273,15 @@ module walker #(
       hse_event = beyond(low) && !low[0];
     end
     for (int c = 0; c < CONTEXTS; c++) begin
-      // Used pointers of a context that fills: current qTD, next or alternate, page 0
-      // A next pointer that is followed, and the current pointer and page of an active overlay
+      // A next pointer that is followed, the current, alternate and page 0 pointers of an active
+      // overlay, and the next and alternate pointers of a qTD that an overlay load brings in.
+      // The slot keeps these pointers as bits 13:5 only, so they are checked here and not when
+      // the write-back unit advances the queue.
       if (ctx_busy[c] && ctx_decided[c] && !ctx_kind[c][1] && retire_ctx == 2'(c)
           && ((ctx_want_qtd[c] && ctx_pages[c][1])
-              || (ctx_action[c] == ACT_FILL && ctx_done_reading[c] && !ctx_load[c] && (ctx_pages[c][0] || ctx_pages[c][2])))) begin
+              || (ctx_action[c] == ACT_FILL && ctx_done_reading[c] && !ctx_load[c]
+                  && (ctx_pages[c][0] || ctx_pages[c][2] || ctx_pages[c][3]))
+              || (ctx_action[c] == ACT_FILL && ctx_done_reading[c] && ctx_load[c] && ctx_pages[c][4]))) begin
         hse_event = 1'b1;
       end
       if (ctx_busy[c] && ctx_decided[c] && ctx_action[c] == ACT_FILL && ctx_kind[c] == KIND_SITD
