@@ -100,7 +100,8 @@
       "+test=mbist",
       "+test=traffic",
       "+test=wback_race",
-      "+test=split_errors"
+      "+test=split_errors",
+      "+test=pointers"
     ]
   },
   "spec": "doc/interface.rst",

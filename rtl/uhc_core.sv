@@ -342,6 +342,7 @@ module uhc_core #(
   logic [8:0]          page_req_qtd;
   logic                page_req_word2;
   logic                page_req_word3;
+  logic [4:1]          page_req_pages;
   logic                sts_hse_walker;
   logic                sts_hse_wback;
 
@@ -433,6 +434,7 @@ module uhc_core #(
     .page_req_qtd       (page_req_qtd),
     .page_req_word2     (page_req_word2),
     .page_req_word3     (page_req_word3),
+    .page_req_pages     (page_req_pages),
     .bist               (bist),
     .bist_fail          (bist_fail_frame_list),
     .scan_en            (scan_en)
@@ -600,6 +602,7 @@ module uhc_core #(
     .page_req_qtd          (page_req_qtd),
     .page_req_word2        (page_req_word2),
     .page_req_word3        (page_req_word3),
+    .page_req_pages        (page_req_pages),
     .wake                  (wake),
     .result_taken          (result_taken),
     .wback_idle            (wback_idle),
