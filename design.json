@@ -99,7 +99,8 @@
       "+test=jtag",
       "+test=mbist",
       "+test=traffic",
-      "+test=wback_race"
+      "+test=wback_race",
+      "+test=doorbell_irq"
     ]
   },
   "spec": "doc/interface.rst",

@@ -560,7 +560,7 @@ for a ready.
    * - doorbell, registers to walker
      - The walker answers with IAA once the asynchronous side has drained; the request clears
        on IAA in any state.
-     - safe while the engine runs; see the engine reset case below
+     - safe
    * - frame list reads, host bus unit and walker
      - Ready always high, data exactly three cycles later; each requester waits in a state that
        only the answer ends.
@@ -607,7 +607,9 @@ for a ready.
        reset, HCRESET's 32 cycles, outlasts them.
      - safe by that margin
    * - doorbell over an engine reset
-     - The registers keep the doorbell request through an engine reset, but the walker forgets
-       it: a PHY reset through CHIPCTL between a doorbell and IAA leaves USBCMD.IAAD set with no
-       IAA until HCRESET, and further doorbells are refused.
-     - open, left for the register side: not of this class, and not changed in release 1.2
+     - The walker forgets a doorbell when the engine is reset. The registers see the engine's
+       reset as a level from the same flop, take no doorbell while it is asserted and drop an
+       unanswered request in the cycle it asserts, so USBCMD.IAAD clears with no IAA and the
+       next doorbell is answered. Testbench run ``doorbell_irq`` rings during the BIST hold,
+       before a PHY reset and at three points within one.
+     - safe

@@ -374,8 +374,9 @@ USBCMD (0x6020), reset value 0x0008_0008
      - IAAD
      - RW1S
      - 0
-     - Doorbell. Writing 1 while IAAD is 0, with HCRESET written 0, sends one doorbell pulse to
-       the engine. Cleared when the engine reports the advance.
+     - Doorbell. Writing 1 while IAAD is 0 and the engine is out of reset, with HCRESET written
+       0, sends one doorbell pulse to the engine. Cleared when the engine reports the advance, or
+       without IAA when an engine reset drops the request (see Resets).
    * - 5
      - ASE
      - RW
@@ -1244,6 +1245,12 @@ held, since they are released from HCRESET or the PHY reset only when the ULPI s
 and its clock runs. No host access waits on the ULPI domain or the engine, so registers, buffer
 memory, the frame list and CHIPCTL answer while ulpi_clk is stopped, the PHY is in reset or HCRESET
 holds the engine. The frame list's port is reset by rst_n alone for that reason.
+
+Unlike the levels of USBCMD, the doorbell is a single request to the engine, so it is not taken
+while the engine is held (PHY reset, BIST hold, or HCRESET until the ULPI side is back), and IAAD
+stays 0. A doorbell that the engine has not answered when its reset starts is dropped in the same
+cycle. IAAD then clears and no IAA follows. Either way the next doorbell after the reset is
+answered as usual.
 
 Each crossing is reset as one unit. A reset of either side clears both sides' pointers and edge
 detectors, and each side of a FIFO leaves reset two of its own clock edges after both reset

@@ -81,6 +81,7 @@ module hbu (
   // Resets and test
   output logic                hc_reset,
   output logic                phy_reset,
+  input  logic                engine_ready,
   output logic                hc_halted
 );
 
@@ -243,6 +244,7 @@ module hbu (
     .hc_halted        (hc_halted),
     .hc_reset         (hc_reset),
     .phy_reset        (phy_reset),
+    .engine_ready     (engine_ready),
     .irq              (irq),
     .sched_idle       (sched_idle),
     .async_active     (async_active),

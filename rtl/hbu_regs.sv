@@ -3,9 +3,10 @@
 // Writes arrive as whole dwords with byte strobes from the access sequencer, reads return the
 // dword one cycle after reg_read, with a mask of the low-half bits that read back as written.
 // USBCMD.HCRESET holds the operational registers, the engine and the port in reset for a fixed 32
-// core cycles and then clears itself, with no handshake to the ULPI domain. USBINT and USBERRINT
-// wait for the interrupt threshold, the other status bits are set at once, and hb_irq_n follows
-// (USBSTS & USBINTR) over bits 5:0.
+// core cycles and then clears itself, with no handshake to the ULPI domain. The doorbell is taken
+// only while the engine is out of reset, and a request that the engine loses to a reset is dropped.
+// USBINT and USBERRINT wait for the interrupt threshold, the other status bits are set at once,
+// and hb_irq_n follows (USBSTS & USBINTR) over bits 5:0.
 module hbu_regs (
   input  logic        clk,
   input  logic        rst_n,
@@ -28,6 +29,7 @@ module hbu_regs (
   output logic        hc_halted,
   output logic        hc_reset,
   output logic        phy_reset,
+  input  logic        engine_ready,
   output logic        irq,
 
   input  logic        sched_idle,
@@ -163,8 +165,8 @@ module hbu_regs (
   assign write_async  = write_enable && reg_addr == ADDR_ASYNCLIST;
   assign write_config = write_enable && reg_addr == ADDR_CONFIGFLAG;
 
-  // Doorbell, not while a reset is asked for in the same write
-  assign ring = write_cmd && reg_wstrb[0] && reg_wdata[6] && !reg_wdata[1] && !iaa_request;
+  // Doorbell, not while a reset is asked for in the same write or the engine is held in reset
+  assign ring = write_cmd && reg_wstrb[0] && reg_wdata[6] && !reg_wdata[1] && !iaa_request && engine_ready;
 
   // USBCMD
   always_ff @(posedge clk or negedge rst_n) begin
@@ -192,8 +194,9 @@ module hbu_regs (
       // A system error stops the schedule
       if (sts_hse) cmd_run <= 1'b0;
 
-      if (sts_iaa)      iaa_request <= 1'b0;
-      else if (ring)    iaa_request <= 1'b1;
+      // The walker forgets the doorbell in an engine reset, and no IAA will follow
+      if (sts_iaa || !engine_ready) iaa_request <= 1'b0;
+      else if (ring)                iaa_request <= 1'b1;
     end
   end
 

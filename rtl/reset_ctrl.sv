@@ -18,6 +18,7 @@ module reset_ctrl (
   output logic hb_rst_n,
   output logic core_rst_n,
   output logic engine_rst_n,
+  output logic engine_ready,
   output logic port_rst_n,
   output logic ulpi_rst_n,
   output logic link_ready,
@@ -114,6 +115,9 @@ module reset_ctrl (
       port_run   <= !(hc_reset || mbist_hold);
     end
   end
+
+  // Engine out of reset, as a level for the registers
+  assign engine_ready = engine_run;
 
   reset_mux u_bypass_engine (
     .test_mode  (test_mode),

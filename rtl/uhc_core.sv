@@ -43,6 +43,7 @@ module uhc_core #(
   logic                hb_rst_n;
   logic                core_rst_n;
   logic                engine_rst_n;
+  logic                engine_ready;
   logic                port_rst_n;
   logic                ulpi_rst_n;
   logic                link_ready;
@@ -163,6 +164,7 @@ module uhc_core #(
     .hb_rst_n     (hb_rst_n),
     .core_rst_n   (core_rst_n),
     .engine_rst_n (engine_rst_n),
+    .engine_ready (engine_ready),
     .port_rst_n   (port_rst_n),
     .ulpi_rst_n   (ulpi_rst_n),
     .link_ready   (link_ready),
@@ -231,6 +233,7 @@ module uhc_core #(
     .sof_frame        (sof_frame),
     .hc_reset         (hc_reset),
     .phy_reset        (phy_reset),
+    .engine_ready     (engine_ready),
     .hc_halted        (hc_halted)
   );
 
