@@ -364,7 +364,7 @@ USBCMD (0x6020), reset value 0x0008_0008
      - ITC
      - RW
      - 0x08
-     - interrupt threshold in microframes (0 acts as 1)
+     - interrupt threshold in microframes (0 posts at once)
    * - 11, 9:8, 7
      - park mode, LHCR
      - RO
@@ -1231,7 +1231,8 @@ Resets
        until ulpi_clk runs again.
      - The link and both FIFOs, and with them the engine and the packet DMA. A transaction in
        progress is dropped without a result, a packet on the bus is cut, and a partly written
-       IN buffer stays as it is.
+       IN buffer stays as it is. USBINT and USBERRINT requests that the threshold still holds
+       are lost.
      - registers, host bus, and the root port, which loses the device as under port states and
        sets the PHY up again when the link is back
    * - BIST hold

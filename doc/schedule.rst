@@ -374,9 +374,13 @@ Interrupts
 ----------
 
 A qTD or iTD/siTD that ends with IOC set, or a short packet, raises USBINT. An end with an error
-(halt, Babble, Data Buffer Error, Transaction Error) raises USBERRINT. Both are held and pulsed
-(``sts_usbint``, ``sts_usberrint``) at the first ``uf_start`` at which at least
-``irq_threshold`` microframes have passed since the last pulse (at once for a threshold of 0).
+(halt, Babble, Data Buffer Error, Transaction Error) raises USBERRINT. The write-back unit holds
+both and pulses them (``sts_usbint``, ``sts_usberrint``) at the first ``uf_start`` at which the
+count of microframe starts since the last pulse, or since ``cmd_run`` rose, reaches
+``irq_threshold``. With a threshold of 0, and while ``cmd_run`` is low and no microframe starts
+come, it pulses them at once. The registers set USBSTS from the pulses as they come, so this is
+the only hold. For example, with ITC 8 a qTD that ends in the first microframe after RS sets
+USBINT at the start of the eighth microframe, when FRINDEX is seven above its value at RS.
 
 Ownership and snoop
 ===================

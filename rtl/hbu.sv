@@ -257,7 +257,6 @@ module hbu (
     .perf_walk_cycles (perf_walk_cycles),
     .perf_hit_latency (perf_hit_latency),
     .frindex          (frindex),
-    .uf_start         (uf_start),
     .rollover         (rollover),
     .frindex_write    (frindex_write),
     .frindex_wdata    (frindex_wdata),

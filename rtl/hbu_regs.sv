@@ -5,8 +5,9 @@
 // USBCMD.HCRESET holds the operational registers, the engine and the port in reset for a fixed 32
 // core cycles and then clears itself, with no handshake to the ULPI domain. The doorbell is taken
 // only while the engine is out of reset, and a request that the engine loses to a reset is dropped.
-// USBINT and USBERRINT wait for the interrupt threshold, the other status bits are set at once,
-// and hb_irq_n follows (USBSTS & USBINTR) over bits 5:0.
+// Every status bit is set in the cycle after its source reports it (the write-back unit holds
+// USBINT and USBERRINT for the interrupt threshold), and hb_irq_n follows (USBSTS & USBINTR) over
+// bits 5:0.
 module hbu_regs (
   input  logic        clk,
   input  logic        rst_n,
@@ -44,7 +45,6 @@ module hbu_regs (
   input  logic [3:0]  perf_hit_latency,
 
   input  logic [13:0] frindex,
-  input  logic        uf_start,
   input  logic        rollover,
   output logic        frindex_write,
   output logic [13:0] frindex_wdata,
@@ -106,10 +106,6 @@ module hbu_regs (
   logic       sts_flr;
   logic       sts_hse_bit;
   logic       sts_iaa_bit;
-  logic       pend_int;
-  logic       pend_err;
-  logic [7:0] threshold_count;
-  logic       post;
   logic [5:0] sts_clear;
   logic [31:0] usbcmd_value;
   logic [31:0] usbsts_value;
@@ -119,8 +115,6 @@ module hbu_regs (
   logic        reset_count_clk;
   logic        itc_load;
   logic        itc_clk;
-  logic        threshold_load;
-  logic        threshold_clk;
   logic        usbintr_load;
   logic        usbintr_clk;
   logic        async_list_load;
@@ -226,32 +220,11 @@ module hbu_regs (
     else if (sched_idle) hc_halted <= 1'b1;
   end
 
-  // Interrupt threshold: USBINT and USBERRINT post at every ITC-th microframe start, or at
-  // once while the schedule is stopped
-  assign threshold_load = op_clear || !cmd_run || uf_start;
-
-  clock_gate u_threshold_clock_gate (
-    .clk     (clk),
-    .enable  (threshold_load),
-    .scan_en (scan_en),
-    .gclk    (threshold_clk)
-  );
-
-  always_ff @(posedge threshold_clk or negedge rst_n) begin
-    if (!rst_n)                threshold_count <= '0;
-    else if (op_clear || post) threshold_count <= '0;
-    else                       threshold_count <= threshold_count + 1'b1;
-  end
-
-  assign post = !cmd_run || (uf_start && threshold_count + 8'd1 >= itc);
-
   // USBSTS
   assign sts_clear = write_sts && reg_wstrb[0] ? reg_wdata[5:0] : 6'b0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pend_int    <= 1'b0;
-      pend_err    <= 1'b0;
       sts_int     <= 1'b0;
       sts_err     <= 1'b0;
       sts_pcd     <= 1'b0;
@@ -259,8 +232,6 @@ module hbu_regs (
       sts_hse_bit <= 1'b0;
       sts_iaa_bit <= 1'b0;
     end else if (op_clear) begin
-      pend_int    <= 1'b0;
-      pend_err    <= 1'b0;
       sts_int     <= 1'b0;
       sts_err     <= 1'b0;
       sts_pcd     <= 1'b0;
@@ -268,10 +239,8 @@ module hbu_regs (
       sts_hse_bit <= 1'b0;
       sts_iaa_bit <= 1'b0;
     end else begin
-      pend_int    <= (pend_int && !post) || sts_usbint;
-      pend_err    <= (pend_err && !post) || sts_usberrint;
-      sts_int     <= (sts_int && !sts_clear[0]) || (post && pend_int);
-      sts_err     <= (sts_err && !sts_clear[1]) || (post && pend_err);
+      sts_int     <= (sts_int && !sts_clear[0]) || sts_usbint;
+      sts_err     <= (sts_err && !sts_clear[1]) || sts_usberrint;
       sts_pcd     <= (sts_pcd && !sts_clear[2]) || sts_port_change;
       sts_flr     <= (sts_flr && !sts_clear[3]) || rollover;
       sts_hse_bit <= (sts_hse_bit && !sts_clear[4]) || sts_hse;

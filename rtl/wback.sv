@@ -838,8 +838,11 @@ module wback (
   assign completion_interrupt = state == DONE && (out_item ? item_interrupt_q : interrupt_q);
   assign completion_error = state == DONE && (out_item ? item_error_q : error_interrupt_q);
 
+  // The registers post these pulses as they come, so this is the only hold. Nothing is held while
+  // RS is 0, since no microframe starts come then.
   assign threshold_reached = (pending_interrupt || pending_error)
-                             && (irq_threshold == 8'd0 || (uf_start && microframes + 8'd1 >= irq_threshold));
+                             && (!cmd_run || irq_threshold == 8'd0
+                                 || (uf_start && microframes + 8'd1 >= irq_threshold));
 
   always_ff @(posedge compute_clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -1,4 +1,4 @@
-// doorbell_irq run: the doorbell over engine resets
+// doorbell_irq run: the doorbell over engine resets, and USBINT and USBERRINT against the threshold
 
 // The engine runs again a few microseconds after phy_rst_n rises, once ulpi_clk has come through
 localparam realtime ENGINE_BACK = 5us;
@@ -98,8 +98,74 @@ task automatic doorbell_during_phy_reset();
   end
 endtask
 
+// One 64-byte OUT on a ring of its own, with the threshold given; the device's script decides
+// whether the qTD completes or halts
+task automatic start_interrupt_case(usb_endpoint ep, bit [7:0] threshold, bit ioc, output bit [31:0] qtd,
+                                    output bit [31:0] first_frame);
+  bit [31:0] buffer = image.allocate_buffer(64);
+  bit [31:0] qh;
+  image.fill(buffer, 64, int'(threshold));
+  qtd = builder.qtd(0, 64, buffer, ehci_driver::TERMINATE, ioc, 3);
+  qh = single_queue(ep, qtd);
+  flush_memory();
+  write_reg(USBSTS, 32'h3f);
+  write_reg(USBINTR, STS_USBINT | STS_USBERRINT);
+  write_reg(ASYNCLISTADDR, qh);
+  read_reg(FRINDEX, first_frame);
+  write_reg(USBCMD, {8'h0, threshold, 16'h0} | CMD_ASE | CMD_RS);
+endtask
+
+task automatic stop_interrupt_case(bit [7:0] threshold, string what);
+  write_reg(USBCMD, {8'h0, threshold, 16'h0});
+  expect_poll(USBSTS, STS_HCH, STS_HCH, 50us, {what, ": halted"});
+  write_reg(USBSTS, 32'h3f);
+endtask
+
+// A completion in the first microframe after RS posts at the start of microframe ITC - 1
+task automatic interrupt_at_threshold(usb_endpoint ep, bit [7:0] threshold, bit [31:0] bit_mask, string what);
+  bit [31:0] qtd;
+  bit [31:0] first_frame;
+  bit [31:0] value;
+  bit ok;
+  string seen = "posted in";
+  start_interrupt_case(ep, threshold, bit_mask == STS_USBINT, qtd, first_frame);
+  wait_qtds_done('{qtd}, 50us, what, ok);
+  read_reg(FRINDEX, value);
+  uhc_report::equal(14'(value - first_frame), 0, {what, ": qTD ends in the first microframe"});
+  poll_reg(USBSTS, STS_USBINT | STS_USBERRINT, bit_mask, (threshold + 2) * 125us, ok, value);
+  read_reg(FRINDEX, value);
+  if (!ok)
+    seen = "not posted by";
+  uhc_report::check(ok && 14'(value - first_frame) == 14'(threshold - 1),
+                    $sformatf("%s: %s microframe %0d after RS, expected in %0d", what, seen,
+                              14'(value - first_frame), threshold - 1));
+  stop_interrupt_case(threshold, what);
+endtask
+
+// The qTD ends and software stops the controller in the same microframe; the request is posted
+// while RS is 0
+task automatic interrupt_at_halt(usb_endpoint ep, bit [31:0] bit_mask, string what);
+  bit [31:0] qtd;
+  bit [31:0] first_frame;
+  bit [31:0] value;
+  bit ok;
+  start_interrupt_case(ep, 8, bit_mask == STS_USBINT, qtd, first_frame);
+  wait_qtds_done('{qtd}, 50us, what, ok);
+  write_reg(USBCMD, 32'h0008_0000 | CMD_ASE);
+  expect_poll(USBSTS, STS_HCH, STS_HCH, 50us, {what, ": halted"});
+  read_reg(FRINDEX, value);
+  uhc_report::check(14'(value - first_frame) < 7, $sformatf("%s: halted in microframe %0d, before the threshold",
+                                                             what, 14'(value - first_frame)));
+  read_reg(USBSTS, value);
+  uhc_report::equal(value & (STS_USBINT | STS_USBERRINT), bit_mask, {what, ": posted while RS is 0"});
+  stop_interrupt_case(8, what);
+endtask
+
 task automatic test_doorbell_irq();
   usb_device device;
+  usb_endpoint out_ep;
+  usb_endpoint stall_ep;
+  int thresholds [$] = '{2, 3, 4, 8};
 
   chip_reset();
   watchdog_limit = 8ms;
@@ -108,9 +174,20 @@ task automatic test_doorbell_irq();
   controller_reset();
 
   device = new(7'd5, SPEED_HIGH);
+  out_ep = device.add_endpoint(1, 0, EP_BULK, 512);
+  stall_ep = device.add_endpoint(2, 0, EP_BULK, 512);
   bus.add(device);
   image.reset_allocation(32'h0100, 32'h1000);
   port_up();
+
+  // Interrupt threshold
+  foreach (thresholds[i])
+    interrupt_at_threshold(out_ep, 8'(thresholds[i]), STS_USBINT, $sformatf("USBINT with ITC %0d", thresholds[i]));
+  stall_ep.actions = '{ACT_STALL};
+  interrupt_at_threshold(stall_ep, 3, STS_USBERRINT, "USBERRINT with ITC 3");
+  interrupt_at_halt(out_ep, STS_USBINT, "USBINT at a halt");
+  stall_ep.actions = '{ACT_STALL};
+  interrupt_at_halt(stall_ep, STS_USBERRINT, "USBERRINT at a halt");
 
   // Doorbell during and before a PHY reset, with HCRESET between so that each starts with IAAD 0
   start_doorbell_ring(device, 3);
