@@ -101,7 +101,8 @@
       "+test=traffic",
       "+test=wback_race",
       "+test=split_errors",
-      "+test=pointers"
+      "+test=pointers",
+      "+test=doorbell_irq"
     ]
   },
   "spec": "doc/interface.rst",
