@@ -314,7 +314,10 @@ Token update for QHs
      - update
    * - ACK (OUT, SETUP)
      - bytes left and offset advance by the length sent, toggle flips, C_ERR reloads to 3.
-       A NYET to a high-speed OUT does the same and sets the ping state. ACK to PING clears it
+       A NYET to a high-speed OUT does the same and sets the ping state
+   * - ACK (PING)
+     - the ping state clears and nothing else changes. The OUT follows, also when bytes left
+       are zero, since a zero-length OUT still has its packet to send
    * - DATA (IN)
      - bytes advance by the bytes received and the toggle flips, C_ERR is left alone. If the
        received PID is not the expected toggle the data is ignored (no advance) but

@@ -272,8 +272,8 @@ module wback (
       RESULT_ACK: begin
         if (split && !complete_split) begin
           split_state = 1'b1;
-        end else if (pid_code == 2'b00 && !split && ping_state && result.bytes == 11'd0 && bytes_left != 15'd0) begin
-          // PING answered: data may follow
+        end else if (pid_code == 2'b00 && !split && ping_state && result.bytes == 11'd0) begin
+          // PING answered: the OUT follows, a zero-length one too
           ping_state = 1'b0;
         end else begin
           success = 1'b1;

@@ -1,0 +1,67 @@
+// token_rules run: token updates of the write-back unit seen at the pins
+
+// Host packets to one endpoint after a ULPI cycle: tokens by name, data packets with their size
+function automatic string host_sequence(bit [6:0] address, bit [3:0] number, longint unsigned from_cycle);
+  string seen = "";
+  bit mine = 0;
+  foreach (u_phy.host_log[i]) begin
+    usb_packet p = u_phy.host_log[i];
+    if (p.cycle <= from_cycle || p.pid == PID_SOF || p.pid == PID_SPLIT)
+      continue;
+    if (p.is_token()) begin
+      mine = p.address() == address && p.endpoint() == number;
+      if (mine)
+        seen = {seen, " ", p.pid == PID_PING ? "PING" : p.pid == PID_OUT ? "OUT" : p.pid == PID_IN ? "IN" : "SETUP"};
+    end
+    else if (p.is_data() && mine)
+      seen = {seen, $sformatf(" %s(%0d)", p.pid == PID_DATA1 ? "DATA1" : "DATA0", p.payload_size())};
+  end
+  return seen;
+endfunction
+
+// Three OUT qTDs of 64, 0 and 10 bytes. The NYET to the first packet leaves the queue in the ping
+// state, and the PING's ACK must leave the zero-length qTD to its own OUT (USB 2.0, 8.5.1).
+task automatic zero_length_after_ping(usb_device device);
+  string what = "zero-length OUT in the ping state";
+  string expected = " OUT DATA0(64) PING OUT DATA1(0) OUT DATA0(10)";
+  string seen;
+  usb_endpoint ep = device.add_endpoint(1, 0, EP_BULK, 512);
+  bit [31:0] buffer = image.allocate_buffer(128);
+  bit [31:0] qtds [$];
+  bit [31:0] qh;
+  longint unsigned from_cycle;
+  bit ok;
+  ehci_model model;
+  ehci_queue_result result;
+
+  image.fill(buffer, 128, 17);
+  qtds.push_front(builder.qtd(0, 10, buffer + 64));
+  qtds.push_front(builder.qtd(0, 0, buffer + 64, qtds[0]));
+  qtds.push_front(builder.qtd(0, 64, buffer, qtds[0]));
+  qh = single_queue(ep, qtds[0]);
+  ep.actions = '{ACT_NYET};
+  model = new(image);
+  result = model.run_queue(qh, ep);
+
+  from_cycle = u_phy.cycle;
+  start_single(qh);
+  wait_qtds_done(qtds, 200us, what, ok);
+  seen = host_sequence(device.address, 1, from_cycle);
+  uhc_report::check(seen == expected, $sformatf("%s: host sent%s, expected%s", what, seen, expected));
+  check_queue(result, what);
+  check_out_stream(ep, result, what);
+  uhc_report::equal(ep.toggle_mismatches, 0, {what, ": repeated packets the device ignored"});
+  stop_single(what);
+endtask
+
+task automatic test_token_rules();
+  usb_device device;
+
+  chip_reset();
+  device = new(7'd5, SPEED_HIGH);
+  bus.add(device);
+  port_up();
+  write_reg(USBSTS, 32'h3f);
+
+  zero_length_after_ping(device);
+endtask
