@@ -373,7 +373,7 @@ module wback (
       end
     end
 
-    interrupt = (qtd_end && ioc) || short_packet;
+    interrupt = ((qtd_end || halt) && ioc) || short_packet;
     error_interrupt = halt;
 
     finished_token = new_transfer[31:0];

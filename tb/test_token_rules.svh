@@ -54,6 +54,30 @@ task automatic zero_length_after_ping(usb_device device);
   stop_single(what);
 endtask
 
+// One IN qTD with IOC that halts. USBINT must come with USBERRINT (EHCI 1.0, 2.3.2), and both
+// are posted at the same microframe start.
+task automatic ioc_on_error(usb_device device, string what, bit [3:0] number, usb_action_e actions [$]);
+  usb_endpoint ep = device.add_endpoint(number, 1, EP_BULK, 512);
+  bit [31:0] buffer = image.allocate_buffer(512);
+  bit [31:0] qtd = builder.qtd(1, 512, buffer, ehci_driver::TERMINATE, 1, 3);
+  bit [31:0] qh = single_queue(ep, qtd);
+  bit [31:0] value;
+  bit ok;
+
+  ep.actions = actions;
+  ep.in_lengths = '{512};
+  write_reg(USBSTS, 32'h3f);
+  start_single(qh);
+  wait_qtds_done('{qtd}, 200us, what, ok);
+  read_word(qtd + 8, value);
+  uhc_report::check(value[6], $sformatf("%s: qTD halted, token %08h", what, value));
+
+  poll_reg(USBSTS, STS_USBERRINT, STS_USBERRINT, 500us, ok, value);
+  uhc_report::equal(value & (STS_USBINT | STS_USBERRINT), STS_USBINT | STS_USBERRINT,
+                    {what, ": USBINT and USBERRINT in USBSTS"});
+  stop_single(what);
+endtask
+
 task automatic test_token_rules();
   usb_device device;
 
@@ -64,4 +88,7 @@ task automatic test_token_rules();
   write_reg(USBSTS, 32'h3f);
 
   zero_length_after_ping(device);
+  ioc_on_error(device, "IN with IOC answered STALL", 3, '{ACT_STALL});
+  ioc_on_error(device, "IN with IOC answered with babble", 4, '{ACT_BABBLE});
+  ioc_on_error(device, "IN with IOC never answered", 5, '{ACT_TIMEOUT, ACT_TIMEOUT, ACT_TIMEOUT});
 endtask
