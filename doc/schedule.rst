@@ -340,6 +340,9 @@ Token update for QHs
    * - complete-split DATA, ACK
      - as DATA or ACK above, state back to do-start
 
+A C_ERR of 0 is never reloaded or counted down, so a qTD programmed with C_ERR 0 is retried
+without limit.
+
 A qTD ends when bytes left reach zero, on a short packet, or on a halt. The write-back unit then
 writes the qTD's token (Active cleared). After a halt the slot is freed. After a normal end the
 queue advances: if the slot holds a valid next transfer, it becomes current (toggle from the qTD

@@ -17,7 +17,8 @@ endclass
 class ehci_model;
   ehci_memory memory;
 
-  // C_ERR reloads to 3 after an acknowledged OUT; an IN with data leaves it alone
+  // C_ERR reloads to 3 after an acknowledged OUT unless it was programmed 0. An IN with data
+  // leaves it alone.
   bit reload_on_out_ack = 1;
   bit reload_on_in_data = 0;
   int stuck_limit = 4000;
@@ -121,7 +122,7 @@ class ehci_model;
               toggle ^= 1;
               if (action == ACT_NYET && high_speed)
                 token.status |= ehci_token::PING;
-              if (reload_on_out_ack)
+              if (reload_on_out_ack && token.cerr != 0)
                 token.cerr = 3;
               if (length == 0)
                 break;
@@ -156,7 +157,7 @@ class ehci_model;
                 moved += got;
                 remaining -= got;
                 toggle ^= 1;
-                if (reload_on_in_data)
+                if (reload_on_in_data && token.cerr != 0)
                   token.cerr = 3;
                 if (got < max_packet)
                   short_packet = 1;

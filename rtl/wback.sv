@@ -328,7 +328,8 @@ module wback (
       end
     endcase
 
-    if (reload) begin
+    // A C_ERR of 0 counts nothing and is never reloaded
+    if (reload && error_count != 2'd0) begin
       new_errors = 2'd3;
     end
     if (error) begin

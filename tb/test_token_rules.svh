@@ -78,6 +78,34 @@ task automatic ioc_on_error(usb_device device, string what, bit [3:0] number, us
   stop_single(what);
 endtask
 
+// An OUT qTD of 192 bytes with C_ERR 0. The ACK of the first packet must leave C_ERR at 0, so
+// the four timeouts after it are retried without a halt (EHCI 1.0, 3.5.3).
+task automatic unlimited_retries(usb_device device);
+  string what = "OUT with C_ERR 0";
+  usb_endpoint ep = device.add_endpoint(2, 0, EP_BULK, 64);
+  bit [31:0] buffer = image.allocate_buffer(192);
+  bit [31:0] qtd;
+  bit [31:0] qh;
+  bit ok;
+  ehci_model model;
+  ehci_queue_result result;
+
+  image.fill(buffer, 192, 33);
+  qtd = builder.qtd(0, 192, buffer, ehci_driver::TERMINATE, 1, 0);
+  qh = builder.queue_head(device.address, 2, SPEED_HIGH, 64, qtd, 1);
+  builder.set_link(qh, qh);
+  ep.actions = '{ACT_OK, ACT_TIMEOUT, ACT_TIMEOUT, ACT_TIMEOUT, ACT_TIMEOUT};
+  model = new(image);
+  result = model.run_queue(qh, ep);
+
+  start_single(qh);
+  wait_qtds_done('{qtd}, 200us, what, ok);
+  check_queue(result, what);
+  check_out_stream(ep, result, what);
+  uhc_report::check(!result.halted, $sformatf("%s: the model retires the qTD without a halt", what));
+  stop_single(what);
+endtask
+
 task automatic test_token_rules();
   usb_device device;
 
@@ -91,4 +119,5 @@ task automatic test_token_rules();
   ioc_on_error(device, "IN with IOC answered STALL", 3, '{ACT_STALL});
   ioc_on_error(device, "IN with IOC answered with babble", 4, '{ACT_BABBLE});
   ioc_on_error(device, "IN with IOC never answered", 5, '{ACT_TIMEOUT, ACT_TIMEOUT, ACT_TIMEOUT});
+  unlimited_retries(device);
 endtask
