@@ -333,10 +333,11 @@ Token update for QHs
    * - BABBLE
      - Babble and Halted set, Active cleared
    * - start-split ACK
-     - do-complete state, frame tag = FRINDEX[7:3] (interrupt QH)
+     - do-complete state, frame tag = FRINDEX[7:3] (interrupt QH). An asynchronous IN or OUT
+       reloads C_ERR to 3
    * - complete-split NYET
      - stays in do-complete, unless this was the last C-mask microframe, then Missed Micro-Frame
-       is set and the state goes back to do-start
+       is set and the state goes back to do-start. An asynchronous IN or OUT reloads C_ERR to 3
    * - complete-split DATA, ACK
      - as DATA or ACK above, state back to do-start
 

@@ -243,6 +243,7 @@ module wback (
     logic [1:0]  new_errors;
     logic        use_alternate;
     logic        reload;
+    logic        split_reload;
 
     new_transfer = transfer;
     new_address = address;
@@ -267,11 +268,13 @@ module wback (
     flip = 1'b0;
     new_errors = error_count;
     reload = 1'b0;
+    split_reload = !result.periodic && pid_code != 2'b10;
 
     case (result.outcome)
       RESULT_ACK: begin
         if (split && !complete_split) begin
           split_state = 1'b1;
+          reload = split_reload;
         end else if (pid_code == 2'b00 && !split && ping_state && result.bytes == 11'd0) begin
           // PING answered: the OUT follows, a zero-length one too
           ping_state = 1'b0;
@@ -284,6 +287,7 @@ module wback (
       end
       RESULT_NYET: begin
         if (split && complete_split) begin
+          reload = split_reload;
           if (last_complete_q) begin
             missed = 1'b1;
             split_state = 1'b0;
