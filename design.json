@@ -102,7 +102,8 @@
       "+test=wback_race",
       "+test=split_errors",
       "+test=pointers",
-      "+test=doorbell_irq"
+      "+test=doorbell_irq",
+      "+test=token_rules"
     ]
   },
   "spec": "doc/interface.rst",

@@ -328,7 +328,10 @@ Token update for QHs
      - update
    * - ACK (OUT, SETUP)
      - bytes left and offset advance by the length sent, toggle flips, C_ERR reloads to 3.
-       A NYET to a high-speed OUT does the same and sets the ping state. ACK to PING clears it
+       A NYET to a high-speed OUT does the same and sets the ping state
+   * - ACK (PING)
+     - the ping state clears and nothing else changes. The OUT follows, also when bytes left
+       are zero, since a zero-length OUT still has its packet to send
    * - DATA (IN)
      - bytes advance by the bytes received and the toggle flips, C_ERR is left alone. If the
        received PID is not the expected toggle the data is ignored (no advance) but
@@ -344,10 +347,11 @@ Token update for QHs
    * - BABBLE
      - Babble and Halted set, Active cleared
    * - start-split ACK
-     - do-complete state, frame tag = FRINDEX[7:3] (interrupt QH)
+     - do-complete state, frame tag = FRINDEX[7:3] (interrupt QH). An asynchronous IN or OUT
+       reloads C_ERR to 3
    * - complete-split NYET
      - stays in do-complete, unless this was the last C-mask microframe, then Missed Micro-Frame
-       is set and the state goes back to do-start
+       is set and the state goes back to do-start. An asynchronous IN or OUT reloads C_ERR to 3
    * - complete-split DATA, ACK
      - as DATA or ACK above, state back to do-start
    * - complete-split ERROR
@@ -358,6 +362,9 @@ Token update for QHs
        an IN halts and an OUT goes back to do-start
    * - complete-split ERR
      - as ERROR above, state back to do-start, so the whole split runs again
+
+A C_ERR of 0 is never reloaded or counted down, so a qTD programmed with C_ERR 0 is retried
+without limit.
 
 A qTD ends when bytes left reach zero, on a short packet, or on a halt. The write-back unit then
 writes the qTD's token (Active cleared). After a halt the slot is freed. After a normal end the

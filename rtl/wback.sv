@@ -255,6 +255,7 @@ module wback (
     logic [1:0]  new_errors;
     logic        use_alternate;
     logic        reload;
+    logic        split_reload;
 
     new_transfer = transfer;
     new_address = address;
@@ -280,13 +281,15 @@ module wback (
     flip = 1'b0;
     new_errors = error_count;
     reload = 1'b0;
+    split_reload = !result.periodic && pid_code != 2'b10;
 
     case (result.outcome)
       RESULT_ACK: begin
         if (split && !complete_split) begin
           split_state = 1'b1;
-        end else if (pid_code == 2'b00 && !split && ping_state && result.bytes == 11'd0 && bytes_left != 15'd0) begin
-          // PING answered: data may follow
+          reload = split_reload;
+        end else if (pid_code == 2'b00 && !split && ping_state && result.bytes == 11'd0) begin
+          // PING answered: the OUT follows, a zero-length one too
           ping_state = 1'b0;
         end else begin
           success = 1'b1;
@@ -297,6 +300,7 @@ module wback (
       end
       RESULT_NYET: begin
         if (split && complete_split) begin
+          reload = split_reload;
           if (last_complete_q) begin
             missed = 1'b1;
             split_state = 1'b0;
@@ -353,7 +357,8 @@ module wback (
       end
     endcase
 
-    if (reload) begin
+    // A C_ERR of 0 counts nothing and is never reloaded
+    if (reload && error_count != 2'd0) begin
       new_errors = 2'd3;
     end
     if (error) begin
@@ -400,7 +405,7 @@ module wback (
       end
     end
 
-    interrupt = (qtd_end && ioc) || short_packet;
+    interrupt = ((qtd_end || halt) && ioc) || short_packet;
     error_interrupt = halt;
 
     finished_token = new_transfer[31:0];
