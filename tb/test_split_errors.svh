@@ -134,7 +134,13 @@ task automatic test_split_errors();
   uhc_report::equal(value[7:0], 8'h40, "siTD IN with ERR to the complete-split: status");
   uhc_report::equal(hubs[5].err_completes, 1, "siTD IN with ERR to the complete-split: ERR answers");
 
-  // Tokens and data against the model
+  // Tokens and data against the model. EHCI 1.0, 4.12.1.1 and 4.12.1.2: a start-split ACK and a
+  // NYET to a complete-split of an asynchronous IN or OUT reload C_ERR, which the model of a
+  // plain transaction does not know. The failing complete-split is each hub's first, so a NYET
+  // or a second start-split comes after its error.
+  for (int i = 0; i < 3; i++)
+    if (hubs[i].early_completes > 0 || hubs[i].start_splits > 1)
+      queues[i].result.qtd_token[0][11:10] = 2'd3;
   wait_qtds_done(all_qtds, 100us, "split queues", ok);
   foreach (queues[i]) begin
     check_queue(queues[i].result, queues[i].name);
