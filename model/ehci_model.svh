@@ -33,6 +33,7 @@ class ehci_model;
     c.in_lengths = ep.in_lengths;
     c.toggle = ep.toggle;
     c.in_offset = ep.in_offset;
+    c.in_fill = ep.in_fill;
     return c;
   endfunction
 

@@ -32,6 +32,7 @@ class usb_endpoint;
   usb_ep_type_e kind;
   usb_speed_e speed;
   int max_packet;
+  int in_fill = -1;
 
   // Script, consumed one entry per transaction
   usb_action_e actions[$];
@@ -66,8 +67,11 @@ class usb_endpoint;
     return actions.pop_front();
   endfunction
 
-  // IN payload pattern, a function of the endpoint and the byte's place in its stream
+  // IN payload pattern, a function of the endpoint and the byte's place in its stream, or the
+  // one byte in_fill where that is set
   function byte unsigned pattern(int index);
+    if (in_fill >= 0)
+      return byte'(in_fill);
     return byte'((index * 7) + (index >> 8) + address * 16 + number * 3 + 8'h5a);
   endfunction
 
