@@ -99,7 +99,8 @@
       "+test=jtag",
       "+test=mbist",
       "+test=traffic",
-      "+test=wback_race"
+      "+test=wback_race",
+      "+test=uframe_guard"
     ]
   },
   "spec": "doc/interface.rst",

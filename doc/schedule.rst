@@ -229,12 +229,64 @@ Transactions
 order in which the packet DMA takes them. The write-back unit checks the count against its own
 count of results and reports a mismatch as a Host System Error.
 
-The link has no end-of-microframe guard, so a transaction is handed to the packet DMA only if it
-ends before the next SOF. Its longest bus time is taken as 2.5 core cycles for each byte of
-``length`` plus 800 cycles (the longest response timeout, a split token and the start of the
-DMA), and it must fit in the cycles left in the microframe. An entry that does not fit waits. A
-periodic one is then dropped at the boundary, an asynchronous one goes after the SOF. For
-example, a 512-byte OUT needs 2,080 cycles, so none starts in the last 12% of a microframe.
+End of the microframe
+---------------------
+
+The link has no end-of-microframe guard, so a transaction is handed to the packet DMA only if the
+link can send the next SOF on time after it. The issue unit takes the transaction's need as 3 core
+cycles for each byte of ``length`` plus 1,100 cycles, and the need must fit in the cycles left in
+the microframe. An entry that does not fit waits. A periodic one is then dropped at the boundary,
+an asynchronous one goes after the SOF. For example, a 512-byte OUT needs 2,636 cycles, so none
+starts in the last 15% of a microframe.
+
+The bound comes from the longest transaction, a start-split OUT or SETUP of a control or bulk
+endpoint whose handshake starts at the last edge of the response timeout, counted from the
+hand-over to the point where the link could take the SOF. A ULPI cycle is 2.28 core cycles. A
+payload of ones has a stuffed bit after every six bits, so each byte takes 7/6 of a ULPI cycle on
+the line, or 2.66 core cycles, which we round up to 3. The rest does not depend on the length,
+assuming a PHY that takes each TX CMD within two cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 18 18
+
+   * - part
+     - ULPI cycles
+     - core cycles
+   * - DMA start: the two command words and the whole payload or 128 words in the TX FIFO, seen by
+       the sequencer across the crossing, and the first TX CMD at the pins
+     -
+     - 600
+   * - split token: the PHY's wait for the TX CMD, three bytes, ulpi_stp and the 20 cycles to the
+       token's TX CMD
+     - 26
+     - 59
+   * - token, up to the data packet's TX CMD
+     - 25
+     - 57
+   * - data packet less its payload: the wait for the TX CMD, the CRC16 with its stuffed bits and
+       ulpi_stp
+     - 7
+     - 16
+   * - response timeout
+     - 105
+     - 240
+   * - handshake, the 6 cycles after it and the status word, until the sequencer is idle
+     - 10
+     - 23
+   * - sum
+     -
+     - 995
+
+The DMA start is the largest part and the only one that depends on load. The packet DMA keeps
+two memory words in flight, so an OUT buffer that starts inside a memory word, whose TX words
+mostly need two memory words, is the slow case: a 512-byte OUT from a buffer 5 bytes into a
+word, with the walker and the host bus busy, measured 602 to 608 cycles from the hand-over to
+its token (testbench run ``uframe_guard``). We round the sum up to 1,100, which leaves about 100
+cycles for a slower DMA start. The same OUTs, which have no split token, measured 2,296 to 2,309
+cycles until the sequencer could take the SOF, against a need of 2,636. An IN has only its
+command words to move before the token and needs about 430 cycles besides its payload, including
+the ACK and the gap after it (1,724 to 1,791 cycles for 512 bytes in the same run).
 
 Translator budget
 -----------------

@@ -518,11 +518,12 @@ module issue #(
 
   // Queues and the hand-over to the packet DMA
 
-  // Core cycles that the transaction may take on the bus at most: the payload at one byte a ULPI
-  // cycle (2.5 core cycles), the longest response timeout, the split token and the DMA start
+  // Core cycles from the hand-over until the link can send the next SOF, at most: 3 for each byte at
+  // the worst bit stuffing, and 1,100 for the DMA start, the split token, the token, the gaps, the
+  // response timeout and the handshake
   logic [12:0] stage4_need;
 
-  assign stage4_need = {1'b0, stage4.txn.length, 1'b0} + {3'b0, stage4.txn.length[10:1]} + 13'd800;
+  assign stage4_need = {1'b0, stage4.txn.length, 1'b0} + {2'b0, stage4.txn.length} + 13'd1100;
 
   logic       take;
   logic       take_periodic;
