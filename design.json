@@ -100,7 +100,8 @@
       "+test=mbist",
       "+test=traffic",
       "+test=wback_race",
-      "+test=uframe_guard"
+      "+test=uframe_guard",
+      "+test=legal_asserts"
     ]
   },
   "spec": "doc/interface.rst",

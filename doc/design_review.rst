@@ -604,7 +604,8 @@ for a ready.
      - safe
    * - reads in flight over an engine reset
      - Reads to buffer memory come back after the engine enters reset; the shortest engine
-       reset, HCRESET's 32 cycles, outlasts them.
+       reset, HCRESET's 32 cycles, outlasts them. The packet DMA's assertions are disabled in
+       reset, since such an answer pops its emptied order queue.
      - safe by that margin
    * - doorbell over an engine reset
      - The registers keep the doorbell request through an engine reset, but the walker forgets

@@ -182,9 +182,10 @@ A cache hit reaches an issue queue exactly five cycles after the pick:
      - Budget check and debit, then the entry is written into its queue.
 
 The picker reserves queue room when it picks (a counter per queue), so the pipeline never
-stalls. The RTL asserts the
-five cycles on every pick with a concurrent assertion, and PERF_HIT_LATENCY holds the worst value
-seen (always 5).
+stalls. The RTL asserts the five cycles with a concurrent assertion on every pick that is not
+dropped on the way (at a boundary, a re-walk, a stop of the schedule, or for an asynchronous pick
+a root port that stops carrying transactions), and PERF_HIT_LATENCY holds the worst value seen
+(always 5).
 
 Picker
 ------

@@ -785,9 +785,10 @@ module issue #(
 
   assign perf_hit_latency = latency_seen;
 
+  // Cycles in which the pipeline may drop an entry, asynchronous ones also while the port is unusable
   logic drop_any;
 
-  assign drop_any = boundary || rewalk || !cmd_run;
+  assign drop_any = boundary || rewalk || !cmd_run || !port_usable;
 
   // Every enqueued pick took at most five cycles, and every pick that was not dropped is in the
   // debit stage exactly four cycles after it was made

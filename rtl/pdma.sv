@@ -603,9 +603,10 @@ module pdma (
   assign wb_rsp_valid  = rsp_valid_q && rsp_owner_q;
   assign wb_rsp        = rsp_q;
 
-  // Port rules
-  assert property (@(posedge clk) !(order_pop && order_count == '0));
-  assert property (@(posedge clk) !(state == COLLECT && rx_valid && !flush_pending
+  // Port rules. An engine reset empties the order queue while reads may still be answered, so the
+  // rules hold only out of reset.
+  assert property (@(posedge clk) disable iff (!rst_n) !(order_pop && order_count == '0));
+  assert property (@(posedge clk) disable iff (!rst_n) !(state == COLLECT && rx_valid && !flush_pending
                                                          && group_left == '0
                                                          && rx_data[31:28] != KIND_GROUP
                                                          && rx_data[31:28] != KIND_STATUS));
