@@ -790,6 +790,6 @@ module ulpi_sequencer #(
                      || (state == SEND && send_end == END_NONE && !send_payload);
 
   // The status word waits for the writer, so it never passes a group
-  assert property (@(posedge clk) !(write_status && (hold_valid || close_due)));
+  assert property (@(posedge clk) disable iff (!rst_n) !(write_status && (hold_valid || close_due)));
 
 endmodule
