@@ -103,7 +103,9 @@
       "+test=split_errors",
       "+test=pointers",
       "+test=doorbell_irq",
-      "+test=token_rules"
+      "+test=token_rules",
+      "+test=uframe_guard",
+      "+test=legal_asserts"
     ]
   },
   "spec": "doc/interface.rst",
