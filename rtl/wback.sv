@@ -196,7 +196,7 @@ module wback (
   logic [15:0] retry_end;
   logic        retry_room_q;
 
-  assign retry_end = {1'b0, uf_cycle} + {length, 1'b0} + {2'b0, length[14:1]} + 16'd800;
+  assign retry_end = {1'b0, uf_cycle} + {length, 1'b0} + {1'b0, length} + 16'd1100;
 
   always_ff @(posedge sums_clk or negedge rst_n) begin
     if (!rst_n) retry_room_q <= 1'b0;
