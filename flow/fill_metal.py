@@ -5,8 +5,9 @@
 # routes it left 800 um windows under the 25% that the density rules ask for (MnFil.h). Here each
 # 100 um tile whose metal stays under 70% gets strips of 1 x 4.5 um along the layer's routing
 # direction, 0.42 um from drawn metal and from each other (MFil.c, MFil.b), then 1 x 2 um strips,
-# then, in tiles still under 50%, 1 um squares. Every piece is at least 1 um wide (MFil.a1) and
-# none reaches the 5 um limit of MFil.a2.
+# then, in tiles still under 50%, 1 um squares, first on one pattern for each free polygon and
+# then on one for each piece left over. Every piece is at least 1 um wide (MFil.a1) and none
+# reaches the 5 um limit of MFil.a2.
 # The pattern is fitted to each free polygon, which packs the windows beside the SRAMs above 25%
 # where one pattern from the origin left them at 21%. Along the seal ring's corners that fit puts
 # some pieces off the 5 nm grid, and those pieces are dropped.
@@ -115,6 +116,27 @@ for name, (layer, along_x) in horizontal.items():
         for length, width in crossing:
             size_x, size_y = (width, length) if along_x else (length, width)
             rest = fill_pass(rest, size_x, size_y, len(counts))
+
+        # The rest is a mesh of narrow channels between routes, and one pattern for each mesh
+        # misses most of those just over 1 um wide. Each piece that a square fits in is filled
+        # again on a pattern of its own, and a new square that ends up closer than the spacing to
+        # another fill shape, across a neck between two pieces, is taken out again.
+        pieces = rest.sized(-um(0.5)).sized(um(0.5))
+        size_x, size_y = crossing[0]
+        fill_pass(pieces, size_x, size_y, len(counts))
+        cell = layout.cell(f"FILL_{name.upper()}_{len(counts) - 1}")
+        everything = kdb.Region(top.begin_shapes_rec(layout.layer(layer, 22)))
+        close = everything.space_check(um(spacing)).polygons().sized(1)
+        squares = kdb.Region([parent.child_inst().bbox() for parent in cell.each_parent_inst()])
+        squares.merged_semantics = False
+        too_close = {polygon.bbox() for polygon in squares.interacting(close).each()}
+        removed = 0
+        for parent in list(cell.each_parent_inst()):
+            instance = parent.child_inst()
+            if instance.bbox() in too_close:
+                instance.delete()
+                removed += 1
+        counts[-1] -= removed
     print(f"{name}: {sparse.area() * dbu * dbu / 1e6:.3f} mm2 of sparse tiles, fill strips {counts}")
 
 layout.write(output)
