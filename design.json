@@ -99,13 +99,7 @@
       "+test=jtag",
       "+test=mbist",
       "+test=traffic",
-      "+test=wback_race",
-      "+test=split_errors",
-      "+test=pointers",
-      "+test=doorbell_irq",
-      "+test=token_rules",
-      "+test=uframe_guard",
-      "+test=legal_asserts"
+      "+test=wback_race"
     ]
   },
   "spec": "doc/interface.rst",

@@ -168,7 +168,7 @@ task automatic test_doorbell_irq();
   int thresholds [$] = '{2, 3, 4, 8};
 
   chip_reset();
-  watchdog_limit = 8ms;
+  watchdog_limit = $realtime + 8ms;
   u_jtag.reset_by_trst();
   doorbell_bist_hold();
   controller_reset();

@@ -112,7 +112,7 @@ endtask
 
 task automatic test_legal_asserts();
   chip_reset();
-  watchdog_limit = 8ms;
+  watchdog_limit = $realtime + 8ms;
   write_reg(USBCMD, 32'h0001_0000 | CMD_RS);
   for (int trial = 0; trial < legal_detach_trials; trial++)
     legal_detach(trial, legal_detach_first + trial);

@@ -77,7 +77,7 @@ task automatic test_uframe_guard();
   ehci_model model;
 
   chip_reset();
-  watchdog_limit = 5ms;
+  watchdog_limit = $realtime + 5ms;
   device = new(7'd3, SPEED_HIGH);
   bus.add(device);
   port_up();
