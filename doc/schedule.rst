@@ -297,8 +297,8 @@ The DMA start is the largest part and the only one that depends on load. The pac
 two memory words in flight, so an OUT buffer that starts inside a memory word, whose TX words
 mostly need two memory words, is the slow case: a 512-byte OUT from a buffer 5 bytes into a
 word, with the walker and the host bus busy, measured 602 to 608 cycles from the hand-over to
-its token (testbench run ``uframe_guard``). We round the sum up to 1,100, which leaves about 100
-cycles for a slower DMA start. The same OUTs, which have no split token, measured 2,296 to 2,309
+its token (the ``uframe_guard`` part of testbench run ``traffic``). We round the sum up to
+1,100, which leaves about 100 cycles for a slower DMA start. The same OUTs, which have no split token, measured 2,296 to 2,309
 cycles until the sequencer could take the SOF, against a need of 2,636. An IN has only its
 command words to move before the token and needs about 430 cycles besides its payload, including
 the ACK and the gap after it (1,724 to 1,791 cycles for 512 bytes in the same run).

@@ -1,4 +1,4 @@
-// doorbell_irq run: the doorbell over engine resets, and USBINT and USBERRINT against the threshold
+// doorbell_irq, a part of the resets run: the doorbell over engine resets, and USBINT and USBERRINT against the threshold
 
 // The engine runs again a few microseconds after phy_rst_n rises, once ulpi_clk has come through
 localparam realtime ENGINE_BACK = 5us;

@@ -1,4 +1,4 @@
-// legal_asserts run: legal input that reaches two RTL assertions, a detach while asynchronous
+// legal_asserts, a part of the port run: legal input that reaches two RTL assertions, a detach while asynchronous
 // picks are in the issue pipeline and a PHY reset while the packet DMA reads OUT payload
 
 // The detach follows an OUT's handshake by 5 to 8 ULPI cycles, one more in each trial. The port

@@ -1,4 +1,4 @@
-// pointers run: buffer pointers that a transfer never reaches, and next and alternate qTD pointers
+// pointers, a part of the errors run: buffer pointers that a transfer never reaches, and next and alternate qTD pointers
 // at or above 0x4000
 
 localparam bit [31:0] POINTER_DECOY = 32'h0000_2000;

@@ -1,4 +1,4 @@
-// split_errors run: complete-splits that get no answer or ERR from the translator
+// split_errors, a part of the periodic run: complete-splits that get no answer or ERR from the translator
 
 // A full-speed bulk queue head of one packet behind the device's hub, on the asynchronous ring
 function automatic periodic_queue make_bulk_split_queue(string name, usb_device device, usb_hub hub, bit is_in,

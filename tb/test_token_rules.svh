@@ -1,4 +1,4 @@
-// token_rules run: token updates of the write-back unit seen at the pins
+// token_rules, a part of the errors run: token updates of the write-back unit seen at the pins
 
 // Host packets to one endpoint after a ULPI cycle: tokens by name, data packets with their size
 function automatic string host_sequence(bit [6:0] address, bit [3:0] number, longint unsigned from_cycle);

@@ -1,4 +1,4 @@
-// uframe_guard run: the end-of-microframe guard against the longest transactions, with every SOF
+// uframe_guard, a part of the traffic run: the end-of-microframe guard against the longest transactions, with every SOF
 // timed at the pins
 
 int guard_qtds = 12;
