@@ -112,6 +112,13 @@ modes = ["shift", "capture"]
 input_ns = [2.0, 9.0]
 output_ns = [0.0, 8.0]
 
+# Capture times scan_en from its pad: the tester changes it 5 to 20 ns after a rising edge of the
+# in-phase test clocks (tester table of the integration notes)
+[[timing.port]]
+name = ["scan_en"]
+modes = ["capture"]
+input_ns = [5.0, 20.0]
+
 # Release 1.1's two faults, each put back in a copy of the project: the chip bench must fail on
 # them from the pins (the write-back unit's dropped read answer stalls wback_race, and the packet
 # DMA's window pop sends stale OUT bytes in traffic)
