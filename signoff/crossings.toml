@@ -48,7 +48,7 @@ reason = "the TAP's own asynchronous reset, which the tester releases while TCK 
 [[crossing]]
 scheme = "reset"
 modes = ["func", "mbist"]
-from = ["rst_n", "u_core.u_reset.ulpi_run", "u_core.u_reset.engine_run", "u_core.u_reset.port_run", "u_core.u_reset.u_sync_ulpi.stages[1]"]
+from = ["rst_n", "u_core.u_reset.ulpi_run", "u_core.u_reset.engine_ready", "u_core.u_reset.port_run", "u_core.u_reset.u_sync_ulpi.stages[1]"]
 reason = "asserted at once and released through a sync_reset or sync_bit of each domain"
 
 # Handshake data
