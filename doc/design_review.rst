@@ -611,6 +611,6 @@ for a ready.
      - The walker forgets a doorbell when the engine is reset. The registers see the engine's
        reset as a level from the same flop, take no doorbell while it is asserted and drop an
        unanswered request in the cycle it asserts, so USBCMD.IAAD clears with no IAA and the
-       next doorbell is answered. The ``doorbell_irq`` part of testbench run ``resets`` rings during the BIST hold,
-       before a PHY reset and at three points within one.
+       next doorbell is answered. The ``doorbell_irq`` part of testbench run ``resets`` rings
+       during the BIST hold, before a PHY reset and at three points within one.
      - safe
