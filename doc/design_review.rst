@@ -404,8 +404,9 @@ listed as open" exists and fails at present, so its case is still open.
        have reached yet when it comes, or counted in one state only.
      - moderate
      - Every request and response handshake of the RTL was read for it; the table below lists
-       each one and its outcome. Two faults (DR-37, DR-38) were found and fixed; two latent
-       cases are left as they are, with their reasons.
+       each one and its outcome. Two faults (DR-37, DR-38) were found and fixed, and the doorbell
+       over an engine reset has been mended since; the cases that are left stand in the table
+       with their reasons.
      - The table below, and the tests of DR-37 and DR-38.
    * - DR-40
      - A functional fix after sign-off, made as a new layout from RTL, would move every cell

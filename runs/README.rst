@@ -249,3 +249,21 @@ from the DEF by OpenROAD's ``save_image`` (``flow/picture.tcl``) and congestion 
      - n/a
      - 1
      - 55.9%
+   * - `23 <24_release.rst>`__
+     - release 1.4 at 0a301bd: twelve defects of release 1.3 mended, laid out from RTL
+     - full sign-off, stopped after sdc and crossings failed on two configuration items (slacks from the flow)
+     - 0.273
+     - 0
+     - 0.074
+     - n/a
+     - 0
+     - 55.2%
+   * - `24 <24_release.rst>`__
+     - release 1.4 at 91ec502, the same layout with the configuration mended: 56,951 cells
+     - full sign-off, OPEN (top-layer 'tool:' row only), release 1.4
+     - 0.254
+     - 0
+     - 0.073
+     - n/a
+     - 0
+     - 55.2%
