@@ -30,8 +30,9 @@ def case_values(path, timed=None):
     for port, level in (timed or {}).items():
         if port in values:
             fail(f"{path} holds {port} by case analysis, where an input delay was expected")
-        if not re.search(r"^\s*set scan_enable \[get_ports " + port + r"\]", text, re.M) or \
-                not re.search(r"^\s*set_input_delay .*\$scan_enable", text, re.M):
+        ports = rf"\[get_ports\s+\{{?{port}\}}?\]"
+        names = [re.escape(f"${name}") for name in re.findall(rf"^\s*set\s+(\w+)\s+{ports}", text, re.M)]
+        if not re.search(rf"^\s*set_input_delay\b.*({'|'.join([ports, *names])})", text, re.M):
             fail(f"{path} neither holds {port} by case analysis nor sets its input delay")
         values[port] = level
     missing = {"test_mode", "scan_en"} - set(values)
