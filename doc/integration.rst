@@ -170,8 +170,8 @@ Reset sequence
 #. The microcontroller may access the chip from the first hb_clk cycle after the host bus domain
    leaves reset. USBSTS.HCHalted reads 1 until software sets USBCMD.RS.
 
-trst_n resets the TAP alone. It may be tied low on a board without JTAG access, or pulled up where
-the TAP is reset by five TCK cycles with TMS high.
+trst_n resets the TAP alone. trst_n must be low from power-up until the TAP is used: tie it low
+on a board without JTAG access, or pull it down where a JTAG header drives it.
 
 Scan and BIST access
 ====================

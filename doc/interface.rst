@@ -129,9 +129,9 @@ rising edge. Edges are counted from edge 0, the first edge that samples hb_cs_n 
 microcontroller then holds hb_addr, hb_we_n, hb_be_n and, for a write, hb_data until it samples
 hb_ready high. hb_ready is high for exactly one cycle per access. For a read, the chip drives
 hb_data only in the cycle in which hb_ready is high, and the data is valid at the edge that
-samples hb_ready. The chip ignores the samples taken at the two edges after its hb_ready cycle,
-so the microcontroller either takes hb_cs_n high for at least one cycle or starts the next
-access at the edge after the one at which it saw hb_ready.
+samples hb_ready. The chip ignores the samples taken at the edge that samples hb_ready high and
+at the edge before it, so the microcontroller either takes hb_cs_n high for at least one cycle
+or starts the next access at the edge after the one at which it saw hb_ready.
 
 An access cannot be withdrawn. Once hb_cs_n is sampled low the chip completes the access, even if
 hb_cs_n rises before hb_ready.
@@ -242,7 +242,8 @@ at most one staged low half, which is a dword address and up to two bytes.
    * - write to the low half, nothing staged
      - the bytes are staged and nothing is written
    * - write to the low half, D staged
-     - the new bytes replace the staged ones and nothing is written
+     - the new bytes replace the staged bytes in their lanes, a staged byte that the write does
+       not strobe stays staged, and nothing is written
    * - write to the low half, another dword E staged
      - E's staged bytes are written alone, then D's bytes are staged
    * - write to the high half, D staged
@@ -753,7 +754,8 @@ Bus timing
      - cycles
      - parameter of ulpi_link
    * - from the edge that samples ulpi_stp high to the first edge that samples the next TX CMD of
-       the same transaction (split token to token, token to data), or of the next command
+       the same transaction (split token to token, token to data), or of the next command.
+       PHY register accesses are not commands here and may follow sooner.
      - 20, at least 20 before the next command
      - GAP_AFTER_TX = 16
    * - from the end of a received data packet to the first edge that samples the ACK's TX CMD.
@@ -762,8 +764,9 @@ Bus timing
      - 12
      - GAP_AFTER_RX = 6
    * - response timeout, the last edge after the one that samples ulpi_stp high at which
-       ulpi_dir and ulpi_nxt may first be sampled high together for the response to be taken
-       (104 if the response starts with an RX CMD carrying RxActive)
+       RxActive may first be sampled for the response to be taken, either ulpi_dir and ulpi_nxt
+       high together in the turnaround or the RX CMD carrying RxActive right after a turnaround
+       with ulpi_nxt low
      - 105
      - RESPONSE_TIMEOUT = 106
    * - one chirp K or chirp J

@@ -401,9 +401,9 @@ room for one more load. The ULPI port flops see the clock after the pad (0.3 ns)
 and about 0.8 ns for the tree, and the 2 ns input hold covers a tree of up to 1.5 ns (host bus
 paths). Nothing bounds the tree of tck, whose JTAG paths have 26 ns.
 
-The tree is built with no skew bound and the design is timed on the propagated clocks, so the
-skew among all sinks has no budget of its own. The setup uncertainty of 3% of the period and the
-hold uncertainty of 0.05 ns are margins on top of it.
+The tree builder runs with a skew bound of 0.3 ns and the design is timed on the propagated
+clocks, so the skew among all sinks has no budget of its own. The setup uncertainty of 3% of the
+period and the hold uncertainty of 0.05 ns are margins on top of it.
 
 Register-to-register setup and hold see the skew among the flip-flops alone. It leaves out the
 SRAM clock pins, which run early on purpose, and the scan lockup latches, which take the skew

@@ -388,15 +388,17 @@ Token update for QHs
    * - DATA (IN)
      - bytes advance by the bytes received and the toggle flips, C_ERR is left alone. If the
        received PID is not the expected toggle the data is ignored (no advance) but
-       acknowledged. A short packet ends the qTD
+       acknowledged. A short packet ends the qTD. A packet is short when it carries fewer
+       bytes than the transaction asked for (the smaller of bytes left and the maximum packet
+       size)
    * - NAK
      - nothing changes and the overlay is not written, except that a complete-split goes back to
        the do-start state
    * - STALL
      - Halted set, Active cleared
    * - ERROR, ERR, BUFFER
-     - C_ERR decrements; at zero Halted is set and Active cleared (Transaction Error or Data
-       Buffer Error status bit set)
+     - Transaction Error (ERROR, ERR) or Data Buffer Error (BUFFER) is set. C_ERR decrements,
+       and at zero Halted is set and Active cleared
    * - BABBLE
      - Babble and Halted set, Active cleared
    * - start-split ACK
@@ -566,7 +568,9 @@ Performance counters
      - the largest pick-to-queue latency seen, in core cycles
 
 ``perf_clear`` clears all three. The bench figure qh_fetch_cycles is PERF_WALK_CYCLES divided
-by PERF_QH_FETCHES.
+by PERF_QH_FETCHES. The counters include the start of each walk, so a short walk that pauses
+reads above 8 (up to about 8.8 on a ring of one or two QHs); the target holds over the
+workload's walk.
 
 Limits
 ======
