@@ -881,10 +881,11 @@ module wback (
   assign completion_error = state == DONE && (out_item ? item_error_q : error_interrupt_q);
 
   // The registers post these pulses as they come, so this is the only hold. Nothing is held while
-  // RS is 0, since no microframe starts come then.
+  // RS is 0, since no microframe starts come then. The count stops at 255, so its sum with this
+  // start is taken in nine bits.
   assign threshold_reached = (pending_interrupt || pending_error)
                              && (!cmd_run || irq_threshold == 8'd0
-                                 || (uf_start && microframes + 8'd1 >= irq_threshold));
+                                 || (uf_start && {1'b0, microframes} + 9'd1 >= {1'b0, irq_threshold}));
 
   always_ff @(posedge compute_clk or negedge rst_n) begin
     if (!rst_n) begin
