@@ -135,10 +135,11 @@ ports meet on a bank, since the walker has the highest bank priority. iTDs take 
 Pages on demand
 ---------------
 
-A slot knows the page of buffer pointer 0 after an overlay load, and all five pages after it read
-an active overlay. A slot is ready only when the page of its next packet is known: the page
-C_Page, and the page C_Page+1 if the packet (the smaller of bytes left and the maximum packet
-size) crosses the end of the page. When a load or a write-back leaves a slot waiting for a page,
+A slot knows the page of buffer pointer 0 after an overlay load or the read of an active
+overlay, and takes pages 1 to 4 from the current qTD when a packet needs them. A slot is ready
+only when the page of its next packet is known: the page C_Page, and the page C_Page+1 if the
+packet (the smaller of bytes left and the maximum packet size) crosses the end of the page. A
+packet of no bytes uses no page. When a load or a write-back leaves a slot waiting for a page,
 a page request (slot, qTD address, word 2 or 3, and the pages that the packet uses) goes to the
 walker. The walker reads that qTD word in the next free read cycle, checks the pointers of the
 used pages and writes the two page numbers into the transfer word with a bit mask. Only the used
@@ -147,7 +148,9 @@ transfer from a page-aligned buffer therefore costs three single-word fetches.
 
 Buffer pointers that a transfer does not reach may hold any value. A driver that fills all five
 pointers with consecutive pages puts 0x4000 or above into the unused ones of a buffer in the top
-8 KB, and such a transfer runs normally.
+8 KB, and such a transfer runs normally. The same holds for pointer 0 of a zero-length packet
+that a driver points at the end of a buffer ending at 0x4000, and of a qTD that starts at a
+C_Page above 0.
 
 Host System Error
 -----------------
@@ -163,7 +166,13 @@ next and alternate pointers of a qTD when it loads the qTD into a slot, before i
 transaction, and the alternate pointer of an active overlay when it reads the QH. The alternate
 pointer is checked even if no short packet comes to take it. A prefetched next qTD with such a
 pointer is not kept, so it is checked when it is loaded as the current qTD. A buffer pointer is
-checked when the page fetch for a packet that uses its page reads it.
+checked when the page fetch for a packet that uses its page reads it. Pointer 0 arrives with the
+token. It is checked at the overlay load and at the read of an active overlay, and a prefetched
+next qTD with a bad one is not kept, but only where the next packet uses page 0 (C_Page 0 and
+bytes left). C_Page never falls within a qTD, so a pointer 0 that the next packet does not use
+is never used. An
+siTD's pointer 0 is checked when it has bytes to move, and its pointer 1 when the bytes run past
+the end of page 0.
 
 Issue unit
 ==========

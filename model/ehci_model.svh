@@ -175,7 +175,7 @@ class ehci_model;
         break;
       token.total = remaining;
       token.toggle = toggle;
-      token.page = (buffer[11:0] + moved) >> 12;
+      token.page += (buffer[11:0] + moved) >> 12;
       token.status &= ~ehci_token::ACTIVE;
       if (halt)
         token.status |= ehci_token::HALTED;
@@ -214,10 +214,12 @@ class ehci_model;
       halt = 1;
   endfunction
 
-  // Byte address of a transfer offset through the qTD's five page pointers
+  // Byte address of a transfer offset through the qTD's five page pointers, from the page that
+  // C_Page names as software left it
   function bit [31:0] address_at(bit [31:0] qtd, int offset);
     bit [31:0] first = memory.read(qtd + 12);
-    int position = first[11:0] + offset;
+    bit [31:0] token = memory.read(qtd + 8);
+    int position = 4096 * token[14:12] + first[11:0] + offset;
     int page = position >> 12;
     bit [31:0] pointer = memory.read(qtd + 12 + 4 * page);
     return {pointer[31:12], 12'h000} + position[11:0];

@@ -550,7 +550,8 @@ module walker #(
     endpoint_word[63:62] = capabilities[31:30];
   endfunction
 
-  // Pages 1 to 4 that the next packet uses: C_Page, and the following page if the packet crosses
+  // Pages 1 to 4 that the next packet uses: C_Page, and the following page if the packet crosses.
+  // A packet of no bytes uses no page.
   function automatic logic [4:1] pages_used(input logic [63:0] transfer, input logic [10:0] max_packet);
     logic [14:0] bytes;
     logic [2:0]  page;
@@ -562,8 +563,14 @@ module walker #(
     after = page + 3'd1;
     pages_used = '0;
     for (int k = 1; k <= 4; k++) begin
-      pages_used[k] = page == 3'(k) || (packet_end > 13'd4096 && after == 3'(k));
+      pages_used[k] = bytes != 15'd0 && (page == 3'(k) || (packet_end > 13'd4096 && after == 3'(k)));
     end
+  endfunction
+
+  // The next packet of a qTD token uses buffer pointer 0: C_Page is 0 and bytes are left. C_Page
+  // never falls within a qTD, so a qTD whose next packet does not use it never uses it.
+  function automatic logic page0_used(input logic [31:0] token);
+    page0_used = token[14:12] == 3'd0 && token[30:16] != 15'd0;
   endfunction
 
   // qTD words 2 and 3 still to fetch, for a used page that is not known yet
@@ -992,8 +999,11 @@ module walker #(
             default: ;
           endcase
         end
+        // siTD buffer pointers 0 and 1 in word 2, each flagged only if the transfer reaches it:
+        // page 0 when bytes are left, page 1 when they run past the end of page 0
         KIND_SITD: begin
-          ctx_pages_next[1:0] = {1'b0, beyond(low) || beyond(high)};
+          ctx_pages_next[1:0] = {1'b0, (beyond(low) && ctx_t[c][25:16] != 10'd0)
+                                       || (beyond(high) && {1'b0, low[11:0]} + {3'b0, ctx_t[c][25:16]} > 13'd4096)};
         end
         default: begin
           case (rsp_index)
@@ -1002,7 +1012,7 @@ module walker #(
               ctx_pages_next[1] = beyond(low) && !low[0];
               ctx_pages_next[3] = beyond(high) && !high[0];
             end
-            3'd3: ctx_pages_next[2] = beyond(high);
+            3'd3: ctx_pages_next[2] = beyond(high) && page0_used(low);
             default: ;
           endcase
           // Next or alternate pointer of the qTD read for the slot
@@ -1232,7 +1242,7 @@ module walker #(
           ctx_n_next[31:0] = low;
           ctx_n_next[43:32] = high[11:0];
           ctx_n_next[45:44] = high[13:12];
-          ctx_n_next[46] = low[7] && !low[6] && !beyond(high) && !ctx_pages[c][4]
+          ctx_n_next[46] = low[7] && !low[6] && !(beyond(high) && page0_used(low)) && !ctx_pages[c][4]
                            && ({2'b0, high[11:0]} + {1'b0, low[28:16]} <= 14'd4096) && low[30:29] == 2'b00;
         end
       end
@@ -1273,8 +1283,9 @@ module walker #(
       hse_event = beyond(low) && !low[0];
     end
     for (int c = 0; c < CONTEXTS; c++) begin
-      // A next pointer that is followed, the current, alternate and page 0 pointers of an active
-      // overlay, and the next and alternate pointers of a qTD that an overlay load brings in.
+      // A next pointer that is followed, the current and alternate pointers of an active overlay
+      // and its page 0 pointer if its next packet uses it, and the next and alternate pointers of a
+      // qTD that an overlay load brings in.
       // The slot keeps these pointers as bits 13:5 only, so they are checked here and not when
       // the write-back unit advances the queue.
       if (ctx_busy[c] && ctx_decided[c] && !ctx_kind[c][1] && retire_ctx == 2'(c)
@@ -1289,7 +1300,9 @@ module walker #(
         hse_event = 1'b1;
       end
     end
-    if (rsp_valid && rsp_source == SRC_QTD && rsp_index == 3'd1 && ctx_load[rsp_ctx] && low[7] && beyond(high)) begin
+    // Page 0 pointer of a qTD that an overlay load brings in, if its next packet uses it
+    if (rsp_valid && rsp_source == SRC_QTD && rsp_index == 3'd1 && ctx_load[rsp_ctx] && low[7] && page0_used(low)
+        && beyond(high)) begin
       hse_event = 1'b1;
     end
     if (rsp_valid && rsp_source == SRC_PAGE) begin

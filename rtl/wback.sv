@@ -220,7 +220,8 @@ module wback (
   logic [31:0] finished_token;
 
   /* verilator lint_off UNUSEDSIGNAL */
-  // Pages 1 to 4 that the next packet uses: C_Page, and the following page if the packet crosses
+  // Pages 1 to 4 that the next packet uses: C_Page, and the following page if the packet crosses.
+  // A packet of no bytes uses no page.
   function automatic logic [4:1] pages_used(input logic [63:0] word, input logic [12:0] packet_end);
     logic [2:0] page;
     logic [2:0] after;
@@ -228,7 +229,7 @@ module wback (
     after = page + 3'd1;
     pages_used = '0;
     for (int k = 1; k <= 4; k++) begin
-      pages_used[k] = page == 3'(k) || (packet_end > 13'd4096 && after == 3'(k));
+      pages_used[k] = word[30:16] != 15'd0 && (page == 3'(k) || (packet_end > 13'd4096 && after == 3'(k)));
     end
   endfunction
 

@@ -21,12 +21,19 @@ task automatic unused_pages_case(string what, usb_endpoint ep, bit [31:0] buffer
   qtd = builder.qtd(ep.is_in, bytes, buffer, ehci_driver::TERMINATE, 1, 3);
   for (int i = 1; i < 5; i++)
     image.write(qtd + 12 + 4 * i, {buffer[31:12] + 20'(i), 12'h000});
-  qh = single_queue(ep, qtd);
-  model = new(image);
-  result = model.run_queue(qh, ep);
+  run_unused_pointers(what, ep, single_queue(ep, qtd), '{qtd}, buffer, bytes);
+endtask
+
+// The queue runs to its end with no Host System Error, and its tokens, data and bus traffic are
+// those of the model
+task automatic run_unused_pointers(string what, usb_endpoint ep, bit [31:0] qh, bit [31:0] qtds [$],
+                                   bit [31:0] buffer, int bytes);
+  bit ok;
+  ehci_model model = new(image);
+  ehci_queue_result result = model.run_queue(qh, ep);
 
   start_single(qh);
-  wait_qtds_done('{qtd}, 200us, what, ok);
+  wait_qtds_done(qtds, 200us, what, ok);
   expect_no_hse(what);
   check_queue(result, what);
   if (ep.is_in)
@@ -35,6 +42,32 @@ task automatic unused_pages_case(string what, usb_endpoint ep, bit [31:0] buffer
     check_out_stream(ep, result, what);
   stop_single(what);
 endtask
+
+// A qTD whose next packet does not use buffer pointer 0, which holds 0x757A or 0x41F3. With no
+// bytes, pointers 1 to 4 hold 0x8000 onwards. With bytes, C_Page is 1 and the data lies at 0x21F3
+// onwards, in the page of pointer 1 (0x2000), and pointers 2 to 4 hold 0x5000 onwards. The
+// bytes around the data are filled first, so that an IN is seen to write no byte outside it.
+function automatic bit [31:0] page0_unused_qtd(usb_endpoint ep, int bytes);
+  bit [31:0] qtd = builder.qtd(ep.is_in, bytes, 32'h0000_2000, ehci_driver::TERMINATE, 1, 3);
+  if (bytes == 0) begin
+    image.write(qtd + 12, 32'h0000_757A);
+    for (int i = 1; i < 5; i++)
+      image.write(qtd + 12 + 4 * i, 32'h0000_4000 + 32'h0000_4000 * i);
+  end else begin
+    image.write(qtd + 8, builder.qtd_token(ep.is_in, bytes, 1, 3) | 32'h0000_1000);
+    image.write(qtd + 12, 32'h0000_41F3);
+    image.write(qtd + 16, 32'h0000_2000);
+    for (int i = 2; i < 5; i++)
+      image.write(qtd + 12 + 4 * i, 32'h0000_3000 + 32'h0000_1000 * i);
+  end
+  image.fill(32'h0000_21F0, bytes + 8, bytes);
+  if (ep.is_in) begin
+    ep.in_lengths.push_back(bytes < 512 ? bytes : 512);
+    for (int left = bytes - 512; left > 0; left -= 512)
+      ep.in_lengths.push_back(left < 512 ? left : 512);
+  end
+  return qtd;
+endfunction
 
 // An active qTD at 0x2000 that software never links, where a pointer cut to its low 14 bits
 // would lead. Returns its token.
@@ -109,6 +142,7 @@ task automatic test_pointers();
   bit [31:0] qh;
   bit [31:0] value;
   int bytes;
+  string what;
 
   chip_reset();
   device = new(7'd5, SPEED_HIGH);
@@ -161,4 +195,47 @@ task automatic test_pointers();
   read_word(first + 8, value);
   uhc_report::check(value[7] == 0 && value[30:16] == 0,
                     $sformatf("qTD ahead of the next pointer 0x00016000 completes, token %08h", value));
+
+  // Buffer pointer 0 that the next packet does not use, in a qTD that the overlay load brings in
+  for (int in = 0; in < 2; in++) begin
+    ep = device.add_endpoint(7, in, EP_BULK, 512);
+    first = page0_unused_qtd(ep, 0);
+    run_unused_pointers($sformatf("%s of 0 bytes, pointer 0 at 757A", in ? "IN" : "OUT"), ep,
+                        single_queue(ep, first), '{first}, 32'h0000_21F0, 0);
+    ep = device.add_endpoint(8, in, EP_BULK, 512);
+    bytes = $urandom_range(1738, 254);
+    first = page0_unused_qtd(ep, bytes);
+    run_unused_pointers($sformatf("%s of %0d bytes at C_Page 1, pointer 0 at 41F3", in ? "IN" : "OUT", bytes), ep,
+                        single_queue(ep, first), '{first}, 32'h0000_21F0, bytes + 3);
+  end
+
+  // The same transfer from an overlay that software made active, and a zero-length packet at
+  // C_Page 1 whose pointer 1 holds 0x4000
+  ep = device.add_endpoint(9, 1, EP_BULK, 512);
+  bytes = $urandom_range(1738, 254);
+  first = page0_unused_qtd(ep, bytes);
+  run_unused_pointers($sformatf("active overlay, IN of %0d bytes at C_Page 1, pointer 0 at 41F3", bytes), ep,
+                      active_queue(ep, first, ehci_driver::TERMINATE, ehci_driver::TERMINATE), '{first},
+                      32'h0000_21F0, bytes + 3);
+  ep = device.add_endpoint(12, 1, EP_BULK, 512);
+  first = builder.qtd(1, 0, 32'h0000_3FC0, ehci_driver::TERMINATE, 1, 3);
+  image.write(first + 8, builder.qtd_token(1, 0, 1, 3) | 32'h0000_1000);
+  image.write(first + 16, 32'h0000_4000);
+  ep.in_lengths.push_back(0);
+  run_unused_pointers("IN of 0 bytes at C_Page 1, pointer 1 at 4000", ep, single_queue(ep, first), '{first},
+                      32'h0000_3FC0, 0);
+
+  // A buffer that ends at the top of memory, with a zero-length packet in a second qTD whose
+  // pointer 0 holds 0x4000. The second qTD is loaded after the first, and read ahead behind an
+  // active overlay.
+  for (int ahead = 0; ahead < 2; ahead++) begin
+    ep = device.add_endpoint(10 + ahead, 0, EP_BULK, 512);
+    image.fill(32'h0000_3FC0, 64, 10 + ahead);
+    second = builder.qtd(0, 0, 32'h0000_4000, ehci_driver::TERMINATE, 1, 3);
+    first = builder.qtd(0, 64, 32'h0000_3FC0, second, 0, 3);
+    qh = ahead ? active_queue(ep, first, second, ehci_driver::TERMINATE) : single_queue(ep, first);
+    what = ahead ? "read ahead" : "loaded";
+    run_unused_pointers({"OUT of 64 bytes to the top of memory and a zero-length qTD at 4000, ", what}, ep, qh,
+                        '{first, second}, 32'h0000_3FC0, 64);
+  end
 endtask
