@@ -224,8 +224,8 @@ The tester changes scan_en between 5 ns and 20 ns after a rising edge of the clo
 up at least 20 ns before the capture edge and before the first shift edge after it, and held for
 5 ns after the edge before the change. The capture mode's constraints time scan_en from its pad
 through its buffer tree to the scan flops and the clock gates' test enables against these figures
-at every corner. The routed chip needs scan_en settled 8.1 ns before the edge at the slow corner,
-11.9 ns inside the tester's 20 ns (sign-off run 24).
+at every corner. The routed chip needs scan_en settled 6.8 ns before the edge at the slow corner,
+13.2 ns inside the tester's 20 ns (sign-off run 25).
 
 The TAP's registers are on no chain, so tck and trst_n play no part in a scan test.
 

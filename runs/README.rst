@@ -267,3 +267,12 @@ from the DEF by OpenROAD's ``save_image`` (``flow/picture.tcl``) and congestion 
      - n/a
      - 0
      - 55.2%
+   * - `25 <25_release.rst>`__
+     - release 1.5 at 0a736a3: two defects of release 1.4 mended, laid out from RTL: 58,874 cells
+     - full sign-off, OPEN (top-layer 'tool:' row only), release 1.5
+     - 0.236
+     - 0
+     - 0.054
+     - n/a
+     - 0
+     - 55.7%
