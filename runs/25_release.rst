@@ -139,9 +139,8 @@ at a bank channel's clock gate with 13.22 ns of slack, so the chip needs it sett
 the edge of the tester's 20 ns. The bench figures are unchanged: queue-head fetch 7.25 core
 cycles, hit latency 5, BIST march 10,320 cycles. Mutant 97 (the walker's ``ctx_done_reading``
 held at 1 in a fill's Host System Error term), a survivor in run 24, is now caught by the errors
-run's new pointer cases. The core_clk skew was measured by ``make clock-tree`` on the build with
-the byte-identical layout, with that build's sign-off parasitics, and its extremes were not
-broken down.
+run's new pointer cases. The core_clk skew was measured by ``make clock-tree`` on this run's build
+after the run, and its extremes were not broken down.
 
 Own checks
 ----------
