@@ -459,7 +459,7 @@ Memory writes
    * - when
      - words written
    * - every result but NAK
-     - QH word 3 (token and buffer pointer 0 with offset)
+     - QH word 3 (token, and buffer pointer 0 with offset; bits 31:14 of the pointer are written 0)
    * - split results of an interrupt QH
      - QH word 4, bytes 0 and 4 (C-prog-mask and frame tag)
    * - first write after an overlay load, an advance or a qTD end
