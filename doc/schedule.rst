@@ -170,9 +170,11 @@ checked when the page fetch for a packet that uses its page reads it. Pointer 0 
 token. It is checked at the overlay load and at the read of an active overlay, and a prefetched
 next qTD with a bad one is not kept, but only where the next packet uses page 0 (C_Page 0 and
 bytes left). C_Page never falls within a qTD, so a pointer 0 that the next packet does not use
-is never used. An
-siTD's pointer 0 is checked when it has bytes to move, and its pointer 1 when the bytes run past
-the end of page 0.
+is never used. An siTD's pointer 0 is checked when it has bytes to move, and its pointer 1 when
+the bytes run past the end of page 0. An iTD's pointers are checked when the walker decides the
+microframe's transaction: an active transaction with bytes checks the pointer that its PG field
+names, and the next one when offset plus length passes 4096. A bad one drops the transaction, so
+no data moves, and it stays active.
 
 Issue unit
 ==========

@@ -273,6 +273,7 @@ module walker #(
   logic [63:0] ctx_n [CONTEXTS];
   logic [31:0] ctx_item [CONTEXTS];
   logic [13:0] ctx_pages [CONTEXTS];
+  logic [6:0]  ctx_far [CONTEXTS];
   /* verilator lint_on MULTIDRIVEN */
 
   logic [1:0]  launch_ctx;
@@ -573,6 +574,18 @@ module walker #(
     page0_used = token[14:12] == 3'd0 && token[30:16] != 15'd0;
   endfunction
 
+  // An iTD transaction with bytes uses the page of its PG field, and the next page when offset
+  // plus length passes 4096; far holds a flag per buffer pointer with bits 31:14 not zero
+  function automatic logic itd_far_used(input logic [31:0] item, input logic [6:0] far);
+    logic [8:0] far_pages;
+    logic [3:0] page;
+    far_pages = {2'b00, far};
+    page = {1'b0, item[14:12]};
+    itd_far_used = item[27:16] != 12'd0
+                   && (far_pages[page]
+                       || ({1'b0, item[11:0]} + {1'b0, item[27:16]} > 13'd4096 && far_pages[page + 4'd1]));
+  endfunction
+
   // qTD words 2 and 3 still to fetch, for a used page that is not known yet
   function automatic logic [1:0] pages_missing(input logic [63:0] transfer, input logic [10:0] max_packet);
     logic [4:1] missing;
@@ -714,6 +727,7 @@ module walker #(
   logic element_arrival [CONTEXTS];
   logic qtd_arrival [CONTEXTS];
   logic deciding [CONTEXTS];
+  logic itd_far [CONTEXTS];
   logic start_bit [CONTEXTS];
   logic complete_bit [CONTEXTS];
 
@@ -728,6 +742,9 @@ module walker #(
     // A QH is understood from its first four words, so its qTD reads can start early
     assign deciding[c] = ctx_busy[c] && !ctx_decided[c]
                          && (ctx_received[c] == ctx_words[c] || (!ctx_kind[c][1] && ctx_received[c] >= 4'd4));
+
+    // An active iTD transaction that reaches a buffer pointer at or above 0x4000
+    assign itd_far[c] = ctx_kind[c] == KIND_ITD && ctx_item[c][31] && itd_far_used(ctx_item[c], ctx_far[c]);
 
     assign start_mask = ctx_e[c][47:40];
     assign complete_mask = ctx_e[c][55:48];
@@ -802,7 +819,7 @@ module walker #(
           case (ctx_kind[c])
             KIND_ITD: begin
               ctx_mark_start[c] <= 1'b1;
-              ctx_action[c] <= (ctx_item[c][31] && ctx_has_slot[c]) ? ACT_FILL : ACT_DROP;
+              ctx_action[c] <= (ctx_item[c][31] && ctx_has_slot[c] && !itd_far[c]) ? ACT_FILL : ACT_DROP;
             end
             KIND_SITD: begin
               ctx_mark_start[c] <= start_bit[c];
@@ -1033,6 +1050,21 @@ module walker #(
     always_ff @(posedge ctx_pages_clk or negedge rst_n) begin
       if (!rst_n) ctx_pages[c] <= '0;
       else        ctx_pages[c] <= ctx_pages_next;
+    end
+
+    // iTD buffer pointers with bits 31:14 set, one flag per pointer
+    always_ff @(posedge ctx_pages_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        ctx_far[c] <= '0;
+      end else if (element_arrival[c] && ctx_kind[c] == KIND_ITD) begin
+        case (rsp_index)
+          3'd4: ctx_far[c][0] <= beyond(high);
+          3'd5: ctx_far[c][2:1] <= {beyond(high), beyond(low)};
+          3'd6: ctx_far[c][4:3] <= {beyond(high), beyond(low)};
+          3'd7: ctx_far[c][6:5] <= {beyond(high), beyond(low)};
+          default: ;
+        endcase
+      end
     end
 
     // Endpoint word
@@ -1297,6 +1329,10 @@ module walker #(
       end
       if (ctx_busy[c] && ctx_decided[c] && ctx_action[c] == ACT_FILL && ctx_kind[c] == KIND_SITD
           && ctx_pages[c][0] && retire_ctx == 2'(c)) begin
+        hse_event = 1'b1;
+      end
+      // The buffer pointers of the iTD transaction being decided, which is then dropped
+      if (deciding[c] && itd_far[c]) begin
         hse_event = 1'b1;
       end
     end
