@@ -55,7 +55,6 @@ task automatic test_sitd_pages();
   bit [31:0] sitd_out;
   bit [31:0] sitd_cross;
   bit [31:0] value;
-  bit [7:0] got;
   string what;
 
   chip_reset();
@@ -95,14 +94,7 @@ task automatic test_sitd_pages();
   uhc_report::equal(value[7:0], 8'h00, {what, ": status"});
   uhc_report::equal(value[25:16], 0, {what, ": bytes left"});
   uhc_report::equal(iso_in.packets, 1, {what, ": packets the device sent"});
-  for (int i = 0; i < 128; i++) begin
-    read_word((in_buffer + i) & ~32'h3, value);
-    got = value[8 * ((in_buffer + i) % 4) +: 8];
-    if (got != iso_in.pattern(i)) begin
-      uhc_report::fail($sformatf("%s: byte %0d is %02h, expected %02h", what, i, got, iso_in.pattern(i)));
-      break;
-    end
-  end
+  check_in_bytes(iso_in, in_buffer, 0, 128, what);
 
   // OUT: retired with all 128 bytes at the device
   what = "siTD OUT of 128 bytes from 3F00, pointer 1 at 0x4000";
