@@ -225,7 +225,7 @@ up at least 20 ns before the capture edge and before the first shift edge after 
 5 ns after the edge before the change. The capture mode's constraints time scan_en from its pad
 through its buffer tree to the scan flops and the clock gates' test enables against these figures
 at every corner. The routed chip needs scan_en settled 6.8 ns before the edge at the slow corner,
-13.2 ns inside the tester's 20 ns (sign-off run 25).
+13.2 ns inside the tester's 20 ns (sign-off run 26).
 
 The TAP's registers are on no chain, so tck and trst_n play no part in a scan test.
 

@@ -276,3 +276,12 @@ from the DEF by OpenROAD's ``save_image`` (``flow/picture.tcl``) and congestion 
      - n/a
      - 0
      - 55.7%
+   * - `26 <26_release.rst>`__
+     - release 1.6 at bed8c89: the iTD buffer pointer check, laid out from RTL: 57,387 cells
+     - full sign-off, OPEN (top-layer 'tool:' row only), release 1.6
+     - 0.273
+     - 0
+     - 0.073
+     - n/a
+     - 0
+     - 55.5%
