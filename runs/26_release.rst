@@ -170,6 +170,9 @@ What was not run or is open
 - Mutant 99 is taken as equivalent by reading the RTL; no equivalence run was made on it.
 - Requests still held are lost with a PHY reset; after an engine reset the walker starts again at
   ASYNCLISTADDR.
+- Found while mending and not mended: an iTD transaction at PG 6 whose bytes run past 4096 has no
+  pointer 7, so the walker takes page bits 0 for its second page and raises no Host System Error;
+  a PG of 7 names no pointer. Both are outside EHCI's rules for a driver.
 - The no-room branch of the repeated interrupt complete-split is not reached by the chip bench.
 - Other bench seeds were not tried on this release. The jtag run fails in the Verilator build of
   ``tests/unit/chip.sh`` with the default seed (IDCODE 0 after trst_n), as on releases 1.4 and
